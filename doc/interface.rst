@@ -1,0 +1,325 @@
+Chaldene-CXP interface specification
+====================================
+
+Chaldene-CXP sits between the home agents of the I/O die and the die-to-die
+link to one compute chiplet. It keeps shadow tags of every line that the
+chiplet may hold, answers a snoop that misses locally and forwards a snoop
+that hits. Everything on this page is seen at the ports of ``cxp_top`` or at
+the ports between the three levels, and is the reference for the testbench
+and the reference model. All ports are synchronous to ``clk``.
+
+1 Addresses and shadow tags
+---------------------------
+
+A line address (LA) has 40 bits (46-bit physical address, 64-byte lines).
+The fields below are used throughout.
+
+=============  ========  ====================================================
+Field          Bits      Use
+=============  ========  ====================================================
+slice          LA[1:0]   selects ``u_slice0`` to ``u_slice3``
+bank           LA[2]     set bank within the slice
+row            LA[10:3]  macro row within the bank (256 rows)
+tag            LA[39:11] 29-bit tag
+=============  ========  ====================================================
+
+A set holds 8 ways of 32 bits. Way ``w`` occupies bits ``32w+31:32w`` of the
+256-bit set. Ways 0 to 3 are in the lower macro of the bank, ways 4 to 7 in
+the upper macro.
+
+=========  =======  =========================================================
+Way bits   Field    Meaning
+=========  =======  =========================================================
+28:0       tag      LA[39:11]
+30:29      state    0 invalid, 1 shared, 2 exclusive (3 is never written)
+31         nru      recently used, for the victim choice
+=========  =======  =========================================================
+
+A way hits when its state is not invalid and its tag equals the request's.
+
+2 Ports of cxp_top
+------------------
+
+The ports are listed by edge in the table below. Directions are seen from the
+proxy.
+
+========================  ====  =====  ==========================================
+Port                      Dir   Width  Description
+========================  ====  =====  ==========================================
+clk                       in    1      main clock, 960 MHz
+rst_n                     in    1      reset, active low, asynchronous at the pin
+fab_snp_req_valid         in    1      snoop request valid
+fab_snp_req_ready         out   1      snoop request ready (registered)
+fab_snp_req_data          in    96     snoop request, section 3.1
+fab_fill_valid            in    1      fill notice valid
+fab_fill_ready            out   1      fill notice ready (registered)
+fab_fill_data             in    64     fill notice, section 3.2
+fab_snp_rsp_valid         out   1      snoop response valid
+fab_snp_rsp_ready         in    1      snoop response ready
+fab_snp_rsp_data          out   64     snoop response, section 3.3
+lnk_tx_valid              out   1      link message to the chiplet
+lnk_tx_data               out   128    link message, section 4.1
+lnk_tx_credit             in    1      one pulse returns one transmit credit
+lnk_rx_valid              in    1      link message from the chiplet
+lnk_rx_data               in    128    link message, section 4.2
+lnk_rx_credit             out   1      one pulse returns one receive credit (registered)
+lnk_proxy_up              out   1      proxy initialized (registered)
+lnk_link_up               in    1      link layer up and chiplet ready
+ahb_hsel                  in    1      AHB-Lite select
+ahb_haddr                 in    12     byte address
+ahb_htrans                in    2      transfer type
+ahb_hwrite                in    1      write
+ahb_hsize                 in    3      transfer size, only 2 (word) is legal
+ahb_hwdata                in    32     write data
+ahb_hready                in    1      bus ready
+ahb_hreadyout             out   1      slave ready
+ahb_hresp                 out   1      0 OKAY, 1 ERROR
+ahb_hrdata                out   32     read data
+scan_en                   in    1      scan shift enable
+test_mode                 in    1      test mode, 0 in functional operation
+scan_in                   in    40     scan chain inputs
+scan_out                  out   40     scan chain outputs
+========================  ====  =====  ==========================================
+
+Every ready and credit output is driven from a register, and no output
+depends combinationally on an input. The valid/ready ports transfer on a
+rising edge of ``clk`` at which valid and ready are both high. Valid must not
+depend on ready, and data must be stable while valid is high and ready low.
+
+Scan chains are assigned as follows: ``scan_in[8s+7:8s]`` and
+``scan_out[8s+7:8s]`` belong to slice ``s``, bits 35 to 32 to the tracker and
+bits 39 to 36 to the top's own registers.
+
+3 Fabric messages
+-----------------
+
+3.1 Snoop request
+~~~~~~~~~~~~~~~~~
+
+==========  =======  ==========================================================
+Bits        Field    Meaning
+==========  =======  ==========================================================
+39:0        addr     line address
+40          inv      1 invalidating snoop, 0 downgrading snoop
+47:41       -        reserved, ignored
+71:48       txn      home agent's transaction identifier, returned unchanged
+83:72       src      home agent's source identifier, returned unchanged
+95:84       -        reserved, ignored
+==========  =======  ==========================================================
+
+3.2 Fill notice
+~~~~~~~~~~~~~~~
+
+==========  =======  ==========================================================
+Bits        Field    Meaning
+==========  =======  ==========================================================
+39:0        addr     line address
+41:40       kind     0 fill shared, 1 fill exclusive, 2 evict, 3 downgrade
+63:42       -        reserved, ignored
+==========  =======  ==========================================================
+
+A fill notice is never answered.
+
+3.3 Snoop response
+~~~~~~~~~~~~~~~~~~
+
+==========  =========  ========================================================
+Bits        Field      Meaning
+==========  =========  ========================================================
+23:0        txn        from the request
+35:24       src        from the request
+36          forwarded  1 answered by the chiplet, 0 answered locally
+38:37       state      chiplet's state before the snoop (0 I, 1 S, 2 E, 3 M);
+                       0 for a local answer
+63:39       -          0
+==========  =========  ========================================================
+
+Every accepted snoop request gets exactly one response, unless a reset or a
+fatal link error intervenes (section 6).
+
+4 Link messages
+---------------
+
+4.1 Transmit (proxy to chiplet)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  =======  ==========================================================
+Bits        Field    Meaning
+==========  =======  ==========================================================
+1:0         type     1 forwarded snoop, 2 back-invalidate
+2           inv      snoop: 1 invalidating, 0 downgrading; back-invalidate: 1
+7:3         -        0
+15:8        entry    tracker entry (0 to 255), echoed by the answer
+55:16       addr     line address
+127:56      -        0
+==========  =======  ==========================================================
+
+4.2 Receive (chiplet to proxy)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  =======  ==========================================================
+Bits        Field    Meaning
+==========  =======  ==========================================================
+1:0         type     1 snoop answer, 2 back-invalidate acknowledgement
+                     (0 and 3 are never valid)
+3:2         state    snoop answer: chiplet's state before the snoop
+7:4         -        ignored
+15:8        entry    tracker entry of the message answered
+127:16      -        ignored
+==========  =======  ==========================================================
+
+4.3 Credits and link state
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link is active while ``lnk_proxy_up`` and ``lnk_link_up`` are both high.
+``lnk_proxy_up`` rises once the proxy has finished its initialization (section
+6) and stays high until the next reset. While the link is not active, both
+sides hold zero credits, the proxy drives no ``lnk_tx_valid``, returns no
+receive credit and discards every received message.
+
+When the link becomes active, the proxy returns 16 receive credits, one per
+cycle by a one-cycle pulse on ``lnk_rx_credit``, and then one credit for each
+received message that it has consumed, whether processed or dropped. The link
+layer returns transmit credits on ``lnk_tx_credit``, one per pulse. The proxy
+sends a message only while it holds a transmit credit and uses one per
+message. It can hold up to 255 transmit credits.
+
+A fall of ``lnk_link_up`` while ``lnk_proxy_up`` is high is a fatal link
+error. It sets the sticky status bit LINK_FATAL. The proxy then stops
+accepting fabric requests, and forwarded snoops still outstanding are never
+answered. Recovery is by reset of the proxy and the chiplet together. A fall
+of ``lnk_link_up`` while ``lnk_proxy_up`` is low is not an error. The chiplet
+must raise ``lnk_link_up`` only once it holds no cached line, so after a
+reset of the proxy it drops every line while ``lnk_proxy_up`` is low and keeps
+``lnk_link_up`` low until that is done.
+
+5 Behaviour
+-----------
+
+5.1 Fabric ports
+~~~~~~~~~~~~~~~~
+
+``fab_snp_req_ready`` and ``fab_fill_ready`` are low while the proxy is in
+reset or initializing, and while the link is not active. The snoop queue and
+the fill queue hold 4 requests each.
+
+5.2 Snoop requests
+~~~~~~~~~~~~~~~~~~
+
+A snoop is looked up in the shadow tags of its set and in the slice's
+eviction buffer.
+
+=====================================  ========================================
+Lookup result                          Action
+=====================================  ========================================
+tag hit, invalidating snoop            tag way invalidated, line moved to a new
+                                       eviction-buffer entry, forwarded with
+                                       that entry's index
+tag hit, downgrading snoop             way state becomes shared if exclusive,
+                                       forwarded with no index
+eviction-buffer hit only               forwarded with no index, no change
+miss, FORWARD_ALL set                  forwarded with no index, no change
+miss                                   answered locally (forwarded 0, state 0)
+=====================================  ========================================
+
+A snoop never changes the nru bits.
+
+5.3 Fill notices
+~~~~~~~~~~~~~~~~
+
+================  ============================================================
+Kind              Action
+================  ============================================================
+fill shared       tag hit: state shared; miss: allocate a way in state shared
+fill exclusive    tag hit: state exclusive; miss: allocate in state exclusive
+evict             tag hit: way cleared (tag, state and nru to 0); miss: none
+downgrade         tag hit: state shared; miss: none
+================  ============================================================
+
+A fill that hits or allocates way ``w`` sets its nru bit. If all eight nru
+bits of the set are then set, the other seven are cleared. Allocation takes
+the lowest-numbered invalid way. When no way is invalid the set is full, and
+the victim is the lowest-numbered way whose nru bit is clear. The victim's
+line moves to a new eviction-buffer entry and a back-invalidate for it is
+sent over the link with that entry's index.
+
+5.4 Eviction buffer and tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has ``EB_ENTRIES`` eviction-buffer entries. An entry is made by a
+victim and by an invalidating snoop that hits the tags. Only the message that
+made an entry carries its index, and only that message's answer frees it.
+
+The tracker holds each forwarded snoop and back-invalidate in one of 256
+entries from the cycle it is accepted until its answer arrives. A received
+message is dropped, with its credit still returned, when it names a free
+entry, when its type does not match the entry (a snoop answer for a
+back-invalidate or the reverse), or when its type is 0 or 3. A dropped
+message sets RX_ERROR with its entry number and counts in RX_ERROR_COUNT; it
+produces no response and frees nothing. A second answer for one entry is
+dropped even when it arrives in the cycle right after the first.
+
+5.5 Order
+~~~~~~~~~
+
+Requests are applied to a set in the order in which the fabric ports accepted
+them. A fill notice accepted in the same cycle as a snoop request is ordered
+first. Requests to different sets, or to different banks, may complete in any
+order, so responses may return in an order other than that of the requests.
+
+=====================================  ========================================
+Requests that meet                     Outcome
+=====================================  ========================================
+snoop and fill on one line             the later sees the earlier's effect
+two fills on one set                   applied in acceptance order
+snoop after a victim on one line       forwarded (eviction-buffer hit) until
+                                       the back-invalidate's acknowledgement
+                                       has been received
+snoop and back-invalidate              both forwarded; each answer frees only
+acknowledgement on one line            its own entry
+answers of two tracker entries         processed in link order
+responses of two snoops                order free
+=====================================  ========================================
+
+6 Reset and initialization
+--------------------------
+
+``rst_n`` must be held low for at least 4 cycles of ``clk``. The reset
+clears all queues, the shadow tags, the eviction buffers, the tracker and the
+registers. Requests accepted before the reset and not yet answered are
+discarded. After ``rst_n`` rises, each slice writes every row of its macros
+with invalid ways, which takes 256 cycles, and the ready outputs stay low
+until every slice and the tracker have finished and the link is active.
+
+The AHB-Lite port is out of reset from the second rising edge of ``clk``
+after the first edge at which ``rst_n`` is sampled high. A transfer whose
+address phase is sampled before that edge receives an ERROR response and has
+no effect.
+
+7 Registers
+-----------
+
+The registers are 32 bits wide and word-addressed. A transfer with
+``ahb_hsize`` other than 2, or to an address not listed, receives the two-cycle
+ERROR response and has no effect. Writes to read-only registers are ignored.
+
+========  ===============  ====  =================================================
+Offset    Name             Type  Contents
+========  ===============  ====  =================================================
+0x000     ID               RO    0x4358_5001
+0x004     CTRL             RW    bit 0 FORWARD_ALL (every snoop is forwarded)
+0x008     STATUS           RO    bit 0 INIT_DONE, bit 1 LINK_ACTIVE,
+                                 bit 2 LINK_FATAL (sticky, cleared by reset),
+                                 bit 3 RX_ERROR (sticky, write 1 to clear),
+                                 bits 15:8 RX_ERROR_ENTRY (entry of the first
+                                 dropped message since RX_ERROR was clear)
+0x00C     RX_ERROR_COUNT   RO    dropped link messages
+0x010     SNOOP_COUNT      RO    snoop requests accepted
+0x014     LOCAL_COUNT      RO    snoops answered locally
+0x018     FORWARD_COUNT    RO    snoops forwarded to the link
+0x01C     FILL_COUNT       RO    fill notices accepted
+0x020     BACK_INV_COUNT   RO    back-invalidates made
+========  ===============  ====  =================================================
+
+Counters are 32 bits, wrap, and are cleared by reset. Writing STATUS with
+bit 3 set clears RX_ERROR and RX_ERROR_ENTRY.
