@@ -1,0 +1,85 @@
+// ---------------------------------------------------------------------------
+// cxp_slice_fifo.sv  Slice output FIFO with registered valid
+// ---------------------------------------------------------------------------
+
+module cxp_slice_fifo #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int PTR_WIDTH   = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+
+  logic [PTR_WIDTH-1:0]   head;
+  logic [PTR_WIDTH-1:0]   tail;
+  logic [COUNT_WIDTH-1:0] count;
+  logic [COUNT_WIDTH-1:0] count_next;
+  logic [DEPTH-1:0]       entry_clk;
+  logic [WIDTH-1:0]       entry [DEPTH];
+
+  // ---------------------------------------------------------------------------
+  // Pointers and valid
+  // ---------------------------------------------------------------------------
+
+  assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head      <= '0;
+      tail      <= '0;
+      count     <= '0;
+      out_valid <= 1'b0;
+    end
+    else begin
+      head      <= head + PTR_WIDTH'(pop);
+      tail      <= tail + PTR_WIDTH'(push);
+      count     <= count_next;
+      out_valid <= count_next != '0;
+    end
+  end
+
+  assign out_data = entry[head];
+
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    cxp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push & (tail == PTR_WIDTH'(i))),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= push_data;
+    end
+
+    assign entry[i] = stored;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!pop || out_valid);
+      assert (!push || pop || count != COUNT_WIDTH'(DEPTH));
+    end
+  end
+
+endmodule

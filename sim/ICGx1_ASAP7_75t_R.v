@@ -1,0 +1,23 @@
+// ---------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.v  Behavioural clock gate for project simulations
+// ---------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latch;
+
+  // Latch is transparent while CLK is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
