@@ -1,0 +1,40 @@
+// ---------------------------------------------------------------------------
+// cxp_tracker_link_state.sv  Proxy-up, link-active and link-fatal state
+// ---------------------------------------------------------------------------
+
+module cxp_tracker_link_state (
+  input  logic clk,
+  input  logic rst,
+  input  logic init_done,
+  input  logic ready,
+  input  logic lnk_link_up,
+
+  output logic lnk_proxy_up,
+  output logic link_active,
+  output logic link_active_now,
+  output logic link_rise,
+  output logic evt_link_fatal
+);
+
+  logic link_up_last;
+
+  // Credit and queue logic follows lnk_link_up in the cycle it changes,
+  // which keeps lnk_tx_valid and lnk_rx_credit to one cycle after a fall.
+  assign link_active_now = lnk_proxy_up & lnk_link_up;
+  assign link_rise       = link_active_now & ~link_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lnk_proxy_up   <= 1'b0;
+      link_active    <= 1'b0;
+      link_up_last   <= 1'b0;
+      evt_link_fatal <= 1'b0;
+    end else begin
+      lnk_proxy_up   <= lnk_proxy_up | (init_done & ready);
+      link_active    <= link_active_now;
+      link_up_last   <= lnk_link_up;
+      evt_link_fatal <= lnk_proxy_up & link_up_last & ~lnk_link_up;
+    end
+  end
+
+endmodule

@@ -1,0 +1,141 @@
+// ---------------------------------------------------------------------------
+// cxp_tracker_rx_queue.sv  Receive queue and receive credit return
+// ---------------------------------------------------------------------------
+
+module cxp_tracker_rx_queue (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         link_active_now,
+  input  logic         link_rise,
+
+  input  logic         lnk_rx_valid,
+  input  logic [1:0]   lnk_rx_type,
+  input  logic [1:0]   lnk_rx_state,
+  input  logic [7:0]   lnk_rx_entry,
+  output logic         lnk_rx_credit,
+
+  input  logic         answer_room,
+  output logic         check_valid,
+  output logic [1:0]   check_type,
+  output logic [1:0]   check_state,
+  output logic [7:0]   check_entry
+);
+
+  localparam int Depth   = 16;
+  localparam int Credits = 16;
+
+  // ---------------------------------------------------------------------------
+  // Link input register
+  // ---------------------------------------------------------------------------
+
+  logic       input_valid;
+  logic [1:0] input_type;
+  logic [1:0] input_state;
+  logic [7:0] input_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= lnk_rx_valid & link_active_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lnk_rx_valid) begin
+      input_type  <= lnk_rx_type;
+      input_state <= lnk_rx_state;
+      input_entry <= lnk_rx_entry;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue storage
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] slot_type  [Depth];
+  logic [1:0] slot_state [Depth];
+  logic [7:0] slot_entry [Depth];
+
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [4:0] level;
+  logic       push;
+  logic       pop;
+
+  // The link layer never holds more than 16 credits, so a full queue only
+  // drops a message that broke the credit protocol.
+  assign push = input_valid & link_active_now & (level != 5'(Depth));
+  assign pop  = (level != 5'd0) & answer_room & link_active_now;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slot_type[write_pointer]  <= input_type;
+      slot_state[write_pointer] <= input_state;
+      slot_entry[write_pointer] <= input_entry;
+    end
+  end
+
+  // messages are discarded while the link is not active
+  always_ff @(posedge clk) begin
+    if (rst | ~link_active_now) begin
+      write_pointer <= 4'd0;
+      read_pointer  <= 4'd0;
+      level         <= 5'd0;
+    end else begin
+      write_pointer <= write_pointer + {3'd0, push};
+      read_pointer  <= read_pointer + {3'd0, pop};
+      level         <= level + {4'd0, push} - {4'd0, pop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Check register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      check_type  <= slot_type[read_pointer];
+      check_state <= slot_state[read_pointer];
+      check_entry <= slot_entry[read_pointer];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Receive credits
+  // ---------------------------------------------------------------------------
+
+  // Credits owed are loaded with the 16 initial credits when the link comes
+  // up, and every message that leaves the queue adds one.
+  logic [4:0] credit_owed;
+  logic       credit_pulse;
+
+  assign credit_pulse = (credit_owed != 5'd0) & link_active_now;
+
+  always_ff @(posedge clk) begin
+    if (rst | ~link_active_now) begin
+      credit_owed <= 5'd0;
+    end else if (link_rise) begin
+      credit_owed <= 5'(Credits);
+    end else begin
+      credit_owed <= credit_owed + {4'd0, pop} - {4'd0, credit_pulse};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lnk_rx_credit <= 1'b0;
+    end else begin
+      lnk_rx_credit <= credit_pulse;
+    end
+  end
+
+endmodule

@@ -1,0 +1,134 @@
+// ---------------------------------------------------------------------------
+// cxp_tracker_tx_queue.sv  Transmit queue and link transmit credits
+// ---------------------------------------------------------------------------
+
+module cxp_tracker_tx_queue (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         link_active_now,
+
+  input  logic         grant_pending,
+  output logic         room,
+
+  input  logic         push,
+  input  logic         push_kind,
+  input  logic         push_inv,
+  input  logic [7:0]   push_entry,
+  input  logic [39:0]  push_addr,
+
+  output logic         lnk_tx_valid,
+  output logic [127:0] lnk_tx_data,
+  input  logic         lnk_tx_credit,
+  output logic         evt_back_inv_sent
+);
+
+  localparam int Depth = 4;
+
+  // ---------------------------------------------------------------------------
+  // Queue storage
+  // ---------------------------------------------------------------------------
+
+  logic        slot_kind  [Depth];
+  logic        slot_inv   [Depth];
+  logic [7:0]  slot_entry [Depth];
+  logic [39:0] slot_addr  [Depth];
+
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  level;
+  logic        pop;
+  logic        accept;
+
+  // A grant and a captured message are already committed to the queue, so
+  // both count against its room together with the stored messages.
+  assign room   = (level + {2'd0, grant_pending} + {2'd0, push}) < 3'(Depth);
+  assign accept = push & link_active_now;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      slot_kind[write_pointer]  <= push_kind;
+      slot_inv[write_pointer]   <= push_inv;
+      slot_entry[write_pointer] <= push_entry;
+      slot_addr[write_pointer]  <= push_addr;
+    end
+  end
+
+  // messages are discarded while the link is not active
+  always_ff @(posedge clk) begin
+    if (rst | ~link_active_now) begin
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      level         <= 3'd0;
+    end else begin
+      write_pointer <= write_pointer + {1'b0, accept};
+      read_pointer  <= read_pointer + {1'b0, pop};
+      level         <= level + {2'd0, accept} - {2'd0, pop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Transmit credits
+  // ---------------------------------------------------------------------------
+
+  logic       credit_return;
+  logic [7:0] credit_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= lnk_tx_credit & link_active_now;
+    end
+  end
+
+  // Up to 255 credits are held. A return beyond that is ignored rather than
+  // allowed to wrap the count to zero.
+  always_ff @(posedge clk) begin
+    if (rst | ~link_active_now) begin
+      credit_count <= 8'd0;
+    end else if (credit_return & ~pop & (credit_count != 8'd255)) begin
+      credit_count <= credit_count + 8'd1;
+    end else if (pop & ~credit_return) begin
+      credit_count <= credit_count - 8'd1;
+    end
+  end
+
+  assign pop = (level != 3'd0) & (credit_count != 8'd0) & link_active_now;
+
+  // ---------------------------------------------------------------------------
+  // Link output register
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]  out_type;
+  logic        out_inv;
+  logic [7:0]  out_entry;
+  logic [39:0] out_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lnk_tx_valid      <= 1'b0;
+      evt_back_inv_sent <= 1'b0;
+    end else begin
+      lnk_tx_valid      <= pop;
+      evt_back_inv_sent <= pop & slot_kind[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      out_type  <= slot_kind[read_pointer] ? 2'd2 : 2'd1;
+      out_inv   <= slot_inv[read_pointer];
+      out_entry <= slot_entry[read_pointer];
+      out_addr  <= slot_addr[read_pointer];
+    end
+  end
+
+  // type 1 forwarded snoop, 2 back-invalidate
+  assign lnk_tx_data[1:0]    = out_type;
+  assign lnk_tx_data[2]      = out_inv;
+  assign lnk_tx_data[7:3]    = 5'd0;
+  assign lnk_tx_data[15:8]   = out_entry;
+  assign lnk_tx_data[55:16]  = out_addr;
+  assign lnk_tx_data[127:56] = 72'd0;
+
+endmodule
