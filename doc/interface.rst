@@ -14,14 +14,14 @@ and the reference model. All ports are synchronous to ``clk``.
 A line address (LA) has 40 bits (46-bit physical address, 64-byte lines).
 The fields below are used throughout.
 
-=============  ========  ====================================================
-Field          Bits      Use
-=============  ========  ====================================================
-slice          LA[1:0]   selects ``u_slice0`` to ``u_slice3``
-bank           LA[2]     set bank within the slice
-row            LA[10:3]  macro row within the bank (256 rows)
-tag            LA[39:11] 29-bit tag
-=============  ========  ====================================================
+=============  =========  ===================================================
+Field          Bits       Use
+=============  =========  ===================================================
+slice          LA[1:0]    selects ``u_slice0`` to ``u_slice3``
+bank           LA[2]      set bank within the slice
+row            LA[10:3]   macro row within the bank (256 rows)
+tag            LA[39:11]  29-bit tag
+=============  =========  ===================================================
 
 A set holds 8 ways of 32 bits. Way ``w`` occupies bits ``32w+31:32w`` of the
 256-bit set. Ways 0 to 3 are in the lower macro of the bank, ways 4 to 7 in
@@ -323,3 +323,45 @@ Offset    Name             Type  Contents
 
 Counters are 32 bits, wrap, and are cleared by reset. Writing STATUS with
 bit 3 set clears RX_ERROR and RX_ERROR_ENTRY.
+
+8 Obligations of the neighbours
+-------------------------------
+
+The shadow tags stay correct, and the proxy keeps moving, only while the
+chiplet, the link layer and the home agents follow the rules in the table
+below. The testbench's models of the neighbours follow every rule. A
+neighbour that breaks one can leave a line held by the chiplet that no tag or
+eviction-buffer entry tracks, or stop the proxy.
+
+=====  ===========  ===========================================================
+Rule   Neighbour    Rule
+=====  ===========  ===========================================================
+N1     chiplet      ``lnk_link_up`` is raised only while the chiplet holds no
+                    cached line (section 4.3). After ``lnk_proxy_up`` falls,
+                    ``lnk_link_up`` may fall, and its fall is then no error.
+N2     chiplet      A back-invalidate acknowledgement for a line that the
+                    chiplet held dirty is sent only after the home agent has
+                    accepted the chiplet's write-back of that line.
+N3     home agent   Acceptance of a write-back from the chiplet never waits
+                    for a transfer on ``fab_fill``.
+N4     chiplet      A back-invalidate that meets outstanding fill data for its
+                    line is acknowledged only after the data has arrived and
+                    been dropped.
+N5     home agent   Delivery of outstanding fill data to the chiplet never
+                    waits for a transfer on ``fab_fill``.
+N6     home agent   ``fab_snp_rsp_ready`` is never held low to wait for a
+                    transfer on ``fab_fill`` or ``fab_snp_req``.
+N7     link layer   The credit and link-state rules of section 4.3 hold. The
+                    link layer sends on ``lnk_rx_valid`` only while it holds a
+                    receive credit, and gives the proxy at most 255 transmit
+                    credits.
+N8     system       After LINK_FATAL is set, the proxy and the chiplet are
+                    reset together.
+=====  ===========  ===========================================================
+
+The entry of a back-invalidate is freed by its acknowledgement, and a snoop
+that arrives after that is answered locally. Rules N2 and N4 therefore keep
+the line tracked until the chiplet no longer holds it or its data. Rules N3,
+N5 and N6 avoid a deadlock when the eviction buffer is full, because fill
+notices then wait for acknowledgements, and acknowledgements wait in link
+order behind snoop answers that need ``fab_snp_rsp_ready``.

@@ -1,0 +1,669 @@
+Chaldene-CXP design specification
+=================================
+
+1 Design
+--------
+
+Chaldene-CXP is the coherence proxy and snoop filter that is placed between
+the home agents of the I/O die and the die-to-die link to one compute chiplet.
+It keeps shadow tags of every line that the chiplet may hold. A snoop that
+misses both the shadow tags and the eviction buffer is answered at the fabric
+port with an invalid response, and a snoop that hits is forwarded over the
+link and answered with the chiplet's reply. Fill notices from the home agents
+keep the shadow tags current. When a fill finds its set full, a victim is
+moved to the eviction buffer and back-invalidated over the link.
+
+The design runs on one clock at 960 MHz in ASAP7 and has about 126,000 placed
+instances and 18 SRAM macros. The ports, message formats, registers and the
+outcome of colliding requests are given in the interface specification, which
+is the reference for the testbench. This document gives the implementation.
+
+The design is split into three levels, which are both the RTL modules and the
+sign-off levels. The table below lists them.
+
+=============  =========================  ==========================================  ============
+Level          Instances                  Contents                                    Cells
+=============  =========================  ==========================================  ============
+cxp_slice      4 (u_slice0 to u_slice3)   shadow tags of one quarter of the line      24,000 each
+                                          addresses, set pipeline, eviction buffer,
+                                          back-invalidate queue, output FIFOs
+cxp_tracker    1 (u_tracker)              256-entry table of messages on the link,    20,000
+                                          free-entry map, link queues and credits
+cxp_top        1                          fabric queues, request order, crossbar,     10,000 own
+                                          response merge, AHB-Lite registers,
+                                          reset synchronizer
+=============  =========================  ==========================================  ============
+
+The cell counts are planned figures (estimate). The eviction buffer size
+``EB_ENTRIES`` (32 planned, 16 to 48 allowed) is set after the first
+synthesis to come nearest the total of 126,000 instances. Every area and
+timing figure marked (estimate) in this document will be replaced by the
+measured figure from the runs.
+
+2 Addresses and shadow tags
+---------------------------
+
+A line address (LA) has 40 bits. ``LA[1:0]`` selects the slice, ``LA[2]`` the
+set bank within the slice, ``LA[10:3]`` the macro row and ``LA[39:11]`` the
+29-bit tag. The slices receive ``LA[39:2]`` only, because the slice number is
+implied by the per-slice valid.
+
+A way is 32 bits (tag, 2-bit state and one nru bit), so a set of 8 ways is
+256 bits and fills one row across the two 256x128 macros of a bank. A slice
+has two banks of 256 rows, which gives 512 sets per slice and 2,048 sets in
+the design. The shadow tags therefore cover 16,384 lines, or 1 MiB of chiplet
+cache. The field positions are given in section 1 of the interface
+specification.
+
+3 Tag slice
+-----------
+
+3.1 Bank queues and issue
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has one request queue per set bank, 4 entries deep. Snoops and
+fill notices share these queues in the order in which the top issued them.
+When a snoop and an update for the same bank arrive in one cycle, both are
+queued in that cycle, and ``upd_older`` decides which is queued first. Each
+entry that leaves bank queue ``b`` returns one pulse on ``credit[b]``.
+
+Bank 0 reads its macros on even cycles and bank 1 on odd cycles, counted by a
+phase bit that starts at reset. The slice therefore starts at most one set
+operation per cycle, and each bank does one read-modify-write every other
+cycle. Each bank has its own compare logic.
+
+3.2 Set pipeline
+~~~~~~~~~~~~~~~~
+
+An operation passes four stages, counted from the read. The table below gives
+the work of each stage.
+
+=====  =======  ===============================================================
+Stage  Name     Work
+=====  =======  ===============================================================
+R      read     row address and chip enable to both macros of the bank
+D      data     macros drive the read data, registered at the end of the cycle
+C      compare  write-back bypass, 8-way tag compare, eviction-buffer match,
+                hit, victim and new set contents
+W      write    new set contents written to both macros of the bank
+=====  =======  ===============================================================
+
+Every macro is single-ported, so a bank alternates between a read slot and a
+write slot. The next operation on a bank is read one cycle before the write
+of the previous one. The table below shows operation A and a following
+operation A2 on bank 0, with operation B on bank 1 between them.
+
+=====  =============  =============  =======  =========================
+Cycle  Bank 0 macros  Bank 1 macros  D        C
+=====  =============  =============  =======  =========================
+0      R (A)          write slot
+1      write slot     R (B)          A
+2      R (A2)         write slot     B        A
+3      W (A)          R              A2       B
+4      R              W (B)                   A2, bypass from A
+5      W (A2)         R
+=====  =============  =============  =======  =========================
+
+A2 reads its row in cycle 2, before A writes it in cycle 3. The bypass
+register of each bank holds the set index and new contents of the last
+operation that passed C on that bank. When A2 in C names the same set, it
+uses the bypass contents instead of the read data. Only the previous
+operation on the bank can be pending in this way, because the one before it
+wrote its set before the current read.
+
+The eviction-buffer match runs in C against every entry written up to the end
+of the previous cycle. An entry made by A in cycle 2 is therefore seen by B in
+cycle 3, and consecutive operations on one line see each other through the
+buffer as well as through the bypass. The bypass, the compare and the match
+all sit in the one cycle after the registered read data, which is the
+critical path of the slice (section 7.3).
+
+3.3 Eviction buffer
+~~~~~~~~~~~~~~~~~~~
+
+The eviction buffer holds ``EB_ENTRIES`` line addresses that have left the
+shadow tags while the chiplet may still hold them. An entry is made by a
+victim on a full set and by an invalidating snoop that hits the tags. Only the
+message that made the entry (the back-invalidate, or the forwarded
+invalidating snoop) carries its index, and only the answer to that message
+frees it through a completion from the tracker. A snoop that hits the buffer
+is forwarded with no index, like a set hit.
+
+The back-invalidate queue holds the buffer indices of victims whose
+back-invalidate the tracker has not yet accepted.
+
+3.4 Reservation at issue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation never stalls once it has read its set. Every resource that it
+may need later is reserved when it leaves its bank queue, and this is the only
+place where the slice stalls. An operation issues only while the slice holds,
+beyond the reservations of the operations already in R, D and C, the
+resources listed in the table below. Reservations not used are released in C.
+
+==========================  ==========================  =====================
+Resource                    Reserved by                 Size
+==========================  ==========================  =====================
+eviction-buffer entry       fill, invalidating snoop    ``EB_ENTRIES``
+response FIFO slot          every snoop                 at least 4
+forward FIFO slot           every snoop, every fill     at least 4
+==========================  ==========================  =====================
+
+At most three operations are in R, D and C, so at most three reservations
+are outstanding when the next operation asks for its own. A FIFO of four
+entries is therefore never full when an operation that reserved it reaches C.
+Both FIFOs pass straight through when empty, so they add no cycle to the miss
+path.
+
+The same count gives the usable depth of the eviction buffer. Issue of a fill
+or an invalidating snoop is possible while the number of entries held by
+messages on the link is at most ``EB_ENTRIES - 4``, which is 28 for 32
+entries. If a slice makes ``v`` entries per cycle and each entry is held for a
+round trip of ``T`` cycles through the tracker, the link and the completion,
+issue never waits on the buffer while ``v * T`` is at most 28. With one fill
+per cycle spread over four slices and every fill making a victim
+(``v = 0.25``), this holds for round trips up to 112 cycles. In the sustained
+workload, fills are balanced by evictions and victims are rare.
+
+3.5 Outputs
+~~~~~~~~~~~
+
+Local miss responses leave through the response FIFO to the top. Forwarded
+snoops and back-invalidates leave through the forward FIFO, whose head drives
+``fwd_req`` and the ``fwd_*`` fields until the tracker grants it. Event
+pulses (``evt_forward``, ``evt_local``, ``evt_back_inv``) go to the counters
+of the top.
+
+3.6 Reset walk
+~~~~~~~~~~~~~~
+
+After reset each slice walks its 256 rows, writing invalid ways into all four
+macros, and holds ``ready`` low until the walk ends. The walk takes 256
+cycles, because both banks write a row in every cycle of the walk.
+
+4 Tracker
+---------
+
+The tracker accepts at most one new message per cycle from the four slices.
+It grants one slice at a time by round-robin, never the same slice in two
+consecutive cycles, and grants only while an entry is free and the transmit
+queue can take the message. A free entry is found by a find-first search over
+the 256-bit free map. The entry is written with the message kind, the slice,
+the eviction-buffer index and the home agent's transaction and source
+identifiers (64 bits), and the message is sent when a link credit is
+available. Entries 0 to 127 are in one 128x64 1R1W macro and entries 128 to
+255 in the other.
+
+A message received from the link is checked against the free map and the kind
+stored in its entry. A valid message reads its entry in the next cycle, frees
+it, sends a snoop answer to the response merge of the top, and sends a
+completion to the slice that owns the eviction-buffer entry, if the entry
+names one. The entry is marked answered in the cycle of the check, so that a
+duplicate answer in the next cycle is dropped. A message that fails the check
+is dropped with its receive credit returned, and sets the sticky error, its
+entry number and the error counter.
+
+At most ``4 * EB_ENTRIES`` outstanding messages own a buffer entry (128 for
+32 entries, 192 for 48), which leaves at least 64 of the 256 entries for
+forwarded snoops that own none.
+
+5 Top
+-----
+
+5.1 Queues and order
+~~~~~~~~~~~~~~~~~~~~
+
+The snoop queue and the fill queue hold 4 requests each and accept in every
+cycle in which they have space. Requests are issued to the slices in
+acceptance order per set bank. A fill notice accepted in the same cycle as a
+snoop is ordered first. A request may pass an older request from the other
+queue only when they go to different banks.
+
+The top keeps one credit count for each bank queue of each slice (8 counts,
+each starting at 4). A snoop and an update may be sent to the same bank in one
+cycle when two credits are available, and ``upd_older`` tells the slice which
+of the two is older. Refusing to send both would stall one of the two
+streams whenever the heads of both queues name the same slice and bank, which
+happens in one cycle out of 8 for uniform addresses and would cap each stream
+at 93.75%.
+
+Four credits cover a credit loop of up to 8 cycles at the bank's rate of one
+operation every other cycle.
+
+5.2 Crossbar
+~~~~~~~~~~~~
+
+One broadcast snoop bus and one broadcast update bus run from the top's
+registers in the west strip to all four slices, each with one valid per
+slice. The update bus also carries ``upd_older``. One broadcast completion bus
+runs from the tracker to the slices, with its valid decoded per slice from
+``cmp_slice``.
+
+5.3 Merged forward bus
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker takes one message per cycle, so the four forward buses are merged
+in the spine into one bus. Each slice raises ``fwd_req``, and the tracker
+answers with a registered one-hot ``fwd_grant``. The top ANDs each slice's
+``fwd_*`` fields with its grant and ORs the four results, so the merge is
+combinational in the spine and the message is valid at the tracker in the
+cycle of the grant. The OR is built progressively along the spine, which
+keeps one 83-bit bus on each cut.
+
+5.4 Response merge
+~~~~~~~~~~~~~~~~~~
+
+Responses are merged in two round-robin stages within one cycle. The east
+stage merges the miss responses of ``u_slice1`` and ``u_slice3`` with the
+tracker's answers at the east end of the spine. The west stage merges that
+stream with the responses of ``u_slice0`` and ``u_slice2`` in the west strip
+and loads the ``fab_snp_rsp`` output register. The output register has a skid
+entry, so ``fab_snp_rsp_ready`` never reaches a partition combinationally and
+``rsp_ready`` to each slice is derived from registered state only.
+
+5.5 AHB-Lite block
+~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite block in the southeast corner holds CTRL (with FORWARD_ALL, which
+makes every snoop a hit for debug), STATUS and the event counters. Its map is
+given in section 7 of the interface specification.
+
+6 Memories
+----------
+
+All macros are the kit's fake SRAM models. They have one Liberty view at
+typical conditions only, so every timing figure that involves them is an
+estimate. The table below lists them.
+
+===================  =====  ============  ================  =======  ==========
+Macro                Count  Organization  Size (um)         Power    Where
+===================  =====  ============  ================  =======  ==========
+fakeram_256x128      16     256 x 128     16.72 x 84        3 mW     4 per slice
+fakeregfile_128x64   2      128 x 64      8.36 x 33.6       2 mW     tracker
+===================  =====  ============  ================  =======  ==========
+
+Every signal pin of these macros is on the M4 layer of their west edge, and
+the clock pin is at the north end of that edge. The macros' read data appear
+218 ps after the clock, and their inputs have 50 ps setup and 50 ps hold
+(kit figures at typical conditions). The power figures are the
+specification's values for the IR-drop analysis.
+
+7 Clocking
+----------
+
+7.1 Clock and corners
+~~~~~~~~~~~~~~~~~~~~~
+
+One clock, ``clk``, serves the fabric, link and AHB ports. There are no
+asynchronous clocks. The table below gives the constraints.
+
+===================  ================================================================
+Item                 Value
+===================  ================================================================
+clock                ``clk``, 1041.6 ps in mode ``func``, 10 ns in mode ``shift``
+uncertainty func     setup 31.3 ps (3% of the period), hold 8 ps
+uncertainty shift    setup 300 ps, hold 8 ps
+setup corner         SS, 0.63 V, 100 C
+hold corners         SS and FF
+power corner         TT
+derate               5% OCV on cells and nets, 10% on the SRAM macros
+===================  ================================================================
+
+The SRAM macros have only typical views, so they carry the larger derate at
+every corner.
+
+7.2 SRAM clock pins
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins are clocked about 60 ps ahead of the slice's flops. With a
+balanced clock, every macro input would need its data held 58 ps past the edge
+(50 ps hold and 8 ps uncertainty), which an ASAP7 flop at the FF corner does
+not give without a hold buffer on each of about 270 inputs per macro. With
+the macro clock 60 ps early, the hold requirement ends before the launching
+flop's own edge and is met by any clock-to-output delay. The early clock also
+adds 60 ps to the read path from the macro to the D register. It takes 60 ps
+from the paths into the macros, which start at registers (row address, write
+data and enables) and have little logic.
+
+7.3 Slice timing budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The compare stage is the longest path. The table below compares it with the
+period (estimate, from the kit's SS Liberty before placement).
+
+======================================================  ============
+Item                                                    ps
+======================================================  ============
+period                                                  1041.6
+setup uncertainty                                       31.3
+bypass, 8-way compare and 48-entry match in RVT         about 1,250
+the same in LVT                                         about 890
+wire to a buffer far from the bank's compare logic      about 70 each way
+======================================================  ============
+
+The path fits only on an LVT base and only when the eviction buffer is placed
+at mid-height between the two banks' compare logic (section 11.4). SLVT is
+kept for the last paths, within the cap of 35% of the cells per level.
+
+The read path has more room. The macro's 218 ps output delay becomes 240 ps
+with the 10% derate, and with the 60 ps early macro clock about 800 ps remain
+for the wire to the D register (estimate).
+
+8 Reset
+-------
+
+8.1 Reset path
+~~~~~~~~~~~~~~
+
+``rst_n`` is asynchronous at the pin. It is synchronized in the top by a
+two-flop synchronizer behind the ``cxp_reset_sync`` wrapper and then sent to
+each partition through two pipeline registers as a synchronous reset (``rst``,
+active high). In test mode the pin drives the reset directly, so that the
+tester controls it. No flop has an asynchronous reset, since no ASAP7 scan
+flop has one. The clock-gate wrapper ORs the partition's reset into the
+enable, so registers behind a closed gate are reset as well.
+
+8.2 Minimum length
+~~~~~~~~~~~~~~~~~~
+
+The minimum length of the reset at ``rst_n`` is 4 cycles of ``clk``. A low
+pulse of four periods contains at least three rising edges that sample it
+with full setup and hold margin, so the synchronizer asserts its output for at
+least three consecutive cycles even when the samples at both ends resolve the
+wrong way. The pipeline registers delay the reset by two cycles and do not
+shorten it. Every register needs one cycle of reset, including a
+register behind a clock gate, because the gate latches the ORed enable in the
+low phase before the edge that applies the reset. No part of the design needs
+more than one cycle of reset. The walk of the shadow tags (section 3.6) and
+the tracker's initialization start when the reset falls, and they are not
+part of the reset length.
+
+8.3 Reset in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset discards every queued request, every snoop accepted and not yet
+answered, the shadow tags, the eviction buffers, the tracker's entries and
+every credit count. The fabric ready outputs are low from the first cycle in
+which the reset reaches the top's queues until the walk has ended and the
+link is active. ``lnk_proxy_up`` falls while the reset is applied, which tells
+the link layer and the chiplet to drop their credits, their queued messages
+and the chiplet's cached lines. What the fabric, the link layer and the
+chiplet see and must do is given in sections 4.3, 6 and 8 of the interface
+specification.
+
+9 Modes and test
+----------------
+
+The design has two modes. In ``func`` the clock runs at 960 MHz and
+``scan_en`` and ``test_mode`` are 0. In ``shift`` the clock runs at 100 MHz,
+and case analysis holds ``scan_en`` and ``test_mode`` at 1.
+
+Full scan is used. Every flop is a scan flop, and each level has its own
+chains of at most about 1,000 flops, brought to its own ``scan_in`` and
+``scan_out`` ports. The table below gives the chains.
+
+==============  ======  ===================  =======================
+Level           Chains  Top ports            Flops at 1,000 a chain
+==============  ======  ===================  =======================
+cxp_slice (s)   8       ``scan_*[8s+7:8s]``  up to 8,000
+cxp_tracker     4       ``scan_*[35:32]``    up to 4,000
+cxp_top         4       ``scan_*[39:36]``    up to 4,000
+==============  ======  ===================  =======================
+
+Clock gates are ICG cells behind a wrapper. Their test enable is tied to
+``scan_en``, and the reset is ORed into their functional enable.
+
+10 Latency and throughput
+-------------------------
+
+10.1 Miss latency
+~~~~~~~~~~~~~~~~~
+
+Latency is counted from the clock edge at which the snoop request is
+transferred to the edge at which its response is transferred, with
+``fab_snp_rsp_ready`` high and nothing contending. The table below gives the
+path of a miss, one cycle per row.
+
+=====  ================  ==========================================================
+Cycle  Where             Register loaded at the end of the cycle
+=====  ================  ==========================================================
+1      top               snoop queue to the broadcast bus register
+2      spine to slice    slice bank queue
+3      slice             R (one cycle later when the bank's slot is odd)
+4      slice             D, read data
+5      slice             C, miss response into the response FIFO
+6      spine to top      both merge stages, ``fab_snp_rsp`` output register
+7      top               response transferred at the end of the cycle
+=====  ================  ==========================================================
+
+A miss takes 7 cycles, or 8 when it waits for the bank's slot, against the
+required 10. The margin of two cycles allows at most two pipeline registers to
+be added on the round trip between the west edge and the slices, so the
+crossbar wires must cross the die in one cycle.
+
+10.2 Throughput
+~~~~~~~~~~~~~~~
+
+The design must sustain one snoop and one fill notice per cycle over the four
+slices, which is two set operations per cycle. The table below compares each
+resource with that load for uniformly spread addresses.
+
+==============================  ==================  ===============  ===========
+Resource                        Capacity per cycle  Load per cycle   Load share
+==============================  ==================  ===============  ===========
+set bank (8)                    0.5 operations      0.25             50%
+slice issue (4)                 1 operation         0.5              50%
+tracker, new messages           1 message           about 0.1        about 10%
+link transmit                   1 message           about 0.1        about 10%
+fabric response port            1 response          1                100%
+==============================  ==================  ===============  ===========
+
+The banks and slices run at half load, so the bank queues absorb short bursts
+on one bank. The tracker and link load is the share of snoops that hit (about
+one in ten in the workload) plus the back-invalidates. The response port runs
+at full load, so the west merge stage must take one response in every cycle
+in which one is waiting, and any cycle with ``fab_snp_rsp_ready`` low is lost.
+
+11 Floorplan
+------------
+
+11.1 Die and regions
+~~~~~~~~~~~~~~~~~~~~
+
+The die is a rectangle of about 272 x 360 um, with a 40 x 40 um keep-out in
+the northeast corner for the link PHY's PLL. Data flows from the fabric ports
+on the west edge, through the slices, to the tracker and the link ports on the
+east edge. The regions from west to east are listed in the table below
+(estimate, corrected after the first synthesis).
+
+===============  ===============  ===============================================
+Region           Size (um)        Contents
+===============  ===============  ===============================================
+west strip       16 x 360         fabric port registers, queues, order, crossbar
+                                  drivers, west merge stage, reset synchronizer
+slice column 1   99.4 x 172.8, 2  ``u_slice0`` north, ``u_slice2`` south
+channel          6 wide           power and clock, few signals
+slice column 2   99.4 x 172.8, 2  ``u_slice1`` north, ``u_slice3`` south
+channel          10.8 wide        clock trunk, slice to tracker wires
+east column      40.5 wide        ``u_tracker`` (40.5 x 170) below the keep-out,
+                                  AHB block and port buffers in the southeast
+===============  ===============  ===============================================
+
+The widths add up to 272.1 um. The two slice rows are separated by the spine,
+a horizontal channel 11.9 um wide, and take 2 x 172.8 + 11.9 = 357.5 um of the
+height. The tracker spans the height of the spine, so its west edge faces the
+spine's east end. Every channel between partitions is at most 12 um wide.
+
+11.2 Partitions and pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition has its signal pins on the edge that faces the spine. The
+slice master has its pins on its south edge. The north slices are placed R0
+and the south slices MX, so that one master serves all four. The tracker's
+link pins are the exception, because the tracker blocks M2 to M6 and the top's
+M7 runs only vertically. They are placed on its east edge beside the
+``lnk_*`` ports of the die, and the other tracker pins on its west edge. The
+keep-out leaves the east edge from the south corner to 320 um for the 262
+link ports.
+
+The top's horizontal wires run in the spine on M2, M4 and M6, and its
+vertical wires run over the partitions on M7. The scan ports on the south
+edge are placed below the partition that they serve, so scan wires cross the
+spine vertically and take no spine tracks.
+
+11.3 Core areas
+~~~~~~~~~~~~~~~
+
+Utilization is the area of standard cells and macros over the core area of a
+partition, measured on the routed database. The target is 54% in the slice
+and 52% in the tracker. The table below derives each core area from its
+cells (estimate, at about 0.15 um2 per placed cell for the expected mix of
+flops and logic).
+
+===========================  ===============  ================
+Item                         cxp_slice        cxp_tracker
+===========================  ===============  ================
+macros                       4 x 1404.5 um2   2 x 280.9 um2
+macro area                   5,618 um2        562 um2
+cells (estimate)             24,000           20,000
+cell area (estimate)         3,600 um2        3,000 um2
+utilization target           54%              52%
+core area needed             17,070 um2       6,850 um2
+outline                      99.4 x 172.8     40.5 x 170
+outline area                 17,176 um2       6,885 um2
+cell area allowed at target  3,657 um2        3,018 um2
+===========================  ===============  ================
+
+The macro areas are the LEF footprints. The macros take 33% of the slice's
+core, so the slice's utilization moves by about 0.6 points for every 100 um2
+of cells. The top's own 10,000 cells (about 1,500 um2, estimate) are placed in
+the west strip, the spine and the southeast corner.
+
+11.4 Macros in the slice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a slice the four macros stand on the west and east edges, two on each
+side, with their pins facing the logic between them. The west macros are
+placed MY and the east macros R0, because the pins are on the macro's west
+edge. In the master, bank 0 uses the two north macros and bank 1 the two south
+macros. Ways 0 to 3 are in the west macro of a bank and ways 4 to 7 in the
+east macro. Two macros take 168 um of the 172.8 um height, which leaves a gap
+of 4.8 um at mid-height, and the logic between the macro columns is about
+66 um wide.
+
+The compare logic of each bank lies in its own half, and the eviction buffer
+lies at mid-height between them, since both banks search it in C. The bank
+queues and the output FIFOs lie at the pin edge.
+
+11.5 Spine wires
+~~~~~~~~~~~~~~~~
+
+The spine's tracks limit the top's buses. The table below derives the usable
+horizontal tracks of the 11.9 um spine.
+
+=====  ==========  ======  =============  =======
+Layer  Pitch (um)  Tracks  Rails          Usable
+=====  ==========  ======  =============  =======
+M2     0.036       330     45             214
+M4     0.048       247     0              185
+M6     0.064       185     0              139
+total              762     45             538
+=====  ==========  ======  =============  =======
+
+The rails are the M2 rails of the spine's repeater rows (0.27 um rows), and
+the usable count takes the kit's global routing adjustment of 25%. About 540
+tracks are therefore available.
+
+The wires are counted at three cuts across the spine: the west cut at the
+east edge of the west strip, the middle cut in the 6 um channel and the east
+cut at the east edge of slice column 2. The counts follow from the partition
+port widths with the buses merged as in section 5. The table below gives them.
+
+====================================  ====  ======  ====  =====================================
+Bus                                   West  Middle  East  Wires
+====================================  ====  ======  ====  =====================================
+snoop broadcast                       79    77      0     38 addr, inv, 24 txn, 12 src, a valid
+                                                          for each slice beyond the cut
+update broadcast                      45    43      0     38 addr, 2 kind, upd_older, valids
+merged forward bus                    0     83      83    kind, 38 addr, inv, 24 txn, 12 src,
+                                                          eb_valid, 6 eb_index
+response streams                      117   41      40    east stream of 40 with its ready,
+                                                          2 x 38 for u_slice0 and u_slice2
+                                                          (west), tracker answers (east)
+completions, credits, requests,       8     16      18    completion valid per slice and
+grants                                                    6 index, 2 credits, fwd_req and
+                                                          fwd_grant per slice
+control and status                    16    19      21    ready, init_done, link_active,
+                                                          fwd_all, event pulses, resets,
+                                                          scan_en
+total                                 265   279     162
+share of 538 tracks                   49%   52%     30%
+====================================  ====  ======  ====  =====================================
+
+The middle cut is the worst, at 279 wires against 538 tracks. Without the
+merge of the forward buses and of the east responses, the middle cut would
+carry about 580 wires, which does not fit.
+
+12 Power grid
+-------------
+
+Each partition has M1 rails (with the kit's M2 rails over them), M5 vertical
+straps that cross the macros' M4 supply pins, and M6 horizontal straps, which
+are its supply pins. The top has M7 vertical straps over the whole die, which
+join the partitions' M6 pins, and the same M1, M2, M5 and M6 grid in its own
+regions.
+
+The static IR-drop limit is 3% of the supply on each rail. The drops of the
+top and of a partition add, so the limit is split evenly as in the table
+below.
+
+==============  ==========  ==============================================
+Level           IR budget   Load
+==============  ==========  ==============================================
+cxp_slice       1.5%        4 x 3 mW of macros and the cells
+cxp_tracker     1.5%        2 x 2 mW of macros and the cells
+cxp_top         1.5%        its own cells and every partition's current
+==============  ==========  ==============================================
+
+The macros count 52 mW in all. The cells' power is taken from the activity of
+the sustained workload at the TT corner.
+
+13 Clock tree
+-------------
+
+The clock pin is on the north edge next to the keep-out, above the 10.8 um
+channel. The top's trunk runs south in that channel to the spine and then
+along the spine as a balanced trunk, with taps at each partition's clock pin
+and at the top's own regions. Each partition's tree is built to a common
+insertion delay, so that registers at the partition ports see little skew
+across levels. The SRAM clock pins are tapped about 60 ps earlier than the
+slice's flops (section 7.2).
+
+14 Sign-off levels and the 1.0 GHz revision
+-------------------------------------------
+
+Each level has a sign-off configuration that includes its locked limits. The
+table below gives the levels.
+
+=============  ===============  ===================  ===========================
+Level          Top layer        IR budget            Macros
+=============  ===============  ===================  ===========================
+cxp_slice      M6               1.5%                 fakeram_256x128, 3 mW each
+cxp_tracker    M6               1.5%                 fakeregfile_128x64, 2 mW each
+cxp_top        M7               1.5%                 the hardened partitions
+=============  ===============  ===================  ===========================
+
+The 1.0 GHz revision is delivered from the frozen 960 MHz databases by timing
+ECO rounds. Function, floorplan, macros, pins and the clock tree stay as they
+are. Sizing, Vt swaps, buffering and cell moves may touch at most 4% of each
+level's instances, which is about 960 instances of a slice, 800 of the tracker
+and 400 of the top's own cells. The four slices keep one master, so a slice
+ECO must close the worst of the four placements. SLVT stays at most 35% of the
+cells of each level.
+
+The period falls by 41.6 ps to 1000 ps. The locked setup uncertainty of
+31.3 ps still binds, which is 1.3 ps more than 3% of the new period. The port
+budgets are percentages and follow the period. Every path with less than
+41.6 ps of setup slack at 960 MHz must be repaired in the ECO rounds, so the
+960 MHz closure should keep SLVT well under the cap and avoid paths that
+need restructuring.
