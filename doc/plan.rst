@@ -82,9 +82,10 @@ the work of each stage.
 Stage  Name     Work
 =====  =======  ===============================================================
 R      read     row address and chip enable to both macros of the bank
-D      data     macros drive the read data, registered at the end of the cycle
-C      compare  write-back bypass, 8-way tag compare, eviction-buffer match,
-                hit, victim and new set contents
+D      data     macros drive the read data, write-back bypass, set registered
+                at the end of the cycle
+C      compare  8-way tag compare, eviction-buffer match, hit, victim and
+                new set contents
 W      write    new set contents written to both macros of the bank
 =====  =======  ===============================================================
 
@@ -104,19 +105,21 @@ Cycle  Bank 0 macros  Bank 1 macros  D        C
 5      W (A2)         R
 =====  =============  =============  =======  =========================
 
-A2 reads its row in cycle 2, before A writes it in cycle 3. The bypass
-register of each bank holds the set index and new contents of the last
-operation that passed C on that bank. When A2 in C names the same set, it
-uses the bypass contents instead of the read data. Only the previous
-operation on the bank can be pending in this way, because the one before it
-wrote its set before the current read.
+A2 reads its row in cycle 2, before A writes it in cycle 3. The set register
+holds the bank, row and new contents of the last operation that changed a set
+in C, and it also serves as the write buffer for W. When A2 in D names the
+same bank and row, the set register is taken instead of the read data, so A2
+enters C with the set as A left it. The merge is made in D on registered
+state, which keeps it off the compare path. Only the previous operation on the
+bank can be pending in this way, because the one before it wrote its set
+before the current read.
 
 The eviction-buffer match runs in C against every entry written up to the end
 of the previous cycle. An entry made by A in cycle 2 is therefore seen by B in
 cycle 3, and consecutive operations on one line see each other through the
-buffer as well as through the bypass. The bypass, the compare and the match
-all sit in the one cycle after the registered read data, which is the
-critical path of the slice (section 7.3).
+buffer as well as through the bypass. The compare and the match sit in the
+one cycle after the registered set, which is the critical path of the slice
+(section 7.3).
 
 3.3 Eviction buffer
 ~~~~~~~~~~~~~~~~~~~
@@ -149,21 +152,27 @@ response FIFO slot          every snoop                 at least 4
 forward FIFO slot           every snoop, every fill     at least 4
 ==========================  ==========================  =====================
 
-At most three operations are in R, D and C, so at most three reservations
-are outstanding when the next operation asks for its own. A FIFO of four
-entries is therefore never full when an operation that reserved it reaches C.
-Both FIFOs pass straight through when empty, so they add no cycle to the miss
-path.
+Each resource is kept as one credit count, which starts at the resource's
+size, is taken at issue, and is given back in C when the reservation is not
+used, when a FIFO entry leaves, or when a completion frees a buffer entry. An
+operation that has issued therefore always finds its slot in C.
 
-The same count gives the usable depth of the eviction buffer. Issue of a fill
-or an invalidating snoop is possible while the number of entries held by
-messages on the link is at most ``EB_ENTRIES - 4``, which is 28 for 32
-entries. If a slice makes ``v`` entries per cycle and each entry is held for a
-round trip of ``T`` cycles through the tracker, the link and the completion,
-issue never waits on the buffer while ``v * T`` is at most 28. With one fill
-per cycle spread over four slices and every fill making a victim
-(``v = 0.25``), this holds for round trips up to 112 cycles. In the sustained
-workload, fills are balanced by evictions and victims are rare.
+A response slot is taken at issue, filled at the end of C, read out in the
+next cycle at the earliest, and counted again one cycle later. This loop takes
+four cycles, so four slots let a slice issue a snoop in every cycle. Both
+FIFOs write their entry at the end of C and show it at their output in the
+next cycle, so they add no cycle to the miss path.
+
+The operations in R, D and C hold at most three buffer reservations, which is
+the reserve that the buffer size must allow for. Issue of a fill or an
+invalidating snoop never waits on the buffer while messages on the link hold
+at most ``EB_ENTRIES - 3`` entries, which is 29 for 32 entries. If a slice
+makes ``v`` entries per cycle and each entry is held for a round trip of ``T``
+cycles through the tracker, the link and the completion, issue never waits
+while ``v * T`` is at most 29. With one fill per cycle spread over four slices
+and every fill making a victim (``v = 0.25``), this holds for round trips up
+to 116 cycles. In the sustained workload, fills are balanced by evictions and
+victims are rare.
 
 3.5 Outputs
 ~~~~~~~~~~~
@@ -331,18 +340,20 @@ data and enables) and have little logic.
 The compare stage is the longest path. The table below compares it with the
 period (estimate, from the kit's SS Liberty before placement).
 
-======================================================  ============
+======================================================  =================
 Item                                                    ps
-======================================================  ============
+======================================================  =================
 period                                                  1041.6
 setup uncertainty                                       31.3
 bypass, 8-way compare and 48-entry match in RVT         about 1,250
 the same in LVT                                         about 890
 wire to a buffer far from the bank's compare logic      about 70 each way
-======================================================  ============
+======================================================  =================
 
-The path fits only on an LVT base and only when the eviction buffer is placed
-at mid-height between the two banks' compare logic (section 11.4). SLVT is
+The estimate includes the bypass, which the RTL has moved into D, so the
+compare stage has that much more room. The path still fits only on an LVT
+base and only when the eviction buffer is placed at mid-height between the
+two banks' compare logic (section 11.4). SLVT is
 kept for the last paths, within the cap of 35% of the cells per level.
 
 The read path has more room. The macro's 218 ps output delay becomes 240 ps
