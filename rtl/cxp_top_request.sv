@@ -59,74 +59,50 @@ module cxp_top_request (
   // Queue state
   // -------------------------------------------------------------------------
 
+  // Entries leave out of order, so each queue keeps age relations instead of
+  // pointers. For entry i, bit j of a row names entry j of the queue given:
+  //   *_older   j was accepted before i (same queue)
+  //   *_waits   j is older and on the same bank, so i must not pass it
+  // Bits are set when i is written and cleared when j leaves.
+
   logic [SNOOP_WIDTH-1:0] snoop_entry [DEPTH];
   logic [DEPTH-1:0]       snoop_valid;
-  logic [1:0]             snoop_head;
-  logic [1:0]             snoop_tail;
   logic [2:0]             snoop_count;
+  logic [DEPTH-1:0]       snoop_older [DEPTH];
+  logic [DEPTH-1:0]       snoop_waits_snoop [DEPTH];
+  logic [DEPTH-1:0]       snoop_waits_fill [DEPTH];
 
   logic [FILL_WIDTH-1:0]  fill_entry [DEPTH];
   logic [DEPTH-1:0]       fill_valid;
-  logic [1:0]             fill_head;
-  logic [1:0]             fill_tail;
   logic [2:0]             fill_count;
-
-  // snoop_waits[i][j]: snoop entry i is younger than fill entry j on the same
-  // bank. fill_waits[j][i] is the same relation seen from the fill queue.
-  logic [DEPTH-1:0]       snoop_waits [DEPTH];
-  logic [DEPTH-1:0]       fill_waits [DEPTH];
+  logic [DEPTH-1:0]       fill_older [DEPTH];
+  logic [DEPTH-1:0]       fill_waits_fill [DEPTH];
+  logic [DEPTH-1:0]       fill_waits_snoop [DEPTH];
 
   logic [DEPTH-1:0]       snoop_push_slot;
-  logic [DEPTH-1:0]       snoop_pop_slot;
   logic [DEPTH-1:0]       fill_push_slot;
-  logic [DEPTH-1:0]       fill_pop_slot;
-  logic [DEPTH-1:0]       snoop_head_slot;
-  logic [DEPTH-1:0]       fill_head_slot;
+  logic [DEPTH-1:0]       snoop_pick;
+  logic [DEPTH-1:0]       fill_pick;
 
-  logic                   snoop_issue;
-  logic                   fill_issue;
-
+  // Lowest free slot
   always_comb begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      snoop_head_slot[slot] = (snoop_head == 2'(slot));
-      fill_head_slot[slot]  = (fill_head == 2'(slot));
-      snoop_push_slot[slot] = snoop_push & (snoop_tail == 2'(slot));
-      fill_push_slot[slot]  = fill_push & (fill_tail == 2'(slot));
+    snoop_push_slot = '0;
+    fill_push_slot  = '0;
+    for (int slot = DEPTH - 1; slot >= 0; slot--) begin
+      if (~snoop_valid[slot])
+        snoop_push_slot = DEPTH'(snoop_push) << slot;
+      if (~fill_valid[slot])
+        fill_push_slot = DEPTH'(fill_push) << slot;
     end
   end
-
-  assign snoop_pop_slot = snoop_issue ? snoop_head_slot : '0;
-  assign fill_pop_slot  = fill_issue ? fill_head_slot : '0;
 
   // -------------------------------------------------------------------------
   // Issue decision
   // -------------------------------------------------------------------------
 
-  logic [SNOOP_WIDTH-1:0] snoop_head_entry;
-  logic [FILL_WIDTH-1:0]  fill_head_entry;
-  logic [2:0]             snoop_bank;
-  logic [2:0]             fill_bank;
-  logic                   snoop_head_valid;
-  logic                   fill_head_valid;
-  logic                   snoop_behind_other;
-  logic                   snoop_behind_head;
-  logic                   fill_behind_other;
-  logic                   fill_behind_head;
-  logic                   snoop_alone;
-  logic                   fill_alone;
-
-  logic [2:0]             credit [BANKS];
-  logic [BANKS-1:0]       credit_one;
-  logic [BANKS-1:0]       credit_two;
-
-  assign snoop_head_entry = snoop_entry[snoop_head];
-  assign fill_head_entry  = fill_entry[fill_head];
-  assign snoop_head_valid = snoop_valid[snoop_head];
-  assign fill_head_valid  = fill_valid[fill_head];
-
-  // Bank index {slice, set bank} = {LA[1:0], LA[2]}
-  assign snoop_bank = {snoop_head_entry[1:0], snoop_head_entry[2]};
-  assign fill_bank  = {fill_head_entry[1:0], fill_head_entry[2]};
+  logic [2:0]       credit [BANKS];
+  logic [BANKS-1:0] credit_one;
+  logic [BANKS-1:0] credit_two;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -135,55 +111,114 @@ module cxp_top_request (
     end
   end
 
-  assign snoop_behind_other = |(snoop_waits[snoop_head] & ~fill_head_slot);
-  assign snoop_behind_head  = |(snoop_waits[snoop_head] & fill_head_slot);
-  assign fill_behind_other  = |(fill_waits[fill_head] & ~snoop_head_slot);
-  assign fill_behind_head   = |(fill_waits[fill_head] & snoop_head_slot);
+  // Bank index {slice, set bank} = {LA[1:0], LA[2]}
+  function automatic logic [2:0] bank_of(input logic [2:0] address);
+    return {address[1:0], address[2]};
+  endfunction
 
-  assign snoop_alone = snoop_head_valid & ~snoop_behind_other & credit_one[snoop_bank];
-  assign fill_alone  = fill_head_valid & ~fill_behind_other & credit_one[fill_bank];
+  function automatic logic [DEPTH-1:0] oldest(input logic [DEPTH-1:0] candidate, input logic [DEPTH-1:0] older [DEPTH]);
+    logic [DEPTH-1:0] result;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      result[slot] = candidate[slot] & ~|(older[slot] & candidate);
+    end
+    return result;
+  endfunction
 
-  // A head that waits only for the other head goes with it in the same cycle
-  // when its bank has two credits, and upd_older tells the slice the order.
-  assign snoop_issue = snoop_behind_head ? (fill_alone & snoop_head_valid & ~snoop_behind_other & credit_two[snoop_bank])
-                                         : snoop_alone;
-  assign fill_issue  = fill_behind_head ? (snoop_alone & fill_head_valid & ~fill_behind_other & credit_two[fill_bank])
-                                        : fill_alone;
+  logic [DEPTH-1:0] snoop_free;
+  logic [DEPTH-1:0] snoop_alone;
+  logic [DEPTH-1:0] snoop_paired;
+  logic [DEPTH-1:0] snoop_pick_alone;
+  logic [DEPTH-1:0] fill_free;
+  logic [DEPTH-1:0] fill_alone;
+  logic [DEPTH-1:0] fill_paired;
+  logic [DEPTH-1:0] fill_pick_alone;
+
+  // An entry goes alone when nothing older on its bank is left in either
+  // queue. It goes paired, behind the other queue's pick on the same bank in
+  // the same cycle, when that pick is all it waits for and the bank has two
+  // credits. Picks that go alone are on different banks, and at most one
+  // queue pairs in a cycle.
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      snoop_free[slot]  = snoop_valid[slot] & ~|snoop_waits_snoop[slot];
+      fill_free[slot]   = fill_valid[slot] & ~|fill_waits_fill[slot];
+      snoop_alone[slot] = snoop_free[slot] & ~|snoop_waits_fill[slot] & credit_one[bank_of(snoop_entry[slot][2:0])];
+      fill_alone[slot]  = fill_free[slot] & ~|fill_waits_snoop[slot] & credit_one[bank_of(fill_entry[slot][2:0])];
+    end
+  end
+
+  assign snoop_pick_alone = oldest(snoop_alone, snoop_older);
+  assign fill_pick_alone  = oldest(fill_alone, fill_older);
+
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      snoop_paired[slot] = snoop_free[slot] & |snoop_waits_fill[slot] & ~|(snoop_waits_fill[slot] & ~fill_pick_alone)
+                         & credit_two[bank_of(snoop_entry[slot][2:0])];
+      fill_paired[slot]  = fill_free[slot] & |fill_waits_snoop[slot] & ~|(fill_waits_snoop[slot] & ~snoop_pick_alone)
+                         & credit_two[bank_of(fill_entry[slot][2:0])];
+    end
+  end
+
+  logic snoop_issue;
+  logic fill_issue;
+  logic snoop_after_fill;
+
+  assign snoop_pick       = |snoop_pick_alone ? snoop_pick_alone : oldest(snoop_paired, snoop_older);
+  assign fill_pick        = |fill_pick_alone ? fill_pick_alone : oldest(fill_paired, fill_older);
+  assign snoop_issue      = |snoop_pick;
+  assign fill_issue       = |fill_pick;
+  assign snoop_after_fill = ~|snoop_pick_alone;
+
+  // Picked entries
+  logic [SNOOP_WIDTH-1:0] snoop_issue_entry;
+  logic [FILL_WIDTH-1:0]  fill_issue_entry;
+
+  always_comb begin
+    snoop_issue_entry = '0;
+    fill_issue_entry  = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      snoop_issue_entry = snoop_issue_entry | (snoop_entry[slot] & {SNOOP_WIDTH{snoop_pick[slot]}});
+      fill_issue_entry  = fill_issue_entry | (fill_entry[slot] & {FILL_WIDTH{fill_pick[slot]}});
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Snoop queue
   // -------------------------------------------------------------------------
 
   logic [2:0]       snoop_count_next;
-  logic [DEPTH-1:0] snoop_new_waits;
+  logic [DEPTH-1:0] snoop_new_older;
+  logic [DEPTH-1:0] snoop_new_waits_snoop;
+  logic [DEPTH-1:0] snoop_new_waits_fill;
   logic [DEPTH-1:0] snoop_entry_clock;
 
   assign snoop_count_next = snoop_count + {2'd0, snoop_push} - {2'd0, snoop_issue};
 
+  // A fill accepted in the same cycle counts as older
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      snoop_new_waits[slot] = (fill_valid[slot] & ~fill_pop_slot[slot] & (fill_entry[slot][2:0] == snoop_in[2:0]))
-                            | (fill_push_slot[slot] & (fill_in[2:0] == snoop_in[2:0]));
+      snoop_new_older[slot]       = snoop_valid[slot] & ~snoop_pick[slot];
+      snoop_new_waits_snoop[slot] = snoop_new_older[slot] & (bank_of(snoop_entry[slot][2:0]) == bank_of(snoop_in[2:0]));
+      snoop_new_waits_fill[slot]  = (fill_valid[slot] & ~fill_pick[slot] & (bank_of(fill_entry[slot][2:0]) == bank_of(snoop_in[2:0])))
+                                  | (fill_push_slot[slot] & (bank_of(fill_in[2:0]) == bank_of(snoop_in[2:0])));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       snoop_valid       <= '0;
-      snoop_head        <= 2'd0;
-      snoop_tail        <= 2'd0;
       snoop_count       <= 3'd0;
       fab_snp_req_ready <= 1'b0;
     end else begin
-      snoop_valid       <= (snoop_valid & ~snoop_pop_slot) | snoop_push_slot;
-      snoop_head        <= snoop_head + {1'b0, snoop_issue};
-      snoop_tail        <= snoop_tail + {1'b0, snoop_push};
+      snoop_valid       <= (snoop_valid & ~snoop_pick) | snoop_push_slot;
       snoop_count       <= snoop_count_next;
       fab_snp_req_ready <= accept_enable & (snoop_count_next != 3'(DEPTH));
     end
   end
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_snoop_slot
+    logic [SNOOP_WIDTH-1:0] stored;
+
     cxp_clock_gate u_gate (
       .clk       (clk),
       .enable    (snoop_push_slot[slot]),
@@ -192,8 +227,6 @@ module cxp_top_request (
       .gated_clk (snoop_entry_clock[slot])
     );
 
-    logic [SNOOP_WIDTH-1:0] stored;
-
     always_ff @(posedge snoop_entry_clock[slot]) begin
       stored <= snoop_in;
     end
@@ -201,12 +234,19 @@ module cxp_top_request (
     assign snoop_entry[slot] = stored;
 
     always_ff @(posedge clk) begin
-      if (reset)
-        snoop_waits[slot] <= '0;
-      else if (snoop_push_slot[slot])
-        snoop_waits[slot] <= snoop_new_waits;
-      else
-        snoop_waits[slot] <= snoop_waits[slot] & ~fill_pop_slot;
+      if (reset) begin
+        snoop_older[slot]       <= '0;
+        snoop_waits_snoop[slot] <= '0;
+        snoop_waits_fill[slot]  <= '0;
+      end else if (snoop_push_slot[slot]) begin
+        snoop_older[slot]       <= snoop_new_older;
+        snoop_waits_snoop[slot] <= snoop_new_waits_snoop;
+        snoop_waits_fill[slot]  <= snoop_new_waits_fill;
+      end else begin
+        snoop_older[slot]       <= snoop_older[slot] & ~snoop_pick;
+        snoop_waits_snoop[slot] <= snoop_waits_snoop[slot] & ~snoop_pick;
+        snoop_waits_fill[slot]  <= snoop_waits_fill[slot] & ~fill_pick;
+      end
     end
   end
 
@@ -215,7 +255,9 @@ module cxp_top_request (
   // -------------------------------------------------------------------------
 
   logic [2:0]       fill_count_next;
-  logic [DEPTH-1:0] fill_new_waits;
+  logic [DEPTH-1:0] fill_new_older;
+  logic [DEPTH-1:0] fill_new_waits_fill;
+  logic [DEPTH-1:0] fill_new_waits_snoop;
   logic [DEPTH-1:0] fill_entry_clock;
 
   assign fill_count_next = fill_count + {2'd0, fill_push} - {2'd0, fill_issue};
@@ -223,27 +265,27 @@ module cxp_top_request (
   // A snoop accepted in the same cycle is younger, so only stored snoops count
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      fill_new_waits[slot] = snoop_valid[slot] & ~snoop_pop_slot[slot] & (snoop_entry[slot][2:0] == fill_in[2:0]);
+      fill_new_older[slot]       = fill_valid[slot] & ~fill_pick[slot];
+      fill_new_waits_fill[slot]  = fill_new_older[slot] & (bank_of(fill_entry[slot][2:0]) == bank_of(fill_in[2:0]));
+      fill_new_waits_snoop[slot] = snoop_valid[slot] & ~snoop_pick[slot] & (bank_of(snoop_entry[slot][2:0]) == bank_of(fill_in[2:0]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_valid     <= '0;
-      fill_head      <= 2'd0;
-      fill_tail      <= 2'd0;
       fill_count     <= 3'd0;
       fab_fill_ready <= 1'b0;
     end else begin
-      fill_valid     <= (fill_valid & ~fill_pop_slot) | fill_push_slot;
-      fill_head      <= fill_head + {1'b0, fill_issue};
-      fill_tail      <= fill_tail + {1'b0, fill_push};
+      fill_valid     <= (fill_valid & ~fill_pick) | fill_push_slot;
       fill_count     <= fill_count_next;
       fab_fill_ready <= accept_enable & (fill_count_next != 3'(DEPTH));
     end
   end
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_fill_slot
+    logic [FILL_WIDTH-1:0] stored;
+
     cxp_clock_gate u_gate (
       .clk       (clk),
       .enable    (fill_push_slot[slot]),
@@ -252,8 +294,6 @@ module cxp_top_request (
       .gated_clk (fill_entry_clock[slot])
     );
 
-    logic [FILL_WIDTH-1:0] stored;
-
     always_ff @(posedge fill_entry_clock[slot]) begin
       stored <= fill_in;
     end
@@ -261,12 +301,19 @@ module cxp_top_request (
     assign fill_entry[slot] = stored;
 
     always_ff @(posedge clk) begin
-      if (reset)
-        fill_waits[slot] <= '0;
-      else if (fill_push_slot[slot])
-        fill_waits[slot] <= fill_new_waits;
-      else
-        fill_waits[slot] <= fill_waits[slot] & ~snoop_pop_slot;
+      if (reset) begin
+        fill_older[slot]       <= '0;
+        fill_waits_fill[slot]  <= '0;
+        fill_waits_snoop[slot] <= '0;
+      end else if (fill_push_slot[slot]) begin
+        fill_older[slot]       <= fill_new_older;
+        fill_waits_fill[slot]  <= fill_new_waits_fill;
+        fill_waits_snoop[slot] <= fill_new_waits_snoop;
+      end else begin
+        fill_older[slot]       <= fill_older[slot] & ~fill_pick;
+        fill_waits_fill[slot]  <= fill_waits_fill[slot] & ~fill_pick;
+        fill_waits_snoop[slot] <= fill_waits_snoop[slot] & ~snoop_pick;
+      end
     end
   end
 
@@ -274,15 +321,38 @@ module cxp_top_request (
   // Bank credits
   // -------------------------------------------------------------------------
 
+  logic [BANKS-1:0] snoop_take;
+  logic [BANKS-1:0] fill_take;
+  logic [2:0]       credit_next [BANKS];
+
+  // The takes arrive late, so every outcome is formed from the count first
+  // and the takes only select among them.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      snoop_take[bank] = 1'b0;
+      fill_take[bank]  = 1'b0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        snoop_take[bank] = snoop_take[bank] | (snoop_pick[slot] & (bank_of(snoop_entry[slot][2:0]) == 3'(bank)));
+        fill_take[bank]  = fill_take[bank] | (fill_pick[slot] & (bank_of(fill_entry[slot][2:0]) == 3'(bank)));
+      end
+      case ({credit_return[bank], snoop_take[bank], fill_take[bank]})
+        3'b000:  credit_next[bank] = credit[bank];
+        3'b001:  credit_next[bank] = credit[bank] - 3'd1;
+        3'b010:  credit_next[bank] = credit[bank] - 3'd1;
+        3'b011:  credit_next[bank] = credit[bank] - 3'd2;
+        3'b100:  credit_next[bank] = credit[bank] + 3'd1;
+        3'b111:  credit_next[bank] = credit[bank] - 3'd1;
+        default: credit_next[bank] = credit[bank];
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (reset)
         credit[bank] <= 3'd4;
       else
-        credit[bank] <= credit[bank]
-                      + {2'd0, credit_return[bank]}
-                      - {2'd0, snoop_issue & (snoop_bank == 3'(bank))}
-                      - {2'd0, fill_issue & (fill_bank == 3'(bank))};
+        credit[bank] <= credit_next[bank];
     end
   end
 
@@ -302,10 +372,10 @@ module cxp_top_request (
       fill_accepted  <= 1'b0;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
-        snp_valid[slice] <= snoop_issue & (snoop_head_entry[1:0] == 2'(slice));
-        upd_valid[slice] <= fill_issue & (fill_head_entry[1:0] == 2'(slice));
+        snp_valid[slice] <= snoop_issue & (snoop_issue_entry[1:0] == 2'(slice));
+        upd_valid[slice] <= fill_issue & (fill_issue_entry[1:0] == 2'(slice));
       end
-      upd_older      <= snoop_issue & fill_issue & snoop_behind_head;
+      upd_older      <= snoop_issue & fill_issue & snoop_after_fill;
       snoop_accepted <= snoop_push;
       fill_accepted  <= fill_push;
     end
@@ -320,10 +390,10 @@ module cxp_top_request (
   );
 
   always_ff @(posedge snoop_bus_clock) begin
-    snp_addr <= snoop_head_entry[39:2];
-    snp_inv  <= snoop_head_entry[40];
-    snp_txn  <= snoop_head_entry[64:41];
-    snp_src  <= snoop_head_entry[76:65];
+    snp_addr <= snoop_issue_entry[39:2];
+    snp_inv  <= snoop_issue_entry[40];
+    snp_txn  <= snoop_issue_entry[64:41];
+    snp_src  <= snoop_issue_entry[76:65];
   end
 
   cxp_clock_gate u_update_bus_gate (
@@ -335,8 +405,8 @@ module cxp_top_request (
   );
 
   always_ff @(posedge update_bus_clock) begin
-    upd_addr <= fill_head_entry[39:2];
-    upd_kind <= fill_head_entry[41:40];
+    upd_addr <= fill_issue_entry[39:2];
+    upd_kind <= fill_issue_entry[41:40];
   end
 
 endmodule
