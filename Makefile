@@ -1,0 +1,34 @@
+# ---------------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets
+# ---------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+LEVELS      := cxp_slice cxp_tracker cxp_top
+THREADS     ?= 4
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all test ci signoff signoff-% early-% clean-build
+
+all: test
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+test: ci
+
+ci:
+	bash scripts/ci_checks.sh
+
+# ---------------------------------------------------------------------------
+# Sign-off per level
+# ---------------------------------------------------------------------------
+
+signoff-%:
+	signoff run signoff/$*.toml --out build/signoff/$*
+
+early-%:
+	signoff run signoff/$*.toml --early $(EARLY_DB_$*) --out build/signoff/$*.early
+
+include $(wildcard mk/*.mk)

@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------------------
+# cxp_slice.toml  Tag slice sign-off configuration
+# ---------------------------------------------------------------------------
+
+include = "signoff/cxp_slice.limits.toml"
+design  = "designs/cxp_slice.json"
+
+[files]
+synth = "build/flow/cxp_slice/results/asap7/cxp_slice/base/1_synth.v"
+odb   = "build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.odb"
+gds   = "build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cxp_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cxp_slice_shift.sdc"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# scan chains
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained by the flow after synthesis; the RTL ties scan_out low"

@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------------------
+# cxp_tracker.toml  Tracker sign-off configuration
+# ---------------------------------------------------------------------------
+
+include = "signoff/cxp_tracker.limits.toml"
+design  = "designs/cxp_tracker.json"
+
+[files]
+synth = "build/flow/cxp_tracker/results/asap7/cxp_tracker/base/1_synth.v"
+odb   = "build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.odb"
+gds   = "build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cxp_tracker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cxp_tracker_shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# scan chains
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained by the flow after synthesis; the RTL ties scan_out low"
