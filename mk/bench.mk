@@ -27,6 +27,7 @@ bench: bench-build
 	  $(BENCH_DIR)/cxp_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  result=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
+	  [ "$$result" = "BENCH PASS" ] || result="BENCH FAIL"; \
 	  printf '%-14s %-11s %6.2f s  %s\n' $$run "$$result" $$seconds \
 	    "$$(grep '^FIGURE' $(BENCH_DIR)/$$run.log | grep -v '^FIGURE cycles' | tr '\n' ' ')"; \
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \

@@ -217,10 +217,37 @@ def same_bank(rng):
     return build
 
 
+# ---------------------------------------------------------------------------
+# Lines one address bit apart never meet
+# ---------------------------------------------------------------------------
+
+def aliases(rng):
+    build = Builder()
+    for slice_number in range(4):
+        for bank in range(2):
+            row = rng.randrange(256)
+            tag = rng.randrange(1, 2**29)
+            base = line_of(tag, set_index(slice_number, bank, row))
+            build.fill(base, FILL_EXCLUSIVE)
+            for bit in list(range(11)) + list(range(11, 40, 3)):
+                other = base ^ (1 << bit)
+                build.snoop(other, 0)
+                build.fill(other, FILL_SHARED)
+                build.snoop(base, 0)
+                build.snoop(other, 0)
+                build.fill(other, EVICT)
+                build.snoop(other, 1)
+            build.fill(base, EVICT)
+            build.snoop(base, 0)
+    build.drain()
+    return build
+
+
 CASES = {
     "victims": victims,
     "double_free": double_free,
     "same_bank": same_bank,
+    "aliases": aliases,
 }
 
 

@@ -61,8 +61,7 @@ module cxp_tb;
   localparam int RX_CREDITS  = 16;
   localparam int INIT_CYCLES = 256;
   localparam int FREE_BOUND  = 16;    // cycles from an answer's credit to its entry being freed
-  localparam int FA_BEFORE   = 24;    // snoops accepted this close to a CTRL write may see either value
-  localparam int FA_AFTER    = 8;
+  localparam int FA_AFTER    = 8;     // snoops accepted this soon after a CTRL write may see the old value
 
   // -------------------------------------------------------------------------
   // Run control
@@ -76,6 +75,7 @@ module cxp_tb;
   int          errors;
   int          max_errors;
   bit          trace;
+  string       case_dir;
   logic [63:0] rng_state;
 
   function automatic logic [31:0] random32();
@@ -151,6 +151,9 @@ module cxp_tb;
   int           tx_to_give;
   longint       tx_grant_from;
   int           tx_grant;
+  int           tx_return_min;
+  int           tx_return_max;
+  longint       tx_returns[$];
   int           rtt_min;
   int           rtt_max;
   bit           hold_eb;
@@ -368,6 +371,7 @@ module cxp_tb;
       tx_held = 0;
       tx_to_give = tx_grant;
       tx_grant_from = cycle + 2;
+      tx_returns.delete();
       consumed.delete();
     end
 
@@ -381,6 +385,7 @@ module cxp_tb;
       rx_credits = 0;
       tx_held = 0;
       tx_to_give = 0;
+      tx_returns.delete();
     end
 
     inactive_run = active ? 0 : inactive_run + 1;
@@ -594,7 +599,8 @@ module cxp_tb;
       fail("lnk_tx_valid without a transmit credit");
     else
       tx_held--;
-    tx_to_give++;
+    tx_returns.push_back(cycle + tx_return_min +
+                         (tx_return_max > tx_return_min ? below(tx_return_max - tx_return_min + 1) : 0));
     tx_seen++;
     last_tx = cycle;
 
@@ -709,8 +715,9 @@ module cxp_tb;
         fa_value = op.wdata[0];
         fa_pending = 0;
         fa_changed = cycle;
+        // The bit is applied at the compare, which a queued snoop may not have reached
         foreach (snoops[txn])
-          if (snoops[txn].accepted > cycle - FA_BEFORE && snoops[txn].forward_all != FA_EITHER) begin
+          if (!snoops[txn].linked && snoops[txn].forward_all != FA_EITHER) begin
             snoops[txn].forward_all = FA_EITHER;
             if (!snoops[txn].linked && !candidate_listed(snoops[txn]))
               insert_candidate(snoops[txn]);
@@ -925,6 +932,10 @@ module cxp_tb;
     lnk_rx_data <= random128();
     lnk_tx_credit <= 0;
 
+    while (tx_returns.size() != 0 && tx_returns[0] <= cycle) begin
+      void'(tx_returns.pop_front());
+      tx_to_give++;
+    end
     if (active && cycle >= tx_grant_from && tx_to_give > 0 && tx_held < 250) begin
       lnk_tx_credit <= 1;
       tx_to_give--;
@@ -1107,24 +1118,25 @@ module cxp_tb;
     end
   endtask
 
+  // The walk takes 256 cycles, and the bounds below leave room for the
+  // reset pipeline and the link state registers.
   task automatic bring_up(int delay);
     int waited = 0;
     while (!lnk_proxy_up) begin
       @(negedge clk);
-      waited++;
-      if (waited > 1000) begin
-        fail("lnk_proxy_up not raised within 1000 cycles of reset");
+      if (rst_n && cycle - release_edge > INIT_CYCLES + 40) begin
+        fail($sformatf("lnk_proxy_up not raised %0d cycles after reset", cycle - release_edge));
         finish_run();
       end
     end
     wait_cycles(delay);
     lnk_link_up = 1;
-    waited = 0;
     while (!(active && rx_pulses >= RX_CREDITS && fab_snp_req_ready && fab_fill_ready)) begin
       @(negedge clk);
       waited++;
-      if (waited > 200) begin
-        fail($sformatf("link not up with 16 receive credits and ready 200 cycles after lnk_link_up (%0d credits)", rx_pulses));
+      if (waited > RX_CREDITS + 12) begin
+        fail($sformatf("link not up with 16 receive credits and ready %0d cycles after lnk_link_up (%0d credits)",
+                       waited, rx_pulses));
         finish_run();
       end
     end
@@ -1193,7 +1205,7 @@ module cxp_tb;
   endtask
 
   task automatic play(string name, int limit);
-    string path = {"tests/cases/", name, ".hex"};
+    string path = {case_dir, "/", name, ".hex"};
     for (int i = 0; i < 4096; i++)
       case_ops[i] = {124'd0, 4'(OP_END)};
     $readmemh(path, case_ops);
@@ -1271,6 +1283,25 @@ module cxp_tb;
           end
     wait_quiet(200, "latency");
     measure_latency = 0;
+
+    // A response waits on its own while ready is low
+    for (int slice_number = 0; slice_number < 4; slice_number++) begin
+      int waited = 0;
+      rsp_ready_pct = 0;
+      wait_cycles(2);
+      snoop_now(line_in(slice_number, slice_number % 2, below(256), 2000 + below(1000)), 0);
+      while (snoops.num() == 0)
+        @(negedge clk);
+      while (!fab_snp_rsp_valid && waited < 12) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!fab_snp_rsp_valid)
+        fail("snoop response not valid 12 cycles after acceptance while fab_snp_rsp_ready is low");
+      wait_cycles(3);
+      rsp_ready_pct = 100;
+      wait_quiet(200, "latency");
+    end
     check_registers();
     if (latency_count != 48)
       fail($sformatf("%0d latency samples, 48 expected", latency_count));
@@ -1327,8 +1358,24 @@ module cxp_tb;
     tx_grant = 64;
     power_up(6, 5);
     rsp_ready_pct = 100;
-    fill_to_overflow(1, 0);
-    fill_to_overflow(2, 1);
+    for (int slice_number = 0; slice_number < 4; slice_number++)
+      fill_to_overflow(slice_number, slice_number[0]);
+    check_registers();
+
+    // Victims and forwarded snoops from every slice at once
+    for (int slice_number = 0; slice_number < 4; slice_number++)
+      for (int bank = 0; bank < 2; bank++)
+        for (int tag = 1; tag <= 12; tag++)
+          gen_lines.push_back(line_in(slice_number, bank, 40 + slice_number, tag));
+    gen_snoop_pct = 100;
+    gen_fill_pct = 100;
+    gen_inv_pct = 10;
+    gen_snoops = 1;
+    gen_fills = 1;
+    wait_cycles(1500);
+    gen_snoops = 0;
+    gen_fills = 0;
+    wait_quiet(3000, "evict_full");
     check_registers();
   endtask
 
@@ -1423,12 +1470,15 @@ module cxp_tb;
     first = new(0, 12'(REG_ID), '0);
     second = new(0, 12'(REG_CTRL), '0);
 
-    // Exactly four edges sample rst_n low. Traffic stops with the reset, but
-    // the requests already offered stay offered through it.
+    // Both request ports stay offered, and the response port ready, through the reset
+    gen_snoop_pct = 100;
+    gen_fill_pct = 100;
+    rsp_ready_pct = 100;
+
+    // Exactly four edges sample rst_n low. New traffic stops after the first
+    // cycle out of reset, and the requests then offered wait for the link.
     @(negedge clk);
     rst_n = 0;
-    gen_snoops = 0;
-    gen_fills = 0;
     wait_cycles(3);
     if (variant == 0) begin
       ahb_queue.push_back(first);
@@ -1436,6 +1486,12 @@ module cxp_tb;
     end
     @(negedge clk);
     rst_n = 1;
+    if (!fab_snp_req_valid || !fab_fill_valid || !fab_snp_rsp_ready)
+      fail("bench: fabric ports idle in the first cycle after reset");
+    gen_snoops = 0;
+    gen_fills = 0;
+    gen_snoop_pct = 70;
+    gen_fill_pct = 70;
     if (variant != 0) begin
       ahb_queue.push_back(first);
       ahb_queue.push_back(second);
@@ -1451,6 +1507,7 @@ module cxp_tb;
       fail("AHB probes after reset not answered ERROR then OKAY");
 
     bring_up(1 + below(20));
+    rsp_ready_pct = 80;
     wait_quiet(500, "reset");
     check_registers();
     foreach (held[i])
@@ -1463,6 +1520,8 @@ module cxp_tb;
     rtt_min = 4;
     rtt_max = 30;
     tx_grant = 2;
+    tx_return_min = 4;
+    tx_return_max = 30;
     power_up(4, 7);
     rsp_ready_pct = 80;
     gen_snoop_pct = 70;
@@ -1595,7 +1654,9 @@ module cxp_tb;
   task automatic run_forward_all();
     rtt_min = 4;
     rtt_max = 24;
-    tx_grant = 64;
+    tx_grant = 4;
+    tx_return_min = 10;
+    tx_return_max = 40;
     power_up(6, 4);
     rsp_ready_pct = 90;
     gen_snoop_pct = 50;
@@ -1711,6 +1772,8 @@ module cxp_tb;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 1;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("case_dir=%s", case_dir))
+      case_dir = "tests/cases";
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) ^ (64'(test.len()) << 32);
     for (int i = 0; i < test.len(); i++)
       rng_state = (rng_state << 5) ^ (rng_state >> 3) ^ 64'(test[i]);
@@ -1733,6 +1796,8 @@ module cxp_tb;
     tx_to_give = 0;
     tx_grant_from = 0;
     tx_grant = 32;
+    tx_return_min = 0;
+    tx_return_max = 0;
     rtt_min = 8;
     rtt_max = 8;
     hold_eb = 0;
@@ -1808,7 +1873,12 @@ module cxp_tb;
       "evict_full":   run_evict_full();
       "backpressure": run_backpressure();
       "double_free":  run_case("double_free");
-      "victims":      run_case("victims");
+      "victims":      begin
+                        run_case("victims");
+                        play("aliases", 100000);
+                        wait_quiet(2000, "aliases");
+                        check_registers();
+                      end
       "same_bank":    run_same_bank();
       "reset":        run_reset();
       "stray":        run_stray();
