@@ -65,24 +65,26 @@ module cxp_top_request (
   //   *_waits   j is older and on the same bank, so i must not pass it
   // Bits are set when i is written and cleared when j leaves.
 
-  logic [SNOOP_WIDTH-1:0] snoop_entry [DEPTH];
-  logic [DEPTH-1:0]       snoop_valid;
-  logic [2:0]             snoop_count;
-  logic [DEPTH-1:0]       snoop_older [DEPTH];
-  logic [DEPTH-1:0]       snoop_waits_snoop [DEPTH];
-  logic [DEPTH-1:0]       snoop_waits_fill [DEPTH];
+  logic [DEPTH-1:0][SNOOP_WIDTH-1:0] snoop_entry;
+  logic [DEPTH-1:0]                  snoop_valid;
+  logic [2:0]                        snoop_count;
+  logic [DEPTH-1:0][DEPTH-1:0]       snoop_older;
+  logic [DEPTH-1:0][DEPTH-1:0]       snoop_waits_snoop;
+  logic [DEPTH-1:0][DEPTH-1:0]       snoop_waits_fill;
+  logic [DEPTH-1:0][2:0]             snoop_slot_bank;
 
-  logic [FILL_WIDTH-1:0]  fill_entry [DEPTH];
-  logic [DEPTH-1:0]       fill_valid;
-  logic [2:0]             fill_count;
-  logic [DEPTH-1:0]       fill_older [DEPTH];
-  logic [DEPTH-1:0]       fill_waits_fill [DEPTH];
-  logic [DEPTH-1:0]       fill_waits_snoop [DEPTH];
+  logic [DEPTH-1:0][FILL_WIDTH-1:0]  fill_entry;
+  logic [DEPTH-1:0]                  fill_valid;
+  logic [2:0]                        fill_count;
+  logic [DEPTH-1:0][DEPTH-1:0]       fill_older;
+  logic [DEPTH-1:0][DEPTH-1:0]       fill_waits_fill;
+  logic [DEPTH-1:0][DEPTH-1:0]       fill_waits_snoop;
+  logic [DEPTH-1:0][2:0]             fill_slot_bank;
 
-  logic [DEPTH-1:0]       snoop_push_slot;
-  logic [DEPTH-1:0]       fill_push_slot;
-  logic [DEPTH-1:0]       snoop_pick;
-  logic [DEPTH-1:0]       fill_pick;
+  logic [DEPTH-1:0]                  snoop_push_slot;
+  logic [DEPTH-1:0]                  fill_push_slot;
+  logic [DEPTH-1:0]                  snoop_pick;
+  logic [DEPTH-1:0]                  fill_pick;
 
   // Lowest free slot
   always_comb begin
@@ -100,9 +102,9 @@ module cxp_top_request (
   // Issue decision
   // -------------------------------------------------------------------------
 
-  logic [2:0]       credit [BANKS];
-  logic [BANKS-1:0] credit_one;
-  logic [BANKS-1:0] credit_two;
+  logic [BANKS-1:0][2:0] credit;
+  logic [BANKS-1:0]      credit_one;
+  logic [BANKS-1:0]      credit_two;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -116,7 +118,7 @@ module cxp_top_request (
     return {address[1:0], address[2]};
   endfunction
 
-  function automatic logic [DEPTH-1:0] oldest(input logic [DEPTH-1:0] candidate, input logic [DEPTH-1:0] older [DEPTH]);
+  function automatic logic [DEPTH-1:0] oldest(input logic [DEPTH-1:0] candidate, input logic [DEPTH-1:0][DEPTH-1:0] older);
     logic [DEPTH-1:0] result;
     for (int slot = 0; slot < DEPTH; slot++) begin
       result[slot] = candidate[slot] & ~|(older[slot] & candidate);
@@ -142,8 +144,8 @@ module cxp_top_request (
     for (int slot = 0; slot < DEPTH; slot++) begin
       snoop_free[slot]  = snoop_valid[slot] & ~|snoop_waits_snoop[slot];
       fill_free[slot]   = fill_valid[slot] & ~|fill_waits_fill[slot];
-      snoop_alone[slot] = snoop_free[slot] & ~|snoop_waits_fill[slot] & credit_one[bank_of(snoop_entry[slot][2:0])];
-      fill_alone[slot]  = fill_free[slot] & ~|fill_waits_snoop[slot] & credit_one[bank_of(fill_entry[slot][2:0])];
+      snoop_alone[slot] = snoop_free[slot] & ~|snoop_waits_fill[slot] & credit_one[snoop_slot_bank[slot]];
+      fill_alone[slot]  = fill_free[slot] & ~|fill_waits_snoop[slot] & credit_one[fill_slot_bank[slot]];
     end
   end
 
@@ -153,9 +155,9 @@ module cxp_top_request (
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       snoop_paired[slot] = snoop_free[slot] & |snoop_waits_fill[slot] & ~|(snoop_waits_fill[slot] & ~fill_pick_alone)
-                         & credit_two[bank_of(snoop_entry[slot][2:0])];
+                         & credit_two[snoop_slot_bank[slot]];
       fill_paired[slot]  = fill_free[slot] & |fill_waits_snoop[slot] & ~|(fill_waits_snoop[slot] & ~snoop_pick_alone)
-                         & credit_two[bank_of(fill_entry[slot][2:0])];
+                         & credit_two[fill_slot_bank[slot]];
     end
   end
 
@@ -198,8 +200,8 @@ module cxp_top_request (
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       snoop_new_older[slot]       = snoop_valid[slot] & ~snoop_pick[slot];
-      snoop_new_waits_snoop[slot] = snoop_new_older[slot] & (bank_of(snoop_entry[slot][2:0]) == bank_of(snoop_in[2:0]));
-      snoop_new_waits_fill[slot]  = (fill_valid[slot] & ~fill_pick[slot] & (bank_of(fill_entry[slot][2:0]) == bank_of(snoop_in[2:0])))
+      snoop_new_waits_snoop[slot] = snoop_new_older[slot] & (snoop_slot_bank[slot] == bank_of(snoop_in[2:0]));
+      snoop_new_waits_fill[slot]  = (fill_valid[slot] & ~fill_pick[slot] & (fill_slot_bank[slot] == bank_of(snoop_in[2:0])))
                                   | (fill_push_slot[slot] & (bank_of(fill_in[2:0]) == bank_of(snoop_in[2:0])));
     end
   end
@@ -231,7 +233,8 @@ module cxp_top_request (
       stored <= snoop_in;
     end
 
-    assign snoop_entry[slot] = stored;
+    assign snoop_entry[slot]     = stored;
+    assign snoop_slot_bank[slot] = bank_of(stored[2:0]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -266,8 +269,8 @@ module cxp_top_request (
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       fill_new_older[slot]       = fill_valid[slot] & ~fill_pick[slot];
-      fill_new_waits_fill[slot]  = fill_new_older[slot] & (bank_of(fill_entry[slot][2:0]) == bank_of(fill_in[2:0]));
-      fill_new_waits_snoop[slot] = snoop_valid[slot] & ~snoop_pick[slot] & (bank_of(snoop_entry[slot][2:0]) == bank_of(fill_in[2:0]));
+      fill_new_waits_fill[slot]  = fill_new_older[slot] & (fill_slot_bank[slot] == bank_of(fill_in[2:0]));
+      fill_new_waits_snoop[slot] = snoop_valid[slot] & ~snoop_pick[slot] & (snoop_slot_bank[slot] == bank_of(fill_in[2:0]));
     end
   end
 
@@ -298,7 +301,8 @@ module cxp_top_request (
       stored <= fill_in;
     end
 
-    assign fill_entry[slot] = stored;
+    assign fill_entry[slot]     = stored;
+    assign fill_slot_bank[slot] = bank_of(stored[2:0]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -321,9 +325,9 @@ module cxp_top_request (
   // Bank credits
   // -------------------------------------------------------------------------
 
-  logic [BANKS-1:0] snoop_take;
-  logic [BANKS-1:0] fill_take;
-  logic [2:0]       credit_next [BANKS];
+  logic [BANKS-1:0]      snoop_take;
+  logic [BANKS-1:0]      fill_take;
+  logic [BANKS-1:0][2:0] credit_next;
 
   // The takes arrive late, so every outcome is formed from the count first
   // and the takes only select among them.
@@ -332,8 +336,8 @@ module cxp_top_request (
       snoop_take[bank] = 1'b0;
       fill_take[bank]  = 1'b0;
       for (int slot = 0; slot < DEPTH; slot++) begin
-        snoop_take[bank] = snoop_take[bank] | (snoop_pick[slot] & (bank_of(snoop_entry[slot][2:0]) == 3'(bank)));
-        fill_take[bank]  = fill_take[bank] | (fill_pick[slot] & (bank_of(fill_entry[slot][2:0]) == 3'(bank)));
+        snoop_take[bank] = snoop_take[bank] | (snoop_pick[slot] & (snoop_slot_bank[slot] == 3'(bank)));
+        fill_take[bank]  = fill_take[bank] | (fill_pick[slot] & (fill_slot_bank[slot] == 3'(bank)));
       end
       case ({credit_return[bank], snoop_take[bank], fill_take[bank]})
         3'b000:  credit_next[bank] = credit[bank];
