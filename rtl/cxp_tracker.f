@@ -1,3 +1,4 @@
+rtl/cxp_clock_gate.sv
 rtl/cxp_regfile_128x64.sv
 rtl/cxp_tracker_find_first.sv
 rtl/cxp_tracker_free_map.sv

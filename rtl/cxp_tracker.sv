@@ -118,18 +118,27 @@ module cxp_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_pending) begin
-      capture_entry    <= next_entry;
-      capture_slice    <= grant_slice;
-      capture_kind     <= fwd_kind;
-      capture_addr     <= fwd_addr;
-      capture_inv      <= fwd_inv;
-      capture_txn      <= fwd_txn;
-      capture_src      <= fwd_src;
-      capture_eb_valid <= fwd_eb_valid;
-      capture_eb_index <= fwd_eb_index;
-    end
+  logic capture_clock;
+
+  cxp_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (grant_pending),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clock)
+  );
+
+  // the merged forward bus is valid only in the grant cycle
+  always_ff @(posedge capture_clock) begin
+    capture_entry    <= next_entry;
+    capture_slice    <= grant_slice;
+    capture_kind     <= fwd_kind;
+    capture_addr     <= fwd_addr;
+    capture_inv      <= fwd_inv;
+    capture_txn      <= fwd_txn;
+    capture_src      <= fwd_src;
+    capture_eb_valid <= fwd_eb_valid;
+    capture_eb_index <= fwd_eb_index;
   end
 
   // ---------------------------------------------------------------------------
@@ -140,8 +149,11 @@ module cxp_tracker (
   logic [1:0]  check_type;
   logic [1:0]  check_state;
   logic [7:0]  check_entry;
-  logic        check_busy;
-  logic        check_kind;
+  logic        lookup_busy;
+  logic        lookup_kind;
+  logic        decide_valid;
+  logic [7:0]  decide_entry;
+  logic        table_read;
   logic        accept;
   logic [63:0] entry_data;
   logic [63:0] read_data;
@@ -156,10 +168,11 @@ module cxp_tracker (
     .write_valid     (capture_valid),
     .write_entry     (capture_entry),
     .write_kind      (capture_kind),
-    .check_entry     (check_entry),
-    .check_busy      (check_busy),
-    .check_kind      (check_kind),
-    .release_entry   (accept)
+    .lookup_entry    (check_entry),
+    .lookup_busy     (lookup_busy),
+    .lookup_kind     (lookup_kind),
+    .release_valid   (accept),
+    .release_entry   (decide_entry)
   );
 
   // entry layout
@@ -171,14 +184,16 @@ module cxp_tracker (
   assign entry_data[45]    = capture_kind;
   assign entry_data[63:46] = 18'd0;
 
+  // The entry is read for every busy entry in the decision stage, accepted
+  // or not, to keep the accept logic out of the macro input path.
   cxp_tracker_table u_table (
     .clk         (clk),
     .scan_en     (scan_en),
     .write_valid (capture_valid),
     .write_entry (capture_entry),
     .write_data  (entry_data),
-    .read_valid  (check_valid),
-    .read_entry  (check_entry),
+    .read_valid  (table_read),
+    .read_entry  (decide_entry),
     .read_data   (read_data)
   );
 
@@ -189,6 +204,8 @@ module cxp_tracker (
   cxp_tracker_tx_queue u_tx_queue (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
+    .link_active       (link_active),
     .link_active_now   (link_active_now),
     .grant_pending     (grant_pending),
     .room              (tx_room),
@@ -215,6 +232,8 @@ module cxp_tracker (
   cxp_tracker_rx_queue u_rx_queue (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
+    .link_active     (link_active),
     .link_active_now (link_active_now),
     .link_rise       (link_rise),
     .lnk_rx_valid    (lnk_rx_valid),
@@ -236,8 +255,11 @@ module cxp_tracker (
     .check_type    (check_type),
     .check_state   (check_state),
     .check_entry   (check_entry),
-    .check_busy    (check_busy),
-    .check_kind    (check_kind),
+    .lookup_busy   (lookup_busy),
+    .lookup_kind   (lookup_kind),
+    .decide_valid  (decide_valid),
+    .decide_entry  (decide_entry),
+    .table_read    (table_read),
     .accept        (accept),
     .read_valid    (read_valid),
     .read_snoop    (read_snoop),
@@ -249,11 +271,13 @@ module cxp_tracker (
   cxp_tracker_answer u_answer (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .read_valid   (read_valid),
     .read_snoop   (read_snoop),
     .read_state   (read_state),
     .read_data    (read_data[44:0]),
     .check_valid  (check_valid),
+    .decide_valid (decide_valid),
     .answer_room  (answer_room),
     .ans_valid    (ans_valid),
     .ans_ready    (ans_ready),

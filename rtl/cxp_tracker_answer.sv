@@ -5,6 +5,7 @@
 module cxp_tracker_answer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        read_valid,
   input  logic        read_snoop,
@@ -12,6 +13,7 @@ module cxp_tracker_answer (
   input  logic [44:0] read_data,
 
   input  logic        check_valid,
+  input  logic        decide_valid,
   output logic        answer_room,
 
   output logic        ans_valid,
@@ -25,7 +27,7 @@ module cxp_tracker_answer (
   output logic [5:0]  cmp_eb_index
 );
 
-  localparam int Depth = 4;
+  localparam int Depth = 5;
 
   // entry fields
   logic [23:0] entry_txn;
@@ -44,69 +46,100 @@ module cxp_tracker_answer (
   // Answer queue
   // ---------------------------------------------------------------------------
 
-  // Slot 0 drives the ans_* outputs, and the queue shifts towards it, so
-  // every output comes straight from a flop.
-  logic [Depth-1:0] slot_valid;
-  logic [23:0]      slot_txn   [Depth];
-  logic [11:0]      slot_src   [Depth];
-  logic [1:0]       slot_state [Depth];
+  logic [23:0] slot_txn   [Depth];
+  logic [11:0] slot_src   [Depth];
+  logic [1:0]  slot_state [Depth];
 
-  logic             push;
-  logic             pop;
-  logic [2:0]       level;
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [2:0]  level;
+  logic        push;
+  logic        pop;
+  logic        out_load;
 
   assign push = read_valid & read_snoop;
-  assign pop  = slot_valid[0] & ans_ready;
 
-  always_comb begin
-    level = 3'd0;
-    for (int slot = 0; slot < Depth; slot++) begin
-      level = level + {2'd0, slot_valid[slot]};
+  // ans_ready drives only the output register and the read side.
+  assign out_load = ~ans_valid | ans_ready;
+  assign pop      = out_load & (level != 3'd0);
+
+  // Room is granted when a message leaves the receive queue, before its
+  // check, so every message in the lookup, decision and read stages is
+  // counted as an answer. Six places keep one answer per cycle flowing.
+  logic [3:0] committed;
+
+  assign committed   = {1'b0, level} + {3'd0, ans_valid} + {3'd0, push} + {3'd0, decide_valid} + {3'd0, check_valid};
+  assign answer_room = committed < 4'(Depth + 1);
+
+  for (genvar slot = 0; slot < Depth; slot++) begin : g_slot
+    logic slot_clock;
+
+    cxp_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (push & (write_pointer == 3'(slot))),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock)
+    );
+
+    logic [23:0] stored_txn;
+    logic [11:0] stored_src;
+    logic [1:0]  stored_state;
+
+    always_ff @(posedge slot_clock) begin
+      stored_txn   <= entry_txn;
+      stored_src   <= entry_src;
+      stored_state <= read_state;
     end
+
+    assign slot_txn[slot]   = stored_txn;
+    assign slot_src[slot]   = stored_src;
+    assign slot_state[slot] = stored_state;
   end
-
-  // Room is granted to the receive queue before the check, so the messages
-  // in the check and read stages are counted as answers.
-  assign answer_room = (level + {2'd0, push} + {2'd0, check_valid}) < 3'(Depth);
-
-  // slot_valid is a thermometer code from slot 0
-  logic [Depth-1:0] shifted_valid;
-  logic [2:0]       write_slot;
-
-  assign shifted_valid = pop ? {1'b0, slot_valid[Depth-1:1]} : slot_valid;
-  assign write_slot    = level - {2'd0, pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid <= '0;
-    end else if (push) begin
-      slot_valid <= {shifted_valid[Depth-2:0], 1'b1};
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      level         <= 3'd0;
     end else begin
-      slot_valid <= shifted_valid;
+      if (push) begin
+        write_pointer <= (write_pointer == 3'(Depth - 1)) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == 3'(Depth - 1)) ? 3'd0 : read_pointer + 3'd1;
+      end
+      level <= level + {2'd0, push} - {2'd0, pop};
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Answer output register
+  // ---------------------------------------------------------------------------
+
+  logic out_clock;
+
+  cxp_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (out_clock)
+  );
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < Depth - 1; slot++) begin
-      if (pop) begin
-        slot_txn[slot]   <= slot_txn[slot + 1];
-        slot_src[slot]   <= slot_src[slot + 1];
-        slot_state[slot] <= slot_state[slot + 1];
-      end
-    end
-    for (int slot = 0; slot < Depth; slot++) begin
-      if (push & (3'(slot) == write_slot)) begin
-        slot_txn[slot]   <= entry_txn;
-        slot_src[slot]   <= entry_src;
-        slot_state[slot] <= read_state;
-      end
+    if (rst) begin
+      ans_valid <= 1'b0;
+    end else if (out_load) begin
+      ans_valid <= level != 3'd0;
     end
   end
 
-  assign ans_valid = slot_valid[0];
-  assign ans_txn   = slot_txn[0];
-  assign ans_src   = slot_src[0];
-  assign ans_state = slot_state[0];
+  always_ff @(posedge out_clock) begin
+    ans_txn   <= slot_txn[read_pointer];
+    ans_src   <= slot_src[read_pointer];
+    ans_state <= slot_state[read_pointer];
+  end
 
   // ---------------------------------------------------------------------------
   // Completion register

@@ -5,7 +5,6 @@
 module cxp_tracker_find_first (
   input  logic [15:0] request,
   output logic        found,
-  output logic [15:0] first,
   output logic [3:0]  index
 );
 
@@ -14,6 +13,7 @@ module cxp_tracker_find_first (
   logic [15:0] span_4;
   logic [15:0] span_8;
   logic [15:0] span_16;
+  logic [15:0] first;
 
   assign span_2  = request | {request[14:0], 1'b0};
   assign span_4  = span_2 | {span_2[13:0], 2'b0};

@@ -15,10 +15,12 @@ module cxp_tracker_free_map (
   input  logic [7:0] write_entry,
   input  logic       write_kind,
 
-  input  logic [7:0] check_entry,
-  output logic       check_busy,
-  output logic       check_kind,
-  input  logic       release_entry
+  input  logic [7:0] lookup_entry,
+  output logic       lookup_busy,
+  output logic       lookup_kind,
+
+  input  logic       release_valid,
+  input  logic [7:0] release_entry
 );
 
   // An entry is in exactly one of four places: the available map, one of
@@ -31,48 +33,66 @@ module cxp_tracker_free_map (
   logic [7:0]   candidate_first;
   logic [7:0]   candidate_second;
 
+  logic         picked_valid;
+  logic [7:0]   picked_entry;
+  logic [255:0] searched;
+
   // ---------------------------------------------------------------------------
-  // Find-first search
+  // Find-first search, group stage
   // ---------------------------------------------------------------------------
 
   logic [15:0]  group_any;
-  logic [15:0]  group_bit_first [16];
-  logic [3:0]   group_bit_index [16];
-  logic [15:0]  group_first;
-  logic [3:0]   group_index;
-  logic         search_found;
-  logic [3:0]   found_low_index;
-  logic [7:0]   found_index;
-  logic [255:0] found_one_hot;
+  logic [3:0]   group_low [16];
+  logic [15:0]  group_any_last;
+  logic [3:0]   group_low_last [16];
 
   for (genvar group = 0; group < 16; group++) begin : g_group
     cxp_tracker_find_first u_find_bit (
-      .request (available[16*group +: 16]),
+      .request (searched[16*group +: 16]),
       .found   (group_any[group]),
-      .first   (group_bit_first[group]),
-      .index   (group_bit_index[group])
+      .index   (group_low[group])
     );
   end
 
-  cxp_tracker_find_first u_find_group (
-    .request (group_any),
-    .found   (search_found),
-    .first   (group_first),
-    .index   (group_index)
-  );
-
-  always_comb begin
-    found_low_index = 4'd0;
-    for (int group = 0; group < 16; group++) begin
-      found_low_index = found_low_index | ({4{group_first[group]}} & group_bit_index[group]);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_any_last <= 16'd0;
+    end else begin
+      group_any_last <= group_any;
     end
   end
 
-  assign found_index = {group_index, found_low_index};
-
-  for (genvar group = 0; group < 16; group++) begin : g_one_hot
-    assign found_one_hot[16*group +: 16] = {16{group_first[group]}} & group_bit_first[group];
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 16; group++) begin
+      group_low_last[group] <= group_low[group];
+    end
   end
+
+  // ---------------------------------------------------------------------------
+  // Find-first search, select stage
+  // ---------------------------------------------------------------------------
+
+  // The group results are a cycle old and can still offer the entry picked
+  // in the previous cycle, so that group is passed over for one cycle.
+  logic [15:0]  group_stale;
+  logic [15:0]  group_usable;
+  logic [3:0]   group_index;
+  logic         search_found;
+  logic [7:0]   found_index;
+
+  for (genvar group = 0; group < 16; group++) begin : g_stale
+    assign group_stale[group] = picked_valid & (picked_entry[7:4] == 4'(group));
+  end
+
+  assign group_usable = group_any_last & ~group_stale;
+
+  cxp_tracker_find_first u_find_group (
+    .request (group_usable),
+    .found   (search_found),
+    .index   (group_index)
+  );
+
+  assign found_index = {group_index, group_low_last[group_index]};
 
   // ---------------------------------------------------------------------------
   // Candidate registers
@@ -119,29 +139,46 @@ module cxp_tracker_free_map (
   // Available map
   // ---------------------------------------------------------------------------
 
+  logic [15:0]  picked_high;
+  logic [15:0]  picked_low;
+  logic [255:0] picked_one_hot;
   logic [15:0]  release_high;
   logic [15:0]  release_low;
   logic [255:0] release_one_hot;
-  logic [255:0] load_one_hot;
 
-  always_comb begin
-    release_high = 16'd0;
-    release_low  = 16'd0;
-    release_high[check_entry[7:4]] = release_entry;
-    release_low[check_entry[3:0]]  = 1'b1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      picked_valid <= 1'b0;
+    end else begin
+      picked_valid <= load;
+    end
   end
 
-  for (genvar group = 0; group < 16; group++) begin : g_release
+  always_ff @(posedge clk) begin
+    if (load) begin
+      picked_entry <= found_index;
+    end
+  end
+
+  for (genvar group = 0; group < 16; group++) begin : g_decode
+    assign picked_high[group]  = picked_valid & (picked_entry[7:4] == 4'(group));
+    assign picked_low[group]   = picked_entry[3:0] == 4'(group);
+    assign release_high[group] = release_valid & (release_entry[7:4] == 4'(group));
+    assign release_low[group]  = release_entry[3:0] == 4'(group);
+  end
+
+  for (genvar group = 0; group < 16; group++) begin : g_one_hot
+    assign picked_one_hot[16*group +: 16]  = {16{picked_high[group]}} & picked_low;
     assign release_one_hot[16*group +: 16] = {16{release_high[group]}} & release_low;
   end
 
-  assign load_one_hot = {256{load}} & found_one_hot;
+  assign searched = available & ~picked_one_hot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       available <= {256{1'b1}};
     end else begin
-      available <= (available & ~load_one_hot) | release_one_hot;
+      available <= searched | release_one_hot;
     end
   end
 
@@ -163,11 +200,11 @@ module cxp_tracker_free_map (
   logic held_second;
   logic held_write;
 
-  assign held_first  = (candidate_count != 2'd0) & (candidate_first == check_entry);
-  assign held_second = (candidate_count == 2'd2) & (candidate_second == check_entry);
-  assign held_write  = write_valid & (write_entry == check_entry);
+  assign held_first  = (candidate_count != 2'd0) & (candidate_first == lookup_entry);
+  assign held_second = (candidate_count == 2'd2) & (candidate_second == lookup_entry);
+  assign held_write  = write_valid & (write_entry == lookup_entry);
 
-  assign check_busy = ~available[check_entry] & ~held_first & ~held_second & ~held_write;
-  assign check_kind = kind[check_entry];
+  assign lookup_busy = ~available[lookup_entry] & ~held_first & ~held_second & ~held_write;
+  assign lookup_kind = kind[lookup_entry];
 
 endmodule

@@ -17,23 +17,28 @@ module cxp_tracker_link_state (
 );
 
   logic link_up_last;
+  logic link_active_last;
 
-  // Credit and queue logic follows lnk_link_up in the cycle it changes,
-  // which keeps lnk_tx_valid and lnk_rx_credit to one cycle after a fall.
+  // Queues and credit counts follow the registered link_active. Only the
+  // flops that face the link (message and credit inputs, lnk_tx_valid and
+  // lnk_rx_credit) use the port directly, which keeps lnk_link_up at a
+  // small fanout and stops both outputs one cycle after it falls.
   assign link_active_now = lnk_proxy_up & lnk_link_up;
-  assign link_rise       = link_active_now & ~link_active;
+  assign link_rise       = link_active & ~link_active_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lnk_proxy_up   <= 1'b0;
-      link_active    <= 1'b0;
-      link_up_last   <= 1'b0;
-      evt_link_fatal <= 1'b0;
+      lnk_proxy_up     <= 1'b0;
+      link_active      <= 1'b0;
+      link_active_last <= 1'b0;
+      link_up_last     <= 1'b0;
+      evt_link_fatal   <= 1'b0;
     end else begin
-      lnk_proxy_up   <= lnk_proxy_up | (init_done & ready);
-      link_active    <= link_active_now;
-      link_up_last   <= lnk_link_up;
-      evt_link_fatal <= lnk_proxy_up & link_up_last & ~lnk_link_up;
+      lnk_proxy_up     <= lnk_proxy_up | (init_done & ready);
+      link_active      <= link_active_now;
+      link_active_last <= link_active;
+      link_up_last     <= lnk_link_up;
+      evt_link_fatal   <= lnk_proxy_up & link_up_last & ~lnk_link_up;
     end
   end
 

@@ -5,6 +5,8 @@
 module cxp_tracker_rx_queue (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
+  input  logic         link_active,
   input  logic         link_active_now,
   input  logic         link_rise,
 
@@ -65,20 +67,38 @@ module cxp_tracker_rx_queue (
 
   // The link layer never holds more than 16 credits, so a full queue only
   // drops a message that broke the credit protocol.
-  assign push = input_valid & link_active_now & (level != 5'(Depth));
-  assign pop  = (level != 5'd0) & answer_room & link_active_now;
+  assign push = input_valid & link_active & (level != 5'(Depth));
+  assign pop  = (level != 5'd0) & answer_room & link_active;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slot_type[write_pointer]  <= input_type;
-      slot_state[write_pointer] <= input_state;
-      slot_entry[write_pointer] <= input_entry;
+  for (genvar slot = 0; slot < Depth; slot++) begin : g_slot
+    logic slot_clock;
+
+    cxp_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (push & (write_pointer == 4'(slot))),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock)
+    );
+
+    logic [1:0] stored_type;
+    logic [1:0] stored_state;
+    logic [7:0] stored_entry;
+
+    always_ff @(posedge slot_clock) begin
+      stored_type  <= input_type;
+      stored_state <= input_state;
+      stored_entry <= input_entry;
     end
+
+    assign slot_type[slot]  = stored_type;
+    assign slot_state[slot] = stored_state;
+    assign slot_entry[slot] = stored_entry;
   end
 
   // messages are discarded while the link is not active
   always_ff @(posedge clk) begin
-    if (rst | ~link_active_now) begin
+    if (rst | ~link_active) begin
       write_pointer <= 4'd0;
       read_pointer  <= 4'd0;
       level         <= 5'd0;
@@ -118,10 +138,10 @@ module cxp_tracker_rx_queue (
   logic [4:0] credit_owed;
   logic       credit_pulse;
 
-  assign credit_pulse = (credit_owed != 5'd0) & link_active_now;
+  assign credit_pulse = credit_owed != 5'd0;
 
   always_ff @(posedge clk) begin
-    if (rst | ~link_active_now) begin
+    if (rst | ~link_active) begin
       credit_owed <= 5'd0;
     end else if (link_rise) begin
       credit_owed <= 5'(Credits);
@@ -134,7 +154,7 @@ module cxp_tracker_rx_queue (
     if (rst) begin
       lnk_rx_credit <= 1'b0;
     end else begin
-      lnk_rx_credit <= credit_pulse;
+      lnk_rx_credit <= credit_pulse & link_active_now;
     end
   end
 

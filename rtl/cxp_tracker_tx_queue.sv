@@ -5,6 +5,8 @@
 module cxp_tracker_tx_queue (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
+  input  logic         link_active,
   input  logic         link_active_now,
 
   input  logic         grant_pending,
@@ -42,20 +44,40 @@ module cxp_tracker_tx_queue (
   // A grant and a captured message are already committed to the queue, so
   // both count against its room together with the stored messages.
   assign room   = (level + {2'd0, grant_pending} + {2'd0, push}) < 3'(Depth);
-  assign accept = push & link_active_now;
+  assign accept = push & link_active;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      slot_kind[write_pointer]  <= push_kind;
-      slot_inv[write_pointer]   <= push_inv;
-      slot_entry[write_pointer] <= push_entry;
-      slot_addr[write_pointer]  <= push_addr;
+  for (genvar slot = 0; slot < Depth; slot++) begin : g_slot
+    logic slot_clock;
+
+    cxp_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (accept & (write_pointer == 2'(slot))),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock)
+    );
+
+    logic        stored_kind;
+    logic        stored_inv;
+    logic [7:0]  stored_entry;
+    logic [39:0] stored_addr;
+
+    always_ff @(posedge slot_clock) begin
+      stored_kind  <= push_kind;
+      stored_inv   <= push_inv;
+      stored_entry <= push_entry;
+      stored_addr  <= push_addr;
     end
+
+    assign slot_kind[slot]  = stored_kind;
+    assign slot_inv[slot]   = stored_inv;
+    assign slot_entry[slot] = stored_entry;
+    assign slot_addr[slot]  = stored_addr;
   end
 
   // messages are discarded while the link is not active
   always_ff @(posedge clk) begin
-    if (rst | ~link_active_now) begin
+    if (rst | ~link_active) begin
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       level         <= 3'd0;
@@ -84,7 +106,7 @@ module cxp_tracker_tx_queue (
   // Up to 255 credits are held. A return beyond that is ignored rather than
   // allowed to wrap the count to zero.
   always_ff @(posedge clk) begin
-    if (rst | ~link_active_now) begin
+    if (rst | ~link_active) begin
       credit_count <= 8'd0;
     end else if (credit_return & ~pop & (credit_count != 8'd255)) begin
       credit_count <= credit_count + 8'd1;
@@ -93,7 +115,7 @@ module cxp_tracker_tx_queue (
     end
   end
 
-  assign pop = (level != 3'd0) & (credit_count != 8'd0) & link_active_now;
+  assign pop = (level != 3'd0) & (credit_count != 8'd0) & link_active;
 
   // ---------------------------------------------------------------------------
   // Link output register
@@ -109,21 +131,29 @@ module cxp_tracker_tx_queue (
       lnk_tx_valid      <= 1'b0;
       evt_back_inv_sent <= 1'b0;
     end else begin
-      lnk_tx_valid      <= pop;
-      evt_back_inv_sent <= pop & slot_kind[read_pointer];
+      lnk_tx_valid      <= pop & link_active_now;
+      evt_back_inv_sent <= pop & link_active_now & slot_kind[read_pointer];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      out_type  <= slot_kind[read_pointer] ? 2'd2 : 2'd1;
-      out_inv   <= slot_inv[read_pointer];
-      out_entry <= slot_entry[read_pointer];
-      out_addr  <= slot_addr[read_pointer];
-    end
-  end
+  logic out_clock;
+
+  cxp_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (out_clock)
+  );
 
   // type 1 forwarded snoop, 2 back-invalidate
+  always_ff @(posedge out_clock) begin
+    out_type  <= slot_kind[read_pointer] ? 2'd2 : 2'd1;
+    out_inv   <= slot_inv[read_pointer];
+    out_entry <= slot_entry[read_pointer];
+    out_addr  <= slot_addr[read_pointer];
+  end
+
   assign lnk_tx_data[1:0]    = out_type;
   assign lnk_tx_data[2]      = out_inv;
   assign lnk_tx_data[7:3]    = 5'd0;
