@@ -76,6 +76,8 @@ home agents          Deliver outstanding fill data without waiting for
                      ``fab_fill``.
 home agents          Accept snoop responses without waiting for ``fab_fill``
                      or ``fab_snp_req`` to progress.
+home agents          Offer a snoop for a line only after every fill notice for
+                     that line has been transferred on ``fab_fill``.
 link layer           Follow the credit and link-state rules of section 4.3 of
                      the interface specification.
 system               After a fatal link error (STATUS.LINK_FATAL), reset the

@@ -357,6 +357,9 @@ N7     link layer   The credit and link-state rules of section 4.3 hold. The
                     credits.
 N8     system       After LINK_FATAL is set, the proxy and the chiplet are
                     reset together.
+N9     home agent   A snoop request for a line is offered only after every
+                    fill notice for that line that the home agent has issued
+                    has been transferred on ``fab_fill``.
 =====  ===========  ===========================================================
 
 The entry of a back-invalidate is freed by its acknowledgement, and a snoop
@@ -364,4 +367,7 @@ that arrives after that is answered locally. Rules N2 and N4 therefore keep
 the line tracked until the chiplet no longer holds it or its data. Rules N3,
 N5 and N6 avoid a deadlock when the eviction buffer is full, because fill
 notices then wait for acknowledgements, and acknowledgements wait in link
-order behind snoop answers that need ``fab_snp_rsp_ready``.
+order behind snoop answers that need ``fab_snp_rsp_ready``. Rule N9 keeps a
+snoop from being accepted ahead of the notice that put its line in the shadow
+tags, where it would miss and be answered locally while the chiplet holds the
+line.
