@@ -360,6 +360,15 @@ module cxp_top_request (
     end
   end
 
+  // A slice never returns more credits than its bank queue holds
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (credit[bank] <= 3'd4);
+      end
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Broadcast buses
   // -------------------------------------------------------------------------
