@@ -1,0 +1,79 @@
+# ---------------------------------------------------------------------------
+# cxp_slice_shift.sdc  Tag slice constraints, scan shift mode
+# ---------------------------------------------------------------------------
+
+# Times in ps, capacitances in fF
+set clk_period 10000.0
+
+# ===========================================================================
+# Clock clk
+# ===========================================================================
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 300.0 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+# Shift holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The set macros have a typical view only, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ===========================================================================
+# Boundary
+# ===========================================================================
+
+# Every pin faces a top-level repeater in the spine
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Shift keeps the split of the functional mode, which leaves every port
+# path far more time than it needs.
+set input_budget  [expr {0.50 * $clk_period}]
+set output_budget [expr {0.70 * $clk_period}]
+
+# ===========================================================================
+# Snoop and update broadcast buses (inputs)
+# ===========================================================================
+
+set broadcast_inputs [get_ports {snp_valid snp_addr* snp_inv snp_txn* snp_src* upd_valid upd_addr* upd_kind* upd_older fwd_all}]
+set_input_delay {*}$outside -max $input_budget $broadcast_inputs
+set_input_delay {*}$outside -min 0.0 $broadcast_inputs
+
+# ===========================================================================
+# Response, forward and completion handshakes
+# ===========================================================================
+
+set handshake_inputs [get_ports {rsp_ready fwd_grant cmp_valid cmp_eb_index*}]
+set_input_delay {*}$outside -max $input_budget $handshake_inputs
+set_input_delay {*}$outside -min 0.0 $handshake_inputs
+
+set slice_outputs [get_ports {ready credit* rsp_valid rsp_txn* rsp_src* fwd_req fwd_kind fwd_addr* fwd_inv fwd_txn* fwd_src* fwd_eb_valid fwd_eb_index* evt_*}]
+set_output_delay {*}$outside -max $output_budget $slice_outputs
+set_output_delay {*}$outside -min 0.0 $slice_outputs
+
+# ===========================================================================
+# Reset and scan
+# ===========================================================================
+
+# rst comes from the top's second reset pipeline register
+set control_inputs [get_ports {rst scan_in*}]
+set_input_delay {*}$outside -max $input_budget $control_inputs
+set_input_delay {*}$outside -min 0.0 $control_inputs
+
+set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
