@@ -51,17 +51,19 @@ module cxp_top (
 
   logic       ahb_reset;
   logic       fabric_reset;
+  logic       fabric_reset_pending;
   logic [3:0] slice_reset;
   logic       tracker_reset;
 
   cxp_top_reset u_reset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .ahb_reset     (ahb_reset),
-    .fabric_reset  (fabric_reset),
-    .slice_reset   (slice_reset),
-    .tracker_reset (tracker_reset)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .test_mode            (test_mode),
+    .ahb_reset            (ahb_reset),
+    .fabric_reset         (fabric_reset),
+    .fabric_reset_pending (fabric_reset_pending),
+    .slice_reset          (slice_reset),
+    .tracker_reset        (tracker_reset)
   );
 
   // -------------------------------------------------------------------------
@@ -142,7 +144,7 @@ module cxp_top (
   end
 
   assign proxy_ready   = init_done & tracker_ready;
-  assign accept_enable = proxy_ready & link_active & ~link_fatal;
+  assign accept_enable = proxy_ready & link_active & ~link_fatal & ~fabric_reset_pending;
 
   // -------------------------------------------------------------------------
   // Fabric requests

@@ -8,6 +8,7 @@ module cxp_top_reset (
   input  logic       test_mode,
   output logic       ahb_reset,
   output logic       fabric_reset,
+  output logic       fabric_reset_pending,
   output logic [3:0] slice_reset,
   output logic       tracker_reset
 );
@@ -51,5 +52,9 @@ module cxp_top_reset (
   assign slice_reset   = reset_stage_second[3:0];
   assign tracker_reset = reset_stage_second[4];
   assign fabric_reset  = reset_stage_second[5];
+
+  // The fabric ready registers drop one cycle ahead of the queue reset, so
+  // that no request is accepted at the edge that clears the queues.
+  assign fabric_reset_pending = g_pipeline[5].stage_first;
 
 endmodule
