@@ -117,8 +117,8 @@ module cxp_slice #(
   logic [1:0] update_first;
   logic [1:0] push_first;
   logic [1:0] push_second;
-  op_t        first_op  [2];
-  op_t        second_op [2];
+  op_t [1:0]  first_op;
+  op_t [1:0]  second_op;
 
   assign snoop_op.snoop  = 1'b1;
   assign snoop_op.tag    = snp_addr[37:9];
@@ -150,7 +150,7 @@ module cxp_slice #(
 
   logic [1:0] head_valid;
   logic [1:0] pop;
-  op_t        head_op [2];
+  op_t [1:0]  head_op;
 
   cxp_slice_bank_queue #(
     .WIDTH (OP_WIDTH)
@@ -239,15 +239,19 @@ module cxp_slice #(
   logic [1:0]   bank_ce;
   logic [1:0]   bank_we;
   logic [7:0]   bank_addr [2];
+  logic [7:0]   head_row [2];
   logic [255:0] bank_rdata [2];
 
   assign write_data = set_data & {256{ready_q}};
+
+  assign head_row[0] = head_op[0].row;
+  assign head_row[1] = head_op[1].row;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank_port
     assign bank_write[b] = write_pending & (set_bank == 1'(b));
     assign bank_ce[b]    = walk | bank_write[b] | pop[b];
     assign bank_we[b]    = walk | bank_write[b];
-    assign bank_addr[b]  = walk ? walk_row : (bank_write[b] ? set_row : head_op[b].row);
+    assign bank_addr[b]  = walk ? walk_row : (bank_write[b] ? set_row : head_row[b]);
   end
 
   cxp_sram_256x128 u_bank0_lo (

@@ -93,28 +93,14 @@ module cxp_slice_compare (
     logic [1:0]  new_state;
     logic        new_nru;
 
-    always_comb begin
-      new_tag = way_tag[w];
-      if (place[w]) begin
-        new_tag = tag;
-      end
-      else if (clear_way[w]) begin
-        new_tag = 29'd0;
-      end
-    end
+    assign new_tag = place[w]     ? tag
+                   : clear_way[w] ? 29'd0
+                   :                way_tag[w];
 
-    always_comb begin
-      new_state = way_state[w];
-      if (place[w]) begin
-        new_state = fill_state;
-      end
-      else if (clear_way[w] | invalidate[w]) begin
-        new_state = 2'd0;
-      end
-      else if (share[w]) begin
-        new_state = 2'd1;
-      end
-    end
+    assign new_state = place[w]                     ? fill_state
+                     : clear_way[w] | invalidate[w] ? 2'd0
+                     : share[w]                     ? 2'd1
+                     :                                way_state[w];
 
     // A fill that leaves every nru bit set keeps only its own.
     assign new_nru = place[w] | (way_nru[w] & ~clear_way[w] & ~(fill & all_recent));

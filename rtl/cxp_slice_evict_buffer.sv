@@ -17,6 +17,8 @@ module cxp_slice_evict_buffer #(
   input  logic [5:0]  free_index
 );
 
+  localparam int LEVELS = $clog2(ENTRIES);
+
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] vacant;
   logic [ENTRIES-1:0] vacant_below;
@@ -36,8 +38,8 @@ module cxp_slice_evict_buffer #(
   // Prefix OR in log steps keeps the search shallow at 48 entries.
   always_comb begin
     vacant_below = vacant << 1;
-    for (int step = 1; step < ENTRIES; step = step * 2) begin
-      vacant_below = vacant_below | (vacant_below << step);
+    for (int level = 0; level < LEVELS; level++) begin
+      vacant_below = vacant_below | (vacant_below << (1 << level));
     end
   end
 
