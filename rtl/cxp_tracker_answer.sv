@@ -27,7 +27,7 @@ module cxp_tracker_answer (
   output logic [5:0]  cmp_eb_index
 );
 
-  localparam int Depth = 5;
+  localparam int Depth = 4;
 
   // entry fields
   logic [23:0] entry_txn;
@@ -56,16 +56,21 @@ module cxp_tracker_answer (
   logic        push;
   logic        pop;
   logic        out_load;
+  logic        bypass;
+  logic        store;
 
   assign push = read_valid & read_snoop;
 
-  // ans_ready drives only the output register and the read side.
+  // An answer goes straight to the output register when the queue is empty.
+  // ans_ready drives only the output register and the queue pointers.
   assign out_load = ~ans_valid | ans_ready;
   assign pop      = out_load & (level != 3'd0);
+  assign bypass   = push & out_load & (level == 3'd0);
+  assign store    = push & ~bypass;
 
   // Room is granted when a message leaves the receive queue, before its
   // check, so every message in the lookup, decision and read stages is
-  // counted as an answer. Six places keep one answer per cycle flowing.
+  // counted as an answer.
   logic [3:0] committed;
 
   assign committed   = {1'b0, level} + {3'd0, ans_valid} + {3'd0, push} + {3'd0, decide_valid} + {3'd0, check_valid};
@@ -76,7 +81,7 @@ module cxp_tracker_answer (
 
     cxp_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (push & (write_pointer == 3'(slot))),
+      .enable    (store & (write_pointer == 3'(slot))),
       .reset     (rst),
       .scan_en   (scan_en),
       .gated_clk (slot_clock)
@@ -103,13 +108,13 @@ module cxp_tracker_answer (
       read_pointer  <= 3'd0;
       level         <= 3'd0;
     end else begin
-      if (push) begin
+      if (store) begin
         write_pointer <= (write_pointer == 3'(Depth - 1)) ? 3'd0 : write_pointer + 3'd1;
       end
       if (pop) begin
         read_pointer <= (read_pointer == 3'(Depth - 1)) ? 3'd0 : read_pointer + 3'd1;
       end
-      level <= level + {2'd0, push} - {2'd0, pop};
+      level <= level + {2'd0, store} - {2'd0, pop};
     end
   end
 
@@ -121,7 +126,7 @@ module cxp_tracker_answer (
 
   cxp_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (pop),
+    .enable    (pop | bypass),
     .reset     (rst),
     .scan_en   (scan_en),
     .gated_clk (out_clock)
@@ -131,14 +136,20 @@ module cxp_tracker_answer (
     if (rst) begin
       ans_valid <= 1'b0;
     end else if (out_load) begin
-      ans_valid <= level != 3'd0;
+      ans_valid <= (level != 3'd0) | push;
     end
   end
 
   always_ff @(posedge out_clock) begin
-    ans_txn   <= slot_txn[read_pointer];
-    ans_src   <= slot_src[read_pointer];
-    ans_state <= slot_state[read_pointer];
+    if (level == 3'd0) begin
+      ans_txn   <= entry_txn;
+      ans_src   <= entry_src;
+      ans_state <= read_state;
+    end else begin
+      ans_txn   <= slot_txn[read_pointer];
+      ans_src   <= slot_src[read_pointer];
+      ans_state <= slot_state[read_pointer];
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -23,9 +23,10 @@ module cxp_tracker_free_map (
   input  logic [7:0] release_entry
 );
 
-  // An entry is in exactly one of four places: the available map, one of
-  // the two candidate registers, the write stage (write_entry), or busy.
-  // Only busy entries pass the receive check.
+  // An entry is available, held (a candidate or in the write stage) or busy,
+  // and only a busy entry passes the receive check. A picked entry leaves
+  // the available map one cycle late and is masked from the search until
+  // then, which keeps the clear out of the search loop.
   logic [255:0] available;
   logic [255:0] kind;
 

@@ -64,11 +64,16 @@ module cxp_tracker_rx_queue (
   logic [4:0] level;
   logic       push;
   logic       pop;
+  logic       bypass;
+  logic       consume;
 
+  // A message goes straight to the check register when the queue is empty.
   // The link layer never holds more than 16 credits, so a full queue only
   // drops a message that broke the credit protocol.
-  assign push = input_valid & link_active & (level != 5'(Depth));
-  assign pop  = (level != 5'd0) & answer_room & link_active;
+  assign pop     = (level != 5'd0) & answer_room & link_active;
+  assign bypass  = input_valid & (level == 5'd0) & answer_room & link_active;
+  assign push    = input_valid & link_active & ~bypass & (level != 5'(Depth));
+  assign consume = pop | bypass;
 
   for (genvar slot = 0; slot < Depth; slot++) begin : g_slot
     logic slot_clock;
@@ -117,12 +122,16 @@ module cxp_tracker_rx_queue (
     if (rst) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= pop;
+      check_valid <= consume;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (bypass) begin
+      check_type  <= input_type;
+      check_state <= input_state;
+      check_entry <= input_entry;
+    end else if (pop) begin
       check_type  <= slot_type[read_pointer];
       check_state <= slot_state[read_pointer];
       check_entry <= slot_entry[read_pointer];
@@ -146,7 +155,7 @@ module cxp_tracker_rx_queue (
     end else if (link_rise) begin
       credit_owed <= 5'(Credits);
     end else begin
-      credit_owed <= credit_owed + {4'd0, pop} - {4'd0, credit_pulse};
+      credit_owed <= credit_owed + {4'd0, consume} - {4'd0, credit_pulse};
     end
   end
 

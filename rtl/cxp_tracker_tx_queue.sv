@@ -38,13 +38,22 @@ module cxp_tracker_tx_queue (
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  level;
+  logic        has_credit;
   logic        pop;
+  logic        bypass;
   logic        accept;
+  logic        send;
 
   // A grant and a captured message are already committed to the queue, so
   // both count against its room together with the stored messages.
-  assign room   = (level + {2'd0, grant_pending} + {2'd0, push}) < 3'(Depth);
-  assign accept = push & link_active;
+  assign room = (level + {2'd0, grant_pending} + {2'd0, push}) < 3'(Depth);
+
+  // A message goes straight to the output register when the queue is empty
+  // and a credit is held.
+  assign pop    = (level != 3'd0) & has_credit & link_active;
+  assign bypass = push & (level == 3'd0) & has_credit & link_active;
+  assign accept = push & link_active & ~bypass;
+  assign send   = pop | bypass;
 
   for (genvar slot = 0; slot < Depth; slot++) begin : g_slot
     logic slot_clock;
@@ -108,14 +117,14 @@ module cxp_tracker_tx_queue (
   always_ff @(posedge clk) begin
     if (rst | ~link_active) begin
       credit_count <= 8'd0;
-    end else if (credit_return & ~pop & (credit_count != 8'd255)) begin
+    end else if (credit_return & ~send & (credit_count != 8'd255)) begin
       credit_count <= credit_count + 8'd1;
-    end else if (pop & ~credit_return) begin
+    end else if (send & ~credit_return) begin
       credit_count <= credit_count - 8'd1;
     end
   end
 
-  assign pop = (level != 3'd0) & (credit_count != 8'd0) & link_active;
+  assign has_credit = credit_count != 8'd0;
 
   // ---------------------------------------------------------------------------
   // Link output register
@@ -125,14 +134,23 @@ module cxp_tracker_tx_queue (
   logic        out_inv;
   logic [7:0]  out_entry;
   logic [39:0] out_addr;
+  logic        send_kind;
+  logic        send_inv;
+  logic [7:0]  send_entry;
+  logic [39:0] send_addr;
+
+  assign send_kind  = (level == 3'd0) ? push_kind : slot_kind[read_pointer];
+  assign send_inv   = (level == 3'd0) ? push_inv : slot_inv[read_pointer];
+  assign send_entry = (level == 3'd0) ? push_entry : slot_entry[read_pointer];
+  assign send_addr  = (level == 3'd0) ? push_addr : slot_addr[read_pointer];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lnk_tx_valid      <= 1'b0;
       evt_back_inv_sent <= 1'b0;
     end else begin
-      lnk_tx_valid      <= pop & link_active_now;
-      evt_back_inv_sent <= pop & link_active_now & slot_kind[read_pointer];
+      lnk_tx_valid      <= send & link_active_now;
+      evt_back_inv_sent <= send & link_active_now & send_kind;
     end
   end
 
@@ -140,7 +158,7 @@ module cxp_tracker_tx_queue (
 
   cxp_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (pop),
+    .enable    (send),
     .reset     (rst),
     .scan_en   (scan_en),
     .gated_clk (out_clock)
@@ -148,10 +166,10 @@ module cxp_tracker_tx_queue (
 
   // type 1 forwarded snoop, 2 back-invalidate
   always_ff @(posedge out_clock) begin
-    out_type  <= slot_kind[read_pointer] ? 2'd2 : 2'd1;
-    out_inv   <= slot_inv[read_pointer];
-    out_entry <= slot_entry[read_pointer];
-    out_addr  <= slot_addr[read_pointer];
+    out_type  <= send_kind ? 2'd2 : 2'd1;
+    out_inv   <= send_inv;
+    out_entry <= send_entry;
+    out_addr  <= send_addr;
   end
 
   assign lnk_tx_data[1:0]    = out_type;
