@@ -587,12 +587,11 @@ module cxp_tb;
     EvictionEntry victim;
     Answer        answer;
 
-    if (!lnk_tx_valid)
-      return;
-    if (lag || (!active && inactive_run <= LINK_LAG) || link_fatal)
+    if (!lnk_tx_valid || lag)
       return;
     if (!active) begin
-      fail("lnk_tx_valid while the link is not active");
+      if (inactive_run > LINK_LAG)
+        fail("lnk_tx_valid while the link is not active");
       return;
     end
     if (tx_held == 0)
