@@ -149,6 +149,8 @@ module cxp_tracker (
   logic [1:0]  check_type;
   logic [1:0]  check_state;
   logic [7:0]  check_entry;
+  logic [15:0] check_entry_high;
+  logic [15:0] check_entry_low;
   logic        lookup_busy;
   logic        lookup_kind;
   logic        decide_valid;
@@ -169,6 +171,8 @@ module cxp_tracker (
     .write_entry     (capture_entry),
     .write_kind      (capture_kind),
     .lookup_entry    (check_entry),
+    .lookup_high     (check_entry_high),
+    .lookup_low      (check_entry_low),
     .lookup_busy     (lookup_busy),
     .lookup_kind     (lookup_kind),
     .release_valid   (accept),
@@ -225,6 +229,7 @@ module cxp_tracker (
   // ---------------------------------------------------------------------------
 
   logic       answer_room;
+  logic       consume;
   logic       read_valid;
   logic       read_snoop;
   logic [1:0] read_state;
@@ -242,10 +247,13 @@ module cxp_tracker (
     .lnk_rx_entry    (lnk_rx_data[15:8]),
     .lnk_rx_credit   (lnk_rx_credit),
     .answer_room     (answer_room),
+    .consume         (consume),
     .check_valid     (check_valid),
     .check_type      (check_type),
     .check_state     (check_state),
-    .check_entry     (check_entry)
+    .check_entry     (check_entry),
+    .check_entry_high (check_entry_high),
+    .check_entry_low  (check_entry_low)
   );
 
   cxp_tracker_rx_check u_rx_check (
@@ -276,7 +284,7 @@ module cxp_tracker (
     .read_snoop   (read_snoop),
     .read_state   (read_state),
     .read_data    (read_data[44:0]),
-    .check_valid  (check_valid),
+    .consume      (consume),
     .decide_valid (decide_valid),
     .answer_room  (answer_room),
     .ans_valid    (ans_valid),

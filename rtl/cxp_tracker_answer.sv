@@ -12,7 +12,7 @@ module cxp_tracker_answer (
   input  logic [1:0]  read_state,
   input  logic [44:0] read_data,
 
-  input  logic        check_valid,
+  input  logic        consume,
   input  logic        decide_valid,
   output logic        answer_room,
 
@@ -68,13 +68,26 @@ module cxp_tracker_answer (
   assign bypass   = push & out_load & (level == 3'd0);
   assign store    = push & ~bypass;
 
-  // Room is granted when a message leaves the receive queue, before its
-  // check, so every message in the lookup, decision and read stages is
-  // counted as an answer.
-  logic [3:0] committed;
+  // Room is counted in credits, one for each place in the queue and the
+  // output register. A message takes one when it leaves the receive queue,
+  // before its check, and gives it back after the read stage if it made no
+  // answer, or when its answer is taken.
+  logic       retire;
+  logic       answer_taken;
+  logic [2:0] answer_credits;
 
-  assign committed   = {1'b0, level} + {3'd0, ans_valid} + {3'd0, push} + {3'd0, decide_valid} + {3'd0, check_valid};
-  assign answer_room = committed < 4'(Depth + 1);
+  assign answer_taken = ans_valid & ans_ready;
+  assign answer_room  = answer_credits != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire         <= 1'b0;
+      answer_credits <= 3'(Depth + 1);
+    end else begin
+      retire         <= decide_valid;
+      answer_credits <= answer_credits - {2'd0, consume} + {2'd0, retire & ~push} + {2'd0, answer_taken};
+    end
+  end
 
   for (genvar slot = 0; slot < Depth; slot++) begin : g_slot
     logic slot_clock;

@@ -15,7 +15,9 @@ module cxp_tracker_free_map (
   input  logic [7:0] write_entry,
   input  logic       write_kind,
 
-  input  logic [7:0] lookup_entry,
+  input  logic [7:0]  lookup_entry,
+  input  logic [15:0] lookup_high,
+  input  logic [15:0] lookup_low,
   output logic       lookup_busy,
   output logic       lookup_kind,
 
@@ -74,26 +76,42 @@ module cxp_tracker_free_map (
   // ---------------------------------------------------------------------------
 
   // The group results are a cycle old and can still offer the entry picked
-  // in the previous cycle, so that group is passed over for one cycle.
+  // in the previous cycle, so that group is passed over for one cycle. The
+  // selection stays one-hot up to the candidate registers to keep this
+  // stage short.
   logic [15:0]  group_stale;
   logic [15:0]  group_usable;
-  logic [3:0]   group_index;
+  logic [15:0]  usable_span_2;
+  logic [15:0]  usable_span_4;
+  logic [15:0]  usable_span_8;
+  logic [15:0]  usable_span_16;
+  logic [15:0]  group_first;
   logic         search_found;
+  logic [3:0]   group_index;
+  logic [3:0]   found_low;
   logic [7:0]   found_index;
-
-  for (genvar group = 0; group < 16; group++) begin : g_stale
-    assign group_stale[group] = picked_valid & (picked_entry[7:4] == 4'(group));
-  end
 
   assign group_usable = group_any_last & ~group_stale;
 
-  cxp_tracker_find_first u_find_group (
-    .request (group_usable),
-    .found   (search_found),
-    .index   (group_index)
-  );
+  // lowest usable group
+  assign usable_span_2  = group_usable | {group_usable[14:0], 1'b0};
+  assign usable_span_4  = usable_span_2 | {usable_span_2[13:0], 2'b0};
+  assign usable_span_8  = usable_span_4 | {usable_span_4[11:0], 4'b0};
+  assign usable_span_16 = usable_span_8 | {usable_span_8[7:0], 8'b0};
 
-  assign found_index = {group_index, group_low_last[group_index]};
+  assign search_found = usable_span_16[15];
+  assign group_first  = group_usable & ~{usable_span_16[14:0], 1'b0};
+
+  always_comb begin
+    group_index = 4'd0;
+    found_low   = 4'd0;
+    for (int group = 0; group < 16; group++) begin
+      group_index = group_index | ({4{group_first[group]}} & 4'(group));
+      found_low   = found_low | ({4{group_first[group]}} & group_low_last[group]);
+    end
+  end
+
+  assign found_index = {group_index, found_low};
 
   // ---------------------------------------------------------------------------
   // Candidate registers
@@ -150,8 +168,10 @@ module cxp_tracker_free_map (
   always_ff @(posedge clk) begin
     if (rst) begin
       picked_valid <= 1'b0;
+      group_stale  <= 16'd0;
     end else begin
       picked_valid <= load;
+      group_stale  <= {16{load}} & group_first;
     end
   end
 
@@ -205,7 +225,20 @@ module cxp_tracker_free_map (
   assign held_second = (candidate_count == 2'd2) & (candidate_second == lookup_entry);
   assign held_write  = write_valid & (write_entry == lookup_entry);
 
-  assign lookup_busy = ~available[lookup_entry] & ~held_first & ~held_second & ~held_write;
-  assign lookup_kind = kind[lookup_entry];
+  logic [15:0] group_available;
+  logic [15:0] group_kind;
+  logic        entry_available_bit;
+  logic        entry_kind_bit;
+
+  for (genvar group = 0; group < 16; group++) begin : g_lookup
+    assign group_available[group] = |(available[16*group +: 16] & lookup_low);
+    assign group_kind[group]      = |(kind[16*group +: 16] & lookup_low);
+  end
+
+  assign entry_available_bit = |(group_available & lookup_high);
+  assign entry_kind_bit      = |(group_kind & lookup_high);
+
+  assign lookup_busy = ~entry_available_bit & ~held_first & ~held_second & ~held_write;
+  assign lookup_kind = entry_kind_bit;
 
 endmodule

@@ -17,10 +17,13 @@ module cxp_tracker_rx_queue (
   output logic         lnk_rx_credit,
 
   input  logic         answer_room,
+  output logic         consume,
   output logic         check_valid,
   output logic [1:0]   check_type,
   output logic [1:0]   check_state,
-  output logic [7:0]   check_entry
+  output logic [7:0]   check_entry,
+  output logic [15:0]  check_entry_high,
+  output logic [15:0]  check_entry_low
 );
 
   localparam int Depth   = 16;
@@ -65,7 +68,6 @@ module cxp_tracker_rx_queue (
   logic       push;
   logic       pop;
   logic       bypass;
-  logic       consume;
 
   // A message goes straight to the check register when the queue is empty.
   // The link layer never holds more than 16 credits, so a full queue only
@@ -126,15 +128,23 @@ module cxp_tracker_rx_queue (
     end
   end
 
+  logic [1:0] next_type;
+  logic [1:0] next_state;
+  logic [7:0] next_entry;
+
+  assign next_type  = bypass ? input_type : slot_type[read_pointer];
+  assign next_state = bypass ? input_state : slot_state[read_pointer];
+  assign next_entry = bypass ? input_entry : slot_entry[read_pointer];
+
+  // The entry is also kept as two one-hot nibbles, which select the busy and
+  // kind bits in the lookup with less depth than a binary index.
   always_ff @(posedge clk) begin
-    if (bypass) begin
-      check_type  <= input_type;
-      check_state <= input_state;
-      check_entry <= input_entry;
-    end else if (pop) begin
-      check_type  <= slot_type[read_pointer];
-      check_state <= slot_state[read_pointer];
-      check_entry <= slot_entry[read_pointer];
+    if (consume) begin
+      check_type       <= next_type;
+      check_state      <= next_state;
+      check_entry      <= next_entry;
+      check_entry_high <= 16'd1 << next_entry[7:4];
+      check_entry_low  <= 16'd1 << next_entry[3:0];
     end
   end
 
