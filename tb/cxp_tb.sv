@@ -1176,7 +1176,11 @@ module cxp_tb;
       fa_pending = 0;
   endtask
 
+  // Called with nothing outstanding, so both request queues are empty
   task automatic check_registers();
+    wait_cycles(4);
+    if (active && !link_fatal && !(fab_snp_req_ready && fab_fill_ready))
+      fail("request ready low with the link up and nothing outstanding");
     for (int address = 0; address <= REG_BACK_INVS; address += 4)
       ahb_read(12'(address));
   endtask
