@@ -1385,6 +1385,7 @@ module cxp_tb;
   // Response back-pressure and a full tracker
   task automatic run_backpressure();
     longint start_tx;
+    int     outstanding;
     rtt_min = 4;
     rtt_max = 40;
     tx_grant = 200;
@@ -1409,10 +1410,13 @@ module cxp_tb;
       last_tx = cycle;
       while (tx_seen - start_tx < 300 && cycle - last_tx < 300)
         @(negedge clk);
-      $display("tracker round %0d: %0d messages held, none sent for %0d cycles", round,
-               tx_seen - start_tx, cycle - last_tx);
-      if (tx_seen - start_tx > 256)
-        fail($sformatf("%0d link messages outstanding, the tracker holds 256", tx_seen - start_tx));
+      outstanding = 0;
+      foreach (out_valid[e])
+        outstanding += int'(out_valid[e]);
+      $display("tracker round %0d: %0d entries in use, none sent for %0d cycles", round,
+               outstanding, cycle - last_tx);
+      if (outstanding != 256)
+        fail($sformatf("link stopped with %0d tracker entries in use, 256 expected", outstanding));
       rsp_block_until = cycle + 150;
       wait_cycles(200);
       hold_all = 0;
