@@ -554,6 +554,16 @@ module cxp_slice #(
   assign fwd_take   = issue & need_fwd;
   assign fwd_return = c_valid & c_need_fwd & ~fwd_push;
 
+  // The returns come late out of stage C, so they only pick one of two
+  // sums prepared from the early terms.
+  logic [5:0] eb_base;
+  logic [2:0] rsp_base;
+  logic [2:0] fwd_base;
+
+  assign eb_base  = eb_credit + 6'(cmp_valid) - 6'(eb_take);
+  assign rsp_base = rsp_credit + 3'(rsp_pop) - 3'(rsp_take);
+  assign fwd_base = fwd_credit + 3'(fwd_pop) - 3'(fwd_take);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       eb_credit  <= 6'(EB_ENTRIES);
@@ -561,9 +571,9 @@ module cxp_slice #(
       fwd_credit <= 3'(FWD_DEPTH);
     end
     else begin
-      eb_credit  <= eb_credit + 6'(eb_return) + 6'(cmp_valid) - 6'(eb_take);
-      rsp_credit <= rsp_credit + 3'(rsp_return) + 3'(rsp_pop) - 3'(rsp_take);
-      fwd_credit <= fwd_credit + 3'(fwd_return) + 3'(fwd_pop) - 3'(fwd_take);
+      eb_credit  <= eb_return ? eb_base + 6'd1 : eb_base;
+      rsp_credit <= rsp_return ? rsp_base + 3'd1 : rsp_base;
+      fwd_credit <= fwd_return ? fwd_base + 3'd1 : fwd_base;
     end
   end
 

@@ -20,46 +20,47 @@ module cxp_slice_evict_buffer #(
   localparam int LEVELS = $clog2(ENTRIES);
 
   logic [ENTRIES-1:0] valid;
-  logic [ENTRIES-1:0] vacant;
-  logic [ENTRIES-1:0] vacant_below;
-  logic [ENTRIES-1:0] first_vacant;
   logic [ENTRIES-1:0] write;
   logic [ENTRIES-1:0] release_mask;
+  logic [ENTRIES-1:0] kept;
+  logic [ENTRIES-1:0] taken;
+  logic [ENTRIES-1:0] choice;
+  logic [ENTRIES-1:0] choice_if_idle;
+  logic [ENTRIES-1:0] choice_if_alloc;
+  logic [5:0]         choice_index;
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] entry_clk;
   logic [37:0]        line [ENTRIES];
 
-  // ---------------------------------------------------------------------------
-  // Lowest vacant entry
-  // ---------------------------------------------------------------------------
-
-  assign vacant = ~valid;
-
-  // Prefix OR in log steps keeps the search shallow at 48 entries.
-  always_comb begin
-    vacant_below = vacant << 1;
+  function automatic logic [ENTRIES-1:0] lowest_clear(input logic [ENTRIES-1:0] used);
+    logic [ENTRIES-1:0] clear_bits;
+    logic [ENTRIES-1:0] below;
+    clear_bits = ~used;
+    below      = clear_bits << 1;
     for (int level = 0; level < LEVELS; level++) begin
-      vacant_below = vacant_below | (vacant_below << (1 << level));
+      below = below | (below << (1 << level));
     end
-  end
+    return clear_bits & ~below;
+  endfunction
 
-  assign first_vacant = vacant & ~vacant_below;
-
-  always_comb begin
-    alloc_index = 6'd0;
+  function automatic logic [5:0] encode(input logic [ENTRIES-1:0] onehot);
+    logic [5:0] index;
+    index = 6'd0;
     for (int i = 0; i < ENTRIES; i++) begin
-      alloc_index = alloc_index | ({6{first_vacant[i]}} & 6'(i));
+      index = index | ({6{onehot[i]}} & 6'(i));
     end
-  end
+    return index;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Valid bits
   // ---------------------------------------------------------------------------
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_mask
-    assign write[i]        = alloc & first_vacant[i];
     assign release_mask[i] = free & (free_index == 6'(i));
   end
+
+  assign write = {ENTRIES{alloc}} & choice;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,6 +70,34 @@ module cxp_slice_evict_buffer #(
       valid <= (valid | write) & ~release_mask;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Next free entry
+  // ---------------------------------------------------------------------------
+
+  // The entry for the next allocation is chosen a cycle ahead for both
+  // outcomes of this cycle, so the late alloc only steers a multiplexer.
+  assign kept            = valid & ~release_mask;
+  assign taken           = (valid | choice) & ~release_mask;
+  assign choice_if_idle  = lowest_clear(kept);
+  assign choice_if_alloc = lowest_clear(taken);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      choice       <= ENTRIES'(1);
+      choice_index <= 6'd0;
+    end
+    else if (alloc) begin
+      choice       <= choice_if_alloc;
+      choice_index <= encode(choice_if_alloc);
+    end
+    else begin
+      choice       <= choice_if_idle;
+      choice_index <= encode(choice_if_idle);
+    end
+  end
+
+  assign alloc_index = choice_index;
 
   // ---------------------------------------------------------------------------
   // Entries and match
@@ -102,7 +131,8 @@ module cxp_slice_evict_buffer #(
 
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!alloc || vacant != '0);
+      assert (!alloc || choice != '0);
+      assert ((choice & valid) == '0);
       assert (!free || free_index < 6'(ENTRIES));
       assert (!free || (valid & release_mask) != '0);
     end

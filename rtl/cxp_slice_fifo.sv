@@ -22,7 +22,7 @@ module cxp_slice_fifo #(
   logic [PTR_WIDTH-1:0]   head;
   logic [PTR_WIDTH-1:0]   tail;
   logic [COUNT_WIDTH-1:0] count;
-  logic [COUNT_WIDTH-1:0] count_next;
+  logic [COUNT_WIDTH-1:0] count_kept;
   logic [DEPTH-1:0]       entry_clk;
   logic [WIDTH-1:0]       entry [DEPTH];
 
@@ -30,7 +30,8 @@ module cxp_slice_fifo #(
   // Pointers and valid
   // ---------------------------------------------------------------------------
 
-  assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+  // Push arrives late from stage C and only steers the last multiplexer
+  assign count_kept = count - COUNT_WIDTH'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,8 +43,8 @@ module cxp_slice_fifo #(
     else begin
       head      <= head + PTR_WIDTH'(pop);
       tail      <= tail + PTR_WIDTH'(push);
-      count     <= count_next;
-      out_valid <= count_next != '0;
+      count     <= push ? count_kept + COUNT_WIDTH'(1) : count_kept;
+      out_valid <= push | (count_kept != '0);
     end
   end
 
