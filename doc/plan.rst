@@ -197,20 +197,27 @@ The tracker accepts at most one new message per cycle from the four slices.
 It grants one slice at a time by round-robin, never the same slice in two
 consecutive cycles, and grants only while an entry is free and the transmit
 queue can take the message. A free entry is found by a find-first search over
-the 256-bit free map. The entry is written with the message kind, the slice,
+the 256-bit free map, in two pipelined stages (16 groups of 16, then the
+lowest usable group) that keep two candidate entries ready. The entry is
+written with the message kind, the slice,
 the eviction-buffer index and the home agent's transaction and source
 identifiers (64 bits), and the message is sent when a link credit is
 available. Entries 0 to 127 are in one 128x64 1R1W macro and entries 128 to
 255 in the other.
 
-A message received from the link is checked against the free map and the kind
-stored in its entry. A valid message reads its entry in the next cycle, frees
-it, sends a snoop answer to the response merge of the top, and sends a
-completion to the slice that owns the eviction-buffer entry, if the entry
-names one. The entry is marked answered in the cycle of the check, so that a
-duplicate answer in the next cycle is dropped. A message that fails the check
-is dropped with its receive credit returned, and sets the sticky error, its
-entry number and the error counter.
+A message received from the link is checked in two stages. The lookup stage
+registers the entry's busy bit and stored kind, and the decision stage
+accepts the message when the entry was busy and the kind matches the message
+type. An accepted message frees its entry, reads it from the macro, sends a
+snoop answer to the response merge of the top, and sends a completion to the
+slice that owns the eviction-buffer entry, if the entry names one.
+
+The busy bit is looked up one cycle before the entry is freed, so a duplicate
+answer in the next cycle would still find it busy. The decision stage
+therefore counts an entry as answered from the cycle in which it accepts it,
+by comparing each message with the entry accepted in the cycle before. A
+message that fails the check is dropped with its receive credit returned, and
+sets the sticky error, its entry number and the error counter.
 
 At most ``4 * EB_ENTRIES`` outstanding messages own a buffer entry (128 for
 32 entries, 192 for 48), which leaves at least 64 of the 256 entries for
@@ -225,8 +232,11 @@ forwarded snoops that own none.
 The snoop queue and the fill queue hold 4 requests each and accept in every
 cycle in which they have space. Requests are issued to the slices in
 acceptance order per set bank. A fill notice accepted in the same cycle as a
-snoop is ordered first. A request may pass an older request from the other
-queue only when they go to different banks.
+snoop is ordered first. Entries leave each queue out of order, so a request
+may pass any older request of either queue that goes to another bank, and a
+request whose bank queue has no credit does not hold up the rest of its
+queue. Each entry keeps age bits against the other entries of both queues in
+place of pointers.
 
 The top keeps one credit count for each bank queue of each slice (8 counts,
 each starting at 4). A snoop and an update may be sent to the same bank in one
@@ -262,13 +272,18 @@ keeps one 83-bit bus on each cut.
 5.4 Response merge
 ~~~~~~~~~~~~~~~~~~
 
-Responses are merged in two round-robin stages within one cycle. The east
-stage merges the miss responses of ``u_slice1`` and ``u_slice3`` with the
-tracker's answers at the east end of the spine. The west stage merges that
-stream with the responses of ``u_slice0`` and ``u_slice2`` in the west strip
-and loads the ``fab_snp_rsp`` output register. The output register has a skid
-entry, so ``fab_snp_rsp_ready`` never reaches a partition combinationally and
-``rsp_ready`` to each slice is derived from registered state only.
+Responses are merged in two stages. The east stage merges the miss responses
+of ``u_slice1`` and ``u_slice3`` with the tracker's answers by round-robin at
+the east end of the spine. The west stage merges that stream with the
+responses of ``u_slice0`` and ``u_slice2`` in the west strip and loads the
+``fab_snp_rsp`` output register. The east stream carries two slices and the
+tracker, so it gets two of every four turns when all three streams wait.
+
+Each of the three west-stage streams has a two-entry buffer that passes
+straight through when empty, so a response still reaches the output register
+in the cycle after it is offered. The output register has a skid entry.
+``fab_snp_rsp_ready`` therefore stops at the output register, and every
+partition handshake depends on registered buffer space only.
 
 5.5 AHB-Lite block
 ~~~~~~~~~~~~~~~~~~
@@ -359,6 +374,31 @@ kept for the last paths, within the cap of 35% of the cells per level.
 The read path has more room. The macro's 218 ps output delay becomes 240 ps
 with the 10% derate, and with the 60 ps early macro clock about 800 ps remain
 for the wire to the D register (estimate).
+
+7.4 Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition output leaves a register at the pin edge, at most through a
+FIFO head multiplexer. Every partition input is driven by a register of the
+top or by another partition's output register. The table below gives the
+budgets of the partition constraints, counted outside the partition
+(estimate, from synthesis and the platform's wire RC).
+
+======================================================  ============
+Item                                                    Share
+======================================================  ============
+output register and FIFO head to the pin (kept inside)  30%
+outside budget of a partition output                    70%
+input pin to its register (kept inside)                 50%
+outside budget of a partition input                     50%
+======================================================  ============
+
+The farthest source is 221 um along the spine, from the west strip to the
+east edge of ``u_slice1``. At about 0.65 ps/um of repeated wire this takes
+about 145 ps, and with 50 ps for the AND-OR merge it arrives within 507 ps,
+under the 521 ps input budget. The two inside shares add to 80%, which
+leaves 20% of the period and the setup uncertainty for the top's wires
+between two partitions.
 
 8 Reset
 -------
