@@ -50,8 +50,8 @@ module cxp_tracker_answer (
   logic [11:0] slot_src   [Depth];
   logic [1:0]  slot_state [Depth];
 
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
   logic [2:0]  level;
   logic        push;
   logic        pop;
@@ -94,7 +94,7 @@ module cxp_tracker_answer (
 
     cxp_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (store & (write_pointer == 3'(slot))),
+      .enable    (store & (write_pointer == 2'(slot))),
       .reset     (rst),
       .scan_en   (scan_en),
       .gated_clk (slot_clock)
@@ -117,17 +117,13 @@ module cxp_tracker_answer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
       level         <= 3'd0;
     end else begin
-      if (store) begin
-        write_pointer <= (write_pointer == 3'(Depth - 1)) ? 3'd0 : write_pointer + 3'd1;
-      end
-      if (pop) begin
-        read_pointer <= (read_pointer == 3'(Depth - 1)) ? 3'd0 : read_pointer + 3'd1;
-      end
-      level <= level + {2'd0, store} - {2'd0, pop};
+      write_pointer <= write_pointer + {1'b0, store};
+      read_pointer  <= read_pointer + {1'b0, pop};
+      level         <= level + {2'd0, store} - {2'd0, pop};
     end
   end
 
