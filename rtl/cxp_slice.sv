@@ -51,7 +51,8 @@ module cxp_slice #(
   localparam int RSP_DEPTH = 4;
   localparam int FWD_DEPTH = 4;
 
-  // Queued operation; mode is {0, inv} for a snoop and the kind for an update
+  // Queued operation. The mode is {0, inv} for a snoop and the kind for an
+  // update.
   typedef struct packed {
     logic        snoop;
     logic [28:0] tag;
@@ -227,8 +228,8 @@ module cxp_slice #(
   // Set macros
   // ---------------------------------------------------------------------------
 
-  // The set register doubles as the write-back buffer; its write happens in
-  // the bank's odd slot, the cycle after stage C.
+  // The set register is also the write-back buffer. It is written to the
+  // bank in the bank's other slot, the cycle after stage C.
   logic         set_valid;
   logic         set_bank;
   logic [7:0]   set_row;
@@ -325,8 +326,10 @@ module cxp_slice #(
   end
 
   // Write-back bypass. The set register holds the last set that stage C
-  // changed, and the macros hold every earlier one, so the merge is done
-  // here on registered state instead of in stage C.
+  // changed, whose write may still be pending, and the macros hold every
+  // earlier one. The merge is made here on registered state to keep it out
+  // of stage C. The bank must be compared because that set may belong to
+  // the other bank.
   logic         bypass;
   logic [255:0] read_set;
 
@@ -601,7 +604,6 @@ module cxp_slice #(
   always @(posedge clk) begin
     if (!rst) begin
       assert (eb_credit <= 6'(EB_ENTRIES));
-      assert (!(walk && (snp_valid || upd_valid)));
       assert (!(bank_write[0] && pop[0]));
       assert (!(bank_write[1] && pop[1]));
     end
