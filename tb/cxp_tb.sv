@@ -297,6 +297,17 @@ module cxp_tb;
     return 1;
   endfunction
 
+  function automatic string pending_work();
+    int unsent = 0;
+    int held = 0;
+    foreach (shadow.live[i])
+      unsent += int'(shadow.live[i].victim && shadow.live[i].tracker < 0);
+    foreach (answers[i])
+      held += int'(answer_held(answers[i]));
+    return $sformatf("%0d snoops unanswered, %0d victims without a back-invalidate, %0d answers, %0d held, %0d receive credits",
+                     snoops.num(), unsent, answers.size(), held, rx_credits);
+  endfunction
+
   function automatic void insert_candidate(Snoop request);
     int position = candidates.size();
     while (position > 0 && candidates[position - 1].accepted > request.accepted)
@@ -1110,8 +1121,7 @@ module cxp_tb;
       @(negedge clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("%s: not drained after %0d cycles (%0d snoops, %0d answers, %0d receive credits)",
-                       what, limit, snoops.num(), answers.size(), rx_credits));
+        fail($sformatf("%s: not drained after %0d cycles: %s", what, limit, pending_work()));
         return;
       end
     end
@@ -1223,10 +1233,14 @@ module cxp_tb;
     case_count = 0;
     @(negedge clk);
     case_on = 1;
-    for (int waited = 0; case_on; waited++) begin
+    for (int waited = 0, index = 0; case_on; waited++) begin
       @(negedge clk);
+      if (case_index != index) begin
+        index = case_index;
+        waited = 0;
+      end
       if (waited > limit) begin
-        fail($sformatf("case %s stuck at op %0d", name, case_index));
+        fail($sformatf("case %s stuck at op %0d: %s", name, case_index, pending_work()));
         case_on = 0;
       end
     end
@@ -1438,7 +1452,7 @@ module cxp_tb;
     rtt_max = 24;
     tx_grant = 32;
     power_up(6, 1);
-    play(name, 100000);
+    play(name, 4000);
     wait_quiet(2000, name);
     check_registers();
   endtask
@@ -1882,7 +1896,7 @@ module cxp_tb;
       "double_free":  run_case("double_free");
       "victims":      begin
                         run_case("victims");
-                        play("aliases", 100000);
+                        play("aliases", 4000);
                         wait_quiet(2000, "aliases");
                         check_registers();
                       end
