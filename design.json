@@ -22,7 +22,9 @@
     "rtl/cxp_reset_sync.sv",
     "rtl/cxp_top_reset.sv",
     "rtl/cxp_top_arbiter.sv",
+    "rtl/cxp_top_weighted_arbiter.sv",
     "rtl/cxp_top_skid.sv",
+    "rtl/cxp_top_bypass_buffer.sv",
     "rtl/cxp_top_counter.sv",
     "rtl/cxp_top_request.sv",
     "rtl/cxp_top_forward.sv",
@@ -60,11 +62,12 @@
       "+test=evict_full",
       "+test=backpressure",
       "+test=double_free",
+      "+test=victims",
+      "+test=same_bank",
       "+test=reset",
       "+test=stray",
       "+test=forward_all",
-      "+test=ahb",
-      "+test=same_bank"
+      "+test=ahb"
     ]
   },
   "spec": "doc/interface.rst",

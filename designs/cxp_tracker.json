@@ -39,7 +39,9 @@
       "rtl/cxp_reset_sync.sv",
       "rtl/cxp_top_reset.sv",
       "rtl/cxp_top_arbiter.sv",
+      "rtl/cxp_top_weighted_arbiter.sv",
       "rtl/cxp_top_skid.sv",
+      "rtl/cxp_top_bypass_buffer.sv",
       "rtl/cxp_top_counter.sv",
       "rtl/cxp_top_request.sv",
       "rtl/cxp_top_forward.sv",
@@ -54,23 +56,25 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_tracker",
     "plusargs": [
       "+test=workload",
       "+test=latency",
       "+test=evict_full",
       "+test=backpressure",
       "+test=double_free",
+      "+test=victims",
+      "+test=same_bank",
       "+test=reset",
       "+test=stray",
       "+test=forward_all",
-      "+test=ahb",
-      "+test=same_bank"
-    ]
+      "+test=ahb"
+    ],
+    "instance": "dut.u_tracker"
   },
   "spec": "doc/interface.rst",
   "model": "model/cxp_model.py",
   "macros": [
+    "fakeram_256x128",
     "fakeregfile_128x64"
   ],
   "platform": "asap7",

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module cxp_slice #(
-  parameter int EB_ENTRIES = 32
+  parameter int EB_ENTRIES = 48
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -18,9 +18,14 @@ sdc  = ["constraints/cxp_slice_func.sdc"]
 name = "shift"
 sdc  = ["constraints/cxp_slice_shift.sdc"]
 
+# macros of the whole-chip bench
 [[macro]]
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
 
 # scan chains
 [[inserted]]
