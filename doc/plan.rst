@@ -26,7 +26,7 @@ Level          Instances                  Contents                              
 =============  =========================  ==========================================  ============
 cxp_slice      4 (u_slice0 to u_slice3)   shadow tags of one quarter of the line      24,000 each
                                           addresses, set pipeline, eviction buffer,
-                                          back-invalidate queue, output FIFOs
+                                          output FIFOs
 cxp_tracker    1 (u_tracker)              256-entry table of messages on the link,    20,000
                                           free-entry map, link queues and credits
 cxp_top        1                          fabric queues, request order, crossbar,     10,000 own
@@ -35,8 +35,9 @@ cxp_top        1                          fabric queues, request order, crossbar
 =============  =========================  ==========================================  ============
 
 The cell counts are planned figures (estimate). The eviction buffer size
-``EB_ENTRIES`` (32 planned, 16 to 48 allowed) is set after the first
-synthesis to come nearest the total of 126,000 instances. Every area and
+``EB_ENTRIES`` (32 planned, 16 to 48 allowed) sets the size of the slice
+most, and the RTL sets it to 48, the allowed size that comes nearest the total
+of 126,000 instances. Every area and
 timing figure marked (estimate) in this document will be replaced by the
 measured figure from the runs.
 
@@ -132,8 +133,13 @@ invalidating snoop) carries its index, and only the answer to that message
 frees it through a completion from the tracker. A snoop that hits the buffer
 is forwarded with no index, like a set hit.
 
-The back-invalidate queue holds the buffer indices of victims whose
-back-invalidate the tracker has not yet accepted.
+The next free entry is chosen a cycle ahead, so that allocation in C takes a
+ready index and the free-entry search stays off the compare path.
+
+The slice has no separate back-invalidate queue. A back-invalidate waits in
+the forward FIFO, with the victim's line address and buffer index, until the
+tracker accepts it. Every fill reserves a forward FIFO slot at issue, so a
+victim always finds room.
 
 3.4 Reservation at issue
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,12 +172,12 @@ next cycle, so they add no cycle to the miss path.
 The operations in R, D and C hold at most three buffer reservations, which is
 the reserve that the buffer size must allow for. Issue of a fill or an
 invalidating snoop never waits on the buffer while messages on the link hold
-at most ``EB_ENTRIES - 3`` entries, which is 29 for 32 entries. If a slice
+at most ``EB_ENTRIES - 3`` entries, which is 45 for 48 entries. If a slice
 makes ``v`` entries per cycle and each entry is held for a round trip of ``T``
 cycles through the tracker, the link and the completion, issue never waits
-while ``v * T`` is at most 29. With one fill per cycle spread over four slices
+while ``v * T`` is at most 45. With one fill per cycle spread over four slices
 and every fill making a victim (``v = 0.25``), this holds for round trips up
-to 116 cycles. In the sustained workload, fills are balanced by evictions and
+to 180 cycles. In the sustained workload, fills are balanced by evictions and
 victims are rare.
 
 3.5 Outputs
@@ -219,9 +225,9 @@ by comparing each message with the entry accepted in the cycle before. A
 message that fails the check is dropped with its receive credit returned, and
 sets the sticky error, its entry number and the error counter.
 
-At most ``4 * EB_ENTRIES`` outstanding messages own a buffer entry (128 for
-32 entries, 192 for 48), which leaves at least 64 of the 256 entries for
-forwarded snoops that own none.
+At most ``4 * EB_ENTRIES`` outstanding messages own a buffer entry (192 for
+48 entries), which leaves at least 64 of the 256 entries for forwarded snoops
+that own none.
 
 5 Top
 -----
