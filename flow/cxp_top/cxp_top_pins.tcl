@@ -1,0 +1,99 @@
+# ---------------------------------------------------------------------------
+# cxp_top_pins.tcl  Port regions by edge beside their partitions
+# ---------------------------------------------------------------------------
+
+set pin_block [ord::get_db_block]
+set pin_die   [$pin_block getDieArea]
+
+proc partition_span {pattern axis} {
+  set low  ""
+  set high ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$axis eq "x"} {
+      set inst_low  [$box xMin]
+      set inst_high [$box xMax]
+    } else {
+      set inst_low  [$box yMin]
+      set inst_high [$box yMax]
+    }
+    if {$low eq "" || $inst_low < $low} {
+      set low $inst_low
+    }
+    if {$high eq "" || $inst_high > $high} {
+      set high $inst_high
+    }
+  }
+  if {$low eq ""} {
+    error "cxp_top_pins: no partition matches $pattern"
+  }
+  return [list [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
+}
+
+proc port_range {pattern first last} {
+  set ports {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend ports [get_ports [format $pattern $bit]]
+  }
+  return $ports
+}
+
+set die_width  [ord::dbu_to_microns [$pin_die xMax]]
+set die_height [ord::dbu_to_microns [$pin_die yMax]]
+
+lassign [partition_span u_slice0  x] column1_low column1_high
+lassign [partition_span u_slice1  x] column2_low column2_high
+lassign [partition_span u_tracker x] tracker_low tracker_high
+lassign [partition_span u_tracker y] tracker_bottom tracker_top
+lassign [partition_span u_slice2  y] south_bottom south_top
+lassign [partition_span u_slice0  y] north_bottom north_top
+
+# ---------------------------------------------------------------------------
+# West edge: fabric
+# ---------------------------------------------------------------------------
+
+# The fabric ports are kept within 110 um of the spine, because the fabric
+# queues and the west merge stage sit at the spine's west end.
+set spine_centre [expr {($south_top + $north_bottom) / 2.0}]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" \
+  [expr {$spine_centre - 110.0}] [expr {$spine_centre + 110.0}]] \
+  -pin_names [get_ports fab_*]
+
+# ---------------------------------------------------------------------------
+# East edge: link, beside the tracker
+# ---------------------------------------------------------------------------
+
+set_io_pin_constraint -region [format "right:%.3f-%.3f" $tracker_bottom $tracker_top] \
+  -pin_names [get_ports lnk_*]
+
+# ---------------------------------------------------------------------------
+# North edge: clock above the tracker channel
+# ---------------------------------------------------------------------------
+
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $column2_high $tracker_low] \
+  -pin_names [get_ports clk]
+
+# ---------------------------------------------------------------------------
+# South edge: AHB, reset and scan
+# ---------------------------------------------------------------------------
+
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $tracker_low $die_width] \
+  -pin_names [concat [get_ports ahb_*] [port_range {scan_in[%d]} 32 35] \
+                [port_range {scan_out[%d]} 32 35]]
+
+# Scan ports sit below the column whose slices they serve, so their wires
+# cross the spine vertically on M7 and take no spine tracks.
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $column1_low $column1_high] \
+  -pin_names [concat [port_range {scan_in[%d]} 0 7] [port_range {scan_out[%d]} 0 7] \
+                [port_range {scan_in[%d]} 16 23] [port_range {scan_out[%d]} 16 23]]
+
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $column2_low $column2_high] \
+  -pin_names [concat [port_range {scan_in[%d]} 8 15] [port_range {scan_out[%d]} 8 15] \
+                [port_range {scan_in[%d]} 24 31] [port_range {scan_out[%d]} 24 31]]
+
+set_io_pin_constraint -region [format "bottom:0.000-%.3f" $column1_low] \
+  -pin_names [concat [get_ports {rst_n scan_en test_mode}] \
+                [port_range {scan_in[%d]} 36 39] [port_range {scan_out[%d]} 36 39]]

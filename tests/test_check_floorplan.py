@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# test_check_floorplan.py  Floorplan check must fail a bad layout
+# ---------------------------------------------------------------------------
+
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
+CELL_LEF = os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_R_1x_220121a.lef")
+
+# ===========================================================================
+# Partition abstracts
+# ===========================================================================
+
+def pin(name, direction, layer, box):
+    return (f"  PIN {name}\n    DIRECTION {direction} ;\n    USE SIGNAL ;\n"
+            f"    PORT\n      LAYER {layer} ;\n        RECT {box} ;\n    END\n  END {name}\n")
+
+
+def supply(name, use, box):
+    return (f"  PIN {name}\n    DIRECTION INOUT ;\n    USE {use} ;\n"
+            f"    PORT\n      LAYER M6 ;\n        RECT {box} ;\n    END\n  END {name}\n")
+
+
+def obstruction(width, height):
+    layers = "".join(f"    LAYER M{n} ;\n      RECT 0 0 {width} {height} ;\n" for n in range(1, 7))
+    return f"  OBS\n{layers}  END\n"
+
+
+PARTITION_LEF = (
+    "VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n"
+    "MACRO cxp_slice\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 99.36 BY 172.8 ;\n"
+    + pin("clk", "INPUT", "M5", "50.0 0 50.024 0.5")
+    + pin("snp_valid", "INPUT", "M5", "51.0 0 51.024 0.5")
+    # Deliberately on the north edge, away from the spine
+    + pin("ready", "OUTPUT", "M5", "52.0 172.3 52.024 172.8")
+    + supply("VDD", "POWER", "0 10 99.36 10.288")
+    + supply("VSS", "GROUND", "0 20 99.36 20.288")
+    + obstruction(99.36, 172.8)
+    + "END cxp_slice\n"
+    "MACRO cxp_tracker\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 40.5 BY 170.1 ;\n"
+    + pin("clk", "INPUT", "M4", "0 30.0 0.5 30.024")
+    + pin("lnk_tx_valid", "OUTPUT", "M4", "40.0 40.0 40.5 40.024")
+    + supply("VDD", "POWER", "0 10 40.5 10.288")
+    + supply("VSS", "GROUND", "0 20 40.5 20.288")
+    + obstruction(40.5, 170.1)
+    + "END cxp_tracker\nEND LIBRARY\n"
+)
+
+# ===========================================================================
+# Bad top floorplan
+# ===========================================================================
+
+# Faults: u_slice2 stands R0 in the south row, the channel between the slice
+# columns is 20 um, a flop sits in the PLL keep-out, which has no blockage,
+# fab_snp_req_valid is on the east edge, the slice's ready pin faces north
+# and the scan chain is not stitched.
+TOP_DEF = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN cxp_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 292160 359640 ) ;
+COMPONENTS 6 ;
+- u_slice0 cxp_slice + FIXED ( 16000 185760 ) N ;
+- u_slice1 cxp_slice + FIXED ( 135360 185760 ) N ;
+- u_slice2 cxp_slice + FIXED ( 16000 1080 ) N ;
+- u_slice3 cxp_slice + FIXED ( 135360 1080 ) FS ;
+- u_tracker cxp_tracker + FIXED ( 245000 148460 ) N ;
+- u_flop SDFHx1_ASAP7_75t_R + PLACED ( 270000 340000 ) N ;
+END COMPONENTS
+PINS 4 ;
+- fab_snp_req_valid + NET fab_snp_req_valid + DIRECTION INPUT + USE SIGNAL
+  + LAYER M4 ( -50 -12 ) ( 50 12 ) + PLACED ( 292110 200000 ) N ;
+- clk + NET clk + DIRECTION INPUT + USE SIGNAL
+  + LAYER M5 ( -12 -50 ) ( 12 50 ) + PLACED ( 248000 359590 ) N ;
+- scan_in[36] + NET scan_in[36] + DIRECTION INPUT + USE SIGNAL
+  + LAYER M5 ( -12 -50 ) ( 12 50 ) + PLACED ( 5000 50 ) N ;
+- scan_out[36] + NET scan_out[36] + DIRECTION OUTPUT + USE SIGNAL
+  + LAYER M5 ( -12 -50 ) ( 12 50 ) + PLACED ( 6000 50 ) N ;
+END PINS
+NETS 5 ;
+- slice_ready ( u_slice0 ready ) ;
+- fab_snp_req_valid ( PIN fab_snp_req_valid ) ( u_slice0 snp_valid ) ;
+- clk ( PIN clk ) ( u_slice0 clk ) ( u_flop CLK ) ;
+- scan_in[36] ( PIN scan_in[36] ) ;
+- scan_out[36] ( PIN scan_out[36] ) ;
+END NETS
+END DESIGN
+"""
+
+EXPECTED_FAILS = [
+    "keepout:cxp_top",
+    "channels:cxp_top",
+    "orientation:cxp_top",
+    "pins:cxp_top",
+    "pins:cxp_slice",
+    "spine:cxp_top",
+    "scan:cxp_top",
+]
+EXPECTED_PASSES = ["pins:cxp_tracker", "layers:cxp_top"]
+
+
+def main():
+    with tempfile.TemporaryDirectory(prefix="check_floorplan_") as work:
+        lef = os.path.join(work, "partitions.lef")
+        deffile = os.path.join(work, "cxp_top.def")
+        with open(lef, "w") as handle:
+            handle.write(PARTITION_LEF)
+        with open(deffile, "w") as handle:
+            handle.write(TOP_DEF)
+        command = ["openroad", "-python", "-no_splash", "-exit",
+                   os.path.join(ROOT, "scripts", "check_floorplan.py"),
+                   "--top", deffile, "--lef", TECH_LEF, "--lef", CELL_LEF, "--lef", lef,
+                   "--route-layer", "cxp_top=M7"]
+        run = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    print(run.stdout)
+    if run.returncode not in (0, 1):
+        print(run.stderr[-3000:])
+    verdicts = {}
+    for line in run.stdout.splitlines():
+        fields = line.split()
+        if len(fields) >= 2 and fields[0] in ("PASS", "FAIL"):
+            verdicts[fields[1]] = fields[0]
+
+    faults = []
+    if run.returncode != 1:
+        faults.append(f"exit code {run.returncode}, expected 1")
+    for item in EXPECTED_FAILS:
+        if verdicts.get(item) != "FAIL":
+            faults.append(f"{item} gave {verdicts.get(item, 'no line')}, expected FAIL")
+    for item in EXPECTED_PASSES:
+        if verdicts.get(item) != "PASS":
+            faults.append(f"{item} gave {verdicts.get(item, 'no line')}, expected PASS")
+    if "not stitched yet" not in run.stdout:
+        faults.append("the scan item does not say 'not stitched yet'")
+
+    for fault in faults:
+        print("test_check_floorplan: " + fault)
+    print("test_check_floorplan: " + ("FAIL" if faults else "PASS"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
