@@ -363,7 +363,6 @@ module cxp_top (
   // Tracker
   // -------------------------------------------------------------------------
 
-  /* verilator lint_off PINCONNECTEMPTY */
   cxp_tracker u_tracker (
     .clk               (clk),
     .rst               (tracker_reset),
@@ -400,10 +399,8 @@ module cxp_top (
     .link_active       (link_active),
     .evt_link_fatal    (evt_link_fatal),
     .evt_rx_drop       (evt_rx_drop),
-    .rx_drop_entry     (rx_drop_entry),
-    .evt_back_inv_sent ()
+    .rx_drop_entry     (rx_drop_entry)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // -------------------------------------------------------------------------
   // Snoop responses

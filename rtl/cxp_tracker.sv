@@ -44,8 +44,7 @@ module cxp_tracker (
   output logic         link_active,
   output logic         evt_link_fatal,
   output logic         evt_rx_drop,
-  output logic [7:0]   rx_drop_entry,
-  output logic         evt_back_inv_sent
+  output logic [7:0]   rx_drop_entry
 );
 
   // chains are stitched after synthesis
@@ -220,8 +219,7 @@ module cxp_tracker (
     .push_addr         ({capture_addr, capture_slice}),
     .lnk_tx_valid      (lnk_tx_valid),
     .lnk_tx_data       (lnk_tx_data),
-    .lnk_tx_credit     (lnk_tx_credit),
-    .evt_back_inv_sent (evt_back_inv_sent)
+    .lnk_tx_credit     (lnk_tx_credit)
   );
 
   // ---------------------------------------------------------------------------

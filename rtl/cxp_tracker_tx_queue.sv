@@ -20,8 +20,7 @@ module cxp_tracker_tx_queue (
 
   output logic         lnk_tx_valid,
   output logic [127:0] lnk_tx_data,
-  input  logic         lnk_tx_credit,
-  output logic         evt_back_inv_sent
+  input  logic         lnk_tx_credit
 );
 
   localparam int Depth = 4;
@@ -146,11 +145,9 @@ module cxp_tracker_tx_queue (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lnk_tx_valid      <= 1'b0;
-      evt_back_inv_sent <= 1'b0;
+      lnk_tx_valid <= 1'b0;
     end else begin
-      lnk_tx_valid      <= send & link_active_now;
-      evt_back_inv_sent <= send & link_active_now & send_kind;
+      lnk_tx_valid <= send & link_active_now;
     end
   end
 
