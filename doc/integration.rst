@@ -9,7 +9,7 @@ die-to-die link of the I/O die. One block is placed per compute chiplet,
 between the home agents and the link layer. It keeps shadow tags of the lines
 that the chiplet may hold, answers a snoop that misses them at the fabric port
 and forwards a snoop that hits over the link. The block is a hard macro in
-ASAP7 of about 272 x 360 um with a 40 x 40 um keep-out in its northeast corner,
+ASAP7 of 251.262 x 359.64 um with a 40 x 40 um keep-out in its northeast corner,
 built in two revisions, one for a 960 MHz clock and one for 1.0 GHz.
 
 The fabric ports are on the west edge, the link ports on the east edge, the
@@ -106,8 +106,8 @@ Ports          Share   At 960 MHz          At 1.0 GHz
 
 The same share applies to input and output delay. The link budget assumes
 that the link layer's registers sit next to the east edge of the block,
-because the keep-out leaves only the east edge south of it for the 262 link
-ports.
+because the keep-out leaves only the east edge up to 319.64 um for the 262
+link ports.
 
 6 Placement on the die
 ----------------------

@@ -13,8 +13,9 @@ link and answered with the chiplet's reply. Fill notices from the home agents
 keep the shadow tags current. When a fill finds its set full, a victim is
 moved to the eviction buffer and back-invalidated over the link.
 
-The design runs on one clock at 960 MHz in ASAP7 and has about 126,000 placed
-instances and 18 SRAM macros. The ports, message formats, registers and the
+The design runs on one clock at 960 MHz in ASAP7 and has 18 SRAM macros. The
+requirements plan about 126,000 placed instances, and section 11.3 gives the
+sizes that the first placements reached. The ports, message formats, registers and the
 outcome of colliding requests are given in the interface specification, which
 is the reference for the testbench. This document gives the implementation.
 
@@ -71,7 +72,7 @@ entry that leaves bank queue ``b`` returns one pulse on ``credit[b]``.
 Bank 0 reads its macros on even cycles and bank 1 on odd cycles, counted by a
 phase bit that starts at reset. The slice therefore starts at most one set
 operation per cycle, and each bank does one read-modify-write every other
-cycle. Each bank has its own compare logic.
+cycle. One compare unit serves both banks, each bank in its own cycle.
 
 3.2 Set pipeline
 ~~~~~~~~~~~~~~~~
@@ -368,14 +369,14 @@ period                                                  1041.6
 setup uncertainty                                       31.3
 bypass, 8-way compare and 48-entry match in RVT         about 1,250
 the same in LVT                                         about 890
-wire to a buffer far from the bank's compare logic      about 70 each way
+wire to a buffer far from the compare logic             about 70 each way
 ======================================================  =================
 
 The estimate includes the bypass, which the RTL has moved into D, so the
 compare stage has that much more room. The path still fits only on an LVT
-base and only when the eviction buffer is placed at mid-height between the
-two banks' compare logic (section 11.4). SLVT is
-kept for the last paths, within the cap of 35% of the cells per level.
+base and only when the eviction buffer is placed next to the compare logic
+at mid-height between the two banks (section 11.4). SLVT is kept for the last
+paths, within the cap of 35% of the cells per level.
 
 The read path has more room. The macro's 218 ps output delay becomes 240 ps
 with the 10% derate, and with the 60 ps early macro clock about 800 ps remain
@@ -527,109 +528,163 @@ in which one is waiting, and any cycle with ``fab_snp_rsp_ready`` low is lost.
 11.1 Die and regions
 ~~~~~~~~~~~~~~~~~~~~
 
-The die is a rectangle of about 272 x 360 um, with a 40 x 40 um keep-out in
+The die is a rectangle of 251.262 x 359.64 um, with a 40 x 40 um keep-out in
 the northeast corner for the link PHY's PLL. Data flows from the fabric ports
 on the west edge, through the slices, to the tracker and the link ports on the
-east edge. The regions from west to east are listed in the table below
-(estimate, corrected after the first synthesis).
+east edge. The regions from west to east are listed in the table below.
 
-===============  ===============  ===============================================
-Region           Size (um)        Contents
-===============  ===============  ===============================================
-west strip       16 x 360         fabric port registers, queues, order, crossbar
-                                  drivers, west merge stage, reset synchronizer
-slice column 1   99.4 x 172.8, 2  ``u_slice0`` north, ``u_slice2`` south
-channel          6 wide           power and clock, few signals
-slice column 2   99.4 x 172.8, 2  ``u_slice1`` north, ``u_slice3`` south
-channel          10.8 wide        clock trunk, slice to tracker wires
-east column      40.5 wide        ``u_tracker`` (40.5 x 170) below the keep-out,
-                                  AHB block and port buffers in the southeast
-===============  ===============  ===============================================
+===============  =================  =============================================
+Region           Size (um)          Contents
+===============  =================  =============================================
+west strip       16 wide            fabric port registers, queues, order,
+                                    crossbar drivers, west merge stage, reset
+                                    synchronizer
+slice column 1   89.208 x 172.8, 2  ``u_slice0`` north, ``u_slice2`` south
+channel          6 wide             power and clock, few signals
+slice column 2   89.208 x 172.8, 2  ``u_slice1`` north, ``u_slice3`` south
+channel          10.8 wide          clock trunk, slice to tracker wires
+east column      40 wide            ``u_tracker`` (23.328 x 170.1) below the
+                                    keep-out, link port buffers east of it,
+                                    AHB block in the southeast corner
+===============  =================  =============================================
 
-The widths add up to 272.1 um. The two slice rows are separated by the spine,
-a horizontal channel 11.9 um wide, and take 2 x 172.8 + 11.9 = 357.5 um of the
-height. The tracker spans the height of the spine, so its west edge faces the
-spine's east end. Every channel between partitions is at most 12 um wide.
+The east column has the width of the keep-out, so the tracker's west edge
+lines up with the keep-out's west edge. The two slice rows are separated by
+the spine, a horizontal channel 11.88 um wide, and take
+2 x 172.8 + 11.88 = 357.48 um of the height, with 1.08 um margins north and
+south. The spine runs from 173.88 to 185.76 um. The tracker stands 1.08 um
+below the keep-out, from 148.46 to 318.56 um, so it spans the spine. Every
+channel between partitions is at most 12 um wide.
+
+The first estimate of the die was about 272 x 360 um, with slices of
+99.4 x 172.8 um and a tracker of 40.5 x 170 um. The first synthesis gave less
+cell area than planned (section 11.3), and the partitions were shrunk to
+their utilization targets.
 
 11.2 Partitions and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every partition has its signal pins on the edge that faces the spine. The
-slice master has its pins on its south edge. The north slices are placed R0
-and the south slices MX, so that one master serves all four. The tracker's
-link pins are the exception, because the tracker blocks M2 to M6 and the top's
-M7 runs only vertically. They are placed on its east edge beside the
-``lnk_*`` ports of the die, and the other tracker pins on its west edge. The
-keep-out leaves the east edge from the south corner to 320 um for the 262
-link ports.
+slice master has its pins on its south edge, in groups from west to east:
+the broadcast buses from the west strip, control and the clock, the response
+stream, and last the forward bus and completions that run east to the
+tracker. The north slices are placed R0 and the south slices MX, so one master
+serves all four and the pin order is kept.
+
+The tracker's west edge meets the spine's east end near the tracker's south
+end, and its spine pins take a band there. Its link pins are the exception to
+the rule above, because the tracker blocks M2 to M6 and the top's M7 runs only
+vertically. They are placed on its east edge, facing the ``lnk_*`` ports of
+the die. The keep-out leaves the east edge up to 319.64 um for the 262 link
+ports.
 
 The top's horizontal wires run in the spine on M2, M4 and M6, and its
-vertical wires run over the partitions on M7. The scan ports on the south
-edge are placed below the partition that they serve, so scan wires cross the
-spine vertically and take no spine tracks.
+vertical wires run over the partitions on M7. The fabric ports are kept within
+110 um of the spine, because the fabric queues and the west merge stage sit
+at the spine's west end. The clock pin is on the north edge above the tracker
+channel. The AHB, reset and scan ports are on the south edge, and the scan
+ports are placed below the column whose slices they serve, so scan wires cross
+the spine vertically on M7 and take no spine tracks. The keep-out has a
+placement blockage and an obstruction on every routing layer.
 
 11.3 Core areas
 ~~~~~~~~~~~~~~~
 
 Utilization is the area of standard cells and macros over the core area of a
 partition, measured on the routed database. The target is 54% in the slice
-and 52% in the tracker. The table below derives each core area from its
-cells (estimate, at about 0.15 um2 per placed cell for the expected mix of
-flops and logic).
+and 52% in the tracker. Each core lies inside a 1.08 um margin. The table
+below derives each core from the cell area of the first synthesis (14,191
+cells in the slice and 7,345 in the tracker), with scan flops and an
+allowance of 21% for repair, clock tree and taps (estimate).
 
-===========================  ===============  ================
-Item                         cxp_slice        cxp_tracker
-===========================  ===============  ================
-macros                       4 x 1404.5 um2   2 x 280.9 um2
-macro area                   5,618 um2        562 um2
-cells (estimate)             24,000           20,000
-cell area (estimate)         3,600 um2        3,000 um2
-utilization target           54%              52%
-core area needed             17,070 um2       6,850 um2
-outline                      99.4 x 172.8     40.5 x 170
-outline area                 17,176 um2       6,885 um2
-cell area allowed at target  3,657 um2        3,018 um2
-===========================  ===============  ================
+==============================  ==================  ==================
+Item                            cxp_slice           cxp_tracker
+==============================  ==================  ==================
+macros                          4 x 1404.5 um2      2 x 280.9 um2
+macro area                      5,618 um2           562 um2
+cell area after synthesis       1,765 um2           964 um2
+with scan flops                 about 1,990 um2     about 1,075 um2
+with 21% growth (estimate)      about 2,410 um2     about 1,300 um2
+utilization target              54%                 52%
+core                            87.048 x 170.64     21.168 x 167.94
+core area                       14,854 um2          3,555 um2
+cell area allowed at target     2,403 um2           1,287 um2
+outline                         89.208 x 172.8      23.328 x 170.1
+==============================  ==================  ==================
 
-The macro areas are the LEF footprints. The macros take 33% of the slice's
-core, so the slice's utilization moves by about 0.6 points for every 100 um2
-of cells. The top's own 10,000 cells (about 1,500 um2, estimate) are placed in
-the west strip, the spine and the southeast corner.
+The macro areas are the LEF footprints. The macros take 38% of the slice's
+core, so the slice's utilization moves by about 0.7 points for every 100 um2
+of cells. The first placement of each partition, for which no run record has
+been written yet, gave the figures in the table below.
+
+==============================  ==================  ==================
+Item                            cxp_slice           cxp_tracker
+==============================  ==================  ==================
+placed instances                16,328              8,922
+standard cell area              2,249 um2           1,136 um2
+utilization after placement     53.0%               47.8%
+==============================  ==================  ==================
+
+The partitions come out smaller than the plan of 24,000 and 20,000 cells,
+with the eviction buffer already at its largest allowed size. Four slices and
+the tracker hold about 74,000 placed instances, so the design stays well
+below the 126,000 instances of the requirements, and no logic is added to
+reach that size. The top's own cells are placed in the west strip, the spine
+and the southeast corner.
 
 11.4 Macros in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside a slice the four macros stand on the west and east edges, two on each
-side, with their pins facing the logic between them. The west macros are
-placed MY and the east macros R0, because the pins are on the macro's west
-edge. In the master, bank 0 uses the two north macros and bank 1 the two south
-macros. Ways 0 to 3 are in the west macro of a bank and ways 4 to 7 in the
-east macro. Two macros take 168 um of the 172.8 um height, which leaves a gap
-of 4.8 um at mid-height, and the logic between the macro columns is about
-66 um wide.
+Inside a slice the four macros stand on the west and east edges of the core,
+two on each side, with their pins facing the logic between them. In the
+master, bank 0 uses the two north macros and bank 1 the two south macros.
+Ways 0 to 3 (the lower half of the set) are in the west macro of a bank and
+ways 4 to 7 in the east macro. The orientations are given in the table below.
+The south pair is also flipped north to south, so that the read data pins of
+both banks lie near mid-height.
 
-The compare logic of each bank lies in its own half, and the eviction buffer
-lies at mid-height between them, since both banks search it in C. The bank
-queues and the output FIFOs lie at the pin edge.
+======  ======  ===========  ====================================
+Bank    Ways    Orientation  Position in the core
+======  ======  ===========  ====================================
+0       0 to 3  MY           west edge, north
+0       4 to 7  R0           east edge, north
+1       0 to 3  R180         west edge, south
+1       4 to 7  MX           east edge, south
+======  ======  ===========  ====================================
+
+Two macros take 168 um of the 170.64 um core height, and the logic between
+the macro columns is about 53.6 um wide. The D register, the compare unit
+and the eviction buffer lie at mid-height between the two banks, where the
+read data pins of both banks are. The bank
+queues and the output FIFOs lie at the pin edge. A strip of 4 um beside each
+macro pin edge is kept free in global placement and left to the repair
+steps.
+
+In the tracker the two macros stand on the west edge, mirrored so that their
+pins face the logic to the east, just north of the band of spine pins.
+Entries 0 to 127 are in the lower macro.
 
 11.5 Spine wires
 ~~~~~~~~~~~~~~~~
 
 The spine's tracks limit the top's buses. The table below derives the usable
-horizontal tracks of the 11.9 um spine.
+horizontal tracks of the 11.88 um spine.
 
-=====  ==========  ======  =============  =======
-Layer  Pitch (um)  Tracks  Rails          Usable
-=====  ==========  ======  =============  =======
-M2     0.036       330     45             214
-M4     0.048       247     0              185
-M6     0.064       185     0              139
-total              762     45             538
-=====  ==========  ======  =============  =======
+=====  ==========  ======  =======  =======
+Layer  Pitch (um)  Tracks  Blocked  Usable
+=====  ==========  ======  =======  =======
+M2     0.036       330     45       214
+M4     0.048       247     0        185
+M6     0.064       185     36       112
+total              762     81       511
+=====  ==========  ======  =======  =======
 
-The rails are the M2 rails of the spine's repeater rows (0.27 um rows), and
-the usable count takes the kit's global routing adjustment of 25%. About 540
-tracks are therefore available.
+On M2 the 45 rails of the spine's 44 repeater rows (0.27 um) block one track
+each. On M6 the top's three pairs of 0.288 um supply straps (5.4 um pitch)
+that cross the spine block about 12 tracks a pair. The usable count takes the
+global routing adjustment of 25% on every layer. About 510 tracks are
+therefore available, somewhat fewer than the first estimate of 540, which
+did not count the top's M6 straps.
 
 The wires are counted at three cuts across the spine: the west cut at the
 east edge of the west strip, the middle cut in the 6 um channel and the east
@@ -644,9 +699,10 @@ snoop broadcast                       79    77      0     38 addr, inv, 24 txn, 
 update broadcast                      45    43      0     38 addr, 2 kind, upd_older, valids
 merged forward bus                    0     83      83    kind, 38 addr, inv, 24 txn, 12 src,
                                                           eb_valid, 6 eb_index
-response streams                      117   41      40    east stream of 40 with its ready,
-                                                          2 x 38 for u_slice0 and u_slice2
-                                                          (west), tracker answers (east)
+response streams                      117   41      40    east stream of 39 with its valid and
+                                                          ready, 2 x 38 for u_slice0 and
+                                                          u_slice2 (west), tracker answers
+                                                          (east)
 completions, credits, requests,       8     16      18    completion valid per slice and
 grants                                                    6 index, 2 credits, fwd_req and
                                                           fwd_grant per slice
@@ -654,21 +710,36 @@ control and status                    16    19      21    ready, init_done, link
                                                           fwd_all, event pulses, resets,
                                                           scan_en
 total                                 265   279     162
-share of 538 tracks                   49%   52%     30%
+share of 511 tracks                   52%   55%     32%
 ====================================  ====  ======  ====  =====================================
 
-The middle cut is the worst, at 279 wires against 538 tracks. Without the
+The middle cut is the worst, at 279 wires against 511 tracks. Without the
 merge of the forward buses and of the east responses, the middle cut would
 carry about 580 wires, which does not fit.
 
 12 Power grid
 -------------
 
-Each partition has M1 rails (with the kit's M2 rails over them), M5 vertical
-straps that cross the macros' M4 supply pins, and M6 horizontal straps, which
-are its supply pins. The top has M7 vertical straps over the whole die, which
-join the partitions' M6 pins, and the same M1, M2, M5 and M6 grid in its own
-regions.
+Each partition has M1 rails (repeated on M2, as in the kit's own grid), M5
+vertical straps that cross the macros' M4 supply bars, and M6 horizontal
+straps, which are its supply pins. The top has M7 vertical straps over the
+whole die, joined to the partitions' M6 pins by vias only, and the same M1,
+M2, M5 and M6 grid in the west strip, the spine and the southeast corner. The
+table below gives the straps.
+
+=====  ==========  ==========  =========  ========  =================
+Layer  Direction   Width (um)  Pitch      Level     Use
+=====  ==========  ==========  =========  ========  =================
+M1     horizontal  0.018       0.54 um    all       rails
+M2     horizontal  0.018       0.54 um    all       rails
+M5     vertical    0.12        5.4 um     all       straps
+M6     horizontal  0.288       5.4 um     all       partition pins
+M7     vertical    0.544       5.4 um     top       top supply pins
+=====  ==========  ==========  =========  ========  =================
+
+Each pitch holds one VDD and one VSS strap. The M6 to M7 vias are given a cut
+pitch of 0.34 um, because the default array puts its cuts closer than the DRC
+deck allows.
 
 The static IR-drop limit is 3% of the supply on each rail. The drops of the
 top and of a partition add, so the limit is split evenly as in the table
@@ -713,8 +784,8 @@ cxp_top        M7               1.5%                 the hardened partitions
 The 1.0 GHz revision is delivered from the frozen 960 MHz databases by timing
 ECO rounds. Function, floorplan, macros, pins and the clock tree stay as they
 are. Sizing, Vt swaps, buffering and cell moves may touch at most 4% of each
-level's instances, which is about 960 instances of a slice, 800 of the tracker
-and 400 of the top's own cells. The four slices keep one master, so a slice
+level's instances, which is about 650 instances of a slice and 360 of the
+tracker at the sizes of the first placements. The four slices keep one master, so a slice
 ECO must close the worst of the four placements. SLVT stays at most 35% of the
 cells of each level.
 
