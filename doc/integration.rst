@@ -29,14 +29,20 @@ View       Contents
 =========  ==========================================================
 GDS        layout with the partitions and the SRAM macros
 LEF        abstract with pins, the keep-out and routing blockages up to M7
-Liberty    timing model at the SS, FF and TT corners
+Liberty    timing model, one file for the slow and one for the fast corner
 netlist    Verilog netlist after routing, with scan chains stitched
 SPEF       parasitics at each corner
 SDC        constraints for mode ``func`` and for mode ``shift``
 =========  ==========================================================
 
-The SRAM macros have typical views only, so every timing figure through them
-is an estimate, and the Liberty model carries that estimate.
+Each Liberty model is written in a session with one corner loaded, so that
+the fast model keeps the fast clock-to-output delays. The SRAM macros have
+typical views only, so every timing figure through them is an estimate, and
+the Liberty models carry that estimate.
+
+The flow now runs the partitions and the top through placement. ``make views`` writes the partitions' LEF and Liberty views from
+their placed databases for the top's own flow. The routed views of
+``cxp_top`` in the table above are not built yet.
 
 3 Clock and reset
 -----------------
