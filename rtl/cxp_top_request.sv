@@ -72,6 +72,7 @@ module cxp_top_request (
   logic [DEPTH-1:0][DEPTH-1:0]       snoop_waits_snoop;
   logic [DEPTH-1:0][DEPTH-1:0]       snoop_waits_fill;
   logic [DEPTH-1:0][2:0]             snoop_slot_bank;
+  logic [DEPTH-1:0][BANKS-1:0]       snoop_slot_lane;
 
   logic [DEPTH-1:0][FILL_WIDTH-1:0]  fill_entry;
   logic [DEPTH-1:0]                  fill_valid;
@@ -80,6 +81,7 @@ module cxp_top_request (
   logic [DEPTH-1:0][DEPTH-1:0]       fill_waits_fill;
   logic [DEPTH-1:0][DEPTH-1:0]       fill_waits_snoop;
   logic [DEPTH-1:0][2:0]             fill_slot_bank;
+  logic [DEPTH-1:0][BANKS-1:0]       fill_slot_lane;
 
   logic [DEPTH-1:0]                  snoop_push_slot;
   logic [DEPTH-1:0]                  fill_push_slot;
@@ -102,16 +104,11 @@ module cxp_top_request (
   // Issue decision
   // -------------------------------------------------------------------------
 
+  // credit_one and credit_two are registered beside the count, so the issue
+  // decision starts from flops.
   logic [BANKS-1:0][2:0] credit;
   logic [BANKS-1:0]      credit_one;
   logic [BANKS-1:0]      credit_two;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      credit_one[bank] = (credit[bank] != 3'd0);
-      credit_two[bank] = (credit[bank] >= 3'd2);
-    end
-  end
 
   // Bank index {slice, set bank} = {LA[1:0], LA[2]}
   function automatic logic [2:0] bank_of(input logic [2:0] address);
@@ -144,8 +141,8 @@ module cxp_top_request (
     for (int slot = 0; slot < DEPTH; slot++) begin
       snoop_free[slot]  = snoop_valid[slot] & ~|snoop_waits_snoop[slot];
       fill_free[slot]   = fill_valid[slot] & ~|fill_waits_fill[slot];
-      snoop_alone[slot] = snoop_free[slot] & ~|snoop_waits_fill[slot] & credit_one[snoop_slot_bank[slot]];
-      fill_alone[slot]  = fill_free[slot] & ~|fill_waits_snoop[slot] & credit_one[fill_slot_bank[slot]];
+      snoop_alone[slot] = snoop_free[slot] & ~|snoop_waits_fill[slot] & |(credit_one & snoop_slot_lane[slot]);
+      fill_alone[slot]  = fill_free[slot] & ~|fill_waits_snoop[slot] & |(credit_one & fill_slot_lane[slot]);
     end
   end
 
@@ -155,9 +152,9 @@ module cxp_top_request (
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       snoop_paired[slot] = snoop_free[slot] & |snoop_waits_fill[slot] & ~|(snoop_waits_fill[slot] & ~fill_pick_alone)
-                         & credit_two[snoop_slot_bank[slot]];
+                         & |(credit_two & snoop_slot_lane[slot]);
       fill_paired[slot]  = fill_free[slot] & |fill_waits_snoop[slot] & ~|(fill_waits_snoop[slot] & ~snoop_pick_alone)
-                         & credit_two[fill_slot_bank[slot]];
+                         & |(credit_two & fill_slot_lane[slot]);
     end
   end
 
@@ -229,12 +226,17 @@ module cxp_top_request (
       .gated_clk (snoop_entry_clock[slot])
     );
 
+    logic [BANKS-1:0] lane;
+
+    // The bank is also kept one-hot, which shortens the credit lookups
     always_ff @(posedge snoop_entry_clock[slot]) begin
       stored <= snoop_in;
+      lane   <= BANKS'(1) << bank_of(snoop_in[2:0]);
     end
 
     assign snoop_entry[slot]     = stored;
     assign snoop_slot_bank[slot] = bank_of(stored[2:0]);
+    assign snoop_slot_lane[slot] = lane;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -297,12 +299,17 @@ module cxp_top_request (
       .gated_clk (fill_entry_clock[slot])
     );
 
+    logic [BANKS-1:0] lane;
+
+    // The bank is also kept one-hot, which shortens the credit lookups
     always_ff @(posedge fill_entry_clock[slot]) begin
       stored <= fill_in;
+      lane   <= BANKS'(1) << bank_of(fill_in[2:0]);
     end
 
     assign fill_entry[slot]     = stored;
     assign fill_slot_bank[slot] = bank_of(stored[2:0]);
+    assign fill_slot_lane[slot] = lane;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -328,43 +335,69 @@ module cxp_top_request (
   logic [BANKS-1:0]      snoop_take;
   logic [BANKS-1:0]      fill_take;
   logic [BANKS-1:0][2:0] credit_next;
+  logic [BANKS-1:0]      credit_one_next;
+  logic [BANKS-1:0]      credit_two_next;
 
-  // The takes arrive late, so every outcome is formed from the count first
-  // and the takes only select among them.
+  always_comb begin
+    snoop_take = '0;
+    fill_take  = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      snoop_take = snoop_take | (snoop_slot_lane[slot] & {BANKS{snoop_pick[slot]}});
+      fill_take  = fill_take | (fill_slot_lane[slot] & {BANKS{fill_pick[slot]}});
+    end
+  end
+
+  // The takes arrive late, so every outcome and its flags are formed from
+  // the count first and the takes only select among them.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      snoop_take[bank] = 1'b0;
-      fill_take[bank]  = 1'b0;
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        snoop_take[bank] = snoop_take[bank] | (snoop_pick[slot] & (snoop_slot_bank[slot] == 3'(bank)));
-        fill_take[bank]  = fill_take[bank] | (fill_pick[slot] & (fill_slot_bank[slot] == 3'(bank)));
-      end
       case ({credit_return[bank], snoop_take[bank], fill_take[bank]})
-        3'b000:  credit_next[bank] = credit[bank];
-        3'b001:  credit_next[bank] = credit[bank] - 3'd1;
-        3'b010:  credit_next[bank] = credit[bank] - 3'd1;
-        3'b011:  credit_next[bank] = credit[bank] - 3'd2;
-        3'b100:  credit_next[bank] = credit[bank] + 3'd1;
-        3'b111:  credit_next[bank] = credit[bank] - 3'd1;
-        default: credit_next[bank] = credit[bank];
+        3'b001, 3'b010, 3'b111: begin
+          credit_next[bank]     = credit[bank] - 3'd1;
+          credit_one_next[bank] = (credit[bank] >= 3'd2);
+          credit_two_next[bank] = (credit[bank] >= 3'd3);
+        end
+        3'b011: begin
+          credit_next[bank]     = credit[bank] - 3'd2;
+          credit_one_next[bank] = (credit[bank] >= 3'd3);
+          credit_two_next[bank] = (credit[bank] >= 3'd4);
+        end
+        3'b100: begin
+          credit_next[bank]     = credit[bank] + 3'd1;
+          credit_one_next[bank] = 1'b1;
+          credit_two_next[bank] = (credit[bank] != 3'd0);
+        end
+        default: begin
+          credit_next[bank]     = credit[bank];
+          credit_one_next[bank] = (credit[bank] != 3'd0);
+          credit_two_next[bank] = (credit[bank] >= 3'd2);
+        end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (reset)
-        credit[bank] <= 3'd4;
-      else
-        credit[bank] <= credit_next[bank];
+      if (reset) begin
+        credit[bank]     <= 3'd4;
+        credit_one[bank] <= 1'b1;
+        credit_two[bank] <= 1'b1;
+      end else begin
+        credit[bank]     <= credit_next[bank];
+        credit_one[bank] <= credit_one_next[bank];
+        credit_two[bank] <= credit_two_next[bank];
+      end
     end
   end
 
-  // A slice never returns more credits than its bank queue holds
+  // A slice never returns more credits than its bank queue holds, and the
+  // flags follow the count
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         assert (credit[bank] <= 3'd4);
+        assert (credit_one[bank] == (credit[bank] != 3'd0));
+        assert (credit_two[bank] == (credit[bank] >= 3'd2));
       end
     end
   end
