@@ -12,7 +12,16 @@ stop, and of medium severity when a budget had no margin. Findings DR-10 to
 DR-15 are later cases on the link and the slice queues.
 
 The table below lists every finding with the testbench run, model or flow run
-that covers it. A run marked planned does not exist yet.
+that covers it. Testbench runs are the runs of the top-level testbench
+(``+test=NAME``), and model variants are the expected failures of
+``make model``, each of which turns one rule off. A test marked planned does
+not exist yet.
+
+No run record has been written yet. The last outputs show every testbench run
+passing in the CI bench check of ``cxp_top`` (snoop and update rates of 99,
+miss latency of 8 cycles), and ``make model`` passing the protocol model with
+each of its seven variants failing on the expected property. These outputs
+are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +41,7 @@ that covers it. A run marked planned does not exist yet.
      - Every resource is reserved when an operation leaves its bank queue,
        counting the operations in R, D and C, and nothing stalls after the
        read.
-     - evict_full run (planned), slice pipeline model in ``make model``
-       (planned)
+     - evict_full run, slice pipeline model (planned)
    * - DR-2
      - Misses on alternating banks reach C one per cycle. A one-cycle drop of
        ``fab_snp_rsp_ready`` fills every register on the path and the fifth
@@ -42,7 +50,7 @@ that covers it. A run marked planned does not exist yet.
      - high
      - Each slice has a response FIFO and a forward FIFO of at least four
        entries, with slots reserved at issue.
-     - backpressure run (planned)
+     - backpressure run, slice pipeline model (planned)
    * - DR-3
      - A snoop that hits victim V in the eviction buffer is forwarded. If its
        answer frees V's entry, the next snoop to V is answered invalid while
@@ -50,7 +58,7 @@ that covers it. A run marked planned does not exist yet.
      - high
      - Only the message that made an entry carries its index, and only its
        answer frees the entry.
-     - double_free run (planned), message model in ``make model`` (planned)
+     - double_free run, protocol model, slice pipeline model (planned)
    * - DR-4
      - A proxy reset in mid-traffic loses the transmit credits, lets the link
        layer overrun the receive queue with credits from before the reset,
@@ -59,7 +67,7 @@ that covers it. A run marked planned does not exist yet.
      - Credits are counted and returned only while ``lnk_proxy_up`` and
        ``lnk_link_up`` are both high, and both sides clear their credits and
        queued messages when either falls.
-     - reset run (planned)
+     - reset run
    * - DR-5
      - After power-up the tracker's macros hold random data. A stale answer
        for free entry 37 produces a response with random identifiers and a
@@ -67,7 +75,7 @@ that covers it. A run marked planned does not exist yet.
      - high
      - The tracker checks the free map and the stored kind, and drops a
        failing message with its credit returned, a sticky error and a count.
-     - stray run (planned), message model in ``make model`` (planned)
+     - stray run, protocol model (an answer for a free entry is an error)
    * - DR-6
      - From random flop contents, the eviction buffer's valid bits sit behind
        a clock gate that opens only on allocate or free. They keep random
@@ -75,8 +83,8 @@ that covers it. A run marked planned does not exist yet.
        forever.
      - high
      - The clock-gate wrapper ORs the reset into the enable.
-     - reset run (planned), four-state Icarus simulation after reset
-       (planned), sign-off testbench on the netlists (planned)
+     - reset run, four-state Icarus simulation after reset (planned), sign-
+       off testbench on the netlists (configured, not run)
    * - DR-7
      - With one forward bus and one response bus per slice, about 580 wires
        cross the middle of the 11.9 um spine against about 540 usable tracks,
@@ -85,7 +93,8 @@ that covers it. A run marked planned does not exist yet.
      - The four forward buses are merged into one bus with request and grant,
        and the east responses are merged before they cross. The middle cut
        then carries 279 wires.
-     - global route of cxp_top (planned), CI floorplan check (planned)
+     - global route of cxp_top (planned), floorplan check by ``make check-
+       floorplan`` (not yet in CI)
    * - DR-8
      - Counted to the response valid, a miss on the odd bank slot took 10
        cycles to its transfer, and the one register that the plan allowed
@@ -94,15 +103,16 @@ that covers it. A run marked planned does not exist yet.
      - Latency is counted from request transfer to response transfer, and
        the separate slice output register is removed. A miss takes 7 cycles,
        or 8 on the odd slot.
-     - latency run (planned)
+     - latency run
    * - DR-9
      - The bypass, 8-way compare and 48-entry match estimate about 1,250 ps
        in RVT and 890 ps in LVT at SS against 1041.6 ps, plus about 70 ps
        each way to a distant buffer. Not shown failing.
      - medium
-     - The eviction buffer is placed at mid-height between the two banks'
-       compare logic, which is built on an LVT base.
-     - placement of cxp_slice at SS (planned)
+     - The eviction buffer is placed next to the compare unit at
+       mid-height between the two banks, and the compare logic is built on
+       an LVT base. The RTL also moves the bypass into D.
+     - placement of cxp_slice at SS (flow exists, no run record)
    * - DR-10
      - After a proxy reset the shadow tags are empty while the chiplet still
        holds lines, so snoops to those lines are answered invalid.
@@ -110,8 +120,11 @@ that covers it. A run marked planned does not exist yet.
      - Fabric requests are accepted only while the link is active, the
        chiplet drops its lines before it raises ``lnk_link_up``, and
        ``lnk_link_up`` may fall after ``lnk_proxy_up`` falls without an
-       error.
-     - reset run (planned), message model in ``make model`` (planned)
+       error. The protocol model also needs ``lnk_proxy_up`` to rise only
+       after ``lnk_link_up`` has been low since the reset, which the RTL and
+       the interface specification do not state yet.
+     - reset run, protocol model variants no_chiplet_drop, no_active_accept
+       and no_link_down_wait
    * - DR-11
      - The acknowledgement of a back-invalidate frees the eviction-buffer
        entry while the chiplet's dirty write-back of the line has not reached
@@ -119,7 +132,7 @@ that covers it. A run marked planned does not exist yet.
      - high
      - The chiplet acknowledges only after the home agent has accepted the
        write-back, and that acceptance never waits for ``fab_fill``.
-     - message model in ``make model`` (planned)
+     - protocol model variant no_write_back_wait
    * - DR-12
      - A back-invalidate overtakes the fill data on its way to the chiplet.
        The chiplet acknowledges, the entry is freed, and the data then
@@ -127,7 +140,7 @@ that covers it. A run marked planned does not exist yet.
      - high
      - A back-invalidate that meets outstanding fill data is acknowledged
        only after the data has arrived and been dropped.
-     - message model in ``make model`` (planned)
+     - protocol model variant no_fill_data_wait
    * - DR-13
      - With the eviction buffer full, fills wait and ``fab_fill_ready`` is
        low. The acknowledgement that would free an entry waits in link order
@@ -137,8 +150,7 @@ that covers it. A run marked planned does not exist yet.
      - high
      - Home agents accept snoop responses without waiting for ``fab_fill`` or
        ``fab_snp_req`` to progress.
-     - message model in ``make model`` (planned), backpressure run
-       (planned)
+     - protocol model variant no_free_response, backpressure run
    * - DR-14
      - A snoop and a fill to one bank of one slice reach the heads of their
        queues in the same cycle, and nothing decides which the bank queue
@@ -147,11 +159,12 @@ that covers it. A run marked planned does not exist yet.
      - Each bank queue accepts both in one cycle, and ``upd_older`` from the
        top gives their order. Refusing to send both would cap each stream at
        93.75%.
-     - same_bank run (planned), workload run (planned)
+     - same_bank run, workload run, slice pipeline model (planned)
    * - DR-15
      - A duplicate link answer in the cycle after the first passes the
        free-entry check, because the entry is freed only in the next cycle,
        and frees its eviction-buffer entry a second time.
      - high
-     - The tracker marks the entry answered in the cycle of the check.
-     - stray run (planned)
+     - The tracker counts an entry as answered from the cycle of the check,
+       by comparing each answer with the entry accepted in the cycle before.
+     - stray run, slice pipeline model (planned)
