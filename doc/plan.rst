@@ -441,9 +441,9 @@ part of the reset length.
 
 A reset discards every queued request, every snoop accepted and not yet
 answered, the shadow tags, the eviction buffers, the tracker's entries and
-every credit count. The fabric ready outputs are low from the first cycle in
-which the reset reaches the top's queues until the walk has ended and the
-link is active. ``lnk_proxy_up`` falls while the reset is applied, which tells
+every credit count. The fabric ready outputs fall one cycle before the reset
+reaches the top's queues, so no request is taken at the edge that clears
+them, and stay low until the walk has ended and the link is active. ``lnk_proxy_up`` falls while the reset is applied, which tells
 the link layer and the chiplet to drop their credits, their queued messages
 and the chiplet's cached lines. What the fabric, the link layer and the
 chiplet see and must do is given in sections 4.3, 6 and 8 of the interface
