@@ -24,7 +24,9 @@ const
   ACCEPT_ONLY_WHILE_ACTIVE  : true;
   PROXY_WAITS_FOR_LINK_DOWN : true;
   ANSWER_AFTER_WRITE_BACK   : true;
+  ACK_AFTER_WRITE_BACK      : true;
   ANSWER_AFTER_FILL_DATA    : true;
+  ACK_AFTER_FILL_DATA       : true;
   HOME_TAKES_RESPONSES      : true;
   SNOOP_AFTER_NOTICE        : true;
 
@@ -733,7 +735,9 @@ end;
 
 rule "chiplet applies link message"
   head.valid & !head.applied &
-  (!ANSWER_AFTER_FILL_DATA | chiplet[head.message.line].fill = NoFill)
+  (chiplet[head.message.line].fill = NoFill |
+   (head.message.kind = EntrySnoop & !ANSWER_AFTER_FILL_DATA) |
+   (head.message.kind = EntryBackInvalidate & !ACK_AFTER_FILL_DATA))
 ==>
 var x : Line;
 begin
@@ -753,8 +757,9 @@ end;
 
 rule "chiplet answers link message"
   head.valid & head.applied &
-  (!ANSWER_AFTER_WRITE_BACK |
-   chiplet[head.message.line].write_back = NoWriteBack) &
+  (chiplet[head.message.line].write_back = NoWriteBack |
+   (head.message.kind = EntrySnoop & !ANSWER_AFTER_WRITE_BACK) |
+   (head.message.kind = EntryBackInvalidate & !ACK_AFTER_WRITE_BACK)) &
   link_active() & up_count < LINK_CREDITS
 ==>
 begin

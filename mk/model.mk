@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 MODEL_DIR     := build/model
-MODEL_NAMES   := cxp_protocol
+MODEL_NAMES   := cxp_protocol cxp_pipeline
 MODEL_TIMEOUT := 300
 RUMUR_FLAGS   := --threads 2 --deadlock-detection stuttering
 MODEL_CFLAGS  := -O2 -mcx16
@@ -45,10 +45,18 @@ MODEL_VARIANTS := \
   cxp_protocol,CHIPLET_DROPS_BEFORE_UP,no_chiplet_drop,ownership: \
   cxp_protocol,ACCEPT_ONLY_WHILE_ACTIVE,no_active_accept,ownership: \
   cxp_protocol,PROXY_WAITS_FOR_LINK_DOWN,no_link_down_wait,ownership: \
-  cxp_protocol,ANSWER_AFTER_WRITE_BACK,no_write_back_wait,data: \
-  cxp_protocol,ANSWER_AFTER_FILL_DATA,no_fill_data_wait,data: \
+  cxp_protocol,ANSWER_AFTER_WRITE_BACK,no_answer_write_back_wait,data: \
+  cxp_protocol,ACK_AFTER_WRITE_BACK,no_ack_write_back_wait,data: \
+  cxp_protocol,ANSWER_AFTER_FILL_DATA,no_answer_fill_wait,data: \
+  cxp_protocol,ACK_AFTER_FILL_DATA,no_ack_fill_wait,ownership: \
   cxp_protocol,HOME_TAKES_RESPONSES,no_free_response,deadlock \
-  cxp_protocol,SNOOP_AFTER_NOTICE,no_notice_first,order:
+  cxp_protocol,SNOOP_AFTER_NOTICE,no_notice_first,order: \
+  cxp_pipeline,RESERVE_EB,no_eb_reserve,no.eviction-buffer.entry.in.C \
+  cxp_pipeline,RESERVE_FIFO,no_fifo_reserve,FIFO.full.in.C \
+  cxp_pipeline,BYPASS_REGISTER,no_bypass,bypass: \
+  cxp_pipeline,ORDER_BIT,no_order_bit,order: \
+  cxp_pipeline,MARK_IN_CHECK,no_mark_in_check,freed.twice \
+  cxp_pipeline,INDEX_WITH_OWNER,no_owner_index,named.by.exactly.one.message
 
 model_field = $(word $(2),$(subst $(comma), ,$(1)))
 comma := ,
