@@ -199,7 +199,7 @@ module cxp_tb;
   logic [63:0]  rsp_previous;
   int           rsp_ready_pct;
   longint       rsp_block_until;
-  longint       fill_stall_run;
+  longint       fill_stall_run;    // cycles with requests offered and none taken
 
   // Directed requests from the runs; VICTIM_LINE picks the latest victim
   localparam logic [39:0] VICTIM_LINE = '1;
@@ -1066,10 +1066,11 @@ module cxp_tb;
     fab_snp_rsp_ready <= cycle >= rsp_block_until && below(100) < rsp_ready_pct;
     scan_in <= {8'(random32()), random32()};
 
-    if (fab_fill_valid && !fab_fill_ready)
-      fill_stall_run++;
-    else
+    if ((fab_fill_valid && fab_fill_ready) || (fab_snp_req_valid && fab_snp_req_ready) ||
+        !(fab_fill_valid || fab_snp_req_valid))
       fill_stall_run = 0;
+    else
+      fill_stall_run++;
 
     drive_link();
     drive_ahb();
@@ -1341,15 +1342,26 @@ module cxp_tb;
       end
     wait_directed(400);
 
-    for (int tag = 9; tag < 9 + 34; tag++)
+    // Every held victim is snooped now and then, so that each buffer entry is
+    // looked up while it is live.
+    for (int tag = 9; tag < 9 + 34; tag++) begin
       for (int bank = 0; bank < 2; bank++) begin
         line = line_in(slice_number, bank, rows[bank], tag);
         fill_now(line, tag % 3 == 0 ? FILL_SHARED : FILL_EXCLUSIVE);
         snoop_now(VICTIM_LINE, invalidate && tag % 4 == 0);
         snoop_now(line, invalidate && tag % 5 == 0);
       end
+      begin
+        while ((direct_fill_line.size() != 0 || direct_snoop_line.size() != 0) && fill_stall_run <= 300)
+          @(negedge clk);
+        if (fill_stall_run > 300)
+          break;
+        foreach (victims[i])
+          snoop_now(victims[i], 0);
+      end
+    end
 
-    while (direct_fill_line.size() != 0 || fill_loaded) begin
+    while (direct_fill_line.size() != 0 || fill_loaded || direct_snoop_line.size() != 0 || snp_loaded) begin
       @(negedge clk);
       if (fill_stall_run > 300) begin
         stalls++;
