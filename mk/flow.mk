@@ -27,19 +27,24 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Partitions
 # ===========================================================================
 
+# ORFS reruns a stage when its inputs change, but not for a hook script or
+# a setting. Name the stages to redo then, for example
+#   make slice-place PLACE_STEPS="do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place"
+PLACE_STEPS ?= place
+
 .PHONY: slice-synth slice-place tracker-synth tracker-place
 
 slice-synth:
 	$(call orfs,cxp_slice,$(SYNTH_DONT_USE),synth)
 
 slice-place: slice-synth
-	$(call orfs,cxp_slice,$(PLACE_DONT_USE),place)
+	$(call orfs,cxp_slice,$(PLACE_DONT_USE),$(PLACE_STEPS))
 
 tracker-synth:
 	$(call orfs,cxp_tracker,$(SYNTH_DONT_USE),synth)
 
 tracker-place: tracker-synth
-	$(call orfs,cxp_tracker,$(PLACE_DONT_USE),place)
+	$(call orfs,cxp_tracker,$(PLACE_DONT_USE),$(PLACE_STEPS))
 
 # ===========================================================================
 # CI: the slice from RTL through global placement
@@ -54,4 +59,5 @@ ci-flow: slice-synth
 	$(call orfs,cxp_slice,$(PLACE_DONT_USE),run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/cxp_flow_checks.tcl \
 	  RUN_LOG_NAME_STEM=ci_flow_checks \
+	  CXP_CHECK_GRID_ONLY=1 \
 	  CXP_CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb)

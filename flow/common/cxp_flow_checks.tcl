@@ -5,6 +5,9 @@
 # Run through the flow's own environment ("make run"), with CXP_CHECK_ODB
 # naming the database and CXP_SDC_FILE the committed constraints. Every
 # failure is listed, and the script ends in an error if there was one.
+# Before detailed placement the cells are not on their rails yet, so
+# CXP_CHECK_GRID_ONLY=1 limits the grid check to the straps and macros, and
+# the supply pins are judged by their connections alone.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -114,7 +117,11 @@ foreach net_name {VDD VSS} {
     continue
   }
   utl::teeStringBegin
-  set grid_error [catch {check_power_grid -net $net_name} grid_message]
+  set grid_args {}
+  if {[info exists ::env(CXP_CHECK_GRID_ONLY)] && $::env(CXP_CHECK_GRID_ONLY)} {
+    set grid_args -floorplanning
+  }
+  set grid_error [catch {check_power_grid -net $net_name {*}$grid_args} grid_message]
   set grid_log [utl::teeStringEnd]
   if {$grid_error} {
     fail "supply: $net_name grid: $grid_message"

@@ -12,6 +12,7 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 optimize_mirroring
+global_connect
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
 

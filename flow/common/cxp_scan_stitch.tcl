@@ -107,4 +107,7 @@ foreach order $chains {
   incr chain
 }
 
+# Cells that placement repair added since the grid was built
+global_connect
+
 puts "scan stitch: $flop_count flops in $chain_count chains of [expr {$flop_count / $chain_count}] to [expr {($flop_count + $chain_count - 1) / $chain_count}]"

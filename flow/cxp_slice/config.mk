@@ -40,12 +40,12 @@ export POST_SYNTH_TCL   = $(COMMON_DIR)/cxp_synth_report.tcl
 # Floorplan
 # ===========================================================================
 
-# Core 87.048 x 170.64 um (1612 sites, 632 rows) inside a 1.08 um margin.
-# Synthesis gives 1,765 um2 of cells, about 1,990 with scan flops, and the
-# macros take 5,618 um2. Growth of 21% through repair, tree and taps then
-# lands on the 54% target.
-export DIE_AREA         = 0 0 89.208 172.8
-export CORE_AREA        = 1.08 1.08 88.128 171.72
+# Core 91.746 x 170.64 um (1699 sites, 632 rows) inside a 1.08 um margin.
+# With EB_ENTRIES at 48 the first placement held 2,700 um2 of cells and taps
+# beside 5,618 um2 of macros. With 5% more for the tree and hold buffers the
+# routed block reaches the 54% target.
+export DIE_AREA         = 0 0 93.906 172.8
+export CORE_AREA        = 1.08 1.08 92.826 171.72
 
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/cxp_scan_swap.tcl
 export IO_CONSTRAINTS      = $(LEVEL_DIR)/cxp_slice_pins.tcl

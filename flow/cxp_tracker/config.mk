@@ -40,12 +40,12 @@ export POST_SYNTH_TCL   = $(COMMON_DIR)/cxp_synth_report.tcl
 # Floorplan
 # ===========================================================================
 
-# Core 21.168 x 167.94 um (392 sites, 622 rows) inside a 1.08 um margin.
-# Synthesis gives 964 um2 of cells, about 1,075 with scan flops, and the
-# macros take 550 um2. Growth of 21% through repair, tree and taps then
-# lands on the 52% target.
-export DIE_AREA         = 0 0 23.328 170.1
-export CORE_AREA        = 1.08 1.08 22.248 169.02
+# Core 20.25 x 167.94 um (375 sites, 622 rows) inside a 1.08 um margin.
+# The first placement held 1,136 um2 of cells and taps beside 562 um2 of
+# macros. With 6% more for the tree and hold buffers the routed block
+# reaches the 52% target.
+export DIE_AREA         = 0 0 22.41 170.1
+export CORE_AREA        = 1.08 1.08 21.33 169.02
 
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/cxp_scan_swap.tcl
 export IO_CONSTRAINTS      = $(LEVEL_DIR)/cxp_tracker_pins.tcl

@@ -12,7 +12,7 @@ source $::env(CXP_COMMON_DIR)/cxp_pins.tcl
 
 set west_groups [list \
   [concat rst scan_en [cxp_bus scan_in] [cxp_bus scan_out] init_done ready link_active] \
-  [concat evt_link_fatal evt_rx_drop evt_back_inv_sent [cxp_bus rx_drop_entry]] \
+  [concat evt_link_fatal evt_rx_drop [cxp_bus rx_drop_entry]] \
   [list clk] \
   [concat cmp_valid [cxp_bus cmp_slice] [cxp_bus cmp_eb_index]] \
   [concat ans_valid ans_ready [cxp_bus ans_state] [cxp_bus ans_txn] [cxp_bus ans_src]] \
