@@ -12,7 +12,7 @@ TOP_ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(TOP_CONFIG) PROJECT_ROOT=$(TOP_ROOT) WORK_HOME=$(TOP_WORK) \
                  NUM_CORES=$(TOP_THREADS)
 
-.PHONY: views top-synth top-floorplan top-place top-groute check-floorplan \
+.PHONY: views top-synth top-floorplan top-place top-groute top-image check-floorplan \
         test-check-floorplan clean-top
 
 # ===========================================================================
@@ -83,6 +83,14 @@ top-groute: top-place
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
 	  $(TOP_ROOT)/flow/cxp_top/cxp_top_groute.tcl 2>&1 | tee $(TOP_WORK)/groute.log
+
+# Picture of the placed top for the documents
+top-image: $(TOP_RESULTS)/3_place.odb
+	IMAGE_ODB=$< IMAGE_BOXES=$(TOP_WORK)/cxp_top_placed.boxes \
+	openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/cxp_top/cxp_top_image.tcl
+	IMAGE_BOXES=$(TOP_WORK)/cxp_top_placed.boxes IMAGE_PNG=$(TOP_ROOT)/doc/images/cxp_top_placed.png \
+	klayout -zz -r $(TOP_ROOT)/flow/cxp_top/cxp_top_image.py
+	test $$(stat -c %s $(TOP_ROOT)/doc/images/cxp_top_placed.png) -lt 300000
 
 clean-top:
 	rm -rf $(TOP_WORK)

@@ -37,6 +37,9 @@ export ABC_AREA         = 1
 export ADDITIONAL_LEFS  = $(CXP_VIEWS)/cxp_slice.lef $(CXP_VIEWS)/cxp_tracker.lef
 export ADDITIONAL_LIBS  = $(CXP_VIEWS)/cxp_slice_slow.lib $(CXP_VIEWS)/cxp_tracker_slow.lib
 
+export CXP_COMMON_DIR   = $(PROJECT_ROOT)/flow/common
+export POST_SYNTH_TCL   = $(CXP_COMMON_DIR)/cxp_synth_report.tcl
+
 export CORNERS          = WC BC
 export WC_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(CXP_VIEWS)/cxp_slice_fast.lib \
@@ -53,6 +56,7 @@ export BC_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(CXP_VIEWS)/cxp_slice_fast.lib \
 export DIE_AREA         = 0 0 251.262 359.64
 export CORE_AREA        = 0 0 251.262 359.64
 
+export POST_FLOORPLAN_TCL   = $(CXP_COMMON_DIR)/cxp_scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/cxp_top_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/cxp_top_pins.tcl
 export PDN_TCL              = $(LEVEL_DIR)/cxp_top_pdn.tcl
@@ -68,8 +72,10 @@ export IO_PLACER_V      = M5 M7
 # Placement
 # ===========================================================================
 
-export PLACE_DENSITY    = 0.45
-export TNS_END_PERCENT  = 100
+export PLACE_DENSITY          = 0.45
+export TNS_END_PERCENT        = 100
+export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/cxp_top_scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(CXP_COMMON_DIR)/cxp_place_repair.tcl
 
 # Timing-driven global placement stopped with RSZ-2008 (wire step options
 # empty) while rebuffering the scan_en port buffer, so the top is placed by
