@@ -173,7 +173,8 @@ Bits        Field    Meaning
 
 The link is active while ``lnk_proxy_up`` and ``lnk_link_up`` are both high.
 ``lnk_proxy_up`` rises once the proxy has finished its initialization (section
-6) and stays high until the next reset. While the link is not active, both
+6) and ``lnk_link_up`` has been sampled low at least once from the last cycle
+of the reset on. It stays high until the next reset. While the link is not active, both
 sides hold zero credits, the proxy drives no ``lnk_tx_valid``, returns no
 receive credit and discards every received message.
 

@@ -18,6 +18,7 @@ module cxp_tracker_link_state (
 
   logic link_up_last;
   logic link_active_last;
+  logic link_seen_down;
 
   // Queues and credit counts follow the registered link_active. Only the
   // flops that face the link (message and credit inputs, lnk_tx_valid and
@@ -25,6 +26,17 @@ module cxp_tracker_link_state (
   // small fanout and stops both outputs one cycle after it falls.
   assign link_active_now = lnk_proxy_up & lnk_link_up;
   assign link_rise       = link_active & ~link_active_last;
+
+  // The proxy comes up only after lnk_link_up has been low at or after the
+  // last reset cycle. Otherwise a chiplet that missed the reset would keep
+  // lines that the cleared shadow tags no longer record.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_seen_down <= ~lnk_link_up;
+    end else begin
+      link_seen_down <= link_seen_down | ~lnk_link_up;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -34,7 +46,7 @@ module cxp_tracker_link_state (
       link_up_last     <= 1'b0;
       evt_link_fatal   <= 1'b0;
     end else begin
-      lnk_proxy_up     <= lnk_proxy_up | (init_done & ready);
+      lnk_proxy_up     <= lnk_proxy_up | (init_done & ready & link_seen_down);
       link_active      <= link_active_now;
       link_active_last <= link_active;
       link_up_last     <= lnk_link_up;

@@ -1286,8 +1286,20 @@ module cxp_tb;
     rtt_min = 12;
     rtt_max = 12;
     tx_grant = 16;
+
+    // A link left up through the reset must hold the proxy down
     lnk_link_up = 1;
-    power_up(6, 0);
+    rst_n = 0;
+    wait_cycles(6);
+    rst_n = 1;
+    wait_cycles(INIT_CYCLES + 40);
+    if (lnk_proxy_up)
+      fail("lnk_proxy_up raised although lnk_link_up was never low after reset");
+    lnk_link_up = 0;
+    wait_cycles(4);
+    if (!lnk_proxy_up)
+      fail("lnk_proxy_up not raised after lnk_link_up was seen low");
+    bring_up(0);
     measure_latency = 1;
     for (int slice_number = 0; slice_number < 4; slice_number++)
       for (int bank = 0; bank < 2; bank++)
@@ -1716,7 +1728,6 @@ module cxp_tb;
   task automatic run_ahb();
     logic [11:0] unlisted[7] = '{12'h024, 12'h028, 12'h100, 12'hFFC, 12'h002, 12'h005, 12'h804};
     AhbOp op;
-    lnk_link_up = 1;
     rtt_min = 5;
     rtt_max = 5;
     tx_grant = 8;
