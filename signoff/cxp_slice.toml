@@ -33,3 +33,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis; the RTL ties scan_out low"
+
+# Partition port budgets: every pin faces a top-level register or repeater in
+# the spine, so half the period is left for the top's wire into the partition
+# and 30% for the partition's own output path.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 50]
+output_pct = [0, 70]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4

@@ -32,13 +32,13 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "cxp_slice"
 lef  = "build/flow/views/cxp_slice.lef"
 gds  = "build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.gds"
-lib  = { slow = "build/flow/views/cxp_slice_SS.lib", typical = "build/flow/views/cxp_slice_TT.lib", fast = "build/flow/views/cxp_slice_FF.lib" }
+lib  = { slow = "build/flow/views/cxp_slice_slow.lib", fast = "build/flow/views/cxp_slice_fast.lib" }
 
 [[macro]]
 name = "cxp_tracker"
 lef  = "build/flow/views/cxp_tracker.lef"
 gds  = "build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.gds"
-lib  = { slow = "build/flow/views/cxp_tracker_SS.lib", typical = "build/flow/views/cxp_tracker_TT.lib", fast = "build/flow/views/cxp_tracker_FF.lib" }
+lib  = { slow = "build/flow/views/cxp_tracker_slow.lib", fast = "build/flow/views/cxp_tracker_fast.lib" }
 
 # reset pin
 [[crossing]]
@@ -59,3 +59,28 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis; the RTL ties scan_out low"
+
+# Test ports: scan_en and scan_in cross 180 um to the partitions' pins, whose
+# input budget is half the period, and a partition's scan_out arrives within
+# 30% before it crosses back.
+[[timing.port]]
+name      = "scan_in*"
+input_pct = [0, 20]
+
+[[timing.port]]
+name      = "scan_en"
+input_pct = [0, 20]
+
+[[timing.port]]
+name      = "test_mode"
+input_pct = [0, 20]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0, 30]
+
+# drivers and loads of the neighbours
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
