@@ -4,3 +4,13 @@ top_place_chains_wrong,cxp_top,ade6889,3_place,-141.1,-141.1,,,,,,,stitch took a
 top_place,cxp_top,2e6ab70,3_place,0.5,0,2.7,,,7225,1075,73.9,placed partition views; chains 36 to 39 of 354 or 355 flops
 top_place_final,cxp_top,2e6ab70,3_place,0.8,0,3.5,,,7229,1075,77.5,slice view at 93.906 um; ideal clocks at SS
 top_groute_final,cxp_top,43cb647,5_1_grt,0.8,0,3.5,399,,7229,1075,77.5,global route only; 161 of the overflow in the spine at x 78 to 92 um; middle cut 320 nets on 740 tracks
+sdc-partition-budgets,cxp_slice,e7c6297,synth,27.4,0,,,,13542,1764.7,,unplaced OpenSTA at SS; inputs 45% and outputs 75% gave -24.7 ps on fwd_addr (FIFO head mux) and were moved to 50% and 70%
+sdc-partition-budgets,cxp_tracker,e7c6297,synth,87.6,0,,,,7480,966.4,,unplaced OpenSTA at SS after the move to 50% and 70%; worst lnk_link_up to u_tx_queue.credit_count
+slice-place-blockage,cxp_slice,working tree before 542b25d,3_5_place_dp,,,,,,,,,failed: DPL-0033 placed-in-rows check on 1248 end caps inside the partial pin-side blockages
+tracker-place-halo,cxp_tracker,working tree before 542b25d,2_2_floorplan_macro,,,,,,,,,failed: MPL-0006 macro plus the 10 um default halo wider than the 21.17 um core
+slice-place-eb32,cxp_slice,542b25d,3_5_place_dp,0.36,0,,,,16330,2204.3,53.0,EB_ENTRIES 32 netlist on the 89.208 um outline; supply pins of placement buffers still open
+slice-ci-supply,cxp_slice,542b25d,3_3_place_gp,,,,,,,,,failed: ci-flow found repair buffers with VDD and VSS unconnected; global_connect added after stitching and repair
+tracker-place-wide,cxp_tracker,542b25d,3_5_place_dp,48.95,0,,,,8922,1099.9,47.8,23.328 um outline too large for the 52% target
+slice-place-eb48-narrow,cxp_slice,working tree between 542b25d and 00708b0,3_5_place_dp,-0.84,-1.46,,,,18753,2652.4,56.0,EB_ENTRIES 48 on the 89.208 um outline; over the 54% target
+slice-place,cxp_slice,00708b0,3_5_place_dp,0.16,0,,,,19062,2648.2,53.2,EB_ENTRIES 48 on the 93.906 um outline; ideal clocks; ci-flow checks pass on 3_3_place_gp
+tracker-place,cxp_tracker,00708b0,3_5_place_dp,122.55,0,,,,8919,1102.0,50.0,22.41 um outline; ideal clocks
