@@ -39,8 +39,9 @@ register-to-register path has 41 ps: ``c_addr`` through the eviction-buffer
 match and the forward decision into ``fwd_credit``, where the weakly
 buffered ``c_addr`` fanout to 48 entries takes 244 ps.
 
-The early sign-off run on ``3_place.odb`` passed lock, placement (taps),
-exceptions and constrained. Its sdc check failed only because the
-configuration has no ``[[timing.port]]`` entry for the partition budgets,
-driver and load. The full stage times were 14 s for synthesis, 1.5 min for
+The early sign-off run on ``3_place.odb`` first passed lock, placement
+(taps), exceptions and constrained, and failed sdc only because the
+configuration had no ``[[timing.port]]`` entry for the partition budgets,
+driver and load. With those entries in the configuration it ends in
+SIGNOFF PARTIAL with all five checks passed. The full stage times were 14 s for synthesis, 1.5 min for
 the floorplan and 5 min for placement.

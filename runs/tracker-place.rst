@@ -31,6 +31,7 @@ where ``scan_en`` reaches 92 flops through a single BUFx10:
    lnk_proxy_up (output)                          281.18  158.63  122.55 (MET)
    u_free_map.kind[232]$_DFFE_PP_/SE (SDFHx1)     942.79  809.90  132.89 (MET)
 
-The early sign-off run passed lock, placement (taps), exceptions and
-constrained, and failed sdc only for the missing ``[[timing.port]]``
-entries. The full run took 3.5 min.
+The early sign-off run first failed sdc only for the missing
+``[[timing.port]]`` entries. With those in the configuration it ends in
+SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc
+passed. The full run took 3.5 min.
