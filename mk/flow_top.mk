@@ -21,11 +21,12 @@ TOP_ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Stage of the partition database that the views are written from
 # (3_place once the partitions are placed, 2_floorplan for a first try).
-VIEW_STAGE    ?= 3_place
-VIEW_CORNERS  := slow fast
-VIEW_LIB_slow := WC
-VIEW_LIB_fast := BC
-VIEW_DESIGNS  := cxp_slice cxp_tracker
+VIEW_STAGE       ?= 3_place
+VIEW_CORNERS     := slow typical fast
+VIEW_LIB_slow    := WC
+VIEW_LIB_typical := TC
+VIEW_LIB_fast    := BC
+VIEW_DESIGNS     := cxp_slice cxp_tracker
 
 view_results   = $(TOP_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
 view_config    = $(TOP_ROOT)/flow/$(1)/config.mk

@@ -32,13 +32,13 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "cxp_slice"
 lef  = "build/flow/views/cxp_slice.lef"
 gds  = "build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.gds"
-lib  = { slow = "build/flow/views/cxp_slice_slow.lib", fast = "build/flow/views/cxp_slice_fast.lib" }
+lib  = { slow = "build/flow/views/cxp_slice_slow.lib", typical = "build/flow/views/cxp_slice_typical.lib", fast = "build/flow/views/cxp_slice_fast.lib" }
 
 [[macro]]
 name = "cxp_tracker"
 lef  = "build/flow/views/cxp_tracker.lef"
 gds  = "build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.gds"
-lib  = { slow = "build/flow/views/cxp_tracker_slow.lib", fast = "build/flow/views/cxp_tracker_fast.lib" }
+lib  = { slow = "build/flow/views/cxp_tracker_slow.lib", typical = "build/flow/views/cxp_tracker_typical.lib", fast = "build/flow/views/cxp_tracker_fast.lib" }
 
 # reset pin
 [[crossing]]

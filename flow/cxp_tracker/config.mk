@@ -33,6 +33,7 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export CORNERS          = WC BC
 export WC_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CXP_COMMON_DIR   = $(COMMON_DIR)
 export POST_SYNTH_TCL   = $(COMMON_DIR)/cxp_synth_report.tcl
 
