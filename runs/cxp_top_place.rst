@@ -144,23 +144,49 @@ tracker's west edge. The spine's hot spot is where the forward buses of
 put 82 cells of ``u_response`` and the forward merge on the same 14 um of
 spine, 39% of its row area.
 
+The clock pin stands in a gap of 1.44 um between ``u_slice1`` and the
+keep-out, because the slices grew from 89.208 to 93.906 um at the same die
+width. The tracker channel below the keep-out keeps its 10.79 um.
+
+3.1 Lower placement density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To spread the hot spot, the placement was repeated with ``PLACE_DENSITY =
+0.30`` in place of 0.45, given on the command line in a separate ORFS
+variant. Setup stayed closed (+1.86 ps), but the overflow grew:
+
+.. code-block:: text
+
+   M2              619973         68542           11.06%             4 /  1 / 2213
+   M4              572861         54301            9.48%             5 /  0 / 549
+   Total          3148101        254819            8.09%            14 /  6 / 3729
+
+Of the 3,729, 3,288 are cells of capacity 0 at the partitions and 372 are in
+the spine. At the lower density the top's cells move away from the spine,
+along the west strip and into the tracker channel, and more of their wires
+meet the partitions' obstructed layers. The setting stays at 0.45. The hot
+spot needs a local remedy, such as a partial blockage over the 14 um of spine
+where the forward pins of ``u_slice0`` and ``u_slice2`` face each other, which
+has not been tried.
+
 4 Figures
 ---------
 
 The table below compares the runs.
 
-=======================  ==========  ==========  ===========
-Figure                   2.1         2.3 (first)  2.3 (final)
-=======================  ==========  ==========  ===========
-views from               floorplan   placement   placement
-WNS at SS (ps)           -815.3      +0.51       +0.82
-TNS at SS (ps)           -4590.4     0           0
-hold WNS (ps)            -1.3        +2.7        +3.5
-standard cells           not counted 7,225       7,229
-cell area (um2)          1,141       1,075       1,075
-utilization (%)          73.9        73.9        77.5
-global-route overflow    not run     not run     399
-=======================  ==========  ==========  ===========
+=======================  ===========  ===========  ===========  ===========
+Figure                   2.1          2.3 (first)  2.3 (final)  3.1
+=======================  ===========  ===========  ===========  ===========
+views from               floorplan    placement    placement    placement
+place density            0.45         0.45         0.45         0.30
+WNS at SS (ps)           -815.3       +0.51        +0.82        +1.86
+TNS at SS (ps)           -4590.4      0            0            0
+hold WNS (ps)            -1.3         +2.7         +3.5         +2.9
+standard cells           not counted  7,225        7,229        7,282
+cell area (um2)          1,141        1,075        1,075        1,086
+utilization (%)          73.9         73.9         77.5         77.5
+global-route overflow    not run      not run      399          3,729
+=======================  ===========  ===========  ===========  ===========
 
 Utilization counts the partitions, taps and cells over the die. Cells are
 counted without taps. The stage times of the final run are given below.
