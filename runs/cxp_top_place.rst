@@ -16,17 +16,17 @@ All runs used 4 threads.
 The floorplan of the final run is given in the table below. Coordinates are
 in um from the die's southwest corner.
 
-==============  ======================  ============  ===========
-Object          Lower left              Size          Orientation
-==============  ======================  ============  ===========
-die             0, 0                    251.262 x 359.64
-u_slice0        16.032, 185.760         93.906 x 172.8  R0
-u_slice1        115.920, 185.760        93.906 x 172.8  R0
-u_slice2        16.032, 1.080           93.906 x 172.8  MX
-u_slice3        115.920, 1.080          93.906 x 172.8  MX
-u_tracker       220.612, 148.464        22.41 x 170.1   R0
-keep-out        211.262, 319.640        40 x 40
-==============  ======================  ============  ===========
+==============  ================  ================  ===========
+Object          Lower left        Size              Orientation
+==============  ================  ================  ===========
+die             0, 0              251.262 x 359.64
+u_slice0        16.032, 185.760   93.906 x 172.8    R0
+u_slice1        115.920, 185.760  93.906 x 172.8    R0
+u_slice2        16.032, 1.080     93.906 x 172.8    MX
+u_slice3        115.920, 1.080    93.906 x 172.8    MX
+u_tracker       220.612, 148.464  22.41 x 170.1     R0
+keep-out        211.262, 319.640  40 x 40
+==============  ================  ================  ===========
 
 The spine runs from 173.88 to 185.76 um (11.88 um). The channel between the
 slice columns is 5.98 um and the tracker channel 10.79 um.
