@@ -112,6 +112,7 @@ flow_setting   = $(shell $(MAKE) -s --no-print-directory -C $(FLOW_HOME) \
 check-floorplan:
 	openroad -python -no_splash -exit $(TOP_ROOT)/scripts/check_floorplan.py \
 	  --top $(FLOORPLAN_TOP_DB) --slice $(FLOORPLAN_SLICE_DB) --tracker $(FLOORPLAN_TRACKER_DB) \
+	  --pending $(TOP_ROOT)/signoff/pending \
 	  $(foreach d,cxp_top $(VIEW_DESIGNS),--route-layer $(d)=$(call flow_setting,$(d),MAX_ROUTING_LAYER))
 
 test-check-floorplan:

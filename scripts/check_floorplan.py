@@ -56,7 +56,16 @@ class Results:
         self.items.append((name, "FAIL", "could not check: " + reason))
         self.unchecked.append(name)
 
-    def print(self):
+    def print(self, pending):
+        opened = []
+        for index, (name, verdict, text) in enumerate(self.items):
+            key = pending_key(name)
+            if verdict == "FAIL" and key in pending:
+                self.items[index] = (name, "OPEN", f"{text}\npending: {pending[key]}")
+                opened.append(key)
+        for key in pending:
+            if key not in opened:
+                self.items.append((key, "FAIL", "pending row under which nothing fails: remove it"))
         width = max(len(name) for name, _, _ in self.items)
         for name, verdict, text in self.items:
             lines = text.split("\n")
@@ -69,9 +78,27 @@ class Results:
         print("not checked: " + (", ".join(self.unchecked) if self.unchecked else "none"))
         print("never checked here: timing, routed utilization, detailed routing, "
               "chain order and shift function")
-        print(f"RESULT {'FAIL' if failed else 'PASS'}  "
-              f"{len(failed)} of {len(self.items)} items failed")
+        print(f"RESULT {'FAIL' if failed else ('OPEN' if opened else 'PASS')}  "
+              f"{len(failed)} of {len(self.items)} items failed, {len(opened)} pending")
         return 1 if failed else 0
+
+
+# Items of this script stand in signoff/pending under keys without a colon,
+# for example floorplan.utilization.cxp_tracker for utilization:cxp_tracker.
+def pending_key(name):
+    return "floorplan." + name.replace(":", ".")
+
+
+def read_pending(path):
+    rows = {}
+    if not path:
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and words[0].startswith("floorplan."):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 # ===========================================================================
@@ -577,6 +604,7 @@ def main():
     parser.add_argument("--slice", help="placed cxp_slice database")
     parser.add_argument("--tracker", help="placed cxp_tracker database")
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF input")
+    parser.add_argument("--pending", help="pending list whose floorplan.* rows are open items")
     parser.add_argument("--route-layer", action="append",
                         help="LEVEL=LAYER, the flow's MAX_ROUTING_LAYER of a level")
     args = parser.parse_args(sys.argv[1:])
@@ -633,7 +661,7 @@ def main():
         else:
             results.cannot(f"scan:{level}", "no database")
 
-    return results.print()
+    return results.print(read_pending(args.pending))
 
 
 if __name__ == "__main__":

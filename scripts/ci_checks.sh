@@ -5,36 +5,84 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
 mkdir -p build/ci
 passed=0
 failed=0
-failures=()
 
+# One named step: its output goes to build/ci/NAME.log
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
+  if "$@" >"build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS  $name  ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/      /'
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/      /'
   fi
 }
 
-# reference model
-step model_tests python3 -m pytest -q model
+# Steps started in the background, collected later
+background() {
+  local name=$1
+  shift
+  ( step "$name" "$@" >"build/ci/$name.result" ) &
+  last_job=$!
+}
 
-# function at every level
+collect() {
+  wait
+  local file
+  for file in build/ci/*.result; do
+    cat "$file"
+    if grep -q '^PASS' "$file"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+    rm -f "$file"
+  done
+}
+
+# ===========================================================================
+# Sources and models
+# ===========================================================================
+
+step design_descriptions python3 scripts/design_json.py --check
+step model_tests python3 -m pytest -q -p no:cacheprovider model
+step floorplan_check_test python3 tests/test_check_floorplan.py
+
+# ===========================================================================
+# Function at every level: lock, design, bench and mutants
+# ===========================================================================
+
 for level in cxp_slice cxp_tracker cxp_top; do
-  step signoff_function_$level signoff run signoff/$level.toml -j "$THREADS" \
-    --only lock,design,bench,mutants --out build/signoff/ci_$level
+  background "function_$level" signoff run "signoff/$level.toml" -j 2 \
+    --only lock,design,bench,mutants --out "build/signoff/ci_$level"
 done
+
+# ===========================================================================
+# Flow: cxp_slice through global placement with its checks, then every
+# level placed, so that the early sign-off and the floorplan check see them
+# ===========================================================================
+
+background tracker_place make tracker-place FLOW_THREADS=3
+tracker_job=$last_job
+step slice_global_place make ci-flow FLOW_THREADS=5
+step slice_place make slice-place FLOW_THREADS=5
+wait "$tracker_job"
+step top_place make top-place TOP_THREADS=6 FLOW_THREADS=6
+
+for level in cxp_slice cxp_tracker cxp_top; do
+  background "early_$level" signoff run "signoff/$level.toml" -j 2 \
+    --early "build/flow/$level/results/asap7/$level/base/3_place.odb" \
+    --out "build/signoff/ci_early_$level"
+done
+step floorplan_check make check-floorplan
+
+collect
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -73,7 +73,9 @@ set_io_pin_constraint -region [format "right:%.3f-%.3f" $tracker_bottom $tracker
 # North edge: clock above the tracker channel
 # ---------------------------------------------------------------------------
 
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $column2_high $tracker_low] \
+# The 40 um PLL keep-out starts west of the tracker, so it bounds the region.
+set keepout_x [expr {min($tracker_low, $die_width - 40.0)}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $column2_high $keepout_x] \
   -pin_names [get_ports clk]
 
 # ---------------------------------------------------------------------------
