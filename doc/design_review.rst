@@ -41,7 +41,7 @@ are not kept in the repository.
      - Every resource is reserved when an operation leaves its bank queue,
        counting the operations in R, D and C, and nothing stalls after the
        read.
-     - evict_full run, slice pipeline model (planned)
+     - evict_full run, slice pipeline model
    * - DR-2
      - Misses on alternating banks reach C one per cycle. A one-cycle drop of
        ``fab_snp_rsp_ready`` fills every register on the path and the fifth
@@ -50,7 +50,7 @@ are not kept in the repository.
      - high
      - Each slice has a response FIFO and a forward FIFO of at least four
        entries, with slots reserved at issue.
-     - backpressure run, slice pipeline model (planned)
+     - backpressure run, slice pipeline model
    * - DR-3
      - A snoop that hits victim V in the eviction buffer is forwarded. If its
        answer frees V's entry, the next snoop to V is answered invalid while
@@ -58,7 +58,7 @@ are not kept in the repository.
      - high
      - Only the message that made an entry carries its index, and only its
        answer frees the entry.
-     - double_free run, protocol model, slice pipeline model (planned)
+     - double_free run, protocol model, slice pipeline model
    * - DR-4
      - A proxy reset in mid-traffic loses the transmit credits, lets the link
        layer overrun the receive queue with credits from before the reset,
@@ -93,8 +93,9 @@ are not kept in the repository.
      - The four forward buses are merged into one bus with request and grant,
        and the east responses are merged before they cross. The middle cut
        then carries 279 wires.
-     - global route of cxp_top (planned), floorplan check by ``make check-
-       floorplan`` (not yet in CI)
+     - global route of cxp_top (runs/cxp_top_place.rst: 320 nets cross the
+       middle cut on 740 tracks, but 161 of the 399 overflow lies in the
+       spine, still open), floorplan check by ``make check-floorplan`` in CI
    * - DR-8
      - Counted to the response valid, a miss on the odd bank slot took 10
        cycles to its transfer, and the one register that the plan allowed
@@ -112,7 +113,8 @@ are not kept in the repository.
      - The eviction buffer is placed next to the compare unit at
        mid-height between the two banks, and the compare logic is built on
        an LVT base. The RTL also moves the bypass into D.
-     - placement of cxp_slice at SS (flow exists, no run record)
+     - placement of cxp_slice at SS (runs/slice-place.rst: +0.16 ps with
+       ideal clocks, worst register path through the buffer match +41 ps)
    * - DR-10
      - After a proxy reset the shadow tags are empty while the chiplet still
        holds lines, so snoops to those lines are answered invalid.
@@ -120,11 +122,11 @@ are not kept in the repository.
      - Fabric requests are accepted only while the link is active, the
        chiplet drops its lines before it raises ``lnk_link_up``, and
        ``lnk_link_up`` may fall after ``lnk_proxy_up`` falls without an
-       error. The protocol model also needs ``lnk_proxy_up`` to rise only
-       after ``lnk_link_up`` has been low since the reset, which the RTL and
-       the interface specification do not state yet.
-     - reset run, protocol model variants no_chiplet_drop, no_active_accept
-       and no_link_down_wait
+       error. The protocol model also showed that ``lnk_proxy_up`` must rise
+       only after ``lnk_link_up`` has been sampled low since the reset, and
+       the tracker now waits for that.
+     - reset run, latency run (link held up through a reset), protocol model
+       variants no_chiplet_drop, no_active_accept and no_link_down_wait
    * - DR-11
      - The acknowledgement of a back-invalidate frees the eviction-buffer
        entry while the chiplet's dirty write-back of the line has not reached
@@ -159,7 +161,7 @@ are not kept in the repository.
      - Each bank queue accepts both in one cycle, and ``upd_older`` from the
        top gives their order. Refusing to send both would cap each stream at
        93.75%.
-     - same_bank run, workload run, slice pipeline model (planned)
+     - same_bank run, workload run, slice pipeline model
    * - DR-15
      - A duplicate link answer in the cycle after the first passes the
        free-entry check, because the entry is freed only in the next cycle,
@@ -167,4 +169,4 @@ are not kept in the repository.
      - high
      - The tracker counts an entry as answered from the cycle of the check,
        by comparing each answer with the entry accepted in the cycle before.
-     - stray run, slice pipeline model (planned)
+     - stray run, slice pipeline model

@@ -224,8 +224,9 @@ testbench case named after it must reproduce the trace on the RTL.
   by the model. The specification did not say how the chiplet is made to see
   the fall of ``lnk_proxy_up``. Rule: after a reset the proxy raises
   ``lnk_proxy_up`` only once it has sampled ``lnk_link_up`` low. Testbench:
-  reset run, link model that keeps ``lnk_link_up`` high through a proxy
-  reset, checking that ``lnk_proxy_up`` stays low.
+  latency run, in which the link model keeps ``lnk_link_up`` high through
+  the reset and ``lnk_proxy_up`` must stay low until it falls. The tracker
+  implements the rule, and the run fails on the tracker without it.
 
 6.4 Back-invalidate acknowledged before the write-back arrives (no_ack_write_back_wait)
   Line 0 is filled exclusive and written. A fill of line 1 makes it a

@@ -443,9 +443,12 @@ A reset discards every queued request, every snoop accepted and not yet
 answered, the shadow tags, the eviction buffers, the tracker's entries and
 every credit count. The fabric ready outputs fall one cycle before the reset
 reaches the top's queues, so no request is taken at the edge that clears
-them, and stay low until the walk has ended and the link is active. ``lnk_proxy_up`` falls while the reset is applied, which tells
-the link layer and the chiplet to drop their credits, their queued messages
-and the chiplet's cached lines. What the fabric, the link layer and the
+them, and stay low until the walk has ended and the link is active.
+``lnk_proxy_up`` falls while the reset is applied, which tells the link layer
+and the chiplet to drop their credits, their queued messages and the
+chiplet's cached lines. It rises again only after ``lnk_link_up`` has been
+sampled low since the last reset cycle, because a chiplet that did not see
+the reset would otherwise keep lines that the cleared tags no longer record. What the fabric, the link layer and the
 chiplet see and must do is given in sections 4.3, 6 and 8 of the interface
 specification.
 
