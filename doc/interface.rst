@@ -340,14 +340,16 @@ Rule   Neighbour    Rule
 N1     chiplet      ``lnk_link_up`` is raised only while the chiplet holds no
                     cached line (section 4.3). After ``lnk_proxy_up`` falls,
                     ``lnk_link_up`` may fall, and its fall is then no error.
-N2     chiplet      A back-invalidate acknowledgement for a line that the
-                    chiplet held dirty is sent only after the home agent has
-                    accepted the chiplet's write-back of that line.
+N2     chiplet      A back-invalidate acknowledgement, or the answer to a
+                    forwarded snoop, for a line that the chiplet held dirty
+                    is sent only after the home agent has accepted the
+                    chiplet's write-back of that line.
 N3     home agent   Acceptance of a write-back from the chiplet never waits
                     for a transfer on ``fab_fill``.
-N4     chiplet      A back-invalidate that meets outstanding fill data for its
-                    line is acknowledged only after the data has arrived and
-                    been dropped.
+N4     chiplet      A back-invalidate or forwarded snoop that meets
+                    outstanding fill data for its line is acknowledged or
+                    answered only after the data has arrived (and, for a
+                    back-invalidate, been dropped).
 N5     home agent   Delivery of outstanding fill data to the chiplet never
                     waits for a transfer on ``fab_fill``.
 N6     home agent   ``fab_snp_rsp_ready`` is never held low to wait for a
