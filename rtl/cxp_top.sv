@@ -360,6 +360,19 @@ module cxp_top (
   );
 
   // -------------------------------------------------------------------------
+  // Reserved link fields
+  // -------------------------------------------------------------------------
+
+  // The zero fields are tied here rather than taken from the tracker, whose
+  // timing view has no arc for a constant pin and leaves those ports unclocked.
+  logic [127:0] tracker_tx_data;
+
+  assign lnk_tx_data[2:0]    = tracker_tx_data[2:0];
+  assign lnk_tx_data[7:3]    = 5'd0;
+  assign lnk_tx_data[55:8]   = tracker_tx_data[55:8];
+  assign lnk_tx_data[127:56] = 72'd0;
+
+  // -------------------------------------------------------------------------
   // Tracker
   // -------------------------------------------------------------------------
 
@@ -389,7 +402,7 @@ module cxp_top (
     .ans_src           (ans_src),
     .ans_state         (ans_state),
     .lnk_tx_valid      (lnk_tx_valid),
-    .lnk_tx_data       (lnk_tx_data),
+    .lnk_tx_data       (tracker_tx_data),
     .lnk_tx_credit     (lnk_tx_credit),
     .lnk_rx_valid      (lnk_rx_valid),
     .lnk_rx_data       (lnk_rx_data),

@@ -79,6 +79,30 @@ input_pct = [0, 20]
 name       = "scan_out*"
 output_pct = [0, 30]
 
+# Shift mode keeps the functional budgets as shares of its 10 ns period.
+[[timing.port]]
+name       = "fab_*"
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = "lnk_*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "ahb_*"
+modes      = ["shift"]
+input_pct  = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_pct = [0, 20]
+
 # drivers and loads of the neighbours
 [[timing.port]]
 name    = "*"
