@@ -17,3 +17,4 @@ tracker-place,cxp_tracker,00708b0,3_5_place_dp,122.55,0,,,,8919,1102.0,50.0,22.4
 top_groute_density30,cxp_top,43cb647,5_1_grt,1.9,0,2.9,3729,,7282,1086,77.5,PLACE_DENSITY=0.30 on the command line: overflow 399 to 3729 (3288 in cells of capacity 0 at the partitions); kept at 0.45
 eb-entries,cxp_slice,31fc62d,synth,,,,,,17278,,,generic Yosys cells at EB_ENTRIES 48 (10394 at 16, 13775 at 32); 48 chosen as nearest the planned total
 mutants-tracker,cxp_tracker,31fc62d,bench,,,,,,,,,mutants 25 of 30 (bar 26): four survivors on the unconnected evt_back_inv_sent; output removed in de620a4 and the rerun passed
+top_place_tied_fields,cxp_top,322bec2,3_place,0.75,0,,,,,,77.5,reserved lnk_tx_data bits tied at the top; early sign-off passes lock placement sdc constrained exceptions; clock pin west of the keep-out
