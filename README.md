@@ -27,10 +27,11 @@ run that made it; runs are listed in `runs/runs.csv`.
 | Protocol and pipeline model check | no error | no error, 15 rule variants fail as expected | `make model`, doc/model_check.rst |
 | Setup at SS, placed, `cxp_slice` | >= 0 | +0.16 ps | slice-place, commit 00708b0 |
 | Setup at SS, placed, `cxp_tracker` | >= 0 | +122.6 ps | tracker-place, commit 00708b0 |
-| Setup at SS, placed, `cxp_top` | >= 0 | +0.8 ps | top_place_final, commit 2e6ab70 |
+| Setup at SS, placed, `cxp_top` | >= 0 | +0.75 ps | top_place_tied_fields, commit 322bec2 |
 | Utilization, `cxp_slice` | 54% | 53.2% placed | slice-place |
 | Utilization, `cxp_tracker` | 52% | 50.0% placed (open) | tracker-place |
-| Channels between partitions | <= 12 um | 11.88, 5.98, 10.79 um | top_place_final |
+| Channels between partitions | <= 12 um | 11.88, 5.98, 10.79 um | top_place_final, `make check-floorplan` |
+| Early sign-off (constraints, taps) | pass | PARTIAL with every judged check passed, every level | `signoff run --early` on each placed database, commit 322bec2 |
 | SLVT cells per level | <= 35% | slice 2.8%, tracker 0% | slice-place, tracker-place |
 | Placed instances | about 126,000 | about 92,000 (open) | 4 x 19,062 + 8,919 + 7,229 |
 | Global-route overflow, top | 0 | 399 (open, 161 in the spine) | top_groute_final, commit 43cb647 |
