@@ -158,6 +158,8 @@ module cxp_tb;
   int           rtt_max;
   bit           hold_eb;
   bit           hold_all;
+  bit           eb_release[logic [39:0]];
+  logic [39:0]  eb_order[$];
   int           duplicate_next;
   longint       tx_seen;
   longint       last_tx;
@@ -275,7 +277,9 @@ module cxp_tb;
   function automatic bit answer_held(Answer answer);
     if (answer.stray)
       return 0;
-    return hold_all || (hold_eb && out_entry[answer.tracker] != null);
+    if (hold_all)
+      return 1;
+    return hold_eb && out_entry[answer.tracker] != null && !eb_release.exists(out_entry[answer.tracker].line);
   endfunction
 
   function automatic bit quiescent();
@@ -645,8 +649,10 @@ module cxp_tb;
       request.linked = 1;
       out_snoop[entry] = request;
       out_entry[entry] = request.made;
-      if (request.made != null)
+      if (request.made != null) begin
         request.made.tracker = entry;
+        eb_order.push_back(line);
+      end
       n_forwards++;
     end else if (type_code == TX_BACK_INV) begin
       victim = null;
@@ -663,6 +669,7 @@ module cxp_tb;
       victim.tracker = entry;
       out_snoop[entry] = null;
       out_entry[entry] = victim;
+      eb_order.push_back(line);
       n_back_invs++;
     end else begin
       fail($sformatf("link message of type %0d", type_code));
@@ -1393,6 +1400,72 @@ module cxp_tb;
     wait_quiet(2000, "evict_full");
   endtask
 
+  // Victims past entry 31
+  task automatic fill_past_31(int slice_number);
+    // High tag bits are set, so a stored address bit stuck at 0 is seen
+    localparam int TAG_BASE = 29'h1FFC_0000;
+    int rows[2];
+    int resident_rows[2];
+
+    rows[0] = below(128);
+    rows[1] = below(128);
+    resident_rows[0] = 128 + below(128);
+    resident_rows[1] = 128 + below(128);
+    for (int tag = 1; tag <= 8; tag++)
+      for (int bank = 0; bank < 2; bank++) begin
+        fill_now(line_in(slice_number, bank, rows[bank], TAG_BASE + tag), FILL_EXCLUSIVE);
+        fill_now(line_in(slice_number, bank, resident_rows[bank], TAG_BASE + tag), FILL_EXCLUSIVE);
+      end
+    wait_directed(400);
+    wait_quiet(2000, "evict_full");
+
+    // Entries 0 to 28 are taken at the slice's steady rate of one every two
+    // cycles. The rest follow in one burst once the forward queue is empty,
+    // so that entries 29 to 32 are allocated on consecutive cycles.
+    hold_eb = 1;
+    eb_release.delete();
+    eb_order.delete();
+    for (int index = 0; index < 29; index++)
+      fill_now(line_in(slice_number, index % 2, rows[index % 2], TAG_BASE + 9 + index), FILL_EXCLUSIVE);
+    wait_directed(400);
+    wait_cycles(60);
+    for (int index = 0; index < 4; index++) begin
+      fill_now(line_in(slice_number, index % 2, rows[index % 2], TAG_BASE + 64 + index), FILL_EXCLUSIVE);
+      for (int bank = 0; bank < 2; bank++)
+        snoop_now(line_in(slice_number, bank, resident_rows[bank], TAG_BASE + 1 + index), 1);
+    end
+    wait_directed(400);
+    wait_cycles(60);
+    if (eb_order.size() != 41) begin
+      fail($sformatf("slice %0d: %0d buffer entries held, 41 expected", slice_number, eb_order.size()));
+      hold_eb = 0;
+      return;
+    end
+
+    // Snoop every held line
+    foreach (eb_order[i])
+      snoop_now(eb_order[i], 0);
+    wait_directed(400);
+    wait_cycles(60);
+
+    // Acknowledgements are returned newest first and the oldest line is
+    // snooped after each one, because a wrong free index releases entry 0.
+    for (int index = eb_order.size() - 1; index > 0; index--) begin
+      eb_release[eb_order[index]] = 1;
+      wait_cycles(rtt_max + 2 * FREE_BOUND);
+      snoop_now(eb_order[0], 0);
+      snoop_now(eb_order[index - 1], 0);
+      wait_directed(100);
+    end
+
+    hold_eb = 0;
+    eb_release.delete();
+    wait_quiet(4000, "evict_full");
+    foreach (eb_order[i])
+      snoop_now(eb_order[i], 0);
+    wait_quiet(2000, "evict_full");
+  endtask
+
   task automatic run_evict_full();
     rtt_min = 6;
     rtt_max = 30;
@@ -1401,6 +1474,8 @@ module cxp_tb;
     rsp_ready_pct = 100;
     for (int slice_number = 0; slice_number < 4; slice_number++)
       fill_to_overflow(slice_number, slice_number[0]);
+    for (int slice_number = 0; slice_number < 4; slice_number++)
+      fill_past_31(slice_number);
     check_registers();
 
     // Victims and forwarded snoops from every slice at once
