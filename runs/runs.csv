@@ -18,3 +18,4 @@ top_groute_density30,cxp_top,43cb647,5_1_grt,1.9,0,2.9,3729,,7282,1086,77.5,PLAC
 eb-entries,cxp_slice,31fc62d,synth,,,,,,17278,,,generic Yosys cells at EB_ENTRIES 48 (10394 at 16, 13775 at 32); 48 chosen as nearest the planned total
 mutants-tracker,cxp_tracker,31fc62d,bench,,,,,,,,,mutants 25 of 30 (bar 26): four survivors on the unconnected evt_back_inv_sent; output removed in de620a4 and the rerun passed
 top_place_tied_fields,cxp_top,322bec2,3_place,0.75,0,,,,,,77.5,reserved lnk_tx_data bits tied at the top; early sign-off passes lock placement sdc constrained exceptions; clock pin west of the keep-out
+mutants-slice,cxp_slice,af0a59d,bench,,,,,,,,,mutants 25 to 28 of 30 after the evict_full run allocates entries 29 to 32 back to back

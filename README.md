@@ -23,7 +23,7 @@ run that made it; runs are listed in `runs/runs.csv`.
 | Snoop rate, sustained workload | >= 98 per 100 cycles | 99 | `make bench`, workload run, commit 4bd5351 |
 | Fill-notice rate, sustained workload | >= 98 per 100 cycles | 99 | same |
 | Miss latency, uncontended | <= 10 cycles | 8 | `make bench`, latency run, commit 4bd5351 |
-| Bench, mutants (signoff) | pass | pass at every level | `signoff run --only lock,design,bench,mutants`, commits 31fc62d and de620a4 |
+| Bench and mutants (signoff) | 85% of 30, 70% of 20 control | slice 28/30 and 20/20, tracker 27/30 and 17/20, top 28/30 and 19/20 | `signoff run --only lock,design,bench,mutants`, commit af0a59d |
 | Protocol and pipeline model check | no error | no error, 15 rule variants fail as expected | `make model`, doc/model_check.rst |
 | Setup at SS, placed, `cxp_slice` | >= 0 | +0.16 ps | slice-place, commit 00708b0 |
 | Setup at SS, placed, `cxp_tracker` | >= 0 | +122.6 ps | tracker-place, commit 00708b0 |
