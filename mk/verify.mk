@@ -1,0 +1,151 @@
+# ---------------------------------------------------------------------------
+# verify.mk  Scan shift and four-state reset simulations
+# ---------------------------------------------------------------------------
+
+.SECONDEXPANSION:
+
+VERIFY_DIR    := build/verify
+VERIFY_LEVELS := cxp_slice cxp_tracker cxp_top
+VERIFY_JOBS   := 2
+STAGE         ?= 6_final
+
+# ===========================================================================
+# Gate-level netlists and cell models
+# ===========================================================================
+
+NETLIST_DIR  = $(VERIFY_DIR)/netlist/$(STAGE)
+level_db     = build/flow/$(1)/results/asap7/$(1)/base/$(STAGE).odb
+
+# A missing database fails here rather than in make's own lookup, so that
+# the summary names it.
+$(NETLIST_DIR)/%.v: $$(wildcard $$(call level_db,$$*)) scripts/write_netlist.tcl
+	@test -f $(call level_db,$*) || { echo "FAIL: $(call level_db,$*) is missing"; exit 1; }
+	@mkdir -p $(@D)
+	NETLIST_DB=$(call level_db,$*) NETLIST_OUT=$@.part \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+	mv $@.part $@
+
+# Functional cell models from the typical Liberty of every Vt. read_liberty
+# leaves out the clock gate, whose model is in sim/.
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LIBS    := $(foreach vt,LVT RVT SLVT, \
+                   $(foreach group,AO INVBUF OA SIMPLE, \
+                     $(firstword $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz))) \
+                   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+CELL_MODELS   := $(VERIFY_DIR)/cells/asap7_cells.v
+SIM_MODELS    := sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v
+
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(ASAP7_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.part" \
+	  > $(@D)/yosys.log 2>&1 || { tail -5 $(@D)/yosys.log; exit 1; }
+	mv $@.part $@
+
+# ===========================================================================
+# Scan shift simulation
+# ===========================================================================
+
+SCAN_DIR            = $(VERIFY_DIR)/scan/$(STAGE)
+SCAN_NETLISTS_cxp_slice   = cxp_slice
+SCAN_NETLISTS_cxp_tracker = cxp_tracker
+SCAN_NETLISTS_cxp_top     = cxp_top cxp_slice cxp_tracker
+SCAN_MODELS         = $(CELL_MODELS) $(SIM_MODELS)
+SCAN_VERILATOR      = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                      -j $(VERIFY_JOBS) --top-module cxp_scan_tb
+SCAN_RUN_ARGS       = +verilator+rand+reset+2 +verilator+seed+1
+
+# scan_netlists DIR LEVEL: netlist files of a level, the level's own first
+scan_netlists = $(foreach netlist,$(SCAN_NETLISTS_$(2)),$(1)/$(netlist).v)
+
+.PHONY: scan-sim scan-sim-selftest
+.PRECIOUS: $(NETLIST_DIR)/%.v $(SCAN_DIR)/%/chains.json $(SCAN_DIR)/%/scan_sim
+
+$(SCAN_DIR)/%/chains.json: $$(call scan_netlists,$$(NETLIST_DIR),$$*) $(SCAN_MODELS) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	rm -f $@ $(@D)/sim.log
+	python3 scripts/scan_chains.py trace --level $* \
+	  $(foreach file,$(call scan_netlists,$(NETLIST_DIR),$*),--netlist $(file)) \
+	  $(foreach file,$(SCAN_MODELS),--models $(file)) --out $(@D) > $(@D)/trace.log
+	@grep -h "fault\|FAIL\|broken\|forks\|ends at" $(@D)/trace.log || true
+
+$(SCAN_DIR)/%/scan_sim: $(SCAN_DIR)/%/chains.json tb/scan/cxp_scan_tb.sv
+	$(SCAN_VERILATOR) -Mdir $(@D)/obj -o ../scan_sim -I$(@D) \
+	  $(SCAN_MODELS) $(@D)/cell_stubs.v $(call scan_netlists,$(NETLIST_DIR),$*) \
+	  $(@D)/scan_dut.sv tb/scan/cxp_scan_tb.sv > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+
+$(SCAN_DIR)/%/sim.log: $(SCAN_DIR)/%/scan_sim
+	rm -f $@
+	$< $(SCAN_RUN_ARGS) > $@.part 2>&1 || { tail -5 $@.part; exit 1; }
+	mv $@.part $@
+
+scan-sim:
+	@start=$$(date +%s); mkdir -p $(SCAN_DIR); \
+	$(MAKE) --no-print-directory -k $(foreach level,$(VERIFY_LEVELS),$(SCAN_DIR)/$(level)/sim.log); \
+	built=$$?; \
+	python3 scripts/scan_chains.py report $(foreach level,$(VERIFY_LEVELS),--out $(SCAN_DIR)/$(level)) \
+	  | tee $(SCAN_DIR)/summary.txt; \
+	judged=$${PIPESTATUS[0]}; \
+	echo "scan-sim: stage $(STAGE), $$(( $$(date +%s) - start )) s"; \
+	if [ $$built -ne 0 ]; then echo "SCAN-SIM FAIL (a step could not run)"; exit 1; fi; \
+	exit $$judged
+
+# ---------------------------------------------------------------------------
+# Self test: the check must fail on each bad copy of the tracker netlist
+# ---------------------------------------------------------------------------
+
+SCAN_SELFTEST_DIR   = $(VERIFY_DIR)/scan-selftest/$(STAGE)
+SCAN_SELFTEST_CASES := cut swap clock
+
+.PRECIOUS: $(SCAN_SELFTEST_DIR)/%/netlist/cxp_tracker.v $(SCAN_SELFTEST_DIR)/%/chains.json \
+           $(SCAN_SELFTEST_DIR)/%/scan_sim
+
+# The bad copies stand in for the tracker netlist; the chain table of the
+# good copy picks the stages to break.
+$(SCAN_SELFTEST_DIR)/%/netlist/cxp_tracker.v: $(SCAN_DIR)/cxp_tracker/chains.json scripts/scan_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_fault.py $* --netlist $(NETLIST_DIR)/cxp_tracker.v \
+	  --chains $(SCAN_DIR)/cxp_tracker/chains.json --out $@ > $(@D)/fault.txt
+	@cat $(@D)/fault.txt
+
+$(SCAN_SELFTEST_DIR)/%/chains.json: $(SCAN_SELFTEST_DIR)/%/netlist/cxp_tracker.v $(SCAN_MODELS) scripts/scan_chains.py
+	rm -f $@ $(@D)/sim.log
+	python3 scripts/scan_chains.py trace --level cxp_tracker --netlist $< \
+	  $(foreach file,$(SCAN_MODELS),--models $(file)) --out $(@D) > $(@D)/trace.log
+
+$(SCAN_SELFTEST_DIR)/%/scan_sim: $(SCAN_SELFTEST_DIR)/%/chains.json tb/scan/cxp_scan_tb.sv
+	$(SCAN_VERILATOR) -Mdir $(@D)/obj -o ../scan_sim -I$(@D) \
+	  $(SCAN_MODELS) $(@D)/cell_stubs.v $(@D)/netlist/cxp_tracker.v \
+	  $(@D)/scan_dut.sv tb/scan/cxp_scan_tb.sv > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+
+$(SCAN_SELFTEST_DIR)/%/sim.log: $(SCAN_SELFTEST_DIR)/%/scan_sim
+	rm -f $@
+	$< $(SCAN_RUN_ARGS) > $@.part 2>&1 || { tail -5 $@.part; exit 1; }
+	mv $@.part $@
+
+# Each case must fail on the chain that it broke: cut on chain 1, swap on
+# chain 2, and clock on chain 0 in the simulation itself.
+SCAN_SELFTEST_EXPECT_cut   := cxp_tracker +1 .*FAIL \(trace: broken
+SCAN_SELFTEST_EXPECT_swap  := cxp_tracker +2 .*FAIL \(trace: ends at scan_out\[3\]
+SCAN_SELFTEST_EXPECT_clock := cxp_tracker +0 .*FAIL \([0-9]+ of [0-9]+ bits differ
+
+scan-sim-selftest:
+	@mkdir -p $(SCAN_SELFTEST_DIR); \
+	$(MAKE) --no-print-directory -k $(SCAN_DIR)/cxp_tracker/sim.log \
+	  $(foreach case,$(SCAN_SELFTEST_CASES),$(SCAN_SELFTEST_DIR)/$(case)/sim.log) || true; \
+	failed=0; \
+	python3 scripts/scan_chains.py report --out $(SCAN_DIR)/cxp_tracker > $(SCAN_SELFTEST_DIR)/good.txt \
+	  && printf "%-14s check passes, as it must\n" good \
+	  || { printf "%-14s check FAILS, so the self test proves nothing\n" good; failed=1; }; \
+	$(foreach case,$(SCAN_SELFTEST_CASES), \
+	  if python3 scripts/scan_chains.py report --out $(SCAN_SELFTEST_DIR)/$(case) > $(SCAN_SELFTEST_DIR)/$(case)/report.txt; then \
+	    printf "%-14s check passes on the bad copy\n" $(case); failed=1; \
+	  elif grep -Eq '$(SCAN_SELFTEST_EXPECT_$(case))' $(SCAN_SELFTEST_DIR)/$(case)/report.txt; then \
+	    printf "%-14s check fails as expected: %s\n" $(case) "$$(grep -E '$(SCAN_SELFTEST_EXPECT_$(case))' $(SCAN_SELFTEST_DIR)/$(case)/report.txt | head -1)"; \
+	  else \
+	    printf "%-14s check fails, but not on the broken chain\n" $(case); \
+	    grep FAIL $(SCAN_SELFTEST_DIR)/$(case)/report.txt | head -5; failed=1; \
+	  fi;) \
+	if [ $$failed -eq 0 ]; then echo "SCAN-SIM SELFTEST PASS"; else echo "SCAN-SIM SELFTEST FAIL"; exit 1; fi
