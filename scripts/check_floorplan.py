@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_floorplan.py  Floorplan and scan targets on placed databases
+# check_floorplan.py  Floorplan, scan and cell targets of the databases
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -39,6 +39,19 @@ SCAN_FLOP = re.compile(r"^SDF")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|DLL|DHL)")
 PARTITIONS = ("cxp_slice", "cxp_tracker")
 
+# Cell targets, checked with --targets. The instance count is a planning
+# figure, and the tree, hold buffers and repair add about a tenth between
+# placement and routing, so a count within 10% of it meets the target.
+# Taps, fill and decap are left out of both counts, since their number
+# follows the row area and not the logic.
+SLVT_MAX_PCT = 35.0
+VT_CLASS = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
+INSTANCES_PLANNED = 126000
+INSTANCES_TOLERANCE_PCT = 10.0
+SLICE_COPIES = 4
+PHYSICAL_ONLY = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
+TARGET_ITEMS = ("slvt", "instances")
+
 
 # ===========================================================================
 # Results
@@ -56,7 +69,7 @@ class Results:
         self.items.append((name, "FAIL", "could not check: " + reason))
         self.unchecked.append(name)
 
-    def print(self, pending):
+    def print(self, pending, never_checked):
         opened = []
         for index, (name, verdict, text) in enumerate(self.items):
             key = pending_key(name)
@@ -76,27 +89,29 @@ class Results:
         print()
         print("checked:     " + ", ".join(n for n, _, _ in self.items if n not in self.unchecked))
         print("not checked: " + (", ".join(self.unchecked) if self.unchecked else "none"))
-        print("never checked here: timing, routed utilization, detailed routing, "
-              "chain order and shift function")
+        print("never checked here: " + never_checked)
         print(f"RESULT {'FAIL' if failed else ('OPEN' if opened else 'PASS')}  "
               f"{len(failed)} of {len(self.items)} items failed, {len(opened)} pending")
         return 1 if failed else 0
 
 
 # Items of this script stand in signoff/pending under keys without a colon,
-# for example floorplan.utilization.cxp_tracker for utilization:cxp_tracker.
+# for example floorplan.utilization.cxp_tracker for utilization:cxp_tracker
+# and targets.instances.all for instances:all.
 def pending_key(name):
-    return "floorplan." + name.replace(":", ".")
+    family = "targets." if name.split(":")[0] in TARGET_ITEMS else "floorplan."
+    return family + name.replace(":", ".")
 
 
-def read_pending(path):
+def read_pending(path, targets):
+    prefixes = ("floorplan.", "targets.") if targets else ("floorplan.",)
     rows = {}
     if not path:
         return rows
     with open(path) as handle:
         for line in handle:
             words = line.split(None, 1)
-            if words and words[0].startswith("floorplan."):
+            if words and words[0].startswith(prefixes):
                 rows[words[0]] = words[1].strip() if len(words) > 1 else ""
     return rows
 
@@ -194,9 +209,16 @@ def check_utilization(results, level, block):
     percent = 100.0 * (cells + macros) / core_area
     target = UTILIZATION_PCT[level]
     passed = abs(percent - target) <= UTILIZATION_TOLERANCE_PCT
+    stage = ("routed, tree and hold buffers included" if is_routed(block)
+             else "placed, the target holds for the routed database")
     results.add(f"utilization:{level}", passed,
                 f"{percent:.1f}% = ({cells:.0f} cells + {macros:.0f} macros) / {core_area:.0f} um2 "
-                f"(target {target:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f} points, placed, taps included)")
+                f"(target {target:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f} points, taps included, {stage})")
+
+
+def is_routed(block):
+    return any(net.getWire() is not None for net in block.getNets()
+               if net.getSigType() not in ("POWER", "GROUND"))
 
 
 # ===========================================================================
@@ -578,6 +600,93 @@ def check_scan(results, level, block):
 
 
 # ===========================================================================
+# Cell targets
+# ===========================================================================
+
+def is_physical_only(master):
+    kind = master.getType()
+    return master.isFiller() or any(kind.startswith(name) for name in PHYSICAL_ONLY)
+
+
+def cell_classes(block):
+    """Standard cells by threshold class, taps, fill and macros left out."""
+    classes = {}
+    unknown = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_physical_only(master):
+            continue
+        match = VT_CLASS.search(master.getName())
+        if match is None:
+            unknown.append(master.getName())
+            continue
+        classes[match.group(1)] = classes.get(match.group(1), 0) + 1
+    return classes, sorted(set(unknown))
+
+
+def slvt_text(classes):
+    total = sum(classes.values())
+    percent = 100.0 * classes.get("SL", 0) / total if total else 0.0
+    mix = ", ".join(f"{name} {count}" for name, count in sorted(classes.items()))
+    return total, percent, f"{percent:.1f}% SLVT of {total} cells ({mix}), limit {SLVT_MAX_PCT:.0f}%"
+
+
+def check_slvt(results, level, block, tallies):
+    classes, unknown = cell_classes(block)
+    if unknown:
+        results.cannot(f"slvt:{level}", f"no threshold class for {', '.join(unknown[:5])}")
+        return
+    total, percent, text = slvt_text(classes)
+    tallies[level] = classes
+    results.add(f"slvt:{level}", total > 0 and percent <= SLVT_MAX_PCT, text)
+
+
+def check_slvt_all(results, tallies, found):
+    missing = [level for level in ("cxp_top",) + PARTITIONS if level not in tallies]
+    if missing:
+        results.cannot("slvt:all", f"no cell classes of {', '.join(missing)}")
+        return
+    copies = {"cxp_top": 1, "cxp_slice": len(found["cxp_slice"]), "cxp_tracker": len(found["cxp_tracker"])}
+    classes = {}
+    for level, count in copies.items():
+        for name, cells in tallies[level].items():
+            classes[name] = classes.get(name, 0) + count * cells
+    total, percent, text = slvt_text(classes)
+    results.add("slvt:all", total > 0 and percent <= SLVT_MAX_PCT,
+                text + f"; the top with {copies['cxp_slice']} slices and {copies['cxp_tracker']} tracker")
+
+
+def placed_instances(block):
+    """Placed cells and macros; a partition counts by its own database."""
+    count = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() in PARTITIONS or is_physical_only(master):
+            continue
+        if inst.isPlaced():
+            count += 1
+    return count
+
+
+def check_instances(results, blocks, found):
+    missing = [level for level in ("cxp_top",) + PARTITIONS if level not in blocks]
+    if missing:
+        results.cannot("instances:all", f"no database of {', '.join(missing)}")
+        return
+    if len(found["cxp_slice"]) != SLICE_COPIES or len(found["cxp_tracker"]) != 1:
+        results.cannot("instances:all", f"{len(found['cxp_slice'])} slices and "
+                       f"{len(found['cxp_tracker'])} trackers in the top, expected {SLICE_COPIES} and 1")
+        return
+    counts = {level: placed_instances(blocks[level][1]) for level in blocks}
+    total = counts["cxp_top"] + SLICE_COPIES * counts["cxp_slice"] + counts["cxp_tracker"]
+    off = 100.0 * (total - INSTANCES_PLANNED) / INSTANCES_PLANNED
+    results.add("instances:all", abs(off) <= INSTANCES_TOLERANCE_PCT,
+                f"{total} = {counts['cxp_top']} top + {SLICE_COPIES} x {counts['cxp_slice']} slice + "
+                f"{counts['cxp_tracker']} tracker, {off:+.1f}% from the planned {INSTANCES_PLANNED} "
+                f"(tolerance {INSTANCES_TOLERANCE_PCT:.0f}%, cells and macros, no taps, fill or decap)")
+
+
+# ===========================================================================
 # Main
 # ===========================================================================
 
@@ -607,6 +716,8 @@ def main():
     parser.add_argument("--pending", help="pending list whose floorplan.* rows are open items")
     parser.add_argument("--route-layer", action="append",
                         help="LEVEL=LAYER, the flow's MAX_ROUTING_LAYER of a level")
+    parser.add_argument("--targets", action="store_true",
+                        help="also the SLVT share of every level and the placed instances in all")
     args = parser.parse_args(sys.argv[1:])
     flow_layers = parse_pairs(args.route_layer, "--route-layer")
 
@@ -661,7 +772,20 @@ def main():
         else:
             results.cannot(f"scan:{level}", "no database")
 
-    return results.print(read_pending(args.pending))
+    if args.targets:
+        tallies = {}
+        for level in ("cxp_top",) + PARTITIONS:
+            if level in blocks:
+                guarded(results, f"slvt:{level}", check_slvt, level, blocks[level][1], tallies)
+            else:
+                results.cannot(f"slvt:{level}", "no database")
+        guarded(results, "slvt:all", check_slvt_all, tallies, found)
+        guarded(results, "instances:all", check_instances, blocks, found)
+
+    never = "timing, detailed routing, chain order and shift function"
+    if not args.targets:
+        never += ", SLVT share and instance count (--targets)"
+    return results.print(read_pending(args.pending, args.targets), never)
 
 
 if __name__ == "__main__":

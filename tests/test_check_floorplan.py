@@ -12,6 +12,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
 CELL_LEF = os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_R_1x_220121a.lef")
+CELL_LEFS = [CELL_LEF] + [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef")
+                          for vt in ("L", "SL")]
 
 # ===========================================================================
 # Partition abstracts
@@ -58,21 +60,24 @@ PARTITION_LEF = (
 
 # Faults: u_slice2 stands R0 in the south row, the channel between the slice
 # columns is 20 um, a flop sits in the PLL keep-out, which has no blockage,
-# fab_snp_req_valid is on the east edge, the slice's ready pin faces north
-# and the scan chain is not stitched.
+# fab_snp_req_valid is on the east edge, the slice's ready pin faces north,
+# the scan chain is not stitched, two of the top's three cells are SLVT and
+# the whole die holds a few dozen instances.
 TOP_DEF = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN cxp_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 292160 359640 ) ;
-COMPONENTS 6 ;
+COMPONENTS 8 ;
 - u_slice0 cxp_slice + FIXED ( 16000 185760 ) N ;
 - u_slice1 cxp_slice + FIXED ( 135360 185760 ) N ;
 - u_slice2 cxp_slice + FIXED ( 16000 1080 ) N ;
 - u_slice3 cxp_slice + FIXED ( 135360 1080 ) FS ;
 - u_tracker cxp_tracker + FIXED ( 245000 148460 ) N ;
 - u_flop SDFHx1_ASAP7_75t_R + PLACED ( 270000 340000 ) N ;
+- u_buffer BUFx2_ASAP7_75t_SL + PLACED ( 5000 180000 ) N ;
+- u_inverter INVx1_ASAP7_75t_SL + PLACED ( 6000 180000 ) N ;
 END COMPONENTS
 PINS 4 ;
 - fab_snp_req_valid + NET fab_snp_req_valid + DIRECTION INPUT + USE SIGNAL
@@ -106,39 +111,79 @@ EXPECTED_FAILS = [
 EXPECTED_PASSES = ["pins:cxp_tracker", "layers:cxp_top"]
 
 
-def main():
-    with tempfile.TemporaryDirectory(prefix="check_floorplan_") as work:
-        lef = os.path.join(work, "partitions.lef")
-        deffile = os.path.join(work, "cxp_top.def")
-        with open(lef, "w") as handle:
-            handle.write(PARTITION_LEF)
-        with open(deffile, "w") as handle:
-            handle.write(TOP_DEF)
-        command = ["openroad", "-python", "-no_splash", "-exit",
-                   os.path.join(ROOT, "scripts", "check_floorplan.py"),
-                   "--top", deffile, "--lef", TECH_LEF, "--lef", CELL_LEF, "--lef", lef,
-                   "--route-layer", "cxp_top=M7"]
-        run = subprocess.run(command, capture_output=True, text=True, timeout=300)
+# Partitions of a few cells each, for the cell targets
+def partition_def(level, cells):
+    components = "".join(f"- {name} {master} + PLACED ( {1000 + 2000 * index} 1080 ) N ;\n"
+                         for index, (name, master) in enumerate(cells))
+    return (f"VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN {level} ;\n"
+            f"UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 20000 20000 ) ;\n"
+            f"COMPONENTS {len(cells)} ;\n{components}END COMPONENTS\nEND DESIGN\n")
+
+
+SLICE_DEF = partition_def("cxp_slice", [("u_buffer", "BUFx2_ASAP7_75t_L"),
+                                        ("u_flop", "DFFHQNx1_ASAP7_75t_L"),
+                                        ("u_tap", "TAPCELL_ASAP7_75t_L")])
+TRACKER_DEF = partition_def("cxp_tracker", [("u_flop", "DFFHQNx1_ASAP7_75t_L")])
+
+EXPECTED_TARGETS = {
+    "slvt:cxp_top": ("FAIL", "66.7% SLVT of 3 cells"),
+    "slvt:cxp_slice": ("PASS", "0.0% SLVT of 2 cells"),
+    "slvt:all": ("PASS", "16.7% SLVT of 12 cells"),
+    "instances:all": ("FAIL", "12 = 3 top + 4 x 2 slice + 1 tracker"),
+}
+
+
+def run_check(arguments):
+    command = ["openroad", "-python", "-no_splash", "-exit",
+               os.path.join(ROOT, "scripts", "check_floorplan.py")] + arguments
+    run = subprocess.run(command, capture_output=True, text=True, timeout=300)
     print(run.stdout)
     if run.returncode not in (0, 1):
         print(run.stderr[-3000:])
     verdicts = {}
     for line in run.stdout.splitlines():
-        fields = line.split()
-        if len(fields) >= 2 and fields[0] in ("PASS", "FAIL"):
-            verdicts[fields[1]] = fields[0]
+        fields = line.split(None, 2)
+        if len(fields) >= 2 and fields[0] in ("PASS", "FAIL", "OPEN"):
+            verdicts[fields[1]] = (fields[0], fields[2] if len(fields) > 2 else "")
+    return run, verdicts
+
+
+def main():
+    with tempfile.TemporaryDirectory(prefix="check_floorplan_") as work:
+        lef = os.path.join(work, "partitions.lef")
+        files = {"cxp_top": TOP_DEF, "cxp_slice": SLICE_DEF, "cxp_tracker": TRACKER_DEF}
+        with open(lef, "w") as handle:
+            handle.write(PARTITION_LEF)
+        for level, text in files.items():
+            with open(os.path.join(work, level + ".def"), "w") as handle:
+                handle.write(text)
+        lefs = ["--lef", TECH_LEF] + [word for path in CELL_LEFS for word in ("--lef", path)] + ["--lef", lef]
+        top = ["--top", os.path.join(work, "cxp_top.def")]
+        run, verdicts = run_check(top + lefs + ["--route-layer", "cxp_top=M7"])
+        partitions = ["--slice", os.path.join(work, "cxp_slice.def"),
+                      "--tracker", os.path.join(work, "cxp_tracker.def")]
+        targets_run, targets = run_check(top + partitions + lefs + ["--targets"])
 
     faults = []
     if run.returncode != 1:
         faults.append(f"exit code {run.returncode}, expected 1")
     for item in EXPECTED_FAILS:
-        if verdicts.get(item) != "FAIL":
-            faults.append(f"{item} gave {verdicts.get(item, 'no line')}, expected FAIL")
+        if verdicts.get(item, ("no line",))[0] != "FAIL":
+            faults.append(f"{item} gave {verdicts.get(item, ('no line',))[0]}, expected FAIL")
     for item in EXPECTED_PASSES:
-        if verdicts.get(item) != "PASS":
-            faults.append(f"{item} gave {verdicts.get(item, 'no line')}, expected PASS")
+        if verdicts.get(item, ("no line",))[0] != "PASS":
+            faults.append(f"{item} gave {verdicts.get(item, ('no line',))[0]}, expected PASS")
     if "not stitched yet" not in run.stdout:
         faults.append("the scan item does not say 'not stitched yet'")
+    if any(item.startswith(("slvt:", "instances:")) for item in verdicts):
+        faults.append("cell targets were checked without --targets")
+
+    if targets_run.returncode != 1:
+        faults.append(f"exit code with --targets {targets_run.returncode}, expected 1")
+    for item, (verdict, words) in EXPECTED_TARGETS.items():
+        found, text = targets.get(item, ("no line", ""))
+        if found != verdict or words not in text:
+            faults.append(f"{item} gave {found} '{text}', expected {verdict} with '{words}'")
 
     for fault in faults:
         print("test_check_floorplan: " + fault)
