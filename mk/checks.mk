@@ -6,21 +6,32 @@ CHECKS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 CHECKS_LEVELS   := cxp_top cxp_slice cxp_tracker
 
-# Stage of every level's database, and what the sessions read with it.
+# Stage of every level's database (STAGE_cxp_slice and the like for one
+# level), and what the sessions read with it.
 #   CHECKS_PARASITICS  extracted (default), estimate or none
 #   CHECKS_SPEF        flow (LEVEL/results/STAGE.spef) or signoff
 #                      (build/signoff/LEVEL/parasitics/CORNER.spef)
-#   CHECKS_CLOCKS      propagated from 4_cts on, ideal before; bare
-#                      propagates the untreed clock nets of a placed database
+#   CHECKS_CLOCKS      auto (propagated where the levels have a tree, ideal
+#                      before), ideal, or bare (the untreed clock nets of a
+#                      placed database propagated, to try the scripts)
 STAGE             ?= 6_final
 CHECKS_PARASITICS ?= extracted
 CHECKS_SPEF       ?= flow
-CHECKS_CLOCKS     ?= $(if $(filter 4_% 5_% 6_%,$(STAGE)),propagated,ideal)
+CHECKS_CLOCKS     ?= auto
 CHECKS_BUILD      := $(CHECKS_ROOT)/build/checks
-CHECKS_RUN         = $(CHECKS_BUILD)/$(STAGE)
+checks_empty      :=
+checks_space      := $(checks_empty) $(checks_empty)
+CHECKS_RUN         = $(CHECKS_BUILD)/$(subst $(checks_space),,$(STAGE)$(foreach level,$(CHECKS_LEVELS), \
+                       $(if $(STAGE_$(level)),-$(level)_$(STAGE_$(level)))))
 
+checks_stage   = $(or $(STAGE_$(1)),$(STAGE))
 checks_results = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
-checks_odb     = $(call checks_results,$(1))/$(STAGE).odb
+checks_odb     = $(call checks_results,$(1))/$(call checks_stage,$(1)).odb
+
+# Clocks of a scope: a level or flat, which needs a tree in every level
+checks_tree   = $(if $(filter-out 4_% 5_% 6_%,$(foreach level,$(1),$(call checks_stage,$(level)))),,tree)
+checks_clocks = $(strip $(if $(filter ideal,$(CHECKS_CLOCKS)),ideal,$(if $(call checks_tree,$(1)),propagated, \
+                  $(if $(filter bare,$(CHECKS_CLOCKS)),bare,ideal))))
 checks_netlist = $(CHECKS_RUN)/export/$(1).v
 checks_views   = $(CHECKS_ROOT)/build/flow/views/cxp_slice_$(1).lib \
                  $(CHECKS_ROOT)/build/flow/views/cxp_tracker_$(1).lib
@@ -47,7 +58,7 @@ CHECKS_LIBS_fast  = $(eval CHECKS_LIBS_fast := $(call checks_flow_libs,BC) $(CHE
 checks_spef_file = $(strip \
   $(if $(filter estimate,$(CHECKS_PARASITICS)),$(CHECKS_RUN)/export/$(1).estimate.spef, \
   $(if $(filter signoff,$(CHECKS_SPEF)),$(CHECKS_ROOT)/build/signoff/$(1)/parasitics/$(2).spef, \
-  $(call checks_results,$(1))/$(STAGE).spef)))
+  $(call checks_results,$(1))/$(call checks_stage,$(1)).spef)))
 checks_parasitics_label = $(if $(filter estimate,$(CHECKS_PARASITICS)),estimated,$(CHECKS_PARASITICS))
 
 # The export is skipped when the database is missing, and the sessions then
@@ -65,7 +76,7 @@ $(CHECKS_RUN)/export/$(1).estimate.spef: $(wildcard $(call checks_odb,$(1)))
 	@if [ ! -f $(call checks_odb,$(1)) ]; then echo "checks: no database $(call checks_odb,$(1))"; exit 0; fi; \
 	EXPORT_LIBS="$$(CHECKS_LIBS_slow) $(if $(filter cxp_top,$(1)),$(call checks_views,slow))" \
 	EXPORT_ODB=$(call checks_odb,$(1)) EXPORT_VERILOG= EXPORT_SPEF=$$@ \
-	EXPORT_SDC=$(call checks_results,$(1))/$(STAGE).sdc PLATFORM_DIR=$(CHECKS_PLATFORM) \
+	EXPORT_SDC=$(call checks_results,$(1))/$(call checks_stage,$(1)).sdc PLATFORM_DIR=$(CHECKS_PLATFORM) \
 	openroad -no_init -no_splash -threads 1 -exit $(CHECKS_ROOT)/scripts/level_export.tcl \
 	  > $$@.log 2>&1 || { echo "checks: estimate of $(1) failed, see $$@.log"; rm -f $$@; }
 endef
@@ -96,9 +107,9 @@ checks-flat-$(1)_$(2): $(CHECKS_NETLISTS) $(CHECKS_SPEFS)
 	  $(foreach level,$(CHECKS_LEVELS),$(call checks_spef_file,$(level),$(2))))) \
 	> $(CHECKS_RUN)/flat/$(1)_$(2).log; \
 	if [ $$$$missing = 1 ]; then echo "checks: flat $(1) $(2) not started, inputs missing"; exit 0; fi; \
-	echo "checks: flat $(1) $(2) on $(STAGE)"; \
+	echo "checks: flat $(1) $(2) on $(notdir $(CHECKS_RUN))"; \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_PARASITICS=$(checks_parasitics_label) \
-	FLAT_CLOCKS=$(CHECKS_CLOCKS) FLAT_OUT=$(CHECKS_RUN)/flat/$(1)_$(2) \
+	FLAT_CLOCKS=$(call checks_clocks,$(CHECKS_LEVELS)) FLAT_OUT=$(CHECKS_RUN)/flat/$(1)_$(2) \
 	FLAT_LIBS="$$(CHECKS_LIBS_$(2))" FLAT_NETLISTS="$(CHECKS_NETLISTS)" \
 	$(foreach level,$(CHECKS_LEVELS),FLAT_SPEF_$(level)=$(call checks_spef_file,$(level),$(2))) \
 	FLAT_SDC=$(CHECKS_ROOT)/constraints/cxp_top_$(1).sdc \
@@ -131,9 +142,9 @@ checks-clock-$(1)_$(2): $(call checks_clock_netlists,$(1)) $(CHECKS_SPEFS)
 	  $(foreach level,$(call checks_clock_levels,$(1)),$(call checks_spef_file,$(level),$(2))))) \
 	> $(CHECKS_RUN)/clock/$(1)_$(2).log; \
 	if [ $$$$missing = 1 ]; then echo "checks: clock $(1) $(2) not started, inputs missing"; exit 0; fi; \
-	echo "checks: clock $(1) $(2) on $(STAGE)"; \
+	echo "checks: clock $(1) $(2) on $(notdir $(CHECKS_RUN))"; \
 	CLOCK_SCOPE=$(1) CLOCK_CORNER=$(2) CLOCK_PARASITICS=$(checks_parasitics_label) \
-	CLOCK_CLOCKS=$(CHECKS_CLOCKS) CLOCK_OUT=$(CHECKS_RUN)/clock/$(1)_$(2) \
+	CLOCK_CLOCKS=$(call checks_clocks,$(call checks_clock_levels,$(1))) CLOCK_OUT=$(CHECKS_RUN)/clock/$(1)_$(2) \
 	CLOCK_LIBS="$$(call checks_clock_libs,$(1),$(2))" CLOCK_NETLISTS="$(call checks_clock_netlists,$(1))" \
 	$(foreach level,$(CHECKS_LEVELS),CLOCK_SPEF_$(level)=$(call checks_spef_file,$(level),$(2))) \
 	CLOCK_SDC=$(call checks_clock_sdc,$(1)) \

@@ -92,6 +92,11 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 read_sdc $::env(FLAT_SDC)
 record clocks $::env(FLAT_CLOCKS)
 
+# Untreed clock nets of a placed database, propagated only to try the script
+if {$::env(FLAT_CLOCKS) eq "bare"} {
+  set_propagated_clock [all_clocks]
+}
+
 # ===========================================================================
 # Slack
 # ===========================================================================
