@@ -190,6 +190,42 @@ foreach channel [list \
 }
 
 # ---------------------------------------------------------------------------
+# Forward pin windows
+# ---------------------------------------------------------------------------
+
+# The forward pins of the north and south slice of a column face each other
+# across the spine, where the spine buses also pass. With top cells on the
+# same rows, global route overflowed there on M2 and M4, so global placement
+# keeps out of the span of those pins. The blockage is soft, so that repair
+# and clock buffers may still be legalised into it. A partial blockage (10%)
+# kept the placer out as well, but the legaliser then took its rows as
+# blocked and failed on the taps there (DPL-0004).
+foreach column {0 1} {
+  set west ""
+  set east ""
+  foreach inst $slices {
+    regexp {(\d+)$} [$inst getName] -> index
+    if {$index % 2 != $column} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^fwd_(kind|addr|inv|txn|src|eb_valid|eb_index)} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {$west eq "" || [$box xMin] < $west} { set west [$box xMin] }
+      if {$east eq "" || [$box xMax] > $east} { set east [$box xMax] }
+    }
+  }
+  if {$west eq ""} {
+    error "cxp_top_floorplan: no forward pins in slice column $column"
+  }
+  set blockage [odb::dbBlockage_create $block $west [dbu $spine_low] $east [dbu $spine_high]]
+  $blockage setSoft
+  puts [format "cxp_top_floorplan: forward pin window %.3f to %.3f um" [microns $west] [microns $east]]
+}
+
+# ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
 
