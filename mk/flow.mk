@@ -47,6 +47,37 @@ tracker-place: tracker-synth
 	$(call orfs,cxp_tracker,$(PLACE_DONT_USE),$(PLACE_STEPS))
 
 # ===========================================================================
+# Partitions after placement
+# ===========================================================================
+
+# Each stage restarts from the saved database of the one before. To redo a
+# stage after a hook changed, name its steps, for example
+#   make slice-cts CTS_STEPS=do-cts
+CTS_STEPS    ?= cts
+GRT_STEPS    ?= grt
+ROUTE_STEPS  ?= route
+FINAL_STEPS  ?= finish
+
+define partition_stages
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+
+$(1)-cts: $(1)-place
+	$$(call orfs,cxp_$(1),$$(PLACE_DONT_USE),$$(CTS_STEPS))
+
+$(1)-grt: $(1)-cts
+	$$(call orfs,cxp_$(1),$$(PLACE_DONT_USE),$$(GRT_STEPS))
+
+$(1)-route: $(1)-grt
+	$$(call orfs,cxp_$(1),$$(PLACE_DONT_USE),$$(ROUTE_STEPS))
+
+$(1)-final: $(1)-route
+	$$(call orfs,cxp_$(1),$$(PLACE_DONT_USE),$$(FINAL_STEPS))
+endef
+
+$(eval $(call partition_stages,slice))
+$(eval $(call partition_stages,tracker))
+
+# ===========================================================================
 # CI: the slice from RTL through global placement
 # ===========================================================================
 
