@@ -22,11 +22,18 @@ module cxp_slice_evict_buffer #(
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] write;
   logic [ENTRIES-1:0] release_mask;
-  logic [ENTRIES-1:0] kept;
-  logic [ENTRIES-1:0] taken;
   logic [ENTRIES-1:0] choice;
+  logic [ENTRIES-1:0] idle_lowest;
+  logic [ENTRIES-1:0] alloc_lowest;
+  logic [6:0]         idle_lowest_index;
+  logic [6:0]         alloc_lowest_index;
+  logic               free_in_range;
+  logic               idle_takes_free;
+  logic               alloc_takes_free;
   logic [ENTRIES-1:0] choice_if_idle;
   logic [ENTRIES-1:0] choice_if_alloc;
+  logic [5:0]         index_if_idle;
+  logic [5:0]         index_if_alloc;
   logic [5:0]         choice_index;
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] entry_clk;
@@ -77,10 +84,22 @@ module cxp_slice_evict_buffer #(
 
   // The entry for the next allocation is chosen a cycle ahead for both
   // outcomes of this cycle, so the late alloc only steers a multiplexer.
-  assign kept            = valid & ~release_mask;
-  assign taken           = (valid | choice) & ~release_mask;
-  assign choice_if_idle  = lowest_clear(kept);
-  assign choice_if_alloc = lowest_clear(taken);
+  // A freed entry clears one bit, so the lowest clear entry is either the
+  // one found from the registers alone or the freed one. The late free
+  // index then only goes through a 7-bit compare.
+  assign idle_lowest        = lowest_clear(valid);
+  assign alloc_lowest       = lowest_clear(valid | choice);
+  assign idle_lowest_index  = {~|idle_lowest, encode(idle_lowest)};
+  assign alloc_lowest_index = {~|alloc_lowest, encode(alloc_lowest)};
+
+  assign free_in_range    = free & (free_index < 6'(ENTRIES));
+  assign idle_takes_free  = free_in_range & ({1'b0, free_index} < idle_lowest_index);
+  assign alloc_takes_free = free_in_range & ({1'b0, free_index} < alloc_lowest_index);
+
+  assign choice_if_idle  = idle_takes_free ? release_mask : idle_lowest;
+  assign choice_if_alloc = alloc_takes_free ? release_mask : alloc_lowest;
+  assign index_if_idle   = idle_takes_free ? free_index : idle_lowest_index[5:0];
+  assign index_if_alloc  = alloc_takes_free ? free_index : alloc_lowest_index[5:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -89,11 +108,11 @@ module cxp_slice_evict_buffer #(
     end
     else if (alloc) begin
       choice       <= choice_if_alloc;
-      choice_index <= encode(choice_if_alloc);
+      choice_index <= index_if_alloc;
     end
     else begin
       choice       <= choice_if_idle;
-      choice_index <= encode(choice_if_idle);
+      choice_index <= index_if_idle;
     end
   end
 
