@@ -149,3 +149,116 @@ scan-sim-selftest:
 	    grep FAIL $(SCAN_SELFTEST_DIR)/$(case)/report.txt | head -5; failed=1; \
 	  fi;) \
 	if [ $$failed -eq 0 ]; then echo "SCAN-SIM SELFTEST PASS"; else echo "SCAN-SIM SELFTEST FAIL"; exit 1; fi
+
+# ===========================================================================
+# Four-state reset simulation
+# ===========================================================================
+
+# Icarus runs the whole proxy, partitions inside, twice: on the RTL as
+# written, and on the Yosys read_slang elaboration of the same files written
+# back as Verilog. The elaboration turns every if into a multiplexer, so an
+# unknown select spreads instead of taking the else branch as the RTL does.
+# It also keeps Icarus running should a construct of the RTL crash it.
+XCHECK_DIR     = $(VERIFY_DIR)/xcheck
+XCHECK_RTL    := $(shell cat rtl/cxp_slice.f rtl/cxp_tracker.f rtl/cxp_top.f | awk '!seen[$$0]++')
+XCHECK_TB     := tb/xcheck/cxp_xcheck_tb.sv
+XCHECK_RUNS   := rtl elab
+XCHECK_MODELS := sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
+XCHECK_IVERILOG = iverilog -g2012 -s cxp_xcheck_tb
+
+# Sources of a case: the RTL itself, or a copy with one reset removed
+xcheck_source = $(if $(filter main,$(1)),rtl,$(XCHECK_DIR)/$(1)/src)
+xcheck_files  = $(patsubst rtl/%,$(call xcheck_source,$(1))/%,$(XCHECK_RTL))
+
+.PHONY: xcheck xcheck-selftest
+.PRECIOUS: $(XCHECK_DIR)/%/rtl.vvp $(XCHECK_DIR)/%/elab.v $(XCHECK_DIR)/%/elab.vvp $(XCHECK_DIR)/%.sv
+
+$(XCHECK_DIR)/%/rtl.vvp: $$(call xcheck_files,$$*) $(XCHECK_TB) $(XCHECK_MODELS)
+	@mkdir -p $(@D)
+	$(XCHECK_IVERILOG) -o $@ $(XCHECK_TB) $(call xcheck_files,$*) $(XCHECK_MODELS) > $(@D)/rtl.build.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(@D)/rtl.build.log | tail -5; exit 1; }
+
+$(XCHECK_DIR)/%/elab.v: $$(call xcheck_files,$$*)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/elab.yosys.log -p "read_verilog -lib $(XCHECK_MODELS); \
+	  read_slang $(call xcheck_files,$*) --top cxp_top --keep-hierarchy --ignore-assertions; \
+	  hierarchy -top cxp_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $@.part" > /dev/null \
+	  || { tail -5 $(@D)/elab.yosys.log; exit 1; }
+	mv $@.part $@
+
+$(XCHECK_DIR)/%/elab.vvp: $(XCHECK_DIR)/%/elab.v $(XCHECK_TB) $(XCHECK_MODELS)
+	$(XCHECK_IVERILOG) -o $@ $(XCHECK_TB) $< $(XCHECK_MODELS) > $(@D)/elab.build.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(@D)/elab.build.log | tail -5; exit 1; }
+
+$(XCHECK_DIR)/%.log: $(XCHECK_DIR)/%.vvp
+	rm -f $@
+	timeout 300 vvp -n $< > $@.part 2>&1 || { tail -5 $@.part; exit 1; }
+	mv $@.part $@
+
+# xcheck_judge LOG: PASS only on a finished run without an unknown or an
+# RTL assertion
+xcheck_judge = { test -f $(1) && tail -n 3 $(1) | grep -q '^XCHECK PASS' \
+                 && ! grep -q '^XCHECK FAIL\|^ERROR' $(1); }
+
+xcheck:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k $(foreach run,$(XCHECK_RUNS),$(XCHECK_DIR)/main/$(run).log); \
+	built=$$?; failed=0; \
+	printf "%-6s %-6s %s\n" Run Result Detail; \
+	for run in $(XCHECK_RUNS); do \
+	  log=$(XCHECK_DIR)/main/$$run.log; \
+	  if $(call xcheck_judge,$$log); then result=PASS; else result=FAIL; failed=1; fi; \
+	  printf "%-6s %-6s %s\n" $$run $$result \
+	    "$$(test -f $$log && grep -h '^XCHECK FAIL\|^XCHECK [0-9]' $$log | head -3 | tr '\n' ' ' || echo 'did not run')"; \
+	done; \
+	echo "xcheck: $$(( $$(date +%s) - start )) s"; \
+	if [ $$built -ne 0 ] || [ $$failed -ne 0 ]; then echo "XCHECK FAIL"; exit 1; fi; \
+	echo "XCHECK PASS"
+
+# ---------------------------------------------------------------------------
+# Self test: a reset taken off one control register must show as unknown
+# ---------------------------------------------------------------------------
+
+XCHECK_SELFTEST_CASES := slice_ready proxy_up
+XCHECK_FAULT_slice_ready  := --file rtl/cxp_slice.sv --register ready_q
+XCHECK_EXPECT_slice_ready := FAIL u_slice[0-3].ready unknown
+XCHECK_FAULT_proxy_up     := --file rtl/cxp_tracker_link_state.sv --register lnk_proxy_up
+XCHECK_EXPECT_proxy_up    := FAIL lnk_proxy_up unknown
+
+$(XCHECK_DIR)/%/src/cxp_top.sv: scripts/reset_fault.py $(XCHECK_RTL)
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	python3 scripts/reset_fault.py $(XCHECK_FAULT_$*) --out $(@D) > $(XCHECK_DIR)/$*/fault.txt
+	@cat $(XCHECK_DIR)/$*/fault.txt
+
+# Every file of a copy comes with its cxp_top.sv
+$(XCHECK_DIR)/%.sv: $$(dir $$@)cxp_top.sv
+	@test -f $@
+
+xcheck-selftest:
+	@$(MAKE) --no-print-directory -k xcheck > /dev/null 2>&1; \
+	$(MAKE) --no-print-directory -k \
+	  $(foreach case,$(XCHECK_SELFTEST_CASES),$(foreach run,$(XCHECK_RUNS),$(XCHECK_DIR)/$(case)/$(run).log)) \
+	  > $(XCHECK_DIR)/selftest.log 2>&1; \
+	failed=0; \
+	for run in $(XCHECK_RUNS); do \
+	  if $(call xcheck_judge,$(XCHECK_DIR)/main/$$run.log); then \
+	    printf "%-12s %-5s check passes, as it must\n" good $$run; \
+	  else \
+	    printf "%-12s %-5s check FAILS, so the self test proves nothing\n" good $$run; failed=1; \
+	  fi; \
+	done; \
+	$(foreach case,$(XCHECK_SELFTEST_CASES), \
+	  for run in $(XCHECK_RUNS); do \
+	    log=$(XCHECK_DIR)/$(case)/$$run.log; \
+	    if [ ! -f $$log ]; then \
+	      printf "%-12s %-5s did not run\n" $(case) $$run; failed=1; \
+	    elif $(call xcheck_judge,$$log); then \
+	      printf "%-12s %-5s check passes on the bad copy\n" $(case) $$run; failed=1; \
+	    elif grep -Eq '$(XCHECK_EXPECT_$(case))' $$log; then \
+	      printf "%-12s %-5s check fails as expected: %s\n" $(case) $$run "$$(grep -E '$(XCHECK_EXPECT_$(case))' $$log | head -1)"; \
+	    else \
+	      printf "%-12s %-5s check fails, but not on the broken register\n" $(case) $$run; failed=1; \
+	    fi; \
+	  done;) \
+	if [ $$failed -eq 0 ]; then echo "XCHECK SELFTEST PASS"; else echo "XCHECK SELFTEST FAIL"; exit 1; fi
