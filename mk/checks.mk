@@ -22,7 +22,7 @@ CHECKS_BUILD      := $(CHECKS_ROOT)/build/checks
 checks_empty      :=
 checks_space      := $(checks_empty) $(checks_empty)
 CHECKS_RUN         = $(CHECKS_BUILD)/$(subst $(checks_space),,$(STAGE)$(foreach level,$(CHECKS_LEVELS), \
-                       $(if $(STAGE_$(level)),-$(level)_$(STAGE_$(level)))))
+                       $(if $(STAGE_$(level)),-$(level)_$(STAGE_$(level))))$(if $(filter-out extracted,$(CHECKS_PARASITICS)),-$(CHECKS_PARASITICS)))
 
 checks_stage   = $(or $(STAGE_$(1)),$(STAGE))
 checks_results = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
@@ -89,6 +89,7 @@ CHECKS_SPEFS    = $(if $(filter estimate,$(CHECKS_PARASITICS)), \
 # Inputs of one session: missing ones are written to its log, and the
 # session is not started. A stage without extracted parasitics fails here
 # unless CHECKS_PARASITICS asks for an estimate or none.
+CHECKS_HINT   = not started with inputs missing; CHECKS_PARASITICS=estimate or none runs without extracted parasitics
 checks_inputs = files="$(1)"; missing=0; \
   for file in $$$$files; do [ -s $$$$file ] || { echo "missing input: $$$$file"; missing=1; }; done
 
@@ -106,7 +107,8 @@ checks-flat-$(1)_$(2): $(CHECKS_NETLISTS) $(CHECKS_SPEFS)
 	@$(call checks_inputs,$(CHECKS_NETLISTS) $(if $(filter none,$(CHECKS_PARASITICS)),, \
 	  $(foreach level,$(CHECKS_LEVELS),$(call checks_spef_file,$(level),$(2))))) \
 	> $(CHECKS_RUN)/flat/$(1)_$(2).log; \
-	if [ $$$$missing = 1 ]; then echo "checks: flat $(1) $(2) not started, inputs missing"; exit 0; fi; \
+	if [ $$$$missing = 1 ]; then echo "$(CHECKS_HINT)" >> $(CHECKS_RUN)/flat/$(1)_$(2).log; \
+	  echo "checks: flat $(1) $(2) not started, inputs missing"; exit 0; fi; \
 	echo "checks: flat $(1) $(2) on $(notdir $(CHECKS_RUN))"; \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_PARASITICS=$(checks_parasitics_label) \
 	FLAT_CLOCKS=$(call checks_clocks,$(CHECKS_LEVELS)) FLAT_OUT=$(CHECKS_RUN)/flat/$(1)_$(2) \
@@ -141,7 +143,8 @@ checks-clock-$(1)_$(2): $(call checks_clock_netlists,$(1)) $(CHECKS_SPEFS)
 	  $(if $(filter cxp_top,$(1)),$(call checks_views,$(2))) $(if $(filter none,$(CHECKS_PARASITICS)),, \
 	  $(foreach level,$(call checks_clock_levels,$(1)),$(call checks_spef_file,$(level),$(2))))) \
 	> $(CHECKS_RUN)/clock/$(1)_$(2).log; \
-	if [ $$$$missing = 1 ]; then echo "checks: clock $(1) $(2) not started, inputs missing"; exit 0; fi; \
+	if [ $$$$missing = 1 ]; then echo "$(CHECKS_HINT)" >> $(CHECKS_RUN)/clock/$(1)_$(2).log; \
+	  echo "checks: clock $(1) $(2) not started, inputs missing"; exit 0; fi; \
 	echo "checks: clock $(1) $(2) on $(notdir $(CHECKS_RUN))"; \
 	CLOCK_SCOPE=$(1) CLOCK_CORNER=$(2) CLOCK_PARASITICS=$(checks_parasitics_label) \
 	CLOCK_CLOCKS=$(call checks_clocks,$(call checks_clock_levels,$(1))) CLOCK_OUT=$(CHECKS_RUN)/clock/$(1)_$(2) \

@@ -210,7 +210,7 @@ def check_utilization(results, level, block):
     target = UTILIZATION_PCT[level]
     passed = abs(percent - target) <= UTILIZATION_TOLERANCE_PCT
     stage = ("routed, tree and hold buffers included" if is_routed(block)
-             else "placed, the target holds for the routed database")
+             else "not routed, the target holds for the routed database")
     results.add(f"utilization:{level}", passed,
                 f"{percent:.1f}% = ({cells:.0f} cells + {macros:.0f} macros) / {core_area:.0f} um2 "
                 f"(target {target:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f} points, taps included, {stage})")

@@ -109,7 +109,7 @@ foreach {check side} {setup max hold min} {
 
 # Worst endpoints anywhere, crossing or not
 foreach {check side} {setup max hold min} {
-  foreach path [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
     record ${check}_worst [format %.1f [get_property $path slack]] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
   }
