@@ -154,15 +154,17 @@ scan-sim-selftest:
 # Four-state reset simulation
 # ===========================================================================
 
-# Icarus runs the whole proxy, partitions inside, twice: on the RTL as
-# written, and on the Yosys read_slang elaboration of the same files written
-# back as Verilog. The elaboration turns every if into a multiplexer, so an
-# unknown select spreads instead of taking the else branch as the RTL does.
-# It also keeps Icarus running should a construct of the RTL crash it.
+# Icarus runs the whole proxy, partitions inside, three times: on the RTL as
+# written, on the Yosys read_slang elaboration of the same files written back
+# as Verilog, and on the STAGE netlists of every level with the cell models.
+# The elaboration turns every if into a multiplexer, so an unknown select
+# spreads instead of taking the else branch as the RTL does. It also keeps
+# Icarus running should a construct of the RTL crash it.
 XCHECK_DIR     = $(VERIFY_DIR)/xcheck
 XCHECK_RTL    := $(shell cat rtl/cxp_slice.f rtl/cxp_tracker.f rtl/cxp_top.f | awk '!seen[$$0]++')
 XCHECK_TB     := tb/xcheck/cxp_xcheck_tb.sv
-XCHECK_RUNS   := rtl elab
+XCHECK_RUNS    = rtl elab gates-$(STAGE)
+XCHECK_CASE_RUNS := rtl elab
 XCHECK_MODELS := sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
 XCHECK_IVERILOG = iverilog -g2012 -s cxp_xcheck_tb
 
@@ -171,7 +173,7 @@ xcheck_source = $(if $(filter main,$(1)),rtl,$(XCHECK_DIR)/$(1)/src)
 xcheck_files  = $(patsubst rtl/%,$(call xcheck_source,$(1))/%,$(XCHECK_RTL))
 
 .PHONY: xcheck xcheck-selftest
-.PRECIOUS: $(XCHECK_DIR)/%/rtl.vvp $(XCHECK_DIR)/%/elab.v $(XCHECK_DIR)/%/elab.vvp $(XCHECK_DIR)/%.sv
+.PRECIOUS: $(XCHECK_DIR)/%.vvp $(XCHECK_DIR)/%/elab.v $(XCHECK_DIR)/%.sv
 
 $(XCHECK_DIR)/%/rtl.vvp: $$(call xcheck_files,$$*) $(XCHECK_TB) $(XCHECK_MODELS)
 	@mkdir -p $(@D)
@@ -190,6 +192,18 @@ $(XCHECK_DIR)/%/elab.vvp: $(XCHECK_DIR)/%/elab.v $(XCHECK_TB) $(XCHECK_MODELS)
 	$(XCHECK_IVERILOG) -o $@ $(XCHECK_TB) $< $(XCHECK_MODELS) > $(@D)/elab.build.log 2>&1 \
 	  || { grep -v "sorry: constant selects" $(@D)/elab.build.log | tail -5; exit 1; }
 
+XCHECK_NETLISTS = $(foreach level,$(VERIFY_LEVELS),$(NETLIST_DIR)/$(level).v)
+
+$(XCHECK_DIR)/main/gates-$(STAGE).stubs.v: $(XCHECK_NETLISTS) $(CELL_MODELS) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py stubs $(foreach file,$(XCHECK_NETLISTS),--netlist $(file)) \
+	  $(foreach file,$(CELL_MODELS) $(XCHECK_MODELS),--models $(file)) --out $@
+
+$(XCHECK_DIR)/main/gates-$(STAGE).vvp: $(XCHECK_DIR)/main/gates-$(STAGE).stubs.v $(XCHECK_TB) $(XCHECK_MODELS)
+	$(XCHECK_IVERILOG) -o $@ $(XCHECK_TB) $(XCHECK_NETLISTS) $(CELL_MODELS) $< $(XCHECK_MODELS) \
+	  > $(@D)/gates-$(STAGE).build.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(@D)/gates-$(STAGE).build.log | tail -5; exit 1; }
+
 $(XCHECK_DIR)/%.log: $(XCHECK_DIR)/%.vvp
 	rm -f $@
 	timeout 300 vvp -n $< > $@.part 2>&1 || { tail -5 $@.part; exit 1; }
@@ -204,11 +218,11 @@ xcheck:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k $(foreach run,$(XCHECK_RUNS),$(XCHECK_DIR)/main/$(run).log); \
 	built=$$?; failed=0; \
-	printf "%-6s %-6s %s\n" Run Result Detail; \
+	printf "%-14s %-6s %s\n" Run Result Detail; \
 	for run in $(XCHECK_RUNS); do \
 	  log=$(XCHECK_DIR)/main/$$run.log; \
 	  if $(call xcheck_judge,$$log); then result=PASS; else result=FAIL; failed=1; fi; \
-	  printf "%-6s %-6s %s\n" $$run $$result \
+	  printf "%-14s %-6s %s\n" $$run $$result \
 	    "$$(test -f $$log && grep -h '^XCHECK FAIL\|^XCHECK [0-9]' $$log | head -3 | tr '\n' ' ' || echo 'did not run')"; \
 	done; \
 	echo "xcheck: $$(( $$(date +%s) - start )) s"; \
@@ -236,12 +250,13 @@ $(XCHECK_DIR)/%.sv: $$(dir $$@)cxp_top.sv
 	@test -f $@
 
 xcheck-selftest:
-	@$(MAKE) --no-print-directory -k xcheck > /dev/null 2>&1; \
+	@$(MAKE) --no-print-directory -k $(foreach run,$(XCHECK_CASE_RUNS),$(XCHECK_DIR)/main/$(run).log) \
+	  > /dev/null 2>&1; \
 	$(MAKE) --no-print-directory -k \
-	  $(foreach case,$(XCHECK_SELFTEST_CASES),$(foreach run,$(XCHECK_RUNS),$(XCHECK_DIR)/$(case)/$(run).log)) \
+	  $(foreach case,$(XCHECK_SELFTEST_CASES),$(foreach run,$(XCHECK_CASE_RUNS),$(XCHECK_DIR)/$(case)/$(run).log)) \
 	  > $(XCHECK_DIR)/selftest.log 2>&1; \
 	failed=0; \
-	for run in $(XCHECK_RUNS); do \
+	for run in $(XCHECK_CASE_RUNS); do \
 	  if $(call xcheck_judge,$(XCHECK_DIR)/main/$$run.log); then \
 	    printf "%-12s %-5s check passes, as it must\n" good $$run; \
 	  else \
@@ -249,7 +264,7 @@ xcheck-selftest:
 	  fi; \
 	done; \
 	$(foreach case,$(XCHECK_SELFTEST_CASES), \
-	  for run in $(XCHECK_RUNS); do \
+	  for run in $(XCHECK_CASE_RUNS); do \
 	    log=$(XCHECK_DIR)/$(case)/$$run.log; \
 	    if [ ! -f $$log ]; then \
 	      printf "%-12s %-5s did not run\n" $(case) $$run; failed=1; \

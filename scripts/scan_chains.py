@@ -506,6 +506,18 @@ def trace_command(arguments):
     return 0
 
 
+def stubs_command(arguments):
+    library = {}
+    names = []
+    for path in arguments.models + arguments.netlist:
+        modules = parse_modules(Path(path).read_text())
+        library.update(modules)
+        if path in arguments.netlist:
+            names += list(modules)
+    write_stubs(Path(arguments.out), library, names)
+    return 0
+
+
 def report_command(arguments):
     failed = 0
     print(f"{'Level':12s}  {'Chain':>5s}  {'Length':>6s}  Result")
@@ -562,11 +574,17 @@ def main():
     trace.add_argument("--netlist", action="append", required=True)
     trace.add_argument("--models", action="append", default=[])
     trace.add_argument("--out", required=True)
+    stubs = commands.add_parser("stubs")
+    stubs.add_argument("--netlist", action="append", required=True)
+    stubs.add_argument("--models", action="append", default=[])
+    stubs.add_argument("--out", required=True)
     report = commands.add_parser("report")
     report.add_argument("--out", action="append", required=True)
     arguments = parser.parse_args()
     if arguments.command == "trace":
         return trace_command(arguments)
+    if arguments.command == "stubs":
+        return stubs_command(arguments)
     return report_command(arguments)
 
 

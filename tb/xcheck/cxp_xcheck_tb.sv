@@ -397,7 +397,7 @@ module cxp_xcheck_tb;
 
     // Idle through the tag walk, then the link comes up
     repeat (IDLE_CYCLES) @(negedge clk);
-    wait (dut.u_tracker.ready === 1'b1 && dut.init_done === 1'b1);
+    wait (dut.u_tracker.ready === 1'b1 && dut.u_tracker.init_done === 1'b1);
     @(negedge clk);
     lnk_link_up = 1'b1;
     tx_credits_owed = 16;
