@@ -6,7 +6,8 @@ ifeq ($(PROJECT_ROOT),)
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 endif
 LEVEL_DIR     = $(PROJECT_ROOT)/flow/cxp_top
-CXP_VIEWS    ?= $(PROJECT_ROOT)/build/flow/views
+export CXP_TOP_DIR = $(LEVEL_DIR)
+export CXP_VIEWS  ?= $(PROJECT_ROOT)/build/flow/views
 
 export PLATFORM         = asap7
 export DESIGN_NAME      = cxp_top
@@ -81,3 +82,39 @@ export POST_DETAIL_PLACE_TCL  = $(CXP_COMMON_DIR)/cxp_place_repair.tcl
 # empty) while rebuffering the scan_en port buffer, so the top is placed by
 # wire length and repaired after detailed placement.
 export GPL_TIMING_DRIVEN = 0
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# The trunk and its taps are built by script, the tree builder then works on
+# the tap nets only, and the trunk is balanced to the partitions' insertion
+# delay before timing repair. The latency is read from the views' clock pin
+# unless given here, which placed views need because their clocks are ideal.
+export CXP_PARTITION_LATENCY_PS ?=
+export PRE_CTS_TCL            = $(LEVEL_DIR)/cxp_top_clock_trunk.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/cxp_top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone,
+# and the top's paths into a partition see the same.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+# Global route leaves some overflow in the spine east of the forward pins
+# (at most 5 over capacity on M4), which the detailed router resolves, so
+# the stage goes on with congestion instead of stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
+
+# ===========================================================================
+# Finishing
+# ===========================================================================
+
+# The partitions' routed layouts are merged into the top's GDS.
+export ADDITIONAL_GDS = $(foreach level,cxp_slice cxp_tracker, \
+                          $(PROJECT_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/6_final.gds)

@@ -1,0 +1,208 @@
+# ---------------------------------------------------------------------------
+# cxp_top_clock_trunk.tcl  Clock trunk from the north pin along the spine
+# ---------------------------------------------------------------------------
+
+# The platform's clock wire estimate is 51 ohm/um. The trunk and the tree
+# are routed on M4 and above, so M5 is the closer model.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set tap_master   [$db findMaster BUFx12f_ASAP7_75t_L]
+set trunk_step   60.0
+
+proc trunk_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set inst  [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# ===========================================================================
+# Sinks and outline
+# ===========================================================================
+
+set clock_bterm [$block findBTerm clk]
+set clock_net   [$clock_bterm getNet]
+
+set partition_pins {}
+set register_pins  {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+if {[llength $partition_pins] != 5} {
+  utl::error FLW 40 "Clock trunk: expected 5 partition clock pins, found [llength $partition_pins]."
+}
+
+# Spine rows and the tracker channel from the partitions' outlines
+set spine_low   ""
+set spine_high  ""
+set column_east ""
+set tracker_west ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq "cxp_slice"} {
+    if {[$inst getOrient] eq "MX"} {
+      set spine_low [expr {[$box yMax] / double($dbu)}]
+    } else {
+      set spine_high [expr {[$box yMin] / double($dbu)}]
+    }
+    set east [expr {[$box xMax] / double($dbu)}]
+    if {$column_east eq "" || $east > $column_east} { set column_east $east }
+  } elseif {$master eq "cxp_tracker"} {
+    set tracker      $inst
+    set tracker_west [expr {[$box xMin] / double($dbu)}]
+  }
+}
+set spine_y   [expr {($spine_low + $spine_high) / 2.0}]
+set channel_x [expr {($column_east + $tracker_west) / 2.0}]
+set channel_y [expr {[[$tracker getBBox] yMax] / double($dbu)}]
+
+# ===========================================================================
+# North pin to the spine
+# ===========================================================================
+
+# North of the tracker the channel narrows to the gap between the slice
+# column and the keep-out, so the root buffer stands at the tracker's north
+# end and the trunk runs south in the tracker channel to the spine.
+set net [trunk_buffer clk_trunk_root $trunk_master $channel_x $channel_y $clock_net]
+set y $channel_y
+set index 0
+while {$y - $spine_y > $trunk_step} {
+  set y [expr {$y - $trunk_step}]
+  set net [trunk_buffer clk_trunk_channel_$index $trunk_master $channel_x $y $net]
+  incr index
+}
+set hub_net [trunk_buffer clk_trunk_hub $trunk_master $channel_x $spine_y $net]
+
+# ===========================================================================
+# Partition taps
+# ===========================================================================
+
+# Slices in a column share one spine node at the x of their clock pins. The
+# trunk runs west from the hub through the nodes, east column first.
+set columns [dict create]
+set tracker_pin ""
+foreach iterm $partition_pins {
+  $iterm disconnect
+  if {[[[$iterm getInst] getMaster] getName] eq "cxp_tracker"} {
+    set tracker_pin $iterm
+  } else {
+    lassign [pin_centre $iterm] x y
+    dict lappend columns [format %.3f $x] $iterm
+  }
+}
+
+lassign [pin_centre $tracker_pin] x y
+set tap [trunk_buffer clk_tap_[[$tracker_pin getInst] getName] $tap_master [expr {$x - 2.0}] $y $hub_net]
+$tracker_pin connect $tap
+
+set net    $hub_net
+set node_x $channel_x
+set index  0
+foreach column_x [lsort -real -decreasing [dict keys $columns]] {
+  while {$node_x - $column_x > $trunk_step} {
+    set node_x [expr {$node_x - $trunk_step}]
+    set net [trunk_buffer clk_trunk_spine_$index $trunk_master $node_x $spine_y $net]
+    incr index
+  }
+  set node_x $column_x
+  set net [trunk_buffer clk_trunk_node_$index $trunk_master $node_x $spine_y $net]
+  incr index
+  foreach iterm [dict get $columns $column_x] {
+    lassign [pin_centre $iterm] x y
+    set tap_y [expr {$y > $spine_y ? $y - 2.0 : $y + 1.5}]
+    set tap [trunk_buffer clk_tap_[[$iterm getInst] getName] $tap_master $x $tap_y $net]
+    $iterm connect $tap
+  }
+}
+set west_node_net $net
+
+# ===========================================================================
+# Taps of the top's own registers
+# ===========================================================================
+
+# Registers east of the slice columns (the link and AHB logic) hang on a tap
+# beside the hub, the rest on a tap at their centre of gravity, driven from
+# the west node. Each tap then gets its own tree.
+set groups [dict create west {} east {}]
+foreach iterm $register_pins {
+  lassign [pin_centre $iterm] x y
+  dict lappend groups [expr {$x > $column_east ? "east" : "west"}] $iterm
+}
+
+set ::cxp_top_clock_taps {}
+foreach {side driver} [list west $west_node_net east $hub_net] {
+  set pins [dict get $groups $side]
+  if {[llength $pins] == 0} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set name clk_tap_top_$side
+  set tap [trunk_buffer $name $tap_master $x $y $driver]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  lappend ::cxp_top_clock_taps $name
+  utl::info FLW 41 [format "Clock tap %s: %d register clock pins, tap at (%.1f %.1f)." \
+    $name [llength $pins] $x $y]
+}
+
+# ===========================================================================
+# Nets for the tree builder
+# ===========================================================================
+
+# Only the tap nets get a tree, and the outputs of clock gates on them,
+# since gated nets are not followed unless listed.
+set tree_nets $::cxp_top_clock_taps
+set frontier  $::cxp_top_clock_taps
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach name $frontier {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match ICG* [$master getName]] || ![$iterm isInputSignal]} continue
+      set gated [[[$iterm getInst] findITerm GCLK] getNet]
+      if {$gated ne "NULL" && [$gated getName] ni $tree_nets} {
+        lappend tree_nets [$gated getName]
+        lappend next [$gated getName]
+      }
+    }
+  }
+  set frontier $next
+}
+
+global_connect
+
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}]
+utl::info FLW 42 "Clock trunk: [llength [dict keys $columns]] slice columns, tree on [llength $tree_nets] nets."

@@ -1,0 +1,243 @@
+# ---------------------------------------------------------------------------
+# cxp_top_cts_post.tcl  Trunk balance to the partitions, then repair
+# ---------------------------------------------------------------------------
+
+source $::env(CXP_COMMON_DIR)/cxp_cells.tcl
+source $::env(CXP_TOP_DIR)/cxp_top_clock_report.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The port budgets count from the tree's mean arrival, so the SDC is read
+# again now that the tree exists.
+set ::clock_tree_built 1
+source $::env(CXP_SDC_FILE)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set delay_cell BUFx4_ASAP7_75t_L
+
+# Slow-corner insertion delay of each partition from its view, unless the
+# views come from placed partitions, whose clocks are ideal.
+set latencies [dict create]
+foreach design {cxp_slice cxp_tracker} {
+  if {$::env(CXP_PARTITION_LATENCY_PS) ne ""} {
+    dict set latencies $design $::env(CXP_PARTITION_LATENCY_PS)
+  } else {
+    dict set latencies $design [cxp_view_latency $::env(CXP_VIEWS)/${design}_slow.lib]
+  }
+}
+utl::info FLW 43 "Partition insertion delay at SS: $latencies ps."
+
+proc cxp_delay_tap {net_name pin_name location count} {
+  set net [get_nets $net_name]
+  for {set step 0} {$step < $count} {incr step} {
+    set name ${net_name}_delay_$::cxp_delay_index
+    if {$pin_name eq ""} {
+      insert_buffer -buffer_cell $::delay_cell -net $net -location $location \
+        -buffer_name $name -net_name $name
+    } else {
+      insert_buffer -buffer_cell $::delay_cell -net $net -load_pins [get_pins $pin_name] \
+        -location $location -buffer_name $name -net_name $name
+      set net [get_nets -of_objects [get_pins $pin_name]]
+    }
+    incr ::cxp_delay_index
+  }
+}
+set ::cxp_delay_index 0
+set ::delay_cell $delay_cell
+
+proc cxp_location {inst_name} {
+  set location [[[ord::get_db_block] findInst $inst_name] getLocation]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+}
+
+proc cxp_top_mean {tap} {
+  set groups [cxp_top_register_groups]
+  if {![dict exists $groups $tap]} {
+    return ""
+  }
+  set arrivals {}
+  foreach pin [dict get $groups $tap] {
+    set arrival [cxp_pin_arrival $pin]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  return [lindex [cxp_statistics $arrivals] 0]
+}
+
+# ===========================================================================
+# Partition clock pins
+# ===========================================================================
+
+# The partition taps hang on the trunk at different depths. Delay buffers
+# ahead of the nearer taps bring every partition's registers to the latest.
+set latest 0.0
+foreach entry [cxp_partition_clock_pins $latencies] {
+  lassign $entry pin arrival latency
+  set latest [expr {max($latest, $arrival + $latency)}]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed 0
+  foreach entry [cxp_partition_clock_pins $latencies] {
+    lassign $entry pin arrival latency
+    set short [expr {$latest - $arrival - $latency}]
+    if {$short < 6.0} continue
+    set count [expr {$pass == 0 ? max(1, int($short / 18.0)) : 1}]
+    set tap clk_tap_[lindex [split $pin /] 0]
+    cxp_delay_tap [get_full_name [get_nets -of_objects [get_pins $tap/A]]] $tap/A \
+      [cxp_location $tap] $count
+    set changed 1
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+
+set partition_means {}
+foreach entry [cxp_partition_clock_pins $latencies] {
+  lassign $entry pin arrival latency
+  lappend partition_means [expr {$arrival + $latency}]
+}
+lassign [cxp_statistics $partition_means] partition_mean partition_low partition_high
+utl::info FLW 44 [format "Partition registers at %.1f ps (%.1f to %.1f) after %d delay buffers." \
+  $partition_mean $partition_low $partition_high $::cxp_delay_index]
+
+# ===========================================================================
+# Leaf nets of the top's trees
+# ===========================================================================
+
+# The tree builder does not balance the gated branches against the free
+# ones, so registers on one tap spread by about 90 ps. Each leaf net whose
+# registers are early gets delay buffers behind its driver, up to the latest
+# leaf of its tap.
+proc cxp_leaf_groups {tap_registers} {
+  set leaves [dict create]
+  foreach pin $tap_registers {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set arrival [cxp_pin_arrival $pin]
+    if {$arrival ne ""} {
+      dict lappend leaves [$net getName] $arrival
+    }
+  }
+  return $leaves
+}
+
+set leaf_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set changed 0
+  dict for {tap pins} [cxp_top_register_groups] {
+    set leaves [cxp_leaf_groups $pins]
+    set latest 0.0
+    dict for {net arrivals} $leaves {
+      set latest [expr {max($latest, [lindex [cxp_statistics $arrivals] 0])}]
+    }
+    dict for {net arrivals} $leaves {
+      set short [expr {$latest - [lindex [cxp_statistics $arrivals] 0]}]
+      if {$short < 8.0} continue
+      set driver ""
+      foreach iterm [[$block findNet $net] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+      }
+      set count [expr {max(1, int($short / 30.0))}]
+      cxp_delay_tap $net "" [cxp_location $driver] $count
+      incr leaf_buffers $count
+      set changed 1
+    }
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+estimate_parasitics -placement
+utl::info FLW 49 "Leaf nets of the top's trees: $leaf_buffers delay buffers."
+
+# ===========================================================================
+# Top taps
+# ===========================================================================
+
+# Each top tap gets buffers in series behind it until its registers' mean
+# arrival meets the partitions' registers. Where a tap's registers come later
+# instead, every partition tap is delayed by one buffer and the round repeats.
+proc cxp_partition_mean {latencies} {
+  set means {}
+  foreach entry [cxp_partition_clock_pins $latencies] {
+    lassign $entry pin arrival latency
+    lappend means [expr {$arrival + $latency}]
+  }
+  return [lindex [cxp_statistics $means] 0]
+}
+
+set tap_buffers [dict create]
+set partition_buffers 0
+for {set round 0} {$round < 12} {incr round} {
+  foreach tap $::cxp_top_clock_taps {
+    set mean [cxp_top_mean $tap]
+    while {$mean ne "" && $mean < $partition_mean - 6.0} {
+      if {[dict exists $tap_buffers $tap] && [dict get $tap_buffers $tap] >= 40} {
+        utl::error FLW 45 [format "Tap %s still %.1f ps early after 40 buffers." \
+          $tap [expr {$partition_mean - $mean}]]
+      }
+      set count [expr {max(1, int(($partition_mean - $mean) / 30.0))}]
+      cxp_delay_tap $tap "" [cxp_location $tap] $count
+      dict incr tap_buffers $tap $count
+      estimate_parasitics -placement
+      set mean [cxp_top_mean $tap]
+    }
+  }
+  set late 0.0
+  foreach tap $::cxp_top_clock_taps {
+    set mean [cxp_top_mean $tap]
+    if {$mean ne ""} {
+      set late [expr {max($late, $mean - $partition_mean)}]
+    }
+  }
+  if {$late <= 10.0} break
+  foreach entry [cxp_partition_clock_pins $latencies] {
+    set tap clk_tap_[lindex [split [lindex $entry 0] /] 0]
+    cxp_delay_tap [get_full_name [get_nets -of_objects [get_pins $tap/A]]] $tap/A \
+      [cxp_location $tap] 1
+  }
+  incr partition_buffers
+  estimate_parasitics -placement
+  set partition_mean [cxp_partition_mean $latencies]
+}
+foreach tap $::cxp_top_clock_taps {
+  set mean [cxp_top_mean $tap]
+  if {$mean eq ""} continue
+  utl::info FLW 46 [format "Tap %s: %d delay buffers, register mean %.1f ps." $tap \
+    [expr {[dict exists $tap_buffers $tap] ? [dict get $tap_buffers $tap] : 0}] $mean]
+}
+utl::info FLW 47 [format "Partition taps delayed by %d buffers each, partition registers at %.1f ps." \
+  $partition_buffers $partition_mean]
+
+detailed_placement
+estimate_parasitics -placement
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+
+repair_timing_helper
+detailed_placement
+optimize_mirroring
+global_connect
+utl::info FLW 48 "Placement violations [check_placement -verbose]."
+estimate_parasitics -placement
+
+# ===========================================================================
+# Reports
+# ===========================================================================
+
+cxp_top_clock_report $::env(REPORTS_DIR)/4_cts_clock.rpt $latencies
+
+set report_path $::env(REPORTS_DIR)/4_cts_timing.rpt
+report_worst_slack -max > $report_path
+report_worst_slack -min >> $report_path
+report_tns >> $report_path
+report_checks -path_delay max -group_path_count 10 -format end >> $report_path
+report_checks -path_delay min -group_path_count 10 -format end >> $report_path
+report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 >> $report_path
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+cxp_report_cells $::env(REPORTS_DIR)/4_cts_cells.rpt
