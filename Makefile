@@ -25,6 +25,11 @@ ci:
 # Sign-off per level
 # ---------------------------------------------------------------------------
 
+# Every level from a clean checkout to GDS, then the sign-off command and
+# the project's own checks. It takes hours and runs outside CI.
+signoff:
+	bash scripts/signoff_all.sh
+
 signoff-%:
 	signoff run signoff/$*.toml --out build/signoff/$*
 

@@ -102,9 +102,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set location [[sta::sta_to_db_inst [get_cells $gate]] getLocation]
     set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
     for {set step 0} {$step < $count} {incr step} {
-      set name cxp_gate_delay_$delay_count
       insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $clock_pin] \
-        -load_pins $clock_pin -location $location -buffer_name $name -net_name $name
+        -load_pins $clock_pin -location $location -buffer_name cxp_gate_delay_$delay_count \
+        -net_name cxp_gate_delay_net_$delay_count
       incr delay_count
       set changed 1
     }
@@ -140,9 +140,8 @@ while {[lindex $arrivals 0] < $target - 4.0} {
   if {$padding >= 24} {
     utl::error FLW 23 "Insertion delay still short of $target ps after $padding buffers."
   }
-  set name cxp_clock_pad_$padding
   insert_buffer -buffer_cell $clock_buffer -net [get_nets [$root_net getName]] \
-    -location $port_location -buffer_name $name -net_name $name
+    -location $port_location -buffer_name cxp_clock_pad_$padding -net_name cxp_clock_pad_net_$padding
   incr padding
   estimate_parasitics -placement
   set arrivals [cxp_flop_arrivals $macro_names]
@@ -211,7 +210,7 @@ foreach entry $::cxp_macro_clock_pins {
   set buffer [odb::dbInst_create $block $buffer_master $name]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block $name]
+  set tap_net [odb::dbNet_create $block cxp_macro_clock_net_$index]
   $tap_net setSigType CLOCK
   [$buffer findITerm Y] connect $tap_net
   $iterm connect $tap_net
@@ -263,10 +262,9 @@ foreach entry $::cxp_macro_clock_pins {
   set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
   set pads 0
   while {$arrival < $goal - 5.0 && $pads < 6} {
-    set pad_name cxp_macro_delay_${index}_$pads
     insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [get_pins $name/A]] \
       -load_pins [get_pins $name/A] -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-      -buffer_name $pad_name -net_name $pad_name
+      -buffer_name cxp_macro_delay_${index}_$pads -net_name cxp_macro_delay_net_${index}_$pads
     incr pads
     estimate_parasitics -placement
     set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]

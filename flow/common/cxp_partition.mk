@@ -83,6 +83,8 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing and finishing
 # ===========================================================================
 
-export USE_FILL           = 1
+# Filler and decap cells go in after detailed routing. The platform has no
+# metal density rules, so there is no metal fill.
+export USE_FILL           = 0
 export GDS_ALLOW_EMPTY    = fake.*
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------------
+# handoff.mk  Hand-off views of every level
+# ---------------------------------------------------------------------------
+
+HANDOFF_ROOT   := $(TOP_ROOT)/build/handoff
+HANDOFF_LEVELS := cxp_slice cxp_tracker
+
+.PHONY: handoff
+
+# The partitions' Liberty and LEF are the top's views of the routed blocks,
+# so the hand-off is made with VIEW_STAGE=6_final only.
+handoff: top-handoff
+	@test "$(VIEW_STAGE)" = 6_final || { echo "handoff: needs VIEW_STAGE=6_final"; exit 1; }
+	@for level in $(HANDOFF_LEVELS); do \
+	  results=$(TOP_ROOT)/build/flow/$$level/results/asap7/$$level/base; \
+	  out=$(HANDOFF_ROOT)/$$level; \
+	  mkdir -p $$out; \
+	  cp $$results/6_final.gds $$out/$$level.gds || exit 1; \
+	  cp $$results/6_final.v $$out/$$level.v || exit 1; \
+	  cp $$results/6_final.spef $$out/$$level.spef || exit 1; \
+	  cp $(TOP_VIEWS)/$$level.lef $(TOP_VIEWS)/$${level}_slow.lib $(TOP_VIEWS)/$${level}_typical.lib \
+	     $(TOP_VIEWS)/$${level}_fast.lib $$out/ || exit 1; \
+	  cp $(TOP_ROOT)/constraints/$${level}_func.sdc $(TOP_ROOT)/constraints/$${level}_shift.sdc $$out/ || exit 1; \
+	done
+	mkdir -p $(HANDOFF_ROOT)/cxp_top
+	cp $(HANDOFF_DIR)/* $(HANDOFF_ROOT)/cxp_top/
+	@ls -l $(HANDOFF_ROOT)/*

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# signoff_all.sh  Every level to GDS, sign-off and own checks
+# ---------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+OUT=build/signoff/all
+mkdir -p "$OUT"
+summary=$OUT/summary.txt
+: > "$summary"
+failed=0
+
+# One named step: output in OUT/NAME.log, verdict in the summary
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    echo "PASS  $name  ($((SECONDS - start)) s)" | tee -a "$summary"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  ($((SECONDS - start)) s), see $OUT/$name.log" | tee -a "$summary"
+  fi
+}
+
+# The sign-off command exits 0 on OPEN and PARTIAL too, so its last line
+# is the verdict.
+signoff_step() {
+  local level=$1
+  local start=$SECONDS
+  signoff run "signoff/$level.toml" -j 2 --out "build/signoff/$level" > "$OUT/signoff_$level.log" 2>&1
+  local verdict
+  verdict=$(grep -E '^SIGNOFF ' "$OUT/signoff_$level.log" | tail -n 1)
+  [ -n "$verdict" ] || verdict="SIGNOFF ERROR (no verdict line)"
+  case $verdict in
+    "SIGNOFF PASS"*) echo "PASS  signoff_$level  ($((SECONDS - start)) s)  $verdict" | tee -a "$summary" ;;
+    *) failed=$((failed + 1))
+       echo "FAIL  signoff_$level  ($((SECONDS - start)) s)  $verdict" | tee -a "$summary" ;;
+  esac
+}
+
+# ===========================================================================
+# Layout of every level
+# ===========================================================================
+
+step slice_final make slice-final FLOW_THREADS="$THREADS" &
+step tracker_final make tracker-final FLOW_THREADS="$THREADS" &
+wait
+step top_place make top-place VIEW_STAGE=6_final TOP_THREADS="$THREADS" FLOW_THREADS="$THREADS"
+step top_gds make top-gds VIEW_STAGE=6_final TOP_THREADS="$THREADS" FLOW_THREADS="$THREADS"
+step handoff make handoff VIEW_STAGE=6_final TOP_THREADS="$THREADS"
+
+# ===========================================================================
+# Sign-off, partitions before the top
+# ===========================================================================
+
+signoff_step cxp_slice &
+signoff_step cxp_tracker &
+wait
+signoff_step cxp_top
+
+# ===========================================================================
+# Own checks
+# ===========================================================================
+
+step scan_sim make scan-sim STAGE=6_final
+step xcheck make xcheck STAGE=6_final
+step flat_sta make flat-sta STAGE=6_final
+step clock_report make clock-report STAGE=6_final
+step check_targets make check-targets STAGE=6_final
+step check_floorplan make check-floorplan \
+  FLOORPLAN_TOP_DB=build/flow/cxp_top/results/asap7/cxp_top/base/6_final.odb \
+  FLOORPLAN_SLICE_DB=build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.odb \
+  FLOORPLAN_TRACKER_DB=build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.odb
+
+echo "signoff: $failed failed, summary in $summary"
+[ "$failed" -eq 0 ]
