@@ -63,17 +63,20 @@ scan_netlists = $(foreach netlist,$(SCAN_NETLISTS_$(2)),$(1)/$(netlist).v)
 
 $(SCAN_DIR)/%/chains.json: $$(call scan_netlists,$$(NETLIST_DIR),$$*) $(SCAN_MODELS) scripts/scan_chains.py
 	@mkdir -p $(@D)
-	rm -f $@ $(@D)/sim.log
+	rm -f $@
 	python3 scripts/scan_chains.py trace --level $* \
 	  $(foreach file,$(call scan_netlists,$(NETLIST_DIR),$*),--netlist $(file)) \
 	  $(foreach file,$(SCAN_MODELS),--models $(file)) --out $(@D) > $(@D)/trace.log
 	@grep -h "fault\|FAIL\|broken\|forks\|ends at" $(@D)/trace.log || true
 
+# Verilator leaves an unchanged model with its old date, which would make
+# the run below look up to date: hence the touch.
 $(SCAN_DIR)/%/scan_sim: $(SCAN_DIR)/%/chains.json tb/scan/cxp_scan_tb.sv
 	$(SCAN_VERILATOR) -Mdir $(@D)/obj -o ../scan_sim -I$(@D) \
 	  $(SCAN_MODELS) $(@D)/cell_stubs.v $(call scan_netlists,$(NETLIST_DIR),$*) \
 	  $(@D)/scan_dut.sv tb/scan/cxp_scan_tb.sv > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
+	@touch $@
 
 $(SCAN_DIR)/%/sim.log: $(SCAN_DIR)/%/scan_sim
 	rm -f $@
@@ -110,7 +113,7 @@ $(SCAN_SELFTEST_DIR)/%/netlist/cxp_tracker.v: $(SCAN_DIR)/cxp_tracker/chains.jso
 	@cat $(@D)/fault.txt
 
 $(SCAN_SELFTEST_DIR)/%/chains.json: $(SCAN_SELFTEST_DIR)/%/netlist/cxp_tracker.v $(SCAN_MODELS) scripts/scan_chains.py
-	rm -f $@ $(@D)/sim.log
+	rm -f $@
 	python3 scripts/scan_chains.py trace --level cxp_tracker --netlist $< \
 	  $(foreach file,$(SCAN_MODELS),--models $(file)) --out $(@D) > $(@D)/trace.log
 
@@ -119,6 +122,7 @@ $(SCAN_SELFTEST_DIR)/%/scan_sim: $(SCAN_SELFTEST_DIR)/%/chains.json tb/scan/cxp_
 	  $(SCAN_MODELS) $(@D)/cell_stubs.v $(@D)/netlist/cxp_tracker.v \
 	  $(@D)/scan_dut.sv tb/scan/cxp_scan_tb.sv > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
+	@touch $@
 
 $(SCAN_SELFTEST_DIR)/%/sim.log: $(SCAN_SELFTEST_DIR)/%/scan_sim
 	rm -f $@

@@ -309,6 +309,15 @@ def reach(netlist, net, partitions, out_bits):
     return sinks
 
 
+def top_chain_route(chain):
+    """Partition pin that a top chain must pass, as the interface assigns them."""
+    if chain < 32:
+        return [f"u_slice{chain // 8}.scan_in[{chain % 8}]"]
+    if chain < 36:
+        return [f"u_tracker.scan_in[{chain - 32}]"]
+    return []
+
+
 def trace_level(name, library, partitions):
     module = library[name]
     netlist = Netlist(module, library)
@@ -399,6 +408,8 @@ def trace_level(name, library, partitions):
                 break
         if chain["fault"] is None and chain["length"] == 0:
             chain["fault"] = "holds no flop"
+        if chain["fault"] is None and partitions and chain["through"] != top_chain_route(index):
+            chain["fault"] = f"passes {chain['through'] or 'no partition'}, not {top_chain_route(index) or 'the top alone'}"
         chains.append(chain)
 
     off_chain = [flop for flop in flops if flop not in on_chain]
