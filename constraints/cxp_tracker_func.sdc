@@ -82,10 +82,16 @@ set_output_delay {*}$outside -min 0.0 $link_outputs
 # ===========================================================================
 
 # rst comes from the top's second reset pipeline register. scan_en stays
-# free here, so that the flow repairs hold on the shift paths as well.
+# free in the flow, so that it repairs hold on the shift paths as well.
 set control_inputs [get_ports {rst scan_en scan_in*}]
 set_input_delay {*}$outside -max $input_budget $control_inputs
 set_input_delay {*}$outside -min 0.0 $control_inputs
+
+# Functional operation holds the scan enable low. Sign-off times its
+# changes in the shift mode, at the shift clock.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

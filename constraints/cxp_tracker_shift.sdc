@@ -13,9 +13,6 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 300.0 [get_clocks clk]
 set_clock_uncertainty -hold 8.0 [get_clocks clk]
 
-# Shift holds the scan enable high
-set_case_analysis 1 [get_ports scan_en]
-
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
@@ -74,8 +71,9 @@ set_output_delay {*}$outside -min 0.0 $link_outputs
 # Reset and scan
 # ===========================================================================
 
-# rst comes from the top's second reset pipeline register
-set control_inputs [get_ports {rst scan_in*}]
+# rst comes from the top's second reset pipeline register. scan_en
+# changes between shift and capture at the shift clock.
+set control_inputs [get_ports {rst scan_en scan_in*}]
 set_input_delay {*}$outside -max $input_budget $control_inputs
 set_input_delay {*}$outside -min 0.0 $control_inputs
 

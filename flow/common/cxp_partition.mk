@@ -79,6 +79,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
+# Routed slews on the long scan enable tree came out up to 40% over the
+# global-route estimate, so repair leaves a fifth of each limit spare.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ===========================================================================
 # Routing and finishing
 # ===========================================================================
