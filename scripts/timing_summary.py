@@ -48,6 +48,20 @@ def log_tail(path, count=8):
     return lines[-count:]
 
 
+def spef_faults(path):
+    """Lines of the SPEF files that the session could not place on the netlist."""
+    if not os.path.exists(path):
+        return 0, ""
+    count = 0
+    example = ""
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if ".spef line" in line and ("Warning" in line or "Error" in line):
+                count += 1
+                example = example or line.strip()
+    return count, example
+
+
 def read_pending(path, prefix):
     rows = {}
     if not path:
@@ -172,11 +186,16 @@ def flat(folder, pending_path):
         unclocked = int(first(values, "unclocked_registers"))
         verdicts.add(f"flat_timing.{name}.clocked", unclocked == 0,
                      f"{unclocked} register clock pins reached by no clock")
-        if first(values, "parasitics") == "extracted":
-            unannotated = int(first(values, "unannotated_loaded_drivers"))
-            verdicts.add(f"flat_timing.{name}.parasitics", unannotated == 0,
-                         f"{unannotated} drivers of loaded nets without parasitics")
+        unread, example = spef_faults(os.path.join(folder, f"{mode}_{corner}.log"))
+        unannotated = int(first(values, "unannotated_loaded_drivers"))
+        if first(values, "parasitics") != "extracted":
+            unannotated = 0
+        verdicts.add(f"flat_timing.{name}.parasitics", unannotated == 0 and unread == 0,
+                     f"{unread} SPEF lines not read, {unannotated} drivers of loaded nets "
+                     f"without extracted parasitics" + (f"; first: {example}" if example else ""))
 
+    print("\nNote: the SDC's port budgets count from the mean clock arrival of every register "
+          "in the session, which flat includes the partitions' registers.")
     note = ""
     if estimated:
         note = (f"; parasitics {', '.join(sorted(estimated))}, not extracted, "
@@ -203,6 +222,9 @@ def clock(folder, pending_path):
                 verdicts.add(f"clock_report.{scope}.{corner}.run", False, f"could not run: {tail}")
                 continue
             states.add((first(values, "clocks"), first(values, "parasitics")))
+            unread, example = spef_faults(base + ".log")
+            verdicts.add(f"clock_report.{scope}.{corner}.parasitics", unread == 0,
+                         f"{unread} SPEF lines not read" + (f"; first: {example}" if example else ""))
             periods[corner] = float(first(values, "period"))
             for words in values.get("group", []):
                 name, count, low, mean, high = words

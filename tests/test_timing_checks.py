@@ -56,6 +56,41 @@ def netlists():
     return {"cxp_top": top_lines, "cxp_slice": slice_lines, "cxp_tracker": tracker_lines}
 
 
+# The top's SPEF names a pin that the netlist does not have.
+SPEF_HEADER = """*SPEF "IEEE 1481-1998"
+*DESIGN "{design}"
+*DATE "0"
+*VENDOR "none"
+*PROGRAM "none"
+*VERSION "1"
+*DESIGN_FLOW "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 KOHM
+*L_UNIT 1 HENRY
+
+"""
+TOP_SPEF_NET = """*D_NET launched 1.0
+*CONN
+*I t_launch:QN O
+*I u_slice0:d_in I
+*CAP
+1 t_launch:QN 0.5
+2 u_slice0:d_in 0.4
+3 t_missing:A 0.1
+*RES
+1 t_launch:QN u_slice0:d_in 0.1
+*END
+"""
+PARTITION_SPEF_NETS = {
+    "cxp_slice": "*D_NET captured 0.2\n*CONN\n*I r_in:QN O\n*I r_out:D I\n*CAP\n1 r_out:D 0.2\n*END\n",
+    "cxp_tracker": "*D_NET d_in 0.2\n*CONN\n*P d_in I\n*I r_hold:D I\n*CAP\n1 r_hold:D 0.2\n*END\n",
+}
+
+
 # ===========================================================================
 # Runs
 # ===========================================================================
@@ -126,6 +161,23 @@ def main():
         }, os.path.join(missing, "func_slow.log"))
         code, verdicts = summary("flat", missing)
         expect(faults, verdicts, "flat_timing.func.slow.run", "FAIL", "could not run")
+
+        # A SPEF line that names no pin of the netlist
+        spef = {}
+        for level in ("cxp_top", "cxp_slice", "cxp_tracker"):
+            spef[level] = os.path.join(work, f"{level}.spef")
+            with open(spef[level], "w") as handle:
+                handle.write(SPEF_HEADER.format(design=level) + PARTITION_SPEF_NETS.get(level, TOP_SPEF_NET))
+        unread = os.path.join(work, "unread")
+        os.makedirs(unread)
+        session("flat_sta.tcl", {
+            "FLAT_MODE": "func", "FLAT_CORNER": "slow", "FLAT_PARASITICS": "extracted",
+            "FLAT_CLOCKS": "propagated", "FLAT_OUT": os.path.join(unread, "func_slow"),
+            "FLAT_LIBS": libs["slow"], "FLAT_NETLISTS": " ".join(files), "FLAT_SDC": sdc,
+            **{f"FLAT_SPEF_{level}": path for level, path in spef.items()},
+        }, os.path.join(unread, "func_slow.log"))
+        code, verdicts = summary("flat", unread)
+        expect(faults, verdicts, "flat_timing.func.slow.parasitics", "FAIL", "t_missing")
 
         # Clock report, flat, with a tree and with ideal clocks
         for clocks in ("propagated", "ideal"):
