@@ -19,6 +19,11 @@ CHECKS_PARASITICS ?= extracted
 CHECKS_SPEF       ?= flow
 CHECKS_CLOCKS     ?= auto
 CHECKS_BUILD      := $(CHECKS_ROOT)/build/checks
+
+ifneq ($(filter-out extracted estimate none,$(CHECKS_PARASITICS))$(filter-out flow signoff,$(CHECKS_SPEF))$(filter-out auto ideal bare,$(CHECKS_CLOCKS)),)
+$(error checks: CHECKS_PARASITICS, CHECKS_SPEF or CHECKS_CLOCKS has an unknown value)
+endif
+
 checks_empty      :=
 checks_space      := $(checks_empty) $(checks_empty)
 CHECKS_RUN         = $(CHECKS_BUILD)/$(subst $(checks_space),,$(STAGE)$(foreach level,$(CHECKS_LEVELS), \

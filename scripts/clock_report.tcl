@@ -150,7 +150,7 @@ set macro_cells [get_cells -hierarchical -filter "is_memory || ref_name == cxp_s
 
 if {$scope ne "flat"} {
   group registers $registers
-  group macros [macro_clock_pins $macro_cells]
+  group [expr {$scope eq "cxp_top" ? "partition_clock_pins" : "macros"}] [macro_clock_pins $macro_cells]
   if {$scope ne "cxp_top"} {
     group port_registers [port_registers [get_ports -filter "direction == input" *] \
                                          [get_ports -filter "direction == output" *]]

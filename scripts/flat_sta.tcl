@@ -6,7 +6,6 @@ set mode       $::env(FLAT_MODE)
 set corner     $::env(FLAT_CORNER)
 set parasitics $::env(FLAT_PARASITICS)
 set out        $::env(FLAT_OUT)
-set path_count 10
 set results    [open $out.result w]
 
 proc record {key args} {
