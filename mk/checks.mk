@@ -10,7 +10,7 @@ CHECKS_LEVELS   := cxp_top cxp_slice cxp_tracker
 # level), and what the sessions read with it.
 #   CHECKS_PARASITICS  extracted (default), estimate or none
 #   CHECKS_SPEF        flow (LEVEL/results/STAGE.spef) or signoff
-#                      (build/signoff/LEVEL/parasitics/CORNER.spef)
+#                      (build/signoff/LEVEL/parasitics/SS.spef and FF.spef)
 #   CHECKS_CLOCKS      auto (propagated where the levels have a tree, ideal
 #                      before), ideal, or bare (the untreed clock nets of a
 #                      placed database propagated, to try the scripts)
@@ -27,7 +27,7 @@ endif
 checks_empty      :=
 checks_space      := $(checks_empty) $(checks_empty)
 CHECKS_RUN         = $(CHECKS_BUILD)/$(subst $(checks_space),,$(STAGE)$(foreach level,$(CHECKS_LEVELS), \
-                       $(if $(STAGE_$(level)),-$(level)_$(STAGE_$(level))))$(if $(filter-out extracted,$(CHECKS_PARASITICS)),-$(CHECKS_PARASITICS)))
+                       $(if $(STAGE_$(level)),-$(level)_$(STAGE_$(level))))$(if $(filter-out extracted,$(CHECKS_PARASITICS)),-$(CHECKS_PARASITICS))$(if $(filter signoff,$(CHECKS_SPEF)),-signoff))
 
 checks_stage   = $(or $(STAGE_$(1)),$(STAGE))
 checks_results = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
@@ -62,8 +62,10 @@ CHECKS_LIBS_fast  = $(eval CHECKS_LIBS_fast := $(call checks_flow_libs,BC) $(CHE
 
 checks_spef_file = $(strip \
   $(if $(filter estimate,$(CHECKS_PARASITICS)),$(CHECKS_RUN)/export/$(1).estimate.spef, \
-  $(if $(filter signoff,$(CHECKS_SPEF)),$(CHECKS_ROOT)/build/signoff/$(1)/parasitics/$(2).spef, \
+  $(if $(filter signoff,$(CHECKS_SPEF)),$(CHECKS_ROOT)/build/signoff/$(1)/parasitics/$(checks_corner_$(2)).spef, \
   $(call checks_results,$(1))/$(call checks_stage,$(1)).spef)))
+checks_corner_slow      := SS
+checks_corner_fast      := FF
 checks_parasitics_label = $(if $(filter estimate,$(CHECKS_PARASITICS)),estimated,$(CHECKS_PARASITICS))
 
 # The export is skipped when the database is missing, and the sessions then

@@ -114,6 +114,14 @@ stand 204 to 316 ps from the mean of the top's registers at SS and 125 to
 fails. The slice's macro clock pins are reached 50 ps before the mean of its
 registers, against the 60 ps that the clock plan asks for.
 
+The routed tracker alone was also reported with extracted parasitics
+(``make -j2 checks-clock-cxp_tracker_slow checks-clock-cxp_tracker_fast
+STAGE=6_final``, once with the flow's SPEF and once with sign-off's, which
+gave the same figures). Its registers are reached at 303.4, 351.6 and
+386.9 ps (min, mean, max) at SS and at 176.7, 203.3 and 227.3 ps at FF, and
+its macro clock pins at a mean of 304.4 ps at SS, 47 ps before the
+registers.
+
 4 Checks seen to fail
 ---------------------
 
@@ -142,5 +150,6 @@ renamed before sign-off reads their parasitics.
 The SDC's port budgets count from the mean arrival of every register in the
 session, which flat includes the partitions' registers, so flat port paths
 are not the top's port budgets as sign-off checks them. Extracted
-parasitics for every level, propagated clocks on a routed top and the
-sign-off SPEF (``CHECKS_SPEF=signoff``) were not run.
+parasitics for every level and propagated clocks on a routed top were not
+run, and the sign-off SPEF (``CHECKS_SPEF=signoff``) was read for the
+tracker alone.
