@@ -85,7 +85,7 @@ $(SCAN_DIR)/%/sim.log: $(SCAN_DIR)/%/scan_sim
 
 scan-sim:
 	@start=$$(date +%s); mkdir -p $(SCAN_DIR); \
-	$(MAKE) --no-print-directory -k $(foreach level,$(VERIFY_LEVELS),$(SCAN_DIR)/$(level)/sim.log); \
+	$(MAKE) --no-print-directory -s -k $(foreach level,$(VERIFY_LEVELS),$(SCAN_DIR)/$(level)/sim.log); \
 	built=$$?; \
 	python3 scripts/scan_chains.py report $(foreach level,$(VERIFY_LEVELS),--out $(SCAN_DIR)/$(level)) \
 	  | tee $(SCAN_DIR)/summary.txt; \
@@ -220,7 +220,7 @@ xcheck_judge = { test -f $(1) && tail -n 3 $(1) | grep -q '^XCHECK PASS' \
 
 xcheck:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k $(foreach run,$(XCHECK_RUNS),$(XCHECK_DIR)/main/$(run).log); \
+	$(MAKE) --no-print-directory -s -k $(foreach run,$(XCHECK_RUNS),$(XCHECK_DIR)/main/$(run).log); \
 	built=$$?; failed=0; \
 	printf "%-14s %-6s %s\n" Run Result Detail; \
 	for run in $(XCHECK_RUNS); do \

@@ -73,7 +73,6 @@ def parse_body(module, tokens):
     position = 0
     direction = None
     width = None
-    depth = 0
     while position < len(tokens):
         token = tokens[position]
         if token in DIRECTIONS:
@@ -87,7 +86,7 @@ def parse_body(module, tokens):
         if token == "[" and direction is not None:
             width, position = read_range(tokens, position)
             continue
-        if token in (";", ")") and direction is not None and depth == 0:
+        if token in (";", ")") and direction is not None:
             direction = None
             width = None
             position += 1
@@ -481,21 +480,19 @@ def write_table(path, trace):
 
 def trace_command(arguments):
     library = {}
-    texts = []
+    netlist_names = []
     for path in arguments.models + arguments.netlist:
         text = Path(path).read_text()
         modules = parse_modules(text)
         for module in modules.values():
             declare_wires(module, text)
         library.update(modules)
-        texts.append(text)
+        if path in arguments.netlist:
+            netlist_names += list(modules)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
     # Partitions first, so that the level's chains can pass through them
-    netlist_names = []
-    for path in arguments.netlist:
-        netlist_names += list(parse_modules(Path(path).read_text()))
     partitions = {}
     for name in netlist_names:
         if name != arguments.level:
