@@ -2,8 +2,8 @@ Scan shift simulation
 =====================
 
 Every chain of every level was flushed in shift mode with
-``make scan-sim STAGE=3_place``, on the placed databases of the slice, the
-tracker and the top. The routed databases (``6_final``, the default stage)
+``make scan-sim STAGE=3_place`` at commit 0c4937a, on the placed databases
+of the slice, the tracker and the top. The routed databases (``6_final``, the default stage)
 did not exist yet, and the same command then fails on the missing files.
 
 A netlist of each level was written from its ``3_place.odb`` by
@@ -80,7 +80,9 @@ clock  middle stage of chain 0 clocked on the falling      FAIL, simulation: 217
 =====  ==================================================  ===================================================
 
 The clock case passes the trace, since the chain is whole, and only the
-simulation sees the stage that is one half cycle early. The self test took
+simulation sees the stage that is one half cycle early. The partitions were
+placed again while this record was written, and a repeated run on the new
+databases gave the same chains and results. The self test took
 72 s.
 
 3 Not checked

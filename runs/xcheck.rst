@@ -1,7 +1,7 @@
 Four-state reset simulation
 ===========================
 
-``make xcheck STAGE=3_place`` ran the whole proxy in Icarus Verilog 13.0,
+``make xcheck STAGE=3_place`` at commit 0c4937a ran the whole proxy in Icarus Verilog 13.0,
 with the four slices and the tracker inside ``cxp_top``, so that one run
 covers the control outputs of every level. It ran three builds of the same
 testbench: the RTL of the file lists as written, the Yosys ``read_slang``
