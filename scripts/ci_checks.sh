@@ -53,14 +53,15 @@ collect() {
 step design_descriptions python3 scripts/design_json.py --check
 step model_tests python3 -m pytest -q -p no:cacheprovider model
 step floorplan_check_test python3 tests/test_check_floorplan.py
+step timing_checks_test python3 tests/test_timing_checks.py
 
 # ===========================================================================
-# Function at every level: lock, design, bench and mutants
+# Function at every level: lock, design, bench, mutants and coverage
 # ===========================================================================
 
 for level in cxp_slice cxp_tracker cxp_top; do
   background "function_$level" signoff run "signoff/$level.toml" -j 2 \
-    --only lock,design,bench,mutants --out "build/signoff/ci_$level"
+    --only lock,design,bench,mutants,coverage --out "build/signoff/ci_$level"
 done
 
 # ===========================================================================
@@ -81,6 +82,11 @@ for level in cxp_slice cxp_tracker cxp_top; do
     --out "build/signoff/ci_early_$level"
 done
 step floorplan_check make check-floorplan
+
+# Scan chains and the four-state reset run on the placed netlists, one
+# after the other since both write the netlists
+step scan_sim make scan-sim STAGE=3_place
+step xcheck make xcheck STAGE=3_place
 
 collect
 
