@@ -126,6 +126,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_STAGE) do-gds
 	@test -s $@
 
+$(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.odb ;
+
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
@@ -134,22 +136,30 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 # Insertion delay and skew of the top's registers and the partition clock
 # pins on the final database, one session per corner
 TOP_REPORT_DIR = $(TOP_ROOT)/build/top/reports
+REPORT_LIB_slow := WC
+REPORT_LIB_fast := BC
+top_libs        = $(shell $(MAKE) -s --no-print-directory -C $(FLOW_HOME) \
+                    DESIGN_CONFIG=$(TOP_CONFIG) PROJECT_ROOT=$(TOP_ROOT) \
+                    print-$(1)_LIB_FILES 2>/dev/null | sed -n 's/^[A-Z_]*: //p')
 
-top-clock-report: $(TOP_RESULTS)/6_final.odb
+$(TOP_REPORT_DIR)/6_final_nodrive.sdc: $(TOP_RESULTS)/6_final.sdc
 	@mkdir -p $(TOP_REPORT_DIR)
-	grep -v '^ *set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_REPORT_DIR)/6_final_nodrive.sdc
-	for corner in slow fast; do \
-	  lib=$$(case $$corner in slow) echo WC;; fast) echo BC;; esac); \
-	  CLOCK_REPORT_ODB=$< CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SDC=$(TOP_REPORT_DIR)/6_final_nodrive.sdc \
-	  CLOCK_REPORT_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_REPORT_VIEWS=$(TOP_VIEWS) \
-	  CLOCK_REPORT_OUT=$(TOP_REPORT_DIR)/clock_$$corner.rpt \
-	  CLOCK_REPORT_LIBS="$$($(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-	    PROJECT_ROOT=$(TOP_ROOT) print-$${lib}_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -no_init -no_splash -threads 1 -exit $(TOP_ROOT)/flow/cxp_top/cxp_top_clock_report.tcl \
-	    > $(TOP_REPORT_DIR)/clock_$$corner.log 2>&1 || exit 1; \
-	  test -s $(TOP_REPORT_DIR)/clock_$$corner.rpt || exit 1; \
-	done
+	grep -v '^ *set_driving_cell' $< > $@
+
+define clock_report_rule
+$(TOP_REPORT_DIR)/clock_$(1).rpt: $(TOP_RESULTS)/6_final.odb $(TOP_REPORT_DIR)/6_final_nodrive.sdc \
+                                  $(TOP_ROOT)/flow/cxp_top/cxp_top_clock_report.tcl
+	CLOCK_REPORT_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_REPORT_CORNER=$(1) \
+	CLOCK_REPORT_SDC=$(TOP_REPORT_DIR)/6_final_nodrive.sdc CLOCK_REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	CLOCK_REPORT_VIEWS=$(TOP_VIEWS) CLOCK_REPORT_OUT=$$@ \
+	CLOCK_REPORT_LIBS="$$(call top_libs,$(REPORT_LIB_$(1)))" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -no_splash -threads 1 -exit $(TOP_ROOT)/flow/cxp_top/cxp_top_clock_report.tcl \
+	  > $(TOP_REPORT_DIR)/clock_$(1).log 2>&1
+	@test -s $$@
+endef
+$(foreach c,slow fast,$(eval $(call clock_report_rule,$(c))))
+
+top-clock-report: $(TOP_REPORT_DIR)/clock_slow.rpt $(TOP_REPORT_DIR)/clock_fast.rpt
 
 # ===========================================================================
 # Hand-off views of the top

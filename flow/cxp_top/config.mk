@@ -110,6 +110,7 @@ export SETUP_SLACK_MARGIN     = 0
 # the stage goes on with congestion instead of stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/cxp_top_groute_pre.tcl
 
 # ===========================================================================
 # Finishing
