@@ -105,12 +105,13 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ===========================================================================
 
-# Global route leaves some overflow in the spine east of the forward pins
-# (at most 5 over capacity on M4), which the detailed router resolves, so
-# the stage goes on with congestion instead of stopping.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
-                           -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/cxp_top_groute_pre.tcl
+
+# With overflow left at the kit's adjustment, the incremental route after
+# repair at global route was still silent after 10 minutes, so that repair
+# is skipped. The timing repair after the tree stands, with its hold margin.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ===========================================================================
 # Finishing
