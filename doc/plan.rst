@@ -770,6 +770,32 @@ insertion delay, so that registers at the partition ports see little skew
 across levels. The SRAM clock pins are tapped about 60 ps earlier than the
 slice's flops (section 7.2).
 
+Each partition's tree is built in four steps. The table below lists them
+with the settings that they use.
+
+====================  ==========================================================
+Step                  Setting
+====================  ==========================================================
+macro pins off        the macro clock pins are disconnected before the tree is
+                      built, so that the tree builder does not balance them
+                      with the flops
+tree                  BUFx4, BUFx8 and BUFx12 in LVT, clock gates clustered
+                      within 20 um, wire estimate of M5
+gated branches        BUFx2 delay buffers ahead of every clock gate whose
+                      flops average more than 8 ps earlier than the latest
+                      branch
+common insertion      BUFx4 buffers at the root until the mean flop arrival at
+                      SS reaches the target of 355 ps, the largest natural
+                      insertion delay of the two partitions
+macro taps            one BUFx12 beside each macro clock pin, fed from the
+                      tree net that brings the pin closest to 60 ps ahead
+                      of the mean flop arrival
+====================  ==========================================================
+
+Each root buffer adds about 22 ps, so a partition ends up to 20 ps above the
+target. The top's trunk is balanced to each partition's own latency, as its
+view gives it, so the difference does not reach the partition ports.
+
 14 Sign-off levels and the 1.0 GHz revision
 -------------------------------------------
 
