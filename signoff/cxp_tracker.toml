@@ -27,6 +27,73 @@ model = ["sim/fakeram_256x128.v"]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# Zero and ignored fields of the link messages
+[[allow]]
+what   = "constant_output"
+reason = "bits 7:3 and 127:56 of a transmitted link message are 0 (interface section 4.1)"
+names  = [
+  "lnk_tx_data[3]", "lnk_tx_data[4]", "lnk_tx_data[5]", "lnk_tx_data[6]",
+  "lnk_tx_data[7]", "lnk_tx_data[56]", "lnk_tx_data[57]", "lnk_tx_data[58]",
+  "lnk_tx_data[59]", "lnk_tx_data[60]", "lnk_tx_data[61]", "lnk_tx_data[62]",
+  "lnk_tx_data[63]", "lnk_tx_data[64]", "lnk_tx_data[65]", "lnk_tx_data[66]",
+  "lnk_tx_data[67]", "lnk_tx_data[68]", "lnk_tx_data[69]", "lnk_tx_data[70]",
+  "lnk_tx_data[71]", "lnk_tx_data[72]", "lnk_tx_data[73]", "lnk_tx_data[74]",
+  "lnk_tx_data[75]", "lnk_tx_data[76]", "lnk_tx_data[77]", "lnk_tx_data[78]",
+  "lnk_tx_data[79]", "lnk_tx_data[80]", "lnk_tx_data[81]", "lnk_tx_data[82]",
+  "lnk_tx_data[83]", "lnk_tx_data[84]", "lnk_tx_data[85]", "lnk_tx_data[86]",
+  "lnk_tx_data[87]", "lnk_tx_data[88]", "lnk_tx_data[89]", "lnk_tx_data[90]",
+  "lnk_tx_data[91]", "lnk_tx_data[92]", "lnk_tx_data[93]", "lnk_tx_data[94]",
+  "lnk_tx_data[95]", "lnk_tx_data[96]", "lnk_tx_data[97]", "lnk_tx_data[98]",
+  "lnk_tx_data[99]", "lnk_tx_data[100]", "lnk_tx_data[101]",
+  "lnk_tx_data[102]", "lnk_tx_data[103]", "lnk_tx_data[104]",
+  "lnk_tx_data[105]", "lnk_tx_data[106]", "lnk_tx_data[107]",
+  "lnk_tx_data[108]", "lnk_tx_data[109]", "lnk_tx_data[110]",
+  "lnk_tx_data[111]", "lnk_tx_data[112]", "lnk_tx_data[113]",
+  "lnk_tx_data[114]", "lnk_tx_data[115]", "lnk_tx_data[116]",
+  "lnk_tx_data[117]", "lnk_tx_data[118]", "lnk_tx_data[119]",
+  "lnk_tx_data[120]", "lnk_tx_data[121]", "lnk_tx_data[122]",
+  "lnk_tx_data[123]", "lnk_tx_data[124]", "lnk_tx_data[125]",
+  "lnk_tx_data[126]", "lnk_tx_data[127]"
+]
+
+[[allow]]
+what   = "unread_input"
+reason = "bits 7:4 and 127:16 of a received link message are ignored (interface section 4.2)"
+names  = [
+  "lnk_rx_data[4]", "lnk_rx_data[5]", "lnk_rx_data[6]", "lnk_rx_data[7]",
+  "lnk_rx_data[16]", "lnk_rx_data[17]", "lnk_rx_data[18]", "lnk_rx_data[19]",
+  "lnk_rx_data[20]", "lnk_rx_data[21]", "lnk_rx_data[22]", "lnk_rx_data[23]",
+  "lnk_rx_data[24]", "lnk_rx_data[25]", "lnk_rx_data[26]", "lnk_rx_data[27]",
+  "lnk_rx_data[28]", "lnk_rx_data[29]", "lnk_rx_data[30]", "lnk_rx_data[31]",
+  "lnk_rx_data[32]", "lnk_rx_data[33]", "lnk_rx_data[34]", "lnk_rx_data[35]",
+  "lnk_rx_data[36]", "lnk_rx_data[37]", "lnk_rx_data[38]", "lnk_rx_data[39]",
+  "lnk_rx_data[40]", "lnk_rx_data[41]", "lnk_rx_data[42]", "lnk_rx_data[43]",
+  "lnk_rx_data[44]", "lnk_rx_data[45]", "lnk_rx_data[46]", "lnk_rx_data[47]",
+  "lnk_rx_data[48]", "lnk_rx_data[49]", "lnk_rx_data[50]", "lnk_rx_data[51]",
+  "lnk_rx_data[52]", "lnk_rx_data[53]", "lnk_rx_data[54]", "lnk_rx_data[55]",
+  "lnk_rx_data[56]", "lnk_rx_data[57]", "lnk_rx_data[58]", "lnk_rx_data[59]",
+  "lnk_rx_data[60]", "lnk_rx_data[61]", "lnk_rx_data[62]", "lnk_rx_data[63]",
+  "lnk_rx_data[64]", "lnk_rx_data[65]", "lnk_rx_data[66]", "lnk_rx_data[67]",
+  "lnk_rx_data[68]", "lnk_rx_data[69]", "lnk_rx_data[70]", "lnk_rx_data[71]",
+  "lnk_rx_data[72]", "lnk_rx_data[73]", "lnk_rx_data[74]", "lnk_rx_data[75]",
+  "lnk_rx_data[76]", "lnk_rx_data[77]", "lnk_rx_data[78]", "lnk_rx_data[79]",
+  "lnk_rx_data[80]", "lnk_rx_data[81]", "lnk_rx_data[82]", "lnk_rx_data[83]",
+  "lnk_rx_data[84]", "lnk_rx_data[85]", "lnk_rx_data[86]", "lnk_rx_data[87]",
+  "lnk_rx_data[88]", "lnk_rx_data[89]", "lnk_rx_data[90]", "lnk_rx_data[91]",
+  "lnk_rx_data[92]", "lnk_rx_data[93]", "lnk_rx_data[94]", "lnk_rx_data[95]",
+  "lnk_rx_data[96]", "lnk_rx_data[97]", "lnk_rx_data[98]", "lnk_rx_data[99]",
+  "lnk_rx_data[100]", "lnk_rx_data[101]", "lnk_rx_data[102]",
+  "lnk_rx_data[103]", "lnk_rx_data[104]", "lnk_rx_data[105]",
+  "lnk_rx_data[106]", "lnk_rx_data[107]", "lnk_rx_data[108]",
+  "lnk_rx_data[109]", "lnk_rx_data[110]", "lnk_rx_data[111]",
+  "lnk_rx_data[112]", "lnk_rx_data[113]", "lnk_rx_data[114]",
+  "lnk_rx_data[115]", "lnk_rx_data[116]", "lnk_rx_data[117]",
+  "lnk_rx_data[118]", "lnk_rx_data[119]", "lnk_rx_data[120]",
+  "lnk_rx_data[121]", "lnk_rx_data[122]", "lnk_rx_data[123]",
+  "lnk_rx_data[124]", "lnk_rx_data[125]", "lnk_rx_data[126]",
+  "lnk_rx_data[127]"
+]
+
 # scan chains
 [[inserted]]
 hold   = { scan_en = 0 }

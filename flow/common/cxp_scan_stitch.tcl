@@ -61,6 +61,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Stitching
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain 0
 foreach order $chains {
   set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -103,7 +104,16 @@ foreach order $chains {
       }
     }
   }
-  $scan_out connect $previous_net
+
+  # Port buffer, which port buffering skipped while the port was tied
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   incr chain
 }
 
