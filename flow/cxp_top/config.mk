@@ -122,6 +122,9 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # Finishing
 # ===========================================================================
 
-# The partitions' routed layouts are merged into the top's GDS.
+# The partitions' routed layouts are merged into the top's GDS. The kit's
+# memories have no layout, and the register file stopped the merge without
+# its name here.
+export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(foreach level,cxp_slice cxp_tracker, \
                           $(PROJECT_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/6_final.gds)
