@@ -93,7 +93,13 @@ grid       fail    62 VSS pins and shapes cut off, row 0 at the south edge
 routing    fail    46 markers, 9 shorts between supply and signal
 slack      fail    setup -77 ps at SS (26 endpoints), hold -58 ps at SS and
                    -24 ps at FF (``scan_in[33]`` to ``u_tracker/scan_in[1]``)
+clocks     fail    clock-pin slew 213 ps at TT against 60 (41 of 1,417 pins,
+                   AHB counter registers); the other 8 items pass
+sdc        pass    20 of 20
 =========  ======  ==========================================================
+
+The verdict was ``SIGNOFF FAIL`` (not signed off), with grid, routing, slack
+and clocks failed and the other checks left out.
 
 Two causes make the markers. The top's M5 supply straps in the spine end
 at the north slices' edge beside their M5 pins (y = 185.64 um, one marker
@@ -106,7 +112,8 @@ are the fixes; neither has been run.
 ----------
 
 The GDS merge stopped first on the tracker's register file, which has no
-layout (``GDS_ALLOW_EMPTY`` now names ``fake.*``). DRC, LVS, power, IR,
+layout. With ``GDS_ALLOW_EMPTY`` naming ``fake.*`` it merged the routed
+partitions' GDS (63 MB), after the sign-off run had started. DRC, LVS, power, IR,
 equivalence and the function checks were not run on the top. Every timing
 figure rests on the views of the placed partitions, whose registers are
 timed from an ideal clock at the pin. The views of the routed partitions
