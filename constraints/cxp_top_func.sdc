@@ -94,14 +94,21 @@ set_output_delay {*}$outside -min 0.0 $ahb_outputs
 # inside the 50% that the partitions allow for their inputs. A partition's
 # scan_out arrives within 30% and then crosses the same 180 um, so 30% is
 # left outside.
-# scan_en and test_mode stay free in this mode, so that the flow times and
-# repairs the shift paths too.
+# scan_en and test_mode stay free in the flow, so that it times and repairs
+# the shift paths too.
 set test_input_budget  [expr {0.20 * $clk_period}]
 set test_output_budget [expr {0.30 * $clk_period}]
 
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max $test_input_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
+
+# Functional operation holds the scan enable and test mode low. Sign-off
+# times their changes in the shift mode, at the shift clock.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 set_output_delay {*}$outside -max $test_output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

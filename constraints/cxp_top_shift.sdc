@@ -13,10 +13,6 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 300.0 [get_clocks clk]
 set_clock_uncertainty -hold 8.0 [get_clocks clk]
 
-# Shift holds the scan enable and test mode high
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
-
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
@@ -95,11 +91,12 @@ set_output_delay {*}$outside -min 0.0 $ahb_outputs
 
 # Shift keeps the port budgets of the functional mode. Test mode takes rst_n
 # past the synchronizer straight to the reset pipelines, so it is a
-# synchronous input driven by the tester here.
+# synchronous input driven by the tester here. scan_en and test_mode change
+# at the shift clock.
 set test_input_budget  [expr {0.20 * $clk_period}]
 set test_output_budget [expr {0.30 * $clk_period}]
 
-set test_inputs [get_ports {rst_n scan_in*}]
+set test_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max $test_input_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 

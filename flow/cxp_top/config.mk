@@ -55,7 +55,9 @@ export BC_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(CXP_VIEWS)/cxp_slice_fast.lib \
 # 23.328 um tracker and the link port buffers. The height holds two 172.8 um
 # slice rows, the 11.88 um spine and 1.08 um margins.
 export DIE_AREA         = 0 0 251.262 359.64
-export CORE_AREA        = 0 0 251.262 359.64
+# The core keeps two rows clear of the south and north edges, where the
+# first row's VSS rail was cut off by the die edge.
+export CORE_AREA        = 0 0.54 251.262 359.1
 
 export POST_FLOORPLAN_TCL   = $(CXP_COMMON_DIR)/cxp_scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/cxp_top_floorplan.tcl
@@ -66,7 +68,8 @@ export MACRO_ROWS_HALO_Y    = 1.08
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export IO_PLACER_H      = M4 M6
+# Horizontal ports stay off M6, where the top's straps run along the edges
+export IO_PLACER_H      = M4
 export IO_PLACER_V      = M5 M7
 
 # ===========================================================================
