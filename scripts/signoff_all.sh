@@ -26,18 +26,20 @@ step() {
 }
 
 # The sign-off command exits 0 on OPEN and PARTIAL too, so its last line
-# is the verdict.
+# is the verdict. RECORD=1 renews runs/signoff.csv, which is then committed.
 signoff_step() {
   local level=$1
   local start=$SECONDS
-  signoff run "signoff/$level.toml" -j 2 --out "build/signoff/$level" > "$OUT/signoff_$level.log" 2>&1
+  local record=()
+  [ "${RECORD:-0}" = 1 ] && record=(--record)
+  signoff run "signoff/$level.toml" -j 2 "${record[@]}" --out "build/signoff/$level" \
+    > "$OUT/signoff_$level.log" 2>&1
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$OUT/signoff_$level.log" | tail -n 1)
   [ -n "$verdict" ] || verdict="SIGNOFF ERROR (no verdict line)"
   case $verdict in
     "SIGNOFF PASS"*) echo "PASS  signoff_$level  ($((SECONDS - start)) s)  $verdict" | tee -a "$summary" ;;
-    *) failed=$((failed + 1))
-       echo "FAIL  signoff_$level  ($((SECONDS - start)) s)  $verdict" | tee -a "$summary" ;;
+    *) echo "FAIL  signoff_$level  ($((SECONDS - start)) s)  $verdict" | tee -a "$summary" ;;
   esac
 }
 
@@ -53,27 +55,33 @@ step top_gds make top-gds VIEW_STAGE=6_final TOP_THREADS="$THREADS" FLOW_THREADS
 step handoff make handoff VIEW_STAGE=6_final TOP_THREADS="$THREADS"
 
 # ===========================================================================
-# Sign-off, partitions before the top
+# Sign-off, partitions before the top, with the own checks beside them
 # ===========================================================================
+
+# The simulations share their netlists and the timing checks their
+# folder, so each group runs in order.
+verify_checks() {
+  step scan_sim make scan-sim STAGE=6_final
+  step xcheck make xcheck STAGE=6_final
+}
+
+timing_checks() {
+  step flat_sta make -j 2 flat-sta STAGE=6_final
+  step clock_report make -j 2 clock-report STAGE=6_final
+  step check_targets make check-targets STAGE=6_final
+  step check_floorplan make check-floorplan \
+    FLOORPLAN_TOP_DB=build/flow/cxp_top/results/asap7/cxp_top/base/6_final.odb \
+    FLOORPLAN_SLICE_DB=build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.odb \
+    FLOORPLAN_TRACKER_DB=build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.odb
+}
 
 signoff_step cxp_slice &
 signoff_step cxp_tracker &
+verify_checks &
+timing_checks &
 wait
 signoff_step cxp_top
 
-# ===========================================================================
-# Own checks
-# ===========================================================================
-
-step scan_sim make scan-sim STAGE=6_final
-step xcheck make xcheck STAGE=6_final
-step flat_sta make flat-sta STAGE=6_final
-step clock_report make clock-report STAGE=6_final
-step check_targets make check-targets STAGE=6_final
-step check_floorplan make check-floorplan \
-  FLOORPLAN_TOP_DB=build/flow/cxp_top/results/asap7/cxp_top/base/6_final.odb \
-  FLOORPLAN_SLICE_DB=build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.odb \
-  FLOORPLAN_TRACKER_DB=build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.odb
-
+failed=$(grep -c '^FAIL' "$summary")
 echo "signoff: $failed failed, summary in $summary"
 [ "$failed" -eq 0 ]
