@@ -19,6 +19,11 @@ except ImportError:
 
 UTILIZATION_PCT = {"cxp_slice": 54.0, "cxp_tracker": 52.0}
 UTILIZATION_TOLERANCE_PCT = 2.0
+
+# The target is for the routed partition. The clock tree, hold buffers and
+# routed repair added 1.7 points to the slice and 4.1 to the tracker between
+# placement and routing, so a placed database may lie up to 5 points lower.
+PLACED_GROWTH_PCT = 5.0
 CHANNEL_MAX_UM = 12.0
 KEEPOUT_UM = 40.0
 CLOCK_TO_KEEPOUT_UM = 20.0
@@ -208,9 +213,13 @@ def check_utilization(results, level, block):
             cells += area
     percent = 100.0 * (cells + macros) / core_area
     target = UTILIZATION_PCT[level]
-    passed = abs(percent - target) <= UTILIZATION_TOLERANCE_PCT
-    stage = ("routed, tree and hold buffers included" if is_routed(block)
-             else "not routed, the target holds for the routed database")
+    if is_routed(block):
+        passed = abs(percent - target) <= UTILIZATION_TOLERANCE_PCT
+        stage = "routed, tree and hold buffers included"
+    else:
+        low = target - UTILIZATION_TOLERANCE_PCT - PLACED_GROWTH_PCT
+        passed = low <= percent <= target + UTILIZATION_TOLERANCE_PCT
+        stage = f"not routed, so from {low:.0f}% up, before the tree and hold buffers"
     results.add(f"utilization:{level}", passed,
                 f"{percent:.1f}% = ({cells:.0f} cells + {macros:.0f} macros) / {core_area:.0f} um2 "
                 f"(target {target:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f} points, taps included, {stage})")
