@@ -19,3 +19,12 @@ eb-entries,cxp_slice,31fc62d,synth,,,,,,17278,,,generic Yosys cells at EB_ENTRIE
 mutants-tracker,cxp_tracker,31fc62d,bench,,,,,,,,,mutants 25 of 30 (bar 26): four survivors on the unconnected evt_back_inv_sent; output removed in de620a4 and the rerun passed
 top_place_tied_fields,cxp_top,322bec2,3_place,0.75,0,,,,,,77.5,reserved lnk_tx_data bits tied at the top; early sign-off passes lock placement sdc constrained exceptions; clock pin west of the keep-out
 mutants-slice,cxp_slice,af0a59d,bench,,,,,,,,,mutants 25 to 28 of 30 after the evict_full run allocates entries 29 to 32 back to back
+tracker-cts-stock,cxp_tracker,d578780,4_1_cts,,,,,,,,,stock clustering: flops 276.5 to 369.0 ps at SS; gated branches 282 to 340 ps against 363 ps on the ungated tree
+tracker-cts,cxp_tracker,d578780,4_1_cts,10.83,0,9.07,,,,,,clock gates clustered within 20 um and aligned by delay buffers; root padded to 364.8 ps mean
+slice-cts-cmp,cxp_slice,d578780,4_1_cts,-39.93,-322.6,8.49,,,,,,cmp_eb_index input to the eviction-buffer next entry; fixed by the RTL change of 338cbd0
+slice-cts,cxp_slice,338cbd0,4_1_cts,2.17,0,8.21,,,,,,after the eviction-buffer change; mean flop arrival 375.3 ps
+tracker-route-narrow,cxp_tracker,f887774,6_report,,,,0,0,,,54.2,sign-off failed on same-named tap buffer and net; scan_en slews 446 ps; 20.25 um core over the utilization target
+tracker-signoff,cxp_tracker,674ff61,6_report,7.0,0,8.9,0,0,9292,1249.1,52.0,sign-off FAIL: structure (link message fields) and scan_out port buffers; 25 checks passed
+slice-signoff-prestitch,cxp_slice,f5dea35,6_report,6.8,0,3.2,0,0,19929,2912.5,54.8,sign-off FAIL: 52 scan enable pins over the 320 ps slew limit (353 ps) and scan_out port buffers; 26 checks passed
+slice-eco-slew-trial,cxp_slice,f5dea35,5_2_route,,,,,,,,,routed-database slew repair on a copy; incremental route restarted the whole block (280k markers at 40%); stopped after 13 min
+tracker-signoff-pass,cxp_tracker,92ca312,6_report,18.8,0,7.6,0,0,9289,1249.0,52.0,SIGNOFF PASS with 27 checks passed; IR drop 0.59%; 16.9 mW at TT

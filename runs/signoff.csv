@@ -1,0 +1,17 @@
+name,figure,value
+cxp_tracker,bench_cycles,5344
+cxp_tracker,bench_miss_latency_cycles,8
+cxp_tracker,bench_snoop_rate_pct,99
+cxp_tracker,bench_update_rate_pct,99
+cxp_tracker,cell_area_um2,1248.98
+cxp_tracker,core_area_um2,3554.95
+cxp_tracker,die_area_um2,3968.09
+cxp_tracker,excepted_endpoints,0
+cxp_tracker,exceptions,1
+cxp_tracker,hold_slack_ns,0.007571
+cxp_tracker,period_ns,1.0416
+cxp_tracker,power_mw,16.908
+cxp_tracker,setup_slack_ns,0.018847
+cxp_tracker,synth_cells,7394
+cxp_tracker,timed_endpoints,8208
+cxp_tracker,wire_length_um,57714.3
