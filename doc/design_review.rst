@@ -17,11 +17,11 @@ that covers it. Testbench runs are the runs of the top-level testbench
 ``make model``, each of which turns one rule off. A test marked planned does
 not exist yet.
 
-No run record has been written yet. The last outputs show every testbench run
-passing in the CI bench check of ``cxp_top`` (snoop and update rates of 99,
-miss latency of 8 cycles), and ``make model`` passing the protocol model with
-each of its seven variants failing on the expected property. These outputs
-are not kept in the repository.
+The testbench runs pass in the CI bench check of every level (snoop and
+update rates of 99, miss latency of 8 cycles), and ``make model`` passes the
+protocol model with each of its variants failing on the expected property
+(doc/model_check.rst). The flow runs named in the table have run records in
+runs/.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +83,8 @@ are not kept in the repository.
        forever.
      - high
      - The clock-gate wrapper ORs the reset into the enable.
-     - reset run, four-state Icarus simulation after reset (planned), sign-
-       off testbench on the netlists (configured, not run)
+     - reset run, four-state Icarus simulation after reset (``make xcheck``,
+       runs/xcheck.rst), sign-off gate-level bench on the routed partitions
    * - DR-7
      - With one forward bus and one response bus per slice, about 580 wires
        cross the middle of the 11.9 um spine against about 540 usable tracks,
@@ -93,9 +93,11 @@ are not kept in the repository.
      - The four forward buses are merged into one bus with request and grant,
        and the east responses are merged before they cross. The middle cut
        then carries 279 wires.
-     - global route of cxp_top (runs/cxp_top_place.rst: 320 nets cross the
-       middle cut on 740 tracks, but 161 of the 399 overflow lies in the
-       spine, still open), floorplan check by ``make check-floorplan`` in CI
+     - global route of cxp_top with the spine's usage per layer
+       (runs/cxp_top_spine.rst: 320 nets cross the middle cut on 740
+       tracks, overflow 162 after the placement blockage at the facing
+       forward pins, 0 with the route adjustment of 15%), floorplan check by
+       ``make check-floorplan`` in CI
    * - DR-8
      - Counted to the response valid, a miss on the odd bank slot took 10
        cycles to its transfer, and the one register that the plan allowed
