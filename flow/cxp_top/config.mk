@@ -70,7 +70,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Horizontal ports stay off M6, where the top's straps run along the edges
 export IO_PLACER_H      = M4
-export IO_PLACER_V      = M5 M7
+# Vertical ports on M3, since the top's M5 and M7 straps reach the edges
+export IO_PLACER_V      = M3
 
 # ===========================================================================
 # Placement
