@@ -28,3 +28,4 @@ tracker-signoff,cxp_tracker,674ff61,6_report,7.0,0,8.9,0,0,9292,1249.1,52.0,sign
 slice-signoff-prestitch,cxp_slice,f5dea35,6_report,6.8,0,3.2,0,0,19929,2912.5,54.8,sign-off FAIL: 52 scan enable pins over the 320 ps slew limit (353 ps) and scan_out port buffers; 26 checks passed
 slice-eco-slew-trial,cxp_slice,f5dea35,5_2_route,,,,,,,,,routed-database slew repair on a copy; incremental route restarted the whole block (280k markers at 40%); stopped after 13 min
 tracker-signoff-pass,cxp_tracker,92ca312,6_report,18.8,0,7.6,0,0,9289,1249.0,52.0,SIGNOFF PASS with 27 checks passed; IR drop 0.59%; 16.9 mW at TT
+slice-signoff-pass,cxp_slice,92ca312,6_report,1.4,0,5.5,0,0,20406,2953.9,55.1,SIGNOFF PASS with 27 checks passed; worst slew 288.5 ps; IR drop 0.37%; 27.4 mW at TT

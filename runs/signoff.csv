@@ -1,4 +1,20 @@
 name,figure,value
+cxp_slice,bench_cycles,5344
+cxp_slice,bench_miss_latency_cycles,8
+cxp_slice,bench_snoop_rate_pct,99
+cxp_slice,bench_update_rate_pct,99
+cxp_slice,cell_area_um2,2953.92
+cxp_slice,core_area_um2,15655.5
+cxp_slice,die_area_um2,16227
+cxp_slice,excepted_endpoints,0
+cxp_slice,exceptions,1
+cxp_slice,hold_slack_ns,0.005478
+cxp_slice,period_ns,1.0416
+cxp_slice,power_mw,27.4439
+cxp_slice,setup_slack_ns,0.001449
+cxp_slice,synth_cells,16720
+cxp_slice,timed_endpoints,20300
+cxp_slice,wire_length_um,153586
 cxp_tracker,bench_cycles,5344
 cxp_tracker,bench_miss_latency_cycles,8
 cxp_tracker,bench_snoop_rate_pct,99

@@ -53,3 +53,27 @@ and is not part of the flow. The slews stay open in the pending list.
 
 Hold at FF is +3.2 ps in the block, below the 4 to 6 ps that flat timing
 is expected to lose against a block alone.
+
+Rerun with buffered scan outputs
+--------------------------------
+
+The slice was placed and routed again from the stitch of commit 92ca312,
+with the same settings otherwise. Sign-off then passed (SIGNOFF PASS, 27
+checks). The worst slew was 288.5 ps on a scan enable pin of a bank
+queue entry, under the 320 ps limit, so the slews that failed before were
+not cured by a change aimed at them but by the new placement. They stand
+40 ps from the limit, and the one-corner extraction that hid them from the
+flow's repair is still in the flow. The table below compares the runs.
+
+==============================  ===============  ===============
+Figure                          first run        rerun
+==============================  ===============  ===============
+setup slack, func SS            +6.8 ps          +1.4 ps
+hold slack, FF                  +3.2 ps          +5.5 ps
+worst slew, SS                  353.4 ps         288.5 ps
+port register skew              24.7 ps          27.2 ps
+utilization                     54.8%            55.1%
+placed cells                    19,929           20,406
+DRC                             0                0
+verdict                         FAIL             PASS
+==============================  ===============  ===============
