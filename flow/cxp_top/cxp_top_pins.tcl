@@ -74,8 +74,10 @@ set_io_pin_constraint -region [format "right:%.3f-%.3f" $tracker_bottom $tracker
 # ---------------------------------------------------------------------------
 
 # The 40 um PLL keep-out starts west of the tracker, so it bounds the region.
+# The region ends 0.5 um short of it, since an M3 pin at its very end
+# reached into the keep-out.
 set keepout_x [expr {min($tracker_low, $die_width - 40.0)}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $column2_high $keepout_x] \
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $column2_high [expr {$keepout_x - 0.5}]] \
   -pin_names [get_ports clk]
 
 # ---------------------------------------------------------------------------
