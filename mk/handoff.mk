@@ -25,3 +25,22 @@ handoff: top-handoff
 	mkdir -p $(HANDOFF_ROOT)/cxp_top
 	cp $(HANDOFF_DIR)/* $(HANDOFF_ROOT)/cxp_top/
 	@ls -l $(HANDOFF_ROOT)/*
+
+# ===========================================================================
+# Pictures of the routed levels for the documents
+# ===========================================================================
+
+IMAGE_WIDTH_cxp_top     := 520
+IMAGE_WIDTH_cxp_slice   := 300
+IMAGE_WIDTH_cxp_tracker := 90
+
+.PHONY: layout-images
+
+layout-images:
+	for level in cxp_top cxp_slice cxp_tracker; do \
+	  width=$$(case $$level in cxp_top) echo $(IMAGE_WIDTH_cxp_top);; \
+	    cxp_slice) echo $(IMAGE_WIDTH_cxp_slice);; *) echo $(IMAGE_WIDTH_cxp_tracker);; esac); \
+	  IMAGE_GDS=$(TOP_ROOT)/build/flow/$$level/results/asap7/$$level/base/6_final.gds \
+	  IMAGE_PNG=$(TOP_ROOT)/doc/images/$${level}_routed.png IMAGE_WIDTH=$$width \
+	  klayout -zz -r $(TOP_ROOT)/flow/common/cxp_gds_image.py || exit 1; \
+	done
