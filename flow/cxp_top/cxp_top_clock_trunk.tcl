@@ -20,7 +20,7 @@ proc trunk_buffer {name master x y input_net} {
   set inst  [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output
@@ -172,7 +172,7 @@ foreach {side driver} [list west $west_node_net east $hub_net] {
     $iterm disconnect
     $iterm connect $tap
   }
-  lappend ::cxp_top_clock_taps $name
+  lappend ::cxp_top_clock_taps ${name}_net
   utl::info FLW 41 [format "Clock tap %s: %d register clock pins, tap at (%.1f %.1f)." \
     $name [llength $pins] $x $y]
 }

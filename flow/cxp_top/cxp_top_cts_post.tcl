@@ -178,7 +178,7 @@ for {set round 0} {$round < 12} {incr round} {
           $tap [expr {$partition_mean - $mean}]]
       }
       set count [expr {max(1, int(($partition_mean - $mean) / 30.0))}]
-      cxp_delay_tap $tap "" [cxp_location $tap] $count
+      cxp_delay_tap $tap "" [cxp_location [regsub {_net$} $tap {}]] $count
       dict incr tap_buffers $tap $count
       estimate_parasitics -placement
       set mean [cxp_top_mean $tap]
