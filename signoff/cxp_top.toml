@@ -53,6 +53,73 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "in test mode the pin drives the reset pipeline directly, so the tester controls reset"
 
+# Zero and ignored fields of the fabric and link messages, and the bus bits
+# that no register uses
+[[allow]]
+what   = "constant_output"
+reason = "bits 63:39 of a snoop response and bits 7:3 and 127:56 of a transmitted link message are 0 (interface sections 3.3 and 4.1)"
+names  = [
+  "fab_snp_rsp_data[39]", "fab_snp_rsp_data[40]", "fab_snp_rsp_data[41]",
+  "fab_snp_rsp_data[42]", "fab_snp_rsp_data[43]", "fab_snp_rsp_data[44]",
+  "fab_snp_rsp_data[45]", "fab_snp_rsp_data[46]", "fab_snp_rsp_data[47]",
+  "fab_snp_rsp_data[48]", "fab_snp_rsp_data[49]", "fab_snp_rsp_data[50]",
+  "fab_snp_rsp_data[51]", "fab_snp_rsp_data[52]", "fab_snp_rsp_data[53]",
+  "fab_snp_rsp_data[54]", "fab_snp_rsp_data[55]", "fab_snp_rsp_data[56]",
+  "fab_snp_rsp_data[57]", "fab_snp_rsp_data[58]", "fab_snp_rsp_data[59]",
+  "fab_snp_rsp_data[60]", "fab_snp_rsp_data[61]", "fab_snp_rsp_data[62]",
+  "fab_snp_rsp_data[63]", "lnk_tx_data[3]", "lnk_tx_data[4]",
+  "lnk_tx_data[5]", "lnk_tx_data[6]", "lnk_tx_data[7]", "lnk_tx_data[56]",
+  "lnk_tx_data[57]", "lnk_tx_data[58]", "lnk_tx_data[59]", "lnk_tx_data[60]",
+  "lnk_tx_data[61]", "lnk_tx_data[62]", "lnk_tx_data[63]", "lnk_tx_data[64]",
+  "lnk_tx_data[65]", "lnk_tx_data[66]", "lnk_tx_data[67]", "lnk_tx_data[68]",
+  "lnk_tx_data[69]", "lnk_tx_data[70]", "lnk_tx_data[71]", "lnk_tx_data[72]",
+  "lnk_tx_data[73]", "lnk_tx_data[74]", "lnk_tx_data[75]", "lnk_tx_data[76]",
+  "lnk_tx_data[77]", "lnk_tx_data[78]", "lnk_tx_data[79]", "lnk_tx_data[80]",
+  "lnk_tx_data[81]", "lnk_tx_data[82]", "lnk_tx_data[83]", "lnk_tx_data[84]",
+  "lnk_tx_data[85]", "lnk_tx_data[86]", "lnk_tx_data[87]", "lnk_tx_data[88]",
+  "lnk_tx_data[89]", "lnk_tx_data[90]", "lnk_tx_data[91]", "lnk_tx_data[92]",
+  "lnk_tx_data[93]", "lnk_tx_data[94]", "lnk_tx_data[95]", "lnk_tx_data[96]",
+  "lnk_tx_data[97]", "lnk_tx_data[98]", "lnk_tx_data[99]",
+  "lnk_tx_data[100]", "lnk_tx_data[101]", "lnk_tx_data[102]",
+  "lnk_tx_data[103]", "lnk_tx_data[104]", "lnk_tx_data[105]",
+  "lnk_tx_data[106]", "lnk_tx_data[107]", "lnk_tx_data[108]",
+  "lnk_tx_data[109]", "lnk_tx_data[110]", "lnk_tx_data[111]",
+  "lnk_tx_data[112]", "lnk_tx_data[113]", "lnk_tx_data[114]",
+  "lnk_tx_data[115]", "lnk_tx_data[116]", "lnk_tx_data[117]",
+  "lnk_tx_data[118]", "lnk_tx_data[119]", "lnk_tx_data[120]",
+  "lnk_tx_data[121]", "lnk_tx_data[122]", "lnk_tx_data[123]",
+  "lnk_tx_data[124]", "lnk_tx_data[125]", "lnk_tx_data[126]",
+  "lnk_tx_data[127]"
+]
+
+[[allow]]
+what   = "unread_input"
+reason = "reserved fields of the snoop request and fill notice are ignored (interface sections 3.1 and 3.2); only HTRANS[1] tells a transfer from idle or busy, and only write data bits 0 and 3 reach a register (interface section 7)"
+names  = [
+  "ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[4]",
+  "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]",
+  "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]",
+  "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+  "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+  "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+  "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "fab_fill_data[42]",
+  "fab_fill_data[43]", "fab_fill_data[44]", "fab_fill_data[45]",
+  "fab_fill_data[46]", "fab_fill_data[47]", "fab_fill_data[48]",
+  "fab_fill_data[49]", "fab_fill_data[50]", "fab_fill_data[51]",
+  "fab_fill_data[52]", "fab_fill_data[53]", "fab_fill_data[54]",
+  "fab_fill_data[55]", "fab_fill_data[56]", "fab_fill_data[57]",
+  "fab_fill_data[58]", "fab_fill_data[59]", "fab_fill_data[60]",
+  "fab_fill_data[61]", "fab_fill_data[62]", "fab_fill_data[63]",
+  "fab_snp_req_data[41]", "fab_snp_req_data[42]", "fab_snp_req_data[43]",
+  "fab_snp_req_data[44]", "fab_snp_req_data[45]", "fab_snp_req_data[46]",
+  "fab_snp_req_data[47]", "fab_snp_req_data[84]", "fab_snp_req_data[85]",
+  "fab_snp_req_data[86]", "fab_snp_req_data[87]", "fab_snp_req_data[88]",
+  "fab_snp_req_data[89]", "fab_snp_req_data[90]", "fab_snp_req_data[91]",
+  "fab_snp_req_data[92]", "fab_snp_req_data[93]", "fab_snp_req_data[94]",
+  "fab_snp_req_data[95]"
+]
+
 # scan chains
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
