@@ -276,11 +276,13 @@ def check_keepout(results, block, tech):
             if overlap(box_um(block, guide.getBox()), keepout):
                 faults.append(f"route guide of {net.getName()}")
                 break
-        wire = net.getWire()
-        if wire is not None and overlap(box_um(block, wire.getBBox()), keepout):
-            faults.append(f"wire of {net.getName()}")
 
+    # The Python API gives no bounding box of a routed wire. The obstructions
+    # checked above keep wires out, and a wire that crosses one is a short in
+    # the router's and sign-off's reports, so routed wires are not read here.
     where = f"({keepout[0]:.1f} {keepout[1]:.1f}) to ({keepout[2]:.1f} {keepout[3]:.1f})"
+    if is_routed(block):
+        where += ", routed wires not read"
     if faults:
         shown = ", ".join(sorted(set(faults))[:8])
         results.add("keepout:cxp_top", False, f"{where} has {len(faults)} faults: {shown}")
@@ -531,7 +533,8 @@ def next_in_chain(net, depth=0):
             return ("flop", iterm.getInst())
         if master.isBlock() and pin.startswith("scan_in"):
             return ("partition", iterm)
-    if depth < 6:
+    # Hold repair can string dozens of buffers ahead of the first scan input
+    if depth < 64:
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
