@@ -104,6 +104,8 @@ checks_inputs = files="$(1)"; missing=0; \
 # Flat timing: both modes at SS and FF, one corner a session
 # ===========================================================================
 
+# SIGNOFF_MODE makes the SDCs hold the test inputs as the sign-off modes do.
+
 CHECKS_FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 
 define checks_flat_rule
@@ -117,7 +119,7 @@ checks-flat-$(1)_$(2): $(CHECKS_NETLISTS) $(CHECKS_SPEFS)
 	if [ $$$$missing = 1 ]; then echo "$(CHECKS_HINT)" >> $(CHECKS_RUN)/flat/$(1)_$(2).log; \
 	  echo "checks: flat $(1) $(2) not started, inputs missing"; exit 0; fi; \
 	echo "checks: flat $(1) $(2) on $(notdir $(CHECKS_RUN))"; \
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_PARASITICS=$(checks_parasitics_label) \
+	SIGNOFF_MODE=$(1) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_PARASITICS=$(checks_parasitics_label) \
 	FLAT_CLOCKS=$(call checks_clocks,$(CHECKS_LEVELS)) FLAT_OUT=$(CHECKS_RUN)/flat/$(1)_$(2) \
 	FLAT_LIBS="$$(CHECKS_LIBS_$(2))" FLAT_NETLISTS="$(CHECKS_NETLISTS)" \
 	$(foreach level,$(CHECKS_LEVELS),FLAT_SPEF_$(level)=$(call checks_spef_file,$(level),$(2))) \
