@@ -542,9 +542,9 @@ Region           Size (um)          Contents
 west strip       16 wide            fabric port registers, queues, order,
                                     crossbar drivers, west merge stage, reset
                                     synchronizer
-slice column 1   89.208 x 172.8, 2  ``u_slice0`` north, ``u_slice2`` south
-channel          6 wide             power and clock, few signals
-slice column 2   89.208 x 172.8, 2  ``u_slice1`` north, ``u_slice3`` south
+slice column 1   93.906 x 172.8, 2  ``u_slice0`` north, ``u_slice2`` south
+channel          5.98 wide          power and clock, few signals
+slice column 2   93.906 x 172.8, 2  ``u_slice1`` north, ``u_slice3`` south
 channel          10.8 wide          clock trunk, slice to tracker wires
 east column      40 wide            ``u_tracker`` (23.328 x 170.1) below the
                                     keep-out, link port buffers east of it,
@@ -609,23 +609,25 @@ cell area after synthesis       1,765 um2           964 um2
 with scan flops                 about 1,990 um2     about 1,075 um2
 with 21% growth (estimate)      about 2,410 um2     about 1,300 um2
 utilization target              54%                 52%
-core                            87.048 x 170.64     21.168 x 167.94
-core area                       14,854 um2          3,555 um2
+core                            91.746 x 170.64     21.168 x 167.94
+core area                       15,656 um2          3,555 um2
 cell area allowed at target     2,403 um2           1,287 um2
-outline                         89.208 x 172.8      23.328 x 170.1
+outline                         93.906 x 172.8      23.328 x 170.1
 ==============================  ==================  ==================
 
-The macro areas are the LEF footprints. The macros take 38% of the slice's
-core, so the slice's utilization moves by about 0.7 points for every 100 um2
-of cells. The first placement of each partition, for which no run record has
-been written yet, gave the figures in the table below.
+The macro areas are the LEF footprints. The macros take 36% of the slice's
+core, so the slice's utilization moves by about 0.6 points for every 100 um2
+of cells. The slice was widened to 93.906 um when the eviction buffer went to
+48 entries, and the tracker went back to the 23.328 um outline after a routed
+run on a 20.25 um core came out at 54.2%. The routed partitions of the
+sign-off runs give the figures in the table below.
 
 ==============================  ==================  ==================
 Item                            cxp_slice           cxp_tracker
 ==============================  ==================  ==================
-placed instances                16,328              8,922
-standard cell area              2,249 um2           1,136 um2
-utilization after placement     53.0%               47.8%
+placed instances, routed        20,406              9,289
+standard cell area              2,954 um2           1,249 um2
+utilization, routed             55.1%               52.0%
 ==============================  ==================  ==================
 
 The partitions come out smaller than the plan of 24,000 and 20,000 cells,
