@@ -29,3 +29,8 @@ slice-signoff-prestitch,cxp_slice,f5dea35,6_report,6.8,0,3.2,0,0,19929,2912.5,54
 slice-eco-slew-trial,cxp_slice,f5dea35,5_2_route,,,,,,,,,routed-database slew repair on a copy; incremental route restarted the whole block (280k markers at 40%); stopped after 13 min
 tracker-signoff-pass,cxp_tracker,92ca312,6_report,18.8,0,7.6,0,0,9289,1249.0,52.0,SIGNOFF PASS with 27 checks passed; IR drop 0.59%; 16.9 mW at TT
 slice-signoff-pass,cxp_slice,92ca312,6_report,1.4,0,5.5,0,0,20406,2953.9,55.1,SIGNOFF PASS with 27 checks passed; worst slew 288.5 ps; IR drop 0.37%; 27.4 mW at TT
+top-route-routed-views,cxp_top,cb27e62,6_report,-32.5,,-31.1,0,2,10360,,,views of the routed partitions; trunk nets renamed by cxp_top_net_names.tcl; sign-off FAIL on slack clocks electrical gatesim and one short at the clock pin
+flat-sta-routed,all,cb27e62,6_report,-32.5,-210.4,-44.9,,,,,,flat OpenSTA on every level's netlist and SPEF; hold misses at the slice response FIFO outputs into the top
+clock-report-routed,all,cb27e62,6_report,,,,,,,,,port registers within 43.4 ps of the top's mean at SS and 27.9 ps at FF (window 52.1 ps)
+scan-sim-routed,all,cb27e62,6_final,,,,,,,,,52 chains of three levels shift bit for bit on the routed netlists
+xcheck-routed,cxp_top,cb27e62,6_final,,,,,,,,,57 control outputs known from cycle 5 on RTL, elaboration and the routed netlists
