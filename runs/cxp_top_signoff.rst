@@ -57,10 +57,13 @@ tracker port registers      945.3 (935.2, 962.1)       +43.4 ps
 slice macro clock pins      836.9 to 843.8             63 ps ahead of the slice registers
 ==========================  =========================  ======================
 
-The sign-off run passed design, bench, coverage, rtl, equivalence,
-crossings, placement,
-macros, grid, parasitics, power, IR drop, corners, exceptions, constrained,
-sdc and LVS. It failed these checks:
+The sign-off run (2,623 s for DRC on 188 of 936 windows, 1,528 s for
+mutants) passed 23 checks: design, bench, coverage (100% of lines, 99.7% of
+branches), mutants (28 of 30, 19 of 20 in control), rtl, equivalence,
+crossings, placement, macros, grid, parasitics, power (131.8 mW at TT with
+the partitions), IR drop (0.83% against 1.5%), corners, exceptions,
+constrained, sdc, DRC (0 violations), LVS, levels and goals. It failed six,
+among them these:
 
 .. code-block:: text
 

@@ -14,8 +14,10 @@ link tracker `cxp_tracker` and the top `cxp_top`, with 18 SRAM macros.
 Every level is routed, has a GDS, and has been through a whole `signoff
 run`. The slice and the tracker are **signed off** (SIGNOFF PASS, 27 checks
 each). The top is **not signed off**: its run ends in SIGNOFF FAIL on slack,
-clocks, electrical, gate-level simulation and one routing short, and flat
-timing across the levels fails setup and hold. The 1.0 GHz revision has not
+clocks, electrical, gate-level simulation, one routing short and structure
+(the last passes with the allow list committed after the run), and flat
+timing across the levels fails setup and hold. It passes 23 checks, DRC,
+LVS, IR drop and equivalence among them. The 1.0 GHz revision has not
 been started. All figures below are from the databases built at commits
 92ca312 (partitions) and cb27e62 (top, with its trunk nets renamed by
 `flow/cxp_top/cxp_top_net_names.tcl`). `make signoff` was not run in one
@@ -45,8 +47,8 @@ with a 10% derate (estimates).
 | Snoop rate, sustained workload | >= 98 per 100 cycles | 99 | bench in `signoff run`, every level, slice-signoff-pass |
 | Fill-notice rate, sustained workload | >= 98 per 100 cycles | 99 | same |
 | Miss latency, uncontended | <= 10 cycles | 8 | same |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 27/30, 20/20; tracker 27/30, 17/20; top TOP_MUTANTS | `signoff run`, each level |
-| Coverage, lines and branches | >= 90% | 100%, 100% in slice and tracker; top passes at 90% | `signoff run`, each level |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 27/30, 20/20; tracker 27/30, 17/20; top 28/30, 19/20 | `signoff run`, each level |
+| Coverage, lines and branches | >= 90% | 100%, 100% in slice and tracker; top 100%, 99.7% | `signoff run`, each level |
 | Setup at SS, both modes, extracted | >= 0 | slice +1.4 ps, tracker +18.8 ps, top -32.5 ps (open) | slice-signoff-pass, tracker-signoff-pass, top-signoff |
 | Hold at SS and FF, both modes | >= 0 | slice +5.5 ps, tracker +7.6 ps, top -31.1 ps (open) | same |
 | Flat timing across the levels | no violation | setup -32.5 ps at SS (24 endpoints), hold -44.9 ps at FF (660 endpoints) (open) | `make flat-sta STAGE=6_final`, runs/flat-sta.rst |
@@ -56,8 +58,8 @@ with a 10% derate (estimates).
 | Channels between partitions | <= 12 um | 11.88 um at most | same |
 | SLVT cells per level | <= 35% | slice 7.4%, tracker 0.2%, top 1.3% | same |
 | Placed instances | about 126,000 | 101,291 (open, -19.6%) | same |
-| Static IR drop per level | <= 1.5% | slice 0.37%, tracker 0.59%, top TOP_IR | `signoff run`, each level |
-| DRC, LVS | clean | slice and tracker 0 and pass; top TOP_DRC | same |
+| Static IR drop per level | <= 1.5% | slice 0.37%, tracker 0.59%, top 0.83% | `signoff run`, each level |
+| DRC, LVS | clean | slice and tracker 0 and pass; top 0 in the 188 windows drawn and pass | same |
 | Scan chains, shift simulation | every chain shifts | 52 chains of 3 levels pass | `make scan-sim STAGE=6_final` |
 | Control outputs known after reset | every one, 4-state | 57 outputs known, RTL and routed netlists | `make xcheck STAGE=6_final` |
 | Keep-out, pins, layers, chains | as planned | clock pin reaches into the keep-out (open) | `make check-floorplan` on the routed databases |
