@@ -65,15 +65,18 @@ with a 10% derate (estimates).
 | Keep-out, pins, layers, chains | as planned | clock pin reaches into the keep-out (open) | `make check-floorplan` on the routed databases |
 | 1.0 GHz revision by ECO | sign-off | not started | |
 
-Open items, each with its figure, stand in `signoff/pending`. The top's misses have causes that are known and fixes that are not yet
-built: scan input buffers pulled 176 um from their ports by placement (slews
-to 902 ps), leaf delay buffers that leave the AHB counters' clock pins at
-341 ps of slew, hold on scan inputs and setup inside the request block at
-about 30 ps, the clock pin reaching 0.5 um into the keep-out (the pin script
-is corrected, commit 76ba55f), and the slices' RTL assertions, which fire in
+Open items, each with its figure, stand in `signoff/pending`. The top's
+misses have known causes and fixes that are not yet built: scan input
+buffers pulled 176 um from their ports by placement (slews to 902 ps), leaf
+delay buffers that leave 124 clock pins of the request block at up to 341 ps
+of slew, hold on scan inputs and setup inside the request block at about
+30 ps, the clock pin reaching 0.5 um into the keep-out (the pin script is
+corrected in commit 76ba55f), and the slices' RTL assertions, which fire in
 the top's gate-level simulation from a random start before the top's reset
-pipeline has reached them. Flat timing fails setup and hold across the
-partition edges by up to 45 ps. The instance count stays below the plan
+pipeline has reached them. Flat timing fails hold by up to 45 ps where the
+slices' response outputs enter the top. The keep-out miss has no pending
+row, because the CI check of the placed databases passes and a row under
+which nothing fails would stop it. The instance count stays below the plan
 because the RTL needs fewer cells than estimated, even with `EB_ENTRIES` at
 its largest allowed value of 48, and no logic is added to reach a size.
 
