@@ -601,12 +601,25 @@ module cxp_slice #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start once the reset has been seen. Before that the state
+  // is whatever the power-up gave, and in the top the reset reaches the
+  // partition some cycles after the top's own registers start.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (eb_credit <= 6'(EB_ENTRIES));
       assert (!(bank_write[0] && pop[0]));
       assert (!(bank_write[1] && pop[1]));
     end
   end
+`endif
 
 endmodule

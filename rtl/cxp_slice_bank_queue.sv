@@ -79,12 +79,25 @@ module cxp_slice_bank_queue #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start once the reset has been seen. Before that the state
+  // is whatever the power-up gave, and in the top the reset reaches the
+  // partition some cycles after the top's own registers start.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (count + 3'(push_first) + 3'(push_second) <= 3'(DEPTH) + 3'(pop));
       assert (!push_second || push_first);
       assert (!pop || head_valid);
     end
   end
+`endif
 
 endmodule

@@ -148,13 +148,26 @@ module cxp_slice_evict_buffer #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start once the reset has been seen. Before that the state
+  // is whatever the power-up gave, and in the top the reset reaches the
+  // partition some cycles after the top's own registers start.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!alloc || choice != '0);
       assert ((choice & valid) == '0);
       assert (!free || free_index < 6'(ENTRIES));
       assert (!free || (valid & release_mask) != '0);
     end
   end
+`endif
 
 endmodule

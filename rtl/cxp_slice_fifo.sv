@@ -76,11 +76,24 @@ module cxp_slice_fifo #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start once the reset has been seen. Before that the state
+  // is whatever the power-up gave, and in the top the reset reaches the
+  // partition some cycles after the top's own registers start.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!pop || out_valid);
       assert (!push || pop || count != COUNT_WIDTH'(DEPTH));
     end
   end
+`endif
 
 endmodule
