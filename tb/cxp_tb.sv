@@ -547,9 +547,11 @@ module cxp_tb;
       $display("%0d response txn %h forwarded %0d state %0d", cycle, txn, forwarded, state);
 
     if (!snoops.exists(txn)) begin
+      // Within RESET_LAG of a reset's start the output register may still
+      // hold what it had before (from power-up, any value): not judged.
       if (discarded.exists(txn) && lag)
         discarded.delete(txn);
-      else
+      else if (!lag)
         fail($sformatf("response for txn %h, which has no outstanding snoop", txn));
       return;
     end

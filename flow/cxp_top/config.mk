@@ -80,6 +80,7 @@ export IO_PLACER_V      = M3
 export PLACE_DENSITY          = 0.45
 export TNS_END_PERCENT        = 100
 export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/cxp_top_scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(LEVEL_DIR)/cxp_top_port_buffers.tcl
 export POST_DETAIL_PLACE_TCL  = $(CXP_COMMON_DIR)/cxp_place_repair.tcl
 
 # Timing-driven global placement stopped with RSZ-2008 (wire step options
@@ -102,8 +103,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone,
 # and the top's paths into a partition see the same.
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# Flat timing then read the crossings from the slices 45 ps worse than the
+# views did, most of it from the top's unbalanced leaves, which the leaf
+# delays now place ahead of the leaf drivers; 15 ps are kept.
+export HOLD_SLACK_MARGIN      = 15
+# The routed top lost 32 ps of setup against the placed estimate inside
+# u_request, with no repair after global route.
+export SETUP_SLACK_MARGIN     = 20
 
 # ===========================================================================
 # Routing

@@ -144,19 +144,55 @@ set west_node_net $net
 # Taps of the top's own registers
 # ===========================================================================
 
-# Registers east of the slice columns (the link and AHB logic) hang on a tap
-# beside the hub, the rest on a tap at their centre of gravity, driven from
-# the west node. Each tap then gets its own tree.
-set groups [dict create west {} east {}]
+# The top's registers sit in the free areas between the partitions: the west
+# strip, the spine, the channel between the columns and the east area beside
+# the tracker. Each area gets its own tap at its registers' centre, so that
+# the tree builder's buffers fall into that area. With one tap for all
+# registers west of the tracker, the tree spanned the slices, whose sites
+# are taken, and legalization moved its leaf buffers up to 100 um from their
+# registers (341 ps of clock slew).
+set column_west ""
+set column_split ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cxp_slice"} continue
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] / double($dbu)}]
+  if {$column_west eq "" || $west < $column_west} { set column_west $west }
+}
+set column_split [expr {($column_west + $column_east) / 2.0}]
+
+# A west-end node feeds the two taps of the west strip.
+set west_end_net [trunk_buffer clk_trunk_west_end $trunk_master \
+  [expr {$column_west / 2.0}] $spine_y $west_node_net]
+
+proc cxp_clock_area {x y} {
+  upvar 1 column_west column_west column_east column_east column_split column_split
+  upvar 1 spine_low spine_low spine_high spine_high spine_y spine_y
+  if {$x > $column_east} { return east }
+  if {$x < $column_west} { return [expr {$y > $spine_y ? "west_north" : "west_south"}] }
+  if {$y >= $spine_low - 1.0 && $y <= $spine_high + 1.0} {
+    return [expr {$x < $column_split ? "spine_west" : "spine_east"}]
+  }
+  return [expr {$y > $spine_y ? "channel_north" : "channel_south"}]
+}
+
+set area_driver [dict create \
+  east          $hub_net \
+  spine_east    $hub_net \
+  spine_west    $west_node_net \
+  west_north    $west_end_net \
+  west_south    $west_end_net \
+  channel_north $west_node_net \
+  channel_south $west_node_net]
+
+set groups [dict create]
 foreach iterm $register_pins {
   lassign [pin_centre $iterm] x y
-  dict lappend groups [expr {$x > $column_east ? "east" : "west"}] $iterm
+  dict lappend groups [cxp_clock_area $x $y] $iterm
 }
 
 set ::cxp_top_clock_taps {}
-foreach {side driver} [list west $west_node_net east $hub_net] {
-  set pins [dict get $groups $side]
-  if {[llength $pins] == 0} continue
+dict for {area pins} $groups {
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $pins {
@@ -166,8 +202,8 @@ foreach {side driver} [list west $west_node_net east $hub_net] {
   }
   set x [expr {$sum_x / [llength $pins]}]
   set y [expr {$sum_y / [llength $pins]}]
-  set name clk_tap_top_$side
-  set tap [trunk_buffer $name $tap_master $x $y $driver]
+  set name clk_tap_top_$area
+  set tap [trunk_buffer $name $tap_master $x $y [dict get $area_driver $area]]
   foreach iterm $pins {
     $iterm disconnect
     $iterm connect $tap

@@ -136,11 +136,27 @@ for {set pass 0} {$pass < 4} {incr pass} {
       set short [expr {$latest - [lindex [cxp_statistics $arrivals] 0]}]
       if {$short < 8.0} continue
       set driver ""
+      set driver_input ""
       foreach iterm [[$block findNet $net] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+          foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+              set driver_input $driver/[[$input getMTerm] getName]
+            }
+          }
+        }
       }
       set count [expr {max(1, int($short / 30.0))}]
-      cxp_delay_tap $net "" [cxp_location $driver] $count
+      # The delay goes ahead of the leaf driver, which keeps driving its
+      # registers: a small delay buffer in its place slowed the clock edge.
+      set input_pin [get_pins -quiet $driver_input]
+      if {$input_pin ne ""} {
+        cxp_delay_tap [get_full_name [get_nets -of_objects $input_pin]] $driver_input \
+          [cxp_location $driver] $count
+      } else {
+        cxp_delay_tap $net "" [cxp_location $driver] $count
+      }
       incr leaf_buffers $count
       set changed 1
     }
