@@ -91,17 +91,17 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $tracker_low $die_width
 # The south edge is free of partitions only in the west strip, the channel
 # between the slice columns and east of the second column, and each port's
 # buffer must stand beside its port. The scan ports of a slice column sit in
-# the free span nearest to it: the west strip for the first column, the
-# channel and the tracker channel for the second. Their wires run north in
-# those channels to the spine, where the slices' scan pins are.
+# the free span nearest to it: the west strip for the first column and the
+# tracker channel for the second. The channel between the columns has no
+# free site at its south end (the partitions' halos), and its port buffers
+# were legalized 98 um away. The wires run north in the strip and the
+# tracker channel to the spine, where the slices' scan pins are.
 set_io_pin_constraint -region [format "bottom:0.000-%.3f" $column1_low] \
   -pin_names [concat [get_ports {rst_n scan_en test_mode}] \
                 [port_range {scan_in[%d]} 36 39] [port_range {scan_out[%d]} 36 39] \
                 [port_range {scan_in[%d]} 0 7] [port_range {scan_out[%d]} 0 7] \
                 [port_range {scan_in[%d]} 16 23] [port_range {scan_out[%d]} 16 23]]
 
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $column1_high $column2_low] \
-  -pin_names [concat [port_range {scan_in[%d]} 8 15] [port_range {scan_out[%d]} 8 15]]
-
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $column2_high $tracker_low] \
-  -pin_names [concat [port_range {scan_in[%d]} 24 31] [port_range {scan_out[%d]} 24 31]]
+  -pin_names [concat [port_range {scan_in[%d]} 8 15] [port_range {scan_out[%d]} 8 15] \
+                [port_range {scan_in[%d]} 24 31] [port_range {scan_out[%d]} 24 31]]

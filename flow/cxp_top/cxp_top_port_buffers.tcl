@@ -19,6 +19,8 @@ set core  [$block getCoreArea]
 set limit [expr {5.0 * $dbu}]
 
 set moved 0
+set inserted 0
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set farthest 0.0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -33,7 +35,20 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] != 1} continue
   set inst [[lindex $iterms 0] getInst]
   set master [$inst getMaster]
-  if {![string match BUF* [$master getName]]} continue
+
+  # The ports of the top's own scan chains reach their flops with no
+  # buffer, since the chains are stitched after buffer_ports: one is
+  # inserted at the port.
+  if {![string match BUF* [$master getName]]} {
+    set name port_buffer_$inserted
+    # insert_buffer appends a number to the name, so its result is used.
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+      -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net]
+    set inst [sta::sta_to_db_inst $buffer]
+    set master [$inst getMaster]
+    incr inserted
+  }
 
   lassign [$inst getLocation] x y
   set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
@@ -46,8 +61,8 @@ foreach bterm [$block getBTerms] {
   $inst setLocation $new_x $new_y
   incr moved
 }
-utl::info FLW 60 [format "Port buffers moved to their ports: %d, the farthest %.1f um away." \
-  $moved $farthest]
+utl::info FLW 60 [format "Port buffers moved to their ports: %d, the farthest %.1f um away; %d inserted." \
+  $moved $farthest $inserted]
 
 # The wires from the moved buffers to their logic get repeaters.
 estimate_parasitics -placement
