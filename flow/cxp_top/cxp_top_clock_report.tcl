@@ -41,7 +41,7 @@ proc cxp_top_register_groups {} {
     set tap other
     set net [$iterm getNet]
     for {set depth 0} {$depth < 96 && $net ne "NULL"} {incr depth} {
-      if {[regexp {^clk_tap_top_[a-z]+_net$} [$net getName]]} {
+      if {[regexp {^clk_tap_top_[a-z_]+_net$} [$net getName]]} {
         set tap [$net getName]
         break
       }

@@ -174,6 +174,10 @@ utl::info FLW 49 "Leaf nets of the top's trees: $leaf_buffers delay buffers."
 # Each top tap gets buffers in series behind it until its registers' mean
 # arrival meets the partitions' registers. Where a tap's registers come later
 # instead, every partition tap is delayed by one buffer and the round repeats.
+# A delay buffer is about 25 ps, so a tap stops within 12 ps below the
+# partitions and may end up to 13 ps above: with the two bounds at 6 and
+# 10 ps, each round's overshoot delayed the partitions again, 12 rounds in
+# a row (insertion delay 950 ps).
 proc cxp_partition_mean {latencies} {
   set means {}
   foreach entry [cxp_partition_clock_pins $latencies] {
@@ -188,7 +192,7 @@ set partition_buffers 0
 for {set round 0} {$round < 12} {incr round} {
   foreach tap $::cxp_top_clock_taps {
     set mean [cxp_top_mean $tap]
-    while {$mean ne "" && $mean < $partition_mean - 6.0} {
+    while {$mean ne "" && $mean < $partition_mean - 12.0} {
       if {[dict exists $tap_buffers $tap] && [dict get $tap_buffers $tap] >= 40} {
         utl::error FLW 45 [format "Tap %s still %.1f ps early after 40 buffers." \
           $tap [expr {$partition_mean - $mean}]]
@@ -207,7 +211,7 @@ for {set round 0} {$round < 12} {incr round} {
       set late [expr {max($late, $mean - $partition_mean)}]
     }
   }
-  if {$late <= 10.0} break
+  if {$late <= 16.0} break
   foreach entry [cxp_partition_clock_pins $latencies] {
     set tap clk_tap_[lindex [split [lindex $entry 0] /] 0]
     cxp_delay_tap [get_full_name [get_nets -of_objects [get_pins $tap/A]]] $tap/A \
