@@ -585,10 +585,16 @@ The top's horizontal wires run in the spine on M2, M4 and M6, and its
 vertical wires run over the partitions on M7. The fabric ports are kept within
 110 um of the spine, because the fabric queues and the west merge stage sit
 at the spine's west end. The clock pin is on the north edge above the tracker
-channel. The AHB, reset and scan ports are on the south edge, and the scan
-ports are placed below the column whose slices they serve, so scan wires cross
-the spine vertically on M7 and take no spine tracks. The keep-out has a
-placement blockage and an obstruction on every routing layer.
+channel. The AHB, reset and scan ports are on the south edge, in its spans
+that no partition covers, since each port's buffer stands beside its port:
+the scan ports of the first slice column and of the top's chains 36 to 38 in
+the west strip, those of the second column with the reset and test inputs in
+the tracker channel, and the AHB ports with the tracker's chains and the
+top's chain 39 east of it. The scan wires run north in the strip and the
+tracker channel to the slices' scan pins at the spine. Under the slice
+columns no repeater can stand, and a south-edge port there drove 176 um of
+wire (902 ps of slew). The keep-out has a placement blockage and an
+obstruction on every routing layer.
 
 11.3 Core areas
 ~~~~~~~~~~~~~~~

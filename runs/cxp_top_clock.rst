@@ -122,3 +122,61 @@ The placed views' clock pins load the taps with 314 fF (slice) and 526 fF
 (tracker), against 0.7 fF in the routed tracker's view, so the trunk delays
 here are not those of the routed partitions. The trunk is to be balanced
 again once the views come from the routed partitions (``VIEW_STAGE=6_final``).
+
+5 Taps by area, routed partition views
+--------------------------------------
+
+The routed top of commit cb27e62 failed the clock slew rule at 124 pins
+(341 ps at TT) and reached 930 ps of insertion delay. Its tap for all
+registers west of the tracker stood at their centre, (29.8, 165.6) um,
+which lies inside a slice: the tree builder's buffers fell on the slices'
+taken sites, and legalization moved them to the spine. One leaf buffer stood
+at (111.5, 175.2) um, while its 21 registers sat at x = 1 to 14 um, y = 141
+to 152 um. The leaf delay buffers then took the leaves' place as their
+drivers (a BUFx4 on 100 um of wire).
+
+Three changes were built and run with ``make top-place`` and ``make
+top-cts`` (``VIEW_STAGE=6_final``, views of the routed partitions from
+commit 92ca312, 6 threads):
+
+- one tap per free area at its registers' centre: the west strip north and
+  south of the spine (fed from a west-end node on the spine), the spine's
+  west and east halves, and the east area beside the tracker;
+- leaf delays inserted ahead of the leaf driver, which keeps driving its
+  registers;
+- bounds of the tap balance of 12 ps below and 16 ps above the partitions'
+  registers. A delay buffer is about 25 ps; with the former bounds of 6 and
+  10 ps, one tap overshot in each round, all partition taps were delayed by
+  one buffer, and this repeated up to the limit of 12 rounds.
+
+The first run at commit 751660f found none of the new taps' registers, since
+the report's name pattern had no underscore (only ``clk_tap_top_east``
+matched); insertion came out at 950 ps. With the pattern corrected (commit
+b603515), ``4_cts_clock.rpt`` reads:
+
+.. code-block:: text
+
+   group                            mean      min      max     skew   pins
+   clk_tap_top_spine_west_net      630.6    612.2    640.5     28.3    488
+   clk_tap_top_east_net            648.9    634.5    671.4     36.8    264
+   clk_tap_top_spine_east_net      648.3    645.5    649.7      4.2     15
+   clk_tap_top_west_north_net      645.9    645.7    646.2      0.5      4
+   clk_tap_top_west_south_net      641.3    632.3    658.4     26.1    646
+   top registers                   639.1    612.2    671.4     59.1   1417
+
+   partition pin                 arrival  latency   inside   to top
+   u_slice0/clk                    282.6    347.5    630.1     -9.1
+   u_slice1/clk                    295.4    347.5    642.9     +3.8
+   u_slice2/clk                    282.3    347.5    629.8     -9.3
+   u_slice3/clk                    295.4    347.5    642.9     +3.8
+   u_tracker/clk                   320.9    346.1    667.0    +27.8
+
+The insertion delay fell from 950 to 640 ps at SS, the partition taps took
+no extra delay buffer, and the leaves took 337 delay buffers (420 before).
+After the tree's timing repair (hold margin 15 ps, setup margin 20 ps,
+placement parasitics): setup +18.2 ps, hold +7.4 ps, with 159 hold buffers;
+RSZ-0064 reports that not every hold check reached the margin.
+
+The leaves are still balanced up to the latest leaf of each tap, which
+lies behind a clock gate's branch. The tracker's registers stand 28 ps after
+the top's mean because its tap is the last on the trunk.

@@ -212,3 +212,37 @@ SRAM views inside the partitions are typical only, so every timing figure
 here is an estimate. The router warns ``Net VDD has wires/vias outside die
 area`` (GRT-0041), which has not been traced yet. The spine's hot spot was
 not yet removed in this run.
+
+6 Port buffers at their ports (routed partition views)
+------------------------------------------------------
+
+The routed top of commit cb27e62 failed the slew rule at 145 pins (up to
+902 ps at SS on ``input401/A``): the scan ports of the slices lay on the
+south edge under the slice columns, where no site is free, and global
+placement put their buffers anywhere on the line from the port to the slice
+pins at the spine, 176 um away, so the ports drove that wire themselves.
+
+Commit f67b367 moves the scan ports of the slices to the free spans of the
+south edge and adds a hook before detailed placement
+(``cxp_top_port_buffers.tcl``) that moves every port buffer more than 5 um
+from its port to the nearest core point, then runs ``repair_design`` on the
+wires from there to the logic. Its first run (``make top-place
+VIEW_STAGE=6_final``, 6 threads) left 16 buffers 98 um from their ports: the
+channel between the slice columns has no free site at its south end, because
+of the partitions' halos, and legalization moved them to the tracker channel.
+The ports of the top's own chains (``scan_in[36]`` to ``[38]``) had no
+buffer at all, because the chains are stitched after ``buffer_ports``.
+
+Commit 751660f puts the second column's scan ports into the tracker channel
+and inserts a buffer at each unbuffered port. The placed top then reads:
+
+.. code-block:: text
+
+   [INFO FLW-0060] Port buffers moved to their ports: 207, the farthest 199.1 um away; 3 inserted.
+   [INFO RSZ-0034] Found 34 slew violations.
+   [INFO RSZ-0038] Inserted 22 buffers in 34 nets.
+   worst slack max 0.25
+
+and every port buffer stands within 8 um of its port (own script over
+``3_place.odb``). Legalization still moved one cell 93 um (``max
+displacement 93.0 u``), which was not traced.

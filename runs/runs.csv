@@ -34,3 +34,9 @@ flat-sta-routed,all,cb27e62,6_report,-32.5,-210.4,-44.9,,,,,,flat OpenSTA on eve
 clock-report-routed,all,cb27e62,6_report,,,,,,,,,port registers within 43.4 ps of the top's mean at SS and 27.9 ps at FF (window 52.1 ps)
 scan-sim-routed,all,cb27e62,6_final,,,,,,,,,52 chains of three levels shift bit for bit on the routed netlists
 xcheck-routed,cxp_top,cb27e62,6_final,,,,,,,,,57 control outputs known from cycle 5 on RTL, elaboration and the routed netlists
+top-place-port-buffers-channel,cxp_top,f67b367,3_place,,,,,,,,,port buffers moved to their ports; 16 in the channel between the columns legalized 98 um away (no free site there); top chain ports without buffer; figures not used
+top-place-port-buffers,cxp_top,751660f,3_place,0.25,0.0,,,,,,,every port buffer within 8 um of its port; 22 repeaters on 34 nets; one cell legalized 93 um away (not traced)
+top-cts-area-taps-pattern,cxp_top,751660f,4_cts,,,,,,,,,taps per free area; the report's tap pattern found only clk_tap_top_east; insertion 950 ps; figures not used
+top-cts-area-taps,cxp_top,b603515,4_cts,18.2,0.0,7.4,,,,,,insertion 640 ps at SS (950 before); top registers 612 to 671 ps against partition registers 630 to 667; 337 leaf and 0 extra partition delay buffers; 159 hold buffers
+top-grt-no-repair,cxp_top,b603515,5_1_grt,-73.2,,,0,,,,,global route without the flow's repair: slews to 485 ps on nets from the west strip's reset and test ports that run 198 um along the south edge on M2; worst setup path to a scan enable pin
+top-grt-repair,cxp_top,b603515,5_1_grt,-14.3,,,0,,,,,same with SKIP_INCREMENTAL_REPAIR=0 (200 s); 30 slew misses repaired, 72 hold buffers; gate clones loaded long nets (644 ps); a repair_design after it left the same 13 pins, setup -38.7 ps; the hook was dropped

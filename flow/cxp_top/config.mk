@@ -110,6 +110,10 @@ export HOLD_SLACK_MARGIN      = 15
 # The routed top lost 32 ps of setup against the placed estimate inside
 # u_request, with no repair after global route.
 export SETUP_SLACK_MARGIN     = 20
+# As in the partitions: without a margin, repair at global route left 7
+# pins at up to 344 ps against 320 ps once the nets were routed again.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # ===========================================================================
 # Routing
@@ -118,10 +122,13 @@ export SETUP_SLACK_MARGIN     = 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/cxp_top_groute_pre.tcl
 
-# With overflow left at the kit's adjustment, the incremental route after
-# repair at global route was still silent after 10 minutes, so that repair
-# is skipped. The timing repair after the tree stands, with its hold margin.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's repair at global route runs: with the layer adjustment of
+# cxp_top_groute_pre.tcl the route has no overflow, and the incremental
+# routes took 200 s in all. Without it the routed top kept slews of up to
+# 485 ps from wires that the placement estimate had taken as short. Gate
+# cloning is left out, because its clones loaded long nets again (644 ps).
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_GATE_CLONING    = 1
 
 # The detailed router left 46 to 47 markers on M5 and M6 from its 4th
 # iteration on, and each stubborn-tile pass took 8 minutes, so it stops after

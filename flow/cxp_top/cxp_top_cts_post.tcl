@@ -187,17 +187,22 @@ proc cxp_partition_mean {latencies} {
   return [lindex [cxp_statistics $means] 0]
 }
 
+# The views give the latest register (max_clock_tree_path), which in the
+# routed slice lies 7 ps after the mean of its port registers (347.5 against
+# 340.5 ps at SS in the clock report of the routed levels). The top's
+# registers are brought to that mean, since the port rule counts from it.
+set view_offset 7.0
 set tap_buffers [dict create]
 set partition_buffers 0
 for {set round 0} {$round < 12} {incr round} {
   foreach tap $::cxp_top_clock_taps {
     set mean [cxp_top_mean $tap]
-    while {$mean ne "" && $mean < $partition_mean - 12.0} {
+    while {$mean ne "" && $mean < $partition_mean - $view_offset - 12.0} {
       if {[dict exists $tap_buffers $tap] && [dict get $tap_buffers $tap] >= 40} {
         utl::error FLW 45 [format "Tap %s still %.1f ps early after 40 buffers." \
           $tap [expr {$partition_mean - $mean}]]
       }
-      set count [expr {max(1, int(($partition_mean - $mean) / 30.0))}]
+      set count [expr {max(1, int(($partition_mean - $view_offset - $mean) / 30.0))}]
       cxp_delay_tap $tap "" [cxp_location [regsub {_net$} $tap {}]] $count
       dict incr tap_buffers $tap $count
       estimate_parasitics -placement
@@ -208,7 +213,7 @@ for {set round 0} {$round < 12} {incr round} {
   foreach tap $::cxp_top_clock_taps {
     set mean [cxp_top_mean $tap]
     if {$mean ne ""} {
-      set late [expr {max($late, $mean - $partition_mean)}]
+      set late [expr {max($late, $mean - $partition_mean + $view_offset)}]
     }
   }
   if {$late <= 16.0} break
@@ -237,7 +242,24 @@ estimate_parasitics -placement
 # Timing repair
 # ===========================================================================
 
+# The port budgets count from a register at the mean arrival, which the SDC
+# picks when it is read. Read at the start of this script, before the
+# balance, it kept a register whose arrival then moved, and the scan inputs
+# of the top's chains missed hold by up to 24 ps in flat timing of the
+# routed top. The SDC is read again on the balanced tree.
+source $::env(CXP_SDC_FILE)
+estimate_parasitics -placement
+
 repair_timing_helper
+
+# The shift mode times rst_n as a synchronous tester input into the
+# synchronizer, while the functional SDC, which the flow reads, has no hold
+# check on it (flat timing: -48.8 ps in shift at SS). Its hold is repaired
+# here with the shift mode's budget of 0 at the mean arrival.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
+reset_path -hold -from [get_ports rst_n]
+repair_timing_helper -hold
 detailed_placement
 optimize_mirroring
 global_connect

@@ -84,9 +84,12 @@ set_io_pin_constraint -region [format "top:%.3f-%.3f" $column2_high [expr {$keep
 # South edge: AHB, reset and scan
 # ---------------------------------------------------------------------------
 
+# The top's own chain 39 starts and ends among the AHB registers of the east
+# area (chains are stitched in bands by x), so its ports sit there too; from
+# the west strip its wires ran along the south edge under the slices.
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $tracker_low $die_width] \
   -pin_names [concat [get_ports ahb_*] [port_range {scan_in[%d]} 32 35] \
-                [port_range {scan_out[%d]} 32 35]]
+                [port_range {scan_out[%d]} 32 35] [get_ports {scan_in[39] scan_out[39]}]]
 
 # The south edge is free of partitions only in the west strip, the channel
 # between the slice columns and east of the second column, and each port's
@@ -97,11 +100,15 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $tracker_low $die_width
 # were legalized 98 um away. The wires run north in the strip and the
 # tracker channel to the spine, where the slices' scan pins are.
 set_io_pin_constraint -region [format "bottom:0.000-%.3f" $column1_low] \
-  -pin_names [concat [get_ports {rst_n scan_en test_mode}] \
-                [port_range {scan_in[%d]} 36 39] [port_range {scan_out[%d]} 36 39] \
+  -pin_names [concat [port_range {scan_in[%d]} 36 38] [port_range {scan_out[%d]} 36 38] \
                 [port_range {scan_in[%d]} 0 7] [port_range {scan_out[%d]} 0 7] \
                 [port_range {scan_in[%d]} 16 23] [port_range {scan_out[%d]} 16 23]]
 
+# The reset and test inputs sit there too, beside the reset synchronizer and
+# the root of the scan enable's tree in the east area. From the west strip
+# their wires ran 198 um east along the south edge on M2, under the slices,
+# where no repeater can stand (up to 485 ps of slew at global route).
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $column2_high $tracker_low] \
-  -pin_names [concat [port_range {scan_in[%d]} 8 15] [port_range {scan_out[%d]} 8 15] \
+  -pin_names [concat [get_ports {rst_n scan_en test_mode}] \
+                [port_range {scan_in[%d]} 8 15] [port_range {scan_out[%d]} 8 15] \
                 [port_range {scan_in[%d]} 24 31] [port_range {scan_out[%d]} 24 31]]
