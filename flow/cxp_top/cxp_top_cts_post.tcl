@@ -242,24 +242,62 @@ estimate_parasitics -placement
 # Timing repair
 # ===========================================================================
 
-# The port budgets count from a register at the mean arrival, which the SDC
-# picks when it is read. Read at the start of this script, before the
-# balance, it kept a register whose arrival then moved, and the scan inputs
-# of the top's chains missed hold by up to 24 ps in flat timing of the
-# routed top. The SDC is read again on the balanced tree.
-source $::env(CXP_SDC_FILE)
+# Hold pads found by flat timing of the routed top, which the flow's repair
+# does not see: the first scan inputs of the top's own chains missed hold by
+# up to 24 ps (the SDC's reference register, picked before the balance
+# above, ends later than the mean), and rst_n into the synchronizer missed
+# by 48.8 ps in the shift mode, where it is a synchronous tester input while
+# the functional SDC that the flow reads has no hold check on it. Reading the
+# SDC again at this point instead made repair insert 1,415 hold buffers at
+# 1,693 endpoints, which flat timing does not call for. Each such pin gets
+# delay buffers ahead of it; the paths have nanoseconds of setup in shift
+# and carry no functional setup check.
+proc cxp_hold_pad {pin_name count} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 63 "Hold pad: no single pin $pin_name."
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_pins $pin_name]] \
+      -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name cxp_hold_pad -net_name cxp_hold_pad_net
+  }
+}
+set hold_pads 0
+for {set chain 36} {$chain <= 39} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set first_pins {}
+  for {set depth 0} {$depth < 6 && $net ne "NULL" && [llength $first_pins] == 0} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend first_pins $iterm
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  foreach iterm $first_pins {
+    cxp_hold_pad [[$iterm getInst] getName]/SI 2
+    incr hold_pads 2
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match *u_reset_sync.stage_first* [$inst getName]]} continue
+  cxp_hold_pad [$inst getName]/D 4
+  incr hold_pads 4
+}
+utl::info FLW 62 "Hold pads ahead of scan chain starts and the reset synchronizer: $hold_pads buffers."
 estimate_parasitics -placement
 
 repair_timing_helper
-
-# The shift mode times rst_n as a synchronous tester input into the
-# synchronizer, while the functional SDC, which the flow reads, has no hold
-# check on it (flat timing: -48.8 ps in shift at SS). Its hold is repaired
-# here with the shift mode's budget of 0 at the mean arrival.
-source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
-reset_path -hold -from [get_ports rst_n]
-repair_timing_helper -hold
 detailed_placement
 optimize_mirroring
 global_connect
