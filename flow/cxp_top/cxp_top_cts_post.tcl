@@ -247,11 +247,12 @@ estimate_parasitics -placement
 # up to 24 ps (the SDC's reference register, picked before the balance
 # above, ends later than the mean), and rst_n into the synchronizer missed
 # by 48.8 ps in the shift mode, where it is a synchronous tester input while
-# the functional SDC that the flow reads has no hold check on it. Reading the
-# SDC again at this point instead made repair insert 1,415 hold buffers at
-# 1,693 endpoints, which flat timing does not call for. Each such pin gets
-# delay buffers ahead of it; the paths have nanoseconds of setup in shift
-# and carry no functional setup check.
+# the functional SDC that the flow reads has no hold check on it. A run that
+# read the SDC again here stopped on reset_path (not an OpenROAD command)
+# before its routed timing could be read. Each such pin gets delay buffers
+# ahead of it; the paths have nanoseconds of setup in shift and carry no
+# functional setup check. The repair below found about 1,700 hold endpoints
+# in both runs (scan shift paths, with scan_en free in the flow).
 proc cxp_hold_pad {pin_name count} {
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] != 1} {
