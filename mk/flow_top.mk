@@ -232,3 +232,18 @@ check-floorplan:
 
 test-check-floorplan:
 	python3 $(TOP_ROOT)/tests/test_check_floorplan.py
+
+# ===========================================================================
+# Names on the final database
+# ===========================================================================
+
+# Renames nets and instances whose names hold a bare bracket, which
+# extraction reads as a bus bit (cxp_top_net_names.tcl). The clock
+# post-script names its delay buffers without them from commit 5e87aa2's
+# successor on, so on a database of the current flow this renames nothing.
+# Only names change; 6_final.v, .def and .spef of the flow keep the old ones.
+.PHONY: top-names
+top-names:
+	test -s $(TOP_RESULTS)/6_final.odb
+	NAMES_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit \
+	  $(TOP_ROOT)/flow/cxp_top/cxp_top_net_names.tcl

@@ -30,10 +30,17 @@ foreach design {cxp_slice cxp_tracker} {
 }
 utl::info FLW 43 "Partition insertion delay at SS: $latencies ps."
 
+# New names keep no bare bracket: the STA name of a gated net holds them
+# (g_slot[0]), and extraction then read the delay nets as bus bits.
+proc cxp_clean_name {name} {
+  if {[regexp {^[^\[\]]*\[[0-9]+\]$} $name]} { return $name }
+  return [regsub -all {(^|[^\\])[\[\]]} [regsub -all {(^|[^\\])[\[\]]} $name {\1_}] {\1_}]
+}
+
 proc cxp_delay_tap {net_name pin_name location count} {
   set net [get_nets $net_name]
   for {set step 0} {$step < $count} {incr step} {
-    set name ${net_name}_delay_$::cxp_delay_index
+    set name [cxp_clean_name ${net_name}_delay_$::cxp_delay_index]
     if {$pin_name eq ""} {
       insert_buffer -buffer_cell $::delay_cell -net $net -location $location \
         -buffer_name $name -net_name $name
