@@ -14,3 +14,10 @@ export DIE_AREA    = 0 0 93.906 172.8
 export CORE_AREA   = 1.08 1.08 92.826 171.72
 
 include $(PROJECT_ROOT)/flow/common/cxp_partition.mk
+
+# Rebuilt from a clean checkout at 4 threads, the slice with the shared
+# settings missed setup by 4.3 ps at one clock-gate enable and the slew
+# limit by up to 49 ps at 50 scan-enable pins (sign-off at SS): the routed
+# scan-enable branches came out longer than their global-route estimate.
+export SLEW_MARGIN            = 30
+export SETUP_SLACK_MARGIN     = 10
