@@ -40,3 +40,7 @@ top-cts-area-taps-pattern,cxp_top,751660f,4_cts,,,,,,,,,taps per free area; the 
 top-cts-area-taps,cxp_top,b603515,4_cts,18.2,0.0,7.4,,,,,,insertion 640 ps at SS (950 before); top registers 612 to 671 ps against partition registers 630 to 667; 337 leaf and 0 extra partition delay buffers; 159 hold buffers
 top-grt-no-repair,cxp_top,b603515,5_1_grt,-73.2,,,0,,,,,global route without the flow's repair: slews to 485 ps on nets from the west strip's reset and test ports that run 198 um along the south edge on M2; worst setup path to a scan enable pin
 top-grt-repair,cxp_top,b603515,5_1_grt,-14.3,,,0,,,,,same with SKIP_INCREMENTAL_REPAIR=0 (200 s); 30 slew misses repaired, 72 hold buffers; gate clones loaded long nets (644 ps); a repair_design after it left the same 13 pins, setup -38.7 ps; the hook was dropped
+top-route-placed-pins,cxp_top,7c151b7,6_report,-4.5,,,0,1,,,,reset and test ports in the tracker channel; repair at global route; slew margins; flat setup +5.0 ps and hold -48.8 ps (shift SS: rst_n into the synchronizer) and -23.8 ps (chain starts); cross-level clock window -25.9 to +41.3 ps
+make-signoff-whole,all,b603515,6_final,,,,,,,,,make signoff RECORD=1 from a clean clone (f67b367 moved to b603515 before the top): tracker PASS; slice FAIL (setup -4.3 ps and slews to 369 ps); top FAIL (204 nets without parasitics; power; ir; levels; open slack clocks electrical); clock report FAIL (-54.4 ps against 52.1)
+slice-margins,cxp_slice,eee5819,6_final,6.0,,4.9,0,0,,2981.2,54.9,slew margin 30% and setup margin 10 ps from a clean clone at 4 threads; SIGNOFF PASS with 28 checks; worst slew 289.4 ps
+top-rebuild,cxp_top,5e87aa2,6_final,-0.0,,-2.4,0,1,10671,,,top on the routed partitions of 92ca312 with the hold pads; names of 25bccc9 applied by make top-names; flat setup +22.7 ps and hold -0.3 ps (SS) and -5.6 ps (FF, 21 ends); cross-level -25.7 to +36.3 ps; sign-off in runs/cxp_top_rebuild.rst

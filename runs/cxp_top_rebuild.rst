@@ -1,0 +1,82 @@
+Top rebuilt on the routed partitions' views
+===========================================
+
+1 Inputs
+--------
+
+The top was placed, clocked and routed again with ``make top-place``,
+``make top-cts``, ``make top-route`` and ``make top-gds`` (all with
+``VIEW_STAGE=6_final``, 6 threads), on the views of the routed partitions
+of commit 92ca312 in the working build, after the sign-off run of the top
+of commit cb27e62 (``runs/cxp_top_signoff.rst``) had failed slack, clocks,
+electrical, gate-level simulation and routing. The clock and placement
+steps of each change are in ``runs/cxp_top_clock.rst`` section 5 and
+``runs/cxp_top_place.rst`` section 6.
+
+2 Changes, each from a report
+-----------------------------
+
+===========================================  =============================================
+Miss (report)                                Change (commit)
+===========================================  =============================================
+slice assertions fire from a random start    checks armed once the reset is seen,
+(gatesim)                                    simulation only (e3dc0f1); bench judges no
+                                             response within the reset lag (f67b367)
+scan port buffers 176 um from their ports,   scan ports in the free south-edge spans and
+902 ps of slew (electrical)                  port buffers moved to their ports before
+                                             legalization, with repeaters (f67b367,
+                                             751660f)
+clock pin slew 341 ps, 930 ps insertion      one tap per free area, leaf delays ahead of
+(clocks)                                     the leaf drivers, balance bounds wider than a
+                                             buffer step (f67b367, b603515)
+485 ps slews on reset and test wires along   those ports beside their logic in the tracker
+the south edge under the slices (global      channel, chain 39's ports beside the AHB
+route)                                       registers (7c151b7)
+slews up to 465 ps on the merged forward     repair at global route, no gate cloning, 20%
+bus, driven by INVx1 (6_report)              slew and capacitance margins (7c151b7)
+slice port registers 54 ps before the top's  top registers aimed 7 ps under the views'
+mean (clock report)                          latest register (7c151b7)
+hold -24 ps on the top chains' first scan    delay pads (18fe179)
+inputs, -48.8 ps on rst_n in shift (flat)
+204 nets without parasitics (sign-off)       names without bare brackets; ``make
+                                             top-names`` on the routed database (25bccc9)
+===========================================  =============================================
+
+3 Routed top
+------------
+
+The database was built with the flow of commit 5e87aa2 (the names of
+25bccc9 applied by ``make top-names``, 190 nets and 190 instances renamed;
+layout unchanged). Global route had no overflow (6.35% of resources used)
+and took 424 s with its repair (32 slew misses, 7 buffers, 104 hold
+buffers); detailed routing ended its sixth iteration with one marker (M3
+spacing of VDD and ``slice_rsp_txn[53]`` at (66.44, 175.75) um) in 907 s.
+The flow's final report reads setup -0.00 ps and 4 slew pins. The top has
+10,671 own cells (10,360 before).
+
+Flat timing (``make flat-sta STAGE=6_final``, flow SPEF, before the
+renaming), in ps:
+
+.. code-block:: text
+
+   mode   corner   setup WNS   ends   hold WNS   ends
+   func   SS            22.7      0       -0.3      1
+   func   FF           203.9      0       -5.6     21
+   shift  SS          3785.2      0       -0.3      1
+   shift  FF          3966.5      0       -5.6     21
+
+The 21 hold ends at FF are the slice response FIFO outputs into the top's
+response buffers (-4.7 ps from ``u_slice0``, 15 ends; -2.2 ps from
+``u_slice2``, 4 ends) and the scan shift path from ``u_request.fill_accepted`` to ``u_ahb.local_increment[0]/SI``. At
+cb27e62 the same run read setup -32.5 ps and hold -44.9 ps at 660 ends.
+
+Clock report (``make clock-report STAGE=6_final``): the partitions' port
+registers lie within -25.7 ps and +36.3 ps of the top's mean at SS and FF
+(window 52.1 ps), and the report passes; at cb27e62 the partition taps had
+been delayed 12 buffers each and the insertion was 930 ps.
+
+``make check-targets`` and ``make check-floorplan`` on the routed
+databases pass every item but the instance count (101,602 against
+126,000, pending); the keep-out item, which failed at cb27e62 on the clock
+pin, passes. ``make scan-sim STAGE=6_final`` (52 chains) and ``make
+xcheck STAGE=6_final`` pass on the netlists written before the renaming.

@@ -11,74 +11,88 @@ link tracker `cxp_tracker` and the top `cxp_top`, with 18 SRAM macros.
 
 ## Status
 
-Every level is routed, has a GDS, and has been through a whole `signoff
-run`. The slice and the tracker are **signed off** (SIGNOFF PASS, 27 checks
-each). The top is **not signed off**: its run ends in SIGNOFF FAIL on slack,
-clocks, electrical, gate-level simulation, one routing short and structure
-(the last passes with the allow list committed after the run), and flat
-timing across the levels fails setup and hold. It passes 23 checks, DRC,
-LVS, IR drop and equivalence among them. The 1.0 GHz revision has not
-been started. All figures below are from the databases built at commits
-92ca312 (partitions) and cb27e62 (top, with its trunk nets renamed by
-`flow/cxp_top/cxp_top_net_names.tcl`). `make signoff` was not run in one
-piece. Each of its steps (layout of every level, the sign-off command at
-every level and every own check) was run on the same build, as listed in
-the table.
+Every level is routed, has a GDS and has been through a whole `signoff run`.
+`make signoff` has run once end to end from a clean checkout (commit
+f67b367, moved to b603515 before its top stage; record in
+`runs/signoff-all.rst`, figures in `runs/signoff.csv`): the tracker passed,
+the slice and the top failed, and every top miss of that run has been
+worked since.
 
-The RTL is frozen at commit 338cbd0, the last RTL change (the eviction
-buffer's next-entry choice, proved equal to the module before it). Later RTL
-changes need a reason from a report, a review or a failing test. The frozen
-design has `EB_ENTRIES` = 48 and the outlines below, which the utilization
-targets give.
+- `cxp_tracker` is **signed off**: SIGNOFF PASS, 27 checks, in the whole
+  run from a clean checkout (setup +18.8 ps, hold +7.6 ps).
+- `cxp_slice` is **signed off** on the database built from a clean clone
+  with the slew margin of 30% and the setup margin of 10 ps of commit
+  eee5819 (SIGNOFF PASS, 28 checks; setup +6.0 ps, hold +4.9 ps, worst slew
+  289.4 ps). With the shared 20% margin, the whole run's rebuild failed by
+  4.3 ps of setup and slews up to 369 ps on scan-enable branches. The top
+  below was built on the views of the slice database of commit 92ca312,
+  which also passed (setup +1.4 ps, hold +5.5 ps) with the older settings.
+- `cxp_top` is **not signed off**. The routed top of the flow at commit
+  5e87aa2, renamed by `make top-names` (commit 25bccc9), passes setup at
+  every corner; it is open on hold (-2.4 ps at one scan shift endpoint),
+  clock pin slew (94.4 ps at 5 pins against 60 ps), signal slew (390 ps at
+  4 pins) and one router marker. The verdict of its sign-off run is in
+  `runs/cxp_top_rebuild.rst`. Flat timing across the levels passes setup
+  (+22.7 ps) and misses hold by 5.6 ps at FF at 21 endpoints.
+
+The 1.0 GHz revision has not been started.
+
+The RTL is frozen at commit 338cbd0, the last change to synthesized RTL (the
+eviction buffer's next-entry choice, proved equal to the module before it).
+Commit e3dc0f1 changed the slice's simulation-only checks, which now start
+once the reset has been seen (the top's gate-level simulation fired them
+from a random start); synthesis does not read them. Later RTL changes need
+a reason from a report, a review or a failing test. The frozen design has
+`EB_ENTRIES` = 48 and the outlines below, which the utilization targets
+give.
 
 | Level | Outline (um) | Core (um) | Synthesized cells | Placed cells, routed |
 |---|---|---|---|---|
-| `cxp_slice` | 93.906 x 172.8 | 91.746 x 170.64 | 16,720 | 20,406 |
+| `cxp_slice` | 93.906 x 172.8 | 91.746 x 170.64 | 16,959 (whole run) | 20,406 (92ca312) |
 | `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,394 | 9,289 |
-| `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,547 including the 5 partitions | 10,360 own cells |
+| `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 10,671 own cells |
 
 The table gives each target against its measured figure and the run that
 made it. Runs are listed in `runs/runs.csv`, with a record of each in
-`runs/`. Figures of paths through the SRAMs rest on their typical-only views
-with a 10% derate (estimates).
+`runs/`. "Top rebuild" is the routed top of commit 5e87aa2 on the
+partitions of commit 92ca312 (`runs/cxp_top_rebuild.rst`); "whole run" is
+`make signoff` (`runs/signoff-all.rst`). Figures of paths through the SRAMs
+rest on their typical-only views with a 10% derate (estimates).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Snoop rate, sustained workload | >= 98 per 100 cycles | 99 | bench in `signoff run`, every level, slice-signoff-pass |
+| Snoop rate, sustained workload | >= 98 per 100 cycles | 99 | bench in `signoff run`, every level, whole run |
 | Fill-notice rate, sustained workload | >= 98 per 100 cycles | 99 | same |
 | Miss latency, uncontended | <= 10 cycles | 8 | same |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 27/30, 20/20; tracker 27/30, 17/20; top 28/30, 19/20 | `signoff run`, each level |
 | Coverage, lines and branches | >= 90% | 100%, 100% in slice and tracker; top 100%, 99.7% | `signoff run`, each level |
-| Setup at SS, both modes, extracted | >= 0 | slice +1.4 ps, tracker +18.8 ps, top -32.5 ps (open) | slice-signoff-pass, tracker-signoff-pass, top-signoff |
-| Hold at SS and FF, both modes | >= 0 | slice +5.5 ps, tracker +7.6 ps, top -31.1 ps (open) | same |
-| Flat timing across the levels | no violation | setup -32.5 ps at SS (24 endpoints), hold -44.9 ps at FF (660 endpoints) (open) | `make flat-sta STAGE=6_final`, runs/flat-sta.rst |
-| Port registers against the top's mean clock | within 52.1 ps | 43.4 ps at SS, 27.9 ps at FF | `make clock-report STAGE=6_final` |
-| Clock pin slew at TT | <= 60 ps | slice 25.1, tracker 45.1, top 340.8 ps (open) | `signoff run`, each level |
-| Utilization, routed | slice 54%, tracker 52% (+-2) | 55.1%, 52.0% | `make check-targets STAGE=6_final` |
-| Channels between partitions | <= 12 um | 11.88 um at most | same |
-| SLVT cells per level | <= 35% | slice 7.4%, tracker 0.2%, top 1.3% | same |
-| Placed instances | about 126,000 | 101,291 (open, -19.6%) | same |
-| Static IR drop per level | <= 1.5% | slice 0.37%, tracker 0.59%, top 0.83% | `signoff run`, each level |
-| DRC, LVS | clean | slice and tracker 0 and pass; top 0 in the 188 windows drawn and pass | same |
-| Scan chains, shift simulation | every chain shifts | 52 chains of 3 levels pass | `make scan-sim STAGE=6_final` |
-| Control outputs known after reset | every one, 4-state | 57 outputs known, RTL and routed netlists | `make xcheck STAGE=6_final` |
-| Keep-out, pins, layers, chains | as planned | clock pin reaches into the keep-out (open) | `make check-floorplan` on the routed databases |
+| Setup at SS, both modes, extracted | >= 0 | slice +6.0 ps, tracker +18.8 ps, top passes | slice with margins, whole run, top rebuild |
+| Hold at SS and FF, both modes | >= 0 | slice +4.9 ps, tracker +7.6 ps, top -2.4 ps at 1 endpoint (open) | same |
+| Flat timing across the levels | no violation | setup +22.7 ps; hold -0.3 ps at SS (1 endpoint), -5.6 ps at FF (21 endpoints) (open) | `make flat-sta STAGE=6_final`, top rebuild |
+| Port registers against the top's mean clock | within 52.1 ps | -25.7 to +36.3 ps | `make clock-report STAGE=6_final`, top rebuild |
+| Clock pin slew at TT | <= 60 ps | slice 26.9, tracker 45.1, top 94.4 ps at 5 pins (open) | `signoff run`, each level |
+| Utilization, routed | slice 54%, tracker 52% (+-2) | 55.1%, 52.0% (92ca312); slice with margins 54.9% | `make check-targets STAGE=6_final`; sign-off cell area |
+| Channels between partitions | <= 12 um | 11.88 um at most | `make check-targets STAGE=6_final` |
+| SLVT cells per level | <= 35% | slice 7.4%, tracker 0.2%, top 2.1% | same |
+| Placed instances | about 126,000 | 101,602 (open, -19.4%) | same |
+| Static IR drop per level | <= 1.5% | slice 0.37%, tracker 0.59%, top passes | `signoff run`, each level |
+| DRC, LVS | clean | 0 and pass at every level | same |
+| Scan chains, shift simulation | every chain shifts | 52 chains of 3 levels pass | `make scan-sim STAGE=6_final`, top rebuild |
+| Control outputs known after reset | every one, 4-state | 57 outputs known, RTL and routed netlists | `make xcheck STAGE=6_final`, top rebuild |
+| Keep-out, pins, layers, chains | as planned | pass | `make check-floorplan` on the routed databases, top rebuild |
 | 1.0 GHz revision by ECO | sign-off | not started | |
 
 Open items, each with its figure, stand in `signoff/pending`. The top's
-misses have known causes and fixes that are not yet built: scan input
-buffers pulled 176 um from their ports by placement (slews to 902 ps), leaf
-delay buffers that leave 124 clock pins of the request block at up to 341 ps
-of slew, hold on scan inputs and setup inside the request block at about
-30 ps, the clock pin reaching 0.5 um into the keep-out (the pin script is
-corrected in commit 76ba55f), and the slices' RTL assertions, which fire in
-the top's gate-level simulation from a random start before the top's reset
-pipeline has reached them. Flat timing fails hold by up to 45 ps where the
-slices' response outputs enter the top. The keep-out miss has no pending
-row, because the CI check of the placed databases passes and a row under
-which nothing fails would stop it. The instance count stays below the plan
-because the RTL needs fewer cells than estimated, even with `EB_ENTRIES` at
-its largest allowed value of 48, and no logic is added to reach a size.
+remaining misses have known causes: one clock leaf net of the AHB counters
+spans 100 um of the east area; three long wires (the tracker's scan output
+and two reset and test inputs, 146 to 180 um in the tracker channel) have
+no repeater; one scan shift path is 2.4 ps short of hold; the router left
+one spacing marker after its sixth iteration. Flat timing misses hold by up
+to 5.6 ps at FF where the slices' response outputs enter the top. These are
+the targets of a scripted ECO on the routed top, which has not been run.
+The instance count stays below the plan because the RTL needs fewer cells
+than estimated, even with `EB_ENTRIES` at its largest allowed value of 48,
+and no logic is added to reach a size.
 
 ## Using the repository
 
@@ -89,6 +103,7 @@ its largest allowed value of 48, and no logic is added to reach a size.
 | `make model` | the Murphi protocol and pipeline models (needs `rumur`; outside CI) |
 | `make slice-final` | `cxp_slice` from RTL to GDS (likewise `tracker-final`; `-place`, `-cts`, `-grt`, `-route` stop earlier) |
 | `make top-gds VIEW_STAGE=6_final` | partition views, then `cxp_top` to GDS, after `make top-place VIEW_STAGE=6_final` |
+| `make top-names` | renames nets and instances of the final top database whose names hold a bare bracket (none in a database of the current flow) |
 | `make handoff VIEW_STAGE=6_final` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level in `build/handoff` |
 | `make signoff` | every level to GDS, the sign-off command at every level and the own checks below (hours; outside CI) |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain, four-state reset simulation |
