@@ -85,6 +85,8 @@ runs/.
      - The clock-gate wrapper ORs the reset into the enable.
      - reset run, four-state Icarus simulation after reset (``make xcheck``,
        runs/xcheck.rst), sign-off gate-level bench on the routed partitions
+       and on the routed top (22 of 22 runs from random starts,
+       runs/cxp_top_rebuild.rst)
    * - DR-7
      - With one forward bus and one response bus per slice, about 580 wires
        cross the middle of the 11.9 um spine against about 540 usable tracks,

@@ -80,3 +80,35 @@ databases pass every item but the instance count (101,602 against
 126,000, pending); the keep-out item, which failed at cb27e62 on the clock
 pin, passes. ``make scan-sim STAGE=6_final`` (52 chains) and ``make
 xcheck STAGE=6_final`` pass on the netlists written before the renaming.
+
+4 Sign-off run
+--------------
+
+``signoff run signoff/cxp_top.toml -j 2`` on the renamed database, with
+the pending rows of commit 5e87aa2 (their texts still those of cb27e62),
+reported per check:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, grid, design, equiv, crossings, placement,
+         macros, power, parasitics, corners, lvs, constrained, exceptions,
+         sdc, ir, rtl, coverage, bench
+   PASS  gatesim      22 of 22 items passed (random starts and all ones, synthesized and final netlists)
+   OPEN  electrical   slew/func/SS: 4 pins over; worst output577/A 0.3898 ns (at most 0.32), input387/A 0.3377 ns
+   OPEN  slack        hold/func/TT: -0.002403 ns, u_request.fill_accepted$_SDFF_PP0_/QN to
+                      u_ahb.local_increment[0]$_SDFF_PN0_/SI; 1 of 3514 endpoints (SS -0.3 ps, FF -2.2 ps);
+                      every setup, recovery, removal, gating and pulse-width item passes
+   OPEN  clocks       slew/func/TT: 94.434 ps (at most 60), u_ahb.back_inv_increment[2]$_SDFF_PN0_/CLK;
+                      5 of 1417 pins over; port skew passes at every corner
+   OPEN  routing      rules/Metal_Spacing/M3: VDD and slice_rsp_txn[53] at 66.442 175.770 um
+
+A run of the DRC group alone (``--only drc -j 10``) on the same database
+passed: 0 judged markers in the 188 windows that the deck drew. The
+remaining groups of the whole run (mutants and its own DRC) are given in
+section 5 as far as they had ended when this record was written.
+
+The misses against cb27e62: setup -32.5 ps -> passes; hold -31.1 ps at 60
+endpoints -> -2.4 ps at 1; clock pin slew 340.8 ps at 124 pins -> 94.4 ps
+at 5; slew 902 ps at 145 pins -> 390 ps at 4; gate-level simulation from
+random starts fail -> pass; the clock pin's short in the keep-out -> gone,
+one spacing marker in the spine instead.
