@@ -239,8 +239,8 @@ test-check-floorplan:
 
 # Renames nets and instances whose names hold a bare bracket, which
 # extraction reads as a bus bit (cxp_top_net_names.tcl). The clock
-# post-script names its delay buffers without them from commit 5e87aa2's
-# successor on, so on a database of the current flow this renames nothing.
+# post-script names its delay buffers without them from commit 25bccc9
+# on, so on a database of the current flow this renames nothing.
 # Only names change; 6_final.v, .def and .spef of the flow keep the old ones.
 .PHONY: top-names
 top-names:

@@ -112,3 +112,15 @@ endpoints -> -2.4 ps at 1; clock pin slew 340.8 ps at 124 pins -> 94.4 ps
 at 5; slew 902 ps at 145 pins -> 390 ps at 4; gate-level simulation from
 random starts fail -> pass; the clock pin's short in the keep-out -> gone,
 one spacing marker in the spine instead.
+
+5 Rebuild check of the naming
+-----------------------------
+
+A fresh clone at commit 12bf7ae, with the routed partition databases of
+92ca312 copied in, ran ``make top-place`` and ``make top-cts``
+(``VIEW_STAGE=6_final``, 6 threads; the views were written again from those
+databases). The clock tree came out as in the signed-off build (337 leaf
+delay buffers, 12 hold pads, 1,397 hold buffers, top registers at 635.2 ps
+mean from 614.8 to 651.6 ps), and ``4_cts.odb`` holds no net name with a
+bare bracket, so ``make top-names`` would rename nothing there. The run
+did not go on to routing.

@@ -6,7 +6,7 @@
 # a bracket that is not escaped and does not end the name as a bus index.
 # The clock post-script named its leaf delay buffers after the STA name of
 # the net that they feed (clknet_0_u_request.g_fill_slot[0]..._delay_N)
-# before commit 5e87aa2's successor, and sign-off's extraction then lost 204
+# before commit 25bccc9, and sign-off's extraction then lost 204
 # nets (SPEF names read as bus bits). Each such bracket becomes '_', as that
 # script now names them. A net of one name with an instance (databases
 # built before the trunk script named its nets apart) gets '_net'. Only
