@@ -102,10 +102,22 @@ reported per check:
                       5 of 1417 pins over; port skew passes at every corner
    OPEN  routing      rules/Metal_Spacing/M3: VDD and slice_rsp_txn[53] at 66.442 175.770 um
 
-A run of the DRC group alone (``--only drc -j 10``) on the same database
-passed: 0 judged markers in the 188 windows that the deck drew. The
-remaining groups of the whole run (mutants and its own DRC) are given in
-section 5 as far as they had ended when this record was written.
+   PASS  mutants      2 of 2 items passed (survivors 3, 21 and 98 as before)
+   PASS  drc          3 of 3 items passed (188 of 936 windows)
+   FAIL  levels       cxp_slice and cxp_tracker: report.json says PASS, but changed since:
+                      rtl/cxp_slice_bank_queue.sv, rtl/cxp_slice_fifo.sv, rtl/cxp_slice_evict_buffer.sv, rtl/cxp_slice.sv
+   FAIL  record       setup_slack_ns 0.017372, recorded as -0.04594; hold_slack_ns -0.002403,
+                      recorded as -0.024398; power_mw not in runs/signoff.csv
+   SIGNOFF FAIL cxp_top (not signed off): 24 passed; failed: levels, record;
+                open: routing, slack, clocks, electrical
+
+Setup at SS is +17.4 ps. ``levels`` fails because the partitions' sign-off
+reports in this build predate the simulation-only change of the slice's
+checks (commit e3dc0f1); the partition netlists are those of 92ca312, and
+their sign-off was not run again in this build. ``record`` compares with
+the figures that the whole ``make signoff`` run wrote for its own top. A
+run of the DRC group alone (``--only drc -j 10``) on the same database also
+passed.
 
 The misses against cb27e62: setup -32.5 ps -> passes; hold -31.1 ps at 60
 endpoints -> -2.4 ps at 1; clock pin slew 340.8 ps at 124 pins -> 94.4 ps

@@ -28,10 +28,14 @@ worked since.
   below was built on the views of the slice database of commit 92ca312,
   which also passed (setup +1.4 ps, hold +5.5 ps) with the older settings.
 - `cxp_top` is **not signed off**. The routed top of the flow at commit
-  5e87aa2, renamed by `make top-names` (commit 25bccc9), passes setup at
-  every corner; it is open on hold (-2.4 ps at one scan shift endpoint),
-  clock pin slew (94.4 ps at 5 pins against 60 ps), signal slew (390 ps at
-  4 pins) and one router marker. The verdict of its sign-off run is in
+  5e87aa2, renamed by `make top-names` (commit 25bccc9), ends its sign-off
+  run in SIGNOFF FAIL with 24 checks passed (DRC, LVS, IR, equivalence,
+  gate-level simulation, mutants and setup at every corner, +17.4 ps at
+  SS). It is open on hold (-2.4 ps at one scan shift endpoint), clock pin
+  slew (94.4 ps at 5 pins against 60 ps), signal slew (390 ps at 4 pins)
+  and one router marker, and fails `levels` (the partitions' reports in
+  that build predate the slice's simulation-only change) and `record`
+  (figures moved from those of the whole run). Record:
   `runs/cxp_top_rebuild.rst`. Flat timing across the levels passes setup
   (+22.7 ps) and misses hold by 5.6 ps at FF at 21 endpoints.
 
@@ -66,7 +70,7 @@ rest on their typical-only views with a 10% derate (estimates).
 | Miss latency, uncontended | <= 10 cycles | 8 | same |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 27/30, 20/20; tracker 27/30, 17/20; top 28/30, 19/20 | `signoff run`, each level |
 | Coverage, lines and branches | >= 90% | 100%, 100% in slice and tracker; top 100%, 99.7% | `signoff run`, each level |
-| Setup at SS, both modes, extracted | >= 0 | slice +6.0 ps, tracker +18.8 ps, top passes | slice with margins, whole run, top rebuild |
+| Setup at SS, both modes, extracted | >= 0 | slice +6.0 ps, tracker +18.8 ps, top +17.4 ps | slice with margins, whole run, top rebuild |
 | Hold at SS and FF, both modes | >= 0 | slice +4.9 ps, tracker +7.6 ps, top -2.4 ps at 1 endpoint (open) | same |
 | Flat timing across the levels | no violation | setup +22.7 ps; hold -0.3 ps at SS (1 endpoint), -5.6 ps at FF (21 endpoints) (open) | `make flat-sta STAGE=6_final`, top rebuild |
 | Port registers against the top's mean clock | within 52.1 ps | -25.7 to +36.3 ps | `make clock-report STAGE=6_final`, top rebuild |
