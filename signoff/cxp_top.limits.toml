@@ -52,3 +52,8 @@ min = 98
 [[goal]]
 figure = "bench_miss_latency_cycles"
 max = 10
+
+# die around four slices, the tracker, 12 um channels and the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 93200
