@@ -43,6 +43,9 @@ set outside [at_mean_arrival clk]
 set input_budget  [expr {0.50 * $clk_period}]
 set output_budget [expr {0.70 * $clk_period}]
 
+# Output hold budget of the functional mode
+set output_hold_budget -40.0
+
 # ===========================================================================
 # Snoop and update broadcast buses (inputs)
 # ===========================================================================
@@ -61,7 +64,7 @@ set_input_delay {*}$outside -min 0.0 $handshake_inputs
 
 set slice_outputs [get_ports {ready credit* rsp_valid rsp_txn* rsp_src* fwd_req fwd_kind fwd_addr* fwd_inv fwd_txn* fwd_src* fwd_eb_valid fwd_eb_index* evt_*}]
 set_output_delay {*}$outside -max $output_budget $slice_outputs
-set_output_delay {*}$outside -min 0.0 $slice_outputs
+set_output_delay {*}$outside -min $output_hold_budget $slice_outputs
 
 # ===========================================================================
 # Reset and scan

@@ -53,6 +53,10 @@ set outside [at_mean_arrival clk]
 set input_budget  [expr {0.50 * $clk_period}]
 set output_budget [expr {0.70 * $clk_period}]
 
+# Hold budget of the spine outputs, as in the slice: the top's capture
+# registers are clocked up to 36.3 ps after the port registers at FF.
+set output_hold_budget -40.0
+
 # ===========================================================================
 # Forward bus from the slices, completions and answers
 # ===========================================================================
@@ -63,7 +67,7 @@ set_input_delay {*}$outside -min 0.0 $spine_inputs
 
 set spine_outputs [get_ports {fwd_grant* cmp_valid cmp_slice* cmp_eb_index* ans_valid ans_txn* ans_src* ans_state* ready link_active evt_* rx_drop_entry*}]
 set_output_delay {*}$outside -max $output_budget $spine_outputs
-set_output_delay {*}$outside -min 0.0 $spine_outputs
+set_output_delay {*}$outside -min $output_hold_budget $spine_outputs
 
 # ===========================================================================
 # Link interface
