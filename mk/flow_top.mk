@@ -200,13 +200,25 @@ top-groute: top-place
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
 	  $(TOP_ROOT)/flow/cxp_top/cxp_top_groute.tcl 2>&1 | tee $(TOP_WORK)/groute.log
 
-# Picture of the placed top for the documents
-top-image: $(TOP_RESULTS)/3_place.odb
-	IMAGE_ODB=$< IMAGE_BOXES=$(TOP_WORK)/cxp_top_placed.boxes \
-	openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/cxp_top/cxp_top_image.tcl
-	IMAGE_BOXES=$(TOP_WORK)/cxp_top_placed.boxes IMAGE_PNG=$(TOP_ROOT)/doc/images/cxp_top_placed.png \
+# Floorplan picture of the top for the documents, with the partitions drawn
+# from their own final databases. The databases are not prerequisites, so
+# that a picture never starts the flow.
+IMAGE_STAGE        ?= 6_final
+IMAGE_WORK         ?= $(TOP_ROOT)/build/picture
+IMAGE_SLICE_DB     ?= $(call view_results,cxp_slice)/6_final.odb
+IMAGE_TRACKER_DB   ?= $(call view_results,cxp_tracker)/6_final.odb
+IMAGE_NAME_3_place := cxp_top_placed
+IMAGE_NAME_6_final := cxp_top_routed
+IMAGE_TOP_PNG       = $(TOP_ROOT)/doc/images/$(IMAGE_NAME_$(IMAGE_STAGE)).png
+
+top-image:
+	mkdir -p $(IMAGE_WORK)
+	IMAGE_ODB=$(TOP_RESULTS)/$(IMAGE_STAGE).odb IMAGE_BOXES=$(IMAGE_WORK)/cxp_top_$(IMAGE_STAGE).boxes \
+	IMAGE_PARTITIONS="cxp_slice $(IMAGE_SLICE_DB) cxp_tracker $(IMAGE_TRACKER_DB)" \
+	openroad -threads 1 -no_init -no_splash -exit $(TOP_ROOT)/flow/cxp_top/cxp_top_image.tcl
+	IMAGE_BOXES=$(IMAGE_WORK)/cxp_top_$(IMAGE_STAGE).boxes IMAGE_PNG=$(IMAGE_TOP_PNG) IMAGE_WIDTH=800 \
 	klayout -zz -r $(TOP_ROOT)/flow/cxp_top/cxp_top_image.py
-	test $$(stat -c %s $(TOP_ROOT)/doc/images/cxp_top_placed.png) -lt 300000
+	test $$(stat -c %s $(IMAGE_TOP_PNG)) -lt 300000
 
 clean-top:
 	rm -rf $(TOP_WORK)

@@ -30,16 +30,17 @@ handoff: top-handoff
 # Pictures of the routed levels for the documents
 # ===========================================================================
 
-IMAGE_WIDTH_cxp_top     := 520
 IMAGE_WIDTH_cxp_slice   := 300
 IMAGE_WIDTH_cxp_tracker := 90
 
 .PHONY: layout-images
 
-layout-images:
-	for level in cxp_top cxp_slice cxp_tracker; do \
-	  width=$$(case $$level in cxp_top) echo $(IMAGE_WIDTH_cxp_top);; \
-	    cxp_slice) echo $(IMAGE_WIDTH_cxp_slice);; *) echo $(IMAGE_WIDTH_cxp_tracker);; esac); \
+# The top's picture is its floorplan (top-image), since its GDS drawn whole
+# shows little but the power grid.
+layout-images: top-image
+	for level in cxp_slice cxp_tracker; do \
+	  width=$$(case $$level in cxp_slice) echo $(IMAGE_WIDTH_cxp_slice);; \
+	    *) echo $(IMAGE_WIDTH_cxp_tracker);; esac); \
 	  IMAGE_GDS=$(TOP_ROOT)/build/flow/$$level/results/asap7/$$level/base/6_final.gds \
 	  IMAGE_PNG=$(TOP_ROOT)/doc/images/$${level}_routed.png IMAGE_WIDTH=$$width \
 	  klayout -zz -r $(TOP_ROOT)/flow/common/cxp_gds_image.py || exit 1; \
