@@ -27,7 +27,7 @@ export ABC_AREA         = 1
 # Synthesis leaves SLVT out in whichever ORFS call runs it. A later stage's
 # call carries the placement list, and ORFS synthesizes again inside it
 # when an input is newer than the netlist. One slice netlist was made that
-# way with 2,300 SLVT cells, and no clean rebuild could repeat it.
+# way with 2,225 SLVT cells, and no clean rebuild could repeat it.
 do-yosys: override DONT_USE_CELLS += *_ASAP7_75t_SL
 
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/$(CXP_MACRO).lef
