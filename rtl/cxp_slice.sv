@@ -50,6 +50,7 @@ module cxp_slice #(
 
   localparam int RSP_DEPTH = 4;
   localparam int FWD_DEPTH = 4;
+  localparam int BIQ_DEPTH = 4;
 
   // Queued operation. The mode is {0, inv} for a snoop and the kind for an
   // update.
@@ -63,7 +64,6 @@ module cxp_slice #(
   } op_t;
 
   typedef struct packed {
-    logic        back_inv;
     logic [37:0] addr;
     logic        inv;
     logic [23:0] txn;
@@ -201,11 +201,13 @@ module cxp_slice #(
   logic [5:0] eb_credit;
   logic [2:0] rsp_credit;
   logic [2:0] fwd_credit;
+  logic [2:0] biq_credit;
   logic       slot_valid;
   op_t        slot_op;
   logic       need_eb;
   logic       need_rsp;
   logic       need_fwd;
+  logic       need_biq;
   logic       room;
   logic       issue;
 
@@ -214,11 +216,13 @@ module cxp_slice #(
 
   assign need_eb  = slot_op.snoop ? slot_op.mode[0] : ~slot_op.mode[1];
   assign need_rsp = slot_op.snoop;
-  assign need_fwd = slot_op.snoop | ~slot_op.mode[1];
+  assign need_fwd = slot_op.snoop;
+  assign need_biq = ~slot_op.snoop & ~slot_op.mode[1];
 
   assign room = (~need_eb | (eb_credit != 6'd0))
               & (~need_rsp | (rsp_credit != 3'd0))
-              & (~need_fwd | (fwd_credit != 3'd0));
+              & (~need_fwd | (fwd_credit != 3'd0))
+              & (~need_biq | (biq_credit != 3'd0));
 
   assign issue  = slot_valid & room;
   assign pop[0] = issue & ~parity;
@@ -396,27 +400,32 @@ module cxp_slice #(
   logic        snoop_done;
   logic        forward;
   logic        eb_alloc;
+  logic        snoop_alloc;
   logic [37:0] line_addr;
   logic        rsp_push;
   logic        fwd_push;
   logic        back_inv;
+  logic [37:0] victim_addr;
   fwd_t        fwd_message;
   rsp_t        rsp_message;
 
-  assign snoop_done = c_valid & c_op.snoop;
-  assign forward    = tag_hit | eb_hit | fwd_all_q;
-  assign back_inv   = c_valid & victim;
-  assign eb_alloc   = back_inv | (snoop_done & c_op.mode[0] & tag_hit);
-  assign line_addr  = {victim ? victim_tag : c_op.tag, c_op.row, parity};
-  assign rsp_push   = snoop_done & ~forward;
-  assign fwd_push   = (snoop_done & forward) | back_inv;
+  assign snoop_done  = c_valid & c_op.snoop;
+  assign forward     = tag_hit | eb_hit | fwd_all_q;
+  assign back_inv    = c_valid & victim;
+  assign snoop_alloc = snoop_done & c_op.mode[0] & tag_hit;
+  assign eb_alloc    = back_inv | snoop_alloc;
+  assign line_addr   = {victim ? victim_tag : c_op.tag, c_op.row, parity};
+  assign rsp_push    = snoop_done & ~forward;
+  assign fwd_push    = snoop_done & forward;
 
-  assign fwd_message.back_inv = ~c_op.snoop;
-  assign fwd_message.addr     = line_addr;
-  assign fwd_message.inv      = ~c_op.snoop | c_op.mode[0];
+  // Queue entries take their addresses without the late victim select
+  assign victim_addr = {victim_tag, c_op.row, parity};
+
+  assign fwd_message.addr     = c_addr;
+  assign fwd_message.inv      = c_op.mode[0];
   assign fwd_message.txn      = c_op.txn;
   assign fwd_message.src      = c_op.src;
-  assign fwd_message.eb_valid = eb_alloc;
+  assign fwd_message.eb_valid = snoop_alloc;
   assign fwd_message.eb_index = eb_index;
 
   assign rsp_message.txn = c_op.txn;
@@ -485,16 +494,21 @@ module cxp_slice #(
   );
 
   // ---------------------------------------------------------------------------
-  // Output FIFOs
+  // Output queues
   // ---------------------------------------------------------------------------
 
-  logic rsp_pop;
-  logic fwd_pop;
-  rsp_t rsp_head;
-  fwd_t fwd_head;
+  logic        rsp_pop;
+  logic        fwd_pop;
+  logic        fifo_pop;
+  logic        biq_pop;
+  logic        fifo_valid;
+  logic        biq_valid;
+  rsp_t        rsp_head;
+  fwd_t        fifo_head;
+  logic [37:0] biq_addr;
+  logic [5:0]  biq_index;
 
   assign rsp_pop = rsp_valid & rsp_ready;
-  assign fwd_pop = fwd_req & fwd_grant;
 
   cxp_slice_fifo #(
     .WIDTH ($bits(rsp_t)),
@@ -519,20 +533,62 @@ module cxp_slice #(
     .scan_en   (scan_en),
     .push      (fwd_push),
     .push_data (fwd_message),
-    .pop       (fwd_pop),
-    .out_valid (fwd_req),
-    .out_data  (fwd_head)
+    .pop       (fifo_pop),
+    .out_valid (fifo_valid),
+    .out_data  (fifo_head)
   );
 
-  assign rsp_txn      = rsp_head.txn;
-  assign rsp_src      = rsp_head.src;
-  assign fwd_kind     = fwd_head.back_inv;
-  assign fwd_addr     = fwd_head.addr;
-  assign fwd_inv      = fwd_head.inv;
-  assign fwd_txn      = fwd_head.txn;
-  assign fwd_src      = fwd_head.src;
-  assign fwd_eb_valid = fwd_head.eb_valid;
-  assign fwd_eb_index = fwd_head.eb_index;
+  cxp_slice_back_inv_queue #(
+    .DEPTH (BIQ_DEPTH)
+  ) u_back_inv_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .push       (back_inv),
+    .push_addr  (victim_addr),
+    .push_index (eb_index),
+    .pop        (biq_pop),
+    .out_valid  (biq_valid),
+    .out_addr   (biq_addr),
+    .out_index  (biq_index)
+  );
+
+  assign rsp_txn = rsp_head.txn;
+  assign rsp_src = rsp_head.src;
+
+  // ---------------------------------------------------------------------------
+  // Forward port
+  // ---------------------------------------------------------------------------
+
+  // When both queues hold a message the port serves the one that the last
+  // grant did not. The preference is a register that only the grant
+  // changes, so the port select comes from three registers and the fwd_*
+  // fields from the queue heads through one 2:1 multiplexer.
+  logic prefer_biq;
+  logic port_biq;
+
+  assign port_biq = biq_valid & (prefer_biq | ~fifo_valid);
+  assign fwd_req  = fifo_valid | biq_valid;
+  assign fwd_pop  = fwd_req & fwd_grant;
+  assign fifo_pop = fwd_pop & ~port_biq;
+  assign biq_pop  = fwd_pop & port_biq;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_biq <= 1'b0;
+    end
+    else if (fwd_pop) begin
+      prefer_biq <= ~port_biq;
+    end
+  end
+
+  assign fwd_kind     = port_biq;
+  assign fwd_addr     = port_biq ? biq_addr : fifo_head.addr;
+  assign fwd_inv      = port_biq | fifo_head.inv;
+  assign fwd_txn      = fifo_head.txn & {24{~port_biq}};
+  assign fwd_src      = fifo_head.src & {12{~port_biq}};
+  assign fwd_eb_valid = port_biq | fifo_head.eb_valid;
+  assign fwd_eb_index = port_biq ? biq_index : fifo_head.eb_index;
 
   // ---------------------------------------------------------------------------
   // Reservation credits
@@ -540,15 +596,19 @@ module cxp_slice #(
 
   logic c_need_eb;
   logic c_need_fwd;
+  logic c_need_biq;
   logic eb_take;
   logic eb_return;
   logic rsp_take;
   logic rsp_return;
   logic fwd_take;
   logic fwd_return;
+  logic biq_take;
+  logic biq_return;
 
   assign c_need_eb  = c_op.snoop ? c_op.mode[0] : ~c_op.mode[1];
-  assign c_need_fwd = c_op.snoop | ~c_op.mode[1];
+  assign c_need_fwd = c_op.snoop;
+  assign c_need_biq = ~c_op.snoop & ~c_op.mode[1];
 
   assign eb_take    = issue & need_eb;
   assign eb_return  = c_valid & c_need_eb & ~eb_alloc;
@@ -556,27 +616,33 @@ module cxp_slice #(
   assign rsp_return = snoop_done & forward;
   assign fwd_take   = issue & need_fwd;
   assign fwd_return = c_valid & c_need_fwd & ~fwd_push;
+  assign biq_take   = issue & need_biq;
+  assign biq_return = c_valid & c_need_biq & ~back_inv;
 
   // The returns come late out of stage C, so they only pick one of two
   // sums prepared from the early terms.
   logic [5:0] eb_base;
   logic [2:0] rsp_base;
   logic [2:0] fwd_base;
+  logic [2:0] biq_base;
 
   assign eb_base  = eb_credit + 6'(cmp_valid) - 6'(eb_take);
   assign rsp_base = rsp_credit + 3'(rsp_pop) - 3'(rsp_take);
-  assign fwd_base = fwd_credit + 3'(fwd_pop) - 3'(fwd_take);
+  assign fwd_base = fwd_credit + 3'(fifo_pop) - 3'(fwd_take);
+  assign biq_base = biq_credit + 3'(biq_pop) - 3'(biq_take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       eb_credit  <= 6'(EB_ENTRIES);
       rsp_credit <= 3'(RSP_DEPTH);
       fwd_credit <= 3'(FWD_DEPTH);
+      biq_credit <= 3'(BIQ_DEPTH);
     end
     else begin
       eb_credit  <= eb_return ? eb_base + 6'd1 : eb_base;
       rsp_credit <= rsp_return ? rsp_base + 3'd1 : rsp_base;
       fwd_credit <= fwd_return ? fwd_base + 3'd1 : fwd_base;
+      biq_credit <= biq_return ? biq_base + 3'd1 : biq_base;
     end
   end
 
@@ -616,6 +682,8 @@ module cxp_slice #(
   always @(posedge clk) begin
     if (!rst && checks_armed) begin
       assert (eb_credit <= 6'(EB_ENTRIES));
+      assert (fwd_credit <= 3'(FWD_DEPTH));
+      assert (biq_credit <= 3'(BIQ_DEPTH));
       assert (!(bank_write[0] && pop[0]));
       assert (!(bank_write[1] && pop[1]));
     end
