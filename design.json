@@ -68,7 +68,8 @@
       "+test=reset",
       "+test=stray",
       "+test=forward_all",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=fill_pass+turns_victims+turns_snoops+queues_full+queues_reset"
     ]
   },
   "spec": "doc/interface.rst",

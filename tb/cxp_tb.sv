@@ -56,7 +56,11 @@ module cxp_tb;
   // Limits
   // -------------------------------------------------------------------------
 
-  localparam int RESET_LAG   = 5;     // two synchronizer and two pipeline stages, then the register
+  // Edges counted from the first that samples rst_n low: two synchronizer
+  // flops, the AHB block, two pipeline registers, then the registers they reset
+  localparam int AHB_EDGE    = 3;
+  localparam int READY_EDGE  = 4;     // fabric ready registers, one edge ahead of the queues
+  localparam int RESET_EDGE  = 5;
   localparam int LINK_LAG    = 2;     // edges after the link falls before the ports must show it
   localparam int RX_CREDITS  = 16;
   localparam int INIT_CYCLES = 256;
@@ -169,7 +173,9 @@ module cxp_tb;
   longint       reset_start;
   longint       release_edge;
   longint       ahb_ok_edge;
-  bit           lag;
+  int           resets;
+  longint       reset_edge;        // edge number within the latest reset, 1 for the first low sample
+  bit           lag;               // power-up: outputs undefined until the reset reaches them
   bit           was_proxy_up;
   bit           init_done;
   longint       accepted_since_reset;
@@ -232,6 +238,17 @@ module cxp_tb;
   int           latency_max;
   int           latency_count;
 
+  // Queue turns at the forward port
+  bit           measure_turns;     // fill and response gaps
+  bit           measure_forward;
+  int           forward_latency_max;
+  longint       last_fill_accept;
+  longint       last_response;
+  int           fill_gap_max;
+  int           response_gap_max;
+  int           snoop_first;       // same-line pairs, forwarded snoop on the link first
+  int           back_inv_first;
+
   // Directed case player
   logic [127:0] case_ops[4096];
   int           case_index;
@@ -241,12 +258,13 @@ module cxp_tb;
   bit           case_ctrl_sent;
   AhbOp         case_ctrl_op;
   int           case_count;
+  bit           case_victim_check;
+  int           case_victims[logic [39:0]];   // victims of the case file not yet back-invalidated
 
   // AHB master
   AhbOp         ahb_queue[$];
   AhbOp         ahb_current;
   AhbOp         ahb_data_phase;
-  int           ahb_waits;
   bit           ahb_error_first;
   longint       ahb_presented;
 
@@ -350,7 +368,19 @@ module cxp_tb;
     link_fatal = 0;
     init_done = 0;
     accepted_since_reset = 0;
-    ahb_data_phase = null;
+  endfunction
+
+  // The AHB block clears FORWARD_ALL at AHB_EDGE, which snoops not yet
+  // compared may see.
+  function automatic void reset_forward_all();
+    if (!fa_value)
+      return;
+    foreach (snoops[txn])
+      if (!snoops[txn].linked && snoops[txn].forward_all != FA_EITHER) begin
+        snoops[txn].forward_all = FA_EITHER;
+        if (!candidate_listed(snoops[txn]))
+          insert_candidate(snoops[txn]);
+      end
   endfunction
 
   // -------------------------------------------------------------------------
@@ -364,7 +394,7 @@ module cxp_tb;
         if (trace)
           $display("%0d reset", cycle);
         reset_start = cycle;
-        reset_model();
+        resets++;
       end
       ahb_ok_edge = NEVER;
     end else begin
@@ -374,7 +404,8 @@ module cxp_tb;
       end
       rst_low_run = 0;
     end
-    lag = (cycle - reset_start) < RESET_LAG;
+    reset_edge = cycle - reset_start + 1;
+    lag = resets == 1 && reset_edge <= RESET_EDGE;
   endtask
 
   task automatic track_link();
@@ -409,20 +440,28 @@ module cxp_tb;
 
   // Outputs defined at every edge
   task automatic check_levels();
-    bit in_init = !rst_n || (cycle - release_edge) < INIT_CYCLES;
+    bit held = !rst_n || (cycle - release_edge) < INIT_CYCLES;
 
     if (!lag) begin
+      // Reset at the ports: readys low from the edge after READY_EDGE, the
+      // other outputs from the edge after RESET_EDGE, until the walk has ended
+      if (held && reset_edge > READY_EDGE && (fab_snp_req_ready || fab_fill_ready))
+        fail($sformatf("fabric ready high at edge %0d of a reset (low after edge %0d)", reset_edge, READY_EDGE));
+      if (held && reset_edge > RESET_EDGE &&
+          (lnk_proxy_up || fab_snp_rsp_valid || lnk_tx_valid || lnk_rx_credit))
+        fail($sformatf("output not reset at edge %0d of a reset (proxy_up %b rsp_valid %b tx_valid %b rx_credit %b)",
+                       reset_edge, lnk_proxy_up, fab_snp_rsp_valid, lnk_tx_valid, lnk_rx_credit));
+      if (was_proxy_up && !lnk_proxy_up && reset_edge != RESET_EDGE + 1)
+        fail($sformatf("lnk_proxy_up fell at edge %0d of a reset (after edge %0d expected)", reset_edge, RESET_EDGE));
+
       if (fab_snp_req_ready && inactive_run > LINK_LAG)
-        fail("fab_snp_req_ready high while the proxy is in reset or the link is not active");
+        fail("fab_snp_req_ready high while the link is not active");
       if (fab_fill_ready && inactive_run > LINK_LAG)
-        fail("fab_fill_ready high while the proxy is in reset or the link is not active");
-      if (lnk_proxy_up && in_init)
-        fail("lnk_proxy_up high during reset or the 256-cycle initialization");
-      if (fab_snp_rsp_valid && accepted_since_reset == 0)
+        fail("fab_fill_ready high while the link is not active");
+      if (fab_snp_rsp_valid && accepted_since_reset == 0 && reset_edge > RESET_EDGE)
         fail("fab_snp_rsp_valid with no snoop accepted since reset");
-      if (was_proxy_up && !lnk_proxy_up && (cycle - reset_start) > 2 * RESET_LAG)
-        fail("lnk_proxy_up fell outside reset");
-      if (rsp_hold_check && (!fab_snp_rsp_valid || fab_snp_rsp_data != rsp_previous))
+      if (rsp_hold_check && reset_edge != RESET_EDGE + 1 &&
+          (!fab_snp_rsp_valid || fab_snp_rsp_data != rsp_previous))
         fail("snoop response changed while valid and not ready");
     end
     rsp_hold_check = fab_snp_rsp_valid && !fab_snp_rsp_ready && !lag;
@@ -450,7 +489,12 @@ module cxp_tb;
       case_unaccepted--;
       case_last_accept = cycle;
     end
-    if (lag || link_fatal)
+    if (measure_turns && int'(cycle - last_fill_accept) > fill_gap_max)
+      fill_gap_max = int'(cycle - last_fill_accept);
+    last_fill_accept = cycle;
+
+    // Requests taken within a reset are cleared by it
+    if (reset_edge <= RESET_EDGE || link_fatal)
       return;
 
     line = fab_fill_data[39:0];
@@ -477,6 +521,8 @@ module cxp_tb;
     end
 
     if (fill_from_case) begin
+      if (case_victim_check && fill_victim_valid)
+        case_victims[fill_victim]++;
       if (fill_victim_valid != (victim != null) || (victim != null && victim.line != fill_victim))
         fail($sformatf("case %0d: fill %h victim %s, generated case expects %s", case_index, line,
                        victim == null ? "none" : $sformatf("%h", victim.line),
@@ -494,7 +540,7 @@ module cxp_tb;
       case_unaccepted--;
       case_last_accept = cycle;
     end
-    if (lag) begin
+    if (reset_edge <= RESET_EDGE) begin
       discarded[int'(fab_snp_req_data[71:48])] = 1;
       return;
     end
@@ -547,8 +593,8 @@ module cxp_tb;
       $display("%0d response txn %h forwarded %0d state %0d", cycle, txn, forwarded, state);
 
     if (!snoops.exists(txn)) begin
-      // Within RESET_LAG of a reset's start the output register may still
-      // hold what it had before (from power-up, any value): not judged.
+      // Until the power-up reset reaches the output register, it may hold
+      // any value: not judged.
       if (discarded.exists(txn) && lag)
         discarded.delete(txn);
       else if (!lag)
@@ -583,6 +629,14 @@ module cxp_tb;
       if (request.expect_code == EXPECT_FORWARD)
         fail($sformatf("txn %h: generated case expects %h forwarded", txn, request.line));
     end
+
+    if (measure_forward && forwarded && int'(cycle - request.accepted) > forward_latency_max)
+      forward_latency_max = int'(cycle - request.accepted);
+    if (measure_turns) begin
+      if (int'(cycle - last_response) > response_gap_max)
+        response_gap_max = int'(cycle - last_response);
+    end
+    last_response = cycle;
 
     if (measure_latency && !forwarded) begin
       latency_count++;
@@ -649,6 +703,11 @@ module cxp_tb;
       request = candidates[position];
       candidates.delete(position);
       request.linked = 1;
+      foreach (request.seen[i])
+        if (request.seen[i].victim && request.seen[i].tracker < 0) begin
+          snoop_first++;
+          break;
+        end
       out_snoop[entry] = request;
       out_entry[entry] = request.made;
       if (request.made != null) begin
@@ -668,6 +727,17 @@ module cxp_tb;
         fail($sformatf("back-invalidate for %h, which is no victim", line));
         return;
       end
+      if (case_victim_check) begin
+        if (!case_victims.exists(line) || case_victims[line] == 0)
+          fail($sformatf("back-invalidate for %h, which is no victim of the case file's fills", line));
+        else
+          case_victims[line]--;
+      end
+      foreach (candidates[i])
+        if (snoops.exists(candidates[i].txn) && !candidates[i].linked && victim_seen(candidates[i], victim)) begin
+          back_inv_first++;
+          break;
+        end
       victim.tracker = entry;
       out_snoop[entry] = null;
       out_entry[entry] = victim;
@@ -691,6 +761,13 @@ module cxp_tb;
       duplicate_next--;
     answers.push_back(answer);
   endtask
+
+  function automatic bit victim_seen(Snoop request, EvictionEntry victim);
+    foreach (request.seen[i])
+      if (request.seen[i] == victim)
+        return 1;
+    return 0;
+  endfunction
 
   task automatic take_credits();
     EvictionEntry entry;
@@ -762,36 +839,25 @@ module cxp_tb;
   endfunction
 
   task automatic take_ahb();
+    // The slave has no wait state: an OKAY data phase ends in its first
+    // cycle, and an ERROR starts in it.
     if (ahb_data_phase != null) begin
-      if (ahb_data_phase.error) begin
-        if (!ahb_error_first) begin
-          if (ahb_hresp && ahb_hreadyout)
-            fail($sformatf("AHB ERROR to %h without its first cycle", ahb_data_phase.address));
-          else if (!ahb_hresp && ahb_hreadyout)
-            fail($sformatf("AHB OKAY to %h, ERROR expected", ahb_data_phase.address));
-          if (ahb_hresp)
-            ahb_error_first = 1;
-          else
-            ahb_waits++;
-          if (ahb_hreadyout)
-            complete_ahb();
-        end else begin
-          if (!ahb_hresp || !ahb_hreadyout)
-            fail($sformatf("AHB ERROR to %h without its second cycle", ahb_data_phase.address));
+      if (!ahb_data_phase.error) begin
+        if (ahb_hresp || !ahb_hreadyout)
+          fail($sformatf("AHB data phase to %h not OKAY in its first cycle (hreadyout %b hresp %b)",
+                         ahb_data_phase.address, ahb_hreadyout, ahb_hresp));
+        complete_ahb();
+      end else if (!ahb_error_first) begin
+        if (!ahb_hresp || ahb_hreadyout)
+          fail($sformatf("AHB data phase to %h without the first ERROR cycle (hreadyout %b hresp %b)",
+                         ahb_data_phase.address, ahb_hreadyout, ahb_hresp));
+        if (ahb_hreadyout)
           complete_ahb();
-        end
+        else
+          ahb_error_first = 1;
       end else begin
-        if (ahb_hresp) begin
-          fail($sformatf("AHB ERROR to %h, OKAY expected", ahb_data_phase.address));
-          complete_ahb();
-        end else if (ahb_hreadyout) begin
-          complete_ahb();
-        end else begin
-          ahb_waits++;
-        end
-      end
-      if (ahb_data_phase != null && ahb_waits > 4) begin
-        fail("AHB data phase longer than four wait states");
+        if (!ahb_hresp || !ahb_hreadyout)
+          fail($sformatf("AHB ERROR to %h without its second cycle", ahb_data_phase.address));
         complete_ahb();
       end
     end else if (rst_n && (!ahb_hreadyout || ahb_hresp)) begin
@@ -805,9 +871,8 @@ module cxp_tb;
       end else begin
         ahb_current.sampled = 1;
         ahb_current.error = ahb_hsize != 3'd2 || !register_listed(ahb_haddr) ||
-                            cycle < ahb_ok_edge || !rst_n;
+                            (reset_edge >= AHB_EDGE && cycle < ahb_ok_edge);
         ahb_data_phase = ahb_current;
-        ahb_waits = 0;
         ahb_error_first = 0;
       end
     end
@@ -1100,6 +1165,13 @@ module cxp_tb;
     take_tx();
     take_credits();
     take_ahb();
+    if (reset_edge == AHB_EDGE - 1)
+      reset_forward_all();
+    if (reset_edge == RESET_EDGE) begin
+      if (trace)
+        $display("%0d reset reaches the partitions", cycle);
+      reset_model();
+    end
     if (window_on)
       window_cycles++;
     stimulus();
@@ -1165,7 +1237,38 @@ module cxp_tb;
     rst_n = 0;
     wait_cycles(reset_cycles);
     rst_n = 1;
+
+    // A link left up by an earlier run falls once the proxy is down
+    if (lnk_link_up) begin
+      while (lnk_proxy_up)
+        @(negedge clk);
+      lnk_link_up = 0;
+    end
     bring_up(delay);
+  endtask
+
+  task automatic grant_tx(int count);
+    tx_to_give += count;
+  endtask
+
+  // Knobs back to their start values between the runs of one plusarg
+  task automatic clear_knobs();
+    gen_snoops = 0;
+    gen_fills = 0;
+    gen_lines.delete();
+    gen_snoop_pct = 0;
+    gen_fill_pct = 0;
+    gen_hit_pct = 0;
+    gen_victim_pct = 0;
+    gen_inv_pct = 50;
+    gen_pool_target = 0;
+    rsp_ready_pct = 100;
+    hold_eb = 0;
+    hold_all = 0;
+    tx_return_min = 0;
+    tx_return_max = 0;
+    measure_turns = 0;
+    measure_forward = 0;
   endtask
 
   task automatic ahb_do(AhbOp op, int limit = 200);
@@ -1241,6 +1344,8 @@ module cxp_tb;
     case_last_accept = cycle;
     case_ctrl_sent = 0;
     case_count = 0;
+    case_victims.delete();
+    case_victim_check = 1;
     @(negedge clk);
     case_on = 1;
     for (int waited = 0, index = 0; case_on; waited++) begin
@@ -1255,6 +1360,15 @@ module cxp_tb;
       end
     end
     $display("case %s: %0d requests played", name, case_count);
+  endtask
+
+  // Called once the case has drained, so every victim has been sent
+  task automatic check_case_victims(string name);
+    foreach (case_victims[line])
+      if (case_victims[line] != 0)
+        fail($sformatf("case %s: victim %h of the case file never back-invalidated", name, line));
+    case_victims.delete();
+    case_victim_check = 0;
   endtask
 
   function automatic logic [39:0] line_in(int slice_number, int bank, int row, int tag);
@@ -1555,6 +1669,7 @@ module cxp_tb;
     power_up(6, 1);
     play(name, 4000);
     wait_quiet(2000, name);
+    check_case_victims(name);
     check_registers();
   endtask
 
@@ -1585,6 +1700,8 @@ module cxp_tb;
     logic [39:0] held[$];
     AhbOp        first;
     AhbOp        second;
+    AhbOp        edge_two;
+    AhbOp        edge_three;
 
     foreach (pool[i])
       if (shadow.holds(pool[i]) && held.size() < 64)
@@ -1601,6 +1718,17 @@ module cxp_tb;
     // cycle out of reset, and the requests then offered wait for the link.
     @(negedge clk);
     rst_n = 0;
+
+    // Address phases sampled at edges 2 and 3: the AHB block is reset from edge 3
+    edge_two = new(0, 12'(REG_ID), '0);
+    edge_three = new(0, 12'(REG_ID), '0);
+    if (variant != 0) begin
+      if (ahb_current != null || ahb_queue.size() != 0)
+        fail("bench: AHB busy when the reset starts");
+      ahb_queue.push_back(edge_two);
+      ahb_queue.push_back(edge_three);
+    end
+
     wait_cycles(3);
     if (variant == 0) begin
       ahb_queue.push_back(first);
@@ -1627,6 +1755,8 @@ module cxp_tb;
       @(negedge clk);
     if (!first.error || second.error)
       fail("AHB probes after reset not answered ERROR then OKAY");
+    if (variant != 0 && (!edge_two.done || edge_two.error || !edge_three.error))
+      fail("AHB probes at edges 2 and 3 of the reset not answered OKAY then ERROR");
 
     bring_up(1 + below(20));
     rsp_ready_pct = 80;
@@ -1880,6 +2010,305 @@ module cxp_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Back-invalidate queue and forward FIFO
+  // -------------------------------------------------------------------------
+
+  // Waits until both ready outputs named have been low for 16 cycles
+  task automatic wait_ready_low(bit snoop_side, bit fill_side, int limit, string name);
+    int low_run = 0;
+    for (int waited = 0; low_run < 16; waited++) begin
+      @(negedge clk);
+      if ((snoop_side && fab_snp_req_ready) || (fill_side && fab_fill_ready))
+        low_run = 0;
+      else
+        low_run++;
+      if (waited > limit) begin
+        fail($sformatf("%s: fabric queues not full %0d cycles after the link stopped", name, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Measures gaps while the fills queued last, counting the gaps still
+  // open when the window closes
+  task automatic measure_window(int limit);
+    fill_gap_max = 0;
+    response_gap_max = 0;
+    last_fill_accept = cycle;
+    last_response = cycle;
+    measure_turns = 1;
+    for (int waited = 0; direct_fill_line.size() > 4 && waited < limit; waited++)
+      @(negedge clk);
+    measure_turns = 0;
+    if (int'(cycle - last_fill_accept) > fill_gap_max)
+      fill_gap_max = int'(cycle - last_fill_accept);
+    if (int'(cycle - last_response) > response_gap_max)
+      response_gap_max = int'(cycle - last_response);
+  endtask
+
+  task automatic fill_set(int slice_number, int bank, int row, int kind);
+    for (int tag = 1; tag <= 8; tag++)
+      fill_now(line_in(slice_number, bank, row, tag), kind);
+  endtask
+
+  // Fills that hit the tags pass a full forward FIFO
+  task automatic run_fill_pass();
+    int          snoop_row;
+    int          rows[2];
+    logic [39:0] lines[16];
+
+    rtt_min = 8;
+    rtt_max = 8;
+    tx_grant = 0;
+    power_up(6, 2);
+    snoop_row = below(256);
+    rows[0] = below(128);
+    rows[1] = 128 + below(128);
+    fill_set(0, 0, snoop_row, FILL_EXCLUSIVE);
+    for (int index = 0; index < 16; index++) begin
+      lines[index] = line_in(0, 1, rows[index / 8], 1 + index % 8);
+      fill_now(lines[index], FILL_SHARED);
+    end
+    wait_directed(200);
+    wait_quiet(500, "fill_pass");
+
+    // With no transmit credit, snoop hits on bank 0 fill the tracker's
+    // transmit queue, the forward FIFO, the bank queue and the snoop queue.
+    for (int tag = 1; tag <= 8; tag++)
+      gen_lines.push_back(line_in(0, 0, snoop_row, tag));
+    gen_snoop_pct = 100;
+    gen_inv_pct = 0;
+    gen_snoops = 1;
+    wait_ready_low(1, 0, 400, "fill_pass");
+    gen_snoops = 0;
+    $display("fill_pass: %0d forwarded snoops held without transmit credits", snoops.num());
+
+    // One fill every other cycle, the rate of bank 1: the fill queue has
+    // space at every edge, so each fill is taken at its first offer.
+    for (int index = 0; index < 16; index++) begin
+      fill_now(lines[index], FILL_EXCLUSIVE);
+      for (int step = 0; step < 2; step++) begin
+        @(negedge clk);
+        if (!fab_fill_ready)
+          fail($sformatf("fill_pass: fab_fill_ready low with %0d of 16 fills offered", index + 1));
+      end
+      if (fill_loaded)
+        fail($sformatf("fill_pass: fill %0d not taken at the first edge at which it was offered", index));
+    end
+
+    grant_tx(32);
+    wait_quiet(1000, "fill_pass");
+    check_registers();
+    foreach (lines[i])
+      snoop_now(lines[i], 1'(below(2)));
+    wait_quiet(500, "fill_pass");
+    check_registers();
+  endtask
+
+  // Full sets on bank 0 of slice 0 for a stream of victims
+  task automatic full_sets(int bank, output int rows[4]);
+    for (int index = 0; index < 4; index++) begin
+      rows[index] = 64 * index + below(64);
+      fill_set(0, bank, rows[index], FILL_EXCLUSIVE);
+    end
+    wait_directed(200);
+  endtask
+
+  // Victims every other cycle beside a forwarded snoop
+  task automatic run_turns_victims();
+    int          rows[4];
+    logic [39:0] probe;
+    int          alone;
+    int          pairs;
+
+    rtt_min = 32;
+    rtt_max = 32;
+    tx_grant = 64;
+    power_up(6, 3);
+    full_sets(0, rows);
+    probe = line_in(0, 1, below(256), 1);
+    fill_now(probe, FILL_EXCLUSIVE);
+    wait_directed(200);
+    wait_quiet(500, "turns_victims");
+
+    // The snoop alone, on both cycle parities
+    measure_forward = 1;
+    forward_latency_max = 0;
+    for (int count = 0; count < 4; count++) begin
+      wait_cycles(1 + count % 2);
+      snoop_now(probe, 0);
+      wait_quiet(200, "turns_victims");
+    end
+    alone = forward_latency_max;
+
+    // At most one back-invalidate is sent ahead of the snoop, and grants to
+    // one slice come every other cycle, so the snoop is answered within two
+    // grants (4 cycles) of its time alone. Bank 0 takes a fill every other
+    // cycle, and a victim waits for the snoop's grant at most once.
+    forward_latency_max = 0;
+    for (int index = 0; index < 96; index++)
+      fill_now(line_in(0, 0, rows[index % 4], 9 + index), FILL_EXCLUSIVE);
+    wait_cycles(20);
+    fork
+      measure_window(400);
+      for (int count = 0; count < 4; count++) begin
+        wait_cycles(30 + below(4));
+        snoop_now(probe, 0);
+      end
+    join
+    wait_quiet(2000, "turns_victims");
+    measure_forward = 0;
+    $display("turns_victims: forwarded snoop answered in %0d cycles alone, %0d beside the victims (bound %0d); fills taken every %0d cycles at most (bound 4)",
+             alone, forward_latency_max, alone + 4, fill_gap_max);
+    if (forward_latency_max > alone + 4)
+      fail($sformatf("turns_victims: forwarded snoop answered in %0d cycles beside the victims, %0d alone", forward_latency_max, alone));
+    if (fill_gap_max > 4)
+      fail($sformatf("turns_victims: %0d cycles between fills to full sets", fill_gap_max));
+    check_registers();
+
+    // Snoops to each new victim meet its back-invalidate at the forward port.
+    // Forwarded snoops of the other slices take three grants in four, so
+    // that victims wait in the queue and a snoop can overtake one.
+    for (int slice_number = 1; slice_number < 4; slice_number++) begin
+      fill_set(slice_number, slice_number % 2, rows[slice_number], FILL_SHARED);
+      for (int tag = 1; tag <= 8; tag++)
+        gen_lines.push_back(line_in(slice_number, slice_number % 2, rows[slice_number], tag));
+    end
+    wait_directed(200);
+    wait_quiet(500, "turns_victims");
+    snoop_first = 0;
+    back_inv_first = 0;
+    gen_snoop_pct = 100;
+    gen_inv_pct = 0;
+    gen_snoops = 1;
+    for (int index = 0; index < 32; index++) begin
+      fill_now(line_in(0, 0, rows[index % 4], 200 + index), FILL_EXCLUSIVE);
+      for (int waited = 0; direct_fill_line.size() != 0 || fill_loaded; waited++) begin
+        @(negedge clk);
+        if (waited > 100) begin
+          fail("turns_victims: fill to a full set not taken in 100 cycles");
+          break;
+        end
+      end
+      snoop_now(VICTIM_LINE, 1'(below(2)));
+      if (index % 4 == 3)
+        wait_cycles(below(20));
+    end
+    gen_snoops = 0;
+    wait_quiet(2000, "turns_victims");
+    pairs = snoop_first + back_inv_first;
+    $display("turns_victims: %0d snoops forwarded ahead of their line's back-invalidate, %0d behind it", snoop_first, back_inv_first);
+    if (pairs == 0)
+      fail("turns_victims: no snoop met its line's back-invalidate");
+    check_registers();
+  endtask
+
+  // Forwarded snoops every other cycle beside victims, FORWARD_ALL set
+  task automatic run_turns_snoops();
+    int rows[4];
+
+    rtt_min = 32;
+    rtt_max = 32;
+    tx_grant = 64;
+    power_up(6, 4);
+    full_sets(1, rows);
+    wait_quiet(500, "turns_snoops");
+    ahb_write(12'(REG_CTRL), 32'h1);
+    wait_cycles(FA_AFTER + 2);
+
+    // Each queue is served at least at every second grant while both hold
+    // a message, and grants come every other cycle: a snoop answer and a
+    // fill leave at least every 4 cycles.
+    for (int index = 0; index < 64; index++)
+      gen_lines.push_back(line_in(0, 0, below(256), 100 + below(1000)));
+    gen_snoop_pct = 100;
+    gen_inv_pct = 0;
+    gen_snoops = 1;
+    wait_cycles(60);
+    for (int index = 0; index < 64; index++)
+      fill_now(line_in(0, 1, rows[index % 4], 9 + index), FILL_EXCLUSIVE);
+    wait_cycles(40);
+    measure_window(400);
+    gen_snoops = 0;
+    $display("turns_snoops: snoop answers every %0d cycles and fills every %0d cycles at most (bound 4 each)",
+             response_gap_max, fill_gap_max);
+    if (response_gap_max > 4)
+      fail($sformatf("turns_snoops: %0d cycles between answers of forwarded snoops", response_gap_max));
+    if (fill_gap_max > 4)
+      fail($sformatf("turns_snoops: %0d cycles between fills to full sets", fill_gap_max));
+    wait_quiet(3000, "turns_snoops");
+    ahb_write(12'(REG_CTRL), 32'h0);
+    check_registers();
+  endtask
+
+  // Both queues of one slice full while the link gives no transmit credit
+  task automatic fill_queues(string name);
+    int slice_number = below(4);
+    int rows[2];
+    int snoop_row = below(256);
+    int unsent = 0;
+
+    rtt_min = 6;
+    rtt_max = 24;
+    tx_grant = 0;
+    power_up(6, 2);
+    rows[0] = below(128);
+    rows[1] = 128 + below(128);
+    fill_set(slice_number, 0, rows[0], FILL_EXCLUSIVE);
+    fill_set(slice_number, 0, rows[1], FILL_EXCLUSIVE);
+    fill_set(slice_number, 1, snoop_row, FILL_SHARED);
+    wait_directed(200);
+    wait_quiet(500, name);
+
+    for (int tag = 1; tag <= 8; tag++)
+      gen_lines.push_back(line_in(slice_number, 1, snoop_row, tag));
+    gen_snoop_pct = 100;
+    gen_inv_pct = 0;
+    gen_snoops = 1;
+    for (int index = 0; index < 64; index++)
+      fill_now(line_in(slice_number, 0, rows[index % 2], 9 + index), FILL_EXCLUSIVE);
+    wait_ready_low(1, 1, 600, name);
+    gen_snoops = 0;
+    foreach (shadow.live[i])
+      unsent += int'(shadow.live[i].victim && shadow.live[i].tracker < 0);
+    $display("%s: slice %0d holds %0d forwarded snoops and %0d victims without transmit credits", name,
+             slice_number, snoops.num(), unsent);
+  endtask
+
+  task automatic run_queues_full();
+    fill_queues("queues_full");
+    grant_tx(64);
+    wait_directed(1000);
+    wait_quiet(2000, "queues_full");
+    check_registers();
+    foreach (victims[i])
+      snoop_now(victims[i], 1'(below(2)));
+    wait_quiet(1000, "queues_full");
+    check_registers();
+  endtask
+
+  task automatic run_queues_reset();
+    fill_queues("queues_reset");
+    direct_fill_line.delete();
+    direct_fill_kind.delete();
+    gen_lines.delete();
+    tx_grant = 32;
+    rsp_ready_pct = 80;
+    gen_hit_pct = 30;
+    gen_victim_pct = 10;
+    gen_inv_pct = 40;
+    gen_pool_target = 64;
+    gen_fills = 1;
+    gen_snoops = 1;
+    reset_now(1);
+    wait_cycles(600);
+    gen_snoops = 0;
+    gen_fills = 0;
+    wait_quiet(3000, "queues_reset");
+    check_registers();
+  endtask
+
+  // -------------------------------------------------------------------------
   // Start
   // -------------------------------------------------------------------------
 
@@ -1907,6 +2336,8 @@ module cxp_tb;
     release_edge = 0;
     ahb_ok_edge = NEVER;
     lag = 1;
+    resets = 0;
+    reset_edge = 1;
     was_active = 0;
     active = 0;
     inactive_run = 0;
@@ -1955,6 +2386,16 @@ module cxp_tb;
     measure_latency = 0;
     latency_max = 0;
     latency_count = 0;
+    measure_turns = 0;
+    measure_forward = 0;
+    forward_latency_max = 0;
+    last_fill_accept = 0;
+    last_response = 0;
+    fill_gap_max = 0;
+    response_gap_max = 0;
+    snoop_first = 0;
+    back_inv_first = 0;
+    case_victim_check = 0;
     case_on = 0;
     case_index = 0;
     case_unaccepted = 0;
@@ -1963,7 +2404,6 @@ module cxp_tb;
     case_count = 0;
     ahb_current = null;
     ahb_data_phase = null;
-    ahb_waits = 0;
     ahb_error_first = 0;
     reset_model();
 
@@ -1988,25 +2428,47 @@ module cxp_tb;
     test_mode = 0;
     scan_in = '0;
 
-    case (test)
-      "workload":     run_workload();
-      "latency":      run_latency();
-      "evict_full":   run_evict_full();
-      "backpressure": run_backpressure();
-      "double_free":  run_case("double_free");
-      "victims":      begin
-                        run_case("victims");
-                        play("aliases", 4000);
-                        wait_quiet(2000, "aliases");
-                        check_registers();
-                      end
-      "same_bank":    run_same_bank();
-      "reset":        run_reset();
-      "stray":        run_stray();
-      "forward_all":  run_forward_all();
-      "ahb":          run_ahb();
-      default:        fail({"unknown run ", test});
-    endcase
+    // Runs joined by '+' follow one another in one simulation
+    begin
+      string names[$];
+      int    start = 0;
+      for (int i = 0; i <= test.len(); i++)
+        if (i == test.len() || test[i] == "+") begin
+          names.push_back(test.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[index]) begin
+        string name;
+        name = names[index];
+        if (index != 0)
+          clear_knobs();
+        case (name)
+          "workload":      run_workload();
+          "latency":       run_latency();
+          "evict_full":    run_evict_full();
+          "backpressure":  run_backpressure();
+          "double_free":   run_case("double_free");
+          "victims":       begin
+                             run_case("victims");
+                             play("aliases", 4000);
+                             wait_quiet(2000, "aliases");
+                             check_case_victims("aliases");
+                             check_registers();
+                           end
+          "same_bank":     run_same_bank();
+          "reset":         run_reset();
+          "stray":         run_stray();
+          "forward_all":   run_forward_all();
+          "ahb":           run_ahb();
+          "fill_pass":     run_fill_pass();
+          "turns_victims": run_turns_victims();
+          "turns_snoops":  run_turns_snoops();
+          "queues_full":   run_queues_full();
+          "queues_reset":  run_queues_reset();
+          default:         fail({"unknown run ", name});
+        endcase
+      end
+    end
     finish_run();
   end
 
