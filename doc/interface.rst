@@ -204,6 +204,13 @@ reset of the proxy it drops every line while ``lnk_proxy_up`` is low and keeps
 reset or initializing, and while the link is not active. The snoop queue and
 the fill queue hold 4 requests each.
 
+A fill notice never waits for a forwarded snoop. Fill notices take no place
+in the queue of forwarded snoops, so a fill notice that needs no victim
+passes a slice whose forwarded snoops are held for want of transmit credits.
+While that slice takes fill notices on one bank at that bank's rate of one
+every other cycle, ``fab_fill_ready`` stays high and every such notice is
+accepted at the first edge at which it is offered.
+
 5.2 Snoop requests
 ~~~~~~~~~~~~~~~~~~
 
@@ -278,9 +285,29 @@ snoop after a victim on one line       forwarded (eviction-buffer hit) until
                                        has been received
 snoop and back-invalidate              both forwarded; each answer frees only
 acknowledgement on one line            its own entry
+forwarded snoop and back-invalidate    either may reach the link first
+on one line
 answers of two tracker entries         processed in link order
 responses of two snoops                order free
 =====================================  ========================================
+
+Each slice holds its forwarded snoops and its back-invalidates in two queues
+of its own, which share the slice's port to the tracker. When both queues
+hold a message, the port serves the queue that was not served at the slice's
+last grant. A forwarded snoop that meets the back-invalidate of its line
+(an eviction-buffer hit) can therefore be sent before or after it, and both
+orders are correct, because the snoop frees no entry and the
+back-invalidate's entry stays live until its acknowledgement.
+
+The tracker grants a slice that requests alone every other cycle, while it
+has free entries and transmit credits, and never grants one slice in two
+consecutive cycles. While both queues of such a slice hold messages, each is
+served at least at every second grant, so the slice sends a forwarded snoop
+and a back-invalidate at least every 4 cycles. Snoop responses of its
+forwarded snoops, and fill notices to it that make victims, are then
+transferred at least every 4 cycles. A forwarded snoop that finds only
+back-invalidates waiting is sent after at most one of them, so its response
+takes at most 4 cycles longer than with the slice otherwise idle.
 
 6 Reset and initialization
 --------------------------
@@ -292,10 +319,39 @@ discarded. After ``rst_n`` rises, each slice writes every row of its macros
 with invalid ways, which takes 256 cycles, and the ready outputs stay low
 until every slice and the tracker have finished and the link is active.
 
-The AHB-Lite port is out of reset from the second rising edge of ``clk``
-after the first edge at which ``rst_n`` is sampled high. A transfer whose
-address phase is sampled before that edge receives an ERROR response and has
-no effect.
+The reset reaches the ports at fixed edges of ``clk``, counted from the first
+rising edge at which ``rst_n`` is sampled low (edge 1). ``rst_n`` passes the
+two flops of the reset synchronizer at edges 1 and 2 and the two pipeline
+registers in front of each partition and of the fabric queues at edges 3 and
+4, and the registers behind them take their reset values at edge 5. The
+fabric ready registers are cleared at edge 4 from the first pipeline
+register, one edge ahead of the queues, so that no request is taken at the
+edge that clears them. The AHB-Lite block takes the synchronizer output
+without a pipeline register and is reset at edge 3. The table below gives
+the edge after which each output holds its reset value, which a neighbour
+first samples at the next edge.
+
+====================================================  =======  ==========
+Output                                                Value    After edge
+====================================================  =======  ==========
+``fab_snp_req_ready``, ``fab_fill_ready``             0        4
+``fab_snp_rsp_valid``, ``lnk_tx_valid``,              0        5
+``lnk_rx_credit``, ``lnk_proxy_up``
+====================================================  =======  ==========
+
+Until then the ports work as before the reset. Requests accepted at edges 1
+to 4 are discarded. Responses, link messages and credits transferred at edges
+1 to 5 are those of the proxy before the reset and follow every rule of this
+specification, and none is transferred from edge 6 until the link is active
+again. After power-up the outputs are undefined until the edges in the
+table.
+
+The AHB-Lite block clears its registers at edge 3, so a write whose data
+phase ends there has no effect, and a transfer whose address phase is sampled
+at edge 1 or 2 receives OKAY. The AHB-Lite port is out of reset from the
+second rising edge of ``clk`` after the first edge at which ``rst_n`` is
+sampled high. A transfer whose address phase is sampled from edge 3 up to
+that edge receives an ERROR response and has no effect.
 
 7 Registers
 -----------
@@ -303,6 +359,14 @@ no effect.
 The registers are 32 bits wide and word-addressed. A transfer with
 ``ahb_hsize`` other than 2, or to an address not listed, receives the two-cycle
 ERROR response and has no effect. Writes to read-only registers are ignored.
+
+The slave inserts no wait state. Every register is a flip-flop of the
+AHB-Lite block, a read is loaded into the ``ahb_hrdata`` register at the edge
+that samples its address phase, and a write takes ``ahb_hwdata`` at the edge
+that ends its data phase. ``ahb_hreadyout`` is therefore high with OKAY in the
+first cycle of the data phase of every legal transfer. The ERROR response
+starts in the first cycle of the data phase, with ``ahb_hreadyout`` low and
+``ahb_hresp`` high, and ends in the second with both high.
 
 ========  ===============  ====  =================================================
 Offset    Name             Type  Contents
