@@ -204,12 +204,12 @@ reset of the proxy it drops every line while ``lnk_proxy_up`` is low and keeps
 reset or initializing, and while the link is not active. The snoop queue and
 the fill queue hold 4 requests each.
 
-A fill notice never waits for a forwarded snoop. Fill notices take no place
-in the queue of forwarded snoops, so a fill notice that needs no victim
-passes a slice whose forwarded snoops are held for want of transmit credits.
-While that slice takes fill notices on one bank at that bank's rate of one
-every other cycle, ``fab_fill_ready`` stays high and every such notice is
-accepted at the first edge at which it is offered.
+A fill notice never waits for room in a slice's queue of forwarded snoops,
+since fill notices take no place in it. When the forwarded snoops of a slice
+are held for want of transmit credits, fill notices that need no victim and
+go to a bank with no snoop waiting are still taken at that bank's rate of one
+every other cycle. Offered at that rate, each is accepted at the first edge
+at which it is offered, and ``fab_fill_ready`` stays high.
 
 5.2 Snoop requests
 ~~~~~~~~~~~~~~~~~~
