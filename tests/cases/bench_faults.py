@@ -2,12 +2,9 @@
 # ---------------------------------------------------------------------------
 # bench_faults.py  Bench runs on RTL copies with one fault each
 # ---------------------------------------------------------------------------
-"""Run from the repository root. Each fault is one text change in a copy of
-rtl/, and the runs named with it must fail with the message given. The
-unchanged copy must pass the same runs first.
-
-    python3 tests/cases/bench_faults.py [--jobs N] [--out DIR] [--only NAME ...]
-"""
+"""Run from the repository root. A fault counts as caught only when its run
+fails with the message given, and only after the unchanged copy has passed
+the same runs."""
 import argparse
 import pathlib
 import re
