@@ -63,10 +63,12 @@ RESET_COUNT       1      proxy resets in a run (second start state)
 2 Pipeline model
 ----------------
 
-The pipeline model contains one slice and the tracker's receive path. One
-firing of the ``clock`` rule is one cycle. Its parameters are the inputs of
-the cycle: a snoop on the snoop bus, a fill on the update bus with the order
-bit, and a message from the link.
+The pipeline model contains one slice, its forward port and the tracker's
+receive path. One firing of the ``clock`` rule is one cycle. Its parameters
+are the inputs of the cycle: a snoop on the snoop bus, a fill on the update
+bus with the order bit, and a message from the link. A separate ``reset``
+rule can fire in any state, including one with messages in both output
+queues, and returns the slice, the tracker and the link to the start state.
 
 The state of the model is listed in the table below.
 
@@ -81,7 +83,10 @@ set banks             macro contents per set, bank 0 read in even cycles,
 bypass register       one per bank, set index and contents written in C
 eviction buffer       2 entries, written at the end of C
 response FIFO         1 entry, with pass-through
-forward FIFO          2 entries, forwards and back-invalidates to the tracker
+forward FIFO          1 entry, forwarded snoops
+back-invalidate       1 entry, the victim's buffer index
+queue
+forward port          preference register, changed only by a grant
 tracker               1 entry, the free-map mark, check stage and read stage
 link                  the sent entry, and the previous cycle's message for a
                       duplicate
@@ -90,9 +95,12 @@ link                  the sent entry, and the previous cycle's message for a
 Lines 0 and 1 share set 0 on bank 0, and line 2 has set 1 on bank 1. A set
 holds one line. An operation is issued only when the slice holds, beyond
 the reservations of the operations in R, D and C, one free eviction-buffer
-entry, one forward FIFO slot and, for a snoop, one response FIFO slot. This
-is the only stall. The top taking a response and the tracker's grant are
-separate rules that can fire at any point between two clocks.
+entry and, for a snoop, one forward FIFO slot and one response FIFO slot, or,
+for a fill, one back-invalidate queue slot. This is the only stall. The top
+taking a response and the tracker's grant are separate rules that can fire
+at any point between two clocks. A grant takes the head of the queue that
+the port shows. When both queues hold a message, that is the queue that the
+last grant did not serve.
 
 3 Properties
 ------------
@@ -116,11 +124,22 @@ deadlock          liveness: from every state, a state with every queue,
 unexpected        an answer for a free entry or of the wrong kind, a response
                   with no snoop, a second write-back and an allocation or
                   free of an unexpected entry are errors
+order covers      the tracker sends a forwarded snoop while the
+                  back-invalidate of its line waits, and a back-invalidate
+                  while a forwarded snoop to its line waits; an order never
+                  seen is reported as an error
 ================  ============================================================
 
 The liveness check is meaningful only in the start state without a proxy
 reset, because a reset drains every state. The start state with a reset
 checks the states that follow it.
+
+The tracker of the protocol model sends any entry that is waiting, in any
+order, and takes a victim's back-invalidate into the tracker at any time
+after the victim was made. A back-invalidate and a forwarded snoop to one
+line can therefore reach the link either way round, as the slice's two
+queues allow. The two order covers show that both orders occur in the
+explored states, so every property above holds for both.
 
 The pipeline model's properties are listed in the table below.
 
@@ -130,13 +149,15 @@ Property            Check
 bypass              the set seen in C (bypass or read data) equals a reference
                     copy updated by every earlier operation on the set
 stall after read    an operation in C always finds its eviction-buffer entry
-                    and FIFO slot
+                    and its FIFO or back-invalidate queue slot
 order               operations on a set reach C in acceptance order
 freed twice         no tracker entry or eviction-buffer entry is freed when
                     it is already free
 one message         a valid eviction-buffer entry is named by exactly one
-                    message in the forward FIFO or the tracker, a free one
-                    by none
+                    message in the forward FIFO, the back-invalidate queue
+                    or the tracker, a free one by none
+port turns          while a queue holds a message, the port serves the other
+                    queue at most once before it
 link wait           a valid tracker entry waits only for its answer
 ==================  ==========================================================
 
@@ -151,17 +172,23 @@ minutes, so it was removed.
 -------------
 
 The figures below are from ``make model`` on the project machine, with 2
-threads and ``cc -O2 -mcx16``. The whole target took 6 min 13 s.
+threads and ``cc -O2 -mcx16``, after the back-invalidate queue was added to
+the pipeline model and the order covers to the protocol model. The whole
+target, with the variants of section 5 that stop on a trace, took 5 min 15 s.
 
 ==============  ==========  ============  =======  ======
 Model           States      Rules fired   Seconds  Result
 ==============  ==========  ============  =======  ======
-cxp_protocol    5,968,293   26,871,996    110      pass
-cxp_pipeline    3,507,142   32,007,665    172      pass
+cxp_protocol    5,968,293   26,871,996    119      pass
+cxp_pipeline    1,494,219   13,686,786    70       pass
 ==============  ==========  ============  =======  ======
 
-An earlier run of the same state space took 153 s. Each model must finish in
-``MODEL_TIMEOUT`` (300 s), and a time-out fails the target.
+Both order covers of the protocol model were hit (60,412 firings each). The
+protocol model's state space is the same as before the covers were added.
+The pipeline model is smaller than its earlier cut (3,507,142 states in
+172 s), because its forward FIFO now holds snoops alone in one entry. Each
+model must finish in ``MODEL_TIMEOUT`` (300 s), and a time-out fails the
+target.
 
 5 Expected failures
 -------------------
@@ -174,26 +201,38 @@ the table below. A variant that passes fails the target.
 ==========================  ===========================  ================  ========
 Constant                    Variant                      Error             States
 ==========================  ===========================  ================  ========
-CHIPLET_DROPS_BEFORE_UP     no_chiplet_drop              ownership         13,947
-ACCEPT_ONLY_WHILE_ACTIVE    no_active_accept             ownership         7,533
-PROXY_WAITS_FOR_LINK_DOWN   no_link_down_wait            ownership         5,490
-ANSWER_AFTER_WRITE_BACK     no_answer_write_back_wait    data              106,933
-ACK_AFTER_WRITE_BACK        no_ack_write_back_wait       data              410,039
-ANSWER_AFTER_FILL_DATA      no_answer_fill_wait          data              109,743
-ACK_AFTER_FILL_DATA         no_ack_fill_wait             ownership         108,090
-HOME_TAKES_RESPONSES        no_free_response             deadlock          583,390
+CHIPLET_DROPS_BEFORE_UP     no_chiplet_drop              ownership         13,168
+ACCEPT_ONLY_WHILE_ACTIVE    no_active_accept             ownership         8,397
+PROXY_WAITS_FOR_LINK_DOWN   no_link_down_wait            ownership         7,087
+ANSWER_AFTER_WRITE_BACK     no_answer_write_back_wait    data              111,492
+ACK_AFTER_WRITE_BACK        no_ack_write_back_wait       data              407,039
+ANSWER_AFTER_FILL_DATA      no_answer_fill_wait          data              104,247
+ACK_AFTER_FILL_DATA         no_ack_fill_wait             ownership         108,254
+HOME_TAKES_RESPONSES        no_free_response             deadlock          556,001
 SNOOP_AFTER_NOTICE          no_notice_first              order             190
-RESERVE_EB                  no_eb_reserve                stall after read  91,719
-RESERVE_FIFO                no_fifo_reserve              stall after read  9,437
-BYPASS_REGISTER             no_bypass                    bypass            4,843
-ORDER_BIT                   no_order_bit                 order             6,731
-MARK_IN_CHECK               no_mark_in_check             freed twice       37,186
-INDEX_WITH_OWNER            no_owner_index               one message       24,817
+SEND_IN_ANY_ORDER           fixed_send_order             order cover       5,967,801
+RESERVE_EB                  no_eb_reserve                stall after read  74,842
+RESERVE_FIFO                no_fifo_reserve              stall after read  385
+RESERVE_BIQ                 no_biq_reserve               stall after read  41,605
+BYPASS_REGISTER             no_bypass                    bypass            10,368
+ORDER_BIT                   no_order_bit                 order             5,302
+MARK_IN_CHECK               no_mark_in_check             freed twice       28,014
+INDEX_WITH_OWNER            no_owner_index               one message       37,094
+SNOOP_TURN                  no_snoop_turn                port turns        377,546
+BACK_INV_TURN               no_back_inv_turn             port turns        249,991
+RESET_CLEARS_BIQ            no_queue_reset               one message       27,389
 ==========================  ===========================  ================  ========
 
 The state counts are those explored up to the error in the run of section
 4. They change a little from run to run, because the two threads share the
-search. Every variant stops within 3 s.
+search. Every variant with a trace stops within 12 s.
+
+The variant fixed_send_order has no trace. A cover that is never hit is
+reported only when the search ends, as "not hit" and one error, with exit
+status 1. It was run once on its own with one thread (71 s, the cover of a
+back-invalidate sent while a forwarded snoop to its line waits not hit),
+and its check of the log differs from that of the other variants, which
+read the text of the trace.
 
 6 Counterexamples
 -----------------
@@ -315,6 +354,40 @@ testbench case named after it must reproduce the trace on the RTL.
   messages name the entry. Rule (in the plan): only the message that made an
   entry carries its index. Testbench: double_free run.
 
+6.16 Victim finds the back-invalidate queue full (no_biq_reserve)
+  Two fills to the full set 0 issue on consecutive bank-0 slots with one
+  queue slot free. The first victim takes the slot in C, the tracker does
+  not grant before the second reaches C, and the second victim has nowhere
+  to go. Rule (in the plan): fills reserve a queue slot at issue, counting
+  the fills in R, D and C. Testbench: queues_full run.
+
+6.17 Back-invalidates first at the forward port (no_snoop_turn)
+  A victim waits in the queue when a forwarded snoop enters the forward
+  FIFO. The grant takes the victim, its answer frees the tracker entry, a
+  second victim arrives, and the next grant takes it too while the snoop
+  still waits. Rule (in the plan): when both queues hold a message, the port
+  serves the one that the last grant did not. Testbench: turns_victims run.
+
+6.18 Forwarded snoops first at the forward port (no_back_inv_turn)
+  The victim of line 0 waits in the queue while snoops to line 0 hit the
+  buffer and are forwarded one after another. Each grant takes a snoop, and
+  the victim is passed over twice. Rule: as 6.17. Testbench: turns_snoops
+  run, with FORWARD_ALL set.
+
+6.19 Reset leaves a victim queued (no_queue_reset)
+  A victim is in the queue when the slice is reset. The reset frees every
+  buffer entry, but the queue still names entry 0, so a back-invalidate
+  would later carry the index of a free or reused entry. Rule (in the plan):
+  the reset clears the queue, the forward FIFO and their credits together
+  with the buffer. Testbench: queues_reset run.
+
+6.20 Tracker sends back-invalidates last (fixed_send_order)
+  With the tracker holding back a back-invalidate while a forwarded snoop
+  waits, no back-invalidate is ever sent while a snoop to its line waits.
+  This variant checks the covers, not the design. It shows that the protocol
+  model explores both orders, which the slice's two queues make possible.
+  Testbench: victims run, whose link model answers in any order.
+
 7 Decisions
 -----------
 
@@ -337,8 +410,11 @@ settle. The specification should adopt them or state its own.
   answer is sent (6.5). A protocol in which the answer M announces data
   still to come would also be safe, and would need a home agent model
   that waits for the data.
-- Back-invalidates of victims go through the forward FIFO, so a fill
-  reserves a forward slot, as the plan says.
+- Back-invalidates of victims wait in a back-invalidate queue of their own,
+  which fills alone reserve, and share the forward port with the forward
+  FIFO, which snoops alone reserve. The port's turns are checked as a bound
+  on how often a waiting message is passed over, since the model has no
+  liveness check of its own.
 
 8 What the models leave out
 ---------------------------
@@ -358,12 +434,16 @@ cxp_pipeline    downgrading snoops (every snoop reserves a buffer entry),
                 associativity and nru, two sets on one bank (the bypass index
                 compare is never false), the other three slices (the grant
                 can fire at any time instead), a second tracker entry, the
-                response merge and the top's fabric queues, a second response
-                FIFO slot, the back-invalidate queue as a separate queue
+                response merge and the top's fabric queues, a second slot in
+                any output queue
 ==============  ==============================================================
 
 Note that with one eviction-buffer entry the pipeline model never forwards
 a snoop that hits the buffer, because every snoop reserves the only entry.
-Two entries are therefore the least at which 6.15 can occur. The FIFOs of
-the RTL have at least four entries, and the models' two and one were
-chosen to make them fill.
+Two entries are therefore the least at which 6.15 can occur. The queues of
+the RTL have four entries, and the model's single entries were chosen to make
+them fill. The back-invalidate queue must stay shorter than the buffer in the
+model, because a queue of two could never overflow with two buffer entries,
+and its reservation would go unchecked. A second forward FIFO slot took the
+model to 4.5 million states and about 230 s with two threads, too close to
+the limit.

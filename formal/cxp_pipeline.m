@@ -14,7 +14,8 @@ const
   QUEUE_DEPTH     : 2;
   BANK1_DEPTH     : 1;
   EB_ENTRIES      : 2;
-  FIFO_DEPTH      : 2;
+  FIFO_DEPTH      : 1;
+  BIQ_DEPTH       : 1;
   RESPONSE_DEPTH  : 1;
   TRACKER_ENTRIES : 1;
 
@@ -25,10 +26,14 @@ const
 -- The expected-failure runs set one of these to false.
   RESERVE_EB        : true;
   RESERVE_FIFO      : true;
+  RESERVE_BIQ       : true;
   BYPASS_REGISTER   : true;
   ORDER_BIT         : true;
   MARK_IN_CHECK     : true;
   INDEX_WITH_OWNER  : true;
+  SNOOP_TURN        : true;
+  BACK_INV_TURN     : true;
+  RESET_CLEARS_BIQ  : true;
 
 -- ---------------------------------------------------------------------------
 -- Types
@@ -42,6 +47,8 @@ type
   EntryIndex : 0..TRACKER_ENTRIES-1;
   QueueCount : 0..QUEUE_DEPTH;
   FifoCount  : 0..FIFO_DEPTH;
+  BiqCount   : 0..BIQ_DEPTH;
+  PortQueue  : enum { SnoopQueue, BackInvQueue };
   AheadCount : 0..2*QUEUE_DEPTH+3;
 
   OperationKind : enum { Fill, Snoop };
@@ -69,10 +76,10 @@ type
     contents : SetContents;
   end;
 
+  -- a forwarded snoop; a back-invalidate is only its buffer index
   ForwardMessage : record
-    back_invalidate : boolean;
-    has_eb          : boolean;
-    eb              : EbIndex;
+    has_eb : boolean;
+    eb     : EbIndex;
   end;
 
   TrackerEntry : record
@@ -115,6 +122,10 @@ var
   response_count: 0..RESPONSE_DEPTH;
   forward       : array [0..FIFO_DEPTH-1] of ForwardMessage;
   forward_count : FifoCount;
+  biq           : array [0..BIQ_DEPTH-1] of EbIndex;
+  biq_count     : BiqCount;
+  prefer        : PortQueue;
+  passed_over   : array [PortQueue] of boolean;
 
   tracker       : array [EntryIndex] of TrackerEntry;
   on_link       : array [EntryIndex] of LinkMessage;
@@ -156,20 +167,27 @@ begin
   return true;
 end;
 
-function stage_count(snoops_only : boolean; eb_only : boolean) : 0..3;
+function counted(stage : Stage; snoops_only : boolean; fills_only : boolean;
+                 eb_only : boolean) : boolean;
+begin
+  return stage.valid &
+         (!snoops_only | is_snoop(stage.operation.kind)) &
+         (!fills_only | !is_snoop(stage.operation.kind)) &
+         (!eb_only | needs_eb(stage.operation.kind));
+end;
+
+function stage_count(snoops_only : boolean; fills_only : boolean;
+                     eb_only : boolean) : 0..3;
 var count : 0..3;
 begin
   count := 0;
-  if stage_r.valid & (!snoops_only | is_snoop(stage_r.operation.kind)) &
-     (!eb_only | needs_eb(stage_r.operation.kind)) then
+  if counted(stage_r, snoops_only, fills_only, eb_only) then
     count := count + 1;
   end;
-  if stage_d.valid & (!snoops_only | is_snoop(stage_d.operation.kind)) &
-     (!eb_only | needs_eb(stage_d.operation.kind)) then
+  if counted(stage_d, snoops_only, fills_only, eb_only) then
     count := count + 1;
   end;
-  if stage_c.valid & (!snoops_only | is_snoop(stage_c.operation.kind)) &
-     (!eb_only | needs_eb(stage_c.operation.kind)) then
+  if counted(stage_c, snoops_only, fills_only, eb_only) then
     count := count + 1;
   end;
   return count;
@@ -188,25 +206,32 @@ begin
 end;
 
 -- Issue rule: resources for every later stage are reserved here, counting
--- what the operations in R, D and C hold.
+-- what the operations in R, D and C hold. Snoops alone reserve forward FIFO
+-- and response slots, and fills alone reserve back-invalidate queue slots.
 function can_issue(operation : Operation) : boolean;
 var eb_free : boolean;
-var fifo_free : boolean;
+var slot_free : boolean;
 begin
   if RESERVE_EB then
-    eb_free := free_eb_count() > stage_count(false, true);
+    eb_free := free_eb_count() > stage_count(false, false, true);
   else
     eb_free := free_eb_count() > 0;
   end;
-  if RESERVE_FIFO then
-    fifo_free := FIFO_DEPTH - forward_count > stage_count(false, false) &
-                 (!is_snoop(operation.kind) |
-                  RESPONSE_DEPTH - response_count > stage_count(true, false));
+  if is_snoop(operation.kind) then
+    if RESERVE_FIFO then
+      slot_free := FIFO_DEPTH - forward_count > stage_count(true, false, false) &
+                   RESPONSE_DEPTH - response_count > stage_count(true, false, false);
+    else
+      slot_free := forward_count < FIFO_DEPTH & response_count < RESPONSE_DEPTH;
+    end;
   else
-    fifo_free := forward_count < FIFO_DEPTH &
-                 (!is_snoop(operation.kind) | response_count < RESPONSE_DEPTH);
+    if RESERVE_BIQ then
+      slot_free := BIQ_DEPTH - biq_count > stage_count(false, true, false);
+    else
+      slot_free := biq_count < BIQ_DEPTH;
+    end;
   end;
-  return fifo_free & (eb_free | !needs_eb(operation.kind));
+  return slot_free & (eb_free | !needs_eb(operation.kind));
 end;
 
 function eb_hit(x : Line) : boolean;
@@ -236,10 +261,9 @@ begin
   undefine eb[i].line;
 end;
 
-procedure push_forward(back_invalidate : boolean; has_eb : boolean; index : EbIndex);
+procedure push_forward(has_eb : boolean; index : EbIndex);
 begin
   assert forward_count < FIFO_DEPTH "stall after read: forward FIFO full in C";
-  forward[forward_count].back_invalidate := back_invalidate;
   forward[forward_count].has_eb := has_eb;
   if has_eb then
     forward[forward_count].eb := index;
@@ -247,6 +271,13 @@ begin
     undefine forward[forward_count].eb;
   end;
   forward_count := forward_count + 1;
+end;
+
+procedure push_back_invalidate(index : EbIndex);
+begin
+  assert biq_count < BIQ_DEPTH "stall after read: back-invalidate queue full in C";
+  biq[biq_count] := index;
+  biq_count := biq_count + 1;
 end;
 
 procedure clear_stage(var stage : Stage);
@@ -352,26 +383,26 @@ begin
     case Fill:
       if view.valid & view.line != operation.line then
         take_eb(view.line, index);
-        push_forward(true, true, index);
+        push_back_invalidate(index);
       end;
       contents.valid := true;
       contents.line := operation.line;
     case Snoop:
       if view.valid & view.line = operation.line then
         take_eb(operation.line, index);
-        push_forward(false, true, index);
+        push_forward(true, index);
         undefine contents;
         contents.valid := false;
       elsif eb_hit(operation.line) then
         if INDEX_WITH_OWNER then
-          push_forward(false, false, 0);
+          push_forward(false, 0);
         else
           for i : EbIndex do
             if eb[i].valid & eb[i].line = operation.line then
               index := i;
             end;
           end;
-          push_forward(false, true, index);
+          push_forward(true, index);
         end;
       else
         assert response_count < RESPONSE_DEPTH "stall after read: response FIFO full in C";
@@ -428,32 +459,94 @@ begin
   end;
 end;
 
+-- Forward port: when both queues hold a message, the queue that the last
+-- grant did not serve goes first.
+function port_choice() : PortQueue;
+begin
+  if forward_count = 0 then
+    return BackInvQueue;
+  elsif biq_count = 0 then
+    return SnoopQueue;
+  elsif !SNOOP_TURN then
+    return BackInvQueue;
+  elsif !BACK_INV_TURN then
+    return SnoopQueue;
+  else
+    return prefer;
+  end;
+end;
+
+function other_queue(q : PortQueue) : PortQueue;
+begin
+  if q = SnoopQueue then
+    return BackInvQueue;
+  else
+    return SnoopQueue;
+  end;
+end;
+
+function queue_busy(q : PortQueue) : boolean;
+begin
+  if q = SnoopQueue then
+    return forward_count > 0;
+  else
+    return biq_count > 0;
+  end;
+end;
+
 procedure tracker_accept();
+var served : PortQueue;
+var waiting : PortQueue;
 var done : boolean;
 begin
+  served := port_choice();
+  waiting := other_queue(served);
+  if queue_busy(waiting) then
+    assert !passed_over[waiting] "port: a queue head passed over twice";
+    passed_over[waiting] := true;
+  end;
+  passed_over[served] := false;
+  prefer := waiting;
+
   done := false;
   for e : EntryIndex do
     if !done & !tracker[e].valid then
       tracker[e].valid := true;
-      tracker[e].back_invalidate := forward[0].back_invalidate;
-      tracker[e].has_eb := forward[0].has_eb;
-      if forward[0].has_eb then
-        tracker[e].eb := forward[0].eb;
+      tracker[e].back_invalidate := served = BackInvQueue;
+      if served = BackInvQueue then
+        tracker[e].has_eb := true;
+        tracker[e].eb := biq[0];
+      else
+        tracker[e].has_eb := forward[0].has_eb;
+        if forward[0].has_eb then
+          tracker[e].eb := forward[0].eb;
+        end;
       end;
       tracker[e].answered := false;
       on_link[e].valid := true;
       on_link[e].entry := e;
-      on_link[e].back_invalidate := forward[0].back_invalidate;
+      on_link[e].back_invalidate := served = BackInvQueue;
       done := true;
     end;
   end;
-  for i := 1 to FIFO_DEPTH do
-    if i < forward_count then
-      forward[i-1] := forward[i];
+
+  if served = BackInvQueue then
+    for i := 1 to BIQ_DEPTH do
+      if i < biq_count then
+        biq[i-1] := biq[i];
+      end;
     end;
+    biq_count := biq_count - 1;
+    undefine biq[biq_count];
+  else
+    for i := 1 to FIFO_DEPTH do
+      if i < forward_count then
+        forward[i-1] := forward[i];
+      end;
+    end;
+    forward_count := forward_count - 1;
+    undefine forward[forward_count];
   end;
-  forward_count := forward_count - 1;
-  undefine forward[forward_count];
 end;
 
 function tracker_free() : boolean;
@@ -461,10 +554,17 @@ begin
   return exists e : EntryIndex do !tracker[e].valid end;
 end;
 
-function eb_holders(i : EbIndex) : 0..FIFO_DEPTH+TRACKER_ENTRIES;
-var count : 0..FIFO_DEPTH+TRACKER_ENTRIES;
+function eb_holders(i : EbIndex) : 0..FIFO_DEPTH+BIQ_DEPTH+TRACKER_ENTRIES;
+var count : 0..FIFO_DEPTH+BIQ_DEPTH+TRACKER_ENTRIES;
 begin
   count := 0;
+  for k := 0 to BIQ_DEPTH-1 do
+    if k < biq_count then
+      if biq[k] = i then
+        count := count + 1;
+      end;
+    end;
+  end;
   for k := 0 to FIFO_DEPTH-1 do
     if k < forward_count then
       if forward[k].has_eb then
@@ -490,7 +590,7 @@ end;
 -- Start
 -- ---------------------------------------------------------------------------
 
-startstate "after initialization"
+procedure initialize();
 begin
   parity := 0;
   undefine bank_queue;
@@ -517,6 +617,15 @@ begin
   response_count := 0;
   undefine forward;
   forward_count := 0;
+  -- the variant without the queue's reset still starts empty
+  if RESET_CLEARS_BIQ | isundefined(biq_count) then
+    undefine biq;
+    biq_count := 0;
+  end;
+  prefer := SnoopQueue;
+  for q : PortQueue do
+    passed_over[q] := false;
+  end;
   for e : EntryIndex do
     undefine tracker[e];
     tracker[e].valid := false;
@@ -527,6 +636,20 @@ begin
   rx_read.valid := false;
   undefine last_rx;
   last_rx.valid := false;
+end;
+
+startstate "after initialization"
+begin
+  initialize();
+end;
+
+-- A reset of the proxy may come in any cycle, with messages in both
+-- queues. It discards the link's messages too, since the link goes down.
+rule "reset"
+  true
+==>
+begin
+  initialize();
 end;
 
 -- ---------------------------------------------------------------------------

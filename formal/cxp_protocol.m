@@ -30,6 +30,11 @@ const
   HOME_TAKES_RESPONSES      : true;
   SNOOP_AFTER_NOTICE        : true;
 
+-- The tracker may send its entries in any order. With this set to false it
+-- sends a back-invalidate only while no forwarded snoop waits, and one of
+-- the order covers is never hit.
+  SEND_IN_ANY_ORDER         : true;
+
 -- ---------------------------------------------------------------------------
 -- Types
 -- ---------------------------------------------------------------------------
@@ -192,6 +197,22 @@ end;
 function free_eb() : boolean;
 begin
   return exists i : EbIndex do !eb[i].valid end;
+end;
+
+function snoop_unsent() : boolean;
+begin
+  return exists e : EntryIndex do
+    tracker[e].valid & tracker[e].kind = EntrySnoop & !tracker[e].sent
+  end;
+end;
+
+-- another entry for the same line, of the other kind, not yet sent
+function other_kind_waits(e : EntryIndex) : boolean;
+begin
+  return exists f : EntryIndex do
+    f != e & tracker[f].valid & !tracker[f].sent &
+    tracker[f].kind != tracker[e].kind & tracker[f].line = tracker[e].line
+  end;
 end;
 
 function free_entry() : boolean;
@@ -626,9 +647,17 @@ end;
 ruleset e : EntryIndex do
   rule "tracker sends message"
     tracker[e].valid & !tracker[e].sent &
-    link_active() & down_count < LINK_CREDITS
+    link_active() & down_count < LINK_CREDITS &
+    (SEND_IN_ANY_ORDER | tracker[e].kind = EntrySnoop | !snoop_unsent())
   ==>
   begin
+    -- A back-invalidate and a forwarded snoop to one line may leave in
+    -- either order. Each order must be seen, or the run reports an error.
+    cover "order: forwarded snoop sent while the back-invalidate of its line waits"
+      tracker[e].kind = EntrySnoop & other_kind_waits(e);
+    cover "order: back-invalidate sent while a forwarded snoop to its line waits"
+      tracker[e].kind = EntryBackInvalidate & other_kind_waits(e);
+
     down[down_count].kind := tracker[e].kind;
     down[down_count].line := tracker[e].line;
     down[down_count].invalidating := tracker[e].invalidating;
