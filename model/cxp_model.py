@@ -103,6 +103,13 @@ class FillResult:
 
 
 @dataclass
+class LinkMessage:
+    kind: int
+    line: int
+    optional: bool = False
+
+
+@dataclass
 class Counters:
     rx_error: int = 0
     snoop: int = 0
@@ -128,6 +135,7 @@ class Proxy:
         self.rx_error = 0
         self.rx_error_entry = 0
         self.counters = Counters()
+        self.link = []
 
     # Lookup
 
@@ -161,6 +169,7 @@ class Proxy:
             elif ways[way].state == EXCLUSIVE:
                 ways[way].state = SHARED
             self.counters.forward += 1
+            self.link.append(LinkMessage(TX_SNOOP, line))
             return SnoopResult(FORWARD, True, entry)
 
         states = [entry.state for entry in self.live_entries(line)]
@@ -174,6 +183,8 @@ class Proxy:
             self.counters.local += 1
         elif outcome == FORWARD:
             self.counters.forward += 1
+        if outcome != LOCAL:
+            self.link.append(LinkMessage(TX_SNOOP, line, outcome == EITHER))
         return SnoopResult(outcome, False)
 
     # Fill notices
@@ -204,6 +215,7 @@ class Proxy:
                 result.victim = line_of(ways[way].tag, set_of(line))
                 result.eviction = self.new_entry(result.victim, "victim")
                 self.counters.back_inv += 1
+                self.link.append(LinkMessage(TX_BACK_INVALIDATE, result.victim))
             result.way = way
             ways[way].tag = tag_of(line)
         ways[way].state = state
@@ -284,6 +296,59 @@ class Proxy:
             self.rx_error = 0
             self.rx_error_entry = 0
         return OKAY
+
+
+# Link order
+
+def link_stream(kind, line):
+    """Messages of one stream reach the link in the order of their lookups.
+
+    A slice sends forwarded snoops from its forward FIFO and back-invalidates
+    from its back-invalidate queue, and its two banks issue independently, so
+    a stream is one kind from one bank of one slice. Streams interleave
+    freely: a back-invalidate and a forwarded snoop to one line may reach the
+    link in either order.
+    """
+    return (slice_of(line), bank_of(line), kind)
+
+
+def check_link(expected, observed, complete=True):
+    """Raises AssertionError when the link messages break the order rule.
+
+    expected is Proxy.link, in acceptance order; observed is a list of
+    (kind, line) pairs in link order. An optional message (a snoop that
+    races an answer) may be missing. With complete set, every message that
+    is not optional must have been seen.
+    """
+    streams = {}
+    for message in expected:
+        streams.setdefault(link_stream(message.kind, message.line), []).append(message)
+
+    # Each stream keeps every position that the messages so far can have
+    # reached, because an optional snoop and a later one to the same line
+    # cannot be told apart.
+    reached = {key: {0} for key in streams}
+    for index, (kind, line) in enumerate(observed):
+        key = link_stream(kind, line)
+        pending = streams.get(key, [])
+        following = set()
+        for position in reached.get(key, {0}):
+            while position < len(pending):
+                if pending[position].line == line:
+                    following.add(position + 1)
+                if not pending[position].optional:
+                    break
+                position += 1
+        assert following, (
+            "link message %d: kind %d line %x out of order or unexpected in slice %d bank %d"
+            % (index, kind, line, key[0], key[1]))
+        reached[key] = following
+
+    if complete:
+        for key, pending in streams.items():
+            assert any(all(message.optional for message in pending[position:])
+                       for position in reached[key]), (
+                "slice %d bank %d kind %d: a message never reached the link" % key)
 
 
 # Directed cases, as the testbench plays them

@@ -107,6 +107,91 @@ def test_victim_forwarded_until_its_own_ack():
     assert proxy.snoop(victim.victim, 0).outcome == m.LOCAL
 
 
+# Link order
+
+def victims_in(proxy, set_index, count):
+    lines = full_set(proxy, set_index)
+    return [proxy.fill(line(100 + tag, set_index), m.FILL_SHARED).victim
+            for tag in range(count)], lines
+
+
+def test_link_lists_back_invalidates_and_forwards():
+    proxy = m.Proxy()
+    victims, lines = victims_in(proxy, 0x31, 1)
+    assert proxy.snoop(lines[3], 0).outcome == m.FORWARD
+    assert [(item.kind, item.line) for item in proxy.link] == [
+        (m.TX_BACK_INVALIDATE, victims[0]), (m.TX_SNOOP, lines[3])]
+
+
+def test_back_invalidate_and_snoop_to_one_line_in_either_order():
+    proxy = m.Proxy()
+    proxy.hold_acks = True
+    victims, _ = victims_in(proxy, 0x44, 1)
+    assert proxy.snoop(victims[0], 0).outcome == m.FORWARD
+    back_invalidate = (m.TX_BACK_INVALIDATE, victims[0])
+    snoop = (m.TX_SNOOP, victims[0])
+    m.check_link(proxy.link, [back_invalidate, snoop])
+    m.check_link(proxy.link, [snoop, back_invalidate])
+
+
+def test_back_invalidates_of_one_bank_keep_their_order():
+    proxy = m.Proxy()
+    victims, _ = victims_in(proxy, 0x45, 2)
+    observed = [(m.TX_BACK_INVALIDATE, item) for item in victims]
+    m.check_link(proxy.link, observed)
+    with pytest.raises(AssertionError):
+        m.check_link(proxy.link, observed[::-1])
+
+
+def test_banks_and_slices_interleave_freely():
+    proxy = m.Proxy()
+    first, _ = victims_in(proxy, 0x48, 1)
+    second, _ = victims_in(proxy, 0x4C, 1)
+    third, _ = victims_in(proxy, 0x49, 1)
+    assert m.bank_of(first[0]) != m.bank_of(second[0])
+    assert m.slice_of(first[0]) != m.slice_of(third[0])
+    observed = [(m.TX_BACK_INVALIDATE, item) for item in (third[0], second[0], first[0])]
+    m.check_link(proxy.link, observed)
+
+
+def test_wrong_back_invalidate_address_is_rejected():
+    proxy = m.Proxy()
+    victims, lines = victims_in(proxy, 0x52, 1)
+    with pytest.raises(AssertionError):
+        m.check_link(proxy.link, [(m.TX_BACK_INVALIDATE, lines[1])])
+    with pytest.raises(AssertionError):
+        m.check_link(proxy.link, [(m.TX_BACK_INVALIDATE, victims[0] ^ (1 << 20))])
+
+
+def test_racing_snoop_may_be_missing_but_nothing_else():
+    proxy = m.Proxy()
+    victims, _ = victims_in(proxy, 0x60, 1)
+    assert proxy.snoop(victims[0], 0).outcome == m.EITHER
+    assert proxy.snoop(victims[0], 0).outcome == m.EITHER
+    back_invalidate = (m.TX_BACK_INVALIDATE, victims[0])
+    snoop = (m.TX_SNOOP, victims[0])
+    m.check_link(proxy.link, [back_invalidate])
+    m.check_link(proxy.link, [snoop, back_invalidate])
+    m.check_link(proxy.link, [snoop, back_invalidate, snoop])
+    with pytest.raises(AssertionError):
+        m.check_link(proxy.link, [snoop, snoop, snoop])
+    with pytest.raises(AssertionError):
+        m.check_link(proxy.link, [snoop])
+
+
+def test_forwarded_snoop_after_its_optional_twin():
+    proxy = m.Proxy()
+    victims, _ = victims_in(proxy, 0x64, 1)
+    assert proxy.snoop(victims[0], 0).outcome == m.EITHER
+    proxy.forward_all = 1
+    assert proxy.snoop(victims[0], 0).outcome == m.FORWARD
+    back_invalidate = (m.TX_BACK_INVALIDATE, victims[0])
+    snoop = (m.TX_SNOOP, victims[0])
+    m.check_link(proxy.link, [snoop, back_invalidate])
+    with pytest.raises(AssertionError):
+        m.check_link(proxy.link, [back_invalidate])
+
+
 # Tracker checks
 
 def test_stray_messages_are_dropped():
