@@ -9,7 +9,11 @@ through it. Each finding below was shown with a failing case, and the fix is
 part of the design specification or the interface specification. A finding
 is of high severity when the design could lose coherence, lose a response or
 stop, and of medium severity when a budget had no margin. Findings DR-10 to
-DR-15 are later cases on the link and the slice queues.
+DR-15 are later cases on the link and the slice queues. DR-16 and BQ-1 to
+BQ-3 come from the review of the slice's back-invalidate queue, an RTL change
+made after the freeze, which was read against the requirements, the plan and
+the interface specification as built. No fault was shown there on link order
+for one line, buffer-entry reuse, reset or throughput.
 
 The table below lists every finding with the testbench run, model or flow run
 that covers it. Testbench runs are the runs of the top-level testbench
@@ -174,3 +178,58 @@ runs/.
      - The tracker counts an entry as answered from the cycle of the check,
        by comparing each answer with the entry accepted in the cycle before.
      - stray run, slice pipeline model
+   * - DR-16
+     - The slice had no back-invalidate queue, and every fill reserved a
+       forward FIFO slot. With the tracker busy, forwarded snoops fill the
+       forward FIFO, and a fill whose set is full waits at issue behind them,
+       holding up its bank queue and ``fab_fill_ready``.
+     - medium
+     - A back-invalidate queue of four entries beside the forward FIFO. Fill
+       kinds alone reserve its slots, and both queues share the forward port.
+       A back-invalidate and a forwarded snoop to one line may then reach the
+       link in either order, which is safe because only the message that made
+       a buffer entry carries its index and frees it.
+     - queues_full and queues_reset runs (planned), slice pipeline model
+       variants no_biq_reserve and no_queue_reset, protocol model order
+       covers (variant fixed_send_order)
+   * - BQ-1
+     - The link withholds transmit credits, and forwarded snoop hits fill the
+       tracker's transmit queue and then slice 0's forward FIFO. A fill that
+       hits the tags needs no forward slot, but cannot issue while the
+       reservation still counts one for it, so the fills behind it wait until
+       ``fab_fill_ready`` falls.
+     - medium
+     - Snoops alone reserve forward FIFO slots, and fills alone reserve
+       back-invalidate queue slots.
+     - fill_pass run (planned, 16 non-evicting fills to slice 0 with
+       ``fab_fill_ready`` held high). The pipeline model has no property
+       that a fill waiting for a forward slot breaks, so it has no variant.
+   * - BQ-3
+     - A queue of buffer indices alone must drive ``fwd_addr`` through a
+       48-way select from the eviction buffer, about 85 um from the pin
+       edge, which the slice's 30% share of the period for an output does
+       not allow.
+     - medium
+     - Each queue entry holds the victim's line address with its buffer
+       index, and the forward port is driven from the queue heads through
+       one 2:1 select.
+     - victims run comparing every back-invalidate address on the link with
+       the reference model (planned), sign-off port-budget check on
+       ``fwd_addr``
+   * - BQ-2
+     - With a fixed priority at the shared forward port one queue starves.
+       Back-invalidates first (case A): fills to full sets on one bank put a
+       new victim at the queue head every other cycle, the tracker grants a
+       slice at most every other cycle, and a forwarded snoop on the other
+       bank waits as long as the stream lasts. Snoops first (case B): with
+       FORWARD_ALL set, snoops on one bank keep the forward FIFO busy,
+       victims never leave, and fills to the slice stop once the buffer is
+       full.
+     - high
+     - When both queues hold a message, the port serves the queue that was
+       not served at the slice's last grant, from a preference register that
+       only the grant changes.
+     - turns_victims run (case A) and turns_snoops run (case B, FORWARD_ALL)
+       with a 32-cycle link round trip and bounds on snoop response and fill
+       acceptance time (planned), slice pipeline model variants
+       no_snoop_turn (case A) and no_back_inv_turn (case B)

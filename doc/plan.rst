@@ -137,10 +137,9 @@ is forwarded with no index, like a set hit.
 The next free entry is chosen a cycle ahead, so that allocation in C takes a
 ready index and the free-entry search stays off the compare path.
 
-The slice has no separate back-invalidate queue. A back-invalidate waits in
-the forward FIFO, with the victim's line address and buffer index, until the
-tracker accepts it. Every fill reserves a forward FIFO slot at issue, so a
-victim always finds room.
+A victim's back-invalidate waits in the slice's back-invalidate queue until
+the tracker accepts it, and a forwarded snoop waits in the forward FIFO
+(section 3.5).
 
 3.4 Reservation at issue
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,44 +150,118 @@ place where the slice stalls. An operation issues only while the slice holds,
 beyond the reservations of the operations already in R, D and C, the
 resources listed in the table below. Reservations not used are released in C.
 
-==========================  ==========================  =====================
-Resource                    Reserved by                 Size
-==========================  ==========================  =====================
-eviction-buffer entry       fill, invalidating snoop    ``EB_ENTRIES``
-response FIFO slot          every snoop                 at least 4
-forward FIFO slot           every snoop, every fill     at least 4
-==========================  ==========================  =====================
+============================  ==============================  ==============
+Resource                      Reserved by                     Size
+============================  ==============================  ==============
+eviction-buffer entry         fill, invalidating snoop        ``EB_ENTRIES``
+response FIFO slot            every snoop                     4
+forward FIFO slot             every snoop                     4
+back-invalidate queue slot    fill shared, fill exclusive     4
+============================  ==============================  ==============
+
+Evict and downgrade notices never make a victim and reserve nothing. Fills
+never wait for a forward FIFO slot, so a stream of forwarded snoops that the
+tracker cannot take does not hold up fills that make no victim.
 
 Each resource is kept as one credit count, which starts at the resource's
 size, is taken at issue, and is given back in C when the reservation is not
-used, when a FIFO entry leaves, or when a completion frees a buffer entry. An
-operation that has issued therefore always finds its slot in C.
+used, when a queue entry leaves, or when a completion frees a buffer entry.
+An operation that has issued therefore always finds its slot in C.
 
 A response slot is taken at issue, filled at the end of C, read out in the
 next cycle at the earliest, and counted again one cycle later. This loop takes
-four cycles, so four slots let a slice issue a snoop in every cycle. Both
-FIFOs write their entry at the end of C and show it at their output in the
-next cycle, so they add no cycle to the miss path.
+four cycles, so four slots let a slice issue a snoop in every cycle. Every
+output queue writes its entry at the end of C and shows it at its output in
+the next cycle, so the queues add no cycle to the miss path.
+
+The forward port has a loop one cycle longer, because the tracker's grant is
+registered from ``fwd_req``. The table below follows one back-invalidate
+queue slot, counted from the fill's read.
+
+=====  ===========================================================
+Cycle  Event
+=====  ===========================================================
+0      fill issues, slot taken
+2      C, victim written into the queue at the end of the cycle
+3      ``fwd_req`` high, tracker registers its grant
+4      ``fwd_grant`` high, entry leaves at the end of the cycle
+5      slot counted again, next fill may take it
+=====  ===========================================================
+
+One slot therefore carries at most one victim in five cycles. The tracker
+grants a slice at most every other cycle, so a slice can hand over at most
+one message in two cycles, and three slots are needed to keep up with that
+rate. When forwarded snoops wait as well, the port alternates and the queue
+is served at most once in four cycles, which needs two. The queue has four
+entries, one more than that bound, so that victims can still enter while a
+grant is delayed by another slice. The forward FIFO has the same loop and the
+same four entries.
+
+A victim in the queue already holds its eviction-buffer entry, so the queue
+adds nothing to the buffer's reserve. A deeper queue would only let more
+victims wait inside the slice while they hold buffer entries, and a fill that
+finds the queue full waits in its bank queue, where it holds nothing. The
+queue is shallower than the buffer, so the reservation is needed. A queue of
+``EB_ENTRIES`` slots could never overflow.
 
 The operations in R, D and C hold at most three buffer reservations, which is
 the reserve that the buffer size must allow for. Issue of a fill or an
-invalidating snoop never waits on the buffer while messages on the link hold
-at most ``EB_ENTRIES - 3`` entries, which is 45 for 48 entries. If a slice
-makes ``v`` entries per cycle and each entry is held for a round trip of ``T``
-cycles through the tracker, the link and the completion, issue never waits
-while ``v * T`` is at most 45. With one fill per cycle spread over four slices
-and every fill making a victim (``v = 0.25``), this holds for round trips up
-to 180 cycles. In the sustained workload, fills are balanced by evictions and
-victims are rare.
+invalidating snoop never waits on the buffer while messages in the queues and
+on the link hold at most ``EB_ENTRIES - 3`` entries, which is 45 for 48
+entries. If a slice makes ``v`` entries per cycle and each entry is held for
+a round trip of ``T`` cycles through the queue, the tracker, the link and the
+completion, issue never waits while ``v * T`` is at most 45. With one fill per
+cycle spread over four slices and every fill making a victim (``v = 0.25``),
+this holds for round trips up to 180 cycles. In the sustained workload, fills
+are balanced by evictions and victims are rare.
 
 3.5 Outputs
 ~~~~~~~~~~~
 
 Local miss responses leave through the response FIFO to the top. Forwarded
-snoops and back-invalidates leave through the forward FIFO, whose head drives
-``fwd_req`` and the ``fwd_*`` fields until the tracker grants it. Event
-pulses (``evt_forward``, ``evt_local``, ``evt_back_inv``) go to the counters
-of the top.
+snoops leave through the forward FIFO, and back-invalidates through the
+back-invalidate queue. Each queue entry holds the whole message, so a
+back-invalidate entry keeps the victim's line address with its buffer index,
+and no output is selected from the eviction buffer. Event pulses
+(``evt_forward``, ``evt_local``, ``evt_back_inv``) go to the counters of the
+top.
+
+The two queues share the slice's forward port. ``fwd_req`` is high while
+either queue holds a message, and the port shows the head of one queue until
+the tracker grants it. When both queues hold a message, the port serves the
+queue that was not served at the slice's last grant, so a waiting message is
+passed over at most once, and neither a stream of victims nor a stream of
+forwarded snoops can hold the other back. The preference is a register that
+changes only on a grant and resets to the forward FIFO. The port's select is
+made from it and the two queues' registered valid bits, and the ``fwd_*``
+fields come from the queue heads through one 2:1 select, so no logic of the
+grant cycle reaches the outputs. The fields of the two sources are given in
+the table below.
+
+================  ==========================  ==============================
+Field             Forwarded snoop             Back-invalidate
+================  ==========================  ==============================
+``fwd_kind``      0                           1
+``fwd_addr``      snoop's line address        victim's line address
+``fwd_inv``       snoop's invalidate bit      1
+``fwd_txn``       snoop's transaction         0
+``fwd_src``       snoop's source              0
+``fwd_eb_valid``  1 when the snoop made an    1
+                  entry
+``fwd_eb_index``  that entry's index          victim's entry index
+================  ==========================  ==============================
+
+Messages of one kind from one bank reach the link in the order of their
+lookups. A back-invalidate and a forwarded snoop, even to the same line, may
+reach the link in either order, and so may messages from different banks or
+slices. Either order is safe because only the message that made a buffer
+entry carries its index, and only that message's answer frees the entry. A
+snoop that hits a victim in the buffer is forwarded with no index, so its
+answer frees nothing, and the victim's line stays in the buffer, with later
+snoops to it forwarded, until the back-invalidate's acknowledgement. The
+chiplet answers each message from the state the line has when the message
+arrives, so the answer is correct in both orders. The protocol model lets the
+tracker send its entries in any order and checks that both orders occur.
 
 3.6 Reset walk
 ~~~~~~~~~~~~~~
