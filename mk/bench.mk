@@ -4,12 +4,13 @@
 
 BENCH_DIR    := build/tb/verilator
 BENCH_RUNS   := workload latency evict_full backpressure double_free victims \
-                same_bank reset stray forward_all ahb
+                same_bank reset stray forward_all ahb \
+                fill_pass+turns_victims+turns_snoops+queues_full+queues_reset
 BENCH_PERIOD := 1.0416
 BENCH_RTL     = $(shell cat rtl/cxp_slice.f rtl/cxp_tracker.f rtl/cxp_top.f | awk '!seen[$$0]++')
 BENCH_FILES  := tb/cxp_tb_pkg.sv tb/cxp_tb.sv
 
-.PHONY: bench bench-build model-test cases
+.PHONY: bench bench-build bench-faults model-test cases
 
 bench-build: $(BENCH_DIR)/cxp_tb
 
@@ -33,6 +34,10 @@ bench: bench-build
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
+
+# Each bench check fails once on RTL with one fault put in (about 6 minutes)
+bench-faults:
+	python3 tests/cases/bench_faults.py --jobs 2
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
