@@ -239,6 +239,10 @@ while {[llength $frontier] > 0} {
 
 global_connect
 
+# Leaf clusters at most 30 um across. With the builder's default one leaf
+# net of the east tap spanned 101 um over six AHB counter flops, whose clock
+# pins then saw 94 ps of slew against 60 ps.
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
+  -sink_clustering_max_diameter 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}]
 utl::info FLW 42 "Clock trunk: [llength [dict keys $columns]] slice columns, tree on [llength $tree_nets] nets."

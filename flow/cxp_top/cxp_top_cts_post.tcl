@@ -246,6 +246,130 @@ detailed_placement
 estimate_parasitics -placement
 
 # ===========================================================================
+# Scan order by leaf
+# ===========================================================================
+
+# The chains were stitched by location before the tree existed, and 1,142
+# of their 1,413 shift paths joined flops on different leaf nets, which took
+# 1,413 hold buffers; the 271 paths within one leaf took 12. Each own chain
+# keeps its flops, and is now walked leaf by leaf, the leaves in the order
+# in which the chain first reached them and the flops of a leaf in their
+# old order.
+# The next flop of a chain sits on the net itself or behind repeaters,
+# which repair may have put on the net's far loads.
+proc cxp_next_scan_flop {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} { lappend next $out }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+proc cxp_chain_flops {scan_in} {
+  set flops {}
+  set inst [cxp_next_scan_flop [$scan_in getNet]]
+  while {$inst ne "" && $inst ni $flops} {
+    lappend flops $inst
+    set inst [cxp_next_scan_flop [[$inst findITerm QN] getNet]]
+  }
+  return $flops
+}
+
+# A buffer that leads to a scan_out port through repeaters alone
+proc cxp_reaches_scan_out {inst} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { return 1 }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} { return 0 }
+    set inst [lindex $loads 0]
+  }
+  return 0
+}
+
+set reordered 0
+set leaf_changes_before 0
+set leaf_changes_after 0
+for {set chain 36} {$chain <= 39} {incr chain} {
+  set flops [cxp_chain_flops [$block findBTerm "scan_in\[$chain\]"]]
+  if {[llength $flops] < 2} {
+    utl::error FLW 66 "Scan chain $chain: [llength $flops] flops found from its scan_in port."
+  }
+  set chain_in [[[lindex $flops 0] findITerm SI] getNet]
+  set chain_end ""
+  foreach iterm [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"
+        && [cxp_reaches_scan_out [$iterm getInst]]} {
+      set chain_end $iterm
+    }
+  }
+  if {$chain_end eq ""} {
+    set end_net [[[lindex $flops end] findITerm QN] getNet]
+    set end_bterms [$end_net getBTerms]
+    if {[llength $end_bterms] != 1} {
+      utl::error FLW 67 "Scan chain $chain: no port buffer or port after its last flop."
+    }
+    set chain_end [lindex $end_bterms 0]
+  }
+
+  set leaves [dict create]
+  set previous_leaf ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $inst
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr leaf_changes_before }
+    set previous_leaf $leaf
+  }
+  set order {}
+  dict for {leaf members} $leaves {
+    set order [concat $order $members]
+  }
+  if {[string match *stage_first* [[lindex $order end] getName]]} {
+    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  }
+  set leaf_changes_after [expr {$leaf_changes_after + [dict size $leaves] - 1}]
+
+  set previous_net $chain_in
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+  }
+  $chain_end disconnect
+  $chain_end connect $previous_net
+  incr reordered [llength $order]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+if {$reordered != $scan_flops} {
+  utl::error FLW 69 "Scan order by leaf: the chains hold $reordered of the top's $scan_flops scan flops."
+}
+utl::info FLW 68 "Scan order by leaf: $reordered flops, leaf changes along the chains $leaf_changes_before before, $leaf_changes_after after."
+estimate_parasitics -placement
+
+# ===========================================================================
 # Timing repair
 # ===========================================================================
 
