@@ -1,0 +1,125 @@
+# ---------------------------------------------------------------------------
+# eco.mk  Timing ECO rounds of the 1.0 GHz revision
+# ---------------------------------------------------------------------------
+
+PROJECT_ROOT   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_BUILD       = $(PROJECT_ROOT)/build/eco
+ECO_THREADS    ?= 4
+ECO_COMMON_DIR  = $(PROJECT_ROOT)/eco/common
+
+# eco_flow LEVEL FOLDER TARGETS: the flow's own make, with its results and
+# logs in an ECO folder
+eco_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	NUM_CORES=$(ECO_THREADS) \
+	DONT_USE_CELLS='$(PLACE_DONT_USE)' \
+	RESULTS_DIR=$(2) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects \
+	$(3)
+
+# eco_extract CONFIG ROUND OUT: sign-off's own extraction of a round
+eco_extract = signoff run $(1) -D round=$(2) -j $(ECO_THREADS) --only parasitics --out $(3)
+
+# ===========================================================================
+# Slice
+# ===========================================================================
+
+# The start is the routed 960 MHz slice. Its results folder can be given on
+# the command line, for example ECO_SLICE_START=/path/to/results/base.
+ECO_SLICE_START ?= $(PROJECT_ROOT)/build/flow/cxp_slice/results/asap7/cxp_slice/base
+ECO_SLICE        = $(ECO_BUILD)/cxp_slice
+ECO_SLICE_CONFIG = signoff/cxp_slice_1ghz.toml
+ECO_SLICE_SDC    = $(PROJECT_ROOT)/constraints/cxp_slice_1ghz_func.sdc
+ECO_SLICE_ROUNDS = round1 round2
+ECO_SLICE_LAST   = $(lastword $(ECO_SLICE_ROUNDS))
+
+.PHONY: eco-cxp_slice eco-cxp_slice-start eco-targets-cxp_slice
+
+eco-cxp_slice: $(ECO_SLICE)/final/6_final.odb
+	$(MAKE) --no-print-directory eco-targets-cxp_slice
+
+eco-cxp_slice-start: $(ECO_SLICE)/start/6_final.odb
+
+$(ECO_SLICE)/start/6_final.odb: $(ECO_SLICE_START)/6_final.odb
+	mkdir -p $(@D)
+	cp $(ECO_SLICE_START)/6_final.gds $(ECO_SLICE_START)/6_final.def $(ECO_SLICE_START)/1_synth.v $(@D)/
+	cp $< $@
+
+%/extraction/parasitics/SS.spef: %/6_final.odb
+	$(call eco_extract,$(ECO_SLICE_CONFIG),$(notdir $*),$*/extraction)
+
+# eco_round LEVEL CONFIG SDC INPUT ROUND
+define eco_round
+$(ECO_BUILD)/$(1)/$(5)/6_final.odb: $(PROJECT_ROOT)/eco/$(1)/$(5).tcl $(ECO_BUILD)/$(1)/$(4)/6_final.odb \
+		$(ECO_BUILD)/$(1)/$(4)/extraction/parasitics/SS.spef
+	$$(call eco_flow,$(1),$(ECO_BUILD)/$(1)/$(5),run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/$(1)/$(5).tcl RUN_LOG_NAME_STEM=$(5) \
+	  ECO_COMMON_DIR=$(ECO_COMMON_DIR) \
+	  ECO_IN_ODB=$(ECO_BUILD)/$(1)/$(4)/6_final.odb \
+	  ECO_PARASITICS=$(ECO_BUILD)/$(1)/$(4)/extraction/parasitics \
+	  ECO_SDC=$(3) \
+	  ECO_OUT_DIR=$(ECO_BUILD)/$(1)/$(5))
+	$$(call eco_flow,$(1),$(ECO_BUILD)/$(1)/$(5),do-gds)
+endef
+
+$(eval $(call eco_round,cxp_slice,$(ECO_SLICE_CONFIG),$(ECO_SLICE_SDC),start,round1))
+$(eval $(call eco_round,cxp_slice,$(ECO_SLICE_CONFIG),$(ECO_SLICE_SDC),round1,round2))
+
+$(ECO_SLICE)/final/6_final.odb: $(ECO_SLICE)/$(ECO_SLICE_LAST)/6_final.odb
+	mkdir -p $(@D)
+	cp $(<D)/6_final.gds $(<D)/6_final.def $(<D)/6_final.v $(@D)/
+	cp $< $@
+
+# Project's own count of the touched share and the SLVT share
+ECO_TOUCHED_MAX = 4
+ECO_SLVT_MAX    = 35
+
+eco-targets-cxp_slice:
+	python3 scripts/eco_targets.py $(ECO_SLICE)/start/6_final.def $(ECO_SLICE)/final/6_final.def \
+	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX)
+
+# ===========================================================================
+# Hold-fix stage of any level
+# ===========================================================================
+
+# make eco-hold-fix ECO_HOLD_LEVEL=cxp_top ECO_HOLD_IN=FOLDER ECO_HOLD_OUT=FOLDER
+# ECO_HOLD_SDC=FILE, where FOLDER/6_final.odb is the input and
+# FOLDER/extraction/parasitics holds sign-off's SS.spef and FF.spef of it
+ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
+
+.PHONY: eco-hold-fix
+
+eco-hold-fix:
+	$(call eco_flow,$(ECO_HOLD_LEVEL),$(ECO_HOLD_OUT),run \
+	  RUN_SCRIPT=$(ECO_COMMON_DIR)/hold_fix.tcl RUN_LOG_NAME_STEM=hold_fix \
+	  ECO_COMMON_DIR=$(ECO_COMMON_DIR) \
+	  ECO_IN_ODB=$(ECO_HOLD_IN)/6_final.odb \
+	  ECO_PARASITICS=$(ECO_HOLD_IN)/extraction/parasitics \
+	  ECO_SDC=$(ECO_HOLD_SDC) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+	  ECO_OUT_DIR=$(ECO_HOLD_OUT))
+	$(call eco_flow,$(ECO_HOLD_LEVEL),$(ECO_HOLD_OUT),do-gds)
+
+# ===========================================================================
+# Sign-off of a round
+# ===========================================================================
+
+# make eco-signoff-cxp_slice-round1
+eco-signoff-cxp_slice-%:
+	signoff run $(ECO_SLICE_CONFIG) -D round=$* -j $(ECO_THREADS) --out $(ECO_BUILD)/signoff_slice_$*
+
+# ===========================================================================
+# Checks of the project's own script
+# ===========================================================================
+
+# Passes only when the target check fails on the committed bad case, in
+# which 4 of 12 instances are touched and half of the cells are SLVT
+.PHONY: eco-targets-selftest
+
+eco-targets-selftest:
+	python3 scripts/eco_targets.py tests/cases/eco_targets/start.def tests/cases/eco_targets/touched.def \
+	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "eco-targets-selftest: PASS (the check failed on the bad case)"; \
+	else echo "eco-targets-selftest: FAIL (exit $$status on the bad case)"; exit 1; fi
