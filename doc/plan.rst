@@ -905,3 +905,36 @@ budgets are percentages and follow the period. Every path with less than
 41.6 ps of setup slack at 960 MHz must be repaired in the ECO rounds, so the
 960 MHz closure should keep SLVT well under the cap and avoid paths that
 need restructuring.
+
+14.1 Budgets of the 1.0 GHz revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's partition constraints keep the shares of section 7.4 at the
+1000 ps period, and scan shift keeps its 10 ns period and its constraints.
+The table below gives the slice's budgets at both periods.
+
+==============================================  ===========  ===========
+Item                                            960 MHz      1.0 GHz
+==============================================  ===========  ===========
+period                                          1041.6 ps    1000 ps
+setup uncertainty (locked)                      31.3 ps      31.3 ps
+input budget outside the partition, 50%         521 ps       500 ps
+output budget outside the partition, 70%        729 ps       700 ps
+output register and FIFO head, kept inside      312 ps       300 ps
+farthest input arrival (30% + 145 + 50 ps)      507 ps       495 ps
+top's wire between two partitions (20% + unc.)  240 ps       231 ps
+output hold budget (clock report of the top)    -40 ps       -40 ps
+==============================================  ===========  ===========
+
+The farthest input keeps 5 ps of its budget, against 14 ps at 960 MHz,
+because the 145 ps of repeated spine wire and the 50 ps merge do not scale
+with the period. The hold budget is set by the top's clock skew and does
+not follow the period either.
+
+The ECO limits are counted on the routed 960 MHz database of each level.
+The slice's start, the routed slice of commit eee5819, has 20,657 placed
+standard cells (fill and taps aside), so 4% allows 826 cells added,
+removed, resized or moved. Its 226 SLVT cells are 1.1% of the cells, far
+below the cap of 35% (7,229 cells), which leaves Vt swaps as the cheapest
+fix. A slice database with the back-invalidate queue is counted again in
+the same way.
