@@ -27,7 +27,7 @@ Level          Instances                  Contents                              
 =============  =========================  ==========================================  ============
 cxp_slice      4 (u_slice0 to u_slice3)   shadow tags of one quarter of the line      24,000 each
                                           addresses, set pipeline, eviction buffer,
-                                          output FIFOs
+                                          output FIFOs, back-invalidate queue
 cxp_tracker    1 (u_tracker)              256-entry table of messages on the link,    20,000
                                           free-entry map, link queues and credits
 cxp_top        1                          fabric queues, request order, crossbar,     10,000 own
@@ -459,8 +459,11 @@ for the wire to the D register (estimate).
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every partition output leaves a register at the pin edge, at most through a
-FIFO head multiplexer. Every partition input is driven by a register of the
-top or by another partition's output register. The table below gives the
+FIFO head multiplexer. The slice's forward port adds the 2:1 select between
+the heads of the forward FIFO and the back-invalidate queue, steered by a
+register, and ``fwd_req`` is the OR of the two valid registers. Every
+partition input is driven by a register of the top or by another
+partition's output register. The table below gives the
 budgets of the partition constraints, counted outside the partition
 (estimate, from synthesis and the platform's wire RC).
 
@@ -471,7 +474,14 @@ output register and FIFO head to the pin (kept inside)  30%
 outside budget of a partition output                    70%
 input pin to its register (kept inside)                 50%
 outside budget of a partition input                     50%
+hold of a partition output past the mean clock edge     40 ps
 ======================================================  ============
+
+The hold budget of the outputs toward the spine comes from the clock report
+of the routed top, in which the top's capture registers were clocked up to
+36.3 ps after the partitions' port registers at FF. With a hold budget of 0,
+flat timing missed hold by 5.6 ps on the slice response outputs, which the
+top's repair had read as met from the views.
 
 The farthest source is 221 um along the spine, from the west strip to the
 east edge of ``u_slice1``. At about 0.65 ps/um of repeated wire this takes
