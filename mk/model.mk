@@ -56,7 +56,17 @@ MODEL_VARIANTS := \
   cxp_pipeline,BYPASS_REGISTER,no_bypass,bypass: \
   cxp_pipeline,ORDER_BIT,no_order_bit,order: \
   cxp_pipeline,MARK_IN_CHECK,no_mark_in_check,freed.twice \
-  cxp_pipeline,INDEX_WITH_OWNER,no_owner_index,named.by.exactly.one.message
+  cxp_pipeline,INDEX_WITH_OWNER,no_owner_index,named.by.exactly.one.message \
+  cxp_pipeline,RESERVE_BIQ,no_biq_reserve,queue.full.in.C \
+  cxp_pipeline,SNOOP_TURN,no_snoop_turn,passed.over.twice \
+  cxp_pipeline,BACK_INV_TURN,no_back_inv_turn,passed.over.twice \
+  cxp_pipeline,RESET_CLEARS_BIQ,no_queue_reset,named.by.exactly.one.message
+
+# A variant that breaks no property but must leave a cover point unreached:
+# the verifier then exits 1 with that cover reported as not hit.
+#   model, rule constant, variant name, cover text
+MODEL_COVER_VARIANTS := \
+  cxp_protocol,SEND_IN_ANY_ORDER,fixed_send_order,back-invalidate.sent.while.a.forwarded.snoop
 
 model_field = $(word $(2),$(subst $(comma), ,$(1)))
 comma := ,
@@ -83,3 +93,26 @@ model-expected: model-expected-$(call model_field,$(1),3)
 endef
 
 $(foreach variant,$(MODEL_VARIANTS),$(eval $(call model_variant,$(variant))))
+
+define model_cover_variant
+model-expected-$(call model_field,$(1),3): formal/$(call model_field,$(1),1).m model-tool
+	@mkdir -p $(MODEL_DIR)
+	@variant=$(MODEL_DIR)/$(call model_field,$(1),1)_$(call model_field,$(1),3); \
+	sed 's/^\(  $(call model_field,$(1),2) *: *\)true;/\1false;/' $$< > $$$$variant.m; \
+	grep -q '^  $(call model_field,$(1),2) *: *false;' $$$$variant.m || \
+	  { echo "$$$$variant: rule constant not found"; exit 1; }; \
+	rumur $(RUMUR_FLAGS) --quiet --output $$$$variant.c $$$$variant.m && \
+	cc $(MODEL_CFLAGS) -o $$$$variant $$$$variant.c -lpthread || exit 1; \
+	timeout $(MODEL_TIMEOUT) $$$$variant > $$$$variant.log 2>&1; \
+	status=$$$$?; \
+	if [ $$$$status -eq 1 ] && grep -q 'cover ".*$(call model_field,$(1),4).*" not hit' $$$$variant.log \
+	   && ! grep -q 'error trace for the error' $$$$variant.log; then \
+	  echo "$$$$variant: cover not hit, as expected"; \
+	else \
+	  echo "$$$$variant: expected cover '$(call model_field,$(1),4)' not hit, got exit $$$$status"; exit 1; \
+	fi
+
+model-expected: model-expected-$(call model_field,$(1),3)
+endef
+
+$(foreach variant,$(MODEL_COVER_VARIANTS),$(eval $(call model_cover_variant,$(variant))))
