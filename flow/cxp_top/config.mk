@@ -130,10 +130,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/cxp_top_groute_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_GATE_CLONING    = 1
 
-# The detailed router left 46 to 47 markers on M5 and M6 from its 4th
-# iteration on, and each stubborn-tile pass took 8 minutes, so it stops after
-# the 6th and the markers stand in the routing check.
-export DETAILED_ROUTE_END_ITERATION = 6
 
 # ===========================================================================
 # Finishing
