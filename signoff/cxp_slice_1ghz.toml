@@ -61,6 +61,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis; the RTL ties scan_out low"
 
+# Power of the workload at the revision's period
+[power]
+workload = "test=workload +period_ns=1.0"
+
 [[timing.port]]
 name       = "*"
 input_pct  = [0, 50]
