@@ -26,7 +26,7 @@ foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -end
   if {[$path slack] >= 0} continue
   set pin [$path pin]
   if {[$pin is_top_level_port]} continue
-  insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $pin] \
+  insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list [get_full_name $pin]] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   incr index
 }
