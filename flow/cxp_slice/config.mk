@@ -20,4 +20,9 @@ include $(PROJECT_ROOT)/flow/common/cxp_partition.mk
 # limit by up to 49 ps at 50 scan-enable pins (sign-off at SS): the routed
 # scan-enable branches came out longer than their global-route estimate.
 export SLEW_MARGIN            = 30
-export SETUP_SLACK_MARGIN     = 10
+# With the back-invalidate queue the slice, rebuilt at a margin of 10 ps,
+# missed sign-off's output setup at SS by 4.0 ps at 6 of the 135 output
+# endpoints (queue head pointer through the entry mux and the 2:1 forward
+# select to fwd_addr): routed and extracted, those paths came out about 14 ps
+# longer than repair's global-route estimate, so repair keeps 25 ps spare.
+export SETUP_SLACK_MARGIN     = 25

@@ -33,6 +33,12 @@ export ADDER_MAP_FILE   =
 export SYNTH_ARGS       = -noabc
 export ABC_AREA         = 1
 
+# Synthesis leaves SLVT out in whichever ORFS call runs it, as in the
+# partitions (cxp_partition.mk): a later stage's call carries the placement
+# list, and ORFS synthesizes again inside it when an input is newer than the
+# netlist.
+do-yosys: override DONT_USE_CELLS += *_ASAP7_75t_SL
+
 # The partitions are hardened blocks, read as the views written from their
 # placed databases. Their Liberty cells make Yosys keep them as black boxes.
 export ADDITIONAL_LEFS  = $(CXP_VIEWS)/cxp_slice.lef $(CXP_VIEWS)/cxp_tracker.lef
