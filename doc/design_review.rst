@@ -13,13 +13,14 @@ DR-15 are later cases on the link and the slice queues. DR-16 and BQ-1 to
 BQ-3 come from the review of the slice's back-invalidate queue, an RTL change
 made after the freeze, which was read against the requirements, the plan and
 the interface specification as built. No fault was shown there on link order
-for one line, buffer-entry reuse, reset or throughput.
+for one line, buffer-entry reuse, reset or throughput. CL-1 and CL-2 are
+cases found in the routed design's cross-level timing and in the bench's
+reset and bus timing.
 
 The table below lists every finding with the testbench run, model or flow run
 that covers it. Testbench runs are the runs of the top-level testbench
 (``+test=NAME``), and model variants are the expected failures of
-``make model``, each of which turns one rule off. A test marked planned does
-not exist yet.
+``make model``, each of which turns one rule off. 
 
 The testbench runs pass in the CI bench check of every level (snoop and
 update rates of 99, miss latency of 8 cycles), and ``make model`` passes the
@@ -189,7 +190,7 @@ runs/.
        A back-invalidate and a forwarded snoop to one line may then reach the
        link in either order, which is safe because only the message that made
        a buffer entry carries its index and frees it.
-     - queues_full and queues_reset runs (planned), slice pipeline model
+     - queues_full and queues_reset runs, slice pipeline model
        variants no_biq_reserve and no_queue_reset, protocol model order
        covers (variant fixed_send_order)
    * - BQ-1
@@ -201,8 +202,9 @@ runs/.
      - medium
      - Snoops alone reserve forward FIFO slots, and fills alone reserve
        back-invalidate queue slots.
-     - fill_pass run (planned, 16 non-evicting fills to slice 0 with
-       ``fab_fill_ready`` held high). The pipeline model has no property
+     - fill_pass run (16 non-evicting fills to slice 0 with
+       ``fab_fill_ready`` held high; fails on the RTL before the queue and
+       on a copy where fills reserve a forward slot, ``make bench-faults``). The pipeline model has no property
        that a fill waiting for a forward slot breaks, so it has no variant.
    * - BQ-3
      - A queue of buffer indices alone must drive ``fwd_addr`` through a
@@ -214,8 +216,9 @@ runs/.
        index, and the forward port is driven from the queue heads through
        one 2:1 select.
      - victims run comparing every back-invalidate address on the link with
-       the reference model (planned), sign-off port-budget check on
-       ``fwd_addr``
+       the case file's victims (fails on a copy with a wrong address,
+       ``make bench-faults``), sign-off output setup on ``fwd_addr``
+       (runs/slice-back-inv-queue.rst, runs/signoff-closure.rst)
    * - BQ-2
      - With a fixed priority at the shared forward port one queue starves.
        Back-invalidates first (case A): fills to full sets on one bank put a
@@ -231,5 +234,32 @@ runs/.
        only the grant changes.
      - turns_victims run (case A) and turns_snoops run (case B, FORWARD_ALL)
        with a 32-cycle link round trip and bounds on snoop response and fill
-       acceptance time (planned), slice pipeline model variants
+       acceptance time (each fails on a copy with a fixed priority,
+       ``make bench-faults``), slice pipeline model variants
        no_snoop_turn (case A) and no_back_inv_turn (case B)
+   * - CL-1
+     - The partitions gave their outputs toward the spine a hold budget of 0
+       against the mean clock edge, while the top's capture registers are
+       clocked up to 36.3 ps after the partitions' port registers at FF.
+       The top's repair, timing the partitions from their views, read the
+       slice response outputs as met, and flat timing missed hold by 5.6 ps
+       at FF at 21 endpoints.
+     - medium
+     - Partition outputs toward the spine hold 40 ps past the mean clock
+       edge (``set_output_delay -min -40.0`` in the slice and tracker SDCs
+       of both modes, plan section 7.4), so the partition's own repair
+       covers the crossing.
+     - ``make flat-sta STAGE=6_final`` and ``make clock-report
+       STAGE=6_final`` in the whole sign-off run (runs/signoff-closure.rst)
+   * - CL-2
+     - The bench allowed up to 5 edges for a reset to show at the ports and
+       up to 4 AHB wait states, which the interface specification did not
+       state, so a reset one edge late or a slave with a wait state passed.
+     - medium
+     - The interface specification gives the reset's arrival at the ports
+       edge by edge (readys after edge 4, fabric and link outputs after
+       edge 5, AHB from edge 3) and zero AHB wait states, each derived from
+       the registers on the way, and the bench holds exactly these figures.
+     - reset and ahb runs; ``make bench-faults`` shows them failing on a copy
+       with the fabric ready one edge late, the AHB reset one edge late and
+       one AHB wait state

@@ -3,47 +3,48 @@ cxp_slice,bench_cycles,5344
 cxp_slice,bench_miss_latency_cycles,8
 cxp_slice,bench_snoop_rate_pct,99
 cxp_slice,bench_update_rate_pct,99
-cxp_slice,cell_area_um2,3001.61
+cxp_slice,cell_area_um2,3059.04
 cxp_slice,core_area_um2,15655.5
 cxp_slice,die_area_um2,16227
 cxp_slice,excepted_endpoints,0
 cxp_slice,exceptions,1
-cxp_slice,hold_slack_ns,0.005873
+cxp_slice,hold_slack_ns,0.003751
 cxp_slice,period_ns,1.0416
-cxp_slice,power_mw,27.9797
-cxp_slice,setup_slack_ns,-0.004295
-cxp_slice,synth_cells,16959
-cxp_slice,timed_endpoints,20300
-cxp_slice,wire_length_um,156589
+cxp_slice,power_mw,27.7589
+cxp_slice,setup_slack_ns,0.011528
+cxp_slice,synth_cells,17122
+cxp_slice,timed_endpoints,21232
+cxp_slice,wire_length_um,157166
 cxp_top,bench_cycles,5344
 cxp_top,bench_miss_latency_cycles,8
 cxp_top,bench_snoop_rate_pct,99
 cxp_top,bench_update_rate_pct,99
-cxp_top,cell_area_um2,1362.69
+cxp_top,cell_area_um2,1361.22
 cxp_top,core_area_um2,90092.5
 cxp_top,die_area_um2,90363.9
 cxp_top,excepted_endpoints,4
 cxp_top,exceptions,4
-cxp_top,hold_slack_ns,-0.024398
+cxp_top,hold_slack_ns,-0.006248
 cxp_top,max_delays_ns,1.0416
 cxp_top,period_ns,1.0416
-cxp_top,setup_slack_ns,-0.04594
+cxp_top,power_mw,132.948
+cxp_top,setup_slack_ns,0.015016
 cxp_top,synth_cells,6542
 cxp_top,timed_endpoints,8817
-cxp_top,wire_length_um,129400
+cxp_top,wire_length_um,127385
 cxp_tracker,bench_cycles,5344
 cxp_tracker,bench_miss_latency_cycles,8
 cxp_tracker,bench_snoop_rate_pct,99
 cxp_tracker,bench_update_rate_pct,99
-cxp_tracker,cell_area_um2,1248.98
+cxp_tracker,cell_area_um2,1254.24
 cxp_tracker,core_area_um2,3554.95
 cxp_tracker,die_area_um2,3968.09
 cxp_tracker,excepted_endpoints,0
 cxp_tracker,exceptions,1
-cxp_tracker,hold_slack_ns,0.007571
+cxp_tracker,hold_slack_ns,0.005834
 cxp_tracker,period_ns,1.0416
-cxp_tracker,power_mw,16.908
-cxp_tracker,setup_slack_ns,0.018847
+cxp_tracker,power_mw,16.9083
+cxp_tracker,setup_slack_ns,0.020468
 cxp_tracker,synth_cells,7394
 cxp_tracker,timed_endpoints,8208
-cxp_tracker,wire_length_um,57714.3
+cxp_tracker,wire_length_um,57756.6

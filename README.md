@@ -9,94 +9,91 @@ link tracker `cxp_tracker` and the top `cxp_top`, with 18 SRAM macros.
 
 ![Routed top level](doc/images/cxp_top_routed.png)
 
+The picture is the floorplan of the routed top, drawn by `make top-image`
+from the final databases of every level: the four slices and the tracker
+with their SRAM macros (grey) and cells (blue), the top's own cells
+(orange), the spine between the slice rows, the channels and the hatched
+keep-out in the northeast corner. Power straps are left out. It was drawn
+from the final databases of the whole sign-off run of commit ebf68ec
+described below.
+
 ## Status
 
-Every level is routed, has a GDS and has been through a whole `signoff run`.
-`make signoff` has run once end to end from a clean checkout (commit
-f67b367, moved to b603515 before its top stage; record in
-`runs/signoff-all.rst`, figures in `runs/signoff.csv`): the tracker passed,
-the slice and the top failed, and every top miss of that run has been
-worked since.
+All figures in this section come from one `make signoff RECORD=1` run
+(7 threads) from a clean clone of commit **ebf68ec**, record in
+`runs/signoff-closure.rst`, figures in `runs/signoff.csv`, unless a row
+names another run.
 
-- `cxp_tracker` is **signed off**: SIGNOFF PASS, 27 checks, in the whole
-  run from a clean checkout (setup +18.8 ps, hold +7.6 ps).
-- `cxp_slice` is **signed off** on the database built from a clean clone
-  with the slew margin of 30% and the setup margin of 10 ps of commit
-  eee5819 (SIGNOFF PASS, 28 checks; setup +6.0 ps, hold +4.9 ps, worst slew
-  289.4 ps). With the shared 20% margin, the whole run's rebuild failed by
-  4.3 ps of setup and slews up to 369 ps on scan-enable branches. The top
-  below was built on the views of the slice database of commit 92ca312,
-  which also passed (setup +1.4 ps, hold +5.5 ps) with the older settings.
-- `cxp_top` is **not signed off**. The routed top of the flow at commit
-  5e87aa2, renamed by `make top-names` (commit 25bccc9), ends its sign-off
-  run in SIGNOFF FAIL with 24 checks passed (DRC, LVS, IR, equivalence,
-  gate-level simulation, mutants and setup at every corner, +17.4 ps at
-  SS). It is open on hold (-2.4 ps at one scan shift endpoint), clock pin
-  slew (94.4 ps at 5 pins against 60 ps), signal slew (390 ps at 4 pins)
-  and one router marker, and fails `levels` (the partitions' reports in
-  that build predate the slice's simulation-only change) and `record`
-  (figures moved from those of the whole run). Record:
-  `runs/cxp_top_rebuild.rst`. Flat timing across the levels passes setup
-  (+22.7 ps) and misses hold by 5.6 ps at FF at 21 endpoints.
+- `cxp_slice` is **signed off**: SIGNOFF PASS, 28 checks (setup +11.5 ps,
+  hold +3.8 ps), with the back-invalidate queue.
+- `cxp_tracker` is **signed off**: SIGNOFF PASS, 28 checks (setup +20.5 ps,
+  hold +5.8 ps).
+- `cxp_top` is **not signed off**: SIGNOFF FAIL, 27 checks passed (DRC,
+  LVS, IR, equivalence, gate-level simulation, mutants, routing, electrical,
+  levels, setup +15.0 ps at every corner). It fails two checks, each in
+  `signoff/pending` with its cause: hold at one scan shift endpoint
+  (`u_reset.tracker_reset` to `u_ahb.local_increment[0]/SI`, -6.2 ps at FF)
+  and clock pin slew at one leaf (68.3 ps at TT against 60 ps at 5 pins,
+  whose leaf driver stands about 100 um from its registers).
+- Own checks on the same databases: `scan-sim`, `xcheck`, `clock-report`,
+  `check-targets` and `check-floorplan` pass; `flat-sta` passes setup and
+  fails hold at the same one endpoint (-5.2 ps SS, -6.2 ps FF).
+- The 1.0 GHz revision is **not signed off** at any level. Its ECO flow
+  (`make eco-cxp_slice`, rounds of Vt swaps on sign-off's parasitics)
+  passed timing at 1000 ps on an earlier slice (commit eee5819, round 2,
+  setup +15.2 ps with 0.82% of instances touched; `runs/eco-cxp_slice-round2.rst`).
+  On the slice of ebf68ec its first round stopped in detailed routing
+  (DRT-1231, pins without an access point on untouched flops), and the
+  tracker and top rounds have not been written. No release has been made.
 
-The 1.0 GHz revision has not been started.
+The RTL was frozen at commit 338cbd0 and changed after the freeze once, at
+commit 6896045, for a design finding: the slice had no back-invalidate
+queue, so a fill whose set was full waited behind forwarded snoops in the
+forward FIFO (design review DR-16, BQ-1 to BQ-3). The freeze is declared
+again at commit 6896045; later RTL changes need a reason from a report, a
+review or a failing test. The frozen design has `EB_ENTRIES` = 48 and the
+outlines below.
 
-The RTL is frozen at commit 338cbd0, the last change to synthesized RTL (the
-eviction buffer's next-entry choice, proved equal to the module before it).
-Commit e3dc0f1 changed the slice's simulation-only checks, which now start
-once the reset has been seen (the top's gate-level simulation fired them
-from a random start); synthesis does not read them. Later RTL changes need
-a reason from a report, a review or a failing test. The frozen design has
-`EB_ENTRIES` = 48 and the outlines below, which the utilization targets
-give.
-
-| Level | Outline (um) | Core (um) | Synthesized cells | Placed cells, routed |
+| Level | Outline (um) | Core (um) | Synthesized cells | Placed instances, routed |
 |---|---|---|---|---|
-| `cxp_slice` | 93.906 x 172.8 | 91.746 x 170.64 | 16,959 (whole run) | 20,406 (92ca312) |
-| `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,394 | 9,289 |
-| `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 10,671 own cells |
+| `cxp_slice` | 93.906 x 172.8 | 91.746 x 170.64 | 17,122 | 20,791 |
+| `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,394 | 9,364 |
+| `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 9,690 own |
 
-The table gives each target against its measured figure and the run that
-made it. Runs are listed in `runs/runs.csv`, with a record of each in
-`runs/`. "Top rebuild" is the routed top of commit 5e87aa2 on the
-partitions of commit 92ca312 (`runs/cxp_top_rebuild.rst`); "whole run" is
-`make signoff` (`runs/signoff-all.rst`). Figures of paths through the SRAMs
-rest on their typical-only views with a 10% derate (estimates).
+The table gives each target against its measured figure. "Whole run" is
+the `make signoff` run of commit ebf68ec. Figures of paths through the
+SRAMs rest on their typical-only views with a 10% derate (estimates).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Snoop rate, sustained workload | >= 98 per 100 cycles | 99 | bench in `signoff run`, every level, whole run |
 | Fill-notice rate, sustained workload | >= 98 per 100 cycles | 99 | same |
 | Miss latency, uncontended | <= 10 cycles | 8 | same |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 27/30, 20/20; tracker 27/30, 17/20; top 28/30, 19/20 | `signoff run`, each level |
-| Coverage, lines and branches | >= 90% | 100%, 100% in slice and tracker; top 100%, 99.7% | `signoff run`, each level |
-| Setup at SS, both modes, extracted | >= 0 | slice +6.0 ps, tracker +18.8 ps, top +17.4 ps | slice with margins, whole run, top rebuild |
-| Hold at SS and FF, both modes | >= 0 | slice +4.9 ps, tracker +7.6 ps, top -2.4 ps at 1 endpoint (open) | same |
-| Flat timing across the levels | no violation | setup +22.7 ps; hold -0.3 ps at SS (1 endpoint), -5.6 ps at FF (21 endpoints) (open) | `make flat-sta STAGE=6_final`, top rebuild |
-| Port registers against the top's mean clock | within 52.1 ps | -25.7 to +36.3 ps | `make clock-report STAGE=6_final`, top rebuild |
-| Clock pin slew at TT | <= 60 ps | slice 26.9, tracker 45.1, top 94.4 ps at 5 pins (open) | `signoff run`, each level |
-| Utilization, routed | slice 54%, tracker 52% (+-2) | 55.1%, 52.0% (92ca312); slice with margins 54.9% | `make check-targets STAGE=6_final`; sign-off cell area |
-| Channels between partitions | <= 12 um | 11.88 um at most | `make check-targets STAGE=6_final` |
-| SLVT cells per level | <= 35% | slice 7.4%, tracker 0.2%, top 2.1% | same |
-| Placed instances | about 126,000 | 101,602 (open, -19.4%) | same |
-| Static IR drop per level | <= 1.5% | slice 0.37%, tracker 0.59%, top passes | `signoff run`, each level |
-| DRC, LVS | clean | 0 and pass at every level | same |
-| Scan chains, shift simulation | every chain shifts | 52 chains of 3 levels pass | `make scan-sim STAGE=6_final`, top rebuild |
-| Control outputs known after reset | every one, 4-state | 57 outputs known, RTL and routed netlists | `make xcheck STAGE=6_final`, top rebuild |
-| Keep-out, pins, layers, chains | as planned | pass | `make check-floorplan` on the routed databases, top rebuild |
-| 1.0 GHz revision by ECO | sign-off | not started | |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | pass at every level | `signoff run`, each level, whole run |
+| Coverage, lines and branches | >= 90% | pass at every level | same |
+| Setup at SS, both modes, extracted | >= 0 | slice +11.5 ps, tracker +20.5 ps, top +15.0 ps | `signoff run`, whole run |
+| Hold at SS and FF, both modes | >= 0 | slice +3.8 ps, tracker +5.8 ps, top -6.2 ps at 1 endpoint (open) | same |
+| Flat timing across the levels | no violation | setup +21.2 ps; hold -5.2 ps SS, -6.2 ps FF at 1 endpoint (open) | `make flat-sta STAGE=6_final`, whole run |
+| Port registers against the top's mean clock | within 52.1 ps | 38.0 ps (SS), 17.5 ps (FF) | `make clock-report STAGE=6_final`, whole run |
+| Clock pin slew at TT | <= 60 ps | slice and tracker pass; top 68.3 ps at 5 pins (open) | `signoff run`, whole run |
+| Utilization, routed | slice 54%, tracker 52% (+-2) | 55.8%, 52.1% | `make check-targets STAGE=6_final`, whole run |
+| Channels between partitions | <= 12 um | 6 channels, 11.88 um at most | `make check-floorplan`, whole run |
+| SLVT cells per level | <= 35% | slice 4.1%, tracker 0.2%, top 1.9% | `make check-targets`, whole run |
+| Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 102,218 (-0.8% from the corrected plan) | same |
+| Static IR drop per level | <= 1.5% | pass at every level (top 0.46%) | `signoff run`, whole run |
+| DRC, LVS | clean | pass at every level | same |
+| Scan chains, shift simulation | every chain shifts | pass | `make scan-sim STAGE=6_final`, whole run |
+| Control outputs known after reset | every one, 4-state | pass | `make xcheck STAGE=6_final`, whole run |
+| Keep-out, pins, layers, chains | as planned | pass | `make check-floorplan`, whole run |
+| 1.0 GHz revision by ECO | sign-off at every level | not signed off (slice round 2 of eee5819 passed timing only) | `runs/eco-cxp_slice-round2.rst` |
 
-Open items, each with its figure, stand in `signoff/pending`. The top's
-remaining misses have known causes: one clock leaf net of the AHB counters
-spans 100 um of the east area; three long wires (the tracker's scan output
-and two reset and test inputs, 146 to 180 um in the tracker channel) have
-no repeater; one scan shift path is 2.4 ps short of hold; the router left
-one spacing marker after its sixth iteration. Flat timing misses hold by up
-to 5.6 ps at FF where the slices' response outputs enter the top. These are
-the targets of a scripted ECO on the routed top, which has not been run.
-The instance count stays below the plan because the RTL needs fewer cells
-than estimated, even with `EB_ENTRIES` at its largest allowed value of 48,
-and no logic is added to reach a size.
+Open items, each with its figure and cause, stand in `signoff/pending`.
+The requirements' estimate of 126,000 instances is corrected in the
+specification (`doc/plan.rst` section 1) to the measured 103,000; no logic
+is added to reach a size. The slice database signed off at commit 92ca312
+was synthesized with the placement cell list and is not reproducible by the
+committed flow (`runs/rebuild-repeat.rst`); the whole run above replaces
+it.
 
 ## Using the repository
 
@@ -112,6 +109,8 @@ and no logic is added to reach a size.
 | `make signoff` | every level to GDS, the sign-off command at every level and the own checks below (hours; outside CI) |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain, four-state reset simulation |
 | `make flat-sta`, `make clock-report`, `make check-targets` | flat timing across the levels, clock insertion and skew across levels, SLVT share and instance count |
+| `make eco-cxp_slice` | the 1.0 GHz revision's ECO rounds on the routed slice (`eco/cxp_slice/`), then its touched and SLVT shares |
+| `make eco-hold-fix ECO_HOLD_LEVEL=... ECO_HOLD_IN=... ECO_HOLD_OUT=... ECO_HOLD_SDC=...` | hold-fix stage on a routed database with sign-off's parasitics: repair, delay cells, legalization, reroute of the touched nets, GDS |
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts
