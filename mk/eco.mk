@@ -123,3 +123,41 @@ eco-targets-selftest:
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "eco-targets-selftest: PASS (the check failed on the bad case)"; \
 	else echo "eco-targets-selftest: FAIL (exit $$status on the bad case)"; exit 1; fi
+
+# ===========================================================================
+# Closing stage of the routed top (960 MHz)
+# ===========================================================================
+
+# make top-close: the flow's routed top, then leaf clock drivers moved to
+# their registers (eco/cxp_top/clock_leaves.tcl), then the hold-fix stage,
+# each on sign-off's own extraction of its input. The flow's database stays
+# as 6_final_routed.*, and the closed one takes the 6_final.* names that
+# sign-off, the views, the checks and the hand-off read; its SPEF is
+# sign-off's extraction at SS.
+TOP_CLOSE          = $(ECO_BUILD)/cxp_top
+TOP_CLOSE_RESULTS  = $(PROJECT_ROOT)/build/flow/cxp_top/results/asap7/cxp_top/base
+TOP_CLOSE_SDC      = $(PROJECT_ROOT)/constraints/cxp_top_func.sdc
+ECO_LEAF_MAX_UM   ?= 30
+top_close_extract  = signoff run signoff/cxp_top.toml -j $(ECO_THREADS) --only parasitics --out $(1)/extraction \
+                     -D top_odb=$(1)/6_final.odb
+
+.PHONY: top-close
+
+top-close:
+	test -s $(TOP_CLOSE_RESULTS)/6_final.odb
+	test -s $(TOP_CLOSE_RESULTS)/6_final_routed.odb || for f in odb gds def v sdc spef; do \
+	  cp $(TOP_CLOSE_RESULTS)/6_final.$$f $(TOP_CLOSE_RESULTS)/6_final_routed.$$f; done
+	rm -rf $(TOP_CLOSE) && mkdir -p $(TOP_CLOSE)/start
+	cp $(TOP_CLOSE_RESULTS)/6_final_routed.odb $(TOP_CLOSE)/start/6_final.odb
+	$(call top_close_extract,$(TOP_CLOSE)/start)
+	$(call eco_flow,cxp_top,$(TOP_CLOSE)/leaves,run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/cxp_top/clock_leaves.tcl RUN_LOG_NAME_STEM=clock_leaves \
+	  ECO_COMMON_DIR=$(ECO_COMMON_DIR) ECO_IN_ODB=$(TOP_CLOSE)/start/6_final.odb \
+	  ECO_PARASITICS=$(TOP_CLOSE)/start/extraction/parasitics ECO_SDC=$(TOP_CLOSE_SDC) \
+	  ECO_LEAF_MAX_UM=$(ECO_LEAF_MAX_UM) ECO_OUT_DIR=$(TOP_CLOSE)/leaves)
+	$(call top_close_extract,$(TOP_CLOSE)/leaves)
+	$(MAKE) --no-print-directory eco-hold-fix ECO_HOLD_LEVEL=cxp_top ECO_HOLD_IN=$(TOP_CLOSE)/leaves \
+	  ECO_HOLD_OUT=$(TOP_CLOSE)/hold ECO_HOLD_SDC=$(TOP_CLOSE_SDC)
+	$(call top_close_extract,$(TOP_CLOSE)/hold)
+	for f in odb gds def v; do cp $(TOP_CLOSE)/hold/6_final.$$f $(TOP_CLOSE_RESULTS)/6_final.$$f; done
+	cp $(TOP_CLOSE)/hold/extraction/parasitics/SS.spef $(TOP_CLOSE_RESULTS)/6_final.spef

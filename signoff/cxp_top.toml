@@ -6,9 +6,13 @@ include  = "signoff/cxp_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+# Database under judgement; make top-close extracts its stages with -D
+[vars]
+top_odb = "build/flow/cxp_top/results/asap7/cxp_top/base/6_final.odb"
+
 [files]
 synth = "build/flow/cxp_top/results/asap7/cxp_top/base/1_synth.v"
-odb   = "build/flow/cxp_top/results/asap7/cxp_top/base/6_final.odb"
+odb   = "$top_odb"
 gds   = "build/flow/cxp_top/results/asap7/cxp_top/base/6_final.gds"
 
 [[mode]]
