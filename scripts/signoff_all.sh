@@ -52,6 +52,9 @@ step tracker_final make tracker-final FLOW_THREADS="$THREADS" &
 wait
 step top_place make top-place VIEW_STAGE=6_final TOP_THREADS="$THREADS" FLOW_THREADS="$THREADS"
 step top_gds make top-gds VIEW_STAGE=6_final TOP_THREADS="$THREADS" FLOW_THREADS="$THREADS"
+# The closing stage on the routed top: leaf drivers to their registers and
+# the hold-fix stage, on sign-off's extraction (mk/eco.mk)
+step top_close make top-close ECO_THREADS="$THREADS"
 step handoff make handoff VIEW_STAGE=6_final TOP_THREADS="$THREADS"
 
 # ===========================================================================
