@@ -213,6 +213,10 @@ proc eco_marker_count {report} {
 
 # Database, DEF for the flow's GDS merge, and netlist
 proc eco_write {out} {
+  # Cells added here (delay cells, fill) get their supply pins tied: the
+  # sign-off grid check found 113,824 such pins on no net in the first
+  # closed top, which had none of this
+  global_connect
   write_db $out/6_final.odb
   write_def $out/6_final.def
   write_verilog -remove_cells [list] $out/6_final.v
