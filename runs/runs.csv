@@ -51,3 +51,4 @@ eco-cxp_slice-round1-eee5819,cxp_slice,5265f69,6_final,-4.6,,,0,0,,,,1.0 GHz rev
 eco-cxp_slice-round2-eee5819,cxp_slice,6f0530d,6_final,15.2,,1.9,0,0,,,,1.0 GHz revision round 2: 131 more Vt swaps (169 cells touched, 0.82%, SLVT 1.91%); timing passes at 1000 ps; rtl and gatesim fail on the old start netlist (runs/eco-cxp_slice-round2.rst)
 rebuild-repeat,cxp_slice,33c1d7a,6_final,7.454,,,,,,,,two clean clones at 2 threads identical through 6_final in netlist DEF SPEF and GDS (runs/rebuild-repeat.rst)
 eco-cxp_slice-round1-ebf68ec,cxp_slice,ebf68ec,6_final,-5.5,-20.7,4.9,,,,,,1.0 GHz round 1 on the slice of the whole run: 48 Vt swaps read -5.5 ps in the ECO; detailed routing of the 131 stripped nets stopped with DRT-1231 (pins without access point on untouched flops); no database
+top-close,cxp_top,ce3f8e2,6_final,15.0,0.0,3.1,0,0,9691,1361.3,,make top-close on the routed top of the whole run of ebf68ec (leaf driver moved 90.7 um to its 5 registers; 1 delay cell by the hold-fix stage; 0 router markers); SIGNOFF PASS 29 checks; flat-sta clock-report scan-sim xcheck check-targets check-floorplan PASS (runs/signoff-closure.rst)

@@ -90,23 +90,87 @@ tree builder's dummy load ``clkload101``, while its five registers
 ``u_ahb.back_inv_increment[2]``) stand at y = 156 to 174 um. The cluster
 diameter bound of 30 um (commit 402f460) holds for the registers, but the
 leaf driver stays where the tree's branch from the east tap at
-(221.6, 25.5) um put it, so the leaf wire runs about 100 um. Moving each
-leaf driver (and its dummy load) to its registers' centroid in the clock
-post-script is the fix in the flow; it was not run.
+(221.6, 25.5) um put it, so the leaf wire runs about 100 um. Section 4 moves
+such leaf drivers (and their dummy loads) to their registers' centroid on
+the routed database; the same move in the flow's clock post-script, before
+routing, was not written.
 
-4 Closing ECO
--------------
+4 Closing stage on the routed top
+--------------------------------
 
-Sign-off's own extraction of the routed top (``signoff run
-signoff/cxp_top.toml --only parasitics``, 46 s) was written for a hold-fix
-stage (``make eco-hold-fix ECO_HOLD_LEVEL=cxp_top``), which was started on
-it; its outcome is given in section 5 where it ended in time.
+``make top-close ECO_THREADS=4`` (commit c7d966c, ``mk/eco.mk``) was run on
+the routed top of the whole run, in the same build. The flow's database
+was kept as ``6_final_routed.*``. Each step reads sign-off's own extraction
+of its input (``signoff run signoff/cxp_top.toml --only parasitics -D
+top_odb=...``, 47 to 54 s each):
 
-5 Open
+1. ``eco/cxp_top/clock_leaves.tcl``: of 150 leaf nets that hold only
+   register clock pins and dummy loads, one had its driver more than 30 um
+   from its registers' centroid:
+
+   ::
+
+     ECO leaf clknet_3_5__leaf_clk_tap_top_east_net_regs: driver clkbuf_3_5__f_clk_tap_top_east_net_regs 90.7 um from its 5 registers, moved to (214.3 161.2)
+     ECO 2 cells moved on 150 leaf nets
+     ECO 2 nets to route in detail
+     ECO router markers 0
+
+2. ``eco/common/hold_fix.tcl`` (``make eco-hold-fix``) on the moved
+   database's extraction. Moving the leaf driver brought the launch clock
+   of ``u_reset.tracker_reset`` earlier, and the hold miss read -8.5 ps:
+
+   ::
+
+     ECO start    setup WNS    15.0 ps  TNS      0.0 ps  hold WNS   -8.5 ps  SLVT  1.93%
+     [INFO RSZ-0046] Found 1 endpoints with hold violations.
+     [INFO RSZ-0032] Inserted 1 hold buffers.
+     ECO repaired setup WNS    15.0 ps  TNS      0.0 ps  hold WNS    7.0 ps  SLVT  1.93%
+     ECO router markers 0
+
+   The ECO's start figures (setup +15.0 ps, hold -6.2 ps on the unmoved
+   database) equal sign-off's, since both read sign-off's extraction.
+
+3. The closed database, its GDS, DEF and netlist took the flow's
+   ``6_final.*`` names, with sign-off's SS extraction as ``6_final.spef``.
+
+The top's sign-off and the own checks were then run again on the closed
+top. The first closed database failed sign-off's grid check: the fill and
+the delay cell added by the stage had 113,824 supply pins on no net
+(slack and clocks passed). The ECO output now runs ``global_connect``
+before writing (commit 9d9f7b3), and the stage was run again from the
+flow's routed database with 6 threads; its log lines were the same as
+above (one leaf driver moved 90.7 um, one delay cell, 0 router markers).
+
+5 Result on the closed top
+--------------------------
+
+``signoff run signoff/cxp_top.toml -j 8 --record`` on the closed top
+(commit ce3f8e2 in the same build):
+
+::
+
+  SIGNOFF PASS cxp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +15.0 ps and hold +3.1 ps (worst over the corners and modes), clock
+pin slew at most 34.9 ps at TT; drc took 1,567 s at 8 jobs.
+
+Own checks on the closed top and the partitions of the whole run:
+
+- ``flat-sta``: PASS, 16 items; setup +24.1 ps (SS), hold +18.5 ps (SS)
+  and +3.1 ps (FF), in both modes.
+- ``clock-report``: PASS; port registers 37.9 ps (SS) and 17.4 ps (FF)
+  from the top's mean, window 52.1 ps.
+- ``check-targets``: PASS; 102,219 instances (9,691 top), top SLVT 1.9%.
+- ``check-floorplan``, ``scan-sim``, ``xcheck``: PASS.
+- ``make handoff VIEW_STAGE=6_final`` wrote the views again from the closed
+  top.
+
+6 Open
 ------
 
-- ``cxp_top``: slack (hold, one endpoint) and clocks (one leaf), with
-  their figures in ``signoff/pending``.
-- ``flat-sta``: the same hold endpoint, four rows in ``signoff/pending``.
-- The slice passes with the 25 ps setup margin; the tracker passes
-  unchanged.
+- No clean ``make signoff`` at one commit has run with the closing stage
+  in it; ``scripts/signoff_all.sh`` runs it since commit 6ca2341.
+- Hold repair at the top's CTS still inserts about 1,070 buffers (776
+  endpoints in this run), after the scan order by leaf; not traced further.
+- The largest legalization move of the top's placement is 16.5 um
+  (repeaters from over a slice into the spine).

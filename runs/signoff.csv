@@ -19,19 +19,19 @@ cxp_top,bench_cycles,5344
 cxp_top,bench_miss_latency_cycles,8
 cxp_top,bench_snoop_rate_pct,99
 cxp_top,bench_update_rate_pct,99
-cxp_top,cell_area_um2,1361.22
+cxp_top,cell_area_um2,1361.29
 cxp_top,core_area_um2,90092.5
 cxp_top,die_area_um2,90363.9
 cxp_top,excepted_endpoints,4
 cxp_top,exceptions,4
-cxp_top,hold_slack_ns,-0.006248
+cxp_top,hold_slack_ns,0.003129
 cxp_top,max_delays_ns,1.0416
 cxp_top,period_ns,1.0416
-cxp_top,power_mw,132.948
+cxp_top,power_mw,132.95
 cxp_top,setup_slack_ns,0.015016
 cxp_top,synth_cells,6542
 cxp_top,timed_endpoints,8817
-cxp_top,wire_length_um,127385
+cxp_top,wire_length_um,127396
 cxp_tracker,bench_cycles,5344
 cxp_tracker,bench_miss_latency_cycles,8
 cxp_tracker,bench_snoop_rate_pct,99

@@ -19,25 +19,31 @@ described below.
 
 ## Status
 
-All figures in this section come from one `make signoff RECORD=1` run
-(7 threads) from a clean clone of commit **ebf68ec**, record in
-`runs/signoff-closure.rst`, figures in `runs/signoff.csv`, unless a row
-names another run.
+The figures in this section come from one `make signoff RECORD=1` run
+(7 threads) from a clean clone of commit **ebf68ec** (the "whole run",
+record in `runs/signoff-closure.rst`), followed by the top's closing stage
+`make top-close` run by make on that run's databases at commit **ce3f8e2**,
+the top's sign-off and every own check again on the closed top. The sign-off
+figures are in `runs/signoff.csv` (partitions from the whole run, top from
+the closing run).
 
 - `cxp_slice` is **signed off**: SIGNOFF PASS, 28 checks (setup +11.5 ps,
-  hold +3.8 ps), with the back-invalidate queue.
+  hold +3.8 ps), with the back-invalidate queue, in the whole run.
 - `cxp_tracker` is **signed off**: SIGNOFF PASS, 28 checks (setup +20.5 ps,
-  hold +5.8 ps).
-- `cxp_top` is **not signed off**: SIGNOFF FAIL, 27 checks passed (DRC,
-  LVS, IR, equivalence, gate-level simulation, mutants, routing, electrical,
-  levels, setup +15.0 ps at every corner). It fails two checks, each in
-  `signoff/pending` with its cause: hold at one scan shift endpoint
-  (`u_reset.tracker_reset` to `u_ahb.local_increment[0]/SI`, -6.2 ps at FF)
-  and clock pin slew at one leaf (68.3 ps at TT against 60 ps at 5 pins,
-  whose leaf driver stands about 100 um from its registers).
-- Own checks on the same databases: `scan-sim`, `xcheck`, `clock-report`,
-  `check-targets` and `check-floorplan` pass; `flat-sta` passes setup and
-  fails hold at the same one endpoint (-5.2 ps SS, -6.2 ps FF).
+  hold +5.8 ps), in the whole run.
+- `cxp_top` is **signed off** on the closed top: SIGNOFF PASS, 29 checks
+  (setup +15.0 ps, hold +3.1 ps, clock pin slew at most 34.9 ps at TT),
+  including DRC, LVS, IR, equivalence, gate-level simulation, mutants and
+  `levels`.
+- Own checks on the closed top and the partitions: `flat-sta` (setup
+  +24.1 ps SS, hold +3.1 ps FF, both modes), `clock-report` (37.9 ps SS and
+  17.4 ps FF from the top's mean, window 52.1 ps), `scan-sim`, `xcheck`,
+  `check-targets` and `check-floorplan` pass.
+- Not yet shown: one clean `make signoff` at one commit that includes the
+  closing stage (`scripts/signoff_all.sh` runs it since commit 6ca2341).
+  The whole run of ebf68ec failed the top on the two misses that the
+  closing stage fixed (hold -6.2 ps at one scan shift endpoint, clock pin
+  slew 68.3 ps at one leaf).
 - The 1.0 GHz revision is **not signed off** at any level. Its ECO flow
   (`make eco-cxp_slice`, rounds of Vt swaps on sign-off's parasitics)
   passed timing at 1000 ps on an earlier slice (commit eee5819, round 2,
@@ -58,10 +64,11 @@ outlines below.
 |---|---|---|---|---|
 | `cxp_slice` | 93.906 x 172.8 | 91.746 x 170.64 | 17,122 | 20,791 |
 | `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,394 | 9,364 |
-| `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 9,690 own |
+| `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 9,691 own (closed) |
 
 The table gives each target against its measured figure. "Whole run" is
-the `make signoff` run of commit ebf68ec. Figures of paths through the
+the `make signoff` run of commit ebf68ec; "closed top" is its top after
+`make top-close` (commit ce3f8e2). Figures of paths through the
 SRAMs rest on their typical-only views with a 10% derate (estimates).
 
 | Target | Required | Measured | Run |
@@ -71,15 +78,15 @@ SRAMs rest on their typical-only views with a 10% derate (estimates).
 | Miss latency, uncontended | <= 10 cycles | 8 | same |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | pass at every level | `signoff run`, each level, whole run |
 | Coverage, lines and branches | >= 90% | pass at every level | same |
-| Setup at SS, both modes, extracted | >= 0 | slice +11.5 ps, tracker +20.5 ps, top +15.0 ps | `signoff run`, whole run |
-| Hold at SS and FF, both modes | >= 0 | slice +3.8 ps, tracker +5.8 ps, top -6.2 ps at 1 endpoint (open) | same |
-| Flat timing across the levels | no violation | setup +21.2 ps; hold -5.2 ps SS, -6.2 ps FF at 1 endpoint (open) | `make flat-sta STAGE=6_final`, whole run |
-| Port registers against the top's mean clock | within 52.1 ps | 38.0 ps (SS), 17.5 ps (FF) | `make clock-report STAGE=6_final`, whole run |
-| Clock pin slew at TT | <= 60 ps | slice and tracker pass; top 68.3 ps at 5 pins (open) | `signoff run`, whole run |
+| Setup at SS, both modes, extracted | >= 0 | slice +11.5 ps, tracker +20.5 ps, top +15.0 ps | `signoff run`; top after `make top-close` |
+| Hold at SS and FF, both modes | >= 0 | slice +3.8 ps, tracker +5.8 ps, top +3.1 ps | same |
+| Flat timing across the levels | no violation | setup +24.1 ps; hold +18.5 ps SS, +3.1 ps FF | `make flat-sta STAGE=6_final`, closed top |
+| Port registers against the top's mean clock | within 52.1 ps | 37.9 ps (SS), 17.4 ps (FF) | `make clock-report STAGE=6_final`, closed top |
+| Clock pin slew at TT | <= 60 ps | pass at every level (top 34.9 ps) | `signoff run`; top after `make top-close` |
 | Utilization, routed | slice 54%, tracker 52% (+-2) | 55.8%, 52.1% | `make check-targets STAGE=6_final`, whole run |
 | Channels between partitions | <= 12 um | 6 channels, 11.88 um at most | `make check-floorplan`, whole run |
 | SLVT cells per level | <= 35% | slice 4.1%, tracker 0.2%, top 1.9% | `make check-targets`, whole run |
-| Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 102,218 (-0.8% from the corrected plan) | same |
+| Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 102,219 (-0.8% from the corrected plan) | `make check-targets`, closed top |
 | Static IR drop per level | <= 1.5% | pass at every level (top 0.46%) | `signoff run`, whole run |
 | DRC, LVS | clean | pass at every level | same |
 | Scan chains, shift simulation | every chain shifts | pass | `make scan-sim STAGE=6_final`, whole run |
@@ -87,7 +94,8 @@ SRAMs rest on their typical-only views with a 10% derate (estimates).
 | Keep-out, pins, layers, chains | as planned | pass | `make check-floorplan`, whole run |
 | 1.0 GHz revision by ECO | sign-off at every level | not signed off (slice round 2 of eee5819 passed timing only) | `runs/eco-cxp_slice-round2.rst` |
 
-Open items, each with its figure and cause, stand in `signoff/pending`.
+`signoff/pending` is empty: nothing is open at the 960 MHz revision's
+levels on the closed top.
 The requirements' estimate of 126,000 instances is corrected in the
 specification (`doc/plan.rst` section 1) to the measured 103,000; no logic
 is added to reach a size. The slice database signed off at commit 92ca312
@@ -109,6 +117,7 @@ it.
 | `make signoff` | every level to GDS, the sign-off command at every level and the own checks below (hours; outside CI) |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain, four-state reset simulation |
 | `make flat-sta`, `make clock-report`, `make check-targets` | flat timing across the levels, clock insertion and skew across levels, SLVT share and instance count |
+| `make top-close` | closing stage of the routed top: leaf clock drivers moved to their registers, then the hold-fix stage, each on sign-off's extraction; keeps the flow's database as `6_final_routed.*` |
 | `make eco-cxp_slice` | the 1.0 GHz revision's ECO rounds on the routed slice (`eco/cxp_slice/`), then its touched and SLVT shares |
 | `make eco-hold-fix ECO_HOLD_LEVEL=... ECO_HOLD_IN=... ECO_HOLD_OUT=... ECO_HOLD_SDC=...` | hold-fix stage on a routed database with sign-off's parasitics: repair, delay cells, legalization, reroute of the touched nets, GDS |
 
