@@ -30,7 +30,7 @@ ECO_SLICE_START ?= $(PROJECT_ROOT)/build/flow/cxp_slice/results/asap7/cxp_slice/
 ECO_SLICE        = $(ECO_BUILD)/cxp_slice
 ECO_SLICE_CONFIG = signoff/cxp_slice_1ghz.toml
 ECO_SLICE_SDC    = $(PROJECT_ROOT)/constraints/cxp_slice_1ghz_func.sdc
-ECO_SLICE_ROUNDS = round1 round2
+ECO_SLICE_ROUNDS = round1
 ECO_SLICE_LAST   = $(lastword $(ECO_SLICE_ROUNDS))
 
 .PHONY: eco-cxp_slice eco-cxp_slice-start eco-targets-cxp_slice
@@ -45,8 +45,8 @@ $(ECO_SLICE)/start/6_final.odb: $(ECO_SLICE_START)/6_final.odb
 	cp $(ECO_SLICE_START)/6_final.gds $(ECO_SLICE_START)/6_final.def $(ECO_SLICE_START)/1_synth.v $(@D)/
 	cp $< $@
 
-%/extraction/parasitics/SS.spef: %/6_final.odb
-	$(call eco_extract,$(ECO_SLICE_CONFIG),$(notdir $*),$*/extraction)
+$(ECO_SLICE)/%/extraction/parasitics/SS.spef: $(ECO_SLICE)/%/6_final.odb
+	$(call eco_extract,$(ECO_SLICE_CONFIG),$*,$(ECO_SLICE)/$*/extraction)
 
 # eco_round LEVEL CONFIG SDC INPUT ROUND
 define eco_round
@@ -62,8 +62,30 @@ $(ECO_BUILD)/$(1)/$(5)/6_final.odb: $(PROJECT_ROOT)/eco/$(1)/$(5).tcl $(ECO_BUIL
 	$$(call eco_flow,$(1),$(ECO_BUILD)/$(1)/$(5),do-gds)
 endef
 
-$(eval $(call eco_round,cxp_slice,$(ECO_SLICE_CONFIG),$(ECO_SLICE_SDC),start,round1))
-$(eval $(call eco_round,cxp_slice,$(ECO_SLICE_CONFIG),$(ECO_SLICE_SDC),round1,round2))
+# eco_swap_round LEVEL SDC INPUT ROUND: the round's script lists Vt swaps
+# (eco/common/setup_swaps.tcl), and eco/common/apply_swaps.tcl makes them
+# on the input database with every wire kept
+define eco_swap_round
+$(ECO_BUILD)/$(1)/$(4)/6_final.odb: $(PROJECT_ROOT)/eco/$(1)/$(4).tcl $(ECO_COMMON_DIR)/setup_swaps.tcl \
+		$(ECO_COMMON_DIR)/apply_swaps.tcl $(ECO_BUILD)/$(1)/$(3)/6_final.odb \
+		$(ECO_BUILD)/$(1)/$(3)/extraction/parasitics/SS.spef
+	rm -rf $(ECO_BUILD)/$(1)/$(4)
+	$$(call eco_flow,$(1),$(ECO_BUILD)/$(1)/$(4),run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/$(1)/$(4).tcl RUN_LOG_NAME_STEM=$(4) \
+	  ECO_COMMON_DIR=$(ECO_COMMON_DIR) \
+	  ECO_IN_ODB=$(ECO_BUILD)/$(1)/$(3)/6_final.odb \
+	  ECO_PARASITICS=$(ECO_BUILD)/$(1)/$(3)/extraction/parasitics \
+	  ECO_SDC=$(2) \
+	  ECO_OUT_DIR=$(ECO_BUILD)/$(1)/$(4))
+	$$(call eco_flow,$(1),$(ECO_BUILD)/$(1)/$(4),run \
+	  RUN_SCRIPT=$(ECO_COMMON_DIR)/apply_swaps.tcl RUN_LOG_NAME_STEM=apply_swaps \
+	  ECO_COMMON_DIR=$(ECO_COMMON_DIR) \
+	  ECO_IN_ODB=$(ECO_BUILD)/$(1)/$(3)/6_final.odb \
+	  ECO_OUT_DIR=$(ECO_BUILD)/$(1)/$(4))
+	$$(call eco_flow,$(1),$(ECO_BUILD)/$(1)/$(4),do-gds)
+endef
+
+$(eval $(call eco_swap_round,cxp_slice,$(ECO_SLICE_SDC),start,round1))
 
 $(ECO_SLICE)/final/6_final.odb: $(ECO_SLICE)/$(ECO_SLICE_LAST)/6_final.odb
 	mkdir -p $(@D)
@@ -76,6 +98,44 @@ ECO_SLVT_MAX    = 35
 
 eco-targets-cxp_slice:
 	python3 scripts/eco_targets.py $(ECO_SLICE)/start/6_final.def $(ECO_SLICE)/final/6_final.def \
+	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX)
+
+# ===========================================================================
+# Tracker
+# ===========================================================================
+
+ECO_TRACKER_START ?= $(PROJECT_ROOT)/build/flow/cxp_tracker/results/asap7/cxp_tracker/base
+ECO_TRACKER        = $(ECO_BUILD)/cxp_tracker
+ECO_TRACKER_CONFIG = signoff/cxp_tracker_1ghz.toml
+ECO_TRACKER_SDC    = $(PROJECT_ROOT)/constraints/cxp_tracker_1ghz_func.sdc
+ECO_TRACKER_ROUNDS = round1 round2
+ECO_TRACKER_LAST   = $(lastword $(ECO_TRACKER_ROUNDS))
+
+.PHONY: eco-cxp_tracker eco-cxp_tracker-start eco-targets-cxp_tracker
+
+eco-cxp_tracker: $(ECO_TRACKER)/final/6_final.odb
+	$(MAKE) --no-print-directory eco-targets-cxp_tracker
+
+eco-cxp_tracker-start: $(ECO_TRACKER)/start/6_final.odb
+
+$(ECO_TRACKER)/start/6_final.odb: $(ECO_TRACKER_START)/6_final.odb
+	mkdir -p $(@D)
+	cp $(ECO_TRACKER_START)/6_final.gds $(ECO_TRACKER_START)/6_final.def $(ECO_TRACKER_START)/1_synth.v $(@D)/
+	cp $< $@
+
+$(ECO_TRACKER)/%/extraction/parasitics/SS.spef: $(ECO_TRACKER)/%/6_final.odb
+	$(call eco_extract,$(ECO_TRACKER_CONFIG),$*,$(ECO_TRACKER)/$*/extraction)
+
+$(eval $(call eco_swap_round,cxp_tracker,$(ECO_TRACKER_SDC),start,round1))
+$(eval $(call eco_round,cxp_tracker,$(ECO_TRACKER_CONFIG),$(ECO_TRACKER_SDC),round1,round2))
+
+$(ECO_TRACKER)/final/6_final.odb: $(ECO_TRACKER)/$(ECO_TRACKER_LAST)/6_final.odb
+	mkdir -p $(@D)
+	cp $(<D)/6_final.gds $(<D)/6_final.def $(<D)/6_final.v $(@D)/
+	cp $< $@
+
+eco-targets-cxp_tracker:
+	python3 scripts/eco_targets.py $(ECO_TRACKER)/start/6_final.def $(ECO_TRACKER)/final/6_final.def \
 	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX)
 
 # ===========================================================================
@@ -108,6 +168,9 @@ eco-hold-fix:
 # make eco-signoff-cxp_slice-round1
 eco-signoff-cxp_slice-%:
 	signoff run $(ECO_SLICE_CONFIG) -D round=$* -j $(ECO_THREADS) --out $(ECO_BUILD)/signoff_slice_$*
+
+eco-signoff-cxp_tracker-%:
+	signoff run $(ECO_TRACKER_CONFIG) -D round=$* -j $(ECO_THREADS) --out $(ECO_BUILD)/signoff_tracker_$*
 
 # ===========================================================================
 # Checks of the project's own script

@@ -190,7 +190,7 @@ proc eco_finish {before out max_displacement} {
   set unrouted [eco_unrouted_nets]
   utl::report "ECO [llength $unrouted] nets to route in detail"
   if {[llength $unrouted] > 0} {
-    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+    eco_detailed_route $out
   }
   utl::report "ECO router markers [eco_marker_count $out/route_drc.rpt]"
 
@@ -198,6 +198,76 @@ proc eco_finish {before out max_displacement} {
     filler_placement $::env(FILL_CELLS)
   }
   check_placement -verbose
+}
+
+# Detailed routing of the released nets. On a routed block the router can
+# stop with DRT-1231 on pins of untouched cells that it finds without an
+# access point. The wires of those pins' nets are then removed as well and
+# the router runs again, at most three times; any other error, or a
+# DRT-1231 that names no pin, stops the round.
+proc eco_detailed_route {out} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set log $out/detailed_route_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route -output_drc $out/route_drc.rpt -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set pins [eco_pins_without_access $log]
+    if {[llength $pins] == 0} {
+      utl::error ECO 3 "Detailed routing stopped ($message) without naming a pin that has no access point"
+    }
+    set nets [eco_release_pin_nets $pins]
+    utl::report "ECO detailed route $attempt stopped on [llength $pins] pins without access point\
+ ([lrange $pins 0 4]); wires of [llength $nets] nets removed ([lrange $nets 0 4])"
+  }
+  utl::error ECO 4 "Detailed routing stopped with DRT-1231 three times"
+}
+
+# Pins that a router log names in DRT-1231
+proc eco_pins_without_access {log} {
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach {all pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# Removes the wires of the nets on the named pins (INST/PIN, as the router
+# writes them); a pin that is not found stops the round
+proc eco_release_pin_nets {pins} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term_name [string range $pin [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error ECO 5 "The router named pin $pin, whose instance is not in the block"
+    }
+    set term [$inst findITerm $term_name]
+    if {$term eq "NULL"} {
+      utl::error ECO 6 "The router named pin $pin, which its instance does not have"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict keys $nets]
 }
 
 # Router markers in a detailed_route -output_drc report
