@@ -47,8 +47,9 @@ top-rebuild,cxp_top,5e87aa2,6_final,-0.0,,-2.4,0,1,10671,,,top on the routed par
 slice-back-inv-queue,cxp_slice,f1b4112,6_final,-4.0,-9.2,4.9,0,0,20960,3072.4,,slice with the back-invalidate queue at a 10 ps setup margin (4 threads); sign-off FAIL on output setup (6 of 135 outputs, fwd_addr from the queue head) and record; build not kept (runs/slice-back-inv-queue.rst)
 top-closure-experiment,cxp_top,df46727,6_final,,,,0,0,9885,,,top on the partitions of 92ca312 with scan order by leaf, leaf diameter 30 um, one buffer per port and no router cap (6 threads): leaf changes 169, CTS hold buffers 385, widest leaf 42 um, 0 markers at iteration 7; build not kept (runs/cxp_top_closure.rst)
 make-signoff-closure,all,ebf68ec,6_final,11.5,,-6.2,0,0,102218,,55.8,make signoff RECORD=1 THREADS=7 from a clean clone: slice PASS (setup +11.5 ps) and tracker PASS (+20.5 ps); top FAIL on hold -6.2 ps at one shift endpoint and clock pin slew 68.3 ps at 5 pins; flat-sta FAIL on the same endpoint; clock-report scan-sim xcheck check-targets check-floorplan PASS (runs/signoff-closure.rst)
-eco-cxp_slice-round1-eee5819,cxp_slice,5265f69,6_final,-4.6,,,0,0,,,,1.0 GHz revision round 1 on the slice of eee5819: 38 Vt swaps; sign-off at 1000 ps -4.6 ps at 3 endpoints (runs/eco-cxp_slice-round1.rst)
-eco-cxp_slice-round2-eee5819,cxp_slice,6f0530d,6_final,15.2,,1.9,0,0,,,,1.0 GHz revision round 2: 131 more Vt swaps (169 cells touched, 0.82%, SLVT 1.91%); timing passes at 1000 ps; rtl and gatesim fail on the old start netlist (runs/eco-cxp_slice-round2.rst)
+eco-cxp_slice-round1-eee5819,cxp_slice,5265f69,6_final,-4.6,,,0,0,,,,1.0 GHz revision round 1 on the slice of eee5819: 38 Vt swaps; sign-off at 1000 ps -4.6 ps at 3 endpoints (runs/eco-cxp_slice-trial-round1.rst)
+eco-cxp_slice-round2-eee5819,cxp_slice,6f0530d,6_final,15.2,,1.9,0,0,,,,1.0 GHz revision round 2: 131 more Vt swaps (169 cells touched, 0.82%, SLVT 1.91%); timing passes at 1000 ps; rtl and gatesim fail on the old start netlist (runs/eco-cxp_slice-trial-round2.rst)
 rebuild-repeat,cxp_slice,33c1d7a,6_final,7.454,,,,,,,,two clean clones at 2 threads identical through 6_final in netlist DEF SPEF and GDS (runs/rebuild-repeat.rst)
 eco-cxp_slice-round1-ebf68ec,cxp_slice,ebf68ec,6_final,-5.5,-20.7,4.9,,,,,,1.0 GHz round 1 on the slice of the whole run: 48 Vt swaps read -5.5 ps in the ECO; detailed routing of the 131 stripped nets stopped with DRT-1231 (pins without access point on untouched flops); no database
 top-close,cxp_top,ce3f8e2,6_final,15.0,0.0,3.1,0,0,9691,1361.3,,make top-close on the routed top of the whole run of ebf68ec (leaf driver moved 90.7 um to its 5 registers; 1 delay cell by the hold-fix stage; 0 router markers); SIGNOFF PASS 29 checks; flat-sta clock-report scan-sim xcheck check-targets check-floorplan PASS (runs/signoff-closure.rst)
+eco-cxp_slice-round1,cxp_slice,c0ba4bd,6_final,7.1,0.0,6.2,0,0,20791,,,1.0 GHz revision round 1 on the slice of the whole run of ebf68ec (same DEF as e031d18): 102 Vt swaps made by swapMaster with every wire kept (5 launching registers among them); 0.49% touched; SLVT 4.55%; SIGNOFF PASS 29 checks at 1000 ps (runs/eco-cxp_slice-round1.rst)

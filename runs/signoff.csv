@@ -15,6 +15,23 @@ cxp_slice,setup_slack_ns,0.011528
 cxp_slice,synth_cells,17122
 cxp_slice,timed_endpoints,21232
 cxp_slice,wire_length_um,157166
+cxp_slice_1ghz,bench_cycles,5344
+cxp_slice_1ghz,bench_miss_latency_cycles,8
+cxp_slice_1ghz,bench_snoop_rate_pct,99
+cxp_slice_1ghz,bench_update_rate_pct,99
+cxp_slice_1ghz,cell_area_um2,3059.04
+cxp_slice_1ghz,core_area_um2,15655.5
+cxp_slice_1ghz,die_area_um2,16227
+cxp_slice_1ghz,eco_touched_pct,0.490691
+cxp_slice_1ghz,excepted_endpoints,0
+cxp_slice_1ghz,exceptions,1
+cxp_slice_1ghz,hold_slack_ns,0.003751
+cxp_slice_1ghz,period_ns,1
+cxp_slice_1ghz,power_mw,28.3999
+cxp_slice_1ghz,setup_slack_ns,0.007055
+cxp_slice_1ghz,synth_cells,17122
+cxp_slice_1ghz,timed_endpoints,21232
+cxp_slice_1ghz,wire_length_um,157166
 cxp_top,bench_cycles,5344
 cxp_top,bench_miss_latency_cycles,8
 cxp_top,bench_snoop_rate_pct,99
