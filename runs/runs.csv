@@ -53,3 +53,5 @@ rebuild-repeat,cxp_slice,33c1d7a,6_final,7.454,,,,,,,,two clean clones at 2 thre
 eco-cxp_slice-round1-ebf68ec,cxp_slice,ebf68ec,6_final,-5.5,-20.7,4.9,,,,,,1.0 GHz round 1 on the slice of the whole run: 48 Vt swaps read -5.5 ps in the ECO; detailed routing of the 131 stripped nets stopped with DRT-1231 (pins without access point on untouched flops); no database
 top-close,cxp_top,ce3f8e2,6_final,15.0,0.0,3.1,0,0,9691,1361.3,,make top-close on the routed top of the whole run of ebf68ec (leaf driver moved 90.7 um to its 5 registers; 1 delay cell by the hold-fix stage; 0 router markers); SIGNOFF PASS 29 checks; flat-sta clock-report scan-sim xcheck check-targets check-floorplan PASS (runs/signoff-closure.rst)
 eco-cxp_slice-round1,cxp_slice,c0ba4bd,6_final,7.1,0.0,6.2,0,0,20791,,,1.0 GHz revision round 1 on the slice of the whole run of ebf68ec (same DEF as e031d18): 102 Vt swaps made by swapMaster with every wire kept (5 launching registers among them); 0.49% touched; SLVT 4.55%; SIGNOFF PASS 29 checks at 1000 ps (runs/eco-cxp_slice-round1.rst)
+eco-cxp_tracker-round1,cxp_tracker,c0ba4bd,6_final,9.1,0.0,5.8,0,0,9362,,,1.0 GHz revision round 1 on the tracker of the whole run of ebf68ec (same DEF as e031d18): 37 Vt swaps by swapMaster with every wire kept; 0.40% touched; sign-off FAIL on record only (figures already recorded by round 2); the ECO session had read -2.9 ps at one clock-gate enable (runs/eco-cxp_tracker-round1.rst)
+eco-cxp_tracker-round2,cxp_tracker,c0ba4bd,6_final,20.9,0.0,5.6,0,0,9362,,,1.0 GHz revision round 2: 3 cells sized up on the rst buffer tree with legalization and reroute (0 router markers); 0.42% touched; SLVT 0.62%; SIGNOFF PASS 29 checks at 1000 ps (runs/eco-cxp_tracker-round2.rst)

@@ -65,3 +65,20 @@ cxp_tracker,setup_slack_ns,0.020468
 cxp_tracker,synth_cells,7394
 cxp_tracker,timed_endpoints,8208
 cxp_tracker,wire_length_um,57756.6
+cxp_tracker_1ghz,bench_cycles,5344
+cxp_tracker_1ghz,bench_miss_latency_cycles,8
+cxp_tracker_1ghz,bench_snoop_rate_pct,99
+cxp_tracker_1ghz,bench_update_rate_pct,99
+cxp_tracker_1ghz,cell_area_um2,1254.45
+cxp_tracker_1ghz,core_area_um2,3554.95
+cxp_tracker_1ghz,die_area_um2,3968.09
+cxp_tracker_1ghz,eco_touched_pct,0.416578
+cxp_tracker_1ghz,excepted_endpoints,0
+cxp_tracker_1ghz,exceptions,1
+cxp_tracker_1ghz,hold_slack_ns,0.005577
+cxp_tracker_1ghz,period_ns,1
+cxp_tracker_1ghz,power_mw,17.4404
+cxp_tracker_1ghz,setup_slack_ns,0.020889
+cxp_tracker_1ghz,synth_cells,7394
+cxp_tracker_1ghz,timed_endpoints,8208
+cxp_tracker_1ghz,wire_length_um,57767.4
