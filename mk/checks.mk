@@ -20,6 +20,16 @@ CHECKS_SPEF       ?= flow
 CHECKS_CLOCKS     ?= auto
 CHECKS_BUILD      := $(CHECKS_ROOT)/build/checks
 
+# Revision under check: 960 reads the flow's databases, 1ghz the final
+# databases of the ECO rounds with sign-off's extraction of each and the
+# revision's functional SDCs and partition views
+REVISION          ?= 960
+checks_1ghz        = $(filter 1ghz,$(REVISION))
+checks_eco_final_cxp_slice   := build/eco/cxp_slice/final
+checks_eco_final_cxp_tracker := build/eco/cxp_tracker/final
+checks_eco_final_cxp_top     := build/eco/cxp_top_1ghz/final
+checks_func_sdc    = $(CHECKS_ROOT)/constraints/$(1)$(if $(checks_1ghz),_1ghz)_func.sdc
+
 ifneq ($(filter-out extracted estimate none,$(CHECKS_PARASITICS))$(filter-out flow signoff,$(CHECKS_SPEF))$(filter-out auto ideal bare,$(CHECKS_CLOCKS)),)
 $(error checks: CHECKS_PARASITICS, CHECKS_SPEF or CHECKS_CLOCKS has an unknown value)
 endif
@@ -27,10 +37,10 @@ endif
 checks_empty      :=
 checks_space      := $(checks_empty) $(checks_empty)
 CHECKS_RUN         = $(CHECKS_BUILD)/$(subst $(checks_space),,$(STAGE)$(foreach level,$(CHECKS_LEVELS), \
-                       $(if $(STAGE_$(level)),-$(level)_$(STAGE_$(level))))$(if $(filter-out extracted,$(CHECKS_PARASITICS)),-$(CHECKS_PARASITICS))$(if $(filter signoff,$(CHECKS_SPEF)),-signoff))
+                       $(if $(STAGE_$(level)),-$(level)_$(STAGE_$(level))))$(if $(filter-out extracted,$(CHECKS_PARASITICS)),-$(CHECKS_PARASITICS))$(if $(filter signoff,$(CHECKS_SPEF)),-signoff)$(if $(checks_1ghz),-1ghz))
 
-checks_stage   = $(or $(STAGE_$(1)),$(STAGE))
-checks_results = $(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
+checks_stage   = $(if $(checks_1ghz),6_final,$(or $(STAGE_$(1)),$(STAGE)))
+checks_results = $(if $(checks_1ghz),$(CHECKS_ROOT)/$(checks_eco_final_$(1)),$(CHECKS_ROOT)/build/flow/$(1)/results/asap7/$(1)/base)
 checks_odb     = $(call checks_results,$(1))/$(call checks_stage,$(1)).odb
 
 # Clocks of a scope: a level or flat, which needs a tree in every level
@@ -38,8 +48,8 @@ checks_tree   = $(if $(filter-out 4_% 5_% 6_%,$(foreach level,$(1),$(call checks
 checks_clocks = $(strip $(if $(filter ideal,$(CHECKS_CLOCKS)),ideal,$(if $(call checks_tree,$(1)),propagated, \
                   $(if $(filter bare,$(CHECKS_CLOCKS)),bare,ideal))))
 checks_netlist = $(CHECKS_RUN)/export/$(1).v
-checks_views   = $(CHECKS_ROOT)/build/flow/views/cxp_slice_$(1).lib \
-                 $(CHECKS_ROOT)/build/flow/views/cxp_tracker_$(1).lib
+checks_view_dir = $(CHECKS_ROOT)/build/$(if $(checks_1ghz),eco/views_1ghz,flow/views)
+checks_views   = $(checks_view_dir)/cxp_slice_$(1).lib $(checks_view_dir)/cxp_tracker_$(1).lib
 
 .PHONY: flat-sta clock-report check-targets checks-self-test
 
@@ -62,8 +72,9 @@ CHECKS_LIBS_fast  = $(eval CHECKS_LIBS_fast := $(call checks_flow_libs,BC) $(CHE
 
 checks_spef_file = $(strip \
   $(if $(filter estimate,$(CHECKS_PARASITICS)),$(CHECKS_RUN)/export/$(1).estimate.spef, \
+  $(if $(checks_1ghz),$(call checks_results,$(1))/extraction/parasitics/$(checks_corner_$(2)).spef, \
   $(if $(filter signoff,$(CHECKS_SPEF)),$(CHECKS_ROOT)/build/signoff/$(1)/parasitics/$(checks_corner_$(2)).spef, \
-  $(call checks_results,$(1))/$(call checks_stage,$(1)).spef)))
+  $(call checks_results,$(1))/$(call checks_stage,$(1)).spef))))
 checks_corner_slow      := SS
 checks_corner_fast      := FF
 checks_parasitics_label = $(if $(filter estimate,$(CHECKS_PARASITICS)),estimated,$(CHECKS_PARASITICS))
@@ -123,7 +134,7 @@ checks-flat-$(1)_$(2): $(CHECKS_NETLISTS) $(CHECKS_SPEFS)
 	FLAT_CLOCKS=$(call checks_clocks,$(CHECKS_LEVELS)) FLAT_OUT=$(CHECKS_RUN)/flat/$(1)_$(2) \
 	FLAT_LIBS="$$(CHECKS_LIBS_$(2))" FLAT_NETLISTS="$(CHECKS_NETLISTS)" \
 	$(foreach level,$(CHECKS_LEVELS),FLAT_SPEF_$(level)=$(call checks_spef_file,$(level),$(2))) \
-	FLAT_SDC=$(CHECKS_ROOT)/constraints/cxp_top_$(1).sdc \
+	FLAT_SDC=$(if $(filter func,$(1)),$(call checks_func_sdc,cxp_top),$(CHECKS_ROOT)/constraints/cxp_top_$(1).sdc) \
 	timeout 1800 sta -no_init -no_splash -threads 1 -exit $(CHECKS_ROOT)/scripts/flat_sta.tcl \
 	  >> $(CHECKS_RUN)/flat/$(1)_$(2).log 2>&1 || echo "exit code $$$$?" >> $(CHECKS_RUN)/flat/$(1)_$(2).log
 endef
@@ -140,7 +151,7 @@ flat-sta: $(addprefix checks-flat-,$(CHECKS_FLAT_SESSIONS))
 
 checks_clock_netlists = $(if $(filter flat,$(1)),$(CHECKS_NETLISTS),$(call checks_netlist,$(1)))
 checks_clock_libs     = $(CHECKS_LIBS_$(2)) $(if $(filter cxp_top,$(1)),$(call checks_views,$(2)))
-checks_clock_sdc      = $(CHECKS_ROOT)/constraints/$(if $(filter flat,$(1)),cxp_top,$(1))_func.sdc
+checks_clock_sdc      = $(call checks_func_sdc,$(if $(filter flat,$(1)),cxp_top,$(1)))
 checks_clock_levels   = $(if $(filter flat,$(1)),$(CHECKS_LEVELS),$(1))
 
 define checks_clock_rule
@@ -187,7 +198,12 @@ check-targets:
 	  --tracker $(call checks_odb,cxp_tracker) --pending $(CHECKS_ROOT)/signoff/pending --targets \
 	  $(foreach level,$(CHECKS_LEVELS),--route-layer $(level)=$(call checks_flow_setting,$(level),MAX_ROUTING_LAYER)) \
 	  | tee $(CHECKS_RUN)/targets.txt; \
-	exit $${PIPESTATUS[0]}
+	status=$${PIPESTATUS[0]}; \
+	$(if $(checks_1ghz),for level in cxp_slice cxp_tracker cxp_top; do \
+	  $(MAKE) --no-print-directory eco-targets-$$level | tee -a $(CHECKS_RUN)/targets.txt; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done;) \
+	exit $$status
 
 # ===========================================================================
 # Self test: every check fails on its bad input

@@ -139,6 +139,18 @@ eco-targets-cxp_tracker:
 	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX)
 
 # ===========================================================================
+# Extraction of the revision's final databases
+# ===========================================================================
+
+# Sign-off's SS and FF extraction of each level's final database, which the
+# revision's flat timing and clock report read (make flat-sta REVISION=1ghz)
+.PHONY: eco-extract-final
+
+eco-extract-final: $(ECO_SLICE)/final/extraction/parasitics/SS.spef \
+                   $(ECO_TRACKER)/final/extraction/parasitics/SS.spef \
+                   $(ECO_BUILD)/cxp_top_1ghz/final/extraction/parasitics/SS.spef
+
+# ===========================================================================
 # Hold-fix stage of any level
 # ===========================================================================
 

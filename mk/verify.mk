@@ -9,12 +9,20 @@ VERIFY_LEVELS := cxp_slice cxp_tracker cxp_top
 VERIFY_JOBS   := 2
 STAGE         ?= 6_final
 
+# Revision under check: 960 reads the flow's databases at STAGE, 1ghz the
+# final databases of the ECO rounds (mk/eco.mk, mk/eco_top.mk)
+REVISION      ?= 960
+VERIFY_TAG     = $(STAGE)$(if $(filter 1ghz,$(REVISION)),-1ghz)
+eco_final_cxp_slice   := build/eco/cxp_slice/final
+eco_final_cxp_tracker := build/eco/cxp_tracker/final
+eco_final_cxp_top     := build/eco/cxp_top_1ghz/final
+
 # ===========================================================================
 # Gate-level netlists and cell models
 # ===========================================================================
 
-NETLIST_DIR  = $(VERIFY_DIR)/netlist/$(STAGE)
-level_db     = build/flow/$(1)/results/asap7/$(1)/base/$(STAGE).odb
+NETLIST_DIR  = $(VERIFY_DIR)/netlist/$(VERIFY_TAG)
+level_db     = $(if $(filter 1ghz,$(REVISION)),$(eco_final_$(1))/6_final.odb,build/flow/$(1)/results/asap7/$(1)/base/$(STAGE).odb)
 
 # A missing database fails here rather than in make's own lookup, so that
 # the summary names it.
@@ -46,7 +54,7 @@ $(CELL_MODELS):
 # Scan shift simulation
 # ===========================================================================
 
-SCAN_DIR            = $(VERIFY_DIR)/scan/$(STAGE)
+SCAN_DIR            = $(VERIFY_DIR)/scan/$(VERIFY_TAG)
 SCAN_NETLISTS_cxp_slice   = cxp_slice
 SCAN_NETLISTS_cxp_tracker = cxp_tracker
 SCAN_NETLISTS_cxp_top     = cxp_top cxp_slice cxp_tracker
@@ -90,7 +98,7 @@ scan-sim:
 	python3 scripts/scan_chains.py report $(foreach level,$(VERIFY_LEVELS),--out $(SCAN_DIR)/$(level)) \
 	  | tee $(SCAN_DIR)/summary.txt; \
 	judged=$${PIPESTATUS[0]}; \
-	echo "scan-sim: stage $(STAGE), $$(( $$(date +%s) - start )) s"; \
+	echo "scan-sim: stage $(VERIFY_TAG), $$(( $$(date +%s) - start )) s"; \
 	if [ $$built -ne 0 ]; then echo "SCAN-SIM FAIL (a step could not run)"; exit 1; fi; \
 	exit $$judged
 
@@ -167,7 +175,7 @@ scan-sim-selftest:
 XCHECK_DIR     = $(VERIFY_DIR)/xcheck
 XCHECK_RTL    := $(shell cat rtl/cxp_slice.f rtl/cxp_tracker.f rtl/cxp_top.f | awk '!seen[$$0]++')
 XCHECK_TB     := tb/xcheck/cxp_xcheck_tb.sv
-XCHECK_RUNS    = rtl elab gates-$(STAGE)
+XCHECK_RUNS    = rtl elab gates-$(VERIFY_TAG)
 XCHECK_CASE_RUNS := rtl elab
 XCHECK_MODELS := sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
 XCHECK_IVERILOG = iverilog -g2012 -s cxp_xcheck_tb
@@ -198,15 +206,15 @@ $(XCHECK_DIR)/%/elab.vvp: $(XCHECK_DIR)/%/elab.v $(XCHECK_TB) $(XCHECK_MODELS)
 
 XCHECK_NETLISTS = $(foreach level,$(VERIFY_LEVELS),$(NETLIST_DIR)/$(level).v)
 
-$(XCHECK_DIR)/main/gates-$(STAGE).stubs.v: $(XCHECK_NETLISTS) $(CELL_MODELS) scripts/scan_chains.py
+$(XCHECK_DIR)/main/gates-$(VERIFY_TAG).stubs.v: $(XCHECK_NETLISTS) $(CELL_MODELS) scripts/scan_chains.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_chains.py stubs $(foreach file,$(XCHECK_NETLISTS),--netlist $(file)) \
 	  $(foreach file,$(CELL_MODELS) $(XCHECK_MODELS),--models $(file)) --out $@
 
-$(XCHECK_DIR)/main/gates-$(STAGE).vvp: $(XCHECK_DIR)/main/gates-$(STAGE).stubs.v $(XCHECK_TB) $(XCHECK_MODELS)
+$(XCHECK_DIR)/main/gates-$(VERIFY_TAG).vvp: $(XCHECK_DIR)/main/gates-$(VERIFY_TAG).stubs.v $(XCHECK_TB) $(XCHECK_MODELS)
 	$(XCHECK_IVERILOG) -o $@ $(XCHECK_TB) $(XCHECK_NETLISTS) $(CELL_MODELS) $< $(XCHECK_MODELS) \
-	  > $(@D)/gates-$(STAGE).build.log 2>&1 \
-	  || { grep -v "sorry: constant selects" $(@D)/gates-$(STAGE).build.log | tail -5; exit 1; }
+	  > $(@D)/gates-$(VERIFY_TAG).build.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(@D)/gates-$(VERIFY_TAG).build.log | tail -5; exit 1; }
 
 $(XCHECK_DIR)/%.log: $(XCHECK_DIR)/%.vvp
 	rm -f $@

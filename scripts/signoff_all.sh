@@ -55,6 +55,13 @@ step top_gds make top-gds VIEW_STAGE=6_final TOP_THREADS="$THREADS" FLOW_THREADS
 # The closing stage on the routed top: leaf drivers to their registers and
 # the hold-fix stage, on sign-off's extraction (mk/eco.mk)
 step top_close make top-close ECO_THREADS="$THREADS"
+
+# 1.0 GHz revision: ECO rounds on the routed 960 MHz databases, the
+# partitions first, then the top with the revised partitions' views
+step eco_slice make eco-cxp_slice ECO_THREADS="$THREADS"
+step eco_tracker make eco-cxp_tracker ECO_THREADS="$THREADS"
+step eco_top make eco-cxp_top ECO_THREADS="$THREADS" TOP_THREADS="$THREADS"
+step eco_extract make eco-extract-final ECO_THREADS="$THREADS"
 step handoff make handoff VIEW_STAGE=6_final TOP_THREADS="$THREADS"
 
 # ===========================================================================
@@ -66,6 +73,8 @@ step handoff make handoff VIEW_STAGE=6_final TOP_THREADS="$THREADS"
 verify_checks() {
   step scan_sim make scan-sim STAGE=6_final
   step xcheck make xcheck STAGE=6_final
+  step scan_sim_1ghz make scan-sim STAGE=6_final REVISION=1ghz
+  step xcheck_1ghz make xcheck STAGE=6_final REVISION=1ghz
 }
 
 timing_checks() {
@@ -76,6 +85,9 @@ timing_checks() {
     FLOORPLAN_TOP_DB=build/flow/cxp_top/results/asap7/cxp_top/base/6_final.odb \
     FLOORPLAN_SLICE_DB=build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.odb \
     FLOORPLAN_TRACKER_DB=build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.odb
+  step flat_sta_1ghz make -j 2 flat-sta REVISION=1ghz
+  step clock_report_1ghz make -j 2 clock-report REVISION=1ghz
+  step check_targets_1ghz make check-targets REVISION=1ghz
 }
 
 signoff_step cxp_slice &
@@ -83,7 +95,12 @@ signoff_step cxp_tracker &
 verify_checks &
 timing_checks &
 wait
-signoff_step cxp_top
+signoff_step cxp_slice_1ghz &
+signoff_step cxp_tracker_1ghz &
+wait
+signoff_step cxp_top &
+signoff_step cxp_top_1ghz &
+wait
 
 failed=$(grep -c '^FAIL' "$summary")
 echo "signoff: $failed failed, summary in $summary"
