@@ -29,10 +29,11 @@ step() {
 # is the verdict. RECORD=1 renews runs/signoff.csv, which is then committed.
 signoff_step() {
   local level=$1
+  local jobs=${2:-2}
   local start=$SECONDS
   local record=()
   [ "${RECORD:-0}" = 1 ] && record=(--record)
-  signoff run "signoff/$level.toml" -j 2 "${record[@]}" --out "build/signoff/$level" \
+  signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" --out "build/signoff/$level" \
     > "$OUT/signoff_$level.log" 2>&1
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$OUT/signoff_$level.log" | tail -n 1)
@@ -92,14 +93,15 @@ timing_checks() {
 
 signoff_step cxp_slice &
 signoff_step cxp_tracker &
+signoff_step cxp_slice_1ghz &
+signoff_step cxp_tracker_1ghz &
 verify_checks &
 timing_checks &
 wait
-signoff_step cxp_slice_1ghz &
-signoff_step cxp_tracker_1ghz &
-wait
-signoff_step cxp_top &
-signoff_step cxp_top_1ghz &
+
+# A top's run is mostly DRC, which takes more jobs
+signoff_step cxp_top 6 &
+signoff_step cxp_top_1ghz 6 &
 wait
 
 failed=$(grep -c '^FAIL' "$summary")
