@@ -8,59 +8,272 @@ Chaldene-CXP is a cross-die coherence proxy and snoop filter for one
 die-to-die link of the I/O die. One block is placed per compute chiplet,
 between the home agents and the link layer. It keeps shadow tags of the lines
 that the chiplet may hold, answers a snoop that misses them at the fabric port
-and forwards a snoop that hits over the link. The block is a hard macro in
-ASAP7 of 251.262 x 359.64 um with a 40 x 40 um keep-out in its northeast corner,
-built in two revisions, one for a 960 MHz clock and one for 1.0 GHz.
+and forwards a snoop that hits over the link. The block ``cxp_top`` is a hard
+macro in ASAP7 of 251.262 x 359.64 um with a 40 x 40 um keep-out in its
+northeast corner. It contains four copies of the tag slice ``cxp_slice``, the
+link tracker ``cxp_tracker`` and 18 SRAM macros. Ports, messages and registers
+are given in the interface specification.
 
-The fabric ports are on the west edge, the link ports on the east edge, the
-AHB-Lite, reset and test ports on the south edge and the clock on the north
-edge next to the keep-out. Ports, messages and registers are given in the
-interface specification, and the implementation in the design specification.
+The block is delivered in two revisions, for a 960 MHz and a 1.0 GHz clock.
+The 1.0 GHz revision is the 960 MHz layout after timing ECO rounds (section
+10). Every level of the 960 MHz revision and both partitions of the 1.0 GHz
+revision have passed sign-off, and the 1.0 GHz top is still open (section 11).
+The SRAM macros have typical views only, so every timing, power and IR-drop
+figure that passes through them is an estimate.
 
 2 Hand-off views
 ----------------
 
-Each revision is delivered for every level (``cxp_slice``, ``cxp_tracker``
-and ``cxp_top``) from the routed database. The chip team needs only the views
-of ``cxp_top``, which contain the partitions. The table below lists the views.
+2.1 Files and sources
+~~~~~~~~~~~~~~~~~~~~~
 
-=========  ==========================================================
-View       Contents
-=========  ==========================================================
-GDS        layout with the partitions and the SRAM macros
-LEF        abstract with pins, the keep-out and routing blockages up to M7
-Liberty    timing model, one file for the slow and one for the fast corner
-netlist    Verilog netlist after routing, with scan chains stitched
-SPEF       parasitics at each corner
-SDC        constraints for mode ``func`` and for mode ``shift``
-=========  ==========================================================
+``make handoff VIEW_STAGE=6_final`` writes one folder per revision and level,
+``build/handoff/960/<level>/`` and ``build/handoff/1ghz/<level>/``. The chip
+team needs only the ``cxp_top`` folders, and the partition folders serve a
+rerun of the top. The table below lists the files of one folder.
 
-Each Liberty model is written in a session with one corner loaded, so that
-the fast model keeps the fast clock-to-output delays. The SRAM macros have
-typical views only, so every timing figure through them is an estimate, and
-the Liberty models carry that estimate.
+=====================================  ==============================================
+File                                   Content and source
+=====================================  ==============================================
+``<level>.gds``, ``<level>.v``         layout and netlist of the routed database,
+                                       the flow's at 960 MHz (the closed top for
+                                       ``cxp_top``) and the last ECO round's at
+                                       1.0 GHz
+``<level>.lef``                        abstract written from the same database. The
+                                       1.0 GHz partitions keep the 960 MHz LEF,
+                                       which equals the ECO database's byte for byte.
+``<level>_{slow,typical,fast}.lib``    timing models at SS (0.63 V, 100 C), TT, FF
+``<level>_{SS,FF}.spef``               sign-off's extraction of the same database
+``<level>_func.sdc``                   mode ``func`` (``<level>_1ghz_func.sdc``)
+``<level>_shift.sdc``                  mode ``shift``, the same in both revisions
+=====================================  ==============================================
 
-The flow now runs the partitions and the top through placement. ``make views`` writes the partitions' LEF and Liberty views from
-their placed databases for the top's own flow. The routed views of
-``cxp_top`` in the table above are not built yet.
+Each Liberty model is written in its own session with only its corner's cell
+libraries loaded, so that the fast model keeps the fast clock-to-output
+delays. The partition models read the flow's own extraction (960 MHz) or one
+made in the session with the platform's rules (1.0 GHz). The top's models read
+sign-off's SS extraction and time the partitions through their models.
+``make eco-extract-final`` must run before ``make handoff-1ghz``, because the
+copy and the top's models read its SPEF files. ``make signoff`` runs them in
+that order.
 
-3 Clock and reset
------------------
+The ASAP7 platform has one set of extraction rules, so the SS and FF files of
+a level are identical. The SRAM cells ``fakeram_256x128`` and
+``fakeregfile_128x64`` are empty in every GDS, and the chip team must merge
+the memory layouts in their place. The SDC files source
+``/opt/signoff/sdc.tcl`` and reference the port delays with
+``at_mean_arrival``, which picks the register clock pin nearest the mean
+arrival. A chip STA without the sign-off command must replace that call with
+the equivalent ``-reference_pin``.
+
+2.2 Runs
+~~~~~~~~
+
+Every figure in this note names one of the runs in the table below.
+
+=====================  =======================================================
+Run                    What was run
+=====================  =======================================================
+whole run              ``make signoff RECORD=1`` from a clean clone of commit
+                       ebf68ec, every level from RTL to sign-off
+closed top             ``make top-close`` on the whole run's routed top at
+                       commit ce3f8e2, then the top's sign-off and own checks
+slice ECO round 1      ``make eco-cxp_slice`` and its sign-off at 1000 ps
+tracker ECO round 2    tracker rounds 1 and 2, sign-off of round 2 at 1000 ps
+top ECO round 1        sign-off's timing of the start, the round's ECO session
+=====================  =======================================================
+
+The 960 MHz views come from the whole run and, for ``cxp_top``, the closed
+top. The 1.0 GHz views come from the three ECO rounds in the table.
+
+3 Clock
+-------
 
 The block has one clock, ``clk``, which serves the fabric, link and AHB-Lite
-ports. It must come from the link PHY's PLL at 960 MHz (or 1.0 GHz for the
-later revision) in function and at 100 MHz for scan shift. No port is on an
-asynchronous or divided clock. Every fabric, link and AHB-Lite signal must be
-launched and captured by ``clk`` at the chip level.
+ports. It must come from the link PHY's PLL, and no port is on an asynchronous
+or divided clock. In ``func`` the period is 1041.6 ps (960 MHz) or 1000.0 ps
+(1.0 GHz), in ``shift`` 10 ns in both revisions. The setup uncertainty is
+31.3 ps in ``func`` in both revisions (3% of 1041.6 ps) and 300 ps in
+``shift``, and hold uncertainty is 8 ps. The table below gives the clock pins,
+in um from the southwest corner of each level.
 
-``rst_n`` is active low and may be asserted and released at any time, because
-the block synchronizes it with a two-flop synchronizer. It must be held low
-for at least 4 cycles of ``clk``, with the clock running. After release the
-block initializes its shadow tags in about 256 cycles and then raises
-``lnk_proxy_up``. In test mode the pin drives the reset directly, so the
-tester must meet the setup and hold of ``rst_n`` to ``clk`` itself.
+===============  =====  =====  ==========================================
+Level            Edge   Layer  Position
+===============  =====  =====  ==========================================
+``cxp_top``      north  M3     x = 210.75, beside the keep-out
+``cxp_slice``    south  M5     x = 47.244, facing the spine
+``cxp_tracker``  west   M4     y = 13.548, facing the spine
+===============  =====  =====  ==========================================
 
-4 Obligations of the neighbours
+The table below gives the clock arrival in ps from the ``clk`` pin of
+``cxp_top``, with 5% OCV, from ``make clock-report STAGE=6_final`` on the
+closed top. The slice row covers all four slices and includes their SRAM clock
+pins, which are tapped about 60 ps ahead of the flops.
+
+======================  =====  =====  ===========  =====  =====  ===========  =====
+Clock pins              Count  SS     SS mean      SS     FF     FF mean      FF
+                               min                 max    min                 max
+======================  =====  =====  ===========  =====  =====  ===========  =====
+top's registers         1417   554.2  586.4        615.7  330.3  354.0        369.5
+slice registers         15732  513.4  594.6-599.3  617.1  309.9  350.5-357.2  367.4
+tracker registers       1529   540.5  599.9        624.3  316.6  353.2        371.4
+partition clock pins    5      256.3  260.7        264.5  153.7  161.4        166.2
+======================  =====  =====  ===========  =====  =====  ===========  =====
+
+The clock-tree-path arcs on ``clk`` in the top's timing models (224 to 248 ps
+at SS) lie near the arrival at the partitions' clock pins (256 to 265 ps in
+the clock report, with its 5% derate), not at the registers. The partitions
+are hard blocks inside the top, and their own insertion lies inside their
+arcs. The match was not traced further, so the chip clock should be balanced
+to the register arrivals in the table, not to these arcs. Sign-off measured
+at most 34.9 ps of clock pin slew at TT on the closed top, and 25.6 ps (slice)
+and 55.6 ps (tracker) in the whole run, against 60 ps.
+
+The partition port budgets count from the mean arrival at the top's
+registers, so every partition's port registers must lie within 5% of the
+period (at least 30 ps) of that mean. The window is 52.1 ps at 960 MHz and
+50.0 ps at 1.0 GHz. In the clock report of the closed top the tracker's port
+registers are worst, at +37.9 ps (SS) and +17.4 ps (FF), and the slices lie
+between -10.1 and +19.0 ps. The 1.0 GHz clock tree is frozen (0 changes in
+sign-off's frozen check of slice ECO round 1 and tracker ECO round 2), but the
+clock report has not been run on its databases.
+
+4 Port timing budgets
+---------------------
+
+The budgets outside the block are shares of the period, counted from the
+clock arrival at the port register nearest the mean arrival. Every input goes
+straight to a register and every output comes straight from one. Minimum
+input and output delays are 0, and sign-off assumes a BUFx4 driver on every
+input and 10 fF on every output. The table below gives the time that the chip
+may use outside the block in ``func``.
+
+=======================================  =====  ============  ============
+Ports                                    Share  960 MHz (ps)  1.0 GHz (ps)
+=======================================  =====  ============  ============
+``fab_*``, in and out                    45%    468.7         450.0
+``lnk_*``, in and out                    40%    416.6         400.0
+``ahb_*``, in and out                    55%    572.9         550.0
+``scan_in``, ``scan_en``, ``test_mode``  20%    208.3         200.0
+``scan_out``                             30%    312.5         300.0
+=======================================  =====  ============  ============
+
+In ``shift`` the same shares apply to 10 ns, and ``rst_n`` is a synchronous
+input with 20% (2.0 ns). In ``func``, ``rst_n`` enters the reset
+synchronizer, so its wire is held to one period and hold is not checked. The
+link budget assumes that the link layer's registers sit next to the east
+edge.
+
+5 Reset
+-------
+
+``rst_n`` is active low and may be asserted and released at any time. It must
+be held low for at least 4 cycles of ``clk`` with the clock running. The
+reset reaches the ports at fixed edges of ``clk``, counted from the first
+rising edge at which ``rst_n`` is sampled low (edge 1), as the table below
+gives.
+
+=====  =====================================================================
+Edge   Event
+=====  =====================================================================
+1, 2   reset synchronizer
+3      AHB-Lite block reset, first reset pipeline register
+4      ``fab_snp_req_ready`` and ``fab_fill_ready`` hold 0 from here
+5      every register reset, ``fab_snp_rsp_valid``, ``lnk_tx_valid``,
+       ``lnk_rx_credit`` and ``lnk_proxy_up`` hold 0 from here
+=====  =====================================================================
+
+After ``rst_n`` rises, each slice writes invalid ways into every row of its
+macros in 256 cycles. ``lnk_proxy_up`` rises when the slices and the tracker
+have finished and ``lnk_link_up`` has been sampled low since the last reset
+cycle. The AHB-Lite port accepts transfers from the second rising edge after
+``rst_n`` is sampled high. In test mode ``rst_n`` drives the reset pipeline
+directly, so the tester must meet its setup and hold to ``clk``. Section 6 of
+the interface specification gives the full sequence.
+
+6 Scan
+------
+
+The block is fully scanned with 40 chains, shifted by ``clk`` at 100 MHz with
+``scan_en`` and ``test_mode`` high. ``scan_en`` is also the test enable of
+every clock gate. In
+function ``scan_en`` and ``test_mode`` must be held at 0. The table below
+gives the chains as ``make scan-sim STAGE=6_final`` shifted them on the closed
+top. The longest chain loads in 492 cycles (4.92 us).
+
+=======================  ===============  ======  ====================
+Top ports                Level            Chains  Flops per chain
+=======================  ===============  ======  ====================
+``scan_*[8s+7:8s]``      ``u_slice<s>``   8 each  491, the last 492
+``scan_*[35:32]``        ``u_tracker``    4       381, 382, 382, 382
+``scan_*[39:36]``        top's own        4       354, 354, 354, 355
+=======================  ===============  ======  ====================
+
+7 Pin map and placement
+-----------------------
+
+The table below gives the 662 signal pins of ``cxp_top`` by edge, from the
+closed top's LEF, in um from the southwest corner. The keep-out covers x from
+211.262 and y from 319.64.
+
+======  ========================================  =====  =====  ================
+Edge    Ports                                     Pins   Layer  Span (um)
+======  ========================================  =====  =====  ================
+west    ``fab_*``                                 230    M4     y 120.5 to 289.7
+east    ``lnk_*``                                 262    M4     y 148.5 to 312.1
+north   ``clk``                                   1      M3     x 210.75
+south   ``scan_*`` of chains 36 to 38             6      M3     x 0.6 to 1.0
+south   ``scan_*`` of slices 0 and 2              32     M3     x 13.8 to 16.0
+south   ``scan_*`` of slices 1 and 3              32     M3     x 209.9 to 212.1
+south   ``rst_n``, ``scan_en``, ``test_mode``     3      M3     x 212.2 to 213.1
+south   ``ahb_*``                                 86     M3     x 220.6 to 227.5
+south   ``scan_*`` of chains 32 to 35 and 39      10     M3     x 220.8 to 226.4
+======  ========================================  =====  =====  ================
+
+The slice master has all 274 signal pins on its south edge on M5 (x 19.9 to
+74.0 um), and the south slices are placed MX so that their pins face the spine
+too. The tracker has 164 spine pins on its west edge (y 6.1 to 49.9 um) and
+262 link pins on its east edge (y 6.3 to 163.7 um), both on M4.
+
+The keep-out holds no cells and is reserved for the link PHY's PLL, which
+reaches the clock pin beside it with a short wire. The block is built for placement R0, with the
+fabric to its west and the link to its east.
+
+8 Power
+-------
+
+The supply pins of ``cxp_top`` are 47 VDD and 48 VSS vertical straps on M7,
+0.544 um wide at a 5.4 um pitch, across the whole block. The chip grid must
+connect to every strap. The block uses M1 to M7 and leaves the layers above
+M7 to the chip. The LEF also lists the ends of the M1, M2 and M6 rails at the
+west and east edges as supply shapes, but the chip grid must connect on M7
+only.
+
+The specification's static IR-drop limit of 3% of the supply is shared
+between the levels, because the drops of the top and of a partition add. Each
+level takes 1.5%, measured from its own supply pins. The drop of the chip grid
+down to the M7 pins is outside this budget. The table below gives sign-off's
+figures in percent of 0.7 V at TT.
+
+===============  ======  =====================  ===========================
+Level            Limit   960 MHz                1.0 GHz
+===============  ======  =====================  ===========================
+``cxp_slice``    1.5%    0.370% (whole run)     0.385% (slice ECO round 1)
+``cxp_tracker``  1.5%    0.590% (whole run)     0.608% (tracker ECO round 2)
+``cxp_top``      1.5%    0.464% (closed top)    not judged
+===============  ======  =====================  ===========================
+
+Sign-off counts each SRAM macro at the power of its typical view on the
+sustained workload plus ``[power.macro_mw]`` of the partition's limits, which
+is 3 mW for a 256x128 macro and 2 mW for a 128x64 macro. In the whole run this
+gives 5.7 mW per 256x128 macro and 7.3 mW per 128x64 macro, so the slice takes
+22.9 mW of macros in its 27.8 mW and the tracker 14.6 mW in its 16.9 mW. The
+top counts each partition at its own total and takes 133.0 mW at TT (closed
+top). At 1.0 GHz the slice takes 28.4 mW (slice ECO round 1) and the tracker
+17.4 mW (tracker ECO round 2). The activity comes from a simulation without
+cell delays, so glitch power is not counted.
+
+9 Obligations of the neighbours
 -------------------------------
 
 The block keeps coherence only when the chiplet, the link layer and the home
@@ -94,66 +307,60 @@ A fall of ``lnk_link_up`` while ``lnk_proxy_up`` is high cannot be recovered
 by the link alone. Outstanding forwarded snoops are then never answered, so
 the home agents must treat them as lost and the system must reset both ends.
 
-5 Port timing budgets
----------------------
+10 Differences between the revisions
+------------------------------------
 
-The budgets outside the block are given as percentages of the period and
-count from the mean clock arrival at the block's port registers. Every input
-goes straight to a register and every output comes straight from one. The
-table below gives the time that the chip may use outside the block.
+The 1.0 GHz revision is made by timing ECO rounds on the routed 960 MHz
+databases. Function, floorplan, macros, pins, outline and the clock tree are
+the same, and the four slices keep one master. The rounds use Vt swaps and
+sizing, and a Vt swap keeps the ASAP7 cell's layout and every wire. The table
+below gives each level's rounds against the limits of 4% of the instances
+touched and 35% SLVT. Hold is the worst over both modes and corners.
 
-=============  ======  ==================  ==================
-Ports          Share   At 960 MHz          At 1.0 GHz
-=============  ======  ==================  ==================
-``fab_*``      45%     468.7 ps            450.0 ps
-``lnk_*``      40%     416.6 ps            400.0 ps
-``ahb_*``      55%     572.9 ps            550.0 ps
-=============  ======  ==================  ==================
+==================  =========================  =======  ===========  ========  =======  =======
+Level and run       Changes                    Touched  SLVT         Setup SS  Hold     Verdict
+==================  =========================  =======  ===========  ========  =======  =======
+``cxp_slice``,      102 Vt swaps, 5 of them    0.49%    4.06% to     +7.1 ps   +3.8 ps  SIGNOFF
+slice ECO round 1   on launching registers              4.55%                           PASS
+``cxp_tracker``,    37 Vt swaps in round 1,    0.42%    0.62%        +20.9 ps  +5.6 ps  SIGNOFF
+tracker ECO         3 cells sized up and                                                PASS
+round 2             rerouted in round 2
+``cxp_top``,        54 Vt swaps                0.56%    1.93% to     +8.3 ps   +3.1 ps  none
+top ECO round 1                                         2.49%        (ECO)     (ECO)
+==================  =========================  =======  ===========  ========  =======  =======
 
-The same share applies to input and output delay. The link budget assumes
-that the link layer's registers sit next to the east edge of the block,
-because the keep-out leaves only the east edge up to 319.64 um for the 262
-link ports.
+The top started at -26.7 ps of setup at 1000 ps (10 of 3,516 endpoints, timed
+by sign-off), on the response path from the slices and the request credit
+logic. The ECO session of round 1 reads +8.3 ps, but its sign-off has given
+no verdict yet. The top's touched share is counted here as 54 of its 9,691
+cells, since the round's own target count has no result in the build. At 960 MHz the levels signed off at +11.5 ps (slice) and
++20.5 ps (tracker) of setup in the whole run and at +15.0 ps (top) on the
+closed top.
 
-6 Placement on the die
-----------------------
+11 Open items and runs not made
+-------------------------------
 
-The 40 x 40 um keep-out in the northeast corner is reserved for the link
-PHY's PLL, and the block places no cells in it. The clock pin is on the north
-edge next to the keep-out, so the PLL output reaches it with a short wire.
-The block is built for placement R0, with the fabric to its west and the link
-to its east.
+``signoff/pending`` is empty, and nothing is open at the 960 MHz levels. The
+items below are open.
 
-7 Power
--------
+- The 1.0 GHz top is not signed off. The sign-off of top ECO round 1 has given
+  no verdict, so the 1.0 GHz revision is not signed off.
+- The 1.0 GHz top's LEF and Liberty (``build/top/handoff_1ghz``) and the
+  ``build/handoff/1ghz`` folders have not been written. ``flat-sta``,
+  ``clock-report``, ``check-targets`` and ``xcheck`` have not been run on the
+  1.0 GHz databases, and its ``scan-sim`` has no result yet.
+- ``make handoff`` in its two-revision form has not been run. The 960 MHz
+  views that exist were written by the whole run's hand-off step, run again on
+  the closed top, into one folder per level with one SPEF each (the flow's
+  extraction for the partitions, sign-off's SS extraction for the top).
+- No clean ``make signoff`` at one commit has included the closing stage. The
+  whole run failed the top on hold (-6.2 ps at one scan shift endpoint) and on
+  clock pin slew (68.3 ps at one leaf), which the closing stage brought to
+  +3.1 ps and 34.9 ps.
 
-The supply pins of ``cxp_top`` are the VDD and VSS vertical straps on M7
-across the whole block. The chip grid must connect to every strap. The block
-uses M1 to M7 and leaves the layers above M7 to the chip.
-
-The static IR-drop limit of 3% of the supply is spent inside the block
-(1.5% in the top level and 1.5% in each partition), measured from the M7
-pins. The drop of the chip's own grid down to those pins is outside this
-budget and must be counted by the chip team. The analysis counts 3 mW for each
-of the 16 256x128 SRAM macros and 2 mW for each of the two 128x64 macros, and
-takes the cells' power from the activity of the sustained workload at the TT
-corner.
-
-8 Test
-------
-
-The block is fully scanned with 40 chains of at most about 1,000 flops each,
-shifted at 100 MHz. The table below lists the test ports.
-
-===============  ====  =====  =====================================================
-Port             Dir   Width  Use
-===============  ====  =====  =====================================================
-``scan_en``      in    1      shift enable, also the test enable of every clock gate
-``test_mode``    in    1      1 in test, drives the reset directly from ``rst_n``
-``scan_in``      in    40     chain inputs
-``scan_out``     out   40     chain outputs
-===============  ====  =====  =====================================================
-
-In function ``scan_en`` and ``test_mode`` must be tied or driven to 0.
-Chains 0 to 31 belong to the four slices (eight each), 32 to 35 to the
-tracker and 36 to 39 to the top's own registers.
+Sign-off ran the DRC deck on a sample of windows (36 of 180 in the slice,
+36 of 54 in the tracker, 188 of 936 in the top) and did not judge the markers
+of the rules that stock ASAP7 blocks also break. ASAP7 has no LVS deck, so
+LVS traced the metal to the cells' pins without extracting devices, and it has
+no antenna rules, so no antenna check was made. No timing of the block inside
+a chip has been run with these views.

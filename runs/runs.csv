@@ -55,3 +55,5 @@ top-close,cxp_top,ce3f8e2,6_final,15.0,0.0,3.1,0,0,9691,1361.3,,make top-close o
 eco-cxp_slice-round1,cxp_slice,c0ba4bd,6_final,7.1,0.0,6.2,0,0,20791,,,1.0 GHz revision round 1 on the slice of the whole run of ebf68ec (same DEF as e031d18): 102 Vt swaps made by swapMaster with every wire kept (5 launching registers among them); 0.49% touched; SLVT 4.55%; SIGNOFF PASS 29 checks at 1000 ps (runs/eco-cxp_slice-round1.rst)
 eco-cxp_tracker-round1,cxp_tracker,c0ba4bd,6_final,9.1,0.0,5.8,0,0,9362,,,1.0 GHz revision round 1 on the tracker of the whole run of ebf68ec (same DEF as e031d18): 37 Vt swaps by swapMaster with every wire kept; 0.40% touched; sign-off FAIL on record only (figures already recorded by round 2); the ECO session had read -2.9 ps at one clock-gate enable (runs/eco-cxp_tracker-round1.rst)
 eco-cxp_tracker-round2,cxp_tracker,c0ba4bd,6_final,20.9,0.0,5.6,0,0,9362,,,1.0 GHz revision round 2: 3 cells sized up on the rst buffer tree with legalization and reroute (0 router markers); 0.42% touched; SLVT 0.62%; SIGNOFF PASS 29 checks at 1000 ps (runs/eco-cxp_tracker-round2.rst)
+eco-cxp_top-round1,cxp_top,32de170,6_final,16.7,0.0,3.1,0,0,9691,1361.3,,1.0 GHz revision round 1 on the closed top of ebf68ec/ce3f8e2 (same DEF as e031d18) with the partitions' rounds: 54 Vt swaps by swapMaster with every wire kept; 0.56% touched; SLVT 2.49%; SIGNOFF PASS 30 checks at 1000 ps with --record (runs/eco-cxp_top-round1.rst)
+checks-1ghz,all,32de170,6_final,7.5,0.0,3.1,,,,,,REVISION=1ghz own checks on the three rounds' final databases: flat-sta PASS (setup +7.5 ps SS; hold +3.1 ps FF); clock-report PASS (tracker port registers 40.1 ps SS against a 50.0 ps window); scan-sim; xcheck; check-targets and ECO targets PASS (runs/eco-cxp_top-round1.rst)

@@ -49,6 +49,24 @@ cxp_top,setup_slack_ns,0.015016
 cxp_top,synth_cells,6542
 cxp_top,timed_endpoints,8817
 cxp_top,wire_length_um,127396
+cxp_top_1ghz,bench_cycles,5344
+cxp_top_1ghz,bench_miss_latency_cycles,8
+cxp_top_1ghz,bench_snoop_rate_pct,99
+cxp_top_1ghz,bench_update_rate_pct,99
+cxp_top_1ghz,cell_area_um2,1361.29
+cxp_top_1ghz,core_area_um2,90092.5
+cxp_top_1ghz,die_area_um2,90363.9
+cxp_top_1ghz,eco_touched_pct,0.557218
+cxp_top_1ghz,excepted_endpoints,4
+cxp_top_1ghz,exceptions,4
+cxp_top_1ghz,hold_slack_ns,0.003129
+cxp_top_1ghz,max_delays_ns,1
+cxp_top_1ghz,period_ns,1
+cxp_top_1ghz,power_mw,136.259
+cxp_top_1ghz,setup_slack_ns,0.016659
+cxp_top_1ghz,synth_cells,6542
+cxp_top_1ghz,timed_endpoints,8817
+cxp_top_1ghz,wire_length_um,127396
 cxp_tracker,bench_cycles,5344
 cxp_tracker,bench_miss_latency_cycles,8
 cxp_tracker,bench_snoop_rate_pct,99
