@@ -962,10 +962,17 @@ because the 145 ps of repeated spine wire and the 50 ps merge do not scale
 with the period. The hold budget is set by the top's clock skew and does
 not follow the period either.
 
-The ECO limits are counted on the routed 960 MHz database of each level.
-The slice's start, the routed slice of commit eee5819, has 20,657 placed
-standard cells (fill and taps aside), so 4% allows 826 cells added,
-removed, resized or moved. Its 226 SLVT cells are 1.1% of the cells, far
-below the cap of 35% (7,229 cells), which leaves Vt swaps as the cheapest
-fix. A slice database with the back-invalidate queue is counted again in
-the same way.
+The ECO limits are counted on the routed 960 MHz database of each level,
+fill and taps aside. The table below gives the starts of the revision, the
+databases of the whole sign-off run, and what 4% and 35% allow in each.
+
+=============  ============  ================  ============  =============
+Level          Cells         4% touched        SLVT cells    35% SLVT
+=============  ============  ================  ============  =============
+cxp_slice      20,787        831               844 (4.1%)    7,275
+cxp_tracker    9,362         374               21 (0.2%)     3,276
+cxp_top        9,691         387               187 (1.9%)    3,391
+=============  ============  ================  ============  =============
+
+Every level starts far below the SLVT cap, so Vt swaps in place are the
+cheapest fix, then sizing with legal moves of neighbours, then buffering.
