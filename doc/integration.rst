@@ -16,8 +16,8 @@ are given in the interface specification.
 
 The block is delivered in two revisions, for a 960 MHz and a 1.0 GHz clock.
 The 1.0 GHz revision is the 960 MHz layout after timing ECO rounds (section
-10). Every level of the 960 MHz revision and both partitions of the 1.0 GHz
-revision have passed sign-off, and the 1.0 GHz top is still open (section 11).
+10). Every level of both revisions has passed sign-off, and the open items
+are listed in section 11.
 The SRAM macros have typical views only, so every timing, power and IR-drop
 figure that passes through them is an estimate.
 
@@ -80,7 +80,10 @@ closed top             ``make top-close`` on the whole run's routed top at
                        commit ce3f8e2, then the top's sign-off and own checks
 slice ECO round 1      ``make eco-cxp_slice`` and its sign-off at 1000 ps
 tracker ECO round 2    tracker rounds 1 and 2, sign-off of round 2 at 1000 ps
-top ECO round 1        sign-off's timing of the start, the round's ECO session
+top ECO round 1        ``make eco-cxp_top`` and its recorded sign-off at 1000 ps
+whole run of e031d18   ``make signoff RECORD=1`` from a clean clone of commit
+                       e031d18, every level from RTL through the closing stage
+                       to sign-off, with databases equal to the two runs above
 =====================  =======================================================
 
 The 960 MHz views come from the whole run and, for ``cxp_top``, the closed
@@ -325,38 +328,38 @@ slice ECO round 1   on launching registers              4.55%                   
 ``cxp_tracker``,    37 Vt swaps in round 1,    0.42%    0.62%        +20.9 ps  +5.6 ps  SIGNOFF
 tracker ECO         3 cells sized up and                                                PASS
 round 2             rerouted in round 2
-``cxp_top``,        54 Vt swaps                0.56%    1.93% to     +8.3 ps   +3.1 ps  none
-top ECO round 1                                         2.49%        (ECO)     (ECO)
+``cxp_top``,        54 Vt swaps                0.56%    1.93% to     +16.7 ps  +3.1 ps  SIGNOFF
+top ECO round 1                                         2.49%                           PASS
 ==================  =========================  =======  ===========  ========  =======  =======
 
 The top started at -26.7 ps of setup at 1000 ps (10 of 3,516 endpoints, timed
 by sign-off), on the response path from the slices and the request credit
-logic. The ECO session of round 1 reads +8.3 ps, but its sign-off has given
-no verdict yet. The top's touched share is counted here as 54 of its 9,691
-cells, since the round's own target count has no result in the build. At 960 MHz the levels signed off at +11.5 ps (slice) and
-+20.5 ps (tracker) of setup in the whole run and at +15.0 ps (top) on the
-closed top.
+logic. At 960 MHz the levels signed off at +11.5 ps (slice), +20.5 ps
+(tracker) and +15.0 ps (top) of setup. The revision's own checks on the
+three rounds' final databases passed: flat timing with +7.5 ps of setup at
+SS and +3.1 ps of hold at FF, the clock report with the tracker's port
+registers 40.1 ps from the top's mean against a window of 50.0 ps, scan
+shift through all 40 chains and the four-state reset run.
 
 11 Open items and runs not made
 -------------------------------
 
-``signoff/pending`` is empty, and nothing is open at the 960 MHz levels. The
-items below are open.
+``signoff/pending`` is empty, and every level of both revisions has passed
+sign-off. The items below are open.
 
-- The 1.0 GHz top is not signed off. The sign-off of top ECO round 1 has given
-  no verdict, so the 1.0 GHz revision is not signed off.
-- The 1.0 GHz top's LEF and Liberty (``build/top/handoff_1ghz``) and the
-  ``build/handoff/1ghz`` folders have not been written. ``flat-sta``,
-  ``clock-report``, ``check-targets`` and ``xcheck`` have not been run on the
-  1.0 GHz databases, and its ``scan-sim`` has no result yet.
-- ``make handoff`` in its two-revision form has not been run. The 960 MHz
-  views that exist were written by the whole run's hand-off step, run again on
-  the closed top, into one folder per level with one SPEF each (the flow's
-  extraction for the partitions, sign-off's SS extraction for the top).
-- No clean ``make signoff`` at one commit has included the closing stage. The
-  whole run failed the top on hold (-6.2 ps at one scan shift endpoint) and on
-  clock pin slew (68.3 ps at one leaf), which the closing stage brought to
-  +3.1 ps and 34.9 ps.
+- No clean ``make signoff`` at one commit has yet built and signed off both
+  revisions together. The 960 MHz revision was rebuilt and signed off by
+  one such run (commit e031d18). The 1.0 GHz rounds ran on the databases of
+  the whole run of ebf68ec and the closed top of ce3f8e2, which that run
+  rebuilt with equal DEF and netlists, so the revision's figures apply to
+  it. No release has been made.
+- ``make handoff`` in its two-revision form was run on those databases
+  (960 MHz in the build of ebf68ec, 1.0 GHz in the rounds' build), not
+  inside a whole run.
+- The ECO session reads the clock-gate enables of the partitions 5.5 ps
+  (slice) and 12 ps (tracker) worse than sign-off, and the top's AHB input
+  paths 8.4 ps worse. The cause was not traced, so sign-off alone judges
+  the rounds.
 
 Sign-off ran the DRC deck on a sample of windows (36 of 180 in the slice,
 36 of 54 in the tracker, 188 of 936 in the top) and did not judge the markers

@@ -14,43 +14,46 @@ from the final databases of every level: the four slices and the tracker
 with their SRAM macros (grey) and cells (blue), the top's own cells
 (orange), the spine between the slice rows, the channels and the hatched
 keep-out in the northeast corner. Power straps are left out. It was drawn
-from the final databases of the whole sign-off run of commit ebf68ec
-described below.
+from the final databases of the whole sign-off run of commit ebf68ec, whose
+databases the whole run of e031d18 below rebuilt equal.
 
 ## Status
 
-The figures in this section come from one `make signoff RECORD=1` run
-(7 threads) from a clean clone of commit **ebf68ec** (the "whole run",
-record in `runs/signoff-closure.rst`), followed by the top's closing stage
-`make top-close` run by make on that run's databases at commit **ce3f8e2**,
-the top's sign-off and every own check again on the closed top. The sign-off
-figures are in `runs/signoff.csv` (partitions from the whole run, top from
-the closing run).
+The 960 MHz figures in this section come from one `make signoff RECORD=1`
+run (7 threads) from a clean clone of commit **e031d18**, which rebuilt
+every level from RTL, ran the top's closing stage `make top-close`, the
+sign-off command at every level and every own check (the "whole run",
+record in `runs/signoff-e031d18.rst`). The 1.0 GHz figures come from the ECO
+rounds and their sign-off runs at commits 21a5372 to 570b2c1, made on the
+databases of the whole run of ebf68ec, whose partitions and routed top the
+whole run of e031d18 rebuilt with equal DEF and netlists. The sign-off
+figures of both revisions are in `runs/signoff.csv`.
 
-- `cxp_slice` is **signed off**: SIGNOFF PASS, 28 checks (setup +11.5 ps,
-  hold +3.8 ps), with the back-invalidate queue, in the whole run.
-- `cxp_tracker` is **signed off**: SIGNOFF PASS, 28 checks (setup +20.5 ps,
-  hold +5.8 ps), in the whole run.
-- `cxp_top` is **signed off** on the closed top: SIGNOFF PASS, 29 checks
-  (setup +15.0 ps, hold +3.1 ps, clock pin slew at most 34.9 ps at TT),
-  including DRC, LVS, IR, equivalence, gate-level simulation, mutants and
-  `levels`.
-- Own checks on the closed top and the partitions: `flat-sta` (setup
-  +24.1 ps SS, hold +3.1 ps FF, both modes), `clock-report` (37.9 ps SS and
-  17.4 ps FF from the top's mean, window 52.1 ps), `scan-sim`, `xcheck`,
-  `check-targets` and `check-floorplan` pass.
-- Not yet shown: one clean `make signoff` at one commit that includes the
-  closing stage (`scripts/signoff_all.sh` runs it since commit 6ca2341).
-  The whole run of ebf68ec failed the top on the two misses that the
-  closing stage fixed (hold -6.2 ps at one scan shift endpoint, clock pin
-  slew 68.3 ps at one leaf).
-- The 1.0 GHz revision is **not signed off** at any level. Its ECO flow
-  (`make eco-cxp_slice`, rounds of Vt swaps on sign-off's parasitics)
-  passed timing at 1000 ps on an earlier slice (commit eee5819, round 2,
-  setup +15.2 ps with 0.82% of instances touched; `runs/eco-cxp_slice-round2.rst`).
-  On the slice of ebf68ec its first round stopped in detailed routing
-  (DRT-1231, pins without an access point on untouched flops), and the
-  tracker and top rounds have not been written. No release has been made.
+960 MHz revision, whole run of e031d18:
+
+- `cxp_slice`, `cxp_tracker` and `cxp_top` are **signed off**: SIGNOFF PASS
+  at every level (slice 28 checks, setup +11.5 ps, hold +3.8 ps; tracker 28
+  checks, +20.5 ps, +5.8 ps; top 29 checks, +15.0 ps, +3.1 ps, clock pin slew 34.9 ps at TT).
+- Own checks pass: `flat-sta` (setup +24.1 ps SS, hold +3.1 ps FF, both
+  modes), `clock-report` (tracker port registers 37.9 ps SS and 17.4 ps FF
+  from the top's mean, window 52.1 ps), `scan-sim`, `xcheck`,
+  `check-targets` and `check-floorplan`. `signoff/pending` is empty.
+
+1.0 GHz revision, ECO rounds on the whole run's databases:
+
+- Every level is **signed off at 1000 ps**: slice round 1 (102 Vt swaps,
+  0.49% of instances touched, SIGNOFF PASS 29 checks, setup +7.1 ps),
+  tracker round 2 (37 Vt swaps and 3 cells sized on the reset tree, 0.42%,
+  PASS 29 checks, +20.9 ps) and top round 1 (54 Vt swaps, 0.56%, PASS 30
+  checks, +16.7 ps). The Vt swaps are made on the routed database with
+  every wire kept. Records are in `runs/eco-cxp_*-round*.rst`.
+- Own checks on the revision (`REVISION=1ghz`) pass: flat timing (setup
+  +7.5 ps SS, hold +3.1 ps FF), clock report (tracker port registers
+  40.1 ps SS and 18.9 ps FF from the top's mean, window 50.0 ps), scan
+  shift, four-state run and the targets with the touched and SLVT shares.
+- Not yet shown: one clean `make signoff` at one commit that builds and
+  signs off both revisions (`make signoff` does so since commit a4aae44).
+  No release has been made and no tag set.
 
 The RTL was frozen at commit 338cbd0 and changed after the freeze once, at
 commit 6896045, for a design finding: the slice had no back-invalidate
@@ -66,42 +69,41 @@ outlines below.
 | `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,394 | 9,364 |
 | `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 9,691 own (closed) |
 
-The table gives each target against its measured figure. "Whole run" is
-the `make signoff` run of commit ebf68ec; "closed top" is its top after
-`make top-close` (commit ce3f8e2). Figures of paths through the
-SRAMs rest on their typical-only views with a 10% derate (estimates).
+The table gives each target against its measured figure in each revision.
+The 960 MHz column is the whole run of e031d18. The 1.0 GHz column comes
+from the rounds' sign-off runs and `make ... REVISION=1ghz` on their final
+databases (commits 21a5372 to 570b2c1). Figures of paths through the SRAMs
+rest on their typical-only views with a 10% derate (estimates).
 
-| Target | Required | Measured | Run |
+| Target | Required | 960 MHz, whole run | 1.0 GHz, ECO rounds |
 |---|---|---|---|
-| Snoop rate, sustained workload | >= 98 per 100 cycles | 99 | bench in `signoff run`, every level, whole run |
-| Fill-notice rate, sustained workload | >= 98 per 100 cycles | 99 | same |
-| Miss latency, uncontended | <= 10 cycles | 8 | same |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | pass at every level | `signoff run`, each level, whole run |
-| Coverage, lines and branches | >= 90% | pass at every level | same |
-| Setup at SS, both modes, extracted | >= 0 | slice +11.5 ps, tracker +20.5 ps, top +15.0 ps | `signoff run`; top after `make top-close` |
-| Hold at SS and FF, both modes | >= 0 | slice +3.8 ps, tracker +5.8 ps, top +3.1 ps | same |
-| Flat timing across the levels | no violation | setup +24.1 ps; hold +18.5 ps SS, +3.1 ps FF | `make flat-sta STAGE=6_final`, closed top |
-| Port registers against the top's mean clock | within 52.1 ps | 37.9 ps (SS), 17.4 ps (FF) | `make clock-report STAGE=6_final`, closed top |
-| Clock pin slew at TT | <= 60 ps | pass at every level (top 34.9 ps) | `signoff run`; top after `make top-close` |
-| Utilization, routed | slice 54%, tracker 52% (+-2) | 55.8%, 52.1% | `make check-targets STAGE=6_final`, whole run |
-| Channels between partitions | <= 12 um | 6 channels, 11.88 um at most | `make check-floorplan`, whole run |
-| SLVT cells per level | <= 35% | slice 4.1%, tracker 0.2%, top 1.9% | `make check-targets`, whole run |
-| Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 102,219 (-0.8% from the corrected plan) | `make check-targets`, closed top |
-| Static IR drop per level | <= 1.5% | pass at every level (top 0.46%) | `signoff run`, whole run |
-| DRC, LVS | clean | pass at every level | same |
-| Scan chains, shift simulation | every chain shifts | pass | `make scan-sim STAGE=6_final`, whole run |
-| Control outputs known after reset | every one, 4-state | pass | `make xcheck STAGE=6_final`, whole run |
-| Keep-out, pins, layers, chains | as planned | pass | `make check-floorplan`, whole run |
-| 1.0 GHz revision by ECO | sign-off at every level | not signed off (slice round 2 of eee5819 passed timing only) | `runs/eco-cxp_slice-round2.rst` |
+| Snoop rate, sustained workload | >= 98 per 100 cycles | 99 | 99 |
+| Fill-notice rate, sustained workload | >= 98 per 100 cycles | 99 | 99 |
+| Miss latency, uncontended | <= 10 cycles | 8 | 8 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | pass at every level | pass at every level |
+| Coverage, lines and branches | >= 90% | pass at every level | pass at every level |
+| Setup at SS, both modes, extracted | >= 0 | slice +11.5 ps, tracker +20.5 ps, top +15.0 ps | slice +7.1 ps, tracker +20.9 ps, top +16.7 ps |
+| Hold at SS and FF, both modes | >= 0 | slice +3.8 ps, tracker +5.8 ps, top +3.1 ps | slice +3.8 ps, tracker +5.6 ps, top +3.1 ps |
+| Flat timing across the levels | no violation | setup +24.1 ps; hold +18.5 ps SS, +3.1 ps FF | setup +7.5 ps; hold +18.5 ps SS, +3.1 ps FF |
+| Port registers against the top's mean clock | within 5% of the period | 37.9 ps of 52.1 (SS), 17.4 ps (FF) | 40.1 ps of 50.0 (SS), 18.9 ps (FF) |
+| Clock pin slew at TT | <= 60 ps | pass at every level (top 34.9 ps) | pass at every level (top 34.9 ps) |
+| Instances touched by the ECO | <= 4% per level | none | slice 0.49%, tracker 0.42%, top 0.56% |
+| SLVT cells per level | <= 35% | slice 4.1%, tracker 0.2%, top 1.9% | slice 4.55%, tracker 0.62%, top 2.49% |
+| Utilization, routed | slice 54%, tracker 52% (+-2) | 55.8%, 52.1% | unchanged (no cell added or moved) |
+| Channels between partitions | <= 12 um | 6 channels, 11.88 um at most | frozen (0 changes) |
+| Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 102,219 (-0.8%) | 102,219 |
+| Static IR drop per level | <= 1.5% | pass at every level (top 0.46%) | pass at every level |
+| DRC, LVS | clean | pass at every level | pass at every level |
+| Equivalence | proved | with the synthesized netlist, every level | with the 960 MHz synthesized netlist, every level |
+| Scan chains, shift simulation | every chain shifts | pass | pass |
+| Control outputs known after reset | every one, 4-state | pass | pass |
+| Keep-out, pins, layers, chains | as planned | pass (`make check-floorplan`) | frozen in sign-off (0 changes) |
 
-`signoff/pending` is empty: nothing is open at the 960 MHz revision's
-levels on the closed top.
+`signoff/pending` is empty: nothing is open at either revision's levels.
 The requirements' estimate of 126,000 instances is corrected in the
 specification (`doc/plan.rst` section 1) to the measured 103,000; no logic
-is added to reach a size. The slice database signed off at commit 92ca312
-was synthesized with the placement cell list and is not reproducible by the
-committed flow (`runs/rebuild-repeat.rst`); the whole run above replaces
-it.
+is added to reach a size. The hand-off note for chip integration, with the
+differences between the revisions, is `doc/integration.rst`.
 
 ## Using the repository
 
@@ -113,12 +115,13 @@ it.
 | `make slice-final` | `cxp_slice` from RTL to GDS (likewise `tracker-final`; `-place`, `-cts`, `-grt`, `-route` stop earlier) |
 | `make top-gds VIEW_STAGE=6_final` | partition views, then `cxp_top` to GDS, after `make top-place VIEW_STAGE=6_final` |
 | `make top-names` | renames nets and instances of the final top database whose names hold a bare bracket (none in a database of the current flow) |
-| `make handoff VIEW_STAGE=6_final` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level in `build/handoff` |
+| `make handoff VIEW_STAGE=6_final` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF and the SDC of each mode, for every level of both revisions, in `build/handoff/960` and `build/handoff/1ghz` |
 | `make signoff` | every level to GDS, the sign-off command at every level and the own checks below (hours; outside CI) |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain, four-state reset simulation |
 | `make flat-sta`, `make clock-report`, `make check-targets` | flat timing across the levels, clock insertion and skew across levels, SLVT share and instance count |
 | `make top-close` | closing stage of the routed top: leaf clock drivers moved to their registers, then the hold-fix stage, each on sign-off's extraction; keeps the flow's database as `6_final_routed.*` |
-| `make eco-cxp_slice` | the 1.0 GHz revision's ECO rounds on the routed slice (`eco/cxp_slice/`), then its touched and SLVT shares |
+| `make eco-cxp_slice`, `eco-cxp_tracker`, `eco-cxp_top` | the 1.0 GHz revision's ECO rounds on each level's routed 960 MHz database (`eco/LEVEL/`), then the touched and SLVT shares |
+| `make scan-sim REVISION=1ghz` (also `xcheck`, `flat-sta`, `clock-report`, `check-targets`) | the own checks on the 1.0 GHz rounds' final databases |
 | `make eco-hold-fix ECO_HOLD_LEVEL=... ECO_HOLD_IN=... ECO_HOLD_OUT=... ECO_HOLD_SDC=...` | hold-fix stage on a routed database with sign-off's parasitics: repair, delay cells, legalization, reroute of the touched nets, GDS |
 
 The project needs these installed tools: the `signoff` command, which is the
