@@ -84,6 +84,8 @@ top ECO round 1        ``make eco-cxp_top`` and its recorded sign-off at 1000 ps
 whole run of e031d18   ``make signoff RECORD=1`` from a clean clone of commit
                        e031d18, every level from RTL through the closing stage
                        to sign-off, with databases equal to the two runs above
+whole run of a4aae44   the same at commit a4aae44 with both revisions, the
+                       rounds above included, and the hand-off of both
 =====================  =======================================================
 
 The 960 MHz views come from the whole run and, for ``cxp_top``, the closed
@@ -347,15 +349,11 @@ shift through all 40 chains and the four-state reset run.
 ``signoff/pending`` is empty, and every level of both revisions has passed
 sign-off. The items below are open.
 
-- No clean ``make signoff`` at one commit has yet built and signed off both
-  revisions together. The 960 MHz revision was rebuilt and signed off by
-  one such run (commit e031d18). The 1.0 GHz rounds ran on the databases of
-  the whole run of ebf68ec and the closed top of ce3f8e2, which that run
-  rebuilt with equal DEF and netlists, so the revision's figures apply to
-  it. No release has been made.
-- ``make handoff`` in its two-revision form was run on those databases
-  (960 MHz in the build of ebf68ec, 1.0 GHz in the rounds' build), not
-  inside a whole run.
+- One clean ``make signoff`` from commit a4aae44 built both revisions,
+  wrote the hand-off views of both under ``build/handoff/960`` and
+  ``build/handoff/1ghz`` and signed off all six configurations, with the
+  figures of this note (``runs/signoff-a4aae44.rst``). The release runs
+  (``signoff run --release``) and the tag have not been made.
 - The ECO session reads the clock-gate enables of the partitions 5.5 ps
   (slice) and 12 ps (tracker) worse than sign-off, and the top's AHB input
   paths 8.4 ps worse. The cause was not traced, so sign-off alone judges

@@ -58,3 +58,4 @@ eco-cxp_tracker-round2,cxp_tracker,c0ba4bd,6_final,20.9,0.0,5.6,0,0,9362,,,1.0 G
 eco-cxp_top-round1,cxp_top,32de170,6_final,16.7,0.0,3.1,0,0,9691,1361.3,,1.0 GHz revision round 1 on the closed top of ebf68ec/ce3f8e2 (same DEF as e031d18) with the partitions' rounds: 54 Vt swaps by swapMaster with every wire kept; 0.56% touched; SLVT 2.49%; SIGNOFF PASS 30 checks at 1000 ps with --record (runs/eco-cxp_top-round1.rst)
 checks-1ghz,all,32de170,6_final,7.5,0.0,3.1,,,,,,REVISION=1ghz own checks on the three rounds' final databases: flat-sta PASS (setup +7.5 ps SS; hold +3.1 ps FF); clock-report PASS (tracker port registers 40.1 ps SS against a 50.0 ps window); scan-sim; xcheck; check-targets and ECO targets PASS (runs/eco-cxp_top-round1.rst)
 signoff-e031d18,all,e031d18,6_final,11.5,0.0,3.1,0,0,102219,,55.8,whole run make signoff RECORD=1 THREADS=7 from a clean clone: every level rebuilt equal to ebf68ec plus its closing stage; SIGNOFF PASS at cxp_slice cxp_tracker and cxp_top; flat-sta clock-report scan-sim xcheck check-targets check-floorplan PASS (runs/signoff-e031d18.rst)
+signoff-a4aae44,all,a4aae44,6_final,7.1,0.0,3.1,0,0,102219,,55.8,whole run make signoff RECORD=1 THREADS=7 from a clean clone with both revisions: 960 MHz rebuilt equal to e031d18; ECO rounds equal to the recorded ones; SIGNOFF PASS at all six configurations; own checks of both revisions PASS; hand-off of both written (runs/signoff-a4aae44.rst)

@@ -14,46 +14,47 @@ from the final databases of every level: the four slices and the tracker
 with their SRAM macros (grey) and cells (blue), the top's own cells
 (orange), the spine between the slice rows, the channels and the hatched
 keep-out in the northeast corner. Power straps are left out. It was drawn
-from the final databases of the whole sign-off run of commit ebf68ec, whose
-databases the whole run of e031d18 below rebuilt equal.
+from the final databases of the whole sign-off run of commit ebf68ec, which
+the whole runs of e031d18 and a4aae44 below rebuilt equal.
 
 ## Status
 
-The 960 MHz figures in this section come from one `make signoff RECORD=1`
-run (7 threads) from a clean clone of commit **e031d18**, which rebuilt
-every level from RTL, ran the top's closing stage `make top-close`, the
-sign-off command at every level and every own check (the "whole run",
-record in `runs/signoff-e031d18.rst`). The 1.0 GHz figures come from the ECO
-rounds and their sign-off runs at commits 21a5372 to 570b2c1, made on the
-databases of the whole run of ebf68ec, whose partitions and routed top the
-whole run of e031d18 rebuilt with equal DEF and netlists. The sign-off
-figures of both revisions are in `runs/signoff.csv`.
+Both revisions are **signed off at every level** by one
+`make signoff RECORD=1` run (7 threads) from a clean clone of commit
+**a4aae44** (record `runs/signoff-a4aae44.rst`). The run rebuilt every level
+of the 960 MHz revision from RTL through the top's closing stage
+`make top-close`, made the 1.0 GHz revision by the ECO rounds on those
+databases, wrote the hand-off views of both, and ran the sign-off command on
+all six configurations and the own checks on both revisions. Every step
+passed. The sign-off figures are in `runs/signoff.csv`.
 
-960 MHz revision, whole run of e031d18:
+960 MHz revision:
 
-- `cxp_slice`, `cxp_tracker` and `cxp_top` are **signed off**: SIGNOFF PASS
-  at every level (slice 28 checks, setup +11.5 ps, hold +3.8 ps; tracker 28
-  checks, +20.5 ps, +5.8 ps; top 29 checks, +15.0 ps, +3.1 ps, clock pin slew 34.9 ps at TT).
+- SIGNOFF PASS at `cxp_slice` (28 checks, setup +11.5 ps, hold +3.8 ps),
+  `cxp_tracker` (28 checks, +20.5 ps, +5.8 ps) and `cxp_top` (29 checks,
+  +15.0 ps, +3.1 ps, clock pin slew 34.9 ps at TT).
 - Own checks pass: `flat-sta` (setup +24.1 ps SS, hold +3.1 ps FF, both
   modes), `clock-report` (tracker port registers 37.9 ps SS and 17.4 ps FF
   from the top's mean, window 52.1 ps), `scan-sim`, `xcheck`,
-  `check-targets` and `check-floorplan`. `signoff/pending` is empty.
+  `check-targets` and `check-floorplan`.
+- The same databases were built and signed off by the 960 MHz-only run of
+  commit e031d18 (`runs/signoff-e031d18.rst`).
 
-1.0 GHz revision, ECO rounds on the whole run's databases:
+1.0 GHz revision (ECO rounds on the 960 MHz databases):
 
-- Every level is **signed off at 1000 ps**: slice round 1 (102 Vt swaps,
-  0.49% of instances touched, SIGNOFF PASS 29 checks, setup +7.1 ps),
-  tracker round 2 (37 Vt swaps and 3 cells sized on the reset tree, 0.42%,
-  PASS 29 checks, +20.9 ps) and top round 1 (54 Vt swaps, 0.56%, PASS 30
-  checks, +16.7 ps). The Vt swaps are made on the routed database with
-  every wire kept. Records are in `runs/eco-cxp_*-round*.rst`.
+- SIGNOFF PASS at 1000 ps at every level: slice round 1 (102 Vt swaps,
+  0.49% of instances touched, 29 checks, setup +7.1 ps), tracker round 2
+  (37 Vt swaps and 3 cells sized on the reset tree, 0.42%, 29 checks,
+  +20.9 ps) and top round 1 (54 Vt swaps, 0.56%, 30 checks, +16.7 ps).
+  The Vt swaps are made on the routed database with every wire kept.
+  Records are in `runs/eco-cxp_*-round*.rst`.
 - Own checks on the revision (`REVISION=1ghz`) pass: flat timing (setup
   +7.5 ps SS, hold +3.1 ps FF), clock report (tracker port registers
   40.1 ps SS and 18.9 ps FF from the top's mean, window 50.0 ps), scan
   shift, four-state run and the targets with the touched and SLVT shares.
-- Not yet shown: one clean `make signoff` at one commit that builds and
-  signs off both revisions (`make signoff` does so since commit a4aae44).
-  No release has been made and no tag set.
+
+Open: `signoff run --release` on the six configurations, the release note
+and the tag `v1.0` have not been made. `signoff/pending` is empty.
 
 The RTL was frozen at commit 338cbd0 and changed after the freeze once, at
 commit 6896045, for a design finding: the slice had no back-invalidate
@@ -69,13 +70,12 @@ outlines below.
 | `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,394 | 9,364 |
 | `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 9,691 own (closed) |
 
-The table gives each target against its measured figure in each revision.
-The 960 MHz column is the whole run of e031d18. The 1.0 GHz column comes
-from the rounds' sign-off runs and `make ... REVISION=1ghz` on their final
-databases (commits 21a5372 to 570b2c1). Figures of paths through the SRAMs
+The table gives each target against its measured figure in each revision,
+from the whole run of a4aae44 (the 960 MHz figures equal those of the run
+of e031d18, and the 1.0 GHz ones those of the rounds' own sign-off runs). Figures of paths through the SRAMs
 rest on their typical-only views with a 10% derate (estimates).
 
-| Target | Required | 960 MHz, whole run | 1.0 GHz, ECO rounds |
+| Target | Required | 960 MHz | 1.0 GHz |
 |---|---|---|---|
 | Snoop rate, sustained workload | >= 98 per 100 cycles | 99 | 99 |
 | Fill-notice rate, sustained workload | >= 98 per 100 cycles | 99 | 99 |
