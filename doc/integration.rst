@@ -352,8 +352,9 @@ sign-off. The items below are open.
 - One clean ``make signoff`` from commit a4aae44 built both revisions,
   wrote the hand-off views of both under ``build/handoff/960`` and
   ``build/handoff/1ghz`` and signed off all six configurations, with the
-  figures of this note (``runs/signoff-a4aae44.rst``). The release runs
-  (``signoff run --release``) and the tag have not been made.
+  figures of this note (``runs/signoff-a4aae44.rst``). ``signoff run
+  --release`` on that build then passed at all six configurations, and the
+  commit is tagged ``v1.0``.
 - The ECO session reads the clock-gate enables of the partitions 5.5 ps
   (slice) and 12 ps (tracker) worse than sign-off, and the top's AHB input
   paths 8.4 ps worse. The cause was not traced, so sign-off alone judges

@@ -84,5 +84,16 @@ The 960 MHz own checks gave the figures of the run of e031d18 (flat setup
 4 Not covered
 -------------
 
-``signoff run --release`` was started on the six configurations of this
-build after the run; its verdicts are not part of this record.
+``signoff run --release`` then ran on the six configurations of this build
+(its own output folders), and each gave SIGNOFF PASS.
+
+.. code-block:: text
+
+   SIGNOFF PASS cxp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cxp_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cxp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cxp_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cxp_tracker_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cxp_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+The commit is tagged ``v1.0``.

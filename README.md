@@ -53,8 +53,24 @@ passed. The sign-off figures are in `runs/signoff.csv`.
   40.1 ps SS and 18.9 ps FF from the top's mean, window 50.0 ps), scan
   shift, four-state run and the targets with the touched and SLVT shares.
 
-Open: `signoff run --release` on the six configurations, the release note
-and the tag `v1.0` have not been made. `signoff/pending` is empty.
+`signoff/pending` is empty.
+
+## Release 1.0
+
+Release 1.0 is commit **a4aae44**, tagged `v1.0`. It delivers both revisions
+of `cxp_top` (960 MHz and 1.0 GHz) with their partitions, as `make handoff`
+writes them under `build/handoff/960` and `build/handoff/1ghz`: GDS, LEF,
+Liberty at SS, TT and FF, the netlist, SPEF at SS and FF, and the SDC of each
+mode. The hand-off note is `doc/integration.rst`. The whole run of that
+commit signed off all six configurations, and `signoff run --release`
+on the same build then gave SIGNOFF PASS at each of them (slice 29 and 30
+checks, tracker 29 and 30, top 30 and 31, for 960 MHz and 1.0 GHz). Nothing
+is open in `signoff/pending`. Known limits, not open items: the SRAM macros
+have typical-only views and no layout, so figures through them are
+estimates and the chip team merges the memory layouts; the top's CTS still
+inserts about 1,070 hold buffers, mostly on the fabric inputs
+(`runs/signoff-e031d18.rst`); the largest legalization move at the top is
+16.5 um.
 
 The RTL was frozen at commit 338cbd0 and changed after the freeze once, at
 commit 6896045, for a design finding: the slice had no back-invalidate
