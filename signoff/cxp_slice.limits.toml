@@ -25,7 +25,7 @@ name = "*"
 period_ns = 1.0416                 # 960 MHz
 uncertainty_ns = [0.008, 0.0313]   # hold 8 ps, setup 3% of the period
 
-# outline at 54% utilization, with room for the back-invalidate queue
+# routed outline at 54% utilization (93.906 x 172.8 um)
 [[goal]]
 figure = "die_area_um2"
-max = 16900
+max = 16230

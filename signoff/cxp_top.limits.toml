@@ -53,7 +53,7 @@ min = 98
 figure = "bench_miss_latency_cycles"
 max = 10
 
-# die around four slices, the tracker, 12 um channels and the keep-out
+# die around four slices, the tracker, 12 um channels and the keep-out (251.262 x 359.64 um)
 [[goal]]
 figure = "die_area_um2"
-max = 93200
+max = 90370

@@ -28,4 +28,4 @@ uncertainty_ns = [0.008, 0.0313]   # hold 8 ps, setup 3% of the period
 # outline at 52% utilization (23.328 x 170.1 um)
 [[goal]]
 figure = "die_area_um2"
-max = 4000
+max = 3970
