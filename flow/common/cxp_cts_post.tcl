@@ -287,9 +287,11 @@ set ::clock_tree_built 1
 source $::env(CXP_SDC_FILE)
 estimate_parasitics -placement
 
+# No optimize_mirroring after repair: on the same input its result changed
+# with the environment variables of the process, flipping cells that
+# repair had just added.
 repair_timing_helper
 detailed_placement
-optimize_mirroring
 global_connect
 utl::info FLW 27 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement

@@ -9,9 +9,11 @@ source $::env(CXP_COMMON_DIR)/cxp_cells.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 estimate_parasitics -placement
+# No optimize_mirroring after repair: on the same input its result changed
+# with the environment variables of the process, flipping cells that
+# repair had just added.
 repair_timing_helper -setup
 detailed_placement
-optimize_mirroring
 global_connect
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
