@@ -8,7 +8,7 @@ THREADS     ?= 4
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test ci signoff signoff-% early-% clean-build
+.PHONY: all test ci signoff layout signoff-% early-% clean-build
 
 all: test
 
@@ -29,6 +29,10 @@ ci:
 # the project's own checks. It takes hours and runs outside CI.
 signoff:
 	bash scripts/signoff_all.sh
+
+# The same run up to the hand-off, without sign-off or the own checks
+layout:
+	LAYOUT_ONLY=1 bash scripts/signoff_all.sh
 
 signoff-%:
 	signoff run signoff/$*.toml --out build/signoff/$*

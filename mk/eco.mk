@@ -6,6 +6,8 @@ PROJECT_ROOT   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_BUILD       = $(PROJECT_ROOT)/build/eco
 ECO_THREADS    ?= 4
 ECO_COMMON_DIR  = $(PROJECT_ROOT)/eco/common
+ECO_CLOSE_FILES = $(PROJECT_ROOT)/scripts/eco_close.sh $(PROJECT_ROOT)/scripts/eco_timing.py \
+                  $(ECO_COMMON_DIR)/stage_timing.tcl $(ECO_COMMON_DIR)/hold_fix.tcl
 
 # eco_flow LEVEL FOLDER TARGETS: the flow's own make, with its results and
 # logs in an ECO folder
@@ -17,8 +19,20 @@ eco_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	RESULTS_DIR=$(2) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects \
 	$(3)
 
-# eco_extract CONFIG ROUND OUT: sign-off's own extraction of a round
-eco_extract = signoff run $(1) -D round=$(2) -j $(ECO_THREADS) --only parasitics --out $(3)
+# eco_time LEVEL CONFIG FOLDER FUNC_SDC [FLOW_VARS]: sign-off's own
+# extraction of a round, timed in one session a mode and corner
+eco_time = ECO_THREADS=$(ECO_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	bash $(PROJECT_ROOT)/scripts/eco_close.sh time $(1) $(2) $(3) $(4) \
+	$(PROJECT_ROOT)/constraints/$(1)_shift.sdc $(5)
+
+# eco_close LEVEL CONFIG INPUT OUT FUNC_SDC [FLOW_VARS]: hold passes on the
+# last round until the stage's timing meets setup and hold in both modes at
+# both corners, then the database that meets them is copied to OUT
+eco_close = ECO_THREADS=$(ECO_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) bash $(PROJECT_ROOT)/scripts/eco_close.sh close \
+	$(1) $(2) $(3) $(4) $(5) $(PROJECT_ROOT)/constraints/$(1)_shift.sdc $(6)
+ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 
 # ===========================================================================
 # Slice
@@ -46,7 +60,7 @@ $(ECO_SLICE)/start/6_final.odb: $(ECO_SLICE_START)/6_final.odb
 	cp $< $@
 
 $(ECO_SLICE)/%/extraction/parasitics/SS.spef: $(ECO_SLICE)/%/6_final.odb
-	$(call eco_extract,$(ECO_SLICE_CONFIG),$*,$(ECO_SLICE)/$*/extraction)
+	$(call eco_time,cxp_slice,$(ECO_SLICE_CONFIG),$(ECO_SLICE)/$*,$(ECO_SLICE_SDC))
 
 # eco_round LEVEL CONFIG SDC INPUT ROUND
 define eco_round
@@ -87,10 +101,9 @@ endef
 
 $(eval $(call eco_swap_round,cxp_slice,$(ECO_SLICE_SDC),start,round1))
 
-$(ECO_SLICE)/final/6_final.odb: $(ECO_SLICE)/$(ECO_SLICE_LAST)/6_final.odb
-	mkdir -p $(@D)
-	cp $(<D)/6_final.gds $(<D)/6_final.def $(<D)/6_final.v $(@D)/
-	cp $< $@
+$(ECO_SLICE)/final/6_final.odb: $(ECO_SLICE)/$(ECO_SLICE_LAST)/6_final.odb \
+		$(ECO_SLICE)/$(ECO_SLICE_LAST)/extraction/parasitics/SS.spef $(ECO_CLOSE_FILES)
+	$(call eco_close,cxp_slice,$(ECO_SLICE_CONFIG),$(<D),$(@D),$(ECO_SLICE_SDC))
 
 # Project's own count of the touched share and the SLVT share
 ECO_TOUCHED_MAX = 4
@@ -124,15 +137,14 @@ $(ECO_TRACKER)/start/6_final.odb: $(ECO_TRACKER_START)/6_final.odb
 	cp $< $@
 
 $(ECO_TRACKER)/%/extraction/parasitics/SS.spef: $(ECO_TRACKER)/%/6_final.odb
-	$(call eco_extract,$(ECO_TRACKER_CONFIG),$*,$(ECO_TRACKER)/$*/extraction)
+	$(call eco_time,cxp_tracker,$(ECO_TRACKER_CONFIG),$(ECO_TRACKER)/$*,$(ECO_TRACKER_SDC))
 
 $(eval $(call eco_swap_round,cxp_tracker,$(ECO_TRACKER_SDC),start,round1))
 $(eval $(call eco_round,cxp_tracker,$(ECO_TRACKER_CONFIG),$(ECO_TRACKER_SDC),round1,round2))
 
-$(ECO_TRACKER)/final/6_final.odb: $(ECO_TRACKER)/$(ECO_TRACKER_LAST)/6_final.odb
-	mkdir -p $(@D)
-	cp $(<D)/6_final.gds $(<D)/6_final.def $(<D)/6_final.v $(@D)/
-	cp $< $@
+$(ECO_TRACKER)/final/6_final.odb: $(ECO_TRACKER)/$(ECO_TRACKER_LAST)/6_final.odb \
+		$(ECO_TRACKER)/$(ECO_TRACKER_LAST)/extraction/parasitics/SS.spef $(ECO_CLOSE_FILES)
+	$(call eco_close,cxp_tracker,$(ECO_TRACKER_CONFIG),$(<D),$(@D),$(ECO_TRACKER_SDC))
 
 eco-targets-cxp_tracker:
 	python3 scripts/eco_targets.py $(ECO_TRACKER)/start/6_final.def $(ECO_TRACKER)/final/6_final.def \
@@ -149,29 +161,6 @@ eco-targets-cxp_tracker:
 eco-extract-final: $(ECO_SLICE)/final/extraction/parasitics/SS.spef \
                    $(ECO_TRACKER)/final/extraction/parasitics/SS.spef \
                    $(ECO_BUILD)/cxp_top_1ghz/final/extraction/parasitics/SS.spef
-
-# ===========================================================================
-# Hold-fix stage of any level
-# ===========================================================================
-
-# make eco-hold-fix ECO_HOLD_LEVEL=cxp_top ECO_HOLD_IN=FOLDER ECO_HOLD_OUT=FOLDER
-# ECO_HOLD_SDC=FILE, where FOLDER/6_final.odb is the input and
-# FOLDER/extraction/parasitics holds sign-off's SS.spef and FF.spef of it
-ECO_HOLD_MARGIN ?= 5
-ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
-
-.PHONY: eco-hold-fix
-
-eco-hold-fix:
-	$(call eco_flow,$(ECO_HOLD_LEVEL),$(ECO_HOLD_OUT),run \
-	  RUN_SCRIPT=$(ECO_COMMON_DIR)/hold_fix.tcl RUN_LOG_NAME_STEM=hold_fix \
-	  ECO_COMMON_DIR=$(ECO_COMMON_DIR) \
-	  ECO_IN_ODB=$(ECO_HOLD_IN)/6_final.odb \
-	  ECO_PARASITICS=$(ECO_HOLD_IN)/extraction/parasitics \
-	  ECO_SDC=$(ECO_HOLD_SDC) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
-	  ECO_OUT_DIR=$(ECO_HOLD_OUT))
-	$(call eco_flow,$(ECO_HOLD_LEVEL),$(ECO_HOLD_OUT),do-gds)
 
 # ===========================================================================
 # Sign-off of a round
@@ -203,18 +192,15 @@ eco-targets-selftest:
 # Closing stage of the routed top (960 MHz)
 # ===========================================================================
 
-# make top-close: the flow's routed top, then leaf clock drivers moved to
-# their registers (eco/cxp_top/clock_leaves.tcl), then the hold-fix stage,
-# each on sign-off's own extraction of its input. The flow's database stays
-# as 6_final_routed.*, and the closed one takes the 6_final.* names that
+# make top-close: the flow's routed top, timed on sign-off's own
+# extraction in one session a mode and corner, with hold passes until it
+# meets setup and hold (scripts/eco_close.sh). The flow's database stays as
+# 6_final_routed.*, and the closed one takes the 6_final.* names that
 # sign-off, the views, the checks and the hand-off read; its SPEF is
 # sign-off's extraction at SS.
 TOP_CLOSE          = $(ECO_BUILD)/cxp_top
 TOP_CLOSE_RESULTS  = $(PROJECT_ROOT)/build/flow/cxp_top/results/asap7/cxp_top/base
 TOP_CLOSE_SDC      = $(PROJECT_ROOT)/constraints/cxp_top_func.sdc
-ECO_LEAF_MAX_UM   ?= 30
-top_close_extract  = signoff run signoff/cxp_top.toml -j $(ECO_THREADS) --only parasitics --out $(1)/extraction \
-                     -D top_odb=$(1)/6_final.odb
 
 .PHONY: top-close
 
@@ -223,16 +209,7 @@ top-close:
 	test -s $(TOP_CLOSE_RESULTS)/6_final_routed.odb || for f in odb gds def v sdc spef; do \
 	  cp $(TOP_CLOSE_RESULTS)/6_final.$$f $(TOP_CLOSE_RESULTS)/6_final_routed.$$f; done
 	rm -rf $(TOP_CLOSE) && mkdir -p $(TOP_CLOSE)/start
-	cp $(TOP_CLOSE_RESULTS)/6_final_routed.odb $(TOP_CLOSE)/start/6_final.odb
-	$(call top_close_extract,$(TOP_CLOSE)/start)
-	$(call eco_flow,cxp_top,$(TOP_CLOSE)/leaves,run \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/cxp_top/clock_leaves.tcl RUN_LOG_NAME_STEM=clock_leaves \
-	  ECO_COMMON_DIR=$(ECO_COMMON_DIR) ECO_IN_ODB=$(TOP_CLOSE)/start/6_final.odb \
-	  ECO_PARASITICS=$(TOP_CLOSE)/start/extraction/parasitics ECO_SDC=$(TOP_CLOSE_SDC) \
-	  ECO_LEAF_MAX_UM=$(ECO_LEAF_MAX_UM) ECO_OUT_DIR=$(TOP_CLOSE)/leaves)
-	$(call top_close_extract,$(TOP_CLOSE)/leaves)
-	$(MAKE) --no-print-directory eco-hold-fix ECO_HOLD_LEVEL=cxp_top ECO_HOLD_IN=$(TOP_CLOSE)/leaves \
-	  ECO_HOLD_OUT=$(TOP_CLOSE)/hold ECO_HOLD_SDC=$(TOP_CLOSE_SDC)
-	$(call top_close_extract,$(TOP_CLOSE)/hold)
-	for f in odb gds def v; do cp $(TOP_CLOSE)/hold/6_final.$$f $(TOP_CLOSE_RESULTS)/6_final.$$f; done
-	cp $(TOP_CLOSE)/hold/extraction/parasitics/SS.spef $(TOP_CLOSE_RESULTS)/6_final.spef
+	for f in odb gds def v; do cp $(TOP_CLOSE_RESULTS)/6_final_routed.$$f $(TOP_CLOSE)/start/6_final.$$f; done
+	ECO_DB_VAR=top_odb $(call eco_close,cxp_top,signoff/cxp_top.toml,$(TOP_CLOSE)/start,$(TOP_CLOSE)/closed,$(TOP_CLOSE_SDC))
+	for f in odb gds def v; do cp $(TOP_CLOSE)/closed/6_final.$$f $(TOP_CLOSE_RESULTS)/6_final.$$f; done
+	cp $(TOP_CLOSE)/closed/extraction/parasitics/SS.spef $(TOP_CLOSE_RESULTS)/6_final.spef

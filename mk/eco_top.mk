@@ -53,7 +53,7 @@ $(ECO_TOP)/start/6_final.odb: $(ECO_TOP_START)/6_final.odb
 	cp $< $@
 
 $(ECO_TOP)/%/extraction/parasitics/SS.spef: $(ECO_TOP)/%/6_final.odb $(ECO_TOP_VIEW_FILES)
-	$(call eco_extract,$(ECO_TOP_CONFIG),$*,$(ECO_TOP)/$*/extraction)
+	$(call eco_time,cxp_top,$(ECO_TOP_CONFIG),$(ECO_TOP)/$*,$(ECO_TOP_SDC),$(ECO_TOP_FLOW_VARS))
 
 # ===========================================================================
 # Rounds
@@ -84,10 +84,11 @@ endef
 
 $(eval $(call eco_top_swap_round,start,round1))
 
-$(ECO_TOP)/final/6_final.odb: $(ECO_TOP)/$(ECO_TOP_LAST)/6_final.odb
-	mkdir -p $(@D)
-	cp $(<D)/6_final.gds $(<D)/6_final.def $(<D)/6_final.v $(@D)/
-	cp $< $@
+# The swaps speed early paths too, and the revised partitions' views move
+# the arrivals at their pins, so hold is judged again and mended here.
+$(ECO_TOP)/final/6_final.odb: $(ECO_TOP)/$(ECO_TOP_LAST)/6_final.odb \
+		$(ECO_TOP)/$(ECO_TOP_LAST)/extraction/parasitics/SS.spef $(ECO_CLOSE_FILES)
+	$(call eco_close,cxp_top,$(ECO_TOP_CONFIG),$(<D),$(@D),$(ECO_TOP_SDC),$(ECO_TOP_FLOW_VARS))
 
 eco-targets-cxp_top:
 	python3 scripts/eco_targets.py $(ECO_TOP)/start/6_final.def $(ECO_TOP)/final/6_final.def \

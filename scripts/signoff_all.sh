@@ -64,6 +64,16 @@ step eco_tracker make eco-cxp_tracker ECO_THREADS="$THREADS"
 step eco_top make eco-cxp_top ECO_THREADS="$THREADS" TOP_THREADS="$THREADS"
 step eco_extract make eco-extract-final ECO_THREADS="$THREADS"
 step handoff make handoff VIEW_STAGE=6_final TOP_THREADS="$THREADS"
+step digest bash scripts/build_digest.sh "$OUT/digest.txt"
+
+# make layout stops here, so that a rebuild in another setting can be
+# compared with a whole run by its digest
+if [ "${LAYOUT_ONLY:-0}" = 1 ]; then
+  failed=$(grep -c '^FAIL' "$summary")
+  echo "layout: $failed failed, summary in $summary, digest in $OUT/digest.txt"
+  [ "$failed" -eq 0 ]
+  exit
+fi
 
 # ===========================================================================
 # Sign-off, partitions before the top, with the own checks beside them

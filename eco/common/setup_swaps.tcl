@@ -10,13 +10,20 @@
 #
 # eco_setup_swaps MARGIN_PS OUT: the resizer's Vt swaps on the failing
 # paths, then the registers that launch a path still under the margin go
-# to SLVT, which the resizer does not swap. Writes OUT/swaps.txt.
+# to SLVT, which the resizer does not swap. Writes OUT/swaps.txt. A swap
+# also speeds the early paths through the cell, so the stage's timing
+# sessions judge hold after the swaps are made.
 proc eco_setup_swaps {margin out} {
   set block [ord::get_db_block]
   set before [eco_snapshot]
 
   repair_timing -setup -sequence vt_swap -setup_margin $margin -skip_last_gasp \
     -max_passes 200 -verbose
+
+  # The resizer times a swapped cell's nets on its own estimates from then
+  # on. A swap keeps every wire, so sign-off's SPEF still holds and is read
+  # again before the registers are judged.
+  read_spef -corner WC $::env(ECO_PARASITICS)/SS.spef
   eco_report swapped
 
   # Launching registers of the paths left under the margin
@@ -36,6 +43,7 @@ proc eco_setup_swaps {margin out} {
     }
     utl::report "ECO pass $pass: $swapped launching registers to SLVT"
     if {$swapped == 0} break
+    read_spef -corner WC $::env(ECO_PARASITICS)/SS.spef
   }
   eco_report registers
 
@@ -43,12 +51,6 @@ proc eco_setup_swaps {margin out} {
   if {[llength [eco_pins_changed $before]] > 0 || [llength [dict get $changes added]] > 0
       || [llength [dict get $changes removed]] > 0} {
     utl::error ECO 20 "Setup swaps changed more than masters"
-  }
-
-  # A swap also speeds the early paths through the cell
-  set hold [sta::worst_slack -min]
-  if {$hold < 0} {
-    utl::error ECO 21 [format "Setup swaps broke hold: %.1f ps" $hold]
   }
 
   set stream [open $out/swaps.txt w]

@@ -5,9 +5,9 @@
 # The routed 960 MHz tracker signed off with 20.5 ps of setup at 1041.6 ps;
 # at 1000 ps its longest paths lose the 41.6 ps of period. Vt swaps are the
 # cheapest fix: chosen on sign-off's parasitics and made with every wire
-# kept, so sign-off reads the same parasitics again. The margin of 8 ps
-# covers the difference between the flow's sequential Liberty and
-# sign-off's copy of it.
+# kept, so sign-off reads the same parasitics again. The swaps aim 8 ps
+# above zero at SS. Hold in both modes at both corners is judged after the
+# last round (scripts/eco_close.sh).
 source $::env(ECO_COMMON_DIR)/eco_open.tcl
 source $::env(ECO_COMMON_DIR)/eco_procs.tcl
 source $::env(ECO_COMMON_DIR)/setup_swaps.tcl

@@ -1,0 +1,165 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# eco_close.sh  Timing and hold passes of a routed level
+# ---------------------------------------------------------------------------
+#
+#   eco_close.sh time  LEVEL CONFIG DIR FUNC_SDC SHIFT_SDC [FLOW_VARS...]
+#   eco_close.sh close LEVEL CONFIG DIR OUT FUNC_SDC SHIFT_SDC [FLOW_VARS...]
+#
+# "time" extracts DIR/6_final.odb with sign-off's own extraction and times
+# it in one session a mode and corner (eco/common/stage_timing.tcl).
+# "close" does the same, then adds delay cells at the hold misses
+# (eco/common/hold_fix.tcl), routes, extracts and times again, at most
+# ECO_CLOSE_PASSES times, and copies the first database that meets setup
+# and hold in both modes at both corners to OUT. It fails with the
+# endpoints when a miss is left. CONFIG takes the database by -D round=NAME
+# (ECO folders) or, with ECO_DB_VAR=top_odb, by its path.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+root=$PWD
+
+action=$1
+level=$2
+config=$(realpath "$3")
+dir=$(realpath -m "$4")
+shift 4
+if [ "$action" = close ]; then
+  out=$(realpath -m "$1")
+  shift
+fi
+func_sdc=$(realpath "$1")
+shift_sdc=$(realpath "$2")
+shift 2
+flow_vars=("$@")
+
+threads=${ECO_THREADS:-4}
+passes=${ECO_CLOSE_PASSES:-3}
+hold_margin=${ECO_HOLD_MARGIN:-5}
+db_var=${ECO_DB_VAR:-round}
+common=$root/eco/common
+place_dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R'
+
+# ===========================================================================
+# Steps
+# ===========================================================================
+
+flow() {
+  local results=$1
+  shift
+  make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" \
+    PROJECT_ROOT="$root" NUM_CORES="$threads" DONT_USE_CELLS="$place_dont_use" \
+    RESULTS_DIR="$results" LOG_DIR="$results/logs" REPORTS_DIR="$results/reports" \
+    OBJECTS_DIR="$results/objects" "${flow_vars[@]}" "$@"
+}
+
+extract() {
+  local folder=$1 define
+  if [ "$db_var" = top_odb ]; then
+    define="top_odb=$folder/6_final.odb"
+  else
+    define="round=$(basename "$folder")"
+  fi
+  rm -rf "$folder/extraction"
+  signoff run "$config" -D "$define" -j "$threads" --only parasitics --out "$folder/extraction" \
+    > "$folder/extraction.log" 2>&1 || true
+  for corner in SS FF; do
+    if [ ! -s "$folder/extraction/parasitics/$corner.spef" ]; then
+      echo "eco_close: no $corner extraction of $folder (see $folder/extraction.log)" >&2
+      return 1
+    fi
+  done
+}
+
+# Four sessions side by side, then one summary line for each
+timing() {
+  local folder=$1 mode corner sdc status=0
+  local pids=()
+  rm -rf "$folder/timing"
+  mkdir -p "$folder/timing"
+  for mode in func shift; do
+    sdc=$func_sdc
+    [ "$mode" = shift ] && sdc=$shift_sdc
+    for corner in WC BC; do
+      flow "$folder/timing/${mode}_$corner" run \
+        RUN_SCRIPT="$common/stage_timing.tcl" RUN_LOG_NAME_STEM=timing \
+        ECO_IN_ODB="$folder/6_final.odb" ECO_PARASITICS="$folder/extraction/parasitics" \
+        ECO_SDC="$sdc" ECO_MODE=$mode ECO_CORNER=$corner ECO_HOLD_MARGIN="$hold_margin" \
+        ECO_TIMING_OUT="$folder/timing/${mode}_$corner.txt" \
+        > "$folder/timing/${mode}_$corner.log" 2>&1 &
+      pids+=($!)
+    done
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || status=1
+  done
+  if [ $status -ne 0 ]; then
+    echo "eco_close: a timing session of $folder failed" >&2
+    return 1
+  fi
+  python3 "$root/scripts/eco_timing.py" "$folder/timing" | tee "$folder/timing/summary.txt"
+}
+
+met() {
+  grep -q '^verdict met' "$1/timing/summary.txt"
+}
+
+setup_met() {
+  ! grep -q '^miss setup' "$1/timing/summary.txt"
+}
+
+# ===========================================================================
+# Start
+# ===========================================================================
+
+if [ ! -s "$dir/extraction/parasitics/SS.spef" ] || [ "$dir/6_final.odb" -nt "$dir/extraction/parasitics/SS.spef" ]; then
+  extract "$dir"
+fi
+echo "eco_close: timing of $dir"
+timing "$dir"
+[ "$action" = time ] && exit 0
+
+# ===========================================================================
+# Hold passes
+# ===========================================================================
+
+current=$dir
+parent=$(dirname "$out")
+for pass in $(seq 1 "$passes"); do
+  met "$current" && break
+  if ! setup_met "$current"; then
+    echo "eco_close: setup is missed in $current, which a hold pass cannot mend" >&2
+    exit 1
+  fi
+  next=$parent/$(basename "$out")_hold$pass
+  rm -rf "$next"
+  mkdir -p "$next"
+  echo "eco_close: hold pass $pass into $next"
+  flow "$next" run RUN_SCRIPT="$common/hold_fix.tcl" RUN_LOG_NAME_STEM=hold_fix \
+    ECO_COMMON_DIR="$common" ECO_IN_ODB="$current/6_final.odb" ECO_TIMING_DIR="$current/timing" \
+    ECO_HOLD_MARGIN="$hold_margin" ECO_HOLD_BUFFER="${ECO_HOLD_BUFFER:-BUFx2_ASAP7_75t_L}" \
+    ECO_HOLD_CELL_PS="${ECO_HOLD_CELL_PS:-9}" ECO_SETUP_CELL_PS="${ECO_SETUP_CELL_PS:-30}" \
+    ECO_OUT_DIR="$next" > "$next/hold_fix.log" 2>&1
+  flow "$next" do-gds > "$next/gds.log" 2>&1
+  extract "$next"
+  timing "$next"
+  current=$next
+done
+
+if ! met "$current"; then
+  echo "eco_close: $current still misses after $passes hold passes" >&2
+  grep '^miss' "$current/timing/summary.txt" >&2
+  exit 1
+fi
+
+# ===========================================================================
+# Output
+# ===========================================================================
+
+rm -rf "$out"
+mkdir -p "$out"
+for ext in odb gds def v sdc; do
+  [ -e "$current/6_final.$ext" ] && cp "$current/6_final.$ext" "$out/"
+done
+cp -r "$current/extraction" "$current/timing" "$out/"
+touch "$out"/extraction/parasitics/*.spef
+echo "eco_close: $current met, copied to $out"

@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# eco_timing.py  Summary of a stage's timing sessions
+# ---------------------------------------------------------------------------
+
+import shlex
+import sys
+from pathlib import Path
+
+SESSIONS = ["func_WC", "func_BC", "shift_WC", "shift_BC"]
+
+
+def read_session(path):
+    worst = {}
+    misses = []
+    complete = False
+    for line in path.read_text().splitlines():
+        fields = shlex.split(line)
+        if not fields:
+            continue
+        kind = fields[0]
+        if kind in ("worst_setup", "worst_hold"):
+            worst[kind[6:]] = float(fields[1])
+        elif kind in ("setup", "hold"):
+            slack = float(fields[2])
+            if slack < 0:
+                misses.append((kind, slack, fields[1]))
+        elif kind == "end":
+            complete = True
+        elif kind != "mode":
+            raise ValueError(f"{path}: unparsed line: {line}")
+    if not complete or set(worst) != {"setup", "hold"}:
+        raise ValueError(f"{path}: incomplete")
+    return worst, misses
+
+
+def main():
+    folder = Path(sys.argv[1])
+    met = True
+    all_misses = []
+    for session in SESSIONS:
+        path = folder / f"{session}.txt"
+        if not path.is_file():
+            print(f"{path}: missing", file=sys.stderr)
+            return 2
+        try:
+            worst, misses = read_session(path)
+        except ValueError as error:
+            print(error, file=sys.stderr)
+            return 2
+        mode, corner = session.split("_")
+        print(f"session {mode} {corner} setup {worst['setup']:.1f} hold {worst['hold']:.1f} "
+              f"misses {len(misses)}")
+        if worst["setup"] < 0 or worst["hold"] < 0:
+            met = False
+        all_misses += [(kind, slack, pin, mode, corner) for kind, slack, pin in misses]
+    for kind, slack, pin, mode, corner in sorted(all_misses, key=lambda m: m[1])[:20]:
+        print(f"miss {kind} {slack:.1f} {pin} {mode} {corner}")
+    print(f"verdict {'met' if met else 'missed'}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# test_eco_timing.py  Stage timing summary must fail bad cases
+# ---------------------------------------------------------------------------
+
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+SCRIPT = os.path.join(ROOT, "scripts", "eco_timing.py")
+SESSIONS = ["func_WC", "func_BC", "shift_WC", "shift_BC"]
+
+
+def session(mode, corner, setup=15.0, hold=3.1, extra=(), end=True):
+    lines = [f"mode {mode} corner {corner}", f"worst_setup {setup}", f"worst_hold {hold}",
+             "setup {u_ahb.ahb_hrdata[13]$_SDFFE_PN0P_/D} 16.66"]
+    lines += list(extra)
+    if end:
+        lines.append("end")
+    return "\n".join(lines) + "\n"
+
+
+def run(files):
+    with tempfile.TemporaryDirectory() as folder:
+        for name, text in files.items():
+            with open(os.path.join(folder, name + ".txt"), "w") as stream:
+                stream.write(text)
+        result = subprocess.run([sys.executable, SCRIPT, folder], capture_output=True, text=True)
+        return result.returncode, result.stdout
+
+
+def good():
+    return {name: session(*name.split("_")) for name in SESSIONS}
+
+
+def main():
+    failures = []
+
+    status, output = run(good())
+    if status != 0 or "verdict met" not in output:
+        failures.append(f"met case: exit {status}, {output!r}")
+
+    files = good()
+    files["func_BC"] = session("func", "BC", hold=-6.25,
+                               extra=["hold {u_ahb.local_increment[0]$_SDFF_PN0_/SI} -6.25 0"])
+    status, output = run(files)
+    if status != 0 or "verdict missed" not in output or "miss hold -6.2" not in output:
+        failures.append(f"hold miss: exit {status}, {output!r}")
+
+    files = good()
+    files["shift_WC"] = session("shift", "WC", end=False)
+    status, output = run(files)
+    if status != 2:
+        failures.append(f"incomplete session: exit {status}")
+
+    files = good()
+    del files["shift_BC"]
+    status, output = run(files)
+    if status != 2:
+        failures.append(f"missing session: exit {status}")
+
+    files = good()
+    files["func_WC"] = session("func", "WC", extra=["slack 1.0"])
+    status, output = run(files)
+    if status != 2:
+        failures.append(f"unparsed line: exit {status}")
+
+    for failure in failures:
+        print("FAIL", failure)
+    print("test_eco_timing:", "FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
