@@ -123,10 +123,14 @@ $(foreach level,$(ECO_TOP_PARTITIONS),$(foreach corner,$(ECO_TOP_CORNERS),$(eval
   $(if $(filter slow,$(corner)),$(ECO_TOP_VIEWS)/$(level)_eco.lef)))))
 
 # The LEF written from the ECO database must equal the 960 MHz one, which
-# the top keeps.
+# the top keeps, except for obstructions on the Vt implant layers: a round
+# that swaps cells to SLVT can add an SLVTN and SLVTP obstruction, which no
+# router reads.
+lef_without_implants = awk '/^ *(LAYER|END)/ { skip = ($$0 ~ /LAYER (SLVT|LVT|RVT|SRAM)[NP] ;/) } !skip' $(1)
 define eco_top_view_lef
 $(ECO_TOP_VIEWS)/$(1).lef: $(ECO_TOP_VIEWS)/$(1)_slow.lib $(ECO_TOP_START_VIEWS)/$(1).lef
-	cmp $(ECO_TOP_VIEWS)/$(1)_eco.lef $(ECO_TOP_START_VIEWS)/$(1).lef
+	cmp <($$(call lef_without_implants,$(ECO_TOP_VIEWS)/$(1)_eco.lef)) \
+	  <($$(call lef_without_implants,$(ECO_TOP_START_VIEWS)/$(1).lef))
 	cp $(ECO_TOP_START_VIEWS)/$(1).lef $$@
 endef
 $(foreach level,$(ECO_TOP_PARTITIONS),$(eval $(call eco_top_view_lef,$(level))))

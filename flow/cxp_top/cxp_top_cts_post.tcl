@@ -16,6 +16,82 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ===========================================================================
+# Leaf drivers
+# ===========================================================================
+
+# The tree builder bounds each leaf cluster but leaves its driver, with the
+# clkload dummies, where the branch from the tap put it, up to 100 um from
+# the registers (68.3 ps clock pin slew at TT). Such a driver is placed at
+# its registers' centroid here, ahead of every step that reads arrivals,
+# because a driver moved after routing shifts launch times that hold repair
+# has already used.
+proc cxp_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc cxp_place_at {inst x y} {
+  set box [$inst getBBox]
+  $inst setLocation [expr {int($x - ([$box xMax] - [$box xMin]) / 2.0)}] \
+    [expr {int($y - ([$box yMax] - [$box yMin]) / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+set leaf_limit    30.0
+set leaf_nets     0
+set leaf_moves    0
+set leaf_farthest 0.0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]] > 0} continue
+  set driver NULL
+  set sinks {}
+  set dummies {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } else {
+      set other 1
+    }
+  }
+  if {$driver eq "NULL" || $other || [llength $sinks] == 0 || [$driver isFixed]} continue
+  incr leaf_nets
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [cxp_center $sink] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set center_x [expr {$sum_x / [llength $sinks]}]
+  set center_y [expr {$sum_y / [llength $sinks]}]
+  lassign [cxp_center $driver] x y
+  set distance [expr {(abs($x - $center_x) + abs($y - $center_y)) / $dbu}]
+  if {$distance <= $leaf_limit} continue
+  cxp_place_at $driver $center_x $center_y
+  set offset [expr {[[$driver getBBox] xMax] - [[$driver getBBox] xMin]}]
+  foreach dummy $dummies {
+    cxp_place_at $dummy [expr {$center_x + $offset}] $center_y
+  }
+  incr leaf_moves
+  set leaf_farthest [expr {max($leaf_farthest, $distance)}]
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 71 [format "Leaf drivers: %d of %d moved to their registers, the farthest %.1f um away." \
+  $leaf_moves $leaf_nets $leaf_farthest]
+
+# ===========================================================================
+# Partition insertion delay
+# ===========================================================================
+
 set delay_cell BUFx4_ASAP7_75t_L
 
 # Slow-corner insertion delay of each partition from its view, unless the
@@ -252,9 +328,16 @@ estimate_parasitics -placement
 # The chains were stitched by location before the tree existed, and 1,142
 # of their 1,413 shift paths joined flops on different leaf nets, which took
 # 1,413 hold buffers; the 271 paths within one leaf took 12. Each own chain
-# keeps its flops, and is now walked leaf by leaf, the leaves in the order
-# in which the chain first reached them and the flops of a leaf in their
-# old order.
+# keeps its flops, and is now walked leaf by leaf, the flops of a leaf in
+# their old order.
+# The leaves go in descending order of their flops' mean arrival at SS, so
+# that a hop between leaves launches on the later clock and its skew adds
+# hold margin. In the order of first reach, the shift hop from
+# u_reset.tracker_reset to u_ahb.local_increment[0] captured 108 ps after
+# launch against a 98 ps path. The longer scan wires are of no concern at
+# the 10 ns shift period. The order rests on placement estimates, and the
+# east tap's registers came out about 40 ps earlier once routed, so a hop
+# can still capture late and the closing stage mends it.
 # The next flop of a chain sits on the net itself or behind repeaters,
 # which repair may have put on the net's far loads.
 proc cxp_next_scan_flop {net} {
@@ -306,9 +389,35 @@ proc cxp_reaches_scan_out {inst} {
   return 0
 }
 
+# Largest step along a chain from launch to a later capture clock:
+# {step launch capture}
+proc cxp_backward_step {flops arrivals} {
+  set worst [list 0.0 "" ""]
+  foreach launch [lrange $flops 0 end-1] capture [lrange $flops 1 end] {
+    set launch_name [$launch getName]
+    set capture_name [$capture getName]
+    if {![dict exists $arrivals $launch_name] || ![dict exists $arrivals $capture_name]} continue
+    set step [expr {[dict get $arrivals $capture_name] - [dict get $arrivals $launch_name]}]
+    if {$step > [lindex $worst 0]} {
+      set worst [list $step $launch_name $capture_name]
+    }
+  }
+  return $worst
+}
+
+set clock_arrivals [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [cxp_pin_arrival $pin]
+  if {$arrival ne ""} {
+    dict set clock_arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
+  }
+}
+
 set reordered 0
 set leaf_changes_before 0
 set leaf_changes_after 0
+set backward_before [list 0.0 "" ""]
+set backward_after [list 0.0 "" ""]
 for {set chain 36} {$chain <= 39} {incr chain} {
   set flops [cxp_chain_flops [$block findBTerm "scan_in\[$chain\]"]]
   if {[llength $flops] < 2} {
@@ -339,14 +448,28 @@ for {set chain 36} {$chain <= 39} {incr chain} {
     if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr leaf_changes_before }
     set previous_leaf $leaf
   }
-  set order {}
+  set leaf_means {}
   dict for {leaf members} $leaves {
-    set order [concat $order $members]
+    set arrivals {}
+    foreach inst $members {
+      if {[dict exists $clock_arrivals [$inst getName]]} {
+        lappend arrivals [dict get $clock_arrivals [$inst getName]]
+      }
+    }
+    lappend leaf_means [list $leaf [lindex [cxp_statistics $arrivals] 0]]
+  }
+  set order {}
+  foreach entry [lsort -real -decreasing -index 1 $leaf_means] {
+    set order [concat $order [dict get $leaves [lindex $entry 0]]]
   }
   if {[string match *stage_first* [[lindex $order end] getName]]} {
     set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
   }
   set leaf_changes_after [expr {$leaf_changes_after + [dict size $leaves] - 1}]
+  set step [cxp_backward_step $flops $clock_arrivals]
+  if {[lindex $step 0] > [lindex $backward_before 0]} { set backward_before $step }
+  set step [cxp_backward_step $order $clock_arrivals]
+  if {[lindex $step 0] > [lindex $backward_after 0]} { set backward_after $step }
 
   set previous_net $chain_in
   foreach inst $order {
@@ -367,6 +490,11 @@ if {$reordered != $scan_flops} {
   utl::error FLW 69 "Scan order by leaf: the chains hold $reordered of the top's $scan_flops scan flops."
 }
 utl::info FLW 68 "Scan order by leaf: $reordered flops, leaf changes along the chains $leaf_changes_before before, $leaf_changes_after after."
+foreach {label step} [list before $backward_before after $backward_after] {
+  lassign $step value launch capture
+  utl::info FLW 72 [format "Scan order by leaf: largest backward step %s %.1f ps (%s to %s)." \
+    $label $value $launch $capture]
+}
 estimate_parasitics -placement
 
 # ===========================================================================
@@ -431,7 +559,6 @@ estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
-optimize_mirroring
 global_connect
 utl::info FLW 48 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
