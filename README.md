@@ -19,6 +19,15 @@ the whole runs of e031d18 and a4aae44 below rebuilt equal.
 
 ## Status
 
+Release 1.0 does not rebuild the same on every machine. Its whole runs
+repeated each other on this machine, but a clean rebuild of it elsewhere
+departed from the clock tree step of the slice on, because one placement
+command after repair followed the environment variables of the process
+(`runs/rebuild-environment.rst`). The equal rebuilds named below therefore
+hold on one machine and environment only. The flow that removes the cause
+is on `main` and has not yet been through a whole run.
+
+
 Both revisions are **signed off at every level** by one
 `make signoff RECORD=1` run (7 threads) from a clean clone of commit
 **a4aae44** (record `runs/signoff-a4aae44.rst`). The run rebuilt every level
@@ -133,12 +142,12 @@ differences between the revisions, is `doc/integration.rst`.
 | `make top-names` | renames nets and instances of the final top database whose names hold a bare bracket (none in a database of the current flow) |
 | `make handoff VIEW_STAGE=6_final` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF and the SDC of each mode, for every level of both revisions, in `build/handoff/960` and `build/handoff/1ghz` |
 | `make signoff` | every level to GDS, the sign-off command at every level and the own checks below (hours; outside CI) |
+| `make layout` | the same run up to the hand-off, without sign-off, ending with `build/signoff/all/digest.txt`, the md5 sums of every level's databases (`scripts/build_digest.sh`) |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain, four-state reset simulation |
 | `make flat-sta`, `make clock-report`, `make check-targets` | flat timing across the levels, clock insertion and skew across levels, SLVT share and instance count |
-| `make top-close` | closing stage of the routed top: leaf clock drivers moved to their registers, then the hold-fix stage, each on sign-off's extraction; keeps the flow's database as `6_final_routed.*` |
-| `make eco-cxp_slice`, `eco-cxp_tracker`, `eco-cxp_top` | the 1.0 GHz revision's ECO rounds on each level's routed 960 MHz database (`eco/LEVEL/`), then the touched and SLVT shares |
+| `make top-close` | closing stage of the routed top: sign-off's extraction timed in one session a mode and corner, then hold passes (delay cells, reroute, extraction, timing) until setup and hold are met, failing with the endpoints otherwise (`scripts/eco_close.sh`); keeps the flow's database as `6_final_routed.*` |
+| `make eco-cxp_slice`, `eco-cxp_tracker`, `eco-cxp_top` | the 1.0 GHz revision's ECO rounds on each level's routed 960 MHz database (`eco/LEVEL/`), each input timed as in `make top-close`, the last round closed by the same hold passes, then the touched and SLVT shares |
 | `make scan-sim REVISION=1ghz` (also `xcheck`, `flat-sta`, `clock-report`, `check-targets`) | the own checks on the 1.0 GHz rounds' final databases |
-| `make eco-hold-fix ECO_HOLD_LEVEL=... ECO_HOLD_IN=... ECO_HOLD_OUT=... ECO_HOLD_SDC=...` | hold-fix stage on a routed database with sign-off's parasitics: repair, delay cells, legalization, reroute of the touched nets, GDS |
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts
