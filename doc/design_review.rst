@@ -15,7 +15,8 @@ made after the freeze, which was read against the requirements, the plan and
 the interface specification as built. No fault was shown there on link order
 for one line, buffer-entry reuse, reset or throughput. CL-1 and CL-2 are
 cases found in the routed design's cross-level timing and in the bench's
-reset and bus timing.
+reset and bus timing. CL-3 and CL-4 come from a rebuild of release 1.0 in
+another environment, whose top failed sign-off on hold.
 
 The table below lists every finding with the testbench run, model or flow run
 that covers it. Testbench runs are the runs of the top-level testbench
@@ -263,3 +264,33 @@ runs/.
      - reset and ahb runs; ``make bench-faults`` shows them failing on a copy
        with the fabric ready one edge late, the AHB reset one edge late and
        one AHB wait state
+   * - CL-3
+     - The top's closing stage judged hold with ``repair_timing``, which
+       times on its own estimates once it starts, and its sessions read the
+       SDC before the SPEF with both corners loaded. In a rebuild it read a
+       13.5 ps hold miss as met without an edit, and sign-off failed the top
+       at -10.3 ps. The same sessions read the top's inputs 8.3 ps and the
+       slice's outputs 4.4 ps worse than sign-off.
+     - high
+     - The closing stage and every ECO round are timed in one session a mode
+       and corner, on sign-off's extraction with the SDC read after the
+       SPEF. Hold passes add delay cells from that timing, route, extract
+       and time again, and the stage fails with the endpoints while a miss
+       is left (``scripts/eco_close.sh``).
+     - sessions against sign-off on the closed tops, the stage on the
+       routed top of release 1.0 (runs/eco-stage-timing.rst); the whole
+       run of 9f63224 (runs/signoff-9f63224.rst)
+   * - CL-4
+     - The worst hold endpoint of the top in every whole run was a shift hop
+       from ``u_reset.tracker_reset`` to ``u_ahb.local_increment[0]/SI``
+       across 108 ps of clock skew, whose launch leaf driver was moved
+       90 um by the closing stage after routing.
+     - medium
+     - Leaf drivers are placed at their registers in the clock tree step,
+       so nothing in the tree moves after routing, and each chain visits
+       its leaves in descending order of arrival. The east tap's registers
+       still come out about 40 ps earlier once routed than the clock tree
+       step estimates, so the hop can remain and the closing stage mends it.
+     - trial from the release's placement (clock pin slew 68.3 to 36.7 ps
+       at TT, hop -6.2 to -5.2 ps at FF before closing); the whole run of
+       9f63224 (runs/signoff-9f63224.rst)
