@@ -7,6 +7,7 @@ ECO_BUILD       = $(PROJECT_ROOT)/build/eco
 ECO_THREADS    ?= 4
 ECO_COMMON_DIR  = $(PROJECT_ROOT)/eco/common
 ECO_CLOSE_FILES = $(PROJECT_ROOT)/scripts/eco_close.sh $(PROJECT_ROOT)/scripts/eco_timing.py \
+                  $(ECO_COMMON_DIR)/setup_pass.tcl $(ECO_COMMON_DIR)/setup_swaps.tcl $(ECO_COMMON_DIR)/apply_swaps.tcl \
                   $(ECO_COMMON_DIR)/stage_timing.tcl $(ECO_COMMON_DIR)/hold_fix.tcl
 
 # eco_flow LEVEL FOLDER TARGETS: the flow's own make, with its results and

@@ -8,8 +8,8 @@
 #
 # "time" extracts DIR/6_final.odb with sign-off's own extraction and times
 # it in one session a mode and corner (eco/common/stage_timing.tcl).
-# "close" does the same, then adds delay cells at the hold misses
-# (eco/common/hold_fix.tcl), routes, extracts and times again, at most
+# "close" does the same, then mends setup by Vt swaps and hold by delay
+# cells, extracting and timing again after each pass, at most
 # ECO_CLOSE_PASSES times, and copies the first database that meets setup
 # and hold in both modes at both corners to OUT. It fails with the
 # endpoints when a miss is left. CONFIG takes the database by -D round=NAME
@@ -33,7 +33,7 @@ shift 2
 flow_vars=("$@")
 
 threads=${ECO_THREADS:-4}
-passes=${ECO_CLOSE_PASSES:-3}
+passes=${ECO_CLOSE_PASSES:-4}
 hold_margin=${ECO_HOLD_MARGIN:-5}
 db_var=${ECO_DB_VAR:-round}
 common=$root/eco/common
@@ -119,26 +119,37 @@ timing "$dir"
 [ "$action" = time ] && exit 0
 
 # ===========================================================================
-# Hold passes
+# Passes
 # ===========================================================================
 
+# A setup miss gets Vt swaps on the routed database with every wire kept
+# (eco/common/setup_pass.tcl, then apply_swaps.tcl); with setup met, a hold
+# miss gets delay cells (hold_fix.tcl). Each pass is extracted and timed
+# again before the next one is chosen.
 current=$dir
 parent=$(dirname "$out")
 for pass in $(seq 1 "$passes"); do
   met "$current" && break
-  if ! setup_met "$current"; then
-    echo "eco_close: setup is missed in $current, which a hold pass cannot mend" >&2
-    exit 1
-  fi
-  next=$parent/$(basename "$out")_hold$pass
+  next=$parent/$(basename "$out")_pass$pass
   rm -rf "$next"
   mkdir -p "$next"
-  echo "eco_close: hold pass $pass into $next"
-  flow "$next" run RUN_SCRIPT="$common/hold_fix.tcl" RUN_LOG_NAME_STEM=hold_fix \
-    ECO_COMMON_DIR="$common" ECO_IN_ODB="$current/6_final.odb" ECO_TIMING_DIR="$current/timing" \
-    ECO_HOLD_MARGIN="$hold_margin" ECO_HOLD_BUFFER="${ECO_HOLD_BUFFER:-BUFx2_ASAP7_75t_L}" \
-    ECO_HOLD_CELL_PS="${ECO_HOLD_CELL_PS:-9}" ECO_SETUP_CELL_PS="${ECO_SETUP_CELL_PS:-30}" \
-    ECO_OUT_DIR="$next" > "$next/hold_fix.log" 2>&1
+  if ! setup_met "$current"; then
+    echo "eco_close: pass $pass, Vt swaps for setup, into $next"
+    flow "$next" run RUN_SCRIPT="$common/setup_pass.tcl" RUN_LOG_NAME_STEM=setup_pass \
+      ECO_COMMON_DIR="$common" ECO_IN_ODB="$current/6_final.odb" \
+      ECO_PARASITICS="$current/extraction/parasitics" ECO_SDC="$func_sdc" \
+      ECO_SETUP_MARGIN="${ECO_SETUP_MARGIN:-8}" ECO_OUT_DIR="$next" > "$next/setup_pass.log" 2>&1
+    flow "$next" run RUN_SCRIPT="$common/apply_swaps.tcl" RUN_LOG_NAME_STEM=apply_swaps \
+      ECO_COMMON_DIR="$common" ECO_IN_ODB="$current/6_final.odb" ECO_OUT_DIR="$next" \
+      > "$next/apply_swaps.log" 2>&1
+  else
+    echo "eco_close: pass $pass, delay cells for hold, into $next"
+    flow "$next" run RUN_SCRIPT="$common/hold_fix.tcl" RUN_LOG_NAME_STEM=hold_fix \
+      ECO_COMMON_DIR="$common" ECO_IN_ODB="$current/6_final.odb" ECO_TIMING_DIR="$current/timing" \
+      ECO_HOLD_MARGIN="$hold_margin" ECO_HOLD_BUFFER="${ECO_HOLD_BUFFER:-BUFx2_ASAP7_75t_L}" \
+      ECO_HOLD_CELL_PS="${ECO_HOLD_CELL_PS:-9}" ECO_SETUP_CELL_PS="${ECO_SETUP_CELL_PS:-30}" \
+      ECO_OUT_DIR="$next" > "$next/hold_fix.log" 2>&1
+  fi
   flow "$next" do-gds > "$next/gds.log" 2>&1
   extract "$next"
   timing "$next"
