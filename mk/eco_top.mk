@@ -18,7 +18,7 @@ ECO_TOP              = $(ECO_BUILD)/cxp_top_1ghz
 ECO_TOP_VIEWS        = $(ECO_BUILD)/views_1ghz
 ECO_TOP_CONFIG       = signoff/cxp_top_1ghz.toml
 ECO_TOP_SDC          = $(PROJECT_ROOT)/constraints/cxp_top_1ghz_func.sdc
-ECO_TOP_ROUNDS       = round1
+ECO_TOP_ROUNDS       = round1 round2
 ECO_TOP_LAST         = $(lastword $(ECO_TOP_ROUNDS))
 
 ECO_TOP_PARTITIONS    = cxp_slice cxp_tracker
@@ -83,6 +83,24 @@ $(ECO_TOP)/$(2)/6_final.odb: $(PROJECT_ROOT)/eco/cxp_top/$(2).tcl $(ECO_COMMON_D
 endef
 
 $(eval $(call eco_top_swap_round,start,round1))
+
+# eco_top_round INPUT ROUND: a round that edits cells and routes their nets
+# again (eco/cxp_top/ROUND.tcl), with the top's own folder and flow settings
+define eco_top_round
+$(ECO_TOP)/$(2)/6_final.odb: $(PROJECT_ROOT)/eco/cxp_top/$(2).tcl $(ECO_TOP)/$(1)/6_final.odb \
+		$(ECO_TOP)/$(1)/extraction/parasitics/SS.spef $(ECO_TOP_VIEW_FILES) $(ECO_TOP_PARTITION_GDS)
+	rm -rf $(ECO_TOP)/$(2)
+	$$(call eco_flow,cxp_top,$(ECO_TOP)/$(2),run $(ECO_TOP_FLOW_VARS) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/cxp_top/$(2).tcl RUN_LOG_NAME_STEM=$(2) \
+	  ECO_COMMON_DIR=$(ECO_COMMON_DIR) \
+	  ECO_IN_ODB=$(ECO_TOP)/$(1)/6_final.odb \
+	  ECO_PARASITICS=$(ECO_TOP)/$(1)/extraction/parasitics \
+	  ECO_SDC=$(ECO_TOP_SDC) \
+	  ECO_OUT_DIR=$(ECO_TOP)/$(2))
+	$$(call eco_flow,cxp_top,$(ECO_TOP)/$(2),do-gds $(ECO_TOP_FLOW_VARS))
+endef
+
+$(eval $(call eco_top_round,round1,round2))
 
 # The swaps speed early paths too, and the revised partitions' views move
 # the arrivals at their pins, so hold is judged again and mended here.

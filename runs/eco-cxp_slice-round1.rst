@@ -103,3 +103,26 @@ sign-off verdict                    not run           PASS
 
 The start itself was not signed off at 1000 ps, so its figures are the
 ECO session's.
+
+5 Decisions on other starts
+---------------------------
+
+The round script names no cell, so the round decides its edits from the
+start it is given. The resizer picks the Vt swaps on the failing paths up
+to 8 ps above zero at SS, the registers that launch a path still under
+8 ps go to SLVT (at most three passes), and ``make eco-cxp_slice`` then
+times the result in both modes at both corners and adds a closing pass
+only for a miss (``scripts/eco_close.sh``). The swaps above were chosen by
+the earlier session, which read the slice's outputs 4.4 ps worse than
+sign-off (``runs/eco-stage-timing.rst``). The table below gives the round
+on two other starts, with the timing of the stage's own sessions.
+
+=================================  ==================  ====================
+Start                              Release 1.0 slice   Whole run of 83afaed
+=================================  ==================  ====================
+setup SS at start                  -0.9 ps             -3.5 ps (7 endpoints)
+Vt swaps, registers among them     36                  52, 3
+setup SS, hold FF after the round  +7.1 ps, +3.8 ps    +7.0 ps, +3.8 ps
+closing passes                     none                none
+touched, SLVT                      0.17%, 4.23%        0.25%, 3.03%
+=================================  ==================  ====================

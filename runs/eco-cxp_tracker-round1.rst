@@ -86,3 +86,24 @@ frozen, equivalence                 not judged        pass, pass
 DRC, LVS                            not run           pass, pass
 sign-off verdict                    not run           FAIL (record only)
 ==================================  ================  ================
+
+4 Decisions on other starts
+---------------------------
+
+The round script names no cell. The resizer picks the swaps on whatever
+start it is given, up to 8 ps above zero at SS, and round 2 sizes only what
+round 1 leaves under that margin. ``make eco-cxp_tracker`` then times the
+last round in both modes at both corners and adds a closing pass only for a
+miss (``scripts/eco_close.sh``). The table below gives the rounds on two
+other starts, with the timing of the stage's own sessions.
+
+=================================  ====================  ====================
+Start                              Release 1.0 tracker   Whole run of 83afaed
+=================================  ====================  ====================
+setup SS at start                  -0.3 ps               -5.1 ps (20 endpoints)
+round 1, Vt swaps                  4                     4
+round 2, cells sized               0                     0
+setup SS, hold FF after round 2    +9.2 ps, +5.8 ps      +8.5 ps, +7.4 ps
+closing passes                     none                  none
+touched, SLVT                      0.04%, 0.27%          0.04%, 0.36%
+=================================  ====================  ====================

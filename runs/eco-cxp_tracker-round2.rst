@@ -72,3 +72,10 @@ DRC, LVS                            pass, pass        pass, pass
 power at the workload               17.44 mW          17.44 mW
 sign-off verdict                    FAIL (record)     PASS
 ==================================  ================  ================
+
+3 Decisions on other starts
+---------------------------
+
+On the tracker of release 1.0 and on that of the whole run of 83afaed,
+round 1 left at least 8.5 ps at SS, so this round sized no cell and routed
+nothing (``runs/eco-cxp_tracker-round1.rst``, section 4).

@@ -139,6 +139,11 @@ for pass in $(seq 1 "$passes"); do
       ECO_COMMON_DIR="$common" ECO_IN_ODB="$current/6_final.odb" \
       ECO_PARASITICS="$current/extraction/parasitics" ECO_SDC="$func_sdc" \
       ECO_SETUP_MARGIN="${ECO_SETUP_MARGIN:-8}" ECO_OUT_DIR="$next" > "$next/setup_pass.log" 2>&1
+    if [ ! -s "$next/swaps.txt" ]; then
+      echo "eco_close: no Vt swap is left for the setup misses of $current" >&2
+      grep '^miss' "$current/timing/summary.txt" >&2
+      exit 1
+    fi
     flow "$next" run RUN_SCRIPT="$common/apply_swaps.tcl" RUN_LOG_NAME_STEM=apply_swaps \
       ECO_COMMON_DIR="$common" ECO_IN_ODB="$current/6_final.odb" ECO_OUT_DIR="$next" \
       > "$next/apply_swaps.log" 2>&1
