@@ -22,7 +22,7 @@ handoff_results_1ghz_cxp_top     = $(TOP_ROOT)/build/eco/cxp_top_1ghz/final
 
 handoff_spef_960_cxp_slice    = $(HANDOFF_ROOT)/extraction/cxp_slice/parasitics
 handoff_spef_960_cxp_tracker  = $(HANDOFF_ROOT)/extraction/cxp_tracker/parasitics
-handoff_spef_960_cxp_top      = $(TOP_ROOT)/build/eco/cxp_top/hold/extraction/parasitics
+handoff_spef_960_cxp_top      = $(TOP_ROOT)/build/eco/cxp_top/closed/extraction/parasitics
 handoff_spef_1ghz_cxp_slice   = $(handoff_results_1ghz_cxp_slice)/extraction/parasitics
 handoff_spef_1ghz_cxp_tracker = $(handoff_results_1ghz_cxp_tracker)/extraction/parasitics
 handoff_spef_1ghz_cxp_top     = $(handoff_results_1ghz_cxp_top)/extraction/parasitics
