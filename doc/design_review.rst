@@ -279,7 +279,8 @@ runs/.
        is left (``scripts/eco_close.sh``).
      - sessions against sign-off on the closed tops, the stage on the
        routed top of release 1.0 (runs/eco-stage-timing.rst); the whole
-       run of 9f63224 (runs/signoff-9f63224.rst)
+       run of 83afaed, where sign-off read the stage's own slacks (setup
+       +8.1 ps, hold +4.8 ps) (runs/signoff-83afaed.rst)
    * - CL-4
      - The worst hold endpoint of the top in every whole run was a shift hop
        from ``u_reset.tracker_reset`` to ``u_ahb.local_increment[0]/SI``
@@ -290,7 +291,8 @@ runs/.
        so nothing in the tree moves after routing, and each chain visits
        its leaves in descending order of arrival. The east tap's registers
        still come out about 40 ps earlier once routed than the clock tree
-       step estimates, so the hop can remain and the closing stage mends it.
+       step estimates, so a hop can remain, and the closing stage mends it.
      - trial from the release's placement (clock pin slew 68.3 to 36.7 ps
-       at TT, hop -6.2 to -5.2 ps at FF before closing); the whole run of
-       9f63224 (runs/signoff-9f63224.rst)
+       at TT, hop -6.2 to -5.2 ps at FF before closing); in the whole run
+       of 83afaed the hop was not among the top's endpoints under 5 ps of
+       hold and no hold pass was needed (runs/signoff-83afaed.rst)

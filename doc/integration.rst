@@ -16,8 +16,9 @@ are given in the interface specification.
 
 The block is delivered in two revisions, for a 960 MHz and a 1.0 GHz clock.
 The 1.0 GHz revision is the 960 MHz layout after timing ECO rounds (section
-10). Every level of both revisions has passed sign-off, and the open items
-are listed in section 11.
+10). The figures of this note come from the whole run of commit 83afaed and
+the restart of its 1.0 GHz top's ECO stage (section 2.2). The open items,
+the flat hold misses among them, are listed in section 11.
 The SRAM macros have typical views only, so every timing, power and IR-drop
 figure that passes through them is an estimate.
 
@@ -86,7 +87,18 @@ whole run of e031d18   ``make signoff RECORD=1`` from a clean clone of commit
                        to sign-off, with databases equal to the two runs above
 whole run of a4aae44   the same at commit a4aae44 with both revisions, the
                        rounds above included, and the hand-off of both
+                       (release 1.0)
+whole run of 83afaed   ``make signoff RECORD=1`` from a clean clone of commit
+                       83afaed: every level of the 960 MHz revision with the
+                       new closing stage and the partitions' 1.0 GHz rounds,
+                       signed off
+1.0 GHz top restart    the 1.0 GHz top's ECO stage (rounds 1 and 2) and every
+                       later step run again on that build at commit 78e8591,
+                       with the hand-off after commit 8159923
 =====================  =======================================================
+
+The tables of sections 3 and 6 to 8 were measured on the release 1.0 run
+unless they name the run of 83afaed.
 
 The 960 MHz views come from the whole run and, for ``cxp_top``, the closed
 top. The 1.0 GHz views come from the three ECO rounds in the table.
@@ -137,7 +149,10 @@ and 55.6 ps (tracker) in the whole run, against 60 ps.
 The partition port budgets count from the mean arrival at the top's
 registers, so every partition's port registers must lie within 5% of the
 period (at least 30 ps) of that mean. The window is 52.1 ps at 960 MHz and
-50.0 ps at 1.0 GHz. In the clock report of the closed top the tracker's port
+50.0 ps at 1.0 GHz. In the clock report of the run of 83afaed the slices'
+port registers lie 38.1 to 43.7 ps (SS) and 26.1 to 31.5 ps (FF) before the
+top's mean, and the tracker's 33.5 ps (SS) and 14.0 ps (FF) after it, in
+both revisions. In the release 1.0 run the tracker's port
 registers are worst, at +37.9 ps (SS) and +17.4 ps (FF), and the slices lie
 between -10.1 and +19.0 ps. The 1.0 GHz clock tree is frozen (0 changes in
 sign-off's frozen check of slice ECO round 1 and tracker ECO round 2), but the
@@ -319,46 +334,54 @@ The 1.0 GHz revision is made by timing ECO rounds on the routed 960 MHz
 databases. Function, floorplan, macros, pins, outline and the clock tree are
 the same, and the four slices keep one master. The rounds use Vt swaps and
 sizing, and a Vt swap keeps the ASAP7 cell's layout and every wire. The table
-below gives each level's rounds against the limits of 4% of the instances
-touched and 35% SLVT. Hold is the worst over both modes and corners.
+below gives each level's rounds in the run of 83afaed and its restart,
+against the limits of 4% of the instances touched and 35% SLVT. Hold is the
+worst over both modes and corners.
 
-==================  =========================  =======  ===========  ========  =======  =======
+==================  =========================  =======  ===========  ========  =======  =============
 Level and run       Changes                    Touched  SLVT         Setup SS  Hold     Verdict
-==================  =========================  =======  ===========  ========  =======  =======
-``cxp_slice``,      102 Vt swaps, 5 of them    0.49%    4.06% to     +7.1 ps   +3.8 ps  SIGNOFF
-slice ECO round 1   on launching registers              4.55%                           PASS
-``cxp_tracker``,    37 Vt swaps in round 1,    0.42%    0.62%        +20.9 ps  +5.6 ps  SIGNOFF
-tracker ECO         3 cells sized up and                                                PASS
-round 2             rerouted in round 2
-``cxp_top``,        54 Vt swaps                0.56%    1.93% to     +16.7 ps  +3.1 ps  SIGNOFF
-top ECO round 1                                         2.49%                           PASS
-==================  =========================  =======  ===========  ========  =======  =======
+==================  =========================  =======  ===========  ========  =======  =============
+``cxp_slice``,      52 Vt swaps, 3 of them     0.25%    2.78% to     +7.0 ps   +3.8 ps  SIGNOFF PASS
+round 1             on launching registers              3.03%
+``cxp_tracker``,    4 Vt swaps in round 1,     0.04%    0.32% to     +8.5 ps   +7.4 ps  SIGNOFF PASS
+rounds 1 and 2      no sizing in round 2                0.36%
+``cxp_top``,        116 Vt swaps in round 1,   1.25%    1.88% to     +8.2 ps   +4.9 ps  SIGNOFF FAIL
+rounds 1 and 2      6 cells sized in round 2            3.04%
+==================  =========================  =======  ===========  ========  =======  =============
 
-The top started at -26.7 ps of setup at 1000 ps (10 of 3,516 endpoints, timed
-by sign-off), on the response path from the slices and the request credit
-logic. At 960 MHz the levels signed off at +11.5 ps (slice), +20.5 ps
-(tracker) and +15.0 ps (top) of setup. The revision's own checks on the
-three rounds' final databases passed: flat timing with +7.5 ps of setup at
-SS and +3.1 ps of hold at FF, the clock report with the tracker's port
-registers 40.1 ps from the top's mean against a window of 50.0 ps, scan
-shift through all 40 chains and the four-state reset run.
+The top started at -22.1 ps of setup at 1000 ps, on the AHB read-data
+registers of the east clock tap and the request logic. Round 1's swaps left
+the AHB paths 10.9 ps short with every cell on them SLVT, and round 2 sized
+six cells there. At 960 MHz the levels signed off at +8.9 ps (slice) and
++15.7 ps (tracker) of setup, and the closed top read +8.1 ps after the
+closing stage's 30 Vt swaps. The revision's own checks on the rounds' final
+databases passed, except flat timing's hold at FF (section 11): the clock
+report with every port register within the 50.0 ps window, scan shift
+through all 40 chains, the four-state reset run and the targets.
 
 11 Open items and runs not made
 -------------------------------
 
-``signoff/pending`` is empty, and every level of both revisions has passed
-sign-off. The items below are open.
+The items below are open, and ``signoff/pending`` lists the first three.
 
-- One clean ``make signoff`` from commit a4aae44 built both revisions,
-  wrote the hand-off views of both under ``build/handoff/960`` and
-  ``build/handoff/1ghz`` and signed off all six configurations, with the
-  figures of this note (``runs/signoff-a4aae44.rst``). ``signoff run
-  --release`` on that build then passed at all six configurations, and the
-  commit is tagged ``v1.0``.
-- The ECO session reads the clock-gate enables of the partitions 5.5 ps
-  (slice) and 12 ps (tracker) worse than sign-off, and the top's AHB input
-  paths 8.4 ps worse. The cause was not traced, so sign-off alone judges
-  the rounds.
+- Flat timing misses hold at FF by up to 4.7 ps (960 MHz) and 5.2 ps
+  (1.0 GHz). The slices' response outputs into the top's response buffers
+  read at least 15 ps in the top's own timing with the partitions' fast
+  views, which sign-off shares, and -2.7 ps flat, and ``rst_n`` in shift
+  mode counts from a different mean when timed flat. The chip team should
+  treat the response crossing as short by 5 ps of hold at FF.
+- The 960 MHz top's gate-level run ``reset`` fails from one of sign-off's
+  random starts on the final netlist, while the synthesized netlist passes
+  and equivalence holds. The cause was not traced.
+- Both tops fail sign-off on that one gate-level run, and pass every other
+  check (960 MHz setup +8.1 ps, hold +4.8 ps; 1.0 GHz +8.2 ps, +4.9 ps).
+- No single clean ``make signoff`` at one commit has passed every level
+  since release 1.0. The 1.0 GHz top of this note comes from a restart of
+  its ECO stage on the build of 83afaed (``runs/signoff-83afaed.rst``), so
+  release 1.0.1 is not made and release 1.0 (``v1.0``) stays the last one.
+- The east tap of the top's clock comes out about 40 ps earlier once
+  routed than the clock tree step estimates. Its AHB input paths are mended
+  after routing by Vt swaps (960 MHz) and sizing (1.0 GHz).
 
 Sign-off ran the DRC deck on a sample of windows (36 of 180 in the slice,
 36 of 54 in the tracker, 188 of 936 in the top) and did not judge the markers

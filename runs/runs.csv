@@ -59,3 +59,9 @@ eco-cxp_top-round1,cxp_top,32de170,6_final,16.7,0.0,3.1,0,0,9691,1361.3,,1.0 GHz
 checks-1ghz,all,32de170,6_final,7.5,0.0,3.1,,,,,,REVISION=1ghz own checks on the three rounds' final databases: flat-sta PASS (setup +7.5 ps SS; hold +3.1 ps FF); clock-report PASS (tracker port registers 40.1 ps SS against a 50.0 ps window); scan-sim; xcheck; check-targets and ECO targets PASS (runs/eco-cxp_top-round1.rst)
 signoff-e031d18,all,e031d18,6_final,11.5,0.0,3.1,0,0,102219,,55.8,whole run make signoff RECORD=1 THREADS=7 from a clean clone: every level rebuilt equal to ebf68ec plus its closing stage; SIGNOFF PASS at cxp_slice cxp_tracker and cxp_top; flat-sta clock-report scan-sim xcheck check-targets check-floorplan PASS (runs/signoff-e031d18.rst)
 signoff-a4aae44,all,a4aae44,6_final,7.1,0.0,3.1,0,0,102219,,55.8,whole run make signoff RECORD=1 THREADS=7 from a clean clone with both revisions: 960 MHz rebuilt equal to e031d18; ECO rounds equal to the recorded ones; SIGNOFF PASS at all six configurations; own checks of both revisions PASS; hand-off of both written (runs/signoff-a4aae44.rst)
+rebuild-environment,cxp_slice,5868836,4_cts,,,,,,,,,clock tree step from the release's 3_place.odb in nine settings: two layouts by environment variables alone (RECORD=1 against RECORX=1); one layout in four settings without optimize_mirroring after repair (runs/rebuild-environment.rst)
+eco-stage-timing-trials,all,2fcc9bb,6_final,7.1,0.0,5.5,,0,,,,new closing stage and ECO rounds on the release 1.0 databases: top-close 3 delay cells (hold -6.2 to +5.5 ps FF); slice 36 swaps (+7.1 ps); tracker 4 swaps (+9.2 ps); top 1.0 GHz 51 swaps (+11.7 ps); sessions equal sign-off's slacks (runs/eco-stage-timing.rst)
+top-cts-leaf-trial,cxp_top,5868836,6_final,15.8,,-5.2,,0,,,,clock tree step with leaf drivers placed at their registers and leaves ordered by arrival from the release's placement: TT clock pin slew 68.3 to 36.7 ps; shift hop hold -6.2 to -5.2 ps FF before closing
+signoff-9f63224,all,9f63224,6_final,-20.6,-122.0,4.8,0,0,,,,two whole runs in two settings: every database equal; stopped at top-close on a setup miss of the AHB inputs at the east tap (runs/signoff-9f63224.rst)
+signoff-83afaed,all,83afaed,6_final,8.1,0.0,4.8,0,0,,,,whole run make signoff RECORD=1 THREADS=7 and a second run in another setting: final DEF and netlist of every level equal; SIGNOFF PASS at slice tracker slice_1ghz tracker_1ghz; top FAIL on one gate-level reset run (pending); 1.0 GHz top stopped at its round; flat-sta hold -4.7 ps FF (pending) (runs/signoff-83afaed.rst)
+restart-1ghz-top-78e8591,cxp_top,78e8591,6_final,8.2,0.0,4.8,0,0,10016,,,1.0 GHz top ECO stage run again on the build of 83afaed with round 2 (6 cells sized); 1.25% touched; SLVT 3.04%; SIGNOFF FAIL 29 passed, failed gatesim reset from one random start (pending) (runs/signoff-83afaed.rst)

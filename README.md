@@ -14,59 +14,54 @@ from the final databases of every level: the four slices and the tracker
 with their SRAM macros (grey) and cells (blue), the top's own cells
 (orange), the spine between the slice rows, the channels and the hatched
 keep-out in the northeast corner. Power straps are left out. It was drawn
-from the final databases of the whole sign-off run of commit ebf68ec, which
-the whole runs of e031d18 and a4aae44 below rebuilt equal.
+from the final 960 MHz databases of the whole run of commit 83afaed.
 
 ## Status
 
-Release 1.0 does not rebuild the same on every machine. Its whole runs
-repeated each other on this machine, but a clean rebuild of it elsewhere
-departed from the clock tree step of the slice on, because one placement
-command after repair followed the environment variables of the process
-(`runs/rebuild-environment.rst`). The equal rebuilds named below therefore
-hold on one machine and environment only. The flow that removes the cause
-is on `main` and has not yet been through a whole run.
+The current `main` has not been signed off by one clean run. Its figures
+come from the whole run of commit **83afaed** (`make signoff RECORD=1`,
+7 threads, from a clean clone), whose 1.0 GHz top stopped at its ECO round,
+and from that top's ECO stage and later steps run again on the same build at
+commit 78e8591 (record `runs/signoff-83afaed.rst`).
 
+- SIGNOFF PASS at `cxp_slice` (setup +8.9 ps, hold +3.8 ps), `cxp_tracker`
+  (+15.7 ps, +7.4 ps), `cxp_slice_1ghz` (+7.0 ps, +3.8 ps) and
+  `cxp_tracker_1ghz` (+8.5 ps, +7.4 ps) in the whole run.
+- `cxp_top` (setup +8.1 ps, hold +4.8 ps, after the closing stage's 30 Vt
+  swaps) and `cxp_top_1ghz` (setup +8.2 ps, hold +4.9 ps, from the
+  restart) passed 28 and 29 checks and failed one, SIGNOFF FAIL: the
+  gate-level run `reset` of the final netlist fails from one of the three
+  random starts, while the synthesized netlist passes and equivalence
+  holds. The item now stands in `signoff/pending`; its cause was not
+  traced.
+- Own checks: `scan-sim`, `xcheck`, `clock-report`, `check-targets` and
+  `check-floorplan` pass in both revisions. `flat-sta` misses hold at FF by
+  up to 4.7 ps (960 MHz) and 5.2 ps (1.0 GHz), on the slices' response
+  outputs into the top and on `rst_n` in shift mode. Both rows stand in
+  `signoff/pending` with their causes, as far as they are known.
+- A second whole run in another setting (checkout path, environment
+  variables) built every level's final DEF and netlist of both revisions
+  byte for byte the same. The clock tree step's layout used to follow the
+  process environment through `optimize_mirroring` after repair, which is
+  why release 1.0 did not rebuild the same on another machine
+  (`runs/rebuild-environment.rst`). That command is no longer run after
+  repair.
+- The closing stage `make top-close` and every ECO round are timed in one
+  session a mode and corner on sign-off's own extraction, which reads the
+  same slacks as sign-off, and fail with the endpoints while a miss is left
+  (`runs/eco-stage-timing.rst`).
 
-Both revisions are **signed off at every level** by one
-`make signoff RECORD=1` run (7 threads) from a clean clone of commit
-**a4aae44** (record `runs/signoff-a4aae44.rst`). The run rebuilt every level
-of the 960 MHz revision from RTL through the top's closing stage
-`make top-close`, made the 1.0 GHz revision by the ECO rounds on those
-databases, wrote the hand-off views of both, and ran the sign-off command on
-all six configurations and the own checks on both revisions. Every step
-passed. The sign-off figures are in `runs/signoff.csv`.
-
-960 MHz revision:
-
-- SIGNOFF PASS at `cxp_slice` (28 checks, setup +11.5 ps, hold +3.8 ps),
-  `cxp_tracker` (28 checks, +20.5 ps, +5.8 ps) and `cxp_top` (29 checks,
-  +15.0 ps, +3.1 ps, clock pin slew 34.9 ps at TT).
-- Own checks pass: `flat-sta` (setup +24.1 ps SS, hold +3.1 ps FF, both
-  modes), `clock-report` (tracker port registers 37.9 ps SS and 17.4 ps FF
-  from the top's mean, window 52.1 ps), `scan-sim`, `xcheck`,
-  `check-targets` and `check-floorplan`.
-- The same databases were built and signed off by the 960 MHz-only run of
-  commit e031d18 (`runs/signoff-e031d18.rst`).
-
-1.0 GHz revision (ECO rounds on the 960 MHz databases):
-
-- SIGNOFF PASS at 1000 ps at every level: slice round 1 (102 Vt swaps,
-  0.49% of instances touched, 29 checks, setup +7.1 ps), tracker round 2
-  (37 Vt swaps and 3 cells sized on the reset tree, 0.42%, 29 checks,
-  +20.9 ps) and top round 1 (54 Vt swaps, 0.56%, 30 checks, +16.7 ps).
-  The Vt swaps are made on the routed database with every wire kept.
-  Records are in `runs/eco-cxp_*-round*.rst`.
-- Own checks on the revision (`REVISION=1ghz`) pass: flat timing (setup
-  +7.5 ps SS, hold +3.1 ps FF), clock report (tracker port registers
-  40.1 ps SS and 18.9 ps FF from the top's mean, window 50.0 ps), scan
-  shift, four-state run and the targets with the touched and SLVT shares.
-
-`signoff/pending` is empty.
+Open: the flat hold misses above; the east tap of the top's clock comes out
+about 40 ps earlier once routed than the clock tree step estimates, which
+costs the AHB input paths setup and is mended by Vt swaps and sizing after
+routing; release 1.0.1 is not made, because no single clean run has passed
+at every level yet.
 
 ## Release 1.0
 
-Release 1.0 is commit **a4aae44**, tagged `v1.0`. It delivers both revisions
+Release 1.0 is commit **a4aae44**, tagged `v1.0`, and is still the last
+release. Its figures below come from its own whole run, on one machine and
+environment. It delivers both revisions
 of `cxp_top` (960 MHz and 1.0 GHz) with their partitions, as `make handoff`
 writes them under `build/handoff/960` and `build/handoff/1ghz`: GDS, LEF,
 Liberty at SS, TT and FF, the netlist, SPEF at SS and FF, and the SDC of each
@@ -95,8 +90,8 @@ outlines below.
 | `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,394 | 9,364 |
 | `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 9,691 own (closed) |
 
-The table gives each target against its measured figure in each revision,
-from the whole run of a4aae44 (the 960 MHz figures equal those of the run
+The table gives each target against its measured figure in each revision
+of release 1.0, from the whole run of a4aae44 (the 960 MHz figures equal those of the run
 of e031d18, and the 1.0 GHz ones those of the rounds' own sign-off runs). Figures of paths through the SRAMs
 rest on their typical-only views with a 10% derate (estimates).
 
