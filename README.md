@@ -51,7 +51,7 @@ commit 78e8591 (record `runs/signoff-83afaed.rst`).
   same slacks as sign-off, and fail with the endpoints while a miss is left
   (`runs/eco-stage-timing.rst`).
 
-Open: the flat hold misses above; the east tap of the top's clock comes out
+Open: the tops' gate-level reset run and the flat hold misses above; the east tap of the top's clock comes out
 about 40 ps earlier once routed than the clock tree step estimates, which
 costs the AHB input paths setup and is mended by Vt swaps and sizing after
 routing; release 1.0.1 is not made, because no single clean run has passed
