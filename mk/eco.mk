@@ -8,7 +8,8 @@ ECO_THREADS    ?= 4
 ECO_COMMON_DIR  = $(PROJECT_ROOT)/eco/common
 ECO_CLOSE_FILES = $(PROJECT_ROOT)/scripts/eco_close.sh $(PROJECT_ROOT)/scripts/eco_timing.py \
                   $(ECO_COMMON_DIR)/setup_pass.tcl $(ECO_COMMON_DIR)/setup_swaps.tcl $(ECO_COMMON_DIR)/apply_swaps.tcl \
-                  $(ECO_COMMON_DIR)/stage_timing.tcl $(ECO_COMMON_DIR)/hold_fix.tcl
+                  $(ECO_COMMON_DIR)/stage_timing.tcl $(ECO_COMMON_DIR)/hold_fix.tcl \
+                  $(ECO_COMMON_DIR)/flat_timing.tcl $(PROJECT_ROOT)/scripts/level_export.tcl
 
 # eco_flow LEVEL FOLDER TARGETS: the flow's own make, with its results and
 # logs in an ECO folder
@@ -34,6 +35,11 @@ eco_close = ECO_THREADS=$(ECO_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	$(1) $(2) $(3) $(4) $(5) $(PROJECT_ROOT)/constraints/$(1)_shift.sdc $(6)
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
+
+# eco_flat FOLDER_OF_SLICE FOLDER_OF_TRACKER SPEF_NAME: a top's closing stage
+# also times hold flat at the fast corner, with these partitions
+eco_flat = ECO_FLAT_LIBS="$(CHECKS_LIBS_fast)" \
+	ECO_FLAT_PARTITIONS="cxp_slice=$(1)/6_final.odb=$(1)/$(3) cxp_tracker=$(2)/6_final.odb=$(2)/$(3)"
 
 # ===========================================================================
 # Slice
@@ -211,6 +217,7 @@ top-close:
 	  cp $(TOP_CLOSE_RESULTS)/6_final.$$f $(TOP_CLOSE_RESULTS)/6_final_routed.$$f; done
 	rm -rf $(TOP_CLOSE) && mkdir -p $(TOP_CLOSE)/start
 	for f in odb gds def v; do cp $(TOP_CLOSE_RESULTS)/6_final_routed.$$f $(TOP_CLOSE)/start/6_final.$$f; done
-	ECO_DB_VAR=top_odb $(call eco_close,cxp_top,signoff/cxp_top.toml,$(TOP_CLOSE)/start,$(TOP_CLOSE)/closed,$(TOP_CLOSE_SDC))
+	ECO_DB_VAR=top_odb $(call eco_flat,$(call view_results,cxp_slice),$(call view_results,cxp_tracker),6_final.spef) \
+	  $(call eco_close,cxp_top,signoff/cxp_top.toml,$(TOP_CLOSE)/start,$(TOP_CLOSE)/closed,$(TOP_CLOSE_SDC))
 	for f in odb gds def v; do cp $(TOP_CLOSE)/closed/6_final.$$f $(TOP_CLOSE_RESULTS)/6_final.$$f; done
 	cp $(TOP_CLOSE)/closed/extraction/parasitics/SS.spef $(TOP_CLOSE_RESULTS)/6_final.spef

@@ -106,7 +106,8 @@ $(eval $(call eco_top_round,round1,round2))
 # the arrivals at their pins, so hold is judged again and mended here.
 $(ECO_TOP)/final/6_final.odb: $(ECO_TOP)/$(ECO_TOP_LAST)/6_final.odb \
 		$(ECO_TOP)/$(ECO_TOP_LAST)/extraction/parasitics/SS.spef $(ECO_CLOSE_FILES)
-	$(call eco_close,cxp_top,$(ECO_TOP_CONFIG),$(<D),$(@D),$(ECO_TOP_SDC),$(ECO_TOP_FLOW_VARS))
+	$(call eco_flat,$(ECO_BUILD)/cxp_slice/final,$(ECO_BUILD)/cxp_tracker/final,extraction/parasitics/FF.spef) \
+	  $(call eco_close,cxp_top,$(ECO_TOP_CONFIG),$(<D),$(@D),$(ECO_TOP_SDC),$(ECO_TOP_FLOW_VARS))
 
 eco-targets-cxp_top:
 	python3 scripts/eco_targets.py $(ECO_TOP)/start/6_final.def $(ECO_TOP)/final/6_final.def \

@@ -8,6 +8,8 @@
 #
 # "time" extracts DIR/6_final.odb with sign-off's own extraction and times
 # it in one session a mode and corner (eco/common/stage_timing.tcl).
+# With ECO_FLAT_LIBS (the fast corner's Liberty) and ECO_FLAT_PARTITIONS,
+# a top is also timed flat for hold at the fast corner in both modes.
 # "close" does the same, then mends setup by Vt swaps and hold by delay
 # cells, extracting and timing again after each pass, at most
 # ECO_CLOSE_PASSES times, and copies the first database that meets setup
@@ -37,6 +39,8 @@ passes=${ECO_CLOSE_PASSES:-4}
 hold_margin=${ECO_HOLD_MARGIN:-5}
 db_var=${ECO_DB_VAR:-round}
 common=$root/eco/common
+flat_libs=${ECO_FLAT_LIBS:-}
+flat_partitions=${ECO_FLAT_PARTITIONS:-}
 place_dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R'
 
 # ===========================================================================
@@ -89,6 +93,10 @@ timing() {
       pids+=($!)
     done
   done
+  if [ -n "$flat_libs" ]; then
+    flat_timing "$folder" &
+    pids+=($!)
+  fi
   for pid in "${pids[@]}"; do
     wait "$pid" || status=1
   done
@@ -96,7 +104,40 @@ timing() {
     echo "eco_close: a timing session of $folder failed" >&2
     return 1
   fi
-  python3 "$root/scripts/eco_timing.py" "$folder/timing" | tee "$folder/timing/summary.txt"
+  python3 "$root/scripts/eco_timing.py" "$folder/timing" ${flat_libs:+--flat} \
+    | tee "$folder/timing/summary.txt"
+  test "${PIPESTATUS[0]}" -eq 0
+}
+
+# Hold at the fast corner with the partitions' netlists in place of their
+# views, in both modes (eco/common/flat_timing.tcl). ECO_FLAT_PARTITIONS
+# lists LEVEL=ODB=SPEF for each partition.
+flat_timing() {
+  local folder=$1 flat=$1/timing/flat mode sdc entry level odb spef status=0
+  local netlists=() spefs=() pids=()
+  mkdir -p "$flat"
+  for entry in cxp_top="$folder/6_final.odb"="$folder/extraction/parasitics/FF.spef" $flat_partitions; do
+    IFS== read -r level odb spef <<< "$entry"
+    EXPORT_LIBS="$flat_libs" EXPORT_ODB="$odb" EXPORT_VERILOG="$flat/$level.v" EXPORT_SPEF= \
+      openroad -no_init -no_splash -threads 1 -exit "$root/scripts/level_export.tcl" \
+      > "$flat/$level.export.log" 2>&1 || { echo "eco_close: no netlist of $odb" >&2; return 1; }
+    netlists+=("$flat/$level.v")
+    spefs+=("$level" "$spef")
+  done
+  for mode in func shift; do
+    sdc=$func_sdc
+    [ "$mode" = shift ] && sdc=$shift_sdc
+    ECO_CORNER=BC ECO_MODE=$mode ECO_SDC="$sdc" ECO_HOLD_MARGIN="$hold_margin" \
+      ECO_FLAT_LIBS="$flat_libs" ECO_FLAT_NETLISTS="${netlists[*]}" ECO_FLAT_SPEFS="${spefs[*]}" \
+      ECO_TIMING_OUT="$folder/timing/${mode}_flat_BC.txt" \
+      timeout 1800 sta -no_init -no_splash -threads 1 -exit "$common/flat_timing.tcl" \
+      > "$folder/timing/${mode}_flat_BC.log" 2>&1 &
+    pids+=($!)
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || status=1
+  done
+  return $status
 }
 
 met() {

@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 SESSIONS = ["func_WC", "func_BC", "shift_WC", "shift_BC"]
+FLAT_SESSIONS = ["func_flat_BC", "shift_flat_BC"]
 
 
 def read_session(path):
@@ -21,7 +22,7 @@ def read_session(path):
         kind = fields[0]
         if kind in ("worst_setup", "worst_hold"):
             worst[kind[6:]] = float(fields[1])
-        elif kind in ("setup", "hold"):
+        elif kind in ("setup", "hold", "partition_hold"):
             slack = float(fields[2])
             if slack < 0:
                 misses.append((kind, slack, fields[1]))
@@ -35,10 +36,16 @@ def read_session(path):
 
 
 def main():
-    folder = Path(sys.argv[1])
+    arguments = sys.argv[1:]
+    flat = "--flat" in arguments
+    arguments = [argument for argument in arguments if argument != "--flat"]
+    if len(arguments) != 1:
+        print("usage: eco_timing.py FOLDER [--flat]", file=sys.stderr)
+        return 2
+    folder = Path(arguments[0])
     met = True
     all_misses = []
-    for session in SESSIONS:
+    for session in SESSIONS + (FLAT_SESSIONS if flat else []):
         path = folder / f"{session}.txt"
         if not path.is_file():
             print(f"{path}: missing", file=sys.stderr)
@@ -48,10 +55,10 @@ def main():
         except ValueError as error:
             print(error, file=sys.stderr)
             return 2
-        mode, corner = session.split("_")
+        mode, corner = session.rsplit("_", 1)
         print(f"session {mode} {corner} setup {worst['setup']:.1f} hold {worst['hold']:.1f} "
               f"misses {len(misses)}")
-        if worst["setup"] < 0 or worst["hold"] < 0:
+        if worst["setup"] < 0 or worst["hold"] < 0 or misses:
             met = False
         all_misses += [(kind, slack, pin, mode, corner) for kind, slack, pin in misses]
     for kind, slack, pin, mode, corner in sorted(all_misses, key=lambda m: m[1])[:20]:

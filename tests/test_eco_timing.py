@@ -22,12 +22,12 @@ def session(mode, corner, setup=15.0, hold=3.1, extra=(), end=True):
     return "\n".join(lines) + "\n"
 
 
-def run(files):
+def run(files, flags=()):
     with tempfile.TemporaryDirectory() as folder:
         for name, text in files.items():
             with open(os.path.join(folder, name + ".txt"), "w") as stream:
                 stream.write(text)
-        result = subprocess.run([sys.executable, SCRIPT, folder], capture_output=True, text=True)
+        result = subprocess.run([sys.executable, SCRIPT, folder, *flags], capture_output=True, text=True)
         return result.returncode, result.stdout
 
 
@@ -66,6 +66,23 @@ def main():
     status, output = run(files)
     if status != 2:
         failures.append(f"unparsed line: exit {status}")
+
+    files = good()
+    files["func_flat_BC"] = session("func", "BC")
+    status, output = run(files, ["--flat"])
+    if status != 2:
+        failures.append(f"missing flat session: exit {status}")
+
+    files["shift_flat_BC"] = session("shift", "BC", hold=-2.7, extra=[
+        "partition_hold {u_slice0/u_queue1.g_entry[2].stored[41]$_DFF_P_/D} -2.70"])
+    status, output = run(files, ["--flat"])
+    if status != 0 or "verdict missed" not in output or "miss partition_hold -2.7" not in output:
+        failures.append(f"partition hold miss: exit {status}, {output!r}")
+
+    files["shift_flat_BC"] = session("shift", "BC")
+    status, output = run(files, ["--flat"])
+    if status != 0 or "verdict met" not in output:
+        failures.append(f"flat met case: exit {status}, {output!r}")
 
     for failure in failures:
         print("FAIL", failure)

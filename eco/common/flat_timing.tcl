@@ -1,0 +1,85 @@
+# ---------------------------------------------------------------------------
+# flat_timing.tcl  Flat timing of the top with its partitions' netlists
+# ---------------------------------------------------------------------------
+
+# The partitions' Liberty views carry the latest clock-to-output of each
+# output at every corner, because write_timing_model keeps one arc per pin.
+# Hold from a partition into the top is therefore judged here, flat, and the
+# results take the format of stage_timing.tcl so that hold_fix.tcl can mend
+# the top's own endpoints. Misses inside a partition cannot be mended at the
+# top and are written as partition_hold.
+set corner $::env(ECO_CORNER)
+set mode   $::env(ECO_MODE)
+
+foreach lib $::env(ECO_FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(ECO_FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design cxp_top
+
+# Parasitics of each level, one SPEF onto every copy
+set partitions {}
+foreach {level spef} $::env(ECO_FLAT_SPEFS) {
+  if {$level eq "cxp_top"} {
+    read_spef $spef
+    continue
+  }
+  set copies [get_cells -filter "ref_name == $level" *]
+  if {[llength $copies] == 0} {
+    error "no copy of $level in the linked top"
+  }
+  foreach inst $copies {
+    read_spef -path [get_full_name $inst] $spef
+    lappend partitions [get_full_name $inst]
+  }
+}
+if {[llength $partitions] != 5} {
+  error "linked [llength $partitions] partitions, expected 5"
+}
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $::env(ECO_SDC)
+
+# ===========================================================================
+# Results
+# ===========================================================================
+
+proc inside_partition {name} {
+  return [regexp {^(u_slice\d+|u_tracker)/} $name]
+}
+
+set margin [expr {double($::env(ECO_HOLD_MARGIN))}]
+set out [open $::env(ECO_TIMING_OUT) w]
+puts $out [list mode $mode corner $corner]
+puts $out [list worst_setup [format %.2f [sta::worst_slack -max]]]
+puts $out [list worst_hold [format %.2f [sta::worst_slack -min]]]
+
+# Setup at this corner is listed only where it fails, since the view-based
+# sessions judge it at the slow corner.
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max 0] {
+  set pin [get_property $path endpoint]
+  puts $out [list setup [get_full_name $pin] [format %.2f [get_property $path slack]]]
+}
+
+set inside 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+  set pin   [get_property $path endpoint]
+  set name  [get_full_name $pin]
+  set slack [format %.2f [get_property $path slack]]
+  if {[inside_partition $name]} {
+    puts $out [list partition_hold $name $slack]
+    incr inside
+  } else {
+    puts $out [list hold $name $slack [get_property $pin is_port]]
+  }
+}
+puts $out [list end]
+close $out
+
+puts [format "ECO flat timing %s %s: setup %.1f ps, hold %.1f ps, %d endpoints inside partitions under the margin" \
+  $mode $corner [sta::worst_slack -max] [sta::worst_slack -min] $inside]
