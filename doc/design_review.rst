@@ -16,7 +16,8 @@ the interface specification as built. No fault was shown there on link order
 for one line, buffer-entry reuse, reset or throughput. CL-1 and CL-2 are
 cases found in the routed design's cross-level timing and in the bench's
 reset and bus timing. CL-3 and CL-4 come from a rebuild of release 1.0 in
-another environment, whose top failed sign-off on hold.
+another environment, whose top failed sign-off on hold, and CL-5 from flat
+timing of the whole runs that followed.
 
 The table below lists every finding with the testbench run, model or flow run
 that covers it. Testbench runs are the runs of the top-level testbench
@@ -296,3 +297,19 @@ runs/.
        at TT, hop -6.2 to -5.2 ps at FF before closing); in the whole run
        of 83afaed the hop was not among the top's endpoints under 5 ps of
        hold and no hold pass was needed (runs/signoff-83afaed.rst)
+   * - CL-5
+     - The partitions' Liberty views carry one arc for each output, the
+       latest clock-to-output at their corner, because
+       ``write_timing_model`` keeps no earliest arc. The fast slice view
+       gives 322.7 ps from ``clk`` to ``rsp_txn[8]``, where the slice's
+       earliest path at FF takes 226.0 ps. The top's timing and sign-off,
+       which read the views, passed hold into the top's response buffers,
+       and flat timing missed it by 2.7 ps at FF (4.7 ps in shift mode).
+     - medium
+     - The top's closing stage also times hold flat at FF in both modes,
+       with the partitions' netlists and SPEFs in place of their views
+       (``eco/common/flat_timing.tcl``), mends the top's endpoints from it
+       with delay cells and fails while a flat miss is left.
+     - trial on the closed top of 83afaed (one pass of 98 delay cells, flat
+       hold -2.7 and -4.7 ps to +3.8 ps, setup +8.5 ps); the whole run of
+       47ad5f1 (runs/signoff-47ad5f1.rst)
