@@ -281,7 +281,10 @@ runs/.
      - sessions against sign-off on the closed tops, the stage on the
        routed top of release 1.0 (runs/eco-stage-timing.rst); the whole
        run of 83afaed, where sign-off read the stage's own slacks (setup
-       +8.1 ps, hold +4.8 ps) (runs/signoff-83afaed.rst)
+       +8.1 ps, hold +4.8 ps) (runs/signoff-83afaed.rst); the whole run of
+       47ad5f1, where the stage's sessions on the closed 960 MHz top read
+       the same setup (+8.5 ps) and hold (+12.5 ps) as sign-off
+       (runs/signoff-47ad5f1.rst)
    * - CL-4
      - The worst hold endpoint of the top in every whole run was a shift hop
        from ``u_reset.tracker_reset`` to ``u_ahb.local_increment[0]/SI``
@@ -296,7 +299,9 @@ runs/.
      - trial from the release's placement (clock pin slew 68.3 to 36.7 ps
        at TT, hop -6.2 to -5.2 ps at FF before closing); in the whole run
        of 83afaed the hop was not among the top's endpoints under 5 ps of
-       hold and no hold pass was needed (runs/signoff-83afaed.rst)
+       hold and no hold pass was needed (runs/signoff-83afaed.rst), nor in
+       the run of 47ad5f1, whose hold pass took four scan inputs under 5 ps
+       and none of them on this hop (runs/signoff-47ad5f1.rst)
    * - CL-5
      - The partitions' Liberty views carry one arc for each output, the
        latest clock-to-output at their corner, because
@@ -312,4 +317,5 @@ runs/.
        with delay cells and fails while a flat miss is left.
      - trial on the closed top of 83afaed (one pass of 98 delay cells, flat
        hold -2.7 and -4.7 ps to +3.8 ps, setup +8.5 ps); the whole run of
-       47ad5f1 (runs/signoff-47ad5f1.rst)
+       47ad5f1, where the same pass gave the same figures and the 1.0 GHz
+       top's stage met with flat hold +2.8 ps (runs/signoff-47ad5f1.rst)

@@ -16,9 +16,9 @@ are given in the interface specification.
 
 The block is delivered in two revisions, for a 960 MHz and a 1.0 GHz clock.
 The 1.0 GHz revision is the 960 MHz layout after timing ECO rounds (section
-10). The figures of this note come from the whole run of commit 83afaed and
-the restart of its 1.0 GHz top's ECO stage (section 2.2). The open items,
-the flat hold misses among them, are listed in section 11.
+10). The figures of this note come from the whole run of commit 47ad5f1,
+release 1.0.1, unless a table names another run (section 2.2). The open
+items are listed in section 11.
 The SRAM macros have typical views only, so every timing, power and IR-drop
 figure that passes through them is an estimate.
 
@@ -51,7 +51,11 @@ File                                   Content and source
 
 Each Liberty model is written in its own session with only its corner's cell
 libraries loaded, so that the fast model keeps the fast clock-to-output
-delays. The partition models read the flow's own extraction (960 MHz) or one
+delays. A model holds one arc for each output, with the latest
+clock-to-output at its corner, because ``write_timing_model`` writes no
+earliest arc. Hold from the block into the chip is therefore optimistic when
+timed with the fast model, and must be judged with the netlist and SPEF
+(section 11). The partition models read the flow's own extraction (960 MHz) or one
 made in the session with the platform's rules (1.0 GHz). The top's models read
 sign-off's SS extraction and time the partitions through their models.
 ``make eco-extract-final`` must run before ``make handoff-1ghz``, because the
@@ -95,10 +99,17 @@ whole run of 83afaed   ``make signoff RECORD=1`` from a clean clone of commit
 1.0 GHz top restart    the 1.0 GHz top's ECO stage (rounds 1 and 2) and every
                        later step run again on that build at commit 78e8591,
                        with the hand-off after commit 8159923
+whole run of 47ad5f1   ``make signoff RECORD=1`` from a clean clone of commit
+                       47ad5f1: both revisions of every level with flat hold
+                       in the tops' closing stages, the hand-off of both, and
+                       ``signoff run --release`` at all six configurations
+                       (release 1.0.1)
 =====================  =======================================================
 
 The tables of sections 3 and 6 to 8 were measured on the release 1.0 run
-unless they name the run of 83afaed.
+unless they name a later run. The partitions of the runs of 83afaed and
+47ad5f1 are equal byte for byte, and their tops differ by the closing
+stage's delay cells.
 
 The 960 MHz views come from the whole run and, for ``cxp_top``, the closed
 top. The 1.0 GHz views come from the three ECO rounds in the table.
@@ -149,14 +160,12 @@ and 55.6 ps (tracker) in the whole run, against 60 ps.
 The partition port budgets count from the mean arrival at the top's
 registers, so every partition's port registers must lie within 5% of the
 period (at least 30 ps) of that mean. The window is 52.1 ps at 960 MHz and
-50.0 ps at 1.0 GHz. In the clock report of the run of 83afaed the slices'
-port registers lie 38.1 to 43.7 ps (SS) and 26.1 to 31.5 ps (FF) before the
-top's mean, and the tracker's 33.5 ps (SS) and 14.0 ps (FF) after it, in
+50.0 ps at 1.0 GHz. In the clock report of the run of 47ad5f1 the slices'
+port registers lie 37.9 to 43.5 ps (SS) and 26.0 to 31.4 ps (FF) before the
+top's mean, and the tracker's 33.7 ps (SS) and 14.1 ps (FF) after it, in
 both revisions. In the release 1.0 run the tracker's port
 registers are worst, at +37.9 ps (SS) and +17.4 ps (FF), and the slices lie
-between -10.1 and +19.0 ps. The 1.0 GHz clock tree is frozen (0 changes in
-sign-off's frozen check of slice ECO round 1 and tracker ECO round 2), but the
-clock report has not been run on its databases.
+between -10.1 and +19.0 ps.
 
 4 Port timing budgets
 ---------------------
@@ -334,54 +343,55 @@ The 1.0 GHz revision is made by timing ECO rounds on the routed 960 MHz
 databases. Function, floorplan, macros, pins, outline and the clock tree are
 the same, and the four slices keep one master. The rounds use Vt swaps and
 sizing, and a Vt swap keeps the ASAP7 cell's layout and every wire. The table
-below gives each level's rounds in the run of 83afaed and its restart,
-against the limits of 4% of the instances touched and 35% SLVT. Hold is the
-worst over both modes and corners.
+below gives each level's rounds in the run of 47ad5f1, against the limits of
+4% of the instances touched and 35% SLVT. Hold is sign-off's, the worst over
+both modes and corners, read through the partitions' models at the top.
 
-==================  =========================  =======  ===========  ========  =======  =============
-Level and run       Changes                    Touched  SLVT         Setup SS  Hold     Verdict
-==================  =========================  =======  ===========  ========  =======  =============
-``cxp_slice``,      52 Vt swaps, 3 of them     0.25%    2.78% to     +7.0 ps   +3.8 ps  SIGNOFF PASS
+==================  =========================  =======  ===========  ========  ========  =============
+Level and run       Changes                    Touched  SLVT         Setup SS  Hold      Verdict
+==================  =========================  =======  ===========  ========  ========  =============
+``cxp_slice``,      52 Vt swaps, 3 of them     0.25%    2.78% to     +7.0 ps   +3.8 ps   SIGNOFF PASS
 round 1             on launching registers              3.03%
-``cxp_tracker``,    4 Vt swaps in round 1,     0.04%    0.32% to     +8.5 ps   +7.4 ps  SIGNOFF PASS
-rounds 1 and 2      no sizing in round 2                0.36%
-``cxp_top``,        116 Vt swaps in round 1,   1.25%    1.88% to     +8.2 ps   +4.9 ps  SIGNOFF FAIL
-rounds 1 and 2      6 cells sized in round 2            3.04%
-==================  =========================  =======  ===========  ========  =======  =============
+``cxp_tracker``,    4 Vt swaps in round 1,     0.04%    0.32% to     +8.5 ps   +7.4 ps   SIGNOFF PASS
+rounds 1 and 2      no edit in round 2                  0.36%
+``cxp_top``,        117 Vt swaps in round 1,   1.24%    1.86% to     +8.2 ps   +12.5 ps  SIGNOFF PASS
+rounds 1 and 2      5 cells sized in round 2            3.02%
+==================  =========================  =======  ===========  ========  ========  =============
 
-The top started at -22.1 ps of setup at 1000 ps, on the AHB read-data
+The top started at -22.8 ps of setup at 1000 ps, on the AHB read-data
 registers of the east clock tap and the request logic. Round 1's swaps left
-the AHB paths 10.9 ps short with every cell on them SLVT, and round 2 sized
-six cells there. At 960 MHz the levels signed off at +8.9 ps (slice) and
-+15.7 ps (tracker) of setup, and the closed top read +8.1 ps after the
-closing stage's 30 Vt swaps. The revision's own checks on the rounds' final
-databases passed, except flat timing's hold at FF (section 11): the clock
-report with every port register within the 50.0 ps window, scan shift
-through all 40 chains, the four-state reset run and the targets.
+the AHB paths 10.6 ps short, and round 2 sized five cells there. The closing
+stage then met setup and hold without a pass, with flat hold +2.8 ps at FF.
+At 960 MHz the levels signed off at +8.9 ps (slice) and +15.7 ps (tracker)
+of setup, and the closed top at +8.5 ps, after the closing stage's 30 Vt
+swaps and 98 delay cells. The own checks of both revisions passed: flat
+timing, the clock report with every port register within its window, scan
+shift through all 40 chains, the four-state reset run and the targets.
 
-11 Open items and runs not made
--------------------------------
+11 Open items
+-------------
 
-The items below are open, and ``signoff/pending`` lists the first three.
+Nothing is open in ``signoff/pending``. The chip team should note the
+items below.
 
-- Flat timing misses hold at FF by up to 4.7 ps (960 MHz) and 5.2 ps
-  (1.0 GHz). The slices' response outputs into the top's response buffers
-  read at least 15 ps in the top's own timing with the partitions' fast
-  views, which sign-off shares, and -2.7 ps flat, and ``rst_n`` in shift
-  mode counts from a different mean when timed flat. The chip team should
-  treat the response crossing as short by 5 ps of hold at FF.
-- The 960 MHz top's gate-level run ``reset`` fails from one of sign-off's
-  random starts on the final netlist, while the synthesized netlist passes
-  and equivalence holds. The cause was not traced.
-- Both tops fail sign-off on that one gate-level run, and pass every other
-  check (960 MHz setup +8.1 ps, hold +4.8 ps; 1.0 GHz +8.2 ps, +4.9 ps).
-- No single clean ``make signoff`` at one commit has passed every level
-  since release 1.0. The 1.0 GHz top of this note comes from a restart of
-  its ECO stage on the build of 83afaed (``runs/signoff-83afaed.rst``), so
-  release 1.0.1 is not made and release 1.0 (``v1.0``) stays the last one.
+- The Liberty models of every level hold only the latest clock-to-output
+  at each corner (section 2.1). The block's own crossings are closed on flat
+  timing (hold +3.8 ps at FF at 960 MHz, +2.8 ps at 1.0 GHz), but a chip
+  timed with these models reads hold from the block's outputs too
+  optimistically. Chip hold on the block's outputs must be checked with the
+  hand-off netlist and SPEF.
+- The testbench's power-up sequence reads ``lnk_proxy_up`` before the reset
+  has reached it, and the slice evict buffer's simulation assertions arm on
+  a reset pulse that random power-up state can give before ``rst_n``
+  arrives. Sign-off's random starts pass, but 22 of 300 further starts of
+  the reset run fail in gate-level simulation for these reasons. A chip
+  simulation with random power-up state should hold ``lnk_link_up`` low
+  until edge 5 of the reset (section 5).
 - The east tap of the top's clock comes out about 40 ps earlier once
   routed than the clock tree step estimates. Its AHB input paths are mended
   after routing by Vt swaps (960 MHz) and sizing (1.0 GHz).
+- Both whole runs that showed the build repeatable were made on one
+  machine, in two checkout paths and environments.
 
 Sign-off ran the DRC deck on a sample of windows (36 of 180 in the slice,
 36 of 54 in the tracker, 188 of 936 in the top) and did not judge the markers

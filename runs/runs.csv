@@ -15,7 +15,7 @@ slice-place-eb48-narrow,cxp_slice,working tree between 542b25d and 00708b0,3_5_p
 slice-place,cxp_slice,00708b0,3_5_place_dp,0.16,0,,,,19062,2648.2,53.2,EB_ENTRIES 48 on the 93.906 um outline; ideal clocks; ci-flow checks pass on 3_3_place_gp
 tracker-place,cxp_tracker,00708b0,3_5_place_dp,122.55,0,,,,8919,1102.0,50.0,22.41 um outline; ideal clocks
 top_groute_density30,cxp_top,43cb647,5_1_grt,1.9,0,2.9,3729,,7282,1086,77.5,PLACE_DENSITY=0.30 on the command line: overflow 399 to 3729 (3288 in cells of capacity 0 at the partitions); kept at 0.45
-eb-entries,cxp_slice,31fc62d,synth,,,,,,17278,,,generic Yosys cells at EB_ENTRIES 48 (10394 at 16, 13775 at 32); 48 chosen as nearest the planned total
+eb-entries,cxp_slice,31fc62d,synth,,,,,,17278,,,"generic Yosys cells at EB_ENTRIES 48 (10394 at 16, 13775 at 32); 48 chosen as nearest the planned total"
 mutants-tracker,cxp_tracker,31fc62d,bench,,,,,,,,,mutants 25 of 30 (bar 26): four survivors on the unconnected evt_back_inv_sent; output removed in de620a4 and the rerun passed
 top_place_tied_fields,cxp_top,322bec2,3_place,0.75,0,,,,,,77.5,reserved lnk_tx_data bits tied at the top; early sign-off passes lock placement sdc constrained exceptions; clock pin west of the keep-out
 mutants-slice,cxp_slice,af0a59d,bench,,,,,,,,,mutants 25 to 28 of 30 after the evict_full run allocates entries 29 to 32 back to back
@@ -33,22 +33,22 @@ top-route-routed-views,cxp_top,cb27e62,6_report,-32.5,,-31.1,0,2,10360,,,views o
 flat-sta-routed,all,cb27e62,6_report,-32.5,-210.4,-44.9,,,,,,flat OpenSTA on every level's netlist and SPEF; hold misses at the slice response FIFO outputs into the top
 clock-report-routed,all,cb27e62,6_report,,,,,,,,,port registers within 43.4 ps of the top's mean at SS and 27.9 ps at FF (window 52.1 ps)
 scan-sim-routed,all,cb27e62,6_final,,,,,,,,,52 chains of three levels shift bit for bit on the routed netlists
-xcheck-routed,cxp_top,cb27e62,6_final,,,,,,,,,57 control outputs known from cycle 5 on RTL, elaboration and the routed netlists
+xcheck-routed,cxp_top,cb27e62,6_final,,,,,,,,,"57 control outputs known from cycle 5 on RTL, elaboration and the routed netlists"
 top-place-port-buffers-channel,cxp_top,f67b367,3_place,,,,,,,,,port buffers moved to their ports; 16 in the channel between the columns legalized 98 um away (no free site there); top chain ports without buffer; figures not used
 top-place-port-buffers,cxp_top,751660f,3_place,0.25,0.0,,,,,,,every port buffer within 8 um of its port; 22 repeaters on 34 nets; one cell legalized 93 um away (not traced)
 top-cts-area-taps-pattern,cxp_top,751660f,4_cts,,,,,,,,,taps per free area; the report's tap pattern found only clk_tap_top_east; insertion 950 ps; figures not used
 top-cts-area-taps,cxp_top,b603515,4_cts,18.2,0.0,7.4,,,,,,insertion 640 ps at SS (950 before); top registers 612 to 671 ps against partition registers 630 to 667; 337 leaf and 0 extra partition delay buffers; 159 hold buffers
 top-grt-no-repair,cxp_top,b603515,5_1_grt,-73.2,,,0,,,,,global route without the flow's repair: slews to 485 ps on nets from the west strip's reset and test ports that run 198 um along the south edge on M2; worst setup path to a scan enable pin
-top-grt-repair,cxp_top,b603515,5_1_grt,-14.3,,,0,,,,,same with SKIP_INCREMENTAL_REPAIR=0 (200 s); 30 slew misses repaired, 72 hold buffers; gate clones loaded long nets (644 ps); a repair_design after it left the same 13 pins, setup -38.7 ps; the hook was dropped
+top-grt-repair,cxp_top,b603515,5_1_grt,-14.3,,,0,,,,,"same with SKIP_INCREMENTAL_REPAIR=0 (200 s); 30 slew misses repaired, 72 hold buffers; gate clones loaded long nets (644 ps); a repair_design after it left the same 13 pins, setup -38.7 ps; the hook was dropped"
 top-route-placed-pins,cxp_top,7c151b7,6_report,-4.5,,,0,1,,,,reset and test ports in the tracker channel; repair at global route; slew margins; flat setup +5.0 ps and hold -48.8 ps (shift SS: rst_n into the synchronizer) and -23.8 ps (chain starts); cross-level clock window -25.9 to +41.3 ps
 make-signoff-whole,all,b603515,6_final,,,,,,,,,make signoff RECORD=1 from a clean clone (f67b367 moved to b603515 before the top): tracker PASS; slice FAIL (setup -4.3 ps and slews to 369 ps); top FAIL (204 nets without parasitics; power; ir; levels; open slack clocks electrical); clock report FAIL (-54.4 ps against 52.1)
 slice-margins,cxp_slice,eee5819,6_final,6.0,,4.9,0,0,,2981.2,54.9,slew margin 30% and setup margin 10 ps from a clean clone at 4 threads; SIGNOFF PASS with 28 checks; worst slew 289.4 ps
-top-rebuild,cxp_top,5e87aa2,6_final,-0.0,,-2.4,0,1,10671,,,top on the routed partitions of 92ca312 with the hold pads; names of 25bccc9 applied by make top-names; flat setup +22.7 ps and hold -0.3 ps (SS) and -5.6 ps (FF, 21 ends); cross-level -25.7 to +36.3 ps; sign-off in runs/cxp_top_rebuild.rst
-slice-back-inv-queue,cxp_slice,f1b4112,6_final,-4.0,-9.2,4.9,0,0,20960,3072.4,,slice with the back-invalidate queue at a 10 ps setup margin (4 threads); sign-off FAIL on output setup (6 of 135 outputs, fwd_addr from the queue head) and record; build not kept (runs/slice-back-inv-queue.rst)
-top-closure-experiment,cxp_top,df46727,6_final,,,,0,0,9885,,,top on the partitions of 92ca312 with scan order by leaf, leaf diameter 30 um, one buffer per port and no router cap (6 threads): leaf changes 169, CTS hold buffers 385, widest leaf 42 um, 0 markers at iteration 7; build not kept (runs/cxp_top_closure.rst)
+top-rebuild,cxp_top,5e87aa2,6_final,-0.0,,-2.4,0,1,10671,,,"top on the routed partitions of 92ca312 with the hold pads; names of 25bccc9 applied by make top-names; flat setup +22.7 ps and hold -0.3 ps (SS) and -5.6 ps (FF, 21 ends); cross-level -25.7 to +36.3 ps; sign-off in runs/cxp_top_rebuild.rst"
+slice-back-inv-queue,cxp_slice,f1b4112,6_final,-4.0,-9.2,4.9,0,0,20960,3072.4,,"slice with the back-invalidate queue at a 10 ps setup margin (4 threads); sign-off FAIL on output setup (6 of 135 outputs, fwd_addr from the queue head) and record; build not kept (runs/slice-back-inv-queue.rst)"
+top-closure-experiment,cxp_top,df46727,6_final,,,,0,0,9885,,,"top on the partitions of 92ca312 with scan order by leaf, leaf diameter 30 um, one buffer per port and no router cap (6 threads): leaf changes 169, CTS hold buffers 385, widest leaf 42 um, 0 markers at iteration 7; build not kept (runs/cxp_top_closure.rst)"
 make-signoff-closure,all,ebf68ec,6_final,11.5,,-6.2,0,0,102218,,55.8,make signoff RECORD=1 THREADS=7 from a clean clone: slice PASS (setup +11.5 ps) and tracker PASS (+20.5 ps); top FAIL on hold -6.2 ps at one shift endpoint and clock pin slew 68.3 ps at 5 pins; flat-sta FAIL on the same endpoint; clock-report scan-sim xcheck check-targets check-floorplan PASS (runs/signoff-closure.rst)
 eco-cxp_slice-round1-eee5819,cxp_slice,5265f69,6_final,-4.6,,,0,0,,,,1.0 GHz revision round 1 on the slice of eee5819: 38 Vt swaps; sign-off at 1000 ps -4.6 ps at 3 endpoints (runs/eco-cxp_slice-trial-round1.rst)
-eco-cxp_slice-round2-eee5819,cxp_slice,6f0530d,6_final,15.2,,1.9,0,0,,,,1.0 GHz revision round 2: 131 more Vt swaps (169 cells touched, 0.82%, SLVT 1.91%); timing passes at 1000 ps; rtl and gatesim fail on the old start netlist (runs/eco-cxp_slice-trial-round2.rst)
+eco-cxp_slice-round2-eee5819,cxp_slice,6f0530d,6_final,15.2,,1.9,0,0,,,,"1.0 GHz revision round 2: 131 more Vt swaps (169 cells touched, 0.82%, SLVT 1.91%); timing passes at 1000 ps; rtl and gatesim fail on the old start netlist (runs/eco-cxp_slice-trial-round2.rst)"
 rebuild-repeat,cxp_slice,33c1d7a,6_final,7.454,,,,,,,,two clean clones at 2 threads identical through 6_final in netlist DEF SPEF and GDS (runs/rebuild-repeat.rst)
 eco-cxp_slice-round1-ebf68ec,cxp_slice,ebf68ec,6_final,-5.5,-20.7,4.9,,,,,,1.0 GHz round 1 on the slice of the whole run: 48 Vt swaps read -5.5 ps in the ECO; detailed routing of the 131 stripped nets stopped with DRT-1231 (pins without access point on untouched flops); no database
 top-close,cxp_top,ce3f8e2,6_final,15.0,0.0,3.1,0,0,9691,1361.3,,make top-close on the routed top of the whole run of ebf68ec (leaf driver moved 90.7 um to its 5 registers; 1 delay cell by the hold-fix stage; 0 router markers); SIGNOFF PASS 29 checks; flat-sta clock-report scan-sim xcheck check-targets check-floorplan PASS (runs/signoff-closure.rst)
@@ -64,4 +64,5 @@ eco-stage-timing-trials,all,2fcc9bb,6_final,7.1,0.0,5.5,,0,,,,new closing stage 
 top-cts-leaf-trial,cxp_top,5868836,6_final,15.8,,-5.2,,0,,,,clock tree step with leaf drivers placed at their registers and leaves ordered by arrival from the release's placement: TT clock pin slew 68.3 to 36.7 ps; shift hop hold -6.2 to -5.2 ps FF before closing
 signoff-9f63224,all,9f63224,6_final,-20.6,-122.0,4.8,0,0,,,,two whole runs in two settings: every database equal; stopped at top-close on a setup miss of the AHB inputs at the east tap (runs/signoff-9f63224.rst)
 signoff-83afaed,all,83afaed,6_final,8.1,0.0,4.8,0,0,,,,whole run make signoff RECORD=1 THREADS=7 and a second run in another setting: final DEF and netlist of every level equal; SIGNOFF PASS at slice tracker slice_1ghz tracker_1ghz; top FAIL on one gate-level reset run (pending); 1.0 GHz top stopped at its round; flat-sta hold -4.7 ps FF (pending) (runs/signoff-83afaed.rst)
-restart-1ghz-top-78e8591,cxp_top,78e8591,6_final,8.2,0.0,4.8,0,0,10016,,,1.0 GHz top ECO stage run again on the build of 83afaed with round 2 (6 cells sized); 1.25% touched; SLVT 3.04%; SIGNOFF FAIL 29 passed, failed gatesim reset from one random start (pending) (runs/signoff-83afaed.rst)
+restart-1ghz-top-78e8591,cxp_top,78e8591,6_final,8.2,0.0,4.8,0,0,10016,,,"1.0 GHz top ECO stage run again on the build of 83afaed with round 2 (6 cells sized); 1.25% touched; SLVT 3.04%; SIGNOFF FAIL 29 passed, failed gatesim reset from one random start (pending) (runs/signoff-83afaed.rst)"
+signoff-47ad5f1,all,47ad5f1,6_final,8.5,0.0,12.5,0,0,103690,,,whole run make signoff RECORD=1 THREADS=7 and a second run in another setting: every digest file equal; closing stages time hold flat (98 delay cells at 960 MHz; flat hold +3.8 ps and +2.8 ps FF); SIGNOFF PASS at the four partitions; tops failed only on a stale pending row; release runs at all six after commit 4114b5b (runs/signoff-47ad5f1.rst)

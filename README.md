@@ -14,67 +14,74 @@ from the final databases of every level: the four slices and the tracker
 with their SRAM macros (grey) and cells (blue), the top's own cells
 (orange), the spine between the slice rows, the channels and the hatched
 keep-out in the northeast corner. Power straps are left out. It was drawn
-from the final 960 MHz databases of the whole run of commit 83afaed.
+from the final 960 MHz databases of the whole run of commit 47ad5f1.
 
 ## Status
 
-The current `main` has not been signed off by one clean run. Its figures
-come from the whole run of commit **83afaed** (`make signoff RECORD=1`,
-7 threads, from a clean clone), whose 1.0 GHz top stopped at its ECO round,
-and from that top's ECO stage and later steps run again on the same build at
-commit 78e8591 (record `runs/signoff-83afaed.rst`).
+Release 1.0.1 is the current `main`, built by the whole run of commit
+**47ad5f1** (`make signoff RECORD=1 THREADS=7` from a clean clone, record
+`runs/signoff-47ad5f1.rst`) and released by `signoff run --release` on that
+build after commit 4114b5b, which changes no file that the build reads.
+The release runs gave SIGNOFF PASS at all six configurations, and the
+release is tagged `v1.0.1`. In the whole run itself the partitions passed
+and the two tops failed one item only: the pending row of a gate-level run
+that no longer failed, which sign-off rejects as stale. That row was
+removed in 4114b5b, so no single `make signoff` has yet passed every level
+in one go.
 
-- SIGNOFF PASS at `cxp_slice` (setup +8.9 ps, hold +3.8 ps), `cxp_tracker`
-  (+15.7 ps, +7.4 ps), `cxp_slice_1ghz` (+7.0 ps, +3.8 ps) and
-  `cxp_tracker_1ghz` (+8.5 ps, +7.4 ps) in the whole run.
-- `cxp_top` (setup +8.1 ps, hold +4.8 ps, after the closing stage's 30 Vt
-  swaps) and `cxp_top_1ghz` (setup +8.2 ps, hold +4.9 ps, from the
-  restart) passed 28 and 29 checks and failed one, SIGNOFF FAIL: the
-  gate-level run `reset` of the final netlist fails from one of the three
-  random starts, while the synthesized netlist passes and equivalence
-  holds. The item now stands in `signoff/pending`; its cause was not
-  traced.
-- Own checks: `scan-sim`, `xcheck`, `clock-report`, `check-targets` and
-  `check-floorplan` pass in both revisions. `flat-sta` misses hold at FF by
-  up to 4.7 ps (960 MHz) and 5.2 ps (1.0 GHz), on the slices' response
-  outputs into the top and on `rst_n` in shift mode. Both rows stand in
-  `signoff/pending` with their causes, as far as they are known.
+- Both revisions of every level are built, closed and handed off by one
+  run. Sign-off's figures: slice setup +8.9 ps and hold +3.8 ps, tracker
+  +15.7 ps and +7.4 ps, top +8.5 ps and +12.5 ps (960 MHz); slice +7.0 ps,
+  tracker +8.5 ps, top +8.2 ps, with the same hold (1.0 GHz).
+- Own checks pass in both revisions: `scan-sim`, `xcheck`, `flat-sta`
+  (hold at FF +3.8 ps at 960 MHz, +2.8 ps at 1.0 GHz), `clock-report`,
+  `check-targets` and `check-floorplan`. `signoff/pending` is empty.
 - A second whole run in another setting (checkout path, environment
-  variables) built every level's final DEF and netlist of both revisions
-  byte for byte the same. The clock tree step's layout used to follow the
-  process environment through `optimize_mirroring` after repair, which is
-  why release 1.0 did not rebuild the same on another machine
-  (`runs/rebuild-environment.rst`). That command is no longer run after
-  repair.
-- The closing stage `make top-close` and every ECO round are timed in one
-  session a mode and corner on sign-off's own extraction, which reads the
-  same slacks as sign-off, and fail with the endpoints while a miss is left
-  (`runs/eco-stage-timing.rst`).
+  variables) gave every file of `build/signoff/all/digest.txt` the same,
+  each level's final DEF and netlist of both revisions included. Both runs
+  were made on one machine; another machine has not been tried.
 
-Open: the tops' gate-level reset run and the flat hold misses above; the east tap of the top's clock comes out
-about 40 ps earlier once routed than the clock tree step estimates, which
-costs the AHB input paths setup and is mended by Vt swaps and sizing after
-routing; release 1.0.1 is not made, because no single clean run has passed
-at every level yet.
+Open, with no pending row because sign-off's own runs pass:
 
-## Release 1.0
+- The locked testbench's `bring_up` task reads `lnk_proxy_up` before the
+  reset has reached it (edge 5), and the slice evict buffer's assertions
+  arm on a reset pulse that the random power-up state can give before
+  `rst_n` arrives. Over 300 random starts of the `reset` run on the 960 MHz
+  final netlist, 13 failed on the first and 9 on the second. Sign-off's
+  four starts pass. The testbench is locked and the RTL frozen.
+- The partitions' and the hand-off's Liberty views carry the latest
+  clock-to-output at every corner (`write_timing_model`), so hold into a
+  neighbour of a block is optimistic in any timing with these views. The
+  closing stages judge it flat, and the chip team must do the same
+  (`doc/integration.rst` section 11).
+- The east tap of the top's clock comes out about 40 ps earlier once routed
+  than the clock tree step estimates, which the closing stage and the
+  1.0 GHz round 2 mend after routing.
 
-Release 1.0 is commit **a4aae44**, tagged `v1.0`, and is still the last
-release. Its figures below come from its own whole run, on one machine and
-environment. It delivers both revisions
-of `cxp_top` (960 MHz and 1.0 GHz) with their partitions, as `make handoff`
-writes them under `build/handoff/960` and `build/handoff/1ghz`: GDS, LEF,
-Liberty at SS, TT and FF, the netlist, SPEF at SS and FF, and the SDC of each
-mode. The hand-off note is `doc/integration.rst`. The whole run of that
-commit signed off all six configurations, and `signoff run --release`
-on the same build then gave SIGNOFF PASS at each of them (slice 29 and 30
-checks, tracker 29 and 30, top 30 and 31, for 960 MHz and 1.0 GHz). Nothing
-is open in `signoff/pending`. Known limits, not open items: the SRAM macros
-have typical-only views and no layout, so figures through them are
-estimates and the chip team merges the memory layouts; the top's CTS still
-inserts about 1,070 hold buffers, mostly on the fabric inputs
-(`runs/signoff-e031d18.rst`); the largest legalization move at the top is
-16.5 um.
+## Release 1.0.1
+
+Release 1.0.1 rebuilds and signs off from a clean checkout in any checkout
+path and process environment, where release 1.0 did not. It changes no
+function, outline, pin, constraint or target. What changed from 1.0:
+
+| Change | Why | Record |
+|---|---|---|
+| The clock tree steps no longer run `optimize_mirroring` after repair | its result followed the process environment, so a rebuild elsewhere differed from the slice's tree on | `runs/rebuild-environment.rst` |
+| The closing stage and every ECO round time one mode and corner a session on sign-off's own extraction, SPEF before SDC, and fail with the endpoints while a miss is left | `repair_timing -hold` reported a hold fix that it had not made | `runs/eco-stage-timing.rst` |
+| The top's clock tree step places its leaf drivers and orders each chain by arrival | the closing stage moved a leaf driver after routing, and a chain hop crossed 108 ps of skew | `runs/signoff-9f63224.rst` |
+| The top's closing stages also time hold flat at FF and mend the top's endpoints | the partitions' views hide hold into the top (design review CL-5) | `runs/signoff-47ad5f1.rst` |
+| The 1.0 GHz top gets a second round that sizes the AHB read-data paths | Vt swaps alone left them 10.6 ps short | `runs/eco-cxp_top-round1.rst` |
+
+It delivers both revisions of `cxp_top` (960 MHz and 1.0 GHz) with their
+partitions, as `make handoff` writes them under `build/handoff/960` and
+`build/handoff/1ghz`: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF
+at SS and FF, and the SDC of each mode. The hand-off note is
+`doc/integration.rst`. The md5 sums of every level's final DEF and netlist
+are listed in the run record, so that a rebuild can be compared without the
+build folder. Known limits, not open items: the SRAM macros have
+typical-only views and no layout, so figures through them are estimates and
+the chip team merges the memory layouts; the largest legalization move at
+the top is 16.5 um.
 
 The RTL was frozen at commit 338cbd0 and changed after the freeze once, at
 commit 6896045, for a design finding: the slice had no back-invalidate
@@ -86,14 +93,13 @@ outlines below.
 
 | Level | Outline (um) | Core (um) | Synthesized cells | Placed instances, routed |
 |---|---|---|---|---|
-| `cxp_slice` | 93.906 x 172.8 | 91.746 x 170.64 | 17,122 | 20,791 |
-| `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,394 | 9,364 |
-| `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 9,691 own (closed) |
+| `cxp_slice` | 93.906 x 172.8 | 91.746 x 170.64 | 17,122 | 21,055 |
+| `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,394 | 9,356 |
+| `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 10,114 own (closed) |
 
 The table gives each target against its measured figure in each revision
-of release 1.0, from the whole run of a4aae44 (the 960 MHz figures equal those of the run
-of e031d18, and the 1.0 GHz ones those of the rounds' own sign-off runs). Figures of paths through the SRAMs
-rest on their typical-only views with a 10% derate (estimates).
+of release 1.0.1, from the whole run of 47ad5f1. Figures of paths through
+the SRAMs rest on their typical-only views with a 10% derate (estimates).
 
 | Target | Required | 960 MHz | 1.0 GHz |
 |---|---|---|---|
@@ -102,28 +108,30 @@ rest on their typical-only views with a 10% derate (estimates).
 | Miss latency, uncontended | <= 10 cycles | 8 | 8 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | pass at every level | pass at every level |
 | Coverage, lines and branches | >= 90% | pass at every level | pass at every level |
-| Setup at SS, both modes, extracted | >= 0 | slice +11.5 ps, tracker +20.5 ps, top +15.0 ps | slice +7.1 ps, tracker +20.9 ps, top +16.7 ps |
-| Hold at SS and FF, both modes | >= 0 | slice +3.8 ps, tracker +5.8 ps, top +3.1 ps | slice +3.8 ps, tracker +5.6 ps, top +3.1 ps |
-| Flat timing across the levels | no violation | setup +24.1 ps; hold +18.5 ps SS, +3.1 ps FF | setup +7.5 ps; hold +18.5 ps SS, +3.1 ps FF |
-| Port registers against the top's mean clock | within 5% of the period | 37.9 ps of 52.1 (SS), 17.4 ps (FF) | 40.1 ps of 50.0 (SS), 18.9 ps (FF) |
-| Clock pin slew at TT | <= 60 ps | pass at every level (top 34.9 ps) | pass at every level (top 34.9 ps) |
-| Instances touched by the ECO | <= 4% per level | none | slice 0.49%, tracker 0.42%, top 0.56% |
-| SLVT cells per level | <= 35% | slice 4.1%, tracker 0.2%, top 1.9% | slice 4.55%, tracker 0.62%, top 2.49% |
-| Utilization, routed | slice 54%, tracker 52% (+-2) | 55.8%, 52.1% | unchanged (no cell added or moved) |
+| Setup at SS, both modes, extracted | >= 0 | slice +8.9 ps, tracker +15.7 ps, top +8.5 ps | slice +7.0 ps, tracker +8.5 ps, top +8.2 ps |
+| Hold at SS and FF, both modes | >= 0 | slice +3.8 ps, tracker +7.4 ps, top +12.5 ps (views) | slice +3.8 ps, tracker +7.4 ps, top +12.5 ps (views) |
+| Flat timing across the levels | no violation | setup +22.3 ps; hold +20.3 ps SS, +3.8 ps FF | setup +9.1 ps; hold +17.9 ps SS, +2.8 ps FF |
+| Port registers against the top's mean clock | within 5% of the period | 43.5 ps of 52.1 (SS), 31.4 ps (FF) | 43.5 ps of 50.0 (SS), 31.4 ps (FF) |
+| Clock pin slew at TT | <= 60 ps | pass at every level (top 34.7 ps) | pass at every level (top 34.7 ps) |
+| Instances touched by the ECO | <= 4% per level | none | slice 0.25%, tracker 0.04%, top 1.24% |
+| SLVT cells per level | <= 35% | slice 2.8%, tracker 0.3%, top 1.9% | slice 3.0%, tracker 0.4%, top 3.0% |
+| Utilization, routed | slice 54%, tracker 52% (+-2) | 55.9%, 52.0% | unchanged (no cell added or moved) |
 | Channels between partitions | <= 12 um | 6 channels, 11.88 um at most | frozen (0 changes) |
-| Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 102,219 (-0.8%) | 102,219 |
-| Static IR drop per level | <= 1.5% | pass at every level (top 0.46%) | pass at every level |
+| Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 103,690 (+0.7%) | 103,690 |
+| Static IR drop per level | <= 1.5% | pass at every level (top 0.45%) | pass at every level (top 0.47%) |
 | DRC, LVS | clean | pass at every level | pass at every level |
 | Equivalence | proved | with the synthesized netlist, every level | with the 960 MHz synthesized netlist, every level |
 | Scan chains, shift simulation | every chain shifts | pass | pass |
 | Control outputs known after reset | every one, 4-state | pass | pass |
 | Keep-out, pins, layers, chains | as planned | pass (`make check-floorplan`) | frozen in sign-off (0 changes) |
 
-`signoff/pending` is empty: nothing is open at either revision's levels.
 The requirements' estimate of 126,000 instances is corrected in the
 specification (`doc/plan.rst` section 1) to the measured 103,000; no logic
-is added to reach a size. The hand-off note for chip integration, with the
-differences between the revisions, is `doc/integration.rst`.
+is added to reach a size.
+
+Release 1.0 (commit a4aae44, tag `v1.0`) signed off all six
+configurations in its own whole run, but did not rebuild the same from a
+clean checkout in another environment (`runs/rebuild-environment.rst`).
 
 ## Using the repository
 
@@ -140,7 +148,7 @@ differences between the revisions, is `doc/integration.rst`.
 | `make layout` | the same run up to the hand-off, without sign-off, ending with `build/signoff/all/digest.txt`, the md5 sums of every level's databases (`scripts/build_digest.sh`) |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain, four-state reset simulation |
 | `make flat-sta`, `make clock-report`, `make check-targets` | flat timing across the levels, clock insertion and skew across levels, SLVT share and instance count |
-| `make top-close` | closing stage of the routed top: sign-off's extraction timed in one session a mode and corner, then hold passes (delay cells, reroute, extraction, timing) until setup and hold are met, failing with the endpoints otherwise (`scripts/eco_close.sh`); keeps the flow's database as `6_final_routed.*` |
+| `make top-close` | closing stage of the routed top: sign-off's extraction timed in one session a mode and corner, and hold at FF timed flat with the partitions' netlists, then Vt-swap and hold passes (delay cells, reroute, extraction, timing) until setup and hold are met, failing with the endpoints otherwise (`scripts/eco_close.sh`); keeps the flow's database as `6_final_routed.*` |
 | `make eco-cxp_slice`, `eco-cxp_tracker`, `eco-cxp_top` | the 1.0 GHz revision's ECO rounds on each level's routed 960 MHz database (`eco/LEVEL/`), each input timed as in `make top-close`, the last round closed by the same hold passes, then the touched and SLVT shares |
 | `make scan-sim REVISION=1ghz` (also `xcheck`, `flat-sta`, `clock-report`, `check-targets`) | the own checks on the 1.0 GHz rounds' final databases |
 
