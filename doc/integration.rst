@@ -387,9 +387,11 @@ items below.
   the reset run fail in gate-level simulation for these reasons. A chip
   simulation with random power-up state should hold ``lnk_link_up`` low
   until edge 5 of the reset (section 5).
-- The east tap of the top's clock comes out about 40 ps earlier once
-  routed than the clock tree step estimates. Its AHB input paths are mended
-  after routing by Vt swaps (960 MHz) and sizing (1.0 GHz).
+- The east tap of the top's clock comes out 43 ps earlier once routed than
+  the clock tree step estimates, 26 ps more than the register mean, because
+  the estimate doubles the trunk's load up to the hub where that tap leaves
+  it. Its AHB input paths are mended after routing by Vt swaps (960 MHz)
+  and sizing (1.0 GHz).
 - Both whole runs that showed the build repeatable were made on one
   machine, in two checkout paths and environments.
 

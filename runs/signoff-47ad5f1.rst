@@ -167,10 +167,31 @@ third start on the first kind, and the synthesized netlist failed 10 of 300
 starts the same way. The testbench is locked and the RTL frozen, so both
 stay as they are.
 
-The east tap of the top's clock still comes out about 40 ps earlier once
-routed than the clock tree step estimates, which costs the AHB read-data
-paths setup (-20.6 ps at the closing stage's start). The closing stage mends
-them with 30 Vt swaps, and the 1.0 GHz round 2 with sizing.
+The east tap of the top's clock still comes out earlier once routed than
+the clock tree step estimates, which costs the AHB read-data paths setup
+(-20.6 ps at the closing stage's start). The closing stage mends them with
+30 Vt swaps, and the 1.0 GHz round 2 with sizing. The path to
+``u_ahb.ahb_hrdata[8]`` was timed at SS on this run's ``4_cts.odb`` with
+the tree step's estimate (``set_wire_rc -clock -layer M5``) and on
+``6_final_routed.odb`` with its SPEF. The table below gives the clock
+arrivals.
+
+=======================================  ==========  ==========  ==========
+Clock arrival at SS                      Estimate    Routed      Change
+=======================================  ==========  ==========  ==========
+trunk hub, from ``clk``                  132.3 ps    105.4 ps    -26.9 ps
+east tap register (capture)              571.7 ps    528.7 ps    -43.0 ps
+register at the mean (port reference)    641.6 ps    624.9 ps    -16.7 ps
+=======================================  ==========  ==========  ==========
+
+The trunk from the clock pin to the hub is estimated at about twice its
+routed load (12.7 against 6.4 fF at ``clk_trunk_root``), while the spine
+beyond the hub is estimated at or under its routed load (39.5 ps routed
+against 34.8 ps at ``clk_trunk_spine_1``). The east tap leaves the trunk at
+the hub and the other taps run on along the spine, so once routed the east
+tap gains 26 ps on the mean that the port budgets count from. A fix must
+give the tree step the trunk's routed load per segment, or balance the
+taps again after global routing. It was not tried in this release.
 
 The hand-off Liberty views of every level come from the same
 ``write_timing_model`` and so carry the latest clock-to-output at FF too.

@@ -54,9 +54,11 @@ Open, with no pending row because sign-off's own runs pass:
   neighbour of a block is optimistic in any timing with these views. The
   closing stages judge it flat, and the chip team must do the same
   (`doc/integration.rst` section 11).
-- The east tap of the top's clock comes out about 40 ps earlier once routed
-  than the clock tree step estimates, which the closing stage and the
-  1.0 GHz round 2 mend after routing.
+- The east tap of the top's clock comes out 43 ps earlier once routed than
+  the clock tree step estimates, 26 ps more than the register mean, because
+  the estimate doubles the load of the trunk up to the hub where the east
+  tap leaves it. The closing stage and the 1.0 GHz round 2 mend the AHB
+  paths after routing (`runs/signoff-47ad5f1.rst` section 5).
 
 ## Release 1.0.1
 
