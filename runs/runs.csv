@@ -66,3 +66,4 @@ signoff-9f63224,all,9f63224,6_final,-20.6,-122.0,4.8,0,0,,,,two whole runs in tw
 signoff-83afaed,all,83afaed,6_final,8.1,0.0,4.8,0,0,,,,whole run make signoff RECORD=1 THREADS=7 and a second run in another setting: final DEF and netlist of every level equal; SIGNOFF PASS at slice tracker slice_1ghz tracker_1ghz; top FAIL on one gate-level reset run (pending); 1.0 GHz top stopped at its round; flat-sta hold -4.7 ps FF (pending) (runs/signoff-83afaed.rst)
 restart-1ghz-top-78e8591,cxp_top,78e8591,6_final,8.2,0.0,4.8,0,0,10016,,,"1.0 GHz top ECO stage run again on the build of 83afaed with round 2 (6 cells sized); 1.25% touched; SLVT 3.04%; SIGNOFF FAIL 29 passed, failed gatesim reset from one random start (pending) (runs/signoff-83afaed.rst)"
 signoff-47ad5f1,all,47ad5f1,6_final,8.5,0.0,12.5,0,0,103690,,,whole run make signoff RECORD=1 THREADS=7 and a second run in another setting: every digest file equal; closing stages time hold flat (98 delay cells at 960 MHz; flat hold +3.8 ps and +2.8 ps FF); SIGNOFF PASS at the four partitions; tops failed only on a stale pending row; release runs at all six after commit 4114b5b (runs/signoff-47ad5f1.rst)
+signoff-4114b5b,all,4114b5b,6_final,8.5,0.0,12.5,0,0,103690,,,whole run make signoff RECORD=1 THREADS=7 from a clean clone: SIGNOFF PASS at all six configurations and every own check; final databases equal to the runs of 47ad5f1 (runs/signoff-47ad5f1.rst)

@@ -217,6 +217,46 @@ output folder, and each gave SIGNOFF PASS.
 The partitions' release runs started before the checkout took commit
 4114b5b and read the pending list of 47ad5f1, whose only row names the
 tops. The whole run itself did not give SIGNOFF PASS at the tops, because
-of the stale row, so a whole run at one commit that passes every level in
-one go is still to be shown. The release is tagged ``v1.0.1``.
+of the stale row, and the whole run of section 7 showed it at commit 4114b5b. The release is tagged ``v1.0.1``.
 
+
+7 Whole run of 4114b5b
+----------------------
+
+A third whole run, ``make signoff RECORD=1 THREADS=7`` from a clean clone of
+commit 4114b5b, ran after the release runs at low priority. Its summary
+read::
+
+  PASS  tracker_final  (2433 s)
+  PASS  slice_final  (4119 s)
+  PASS  top_place  (388 s)
+  PASS  top_gds  (1311 s)
+  PASS  top_close  (801 s)
+  PASS  eco_slice  (229 s)
+  PASS  eco_tracker  (170 s)
+  PASS  eco_top  (828 s)
+  PASS  eco_extract  (10 s)
+  PASS  handoff  (177 s)
+  PASS  digest  (1 s)
+  PASS  scan_sim  (199 s)
+  PASS  xcheck  (52 s)
+  PASS  flat_sta  (334 s)
+  PASS  clock_report  (109 s)
+  PASS  check_targets  (19 s)
+  PASS  scan_sim_1ghz  (221 s)
+  PASS  check_floorplan  (19 s)
+  PASS  xcheck_1ghz  (54 s)
+  PASS  flat_sta_1ghz  (388 s)
+  PASS  signoff_cxp_tracker_1ghz  (937 s)  SIGNOFF PASS cxp_tracker_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  signoff_cxp_tracker  (965 s)  SIGNOFF PASS cxp_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  clock_report_1ghz  (114 s)
+  PASS  check_targets_1ghz  (56 s)
+  PASS  signoff_cxp_slice_1ghz  (1507 s)  SIGNOFF PASS cxp_slice_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  signoff_cxp_slice  (1540 s)  SIGNOFF PASS cxp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  signoff_cxp_top  (1754 s)  SIGNOFF PASS cxp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS  signoff_cxp_top_1ghz  (1779 s)  SIGNOFF PASS cxp_top_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every final DEF and netlist in its digest equals the runs of 47ad5f1. Only
+the slice's ``5_1_grt.odb`` and ``5_route.odb`` differ in bytes, as in the
+runs of 83afaed. With the stale row gone, this one run at one commit gave
+SIGNOFF PASS at all six configurations with every own check passing.

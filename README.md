@@ -26,8 +26,10 @@ The release runs gave SIGNOFF PASS at all six configurations, and the
 release is tagged `v1.0.1`. In the whole run itself the partitions passed
 and the two tops failed one item only: the pending row of a gate-level run
 that no longer failed, which sign-off rejects as stale. That row was
-removed in 4114b5b, so no single `make signoff` has yet passed every level
-in one go.
+removed in 4114b5b, and a third whole run from a clean clone of 4114b5b
+then gave SIGNOFF PASS at all six configurations with every own check
+passing, and the same final databases (`runs/signoff-47ad5f1.rst`
+section 7).
 
 - Both revisions of every level are built, closed and handed off by one
   run. Sign-off's figures: slice setup +8.9 ps and hold +3.8 ps, tracker
