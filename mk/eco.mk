@@ -112,13 +112,21 @@ $(ECO_SLICE)/final/6_final.odb: $(ECO_SLICE)/$(ECO_SLICE_LAST)/6_final.odb \
 		$(ECO_SLICE)/$(ECO_SLICE_LAST)/extraction/parasitics/SS.spef $(ECO_CLOSE_FILES)
 	$(call eco_close,cxp_slice,$(ECO_SLICE_CONFIG),$(<D),$(@D),$(ECO_SLICE_SDC))
 
-# Project's own count of the touched share and the SLVT share
+# Project's own count of the touched share and the SLVT share, and the
+# macros and partitions of every round and hold pass held to the start
 ECO_TOUCHED_MAX = 4
 ECO_SLVT_MAX    = 35
 
+# eco_pass_defs OUT: DEFs of the hold passes that eco_close.sh wrote next to
+# OUT, listed when the recipe runs. A pass folder left by an earlier run is
+# listed too, which can only add a failure.
+eco_pass_defs = $$(for folder in $(1)_pass*; do [ -d $$folder ] && echo $$folder/6_final.def; done)
+
 eco-targets-cxp_slice:
 	python3 scripts/eco_targets.py $(ECO_SLICE)/start/6_final.def $(ECO_SLICE)/final/6_final.def \
-	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX)
+	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX) \
+	  --rounds $(foreach round,$(ECO_SLICE_ROUNDS),$(ECO_SLICE)/$(round)/6_final.def) \
+	  $(call eco_pass_defs,$(ECO_SLICE)/final)
 
 # ===========================================================================
 # Tracker
@@ -155,7 +163,9 @@ $(ECO_TRACKER)/final/6_final.odb: $(ECO_TRACKER)/$(ECO_TRACKER_LAST)/6_final.odb
 
 eco-targets-cxp_tracker:
 	python3 scripts/eco_targets.py $(ECO_TRACKER)/start/6_final.def $(ECO_TRACKER)/final/6_final.def \
-	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX)
+	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX) \
+	  --rounds $(foreach round,$(ECO_TRACKER_ROUNDS),$(ECO_TRACKER)/$(round)/6_final.def) \
+	  $(call eco_pass_defs,$(ECO_TRACKER)/final)
 
 # ===========================================================================
 # Extraction of the revision's final databases
@@ -184,16 +194,13 @@ eco-signoff-cxp_tracker-%:
 # Checks of the project's own script
 # ===========================================================================
 
-# Passes only when the target check fails on the committed bad case, in
-# which 4 of 12 instances are touched and half of the cells are SLVT
+# Passes only when the target check fails on every committed bad case
+# (tests/cases/eco_targets): 4 of 12 cells touched with half of them SLVT,
+# a slice macro moved and a slice partition flipped at the top
 .PHONY: eco-targets-selftest
 
 eco-targets-selftest:
-	python3 scripts/eco_targets.py tests/cases/eco_targets/start.def tests/cases/eco_targets/touched.def \
-	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX); \
-	status=$$?; \
-	if [ $$status -eq 1 ]; then echo "eco-targets-selftest: PASS (the check failed on the bad case)"; \
-	else echo "eco-targets-selftest: FAIL (exit $$status on the bad case)"; exit 1; fi
+	python3 tests/test_eco_targets.py
 
 # ===========================================================================
 # Closing stage of the routed top (960 MHz)
@@ -219,5 +226,7 @@ top-close:
 	for f in odb gds def v; do cp $(TOP_CLOSE_RESULTS)/6_final_routed.$$f $(TOP_CLOSE)/start/6_final.$$f; done
 	ECO_DB_VAR=top_odb $(call eco_flat,$(call view_results,cxp_slice),$(call view_results,cxp_tracker),6_final.spef) \
 	  $(call eco_close,cxp_top,signoff/cxp_top.toml,$(TOP_CLOSE)/start,$(TOP_CLOSE)/closed,$(TOP_CLOSE_SDC))
+	python3 scripts/eco_targets.py --frozen-only $(TOP_CLOSE)/start/6_final.def $(TOP_CLOSE)/closed/6_final.def \
+	  --rounds $(call eco_pass_defs,$(TOP_CLOSE)/closed)
 	for f in odb gds def v; do cp $(TOP_CLOSE)/closed/6_final.$$f $(TOP_CLOSE_RESULTS)/6_final.$$f; done
 	cp $(TOP_CLOSE)/closed/extraction/parasitics/SS.spef $(TOP_CLOSE_RESULTS)/6_final.spef

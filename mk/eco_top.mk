@@ -111,7 +111,9 @@ $(ECO_TOP)/final/6_final.odb: $(ECO_TOP)/$(ECO_TOP_LAST)/6_final.odb \
 
 eco-targets-cxp_top:
 	python3 scripts/eco_targets.py $(ECO_TOP)/start/6_final.def $(ECO_TOP)/final/6_final.def \
-	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX)
+	  --touched-max $(ECO_TOUCHED_MAX) --slvt-max $(ECO_SLVT_MAX) \
+	  --rounds $(foreach round,$(ECO_TOP_ROUNDS),$(ECO_TOP)/$(round)/6_final.def) \
+	  $(call eco_pass_defs,$(ECO_TOP)/final)
 
 # make eco-signoff-cxp_top-round1
 eco-signoff-cxp_top-%:

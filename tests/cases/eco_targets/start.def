@@ -2,7 +2,8 @@ VERSION 5.8 ;
 DESIGN eco_case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 20000 ) ;
-COMPONENTS 14 ;
+COMPONENTS 15 ;
+    - u_bank0_lo.u_macro fakeram_256x128 + FIXED ( 1080 4320 ) FN ;
     - u_a0 NAND2x1_ASAP7_75t_SL + PLACED ( 1080 1350 ) N ;
     - u_a1 NOR2x1_ASAP7_75t_SL + PLACED ( 2080 1350 ) N ;
     - u_a2 INVx1_ASAP7_75t_SL + PLACED ( 3080 1350 ) N ;
