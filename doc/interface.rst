@@ -344,7 +344,7 @@ to 4 are discarded. Responses, link messages and credits transferred at edges
 1 to 5 are those of the proxy before the reset and follow every rule of this
 specification, and none is transferred from edge 6 until the link is active
 again. After power-up the outputs are undefined until the edges in the
-table.
+table, counted in the first reset of at least the minimum length.
 
 The AHB-Lite block clears its registers at edge 3, so a write whose data
 phase ends there has no effect, and a transfer whose address phase is sampled
@@ -438,3 +438,8 @@ order behind snoop answers that need ``fab_snp_rsp_ready``. Rule N9 keeps a
 snoop from being accepted ahead of the notice that put its line in the shadow
 tags, where it would miss and be answered locally while the chiplet holds the
 line.
+
+Nothing is guaranteed after power-up until a reset of at least the minimum
+length in section 6 has been applied. This holds for the outputs and for the
+checks inside the RTL units, which are armed only once their own reset input
+has been asserted for that length.

@@ -82,13 +82,23 @@ module cxp_slice_back_inv_queue #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  // The checks start once the reset has been seen, as in the other slice
-  // units, because the power-up state is arbitrary.
+  // The checks are armed only by a reset held for the minimum 4 cycles. The
+  // power-up state is arbitrary, and a shorter pulse from the random start of
+  // the reset pipeline leaves the registers that feed the unit unreset.
 `ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
+  localparam int RESET_CYCLES_MIN = 4;
+
+  int unsigned reset_cycles = 0;
+  bit          checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < RESET_CYCLES_MIN) begin
+      reset_cycles <= reset_cycles + 1;
+    end
+
+    if (rst && reset_cycles >= RESET_CYCLES_MIN - 1) begin
       checks_armed <= 1'b1;
     end
   end

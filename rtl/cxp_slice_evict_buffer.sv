@@ -148,14 +148,23 @@ module cxp_slice_evict_buffer #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  // The checks start once the reset has been seen. Before that the state
-  // is whatever the power-up gave, and in the top the reset reaches the
-  // partition some cycles after the top's own registers start.
+  // The checks are armed only by a reset held for the minimum 4 cycles. The
+  // power-up state is arbitrary, and a shorter pulse from the random start of
+  // the reset pipeline leaves the registers that feed the unit unreset.
 `ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
+  localparam int RESET_CYCLES_MIN = 4;
+
+  int unsigned reset_cycles = 0;
+  bit          checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < RESET_CYCLES_MIN) begin
+      reset_cycles <= reset_cycles + 1;
+    end
+
+    if (rst && reset_cycles >= RESET_CYCLES_MIN - 1) begin
       checks_armed <= 1'b1;
     end
   end
