@@ -65,6 +65,9 @@ for level in cxp_slice cxp_tracker cxp_top; do
     --only lock,design,bench,mutants,coverage --out "build/signoff/ci_$level"
 done
 
+# Reset runs of the RTL bench from random starts, after the sweep's own test
+background reset_sweep make -k reset-sweep-test reset-sweep SWEEP=rtl SWEEP_STARTS=300 SWEEP_JOBS=2
+
 # ===========================================================================
 # Flow: cxp_slice through global placement with its checks, then every
 # level placed, so that the early sign-off and the floorplan check see them

@@ -84,8 +84,11 @@ fi
 verify_checks() {
   step scan_sim make scan-sim STAGE=6_final
   step xcheck make xcheck STAGE=6_final
+  step reset_sweep make reset-sweep SWEEP=960 SWEEP_JOBS=6
   step scan_sim_1ghz make scan-sim STAGE=6_final REVISION=1ghz
   step xcheck_1ghz make xcheck STAGE=6_final REVISION=1ghz
+  step reset_sweep_1ghz make reset-sweep SWEEP=1ghz SWEEP_JOBS=6
+  step reset_sweep_rtl make reset-sweep SWEEP=rtl SWEEP_JOBS=6
 }
 
 timing_checks() {
