@@ -55,6 +55,7 @@ step model_tests python3 -m pytest -q -p no:cacheprovider model
 step floorplan_check_test python3 tests/test_check_floorplan.py
 step timing_checks_test python3 tests/test_timing_checks.py
 step eco_timing_test python3 tests/test_eco_timing.py
+step eco_targets_test python3 tests/test_eco_targets.py
 
 # ===========================================================================
 # Function at every level: lock, design, bench, mutants and coverage
