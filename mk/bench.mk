@@ -35,9 +35,9 @@ bench: bench-build
 	done; \
 	exit $$failed
 
-# Each bench check fails once on RTL with one fault put in (about 6 minutes)
+# Each bench check fails once on RTL with one fault put in (about 9 minutes at 3 jobs)
 bench-faults:
-	python3 tests/cases/bench_faults.py --jobs 2
+	python3 tests/cases/bench_faults.py --jobs 3
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model

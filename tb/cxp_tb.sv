@@ -175,7 +175,11 @@ module cxp_tb;
   longint       ahb_ok_edge;
   int           resets;
   longint       reset_edge;        // edge number within the latest reset, 1 for the first low sample
+  longint       power_start;
+  longint       power_edge;        // edge number within the power-up reset, never restarted
   bit           lag;               // power-up: outputs undefined until the reset reaches them
+  bit           ready_lag;         // the same for the fabric readys
+  bit           ahb_lag;           // the same for the AHB-Lite response
   bit           was_proxy_up;
   bit           init_done;
   longint       accepted_since_reset;
@@ -395,6 +399,8 @@ module cxp_tb;
           $display("%0d reset", cycle);
         reset_start = cycle;
         resets++;
+        if (resets == 1)
+          power_start = cycle;
       end
       ahb_ok_edge = NEVER;
     end else begin
@@ -405,11 +411,17 @@ module cxp_tb;
       rst_low_run = 0;
     end
     reset_edge = cycle - reset_start + 1;
-    lag = resets == 1 && reset_edge <= RESET_EDGE;
+
+    // Power-up: an output is judged from the edge after the one at which the
+    // table of reset values defines it, whatever resets follow
+    power_edge = resets == 0 ? 0 : cycle - power_start + 1;
+    lag = power_edge <= RESET_EDGE;
+    ready_lag = power_edge <= READY_EDGE;
+    ahb_lag = power_edge <= AHB_EDGE;
   endtask
 
   task automatic track_link();
-    active = lnk_proxy_up && lnk_link_up;
+    active = lnk_proxy_up && lnk_link_up && !lag;
 
     if (active && !was_active) begin
       rx_credits = 0;
@@ -442,15 +454,16 @@ module cxp_tb;
   task automatic check_levels();
     bit held = !rst_n || (cycle - release_edge) < INIT_CYCLES;
 
+    // Reset at the ports: readys low from the edge after READY_EDGE, the
+    // other outputs from the edge after RESET_EDGE, until the walk has ended
+    if (!ready_lag && held && reset_edge > READY_EDGE && (fab_snp_req_ready || fab_fill_ready))
+      fail($sformatf("fabric ready high at edge %0d of a reset (low after edge %0d)", reset_edge, READY_EDGE));
+    if (!lag && held && reset_edge > RESET_EDGE &&
+        (lnk_proxy_up || fab_snp_rsp_valid || lnk_tx_valid || lnk_rx_credit))
+      fail($sformatf("output not reset at edge %0d of a reset (proxy_up %b rsp_valid %b tx_valid %b rx_credit %b)",
+                     reset_edge, lnk_proxy_up, fab_snp_rsp_valid, lnk_tx_valid, lnk_rx_credit));
+
     if (!lag) begin
-      // Reset at the ports: readys low from the edge after READY_EDGE, the
-      // other outputs from the edge after RESET_EDGE, until the walk has ended
-      if (held && reset_edge > READY_EDGE && (fab_snp_req_ready || fab_fill_ready))
-        fail($sformatf("fabric ready high at edge %0d of a reset (low after edge %0d)", reset_edge, READY_EDGE));
-      if (held && reset_edge > RESET_EDGE &&
-          (lnk_proxy_up || fab_snp_rsp_valid || lnk_tx_valid || lnk_rx_credit))
-        fail($sformatf("output not reset at edge %0d of a reset (proxy_up %b rsp_valid %b tx_valid %b rx_credit %b)",
-                       reset_edge, lnk_proxy_up, fab_snp_rsp_valid, lnk_tx_valid, lnk_rx_credit));
       if (was_proxy_up && !lnk_proxy_up && reset_edge != RESET_EDGE + 1)
         fail($sformatf("lnk_proxy_up fell at edge %0d of a reset (after edge %0d expected)", reset_edge, RESET_EDGE));
 
@@ -806,6 +819,10 @@ module cxp_tb;
     ahb_data_phase = null;
     if (op.error)
       return;
+
+    // A write whose data phase ends while the AHB block is in reset is lost
+    if (op.write && reset_edge >= AHB_EDGE && cycle < ahb_ok_edge)
+      return;
     if (op.write) begin
       if (op.address == REG_CTRL) begin
         fa_value = op.wdata[0];
@@ -860,9 +877,9 @@ module cxp_tb;
           fail($sformatf("AHB ERROR to %h without its second cycle", ahb_data_phase.address));
         complete_ahb();
       end
-    end else if (rst_n && (!ahb_hreadyout || ahb_hresp)) begin
-      fail($sformatf("AHB slave not ready and OKAY outside a transfer (hreadyout %b hresp %b)",
-                     ahb_hreadyout, ahb_hresp));
+    end else if (!ahb_lag && (!ahb_hreadyout || ahb_hresp)) begin
+      fail($sformatf("AHB slave not ready and OKAY outside a transfer (hreadyout %b hresp %b)%s", ahb_hreadyout, ahb_hresp,
+                     reset_edge <= RESET_EDGE ? $sformatf(" at edge %0d of a reset", reset_edge) : ""));
     end
 
     if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
@@ -870,6 +887,7 @@ module cxp_tb;
         fail("bench: AHB address phase without an op");
       end else begin
         ahb_current.sampled = 1;
+        ahb_current.sampled_cycle = cycle;
         ahb_current.error = ahb_hsize != 3'd2 || !register_listed(ahb_haddr) ||
                             (reset_edge >= AHB_EDGE && cycle < ahb_ok_edge);
         ahb_data_phase = ahb_current;
@@ -1209,11 +1227,17 @@ module cxp_tb;
     end
   endtask
 
+  // lnk_proxy_up is read only once the latest reset has reached it
+  task automatic wait_proxy_down();
+    while (lnk_proxy_up || reset_edge < RESET_EDGE)
+      @(negedge clk);
+  endtask
+
   // The walk takes 256 cycles, and the bounds below leave room for the
   // reset pipeline and the link state registers.
   task automatic bring_up(int delay);
     int waited = 0;
-    while (!lnk_proxy_up) begin
+    while (!lnk_proxy_up || reset_edge < RESET_EDGE) begin
       @(negedge clk);
       if (rst_n && cycle - release_edge > INIT_CYCLES + 40) begin
         fail($sformatf("lnk_proxy_up not raised %0d cycles after reset", cycle - release_edge));
@@ -1240,8 +1264,7 @@ module cxp_tb;
 
     // A link left up by an earlier run falls once the proxy is down
     if (lnk_link_up) begin
-      while (lnk_proxy_up)
-        @(negedge clk);
+      wait_proxy_down();
       lnk_link_up = 0;
     end
     bring_up(delay);
@@ -1696,10 +1719,11 @@ module cxp_tb;
   endtask
 
   // Resets in mid-traffic and a link failure
-  task automatic reset_now(int variant);
+  task automatic reset_now(int variant, int gap = 0, bit ready_first = 0);
     logic [39:0] held[$];
     AhbOp        first;
     AhbOp        second;
+    AhbOp        edge_one;
     AhbOp        edge_two;
     AhbOp        edge_three;
 
@@ -1714,17 +1738,41 @@ module cxp_tb;
     gen_fill_pct = 100;
     rsp_ready_pct = 100;
 
+    // Back to back: an earlier reset of four edges, then gap edges high
+    if (gap > 0) begin
+      @(negedge clk);
+      rst_n = 0;
+      wait_cycles(4);
+      rst_n = 1;
+      wait_cycles(gap - 1);
+    end
+
+    // Address phases sampled at edges 1 to 3: the AHB block is reset from
+    // edge 3, so the write at edge 2 ends its data phase there and is lost
+    edge_one = new(0, 12'(REG_ID), '0);
+    edge_two = new(1, 12'(REG_CTRL), 32'h1);
+    edge_three = new(0, 12'(REG_ID), '0);
+
+    // Where asked, the reset starts with both readys high, so that a ready
+    // cleared late is seen
+    for (int waited = 0; ready_first && !(fab_snp_req_ready && fab_fill_ready); waited++) begin
+      if (waited == 200) begin
+        fail("bench: fabric readys not high together for 200 cycles before the reset");
+        break;
+      end
+      @(negedge clk);
+    end
+    if (variant != 0) begin
+      if (ahb_current != null || ahb_queue.size() != 0)
+        fail("bench: AHB busy when the reset starts");
+      ahb_queue.push_back(edge_one);
+    end
+
     // Exactly four edges sample rst_n low. New traffic stops after the first
     // cycle out of reset, and the requests then offered wait for the link.
     @(negedge clk);
     rst_n = 0;
-
-    // Address phases sampled at edges 2 and 3: the AHB block is reset from edge 3
-    edge_two = new(0, 12'(REG_ID), '0);
-    edge_three = new(0, 12'(REG_ID), '0);
     if (variant != 0) begin
-      if (ahb_current != null || ahb_queue.size() != 0)
-        fail("bench: AHB busy when the reset starts");
       ahb_queue.push_back(edge_two);
       ahb_queue.push_back(edge_three);
     end
@@ -1748,15 +1796,25 @@ module cxp_tb;
     end
 
     // The chiplet drops its lines once the proxy is down
-    while (lnk_proxy_up)
-      @(negedge clk);
+    wait_proxy_down();
     lnk_link_up = 0;
     while (!second.done)
       @(negedge clk);
     if (!first.error || second.error)
       fail("AHB probes after reset not answered ERROR then OKAY");
-    if (variant != 0 && (!edge_two.done || edge_two.error || !edge_three.error))
-      fail("AHB probes at edges 2 and 3 of the reset not answered OKAY then ERROR");
+    if (variant != 0 && (!edge_one.done || edge_one.error || !edge_two.done || edge_two.error || !edge_three.error))
+      fail("AHB probes at edges 1 to 3 of the reset not answered OKAY, OKAY, ERROR");
+
+    // Probes at their edges: 1 to 3, then the first edge out of reset or the
+    // next, and the first edge at which the AHB block is out of reset
+    if (variant == 0 && (first.sampled_cycle != release_edge || second.sampled_cycle != release_edge + 2))
+      fail($sformatf("bench: AHB probes sampled %0d and %0d edges after the release, 0 and 2 planned",
+                     first.sampled_cycle - release_edge, second.sampled_cycle - release_edge));
+    if (variant != 0 && (edge_one.sampled_cycle != reset_start || edge_two.sampled_cycle != reset_start + 1 ||
+                         edge_three.sampled_cycle != reset_start + 2 || first.sampled_cycle != release_edge + 1))
+      fail($sformatf("bench: AHB probes sampled at edges %0d, %0d, %0d of the reset and %0d after the release, 1, 2, 3 and 1 planned",
+                     edge_one.sampled_cycle - reset_start + 1, edge_two.sampled_cycle - reset_start + 1,
+                     edge_three.sampled_cycle - reset_start + 1, first.sampled_cycle - release_edge));
 
     bring_up(1 + below(20));
     rsp_ready_pct = 80;
@@ -1787,9 +1845,16 @@ module cxp_tb;
 
     for (int round = 0; round < 3; round++) begin
       wait_cycles(200 + below(300));
-      reset_now(round % 2);
+      reset_now(round % 2, 0, 1);
       wait_cycles(50);
     end
+
+    // Back to back: the second reset starts at once, or during the walk
+    wait_cycles(200 + below(100));
+    reset_now(0, 1 + below(4));
+    wait_cycles(200 + below(100));
+    reset_now(0, 8 + below(INIT_CYCLES));
+    wait_cycles(50);
 
     // Link failure outside reset
     wait_cycles(300);
@@ -2338,6 +2403,10 @@ module cxp_tb;
     lag = 1;
     resets = 0;
     reset_edge = 1;
+    power_start = 0;
+    power_edge = 0;
+    ready_lag = 1;
+    ahb_lag = 1;
     was_active = 0;
     active = 0;
     inactive_run = 0;

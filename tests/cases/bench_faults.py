@@ -4,7 +4,9 @@
 # ---------------------------------------------------------------------------
 """Run from the repository root. A fault counts as caught only when its run
 fails with the message given, and only after the unchanged copy has passed
-the same runs."""
+the same runs. A fault that shows only from some power-up states is run from
+a list of random starts, and counts as caught at the first start at which it
+fails with the message while the unchanged copy passes from that start."""
 import argparse
 import pathlib
 import re
@@ -17,7 +19,10 @@ import time
 # Faults
 # ===========================================================================
 
-# name: (file, [(text, replacement)], runs, message that a failing run prints)
+# Random starts, as sign-off's gate-level runs take them
+RANDOM_STARTS = [["+verilator+rand+reset+2", f"+verilator+seed+{seed}"] for seed in range(1, 41)]
+
+# name: (file, [(text, replacement)], runs, message that a failing run prints[, starts])
 FAULTS = {
     "fill_takes_forward_slot": (
         "rtl/cxp_slice.sv",
@@ -63,6 +68,33 @@ FAULTS = {
          ("  logic [3:0] index;\n", "  logic [3:0] index;\n  logic       okay_wait;\n")],
         ["ahb"],
         r"AHB data phase to [0-9a-f]+ not OKAY in its first cycle"),
+    "proxy_up_one_edge_late": (
+        "rtl/cxp_tracker_link_state.sv",
+        [("      lnk_proxy_up     <= 1'b0;", "      lnk_proxy_up     <= lnk_proxy_up & link_active;")],
+        ["reset"],
+        r"output not reset at edge 6 of a reset \(proxy_up 1"),
+    # The ready powers up high and keeps it through the power-up reset, which
+    # only a random start shows. The run has no later reset, so the message
+    # names the first edge at which the ready is defined.
+    "ready_reset_lost": (
+        "rtl/cxp_top_request.sv",
+        [("      fab_snp_req_ready <= 1'b0;", "      fab_snp_req_ready <= fab_snp_req_ready;")],
+        ["ahb"],
+        r"fabric ready high at edge 5 of a reset",
+        RANDOM_STARTS),
+    "ahb_response_in_reset": (
+        "rtl/cxp_top_ahb.sv",
+        [("    ahb_hresp     <= (transfer & transfer_error) | ~ahb_hreadyout;",
+          "    ahb_hresp     <= (transfer & transfer_error) | ~ahb_hreadyout | (reset & ~reset_seen);\n"
+          "    reset_seen    <= reset;"),
+         ("  logic [3:0] index;\n", "  logic [3:0] index;\n  logic       reset_seen;\n")],
+        ["reset"],
+        r"AHB slave not ready and OKAY outside a transfer \(hreadyout 1 hresp 1\) at edge 4 of a reset"),
+    "forward_all_reset_lost": (
+        "rtl/cxp_top_ahb.sv",
+        [("      forward_all    <= 1'b0;", "      forward_all    <= forward_all_next;")],
+        ["reset"],
+        r"register 004 read 00000001, expected 00000000"),
 }
 
 BENCH = ["tb/cxp_tb_pkg.sv", "tb/cxp_tb.sv"]
@@ -94,10 +126,10 @@ def build(source, work, jobs):
     return done.returncode == 0
 
 
-def run(work, name):
-    log_path = work / f"{name}.log"
+def run(work, name, plusargs=()):
+    log_path = work / ("_".join([name] + [arg.split("+")[-1] for arg in plusargs]) + ".log")
     with open(log_path, "w") as log:
-        subprocess.run([str(work / "cxp_tb"), f"+test={name}", f"+period_ns={PERIOD}"],
+        subprocess.run([str(work / "cxp_tb")] + list(plusargs) + [f"+test={name}", f"+period_ns={PERIOD}"],
                        stdout=log, stderr=subprocess.STDOUT, timeout=120)
     lines = [line for line in log_path.read_text().splitlines() if not line.startswith("- ")]
     passed = bool(lines) and lines[-1] == "BENCH PASS"
@@ -116,8 +148,8 @@ def main():
     failed = False
     start = time.time()
 
-    # Unchanged copy: every run used below must pass
-    runs = sorted({name for fault in names for name in FAULTS[fault][2]})
+    # Unchanged copy: every run used below from its usual start must pass
+    runs = sorted({name for fault in names if len(FAULTS[fault]) == 4 for name in FAULTS[fault][2]})
     good = out / "good"
     if not build(pathlib.Path("."), good, options.jobs):
         print(f"{'good':26s} FAIL  bench did not build ({good / 'build.log'})")
@@ -129,7 +161,8 @@ def main():
 
     # One fault at a time
     for fault in names:
-        path, edits, fault_runs, message = FAULTS[fault]
+        path, edits, fault_runs, message = FAULTS[fault][:4]
+        starts = FAULTS[fault][4] if len(FAULTS[fault]) > 4 else None
         work = out / fault
         source = work / "src"
         shutil.rmtree(source, ignore_errors=True)
@@ -148,9 +181,24 @@ def main():
                 failed = True
                 continue
             for name in fault_runs:
-                passed, errors = run(work, name)
-                caught = not passed and any(re.search(message, line) for line in errors)
-                detail = errors[0] if errors else "no error printed"
+                if starts is None:
+                    passed, errors = run(work, name)
+                    caught = not passed and any(re.search(message, line) for line in errors)
+                    detail = errors[0] if errors else "no error printed"
+                else:
+                    caught = False
+                    detail = f"not seen from {len(starts)} random starts"
+                    for plusargs in starts:
+                        passed, errors = run(work, name, plusargs)
+                        if passed or not any(re.search(message, line) for line in errors):
+                            continue
+                        good_passed, good_errors = run(good, name, plusargs)
+                        if not good_passed:
+                            print(f"{'good':26s} FAIL  {name} {' '.join(plusargs)}  {good_errors[:1]}")
+                            continue
+                        caught = True
+                        detail = f"{' '.join(plusargs)}: {errors[0]}"
+                        break
                 print(f"{fault:26s} {'caught' if caught else 'MISSED':6s} {name}: {detail}")
                 failed |= not caught
 
