@@ -17,7 +17,9 @@ for one line, buffer-entry reuse, reset or throughput. CL-1 and CL-2 are
 cases found in the routed design's cross-level timing and in the bench's
 reset and bus timing. CL-3 and CL-4 come from a rebuild of release 1.0 in
 another environment, whose top failed sign-off on hold, and CL-5 from flat
-timing of the whole runs that followed.
+timing of the whole runs that followed. CL-6 and CL-7 come from the reset
+runs of the testbench started from random power-up states, and CL-8 from
+the check of the ECO rounds.
 
 The table below lists every finding with the testbench run, model or flow run
 that covers it. Testbench runs are the runs of the top-level testbench
@@ -310,6 +312,11 @@ runs/.
        earliest path at FF takes 226.0 ps. The top's timing and sign-off,
        which read the views, passed hold into the top's response buffers,
        and flat timing missed it by 2.7 ps at FF (4.7 ps in shift mode).
+       The views are written one corner a session, so the gap is not the
+       slow corner's delay: the fast view's table for the port runs from
+       341 to 447 ps and the slow view's from 581 to 812 ps, and the routed
+       slice timed with FF alone gives 356.5 ps latest and 226.0 ps
+       earliest.
      - medium
      - The top's closing stage also times hold flat at FF in both modes,
        with the partitions' netlists and SPEFs in place of their views
@@ -319,3 +326,52 @@ runs/.
        hold -2.7 and -4.7 ps to +3.8 ps, setup +8.5 ps); the whole run of
        47ad5f1, where the same pass gave the same figures and the 1.0 GHz
        top's stage met with flat hold +2.8 ps (runs/signoff-47ad5f1.rst)
+   * - CL-6
+     - The testbench's ``bring_up`` waited for ``lnk_proxy_up`` from the
+       first falling edge after ``rst_n`` rose, but the interface defines
+       the port as 0 only after edge 5. From a start in which the port
+       powers up at 1, the testbench raised ``lnk_link_up`` during the
+       initialization walk and timed out (``link not up with 16 receive
+       credits and ready 29 cycles after lnk_link_up``). The first reset's
+       checks were also skipped up to edge 5 as a whole.
+     - medium
+     - The testbench reads every output only from the edge after which
+       the interface defines it and checks it from that edge, at power-up
+       too: the readys from edge 5 and the other reset outputs from edge 6
+       of the first reset, ``lnk_proxy_up`` from edge 5 of the latest
+       reset, and the AHB-Lite port from edge 4. Four bench faults show
+       the new checks failing (``tests/cases/bench_faults.py``).
+     - ``make reset-sweep`` (runs ``reset`` and ``queues_reset`` from 1000
+       random starts and all ones, on RTL and on the final netlists of
+       both revisions): 31 of 1001 starts failed at each revision with the
+       testbench of release 1.0.1, none with the new one
+       (runs/reset-sweep.rst)
+   * - CL-7
+     - The simulation checks of the slice units armed on any cycle of
+       their reset, which the random power-up state of the reset pipeline
+       can give before ``rst_n`` arrives, and the request unit's credit
+       checks were not armed at all. They then met registers that no reset
+       had reached (evict buffer lines 167 and 168, request unit lines 398
+       to 400).
+     - medium
+     - Every unit's checks arm only once the unit's reset input has been
+       asserted for the minimum 4 cycles, and the request unit also checks
+       that every later reset reaching it lasts that long. The interface
+       (section 8) states that nothing holds before the first such reset.
+       The edit is under the synthesis guard, and every level's
+       synthesized netlist is byte-equal to release 1.0.1's.
+     - ``make reset-sweep SWEEP=rtl``: 590 of 1001 starts failed on these
+       checks with the RTL of release 1.0.1, none with the new RTL
+       (runs/reset-sweep.rst)
+   * - CL-8
+     - The ECO target check compared standard cells only, so a round that
+       moved or flipped an SRAM macro or a partition copy would have
+       passed it.
+     - low
+     - The check holds every macro and partition instance to its master,
+       status, location and orientation in the start database, in every
+       round and hold pass of both revisions and in the 960 MHz closing
+       stage, and fails naming the instance.
+     - ``tests/test_eco_targets.py`` in CI (a moved slice macro and a
+       flipped slice copy fail), and the rounds of the whole run
+       (runs/reset-sweep.rst)

@@ -17,8 +17,12 @@ are given in the interface specification.
 The block is delivered in two revisions, for a 960 MHz and a 1.0 GHz clock.
 The 1.0 GHz revision is the 960 MHz layout after timing ECO rounds (section
 10). The figures of this note come from the whole run of commit 47ad5f1,
-release 1.0.1, unless a table names another run (section 2.2). The open
-items are listed in section 11.
+release 1.0.1, unless a table names another run (section 2.2). Release
+1.0.2 changes the testbench and simulation-only checks, and nothing for
+chip integration: in the first of its two whole runs of commit 968f624
+the LEF, Liberty, netlist and SDC files of the hand-off have the md5 sums of
+release 1.0.1, and the SPEF and GDS files too but for their time stamps;
+every final DEF and netlist of both runs has the md5 sum of release 1.0.1. The open items are listed in section 11.
 The SRAM macros have typical views only, so every timing, power and IR-drop
 figure that passes through them is an estimate.
 
@@ -380,20 +384,22 @@ items below.
   timed with these models reads hold from the block's outputs too
   optimistically. Chip hold on the block's outputs must be checked with the
   hand-off netlist and SPEF.
-- The testbench's power-up sequence reads ``lnk_proxy_up`` before the reset
-  has reached it, and the slice evict buffer's simulation assertions arm on
-  a reset pulse that random power-up state can give before ``rst_n``
-  arrives. Sign-off's random starts pass, but 22 of 300 further starts of
-  the reset run fail in gate-level simulation for these reasons. A chip
-  simulation with random power-up state should hold ``lnk_link_up`` low
-  until edge 5 of the reset (section 5).
+- After power-up the outputs are undefined until the edges of section 5,
+  counted in the first reset of at least 4 cycles, and the RTL units'
+  simulation checks arm only after such a reset. A chip simulation from a
+  random power-up state must not read ``lnk_proxy_up`` before edge 5 of
+  that reset. The block's own testbench does so since release 1.0.2, and
+  its reset runs pass from 1000 random starts on RTL and on the final
+  netlists of both revisions.
 - The east tap of the top's clock comes out 43 ps earlier once routed than
   the clock tree step estimates, 26 ps more than the register mean, because
   the estimate doubles the trunk's load up to the hub where that tap leaves
   it. Its AHB input paths are mended after routing by Vt swaps (960 MHz)
   and sizing (1.0 GHz).
-- Both whole runs that showed the build repeatable were made on one
-  machine, in two checkout paths and environments.
+- The build was repeated in two checkout paths and environments on one
+  machine, and once on a second machine (commit a7b9430, every final DEF
+  and netlist equal). The logs of the second machine's run are not in this
+  repository.
 
 Sign-off ran the DRC deck on a sample of windows (36 of 180 in the slice,
 36 of 54 in the tracker, 188 of 936 in the top) and did not judge the markers

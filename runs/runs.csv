@@ -67,3 +67,5 @@ signoff-83afaed,all,83afaed,6_final,8.1,0.0,4.8,0,0,,,,whole run make signoff RE
 restart-1ghz-top-78e8591,cxp_top,78e8591,6_final,8.2,0.0,4.8,0,0,10016,,,"1.0 GHz top ECO stage run again on the build of 83afaed with round 2 (6 cells sized); 1.25% touched; SLVT 3.04%; SIGNOFF FAIL 29 passed, failed gatesim reset from one random start (pending) (runs/signoff-83afaed.rst)"
 signoff-47ad5f1,all,47ad5f1,6_final,8.5,0.0,12.5,0,0,103690,,,whole run make signoff RECORD=1 THREADS=7 and a second run in another setting: every digest file equal; closing stages time hold flat (98 delay cells at 960 MHz; flat hold +3.8 ps and +2.8 ps FF); SIGNOFF PASS at the four partitions; tops failed only on a stale pending row; release runs at all six after commit 4114b5b (runs/signoff-47ad5f1.rst)
 signoff-4114b5b,all,4114b5b,6_final,8.5,0.0,12.5,0,0,103690,,,whole run make signoff RECORD=1 THREADS=7 from a clean clone: SIGNOFF PASS at all six configurations and every own check; final databases equal to the runs of 47ad5f1 (runs/signoff-47ad5f1.rst)
+reset-sweep-v1.0.1,cxp_top,71bf659,6_final,,,,,,,,,"make reset-sweep on the testbench and RTL of release 1.0.1 and its final netlists, 1000 random starts and all ones: RTL 603 of 1001 starts failed (551 request unit credit checks, 39 evict buffer checks, 13 link not up); 960 MHz and 1.0 GHz 31 of 1001 each, all link not up (runs/reset-sweep.rst)"
+signoff-968f624,all,968f624,6_final,8.5,0.0,12.5,0,0,103690,,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone, made twice (the first build lost before its tops' release runs ended): SIGNOFF PASS at all six configurations and every own check (31 steps) in both; reset sweep 2002 of 2002 runs on RTL and on both revisions' final netlists; synthesized netlists and final DEFs and netlists equal to release 1.0.1 (runs/reset-sweep.rst)"

@@ -18,49 +18,75 @@ from the final 960 MHz databases of the whole run of commit 47ad5f1.
 
 ## Status
 
-Release 1.0.1 is the current `main`, built by the whole run of commit
-**47ad5f1** (`make signoff RECORD=1 THREADS=7` from a clean clone, record
-`runs/signoff-47ad5f1.rst`) and released by `signoff run --release` on that
-build after commit 4114b5b, which changes no file that the build reads.
-The release runs gave SIGNOFF PASS at all six configurations, and the
-release is tagged `v1.0.1`. In the whole run itself the partitions passed
-and the two tops failed one item only: the pending row of a gate-level run
-that no longer failed, which sign-off rejects as stale. That row was
-removed in 4114b5b, and a third whole run from a clean clone of 4114b5b
-then gave SIGNOFF PASS at all six configurations with every own check
-passing, and the same final databases (`runs/signoff-47ad5f1.rst`
-section 7).
+Release 1.0.2 is the current `main`, built by the whole run of commit
+**968f624** (`make signoff RECORD=1 THREADS=7` from a clean clone, record
+`runs/reset-sweep.rst`) and released by `signoff run --release` on that
+build, in a checkout of the same commit. The whole run was made twice from
+an empty build folder, since the first one's build was lost before its
+release runs ended. Every step of both runs passed, sign-off gave SIGNOFF
+PASS at all six configurations, and the release runs on the second run's
+build did too. The release is tagged `v1.0.2` on the commit that
+records them, which changes no file that the build reads.
 
 - Both revisions of every level are built, closed and handed off by one
   run. Sign-off's figures: slice setup +8.9 ps and hold +3.8 ps, tracker
   +15.7 ps and +7.4 ps, top +8.5 ps and +12.5 ps (960 MHz); slice +7.0 ps,
   tracker +8.5 ps, top +8.2 ps, with the same hold (1.0 GHz).
-- Own checks pass in both revisions: `scan-sim`, `xcheck`, `flat-sta`
-  (hold at FF +3.8 ps at 960 MHz, +2.8 ps at 1.0 GHz), `clock-report`,
-  `check-targets` and `check-floorplan`. `signoff/pending` is empty.
-- A second whole run in another setting (checkout path, environment
-  variables) gave every file of `build/signoff/all/digest.txt` the same,
-  each level's final DEF and netlist of both revisions included. Both runs
-  were made on one machine; another machine has not been tried.
+- Own checks pass in both revisions: `scan-sim`, `xcheck`, `reset-sweep`
+  (1000 random starts and all ones of both reset runs, on RTL and on the
+  final netlists), `flat-sta` (hold at FF +3.8 ps at 960 MHz, +2.8 ps at
+  1.0 GHz), `clock-report`, `check-targets` and `check-floorplan`.
+  `signoff/pending` is empty.
+- Every level's synthesized netlist, final DEF and final netlist of both
+  revisions has the md5 sum of release 1.0.1 (`runs/signoff-47ad5f1.rst`
+  section 3), so nothing changed for chip integration.
+- The build repeats across settings and machines. Two whole runs of
+  47ad5f1 in different checkout paths and environments gave every digest
+  file equal, and a clean `make signoff THREADS=7` of commit a7b9430 on a
+  second machine that had never built the project gave SIGNOFF PASS at all
+  six configurations, every own check passing and the same md5 sums of all
+  twelve final DEFs and netlists (for example the slice's `6_final.def`
+  6f967864, the closed top's a3d00ef0 and the 1.0 GHz top's 82546bfe). The
+  logs of that rebuild are not in this repository.
 
 Open, with no pending row because sign-off's own runs pass:
 
-- The locked testbench's `bring_up` task reads `lnk_proxy_up` before the
-  reset has reached it (edge 5), and the slice evict buffer's assertions
-  arm on a reset pulse that the random power-up state can give before
-  `rst_n` arrives. Over 300 random starts of the `reset` run on the 960 MHz
-  final netlist, 13 failed on the first and 9 on the second. Sign-off's
-  four starts pass. The testbench is locked and the RTL frozen.
 - The partitions' and the hand-off's Liberty views carry the latest
   clock-to-output at every corner (`write_timing_model`), so hold into a
   neighbour of a block is optimistic in any timing with these views. The
-  closing stages judge it flat, and the chip team must do the same
-  (`doc/integration.rst` section 11).
+  views are written one corner a session, and the fast view holds fast
+  delays (design review CL-5). The closing stages judge hold flat, and the
+  chip team must do the same (`doc/integration.rst` section 11).
 - The east tap of the top's clock comes out 43 ps earlier once routed than
   the clock tree step estimates, 26 ps more than the register mean, because
   the estimate doubles the load of the trunk up to the hub where the east
   tap leaves it. The closing stage and the 1.0 GHz round 2 mend the AHB
   paths after routing (`runs/signoff-47ad5f1.rst` section 5).
+- The testbench does not check the outputs at edges 1 to 4 of a reset that
+  starts inside an earlier reset's initialization walk, where they are
+  defined (0). The gate-level sweep holds no RTL assertion, so the units'
+  checks run from random starts on RTL only, and the sweep varies the
+  start state and not the testbench's traffic seed.
+
+## Release 1.0.2
+
+Release 1.0.2 corrects the testbench and the RTL units' simulation checks
+under a random power-up state, makes the random-start sweep of the reset
+runs a check of the project, and extends the ECO target check. It changes
+no layout, view or constraint. What changed from 1.0.1:
+
+| Change | Why | Record |
+|---|---|---|
+| The testbench reads every output only from the edge after which the interface defines it, and checks it from that edge, at power-up too | `bring_up` read `lnk_proxy_up` before edge 5 and timed out from 31 of 1001 gate-level starts (design review CL-6) | `runs/reset-sweep.rst` |
+| Every RTL unit's simulation checks arm once its reset has been asserted for 4 cycles, and the request unit checks the length of every later reset | the checks armed on a power-up reset pulse, or not at all, and failed from 590 of 1001 RTL starts (CL-7) | `runs/reset-sweep.rst` |
+| `make reset-sweep` runs both reset runs from 1000 random starts and all ones on RTL and on the final netlists of both revisions in `make signoff`, and 300 RTL starts in CI | the requirements ask for each reset from a random start state | `runs/reset-sweep.rst` |
+| The ECO target check holds every macro and partition instance to its start location, orientation, master and status in every round | it compared standard cells only (CL-8) | `runs/reset-sweep.rst` |
+
+The figures of release 1.0.1 below stand for 1.0.2 as well: the run of
+968f624 left `runs/signoff.csv` unchanged, and every level's synthesized
+netlist, final DEF and netlist of both revisions, and every hand-off file
+but for its time stamps, equal release 1.0.1's (`runs/reset-sweep.rst`
+section 5).
 
 ## Release 1.0.1
 
@@ -151,9 +177,10 @@ clean checkout in another environment (`runs/rebuild-environment.rst`).
 | `make signoff` | every level to GDS, the sign-off command at every level and the own checks below (hours; outside CI) |
 | `make layout` | the same run up to the hand-off, without sign-off, ending with `build/signoff/all/digest.txt`, the md5 sums of every level's databases (`scripts/build_digest.sh`) |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain, four-state reset simulation |
+| `make reset-sweep SWEEP=rtl` (also `960`, `1ghz`) | the testbench's reset runs from 1000 random starts and all ones, on RTL or on the final netlists of every level of a revision (`SWEEP_STARTS`, `SWEEP_JOBS`) |
 | `make flat-sta`, `make clock-report`, `make check-targets` | flat timing across the levels, clock insertion and skew across levels, SLVT share and instance count |
 | `make top-close` | closing stage of the routed top: sign-off's extraction timed in one session a mode and corner, and hold at FF timed flat with the partitions' netlists, then Vt-swap and hold passes (delay cells, reroute, extraction, timing) until setup and hold are met, failing with the endpoints otherwise (`scripts/eco_close.sh`); keeps the flow's database as `6_final_routed.*` |
-| `make eco-cxp_slice`, `eco-cxp_tracker`, `eco-cxp_top` | the 1.0 GHz revision's ECO rounds on each level's routed 960 MHz database (`eco/LEVEL/`), each input timed as in `make top-close`, the last round closed by the same hold passes, then the touched and SLVT shares |
+| `make eco-cxp_slice`, `eco-cxp_tracker`, `eco-cxp_top` | the 1.0 GHz revision's ECO rounds on each level's routed 960 MHz database (`eco/LEVEL/`), each input timed as in `make top-close`, the last round closed by the same hold passes, then the touched and SLVT shares and every macro and partition held in place |
 | `make scan-sim REVISION=1ghz` (also `xcheck`, `flat-sta`, `clock-report`, `check-targets`) | the own checks on the 1.0 GHz rounds' final databases |
 
 The project needs these installed tools: the `signoff` command, which is the
@@ -170,7 +197,7 @@ is not committed.
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, model-check record |
 | `rtl/` | SystemVerilog, one module per file; `*.f` are the file lists per level |
 | `sim/` | simulation models of the macros and the clock-gate cell |
-| `tb/` | self-checking top-level testbench, scan shift and four-state benches; `tb/pending` lists open runs |
+| `tb/` | self-checking top-level testbench, scan shift and four-state benches |
 | `model/` | Python reference model, its tests and the directed-case generator |
 | `tests/` | inputs written by the project (`tests/cases/`) and tests of the own checks |
 | `formal/` | Murphi models |
