@@ -908,6 +908,162 @@ Each root buffer adds about 22 ps, so a partition ends up to 20 ps above the
 target. The top's trunk is balanced to each partition's own latency, as its
 view gives it, so the difference does not reach the partition ports.
 
+13.1 Top clock structure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's clock runs from the pin through a trunk of BUFx12f buffers, 60 um
+apart, south in the tracker channel to a hub at the spine and then west
+along the spine to a node at each slice column and a west end node. Every
+partition has a tap beside its clock pin, fed from the hub (tracker) or from
+its column's node (slices). The top's own registers are grouped by area and
+by role, and each group has its own tap. The tree builder works on the tap
+nets and the clock-gate outputs below them only. The table below lists the
+taps.
+
+==================  ==================  ==========================================
+Tap                 Fed from            Registers
+==================  ==================  ==========================================
+partition           hub or column node  one partition's clock pin
+core, by area       hub, west node,     the top's registers that are not port
+                    west end            registers, in the east area, the spine
+                                        (east and west), the channel (north and
+                                        south) and the west strip (north and
+                                        south)
+port, by area       as the area's core  port registers of the area
+                    tap
+==================  ==================  ==========================================
+
+A register is a port register when a fabric, link or AHB input reaches its
+D pin through buffers and at most two logic cells, or when such a register
+reaches its D pin through at most two logic cells. A register that drives an
+output port stays on a core tap, since the output's minimum delay wants it no
+earlier than the mean. A clock gate joins the port taps when most of its
+registers are port registers. In the frozen design these are the snoop and
+fill slots of the request unit, the snoop and update buses behind them and
+the AHB input registers.
+
+The clock wires are estimated with a model fitted to sign-off's extraction
+of the routed top of release 1.0.2 (``cxp_top_clock_model.tcl``). The table
+below gives it.
+
+==============================================  ===========  ==========
+Clock wire                                      fF/um        ohm/um
+==============================================  ===========  ==========
+across (M4 on the spine)                        0.22         20.3
+down, in the trunk channel and east column      0.085        19.3
+down, west of the trunk channel                 0.19         19.3
+==============================================  ===========  ==========
+
+The trunk channel carries almost no other wire, so its clock wires extract
+at half the platform's M5 value, while the spine and the west strip add
+coupling to the signal wires beside them. With the platform's M5 value alone
+the clock step read the east tap 58 ps and the partition taps 21 to 34 ps
+later at SS than they came out routed. With the model every tap was within
+2.8 ps on that database.
+
+The taps are balanced at SS on this estimate, in this order:
+
+1. Delay buffers (BUFx4) ahead of the nearer partition taps bring each
+   partition's registers, at its view's latency, to the latest partition.
+2. Each leaf net of a top tap whose registers average more than 8 ps ahead
+   of the tap's latest leaf gets delay buffers ahead of its driver.
+3. Delay buffers behind each core tap bring its registers' mean to 7 ps
+   before the partitions' mean register arrival (the view latency lies about
+   7 ps after the mean of a slice's port registers). Port taps aim
+   ``CXP_PORT_ADVANCE_PS`` = 50 ps earlier. Each tap stops within 12 ps
+   under its target. The west strip's port tap cannot come earlier than
+   one delay buffer after its own tree, which sets it about 55 ps ahead of
+   the core taps.
+
+The port registers are clocked early because of how an input's hold is
+checked. The minimum input delay of 0 counts from a register near the mean
+(the SDC's reference pin), whose clock path takes the early derate, while
+the capturing register's clock path takes the late one, with no common path
+credit between the two. With clock paths of about 350 ps at FF, this costs
+about 35 ps. An input then meets hold without a delay cell when
+
+    d_in >= dt + 35 ps + 8 ps + t_hold + M
+
+where d_in is the input path (about 15 ps through the port buffer at FF),
+dt the capture register's mean arrival against the reference's, t_hold the
+flop's hold time (4.5 ps for SDFHx1 at FF) and M the flow's hold margin for
+input paths (7 ps). This needs dt of about -40 ps at FF, about -65 ps at SS.
+The clock report's window of 5% of the period (52.1 ps at 960 MHz) does
+not allow that for every port register, and with half of the top's
+registers on port taps the mean lies between the two groups. The port
+registers therefore sit about 30 ps ahead of the mean at SS (18 ps at FF),
+the core registers about 20 ps after it, and each remaining input needs
+two or three delay cells (estimate).
+
+With two groups of registers, the register that the SDC picks as the
+reference may lie on either side of the mean, 10 to 20 ps from it, and
+sign-off picks its own at each corner. Hold on the inputs then moves by up
+to 30 ps at FF between two such picks. The closing stage times the routed
+top with the project's SDC as sign-off reads it and mends what is left, so
+the pick of sign-off is always the one that is met.
+
+The paths that the port registers launch lose what the inputs gain. The
+registers that they reach through two logic cells share their taps, so that
+only deeper paths cross from a port tap to a core tap.
+
+Scan chains of the top are ordered leaf by leaf, in descending order of
+the leaves' mean arrival and of the flops' arrival within a leaf, so that
+every hop launches on the later clock. The chain's first flop is therefore
+on a late leaf, and its SI path from the scan input needs delay, which the
+repair of the shift mode places. Shift mode hold is repaired in a session of
+its own after the clock step, from the shift SDC
+(``cxp_top_shift_hold.tcl``), since a port delay with a reference pin can be
+neither replaced nor unset in one session. No delay cell is placed by
+instance or chain name.
+
+Paths from a partition into the top are timed flat at FF in the clock step,
+with the partitions' routed netlists and parasitics in place of their
+views, whose clock-to-output is the latest one, and the top's placement
+estimate under the clock model. Each top endpoint of such a path under
+10 ps gets delay cells before routing. The closing stage keeps its flat
+timing as the check that fails on a miss. A flat session takes its mean
+clock arrival over every register of the die, most of them inside the
+partitions, so it reads the top's port paths from another reference than
+the top's own sessions and sign-off do. The flat pass of the clock step
+therefore mends only the paths that start in a partition.
+
+The flow's hold margins at FF come from comparing its timer with sign-off's
+on the routed top of release 1.0.2, endpoint by endpoint, with the clock
+model for the clock step. Each margin is the worst optimistic difference
+near the margin, plus 2.8 ps, the largest change between the closing
+stage's timing and sign-off's of an endpoint that the closing stage did not
+touch. The worst differences at the clock step are in the east area
+(``u_ahb`` scan hops, 12.2 and 9.0 ps), and the next ones are under 7.3 ps.
+The table below gives the margins.
+
+===================================  ==========  ==========  =================================
+Step and path class                  Difference  Margin      Setting
+===================================  ==========  ==========  =================================
+clock step, register paths           12.2 ps     15 ps       ``HOLD_SLACK_MARGIN``
+clock step, data inputs              3.7 ps      7 ps        ``CXP_PORT_HOLD_MARGIN_PS``
+clock step, out of the partitions    6.4 ps      10 ps       ``CXP_FLAT_HOLD_MARGIN_PS``
+global route, register paths         11.7 ps     15 ps       ``CXP_GRT_HOLD_MARGIN_PS``
+global route, data inputs            7.5 ps      11 ps       ``CXP_GRT_PORT_HOLD_MARGIN_PS``
+global route, setup at SS            23.6 ps     27 ps       ``CXP_GRT_SETUP_MARGIN_PS``
+===================================  ==========  ==========  =================================
+
+Each step repairs the register paths first with the data inputs' hold left
+out, then the data inputs alone with their own margin.
+
+Repair places repeaters along a net's route, over the partitions too.
+Before every legalization of the top's placement, clock and global-route
+steps, each cell over a partition and its halo is set just outside it, on
+the nearest side that has rows (``cxp_top_legalize.tcl``), so that
+legalization moves no cell more than a few rows.
+
+The top's hold and delay cells are counted by ``make check-targets``: the
+instances of the top that the flow's hold repair (``hold<N>``), its flat
+pass (``hold_flat_<N>``), a hold pad (``cxp_hold_pad*``) or a hold pass of
+the closing stage or an ECO round (``eco_hold_*``) placed, and any delay
+cell of the kit (HB*, DLY*) off the clock nets. Buffers on clock nets are
+clock cells and are counted apart. The target is at most 300 at the closed
+960 MHz top.
+
 14 Sign-off levels and the 1.0 GHz revision
 -------------------------------------------
 

@@ -110,8 +110,12 @@ TOP_LATENCY       = $(if $(filter 3_place,$(VIEW_STAGE)),CXP_PARTITION_LATENCY_P
 TOP_STAGE         = $(TOP_ORFS) DONT_USE_CELLS='$(PLACE_DONT_USE)' $(TOP_LATENCY)
 TOP_PARTITION_GDS = $(foreach d,$(VIEW_DESIGNS),$(call view_results,$(d))/6_final.gds)
 
+# Shift mode hold is repaired in a session of its own after the clock step
+# (cxp_top_shift_hold.tcl).
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 	$(TOP_STAGE) do-cts
+	$(TOP_STAGE) RUN_SCRIPT=$(TOP_ROOT)/flow/cxp_top/cxp_top_shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold run
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_STAGE) do-route

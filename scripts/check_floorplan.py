@@ -57,7 +57,32 @@ INSTANCES_PLANNED = 103000
 INSTANCES_TOLERANCE_PCT = 5.0
 SLICE_COPIES = 4
 PHYSICAL_ONLY = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
-TARGET_ITEMS = ("slvt", "instances")
+TARGET_ITEMS = ("slvt", "instances", "holdcells")
+
+# Hold and delay cells of the top. A cell of the top counts when the flow's
+# hold repair (hold<N>), its flat hold pass at FF (hold_flat_<N>), its hold
+# pads (cxp_hold_pad*) or a hold pass of the closing stage or an ECO round
+# (eco_hold_*) placed it, or when its master is
+# a delay cell of the kit (HB*, DLY*) on a data net. Buffers on clock nets
+# are clock cells, reported apart and not counted.
+HOLD_CELLS_MAX = 300
+HOLD_RULE = "hold<N>, hold_flat_<N>, cxp_hold_pad*, eco_hold_* and HB*/DLY* cells off the clock nets"
+HOLD_PLACERS = (
+    ("flow repair hold<N>", re.compile(r"^hold\d+$")),
+    ("flow flat pass hold_flat_<N>", re.compile(r"^hold_flat_\d+$")),
+    ("flow pads cxp_hold_pad*", re.compile(r"^cxp_hold_pad")),
+    ("closing and ECO eco_hold_*", re.compile(r"^eco_hold_")),
+)
+KIT_DELAY_PLACER = "kit delay cells HB*/DLY*"
+DELAY_MASTER = re.compile(r"^(HB|DLY)")
+CLOCK_PASSING = re.compile(r"^(BUF|INV|CKINV|HB|DLY|ICG)")
+CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINV|HB|DLY)")
+# The scan ports of the top's own chains have port_buffer_N in place of inputN.
+INPUT_BUFFER = re.compile(r"^(input\d+|port_buffer_\d+)$")
+INPUT_PORT_KINDS = (("fab_", "fabric inputs"), ("lnk_", "link inputs"), ("ahb_", "AHB inputs"))
+ENDPOINT_KINDS = ("fabric inputs", "link inputs", "AHB inputs", "scan SI pins",
+                  "partition outputs", "partition inputs", "other")
+CLOCK_KINDS = ("trunk and taps", "balance *_delay_*", "tree", "dummy loads")
 
 
 # ===========================================================================
@@ -701,6 +726,195 @@ def check_instances(results, blocks, found):
 
 
 # ===========================================================================
+# Hold and delay cells
+# ===========================================================================
+
+def clock_nets(block):
+    """Ids of the nets that carry a clock: typed CLOCK, or behind such a net through buffers and gates."""
+    queue = [net for net in block.getNets() if net.getSigType() == "CLOCK"]
+    queue += [bterm.getNet() for bterm in block.getBTerms()
+              if bterm.getSigType() == "CLOCK" and bterm.getNet() is not None]
+    found = set()
+    while queue:
+        net = queue.pop()
+        if net.getId() in found:
+            continue
+        found.add(net.getId())
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster()
+            if iterm.isInputSignal() and not master.isBlock() and CLOCK_PASSING.match(master.getName()):
+                queue.extend(output_nets(iterm.getInst()))
+    return found
+
+
+def clock_kind(inst, clocked):
+    """The kind of clock cell, or None for a cell off the clock nets."""
+    if not CLOCK_BUFFER.match(inst.getMaster().getName()):
+        return None
+    outputs = output_nets(inst)
+    # A dummy load of the tree has no output, so its input decides.
+    nets = outputs or [iterm.getNet() for iterm in inst.getITerms()
+                       if iterm.isInputSignal() and iterm.getNet() is not None]
+    if not any(net.getId() in clocked for net in nets):
+        return None
+    name = inst.getName()
+    if not outputs:
+        return "dummy loads"
+    if "_delay_" in name:
+        return "balance *_delay_*"
+    if name.startswith(("clk_trunk", "clk_tap")):
+        return "trunk and taps"
+    return "tree"
+
+
+def hold_placer(inst):
+    for placer, pattern in HOLD_PLACERS:
+        if pattern.match(inst.getName()):
+            return placer
+    if DELAY_MASTER.match(inst.getMaster().getName()):
+        return KIT_DELAY_PLACER
+    return None
+
+
+def input_net(inst):
+    nets = [iterm.getNet() for iterm in inst.getITerms()
+            if iterm.isInputSignal() and iterm.getNet() is not None]
+    return nets[0] if len(nets) == 1 else None
+
+
+def in_chain(inst, hold):
+    """Hold cells, and the buffer that stands between an input port and its register."""
+    return inst.getName() in hold or (INPUT_BUFFER.match(inst.getName()) is not None
+                                      and inst.getMaster().getName().startswith("BUF"))
+
+
+def chain_start(inst, hold):
+    """What drives the chain of the cell: (port, partition, register, logic or open, name)."""
+    seen = {inst.getName()}
+    while True:
+        net = input_net(inst)
+        if net is None:
+            return ("open", inst.getName())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return ("port", bterm.getName())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return ("open", net.getName())
+        driver = drivers[0].getInst()
+        if in_chain(driver, hold) and driver.getName() not in seen:
+            seen.add(driver.getName())
+            inst = driver
+            continue
+        master = driver.getMaster().getName()
+        if master in PARTITIONS:
+            return ("partition", f"{driver.getName()}/{drivers[0].getMTerm().getName()}")
+        return ("register" if FLOP.match(master) else "logic", driver.getName())
+
+
+def chain_ends(inst, hold):
+    """The pins that the chain of the cell reaches: (port, partition, scan or pin, name)."""
+    ends = []
+    stack = [inst]
+    seen = {inst.getName()}
+    while stack:
+        current = stack.pop()
+        for net in output_nets(current):
+            ends += [("port", bterm.getName()) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+            for iterm in net.getITerms():
+                load = iterm.getInst()
+                if not iterm.isInputSignal() or load.getName() == current.getName():
+                    continue
+                if in_chain(load, hold):
+                    if load.getName() not in seen:
+                        seen.add(load.getName())
+                        stack.append(load)
+                    continue
+                master = load.getMaster().getName()
+                pin = f"{load.getName()}/{iterm.getMTerm().getName()}"
+                if master in PARTITIONS:
+                    ends.append(("partition", pin))
+                elif FLOP.match(master) and iterm.getMTerm().getName() == "SI":
+                    ends.append(("scan", pin))
+                else:
+                    ends.append(("pin", pin))
+    return ends
+
+
+def endpoint_kind(start, ends):
+    kind, name = start
+    if kind == "port":
+        for prefix, label in INPUT_PORT_KINDS:
+            if name.startswith(prefix):
+                return label
+    kinds = {end[0] for end in ends}
+    if "scan" in kinds:
+        return "scan SI pins"
+    if kind == "partition":
+        return "partition outputs"
+    if "partition" in kinds:
+        return "partition inputs"
+    return "other"
+
+
+def tally_text(counts, labels):
+    return ", ".join(f"{label} {counts.get(label, 0)}" for label in labels)
+
+
+def check_hold_cells(results, block):
+    clocked = clock_nets(block)
+    if not clocked:
+        results.cannot("holdcells:cxp_top", "no clock net found, so clock cells can not be told apart")
+        return
+    hold = {}
+    clock_cells = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_physical_only(master):
+            continue
+        kind = clock_kind(inst, clocked)
+        if kind is not None:
+            clock_cells[kind] = clock_cells.get(kind, 0) + 1
+            continue
+        placer = hold_placer(inst)
+        if placer is not None:
+            hold[inst.getName()] = placer
+
+    by_placer = {}
+    by_endpoint = {}
+    crossed = {}
+    others = {}
+    for name, placer in hold.items():
+        inst = block.findInst(name)
+        start = chain_start(inst, hold)
+        kind = endpoint_kind(start, chain_ends(inst, hold))
+        by_placer[placer] = by_placer.get(placer, 0) + 1
+        by_endpoint[kind] = by_endpoint.get(kind, 0) + 1
+        row = crossed.setdefault(placer, {})
+        row[kind] = row.get(kind, 0) + 1
+        if kind == "other":
+            origin = f"port {start[1]}" if start[0] == "port" else f"{start[0]} output"
+            others[origin] = others.get(origin, 0) + 1
+
+    placers = [placer for placer, _ in HOLD_PLACERS] + [KIT_DELAY_PLACER]
+    lines = [f"by placer: {tally_text(by_placer, placers)}",
+             f"by endpoint: {tally_text(by_endpoint, ENDPOINT_KINDS)}"]
+    for placer in placers:
+        if crossed.get(placer):
+            kinds = [kind for kind in ENDPOINT_KINDS if kind in crossed[placer]]
+            lines.append(f"  {placer}: {tally_text(crossed[placer], kinds)}")
+    if others:
+        lines.append("other, by what drives the chain: "
+                     + ", ".join(f"{origin} {count}" for origin, count in sorted(others.items(), key=lambda o: -o[1])))
+    lines.append(f"clock cells, not counted: {sum(clock_cells.values())} "
+                 f"({tally_text(clock_cells, CLOCK_KINDS)}) on {len(clocked)} clock nets")
+    total = len(hold)
+    results.add("holdcells:cxp_top", total <= HOLD_CELLS_MAX,
+                f"{total} hold and delay cells, limit {HOLD_CELLS_MAX}, counting {HOLD_RULE}\n"
+                + "\n".join(lines))
+
+
+# ===========================================================================
 # Main
 # ===========================================================================
 
@@ -731,7 +945,8 @@ def main():
     parser.add_argument("--route-layer", action="append",
                         help="LEVEL=LAYER, the flow's MAX_ROUTING_LAYER of a level")
     parser.add_argument("--targets", action="store_true",
-                        help="also the SLVT share of every level and the placed instances in all")
+                        help="also the SLVT share of every level, the placed instances in all "
+                             "and the top's hold cells")
     args = parser.parse_args(sys.argv[1:])
     flow_layers = parse_pairs(args.route_layer, "--route-layer")
 
@@ -795,10 +1010,14 @@ def main():
                 results.cannot(f"slvt:{level}", "no database")
         guarded(results, "slvt:all", check_slvt_all, tallies, found)
         guarded(results, "instances:all", check_instances, blocks, found)
+        if top_block is not None:
+            guarded(results, "holdcells:cxp_top", check_hold_cells, top_block)
+        else:
+            results.cannot("holdcells:cxp_top", "no top database")
 
     never = "timing, detailed routing, chain order and shift function"
     if not args.targets:
-        never += ", SLVT share and instance count (--targets)"
+        never += ", SLVT share, instance count and hold cells (--targets)"
     return results.print(read_pending(args.pending, args.targets), never)
 
 

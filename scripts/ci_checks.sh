@@ -56,6 +56,8 @@ step floorplan_check_test python3 tests/test_check_floorplan.py
 step timing_checks_test python3 tests/test_timing_checks.py
 step eco_timing_test python3 tests/test_eco_timing.py
 step eco_targets_test python3 tests/test_eco_targets.py
+step timer_correlation_test python3 tests/test_timer_correlation.py
+step spef_merge_test python3 tests/test_spef_merge.py
 
 # ===========================================================================
 # Function at every level: lock, design, bench, mutants and coverage

@@ -179,3 +179,19 @@ input_pct = [0, 20]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ===========================================================================
+# Area and power of the top's own cells
+# ===========================================================================
+
+# Release 1.0.2 closed the top with 10,114 placed instances and 5.153 mW of
+# its own at TT (power_mw less the partitions' runs). The recovery of its
+# hold and delay cells must show in both.
+[[goal]]
+figure = "placed_cells"
+max    = 9950
+
+[[goal]]
+figure = "top_own_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 5.14

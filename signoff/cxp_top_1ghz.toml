@@ -224,3 +224,14 @@ max    = 4
 [[goal]]
 figure = "period_ns"
 max    = 1.0
+
+# Release 1.0.2 ended the revision with 10,114 placed instances and 5.372 mW
+# of the top's own at TT.
+[[goal]]
+figure = "placed_cells"
+max    = 9950
+
+[[goal]]
+figure = "top_own_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 5.36

@@ -133,6 +133,93 @@ EXPECTED_TARGETS = {
 }
 
 
+# ===========================================================================
+# Top with too many hold cells
+# ===========================================================================
+
+# Seven chains, one for each kind of endpoint: fabric (hold cells before and
+# after the input buffer), link, AHB, scan SI, partition output, partition
+# input, and a kit delay cell between two gates. The clock passes a trunk
+# buffer, a balance buffer and an HB cell that must not count, and ends on a
+# dummy load. Only the clock port's net is typed CLOCK.
+def hold_top_def(fabric_after_buffer):
+    cells = []
+    nets = {}
+
+    def connect(net, *pins):
+        nets.setdefault(net, []).extend(pins)
+
+    def chain(names, source, master="BUFx2_ASAP7_75t_R"):
+        for name in names:
+            cells.append((name, master))
+            connect(source, f"( {name} A )")
+            source = f"{name}_out"
+            connect(source, f"( {name} Y )")
+        return source
+
+    def holds(first, last):
+        return [f"hold{index}" for index in range(first, last + 1)]
+
+    for index in range(3):
+        cells.append((f"u_flop{index}", "SDFHx1_ASAP7_75t_R"))
+
+    net = chain(holds(1, 150), "fab_snp_req_valid")
+    net = chain(["input1"], net)
+    connect(chain(holds(151, 150 + fabric_after_buffer), net), "( u_flop0 D )")
+    connect(chain(holds(201, 260), chain(["input2"], "lnk_rx_valid")), "( u_slice0 snp_valid )")
+    net = chain(["input3"], "ahb_hwrite")
+    connect(chain([f"eco_hold_{index}" for index in range(10)], net), "( u_flop1 D )")
+    connect("u_flop0_q", "( u_flop0 QN )")
+    connect(chain(["cxp_hold_pad0", "cxp_hold_pad1"], "u_flop0_q"), "( u_flop1 SI )")
+    connect("slice_ready", "( u_slice0 ready )")
+    connect(chain(holds(261, 300), "slice_ready"), "( u_flop2 D )")
+    connect("u_flop2_q", "( u_flop2 QN )")
+    connect(chain(holds(301, 310), "u_flop2_q"), "( u_slice1 snp_valid )")
+    connect("u_flop1_q", "( u_flop1 QN )")
+    connect(chain(["u_delay"], "u_flop1_q", "HB1xp67_ASAP7_75t_R"), "( u_inverter A )")
+    cells.append(("u_inverter", "INVx1_ASAP7_75t_R"))
+    for port in ("fab_snp_req_valid", "lnk_rx_valid", "ahb_hwrite"):
+        nets[port].insert(0, f"( PIN {port} )")
+
+    connect("clk", "( PIN clk )")
+    trunk = chain(["clk_trunk_root"], "clk", "BUFx12f_ASAP7_75t_R")
+    leaf = chain(["clknet_0_clk_delay_0"], trunk, "BUFx4_ASAP7_75t_R")
+    connect(leaf, *(f"( u_flop{index} CLK )" for index in range(3)), "( clkload0 A )")
+    cells.append(("clkload0", "INVx2_ASAP7_75t_R"))
+    connect(chain(["clkbuf_0_clk"], trunk, "HB1xp67_ASAP7_75t_R"),
+            "( u_slice0 clk )", "( u_slice1 clk )", "( u_tracker clk )")
+
+    components = ["- u_slice0 cxp_slice + FIXED ( 16000 185760 ) N ;",
+                  "- u_slice1 cxp_slice + FIXED ( 135360 185760 ) N ;",
+                  "- u_tracker cxp_tracker + FIXED ( 245000 148460 ) N ;"]
+    components += [f"- {name} {master} + PLACED ( 5000 {1080 + 270 * (index % 500)} ) N ;"
+                   for index, (name, master) in enumerate(cells)]
+    pins = [f"- {port} + NET {port} + DIRECTION INPUT + USE {'CLOCK' if port == 'clk' else 'SIGNAL'}\n"
+            f"  + LAYER M4 ( -50 -12 ) ( 50 12 ) + PLACED ( 50 {20000 + 1000 * index} ) N ;"
+            for index, port in enumerate(("fab_snp_req_valid", "lnk_rx_valid", "ahb_hwrite", "clk"))]
+    lines = [f"- {name} {' '.join(pins_of)}{' + USE CLOCK' if name == 'clk' else ''} ;"
+             for name, pins_of in nets.items()]
+    return ("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN cxp_top ;\n"
+            "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 292160 359640 ) ;\n"
+            f"COMPONENTS {len(components)} ;\n" + "\n".join(components) + "\nEND COMPONENTS\n"
+            f"PINS {len(pins)} ;\n" + "\n".join(pins) + "\nEND PINS\n"
+            f"NETS {len(lines)} ;\n" + "\n".join(lines) + "\nEND NETS\nEND DESIGN\n")
+
+
+# 323 cells fail; with 23 fewer fabric cells the count is exactly at the limit
+EXPECTED_HOLD_LINES = [
+    "323 hold and delay cells, limit 300",
+    "by placer: flow repair hold<N> 310, flow flat pass hold_flat_<N> 0, flow pads cxp_hold_pad* 2, "
+    "closing and ECO eco_hold_* 10, "
+    "kit delay cells HB*/DLY* 1",
+    "by endpoint: fabric inputs 200, link inputs 60, AHB inputs 10, scan SI pins 2, "
+    "partition outputs 40, partition inputs 10, other 1",
+    "other, by what drives the chain: register output 1",
+    "clock cells, not counted: 4 (trunk and taps 1, balance *_delay_* 1, tree 1, dummy loads 1)",
+]
+EXPECTED_HOLD_AT_LIMIT = "300 hold and delay cells, limit 300"
+
+
 def run_check(arguments):
     command = ["openroad", "-python", "-no_splash", "-exit",
                os.path.join(ROOT, "scripts", "check_floorplan.py")] + arguments
@@ -163,6 +250,12 @@ def main():
         partitions = ["--slice", os.path.join(work, "cxp_slice.def"),
                       "--tracker", os.path.join(work, "cxp_tracker.def")]
         targets_run, targets = run_check(top + partitions + lefs + ["--targets"])
+        hold_runs = []
+        for after_buffer, name in ((50, "hold_bad"), (27, "hold_limit")):
+            path = os.path.join(work, name + ".def")
+            with open(path, "w") as handle:
+                handle.write(hold_top_def(after_buffer))
+            hold_runs.append(run_check(["--top", path] + lefs + ["--targets"]))
 
     faults = []
     if run.returncode != 1:
@@ -175,7 +268,7 @@ def main():
             faults.append(f"{item} gave {verdicts.get(item, ('no line',))[0]}, expected PASS")
     if "not stitched yet" not in run.stdout:
         faults.append("the scan item does not say 'not stitched yet'")
-    if any(item.startswith(("slvt:", "instances:")) for item in verdicts):
+    if any(item.startswith(("slvt:", "instances:", "holdcells:")) for item in verdicts):
         faults.append("cell targets were checked without --targets")
 
     if targets_run.returncode != 1:
@@ -184,6 +277,21 @@ def main():
         found, text = targets.get(item, ("no line", ""))
         if found != verdict or words not in text:
             faults.append(f"{item} gave {found} '{text}', expected {verdict} with '{words}'")
+
+    found, text = targets.get("holdcells:cxp_top", ("no line", ""))
+    if found != "FAIL" or "could not check: no clock net" not in text:
+        faults.append(f"holdcells:cxp_top on a top without a clock net gave {found} '{text}'")
+
+    (bad_run, bad), (limit_run, limit) = hold_runs
+    found, text = bad.get("holdcells:cxp_top", ("no line", ""))
+    if found != "FAIL":
+        faults.append(f"holdcells:cxp_top with 323 cells gave {found}, expected FAIL")
+    for words in EXPECTED_HOLD_LINES:
+        if words not in bad_run.stdout:
+            faults.append(f"holdcells:cxp_top does not say '{words}'")
+    found, text = limit.get("holdcells:cxp_top", ("no line", ""))
+    if found != "PASS" or EXPECTED_HOLD_AT_LIMIT not in text:
+        faults.append(f"holdcells:cxp_top with 300 cells gave {found} '{text}', expected PASS")
 
     for fault in faults:
         print("test_check_floorplan: " + fault)

@@ -65,8 +65,22 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
   puts $out [list setup [get_full_name $pin] [format %.2f [get_property $path slack]]]
 }
 
+# With ECO_FLAT_FROM=partitions only the paths that start inside a
+# partition are listed, for a flow step whose own repair times the rest.
+set from {}
+if {[info exists ::env(ECO_FLAT_FROM)] && $::env(ECO_FLAT_FROM) eq "partitions"} {
+  set starts {}
+  foreach pin [all_registers -clock_pins] {
+    if {[inside_partition [get_full_name $pin]]} { lappend starts $pin }
+  }
+  if {[llength $starts] == 0} {
+    error "no register clock pin inside a partition"
+  }
+  set from [list -from $starts]
+}
+
 set inside 0
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+foreach path [find_timing_paths -path_delay min {*}$from -group_path_count 100000 -endpoint_path_count 1 \
                 -slack_max $margin] {
   set pin   [get_property $path endpoint]
   set name  [get_full_name $pin]

@@ -71,6 +71,8 @@ export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/cxp_top_pins.tcl
 export PDN_TCL              = $(LEVEL_DIR)/cxp_top_pdn.tcl
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.08
+# The same halos for the placement steps, which do not see the floorplan's
+export CXP_PARTITION_HALO   = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -103,16 +105,26 @@ export GPL_TIMING_DRIVEN = 0
 # delay before timing repair. The latency is read from the views' clock pin
 # unless given here, which placed views need because their clocks are ideal.
 export CXP_PARTITION_LATENCY_PS ?=
+export CXP_SHIFT_SDC_FILE     = $(PROJECT_ROOT)/constraints/cxp_top_shift.sdc
+# Lead of the port registers' taps on the others at SS
+export CXP_PORT_ADVANCE_PS   ?= 50
+export CXP_PORT_FOLLOW_DEPTH ?= 2
+# Flat hold at FF after repair, with the routed partitions
+export CXP_PROJECT_DIR        = $(PROJECT_ROOT)
+export CXP_PARTITION_DIR      = $(PROJECT_ROOT)/build/flow
+export CXP_FLAT_HOLD_MARGIN_PS = 10
 export PRE_CTS_TCL            = $(LEVEL_DIR)/cxp_top_clock_trunk.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/cxp_top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone,
-# and the top's paths into a partition see the same.
-# Flat timing then read the crossings from the slices 45 ps worse than the
-# views did, most of it from the top's unbalanced leaves, which the leaf
-# delays now place ahead of the leaf drivers; 15 ps are kept.
-export HOLD_SLACK_MARGIN      = 15
+# Hold margins at FF from the correlation of the flow's timer with
+# sign-off's on the routed top of release 1.0.2: the worst optimistic
+# difference near the margin and 2.8 ps of reserve (doc/plan.rst 13.1).
+export HOLD_SLACK_MARGIN           = 15
+export CXP_PORT_HOLD_MARGIN_PS     = 7
+export CXP_GRT_HOLD_MARGIN_PS      = 15
+export CXP_GRT_PORT_HOLD_MARGIN_PS = 11
+export CXP_GRT_SETUP_MARGIN_PS     = 27
 # The routed top lost 32 ps of setup against the placed estimate inside
 # u_request, with no repair after global route.
 export SETUP_SLACK_MARGIN     = 20
@@ -127,6 +139,7 @@ export CAP_MARGIN             = 20
 
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/cxp_top_groute_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/cxp_top_groute_post.tcl
 
 # The flow's repair at global route runs: with the layer adjustment of
 # cxp_top_groute_pre.tcl the route has no overflow, and the incremental

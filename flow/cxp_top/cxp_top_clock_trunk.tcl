@@ -2,9 +2,12 @@
 # cxp_top_clock_trunk.tcl  Clock trunk from the north pin along the spine
 # ---------------------------------------------------------------------------
 
-# The platform's clock wire estimate is 51 ohm/um. The trunk and the tree
-# are routed on M4 and above, so M5 is the closer model.
-set_wire_rc -clock -layer M5
+# Clock wire estimate fitted to the routed top (cxp_top_clock_model.tcl)
+source $::env(CXP_TOP_DIR)/cxp_top_clock_model.tcl
+set_wire_rc -clock {*}$::cxp_clock_channel_rc
+
+# Cells off the partitions before each legalization
+source $::env(CXP_TOP_DIR)/cxp_top_legalize.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -185,11 +188,130 @@ set area_driver [dict create \
   channel_north $west_node_net \
   channel_south $west_node_net]
 
+# Port registers
+# The fabric, link and AHB inputs have a minimum delay of 0 at the mean
+# clock arrival, which an input path meets only when its register is
+# clocked well ahead of the mean, because the reference register's clock
+# path takes the early derate and the capture's the late one without a
+# common path credit. These registers therefore get taps of their own, and
+# the balance brings them CXP_PORT_ADVANCE_PS ahead of the others
+# (cxp_top_cts_post.tcl). A register counts when an input port reaches its
+# D pin through buffers and at most two logic cells. The registers that
+# such a register feeds within CXP_PORT_FOLLOW_DEPTH logic cells join it, so
+# that the short paths behind it do not take the hold margin that the
+# inputs gained.
+proc cxp_sources {net depth} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(fab|lnk|ahb)_} [$bterm getName]]} {
+      lappend found port
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      lappend found [$inst getName]
+      continue
+    }
+    set step [expr {[string match BUF* [$master getName]] ? 0 : 1}]
+    if {$depth - $step < 0} continue
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend found {*}[cxp_sources [$input getNet] [expr {$depth - $step}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Registers behind a clock pin on the clk net: itself, or a clock gate's
+proc cxp_registers_of {iterm} {
+  set inst [$iterm getInst]
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL"} { return [list $inst] }
+  set registers {}
+  foreach load [[$gated getNet] getITerms] {
+    if {[$load isInputSignal]} { lappend registers {*}[cxp_registers_of $load] }
+  }
+  return $registers
+}
+
+# An output register stays on a core tap, since its port's minimum delay
+# wants it no earlier than the mean.
+proc cxp_drives_port {inst} {
+  foreach output [list QN Q] {
+    set iterm [$inst findITerm $output]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} { return 1 }
+      }
+      set next "NULL"
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+          set next [[[$load getInst] findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return 0
+}
+
+proc cxp_fed_from {inst depth names} {
+  if {[cxp_drives_port $inst]} { return 0 }
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} { return 0 }
+  foreach source [cxp_sources [$data getNet] $depth] {
+    if {[dict exists $names $source]} { return 1 }
+  }
+  return 0
+}
+
+# A clock gate counts when most of its registers do.
+proc cxp_majority {iterm depth names} {
+  set registers [cxp_registers_of $iterm]
+  set count 0
+  foreach inst $registers {
+    incr count [cxp_fed_from $inst $depth $names]
+  }
+  return [expr {2 * $count > [llength $registers]}]
+}
+
+set port_pins {}
+set port_names [dict create port 1]
+foreach iterm $register_pins {
+  if {[cxp_majority $iterm 2 [dict create port 1]]} {
+    lappend port_pins $iterm
+    foreach inst [cxp_registers_of $iterm] { dict set port_names [$inst getName] 1 }
+  }
+}
+set follow_depth $::env(CXP_PORT_FOLLOW_DEPTH)
+set followers 0
+if {$follow_depth >= 0} {
+  foreach iterm $register_pins {
+    if {$iterm in $port_pins} continue
+    if {[cxp_majority $iterm $follow_depth $port_names]} {
+      lappend port_pins $iterm
+      incr followers
+    }
+  }
+}
+
 set groups [dict create]
 foreach iterm $register_pins {
   lassign [pin_centre $iterm] x y
-  dict lappend groups [cxp_clock_area $x $y] $iterm
+  set area [cxp_clock_area $x $y]
+  if {$iterm in $port_pins} {
+    set area ${area}_port
+  }
+  dict lappend groups $area $iterm
 }
+utl::info FLW 73 "Clock taps: [llength $port_pins] of [llength $register_pins] clock pins on the port taps, $followers of them behind port registers."
 
 set ::cxp_top_clock_taps {}
 dict for {area pins} $groups {
@@ -203,7 +325,7 @@ dict for {area pins} $groups {
   set x [expr {$sum_x / [llength $pins]}]
   set y [expr {$sum_y / [llength $pins]}]
   set name clk_tap_top_$area
-  set tap [trunk_buffer $name $tap_master $x $y [dict get $area_driver $area]]
+  set tap [trunk_buffer $name $tap_master $x $y [dict get $area_driver [regsub {_port$} $area {}]]]
   foreach iterm $pins {
     $iterm disconnect
     $iterm connect $tap

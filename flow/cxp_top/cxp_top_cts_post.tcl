@@ -4,6 +4,7 @@
 
 source $::env(CXP_COMMON_DIR)/cxp_cells.tcl
 source $::env(CXP_TOP_DIR)/cxp_top_clock_report.tcl
+source $::env(CXP_TOP_DIR)/cxp_top_clock_model.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -11,8 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # again now that the tree exists.
 set ::clock_tree_built 1
 source $::env(CXP_SDC_FILE)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+cxp_top_clock_model
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -84,7 +84,7 @@ foreach net [$block getNets] {
   set leaf_farthest [expr {max($leaf_farthest, $distance)}]
 }
 detailed_placement
-estimate_parasitics -placement
+cxp_top_clock_model
 utl::info FLW 71 [format "Leaf drivers: %d of %d moved to their registers, the farthest %.1f um away." \
   $leaf_moves $leaf_nets $leaf_farthest]
 
@@ -174,7 +174,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set changed 1
   }
   if {!$changed} break
-  estimate_parasitics -placement
+  cxp_top_clock_model
 }
 
 set partition_means {}
@@ -245,9 +245,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
   }
   if {!$changed} break
-  estimate_parasitics -placement
+  cxp_top_clock_model
 }
-estimate_parasitics -placement
+cxp_top_clock_model
 utl::info FLW 49 "Leaf nets of the top's trees: $leaf_buffers delay buffers."
 
 # ===========================================================================
@@ -274,21 +274,33 @@ proc cxp_partition_mean {latencies} {
 # routed slice lies 7 ps after the mean of its port registers (347.5 against
 # 340.5 ps at SS in the clock report of the routed levels). The top's
 # registers are brought to that mean, since the port rule counts from it.
-set view_offset 7.0
+# The taps of the port registers aim CXP_PORT_ADVANCE_PS ahead of the
+# others, so that an input's minimum delay of 0 at the mean meets hold
+# without delay cells.
+set view_offset  7.0
+set port_advance [expr {double($::env(CXP_PORT_ADVANCE_PS))}]
+proc cxp_tap_target {tap partition_mean view_offset port_advance} {
+  set target [expr {$partition_mean - $view_offset}]
+  if {[string match *_port_net $tap]} {
+    set target [expr {$target - $port_advance}]
+  }
+  return $target
+}
 set tap_buffers [dict create]
 set partition_buffers 0
 for {set round 0} {$round < 12} {incr round} {
   foreach tap $::cxp_top_clock_taps {
     set mean [cxp_top_mean $tap]
-    while {$mean ne "" && $mean < $partition_mean - $view_offset - 12.0} {
+    set target [cxp_tap_target $tap $partition_mean $view_offset $port_advance]
+    while {$mean ne "" && $mean < $target - 12.0} {
       if {[dict exists $tap_buffers $tap] && [dict get $tap_buffers $tap] >= 40} {
         utl::error FLW 45 [format "Tap %s still %.1f ps early after 40 buffers." \
-          $tap [expr {$partition_mean - $mean}]]
+          $tap [expr {$target - $mean}]]
       }
-      set count [expr {max(1, int(($partition_mean - $view_offset - $mean) / 30.0))}]
+      set count [expr {max(1, int(($target - $mean) / 30.0))}]
       cxp_delay_tap $tap "" [cxp_location [regsub {_net$} $tap {}]] $count
       dict incr tap_buffers $tap $count
-      estimate_parasitics -placement
+      cxp_top_clock_model
       set mean [cxp_top_mean $tap]
     }
   }
@@ -296,7 +308,7 @@ for {set round 0} {$round < 12} {incr round} {
   foreach tap $::cxp_top_clock_taps {
     set mean [cxp_top_mean $tap]
     if {$mean ne ""} {
-      set late [expr {max($late, $mean - $partition_mean + $view_offset)}]
+      set late [expr {max($late, $mean - [cxp_tap_target $tap $partition_mean $view_offset $port_advance])}]
     }
   }
   if {$late <= 16.0} break
@@ -306,7 +318,7 @@ for {set round 0} {$round < 12} {incr round} {
       [cxp_location $tap] 1
   }
   incr partition_buffers
-  estimate_parasitics -placement
+  cxp_top_clock_model
   set partition_mean [cxp_partition_mean $latencies]
 }
 foreach tap $::cxp_top_clock_taps {
@@ -319,7 +331,7 @@ utl::info FLW 47 [format "Partition taps delayed by %d buffers each, partition r
   $partition_buffers $partition_mean]
 
 detailed_placement
-estimate_parasitics -placement
+cxp_top_clock_model
 
 # ===========================================================================
 # Scan order by leaf
@@ -458,9 +470,20 @@ for {set chain 36} {$chain <= 39} {incr chain} {
     }
     lappend leaf_means [list $leaf [lindex [cxp_statistics $arrivals] 0]]
   }
+  # Within a leaf too, each hop launches on the later clock.
   set order {}
   foreach entry [lsort -real -decreasing -index 1 $leaf_means] {
-    set order [concat $order [dict get $leaves [lindex $entry 0]]]
+    set members {}
+    foreach inst [dict get $leaves [lindex $entry 0]] {
+      set arrival 0.0
+      if {[dict exists $clock_arrivals [$inst getName]]} {
+        set arrival [dict get $clock_arrivals [$inst getName]]
+      }
+      lappend members [list $inst $arrival]
+    }
+    foreach member [lsort -real -decreasing -index 1 $members] {
+      lappend order [lindex $member 0]
+    }
   }
   if {[string match *stage_first* [[lindex $order end] getName]]} {
     set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
@@ -495,73 +518,41 @@ foreach {label step} [list before $backward_before after $backward_after] {
   utl::info FLW 72 [format "Scan order by leaf: largest backward step %s %.1f ps (%s to %s)." \
     $label $value $launch $capture]
 }
-estimate_parasitics -placement
+cxp_top_clock_model
 
 # ===========================================================================
 # Timing repair
 # ===========================================================================
 
-# Hold pads found by flat timing of the routed top, which the flow's repair
-# does not see: the first scan inputs of the top's own chains missed hold by
-# up to 24 ps (the SDC's reference register, picked before the balance
-# above, ends later than the mean), and rst_n into the synchronizer missed
-# by 48.8 ps in the shift mode, where it is a synchronous tester input while
-# the functional SDC that the flow reads has no hold check on it. A run that
-# read the SDC again here stopped on reset_path (not an OpenROAD command)
-# before its routed timing could be read. Each such pin gets delay buffers
-# ahead of it; the paths have nanoseconds of setup in shift and carry no
-# functional setup check. The repair below found about 1,700 hold endpoints
-# in both runs (scan shift paths, with scan_en free in the flow).
-proc cxp_hold_pad {pin_name count} {
-  set pin [get_pins -quiet $pin_name]
-  if {[llength $pin] != 1} {
-    utl::error FLW 63 "Hold pad: no single pin $pin_name."
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_pins $pin_name]] \
-      -load_pins [get_pins $pin_name] -location $location \
-      -buffer_name cxp_hold_pad -net_name cxp_hold_pad_net
-  }
-}
-set hold_pads 0
-for {set chain 36} {$chain <= 39} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set first_pins {}
-  for {set depth 0} {$depth < 6 && $net ne "NULL" && [llength $first_pins] == 0} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend first_pins $iterm
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
-  }
-  foreach iterm $first_pins {
-    cxp_hold_pad [[$iterm getInst] getName]/SI 2
-    incr hold_pads 2
-  }
-}
-foreach inst [$block getInsts] {
-  if {![string match *u_reset_sync.stage_first* [$inst getName]]} continue
-  cxp_hold_pad [$inst getName]/D 4
-  incr hold_pads 4
-}
-utl::info FLW 62 "Hold pads ahead of scan chain starts and the reset synchronizer: $hold_pads buffers."
-estimate_parasitics -placement
+# The port delays refer to a register at the mean, chosen when the SDC is
+# read, so it is read again on the balanced tree.
+source $::env(CXP_SDC_FILE)
+cxp_top_clock_model
 
+# Hold margins by path class
+# After the tree, the flow's estimate of hold at FF was up to 11.5 ps
+# better than sign-off's on register paths near the margin, and up to
+# 3.0 ps on paths from the data inputs. Register paths are repaired with
+# HOLD_SLACK_MARGIN, the data inputs with CXP_PORT_HOLD_MARGIN_PS, so their
+# hold is left out of the first pass and repaired alone after it. The
+# exception lives only in this session.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[regexp {^(fab|lnk|ahb)_} [get_full_name $port]]} { lappend data_inputs $port }
+}
+set_false_path -hold -from $data_inputs
 repair_timing_helper
+unset_path_exceptions -hold -from $data_inputs
+cxp_top_clock_model
+repair_timing -hold -hold_margin $::env(CXP_PORT_HOLD_MARGIN_PS) -repair_tns 100 -verbose
+detailed_placement
+cxp_top_clock_model
+
+source $::env(CXP_TOP_DIR)/cxp_top_flat_hold.tcl
 detailed_placement
 global_connect
 utl::info FLW 48 "Placement violations [check_placement -verbose]."
-estimate_parasitics -placement
+cxp_top_clock_model
 
 # ===========================================================================
 # Reports

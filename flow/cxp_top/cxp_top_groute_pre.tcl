@@ -2,6 +2,9 @@
 # cxp_top_groute_pre.tcl  Layer capacity and clock rules for global route
 # ---------------------------------------------------------------------------
 
+# Cells off the partitions before each legalization
+source $::env(CXP_TOP_DIR)/cxp_top_legalize.tcl
+
 # Layer adjustment
 # The kit's 25% left 130 overflow in the spine east of the forward pins, and
 # the flow's incremental route after global route then stopped on it
@@ -22,3 +25,19 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 50 "Non-default rule removed from $count nets."
+
+# Repair margins at global route
+# The stage's estimate of hold at FF was up to 11.7 ps better than sign-off's
+# on register paths near the margin, 7.5 ps on the data inputs, and setup at
+# SS up to 23.6 ps (an AHB input path). Each margin carries 5 ps of reserve.
+# The stage's own repair works with the register margin while the data
+# inputs' hold is left out, and cxp_top_groute_post.tcl repairs them alone.
+set ::env(HOLD_SLACK_MARGIN)  $::env(CXP_GRT_HOLD_MARGIN_PS)
+set ::env(SETUP_SLACK_MARGIN) $::env(CXP_GRT_SETUP_MARGIN_PS)
+set ::cxp_data_inputs {}
+foreach port [all_inputs] {
+  if {[regexp {^(fab|lnk|ahb)_} [get_full_name $port]]} { lappend ::cxp_data_inputs $port }
+}
+set_false_path -hold -from $::cxp_data_inputs
+utl::info FLW 51 "Repair margins at global route: setup $::env(SETUP_SLACK_MARGIN) ps,\
+ hold $::env(HOLD_SLACK_MARGIN) ps, data inputs $::env(CXP_GRT_PORT_HOLD_MARGIN_PS) ps."

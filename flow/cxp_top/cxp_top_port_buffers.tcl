@@ -100,6 +100,10 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 60 [format "Port buffers moved to their ports: %d, the farthest %.1f um away; %d inserted, %d repeaters removed." \
   $moved $farthest $inserted $removed]
 
+# Cells over the partitions
+source $::env(CXP_TOP_DIR)/cxp_top_legalize.tcl
+cxp_lift_off_partitions
+
 # Legalized here, so that the cells that legalization moves far can be
 # named. The stage's own detailed placement then finds nothing to do.
 set before [dict create]
