@@ -19,7 +19,9 @@ reset and bus timing. CL-3 and CL-4 come from a rebuild of release 1.0 in
 another environment, whose top failed sign-off on hold, and CL-5 from flat
 timing of the whole runs that followed. CL-6 and CL-7 come from the reset
 runs of the testbench started from random power-up states, and CL-8 from
-the check of the ECO rounds.
+the check of the ECO rounds. TC-1 to TC-6 come from working concrete cases
+through the top's new clock structure (plan section 13.1) on a placed and
+clock-treed trial database.
 
 The table below lists every finding with the testbench run, model or flow run
 that covers it. Testbench runs are the runs of the top-level testbench
@@ -375,3 +377,71 @@ runs/.
      - ``tests/test_eco_targets.py`` in CI (a moved slice macro and a
        flipped slice copy fail), and the rounds of the whole run
        (runs/reset-sweep.rst)
+   * - TC-1
+     - The port taps sit 16 to 26 ps ahead of the mean at FF, where an
+       input's hold needs about 40 ps, so every fabric input keeps two or
+       three delay cells. The path from ``fab_snp_req_data[56]`` to
+       ``u_request.g_snoop_slot[0].stored[49]`` has -1.5 ps of hold at FF
+       without its cell (``hold2123``). With 8 ps margins the trial counted
+       343 hold cells at the clock step, above the target of 300.
+     - low
+     - None within the 5% window. The hold cell target stays pending
+       (``targets.holdcells.cxp_top`` in ``signoff/pending``), and plan
+       section 13.1 derives the count.
+     - ``make check-targets`` in the whole run of release 1.1
+       (runs/recovery-1.1.rst)
+   * - TC-2
+     - Registers on port paths fall outside the clock report's window of
+       52.08 ps at SS: the four ``u_ahb.ahb_hrdata`` registers at +57.3 ps,
+       and ``u_request.upd_addr[19]``, which drives ``scan_out[38]``, at
+       -54.2 ps.
+     - medium
+     - The clock step estimates the clock wires with the fitted model (the
+       M5 estimate had put the east tap 58 ps late), and the port taps aim
+       50 ps ahead of the core taps instead of 70.
+     - sign-off's clock check of ``cxp_top`` and ``cxp_top_1ghz``, and
+       ``make clock-report``, in the whole run of release 1.1
+       (runs/recovery-1.1.rst)
+   * - TC-3
+     - The port register rule put the ``fab_snp_rsp`` output register on a
+       port tap (-44.0 to -49.2 ps at SS), so the response stream was
+       captured early. At 1.0 GHz 18 endpoints on port taps fail setup,
+       among them ``u_tracker/ans_valid`` to
+       ``u_response.u_output_buffer.out_data[25]`` at -21.6 ps and
+       ``fab_snp_req_valid`` to the enable of a snoop slot's clock gate at
+       -1.1 ps.
+     - medium
+     - A register that drives an output port stays on a core tap
+       (``cxp_top_clock_trunk.tcl``).
+     - sign-off setup of ``cxp_top_1ghz`` in the whole run of release 1.1
+   * - TC-4
+     - With the registers in two groups, the SDC's reference register
+       (``u_request.snoop_waits_snoop[2]``) lies 22 ps from the mean and
+       1.1 ps from being replaced by a port register. Such a flip moves
+       every input's hold by 30 ps at FF.
+     - medium
+     - Plan section 13.1 states the hazard. The closing stage times the
+       routed top with the SDC as sign-off reads it, so the reference that
+       sign-off picks is the one mended.
+     - the closing stage's timing and sign-off hold at FF in the whole run
+       of release 1.1
+   * - TC-5
+     - The clock step's flat pass covers only paths that start in a
+       partition, and a flat session measures port budgets from the mean of
+       every register of the die. 17 link inputs into the tracker read down
+       to -11.7 ps flat at FF, against +8.3 ps from the views.
+     - medium
+     - Plan section 13.1 states both references. The closing stage keeps
+       its flat sessions over every path and mends the top's endpoints.
+     - ``make flat-sta`` and the closing stage in the whole run of release
+       1.1
+   * - TC-6
+     - Global route repaired register paths with a hold margin of 13 ps,
+       while the margin table's own rule asks for the 11.7 ps difference
+       plus the reserve.
+     - low
+     - Global route repairs register paths with 15 ps and then the data
+       inputs alone with 11 ps (``cxp_top_groute_pre.tcl``,
+       ``cxp_top_groute_post.tcl``).
+     - the margin table of plan section 13.1, and the timer correlation
+       (runs/top-timer-correlation.rst)

@@ -1,0 +1,7 @@
+# ---------------------------------------------------------------------------
+# hv1.tcl  Clock wire variant, one value across and one down
+# ---------------------------------------------------------------------------
+
+proc cxp_top_clock_model {} {
+  set_wire_rc -clock -h_resistance 0.0203 -h_capacitance 0.21 -v_resistance 0.0193 -v_capacitance 0.09
+}
