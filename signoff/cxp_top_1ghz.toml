@@ -226,7 +226,7 @@ figure = "period_ns"
 max    = 1.0
 
 # Release 1.0.2 ended the revision with 10,114 placed instances and 5.372 mW
-# of the top's own at TT.
+# of the top's own at TT, bounded as in cxp_top.toml.
 [[goal]]
 figure = "placed_cells"
 max    = 9950
@@ -234,4 +234,4 @@ max    = 9950
 [[goal]]
 figure = "top_own_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 5.36
+max    = 5.38

@@ -29,7 +29,8 @@ utl::info FLW 50 "Non-default rule removed from $count nets."
 # Repair margins at global route
 # The stage's estimate of hold at FF was up to 11.7 ps better than sign-off's
 # on register paths near the margin, 7.5 ps on the data inputs, and setup at
-# SS up to 23.6 ps (an AHB input path). Each margin carries 5 ps of reserve.
+# SS up to 23.6 ps (an AHB input path). Each margin carries 2.8 ps of
+# reserve.
 # The stage's own repair works with the register margin while the data
 # inputs' hold is left out, and cxp_top_groute_post.tcl repairs them alone.
 set ::env(HOLD_SLACK_MARGIN)  $::env(CXP_GRT_HOLD_MARGIN_PS)
