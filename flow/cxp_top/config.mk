@@ -109,6 +109,7 @@ export CXP_SHIFT_SDC_FILE     = $(PROJECT_ROOT)/constraints/cxp_top_shift.sdc
 # Lead of the port registers' taps on the others at SS
 export CXP_PORT_ADVANCE_PS   ?= 50
 export CXP_PORT_FOLLOW_DEPTH ?= 2
+export CXP_PORT_TAP_MIN_REGISTERS ?= 20
 # Flat hold at FF after repair, with the routed partitions
 export CXP_PROJECT_DIR        = $(PROJECT_ROOT)
 export CXP_PARTITION_DIR      = $(PROJECT_ROOT)/build/flow

@@ -2,9 +2,11 @@
 # cxp_top_clock_trunk.tcl  Clock trunk from the north pin along the spine
 # ---------------------------------------------------------------------------
 
-# Clock wire estimate fitted to the routed top (cxp_top_clock_model.tcl)
-source $::env(CXP_TOP_DIR)/cxp_top_clock_model.tcl
-set_wire_rc -clock {*}$::cxp_clock_channel_rc
+# The tree builder sizes its buffers for the platform's M5 wire. With the
+# fitted model's 0.085 fF/um down the east column (cxp_top_clock_model.tcl,
+# which the balance uses) it clustered east registers 140 um apart on one
+# leaf, 96 ps of clock slew at TT.
+set_wire_rc -clock -layer M5
 
 # Cells off the partitions before each legalization
 source $::env(CXP_TOP_DIR)/cxp_top_legalize.tcl
@@ -302,11 +304,19 @@ if {$follow_depth >= 0} {
   }
 }
 
+# A port tap needs enough registers for the tree builder to cluster them.
+# The east area's ten AHB input registers, spread over its 150 um, came out
+# on one leaf with 96 ps of clock slew, so such a group stays on its core tap.
+set port_areas [dict create]
+foreach iterm $port_pins {
+  lassign [pin_centre $iterm] x y
+  dict incr port_areas [cxp_clock_area $x $y] [llength [cxp_registers_of $iterm]]
+}
 set groups [dict create]
 foreach iterm $register_pins {
   lassign [pin_centre $iterm] x y
   set area [cxp_clock_area $x $y]
-  if {$iterm in $port_pins} {
+  if {$iterm in $port_pins && [dict get $port_areas $area] >= $::env(CXP_PORT_TAP_MIN_REGISTERS)} {
     set area ${area}_port
   }
   dict lappend groups $area $iterm
