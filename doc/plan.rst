@@ -938,13 +938,17 @@ D pin through buffers and at most two logic cells, or when such a register
 reaches its D pin through at most two logic cells. A register that drives an
 output port stays on a core tap, since the output's minimum delay wants it no
 earlier than the mean. A clock gate joins the port taps when most of its
-registers are port registers. In the frozen design these are the snoop and
-fill slots of the request unit, the snoop and update buses behind them and
-the AHB input registers.
+registers are port registers. An area's port registers get a tap of their
+own only when they are at least 20, because the tree builder put the east
+area's ten AHB input registers, spread over 150 um, on one leaf with 96 ps
+of clock slew. In the frozen design the port taps hold the snoop and fill
+slots of the request unit and the snoop and update buses behind them, in
+the west strip and on the spine.
 
-The clock wires are estimated with a model fitted to sign-off's extraction
-of the routed top of release 1.0.2 (``cxp_top_clock_model.tcl``). The table
-below gives it.
+The balance estimates the clock wires with a model fitted to sign-off's
+extraction of the routed top of release 1.0.2 (``cxp_top_clock_model.tcl``),
+while the tree builder sizes its buffers for the platform's M5 wire, with
+which its leaves stay within about 57 um. The table below gives the model.
 
 ==============================================  ===========  ==========
 Clock wire                                      fF/um        ohm/um

@@ -155,19 +155,23 @@ proc cxp_top_mean {tap} {
 # ===========================================================================
 
 # The partition taps hang on the trunk at different depths. Delay buffers
-# ahead of the nearer taps bring every partition's registers to the latest.
+# ahead of the nearer taps bring every partition's registers to the latest,
+# one a pass until a tap is less than half a buffer short. Counted at 18 ps
+# a buffer in one step, the east column and the tracker overshot the west
+# column by 30 and 53 ps, which put the tracker's port registers 83 ps
+# after the top's mean once the port taps had moved it.
 set latest 0.0
 foreach entry [cxp_partition_clock_pins $latencies] {
   lassign $entry pin arrival latency
   set latest [expr {max($latest, $arrival + $latency)}]
 }
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 12} {incr pass} {
   set changed 0
   foreach entry [cxp_partition_clock_pins $latencies] {
     lassign $entry pin arrival latency
     set short [expr {$latest - $arrival - $latency}]
-    if {$short < 6.0} continue
-    set count [expr {$pass == 0 ? max(1, int($short / 18.0)) : 1}]
+    if {$short < 12.0} continue
+    set count 1
     set tap clk_tap_[lindex [split $pin /] 0]
     cxp_delay_tap [get_full_name [get_nets -of_objects [get_pins $tap/A]]] $tap/A \
       [cxp_location $tap] $count
