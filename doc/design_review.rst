@@ -19,7 +19,8 @@ reset and bus timing. CL-3 and CL-4 come from a rebuild of release 1.0 in
 another environment, whose top failed sign-off on hold, and CL-5 from flat
 timing of the whole runs that followed. CL-6 and CL-7 come from the reset
 runs of the testbench started from random power-up states, and CL-8 from
-the check of the ECO rounds. TC-1 to TC-6 come from working concrete cases
+the check of the ECO rounds. CL-9 comes from the whole run of the release
+1.1 candidate. TC-1 to TC-6 come from working concrete cases
 through the top's new clock structure (plan section 13.1) on a placed and
 clock-treed trial database.
 
@@ -397,11 +398,12 @@ runs/.
        -54.2 ps.
      - medium
      - The clock step estimates the clock wires with the fitted model (the
-       M5 estimate had put the east tap 58 ps late), and the port taps aim
-       50 ps ahead of the core taps instead of 70.
-     - sign-off's clock check of ``cxp_top`` and ``cxp_top_1ghz``, and
-       ``make clock-report``, in the whole run of release 1.1
-       (runs/recovery-1.1.rst)
+       M5 estimate had put the east tap 58 ps late), the port taps aim
+       50 ps ahead of the core taps instead of 70, and the partition taps
+       are balanced within 4.4 ps (CL-9).
+     - sign-off's clock check of the 960 MHz top of commit 8b1086b on the
+       partitions of release 1.0.2 (runs/recovery-1.1.rst section 5); the
+       1.0 GHz top and the whole run of 8b1086b are not run
    * - TC-3
      - The port register rule put the ``fab_snp_rsp`` output register on a
        port tap (-44.0 to -49.2 ps at SS), so the response stream was
@@ -445,3 +447,16 @@ runs/.
        ``cxp_top_groute_post.tcl``).
      - the margin table of plan section 13.1, and the timer correlation
        (runs/top-timer-correlation.rst)
+   * - CL-9
+     - The partition taps were balanced in one step with a count of buffers
+       from 18 ps a buffer, while a buffer ahead of a tap gave about 28 ps.
+       The east column and the tracker overshot the west column by 30 and
+       53 ps at SS. With the port taps the top's mean fell, and in the whole
+       run of 2972a17 the tracker's port registers lay 83.1 ps after it
+       (window 52.1 ps) and flat setup missed by 19.5 ps.
+     - medium
+     - The taps are balanced one buffer a pass until each is less than half
+       a buffer short (``cxp_top_cts_post.tcl``), within 4.4 ps on the same
+       placement.
+     - the clock step's balance line and sign-off's clock check of the top
+       of commit 8b1086b (runs/recovery-1.1.rst sections 4 and 5)

@@ -968,7 +968,11 @@ later at SS than they came out routed. With the model every tap was within
 The taps are balanced at SS on this estimate, in this order:
 
 1. Delay buffers (BUFx4) ahead of the nearer partition taps bring each
-   partition's registers, at its view's latency, to the latest partition.
+   partition's registers, at its view's latency, to the latest partition,
+   one buffer a pass until each tap is less than half a buffer short. The
+   partitions then lie within about 5 ps of each other, so that the top's
+   mean, which the port taps move, stays within the window of every
+   partition's port registers.
 2. Each leaf net of a top tap whose registers average more than 8 ps ahead
    of the tap's latest leaf gets delay buffers ahead of its driver.
 3. Delay buffers behind each core tap bring its registers' mean to 7 ps
@@ -995,9 +999,10 @@ input paths (7 ps). This needs dt of about -40 ps at FF, about -65 ps at SS.
 The clock report's window of 5% of the period (52.1 ps at 960 MHz) does
 not allow that for every port register, and with half of the top's
 registers on port taps the mean lies between the two groups. The port
-registers therefore sit about 30 ps ahead of the mean at SS (18 ps at FF),
-the core registers about 20 ps after it, and each remaining input needs
-two or three delay cells (estimate).
+registers therefore sit 20 to 30 ps ahead of the mean at SS, the core
+registers up to 25 ps after it and the partitions' registers about 22 ps
+after it (clock step of commit 8b1086b), and each remaining input needs two
+or three delay cells.
 
 With two groups of registers, the register that the SDC picks as the
 reference may lie on either side of the mean, 10 to 20 ps from it, and

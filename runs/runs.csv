@@ -69,3 +69,7 @@ signoff-47ad5f1,all,47ad5f1,6_final,8.5,0.0,12.5,0,0,103690,,,whole run make sig
 signoff-4114b5b,all,4114b5b,6_final,8.5,0.0,12.5,0,0,103690,,,whole run make signoff RECORD=1 THREADS=7 from a clean clone: SIGNOFF PASS at all six configurations and every own check; final databases equal to the runs of 47ad5f1 (runs/signoff-47ad5f1.rst)
 reset-sweep-v1.0.1,cxp_top,71bf659,6_final,,,,,,,,,"make reset-sweep on the testbench and RTL of release 1.0.1 and its final netlists, 1000 random starts and all ones: RTL 603 of 1001 starts failed (551 request unit credit checks, 39 evict buffer checks, 13 link not up); 960 MHz and 1.0 GHz 31 of 1001 each, all link not up (runs/reset-sweep.rst)"
 signoff-968f624,all,968f624,6_final,8.5,0.0,12.5,0,0,103690,,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone, made twice (the first build lost before its tops' release runs ended): SIGNOFF PASS at all six configurations and every own check (31 steps) in both; reset sweep 2002 of 2002 runs on RTL and on both revisions' final netlists; synthesized netlists and final DEFs and netlists equal to release 1.0.1 (runs/reset-sweep.rst)"
+cts-trials-recovery,cxp_top,54e58f2,4_cts,,,,,,,,,"clock step and shift session of the top on release 1.0.2's placement and partitions, port tap advance 25 to 70 ps, followers 0 to 3 cells deep, hold margins 8 to 17 ps, M5 or fitted clock model: 343 to 1853 hold and delay cells after the clock step (runs/recovery-1.1.rst section 2)"
+validate-54e58f2,cxp_top,54e58f2,6_final,4.8,,-4.5,0,,9590,,,"top from placement to closed on release 1.0.2's partitions: 844 hold and delay cells closed, one closing pass of 9 cells, own power 5.150 mW; partial sign-off failed the clock check on 96 ps of clock slew at TT (three east registers on leaves up to 154 um) (runs/recovery-1.1.rst section 3)"
+signoff-2972a17,all,2972a17,6_final,7.8,0.0,2.4,0,,103387,1380.6,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: partitions' final DEFs and netlists of both revisions equal to release 1.0.2; top closed with 1,062 hold and delay cells after one Vt-swap pass, own power 5.079 mW; clock_report failed (tracker port registers +83.1 ps from the top's mean, window 52.1 ps) and flat setup at SS failed (-19.5 ps) from partition taps overshot by up to 53 ps (runs/recovery-1.1.rst section 4)"
+validate-8b1086b,cxp_top,8b1086b,6_final,8.4,0.0,7.8,0,,9476,,,"top from placement to sign-off on release 1.0.2's partitions with the partition taps balanced within 4.4 ps: 618 hold and delay cells after the clock step, 760 after global route, 764 closed after two closing passes; own power 5.033 mW (runs/recovery-1.1.rst section 5)"

@@ -18,38 +18,39 @@ from the final 960 MHz databases of the whole run of commit 47ad5f1.
 
 ## Status
 
-Release 1.0.2 is the current `main`, built by the whole run of commit
-**968f624** (`make signoff RECORD=1 THREADS=7` from a clean clone, record
-`runs/reset-sweep.rst`) and released by `signoff run --release` on that
-build, in a checkout of the same commit. The whole run was made twice from
-an empty build folder, since the first one's build was lost before its
-release runs ended. Every step of both runs passed, sign-off gave SIGNOFF
-PASS at all six configurations, and the release runs on the second run's
-build did too. The release is tagged `v1.0.2` on the commit that
-records them, which changes no file that the build reads.
+Release 1.0.2 (tag `v1.0.2`, whole run of commit 968f624, record
+`runs/reset-sweep.rst`) is the current release and is signed off at all six
+configurations. Its figures, in the sections below, stand for the block that
+chip integration holds.
 
-- Both revisions of every level are built, closed and handed off by one
-  run. Sign-off's figures: slice setup +8.9 ps and hold +3.8 ps, tracker
-  +15.7 ps and +7.4 ps, top +8.5 ps and +12.5 ps (960 MHz); slice +7.0 ps,
-  tracker +8.5 ps, top +8.2 ps, with the same hold (1.0 GHz).
-- Own checks pass in both revisions: `scan-sim`, `xcheck`, `reset-sweep`
-  (1000 random starts and all ones of both reset runs, on RTL and on the
-  final netlists), `flat-sta` (hold at FF +3.8 ps at 960 MHz, +2.8 ps at
-  1.0 GHz), `clock-report`, `check-targets` and `check-floorplan`.
-  `signoff/pending` is empty.
-- Every level's synthesized netlist, final DEF and final netlist of both
-  revisions has the md5 sum of release 1.0.1 (`runs/signoff-47ad5f1.rst`
-  section 3), so nothing changed for chip integration.
-- The build repeats across settings and machines. Two whole runs of
-  47ad5f1 in different checkout paths and environments gave every digest
-  file equal, and a clean `make signoff THREADS=7` of commit a7b9430 on a
-  second machine that had never built the project gave SIGNOFF PASS at all
-  six configurations, every own check passing and the same md5 sums of all
-  twelve final DEFs and netlists (for example the slice's `6_final.def`
-  6f967864, the closed top's a3d00ef0 and the 1.0 GHz top's 82546bfe). The
-  logs of that rebuild are not in this repository.
+`main` carries the work toward release 1.1, an area and power recovery at
+the top that changes only the top's clock step, repair settings,
+global-route hooks and legalization (`runs/recovery-1.1.rst`). It is not
+signed off and not released. Its state:
 
-Open, with no pending row because sign-off's own runs pass:
+- The top's own hold and delay cells are counted by `make check-targets`
+  (1,334 in release 1.0.2). The clock step of commit 8b1086b leaves 618 and
+  global route 760, on a build with the partitions of release 1.0.2, against
+  a target of 300 that stays pending in `signoff/pending` with its cause
+  (plan section 13.1): the fabric inputs keep two or three delay cells each
+  within the 5% port-register window, and most scan hops sit inside the
+  flow's 15 ps hold margin.
+- The whole run of commit 2972a17 (`make signoff RECORD=1 THREADS=7` from
+  a clean clone) rebuilt the partitions equal to release 1.0.2 and closed
+  the top with 1,062 hold and delay cells. Its own clock report puts the
+  tracker's port registers 83.1 ps after the top's mean at SS (window
+  52.1 ps), and sign-off of the same top on a validation build fails its
+  clock check with 13 registers on port paths up to 56.2 ps from the mean. The cause was the balance of the partition
+  taps, which overshot by up to 53 ps. Commit 8b1086b balances them within
+  4.4 ps (section "Release 1.1 in progress" below).
+- On the partitions of release 1.0.2, the top of commit 8b1086b closes
+  with 764 hold and delay cells, 9,476 own instances (6.3% fewer) and
+  5.033 mW of its own at TT (2.3% less, 5.153 mW in release 1.0.2). The
+  hold cells gave 0.173 mW, and the clock network took 0.026 mW more.
+- CI passes on commit 2972a17 with an empty HOME (22 of 22 steps, 19 min 53 s
+  beside two layout runs).
+
+Open, beside the items above:
 
 - The partitions' and the hand-off's Liberty views carry the latest
   clock-to-output at every corner (`write_timing_model`), so hold into a
@@ -57,16 +58,41 @@ Open, with no pending row because sign-off's own runs pass:
   views are written one corner a session, and the fast view holds fast
   delays (design review CL-5). The closing stages judge hold flat, and the
   chip team must do the same (`doc/integration.rst` section 11).
-- The east tap of the top's clock comes out 43 ps earlier once routed than
-  the clock tree step estimates, 26 ps more than the register mean, because
-  the estimate doubles the load of the trunk up to the hub where the east
-  tap leaves it. The closing stage and the 1.0 GHz round 2 mend the AHB
-  paths after routing (`runs/signoff-47ad5f1.rst` section 5).
+- The global-route step times the clock from its global routes, not from
+  the fitted clock model of the clock step, and adds 140 to 170 hold cells
+  whose need was not traced.
 - The testbench does not check the outputs at edges 1 to 4 of a reset that
   starts inside an earlier reset's initialization walk, where they are
   defined (0). The gate-level sweep holds no RTL assertion, so the units'
   checks run from random starts on RTL only, and the sweep varies the
   start state and not the testbench's traffic seed.
+
+## Release 1.1 in progress
+
+Release 1.1 recovers area and power at the top by a new clock structure of
+the top (`doc/plan.rst` section 13.1). Registers that capture the fabric,
+link and AHB inputs, and the registers behind them, hang on port taps
+about 55 ps ahead of the other taps, so that the inputs' minimum delay of 0
+at the mean clock needs fewer delay cells. The clock step balances on a
+clock wire model fitted to the routed top, repairs hold by path class with
+margins from a correlation of the flow's timer with sign-off's, repairs the
+shift mode in a session of its own, and times paths out of the partitions
+flat before routing. The table below gives the top's figures, from
+`runs/recovery-1.1.rst`.
+
+| Figure | Release 1.0.2 | Whole run of 2972a17 | 8b1086b, top only |
+|---|---|---|---|
+| Hold and delay cells | 1,334 | 1,062 | 764 |
+| Own instances | 10,114 | 9,811 | 9,476 |
+| Top's own power at TT | 5.153 mW | 5.079 mW | 5.033 mW |
+| Closing stage | 2 passes, 98 cells | 1 pass, Vt swaps | 2 passes, 4 cells |
+| Clock window of the port registers | pass | fail (+83.1 ps) | pass |
+
+The whole run of 2972a17 failed the clock report and flat setup at SS
+because its partition taps overshot by up to 53 ps. Commit 8b1086b balances
+them within 4.4 ps and signs off the 960 MHz top on the partitions of
+release 1.0.2; its whole run, the 1.0 GHz revision and the release runs
+are the next step.
 
 ## Release 1.0.2
 
@@ -178,7 +204,7 @@ clean checkout in another environment (`runs/rebuild-environment.rst`).
 | `make layout` | the same run up to the hand-off, without sign-off, ending with `build/signoff/all/digest.txt`, the md5 sums of every level's databases (`scripts/build_digest.sh`) |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain, four-state reset simulation |
 | `make reset-sweep SWEEP=rtl` (also `960`, `1ghz`) | the testbench's reset runs from 1000 random starts and all ones, on RTL or on the final netlists of every level of a revision (`SWEEP_STARTS`, `SWEEP_JOBS`) |
-| `make flat-sta`, `make clock-report`, `make check-targets` | flat timing across the levels, clock insertion and skew across levels, SLVT share and instance count |
+| `make flat-sta`, `make clock-report`, `make check-targets` | flat timing across the levels, clock insertion and skew across levels, SLVT share, instance count and the top's hold and delay cells |
 | `make top-close` | closing stage of the routed top: sign-off's extraction timed in one session a mode and corner, and hold at FF timed flat with the partitions' netlists, then Vt-swap and hold passes (delay cells, reroute, extraction, timing) until setup and hold are met, failing with the endpoints otherwise (`scripts/eco_close.sh`); keeps the flow's database as `6_final_routed.*` |
 | `make eco-cxp_slice`, `eco-cxp_tracker`, `eco-cxp_top` | the 1.0 GHz revision's ECO rounds on each level's routed 960 MHz database (`eco/LEVEL/`), each input timed as in `make top-close`, the last round closed by the same hold passes, then the touched and SLVT shares and every macro and partition held in place |
 | `make scan-sim REVISION=1ghz` (also `xcheck`, `flat-sta`, `clock-report`, `check-targets`) | the own checks on the 1.0 GHz rounds' final databases |
