@@ -181,7 +181,23 @@ Its clock step read:
 The closing stage met setup and hold in two passes (Vt swaps for the AHB
 read-data registers, which the routed top missed by 47.0 ps at SS, then 4
 delay cells for one scan hop), at +8.4 ps of setup, +7.8 ps of hold and
-+3.8 ps of flat hold at FF.
++3.8 ps of flat hold at FF. ``signoff run signoff/cxp_top.toml`` on that
+closed top passed every check but the record, whose figures are release
+1.0.2's until a whole run writes its own:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 119 s
+   PASS  clocks       10 of 10 items passed, 264 s
+   PASS  drc          3 of 3 items passed, 2637 s
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       16 of 19 items passed, 0 s
+           fail cell_area_um2: 1350.7, recorded as 1395.4 (within 27.9)
+   SIGNOFF FAIL cxp_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures: setup +8.4 ps, hold +7.8 ps, clock pin slew 33.0 ps at TT,
+9,476 placed cells, 1,350.7 um2 of cell area (1,395.4 in release 1.0.2)
+and 5.033 mW of the top's own power at TT.
 
 6 Before and after
 ------------------
@@ -207,15 +223,15 @@ top's own power at TT (mW)          5.153        5.079        5.033
   hold and delay cells (mW)         0.390        0.262        0.217
   clock network (mW)                1.588        1.633        1.614
 setup at SS (ps)                    +8.5         +7.8         +8.4
+cell area (um2)                     1,395.4      1,380.6      1,350.7
 hold at FF (ps)                     +12.5        +2.4         +7.8
 flat hold at FF (ps)                +3.8         +3.5         +3.8
 closing stage                       2 passes     1 pass       2 passes
 largest legalization move (um)      95.0         4.1          4.5
 ==================================  ===========  ===========  ===========
 
-Setup and hold are sign-off's for release 1.0.2 and for the top of
-2972a17 (its sign-off on the validation build), and the closing stage's
-last timing on sign-off's extraction for 8b1086b. The recovery at 8b1086b
+Setup, hold, area and power are sign-off's, for 2972a17 from the sign-off
+of the same top on the validation build. The recovery at 8b1086b
 is 570 hold and delay cells (43%), 638 instances (6.3%) and 0.120 mW of the
 top's own power (2.3%). The hold cells gave 0.173 mW, and the clock network
 took 0.026 mW more than in release 1.0.2.

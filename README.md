@@ -90,9 +90,11 @@ flat before routing. The table below gives the top's figures, from
 
 The whole run of 2972a17 failed the clock report and flat setup at SS
 because its partition taps overshot by up to 53 ps. Commit 8b1086b balances
-them within 4.4 ps and signs off the 960 MHz top on the partitions of
-release 1.0.2; its whole run, the 1.0 GHz revision and the release runs
-are the next step.
+them within 4.4 ps. On the partitions of release 1.0.2 its 960 MHz top
+passed every sign-off check but the record, which holds release 1.0.2's
+figures until a whole run writes new ones (setup +8.4 ps, hold +7.8 ps,
+1,350.7 um2 of cell area against 1,395.4). Its whole run, the 1.0 GHz
+revision and the release runs are the next step.
 
 ## Release 1.0.2
 
