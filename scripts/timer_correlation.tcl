@@ -47,6 +47,12 @@ proc annotate {parasitics} {
     global_routing {
       estimate_parasitics -global_routing
     }
+    global_routing_model {
+      # As cxp_top_groute_pre.tcl times the stage: the fitted clock model on
+      # the tree's inner nets, the global routes on the rest
+      source $::env(CORRELATION_CLOCK_MODEL)
+      cxp_top_clock_model_routes estimate_parasitics $::env(CORRELATION_WORK)
+    }
     default {
       read_spef $parasitics
     }

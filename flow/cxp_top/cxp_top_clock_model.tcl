@@ -89,3 +89,59 @@ proc cxp_top_clock_model_spef {path} {
   }
   cxp_top_clock_model
 }
+
+# ===========================================================================
+# The model at global route
+# ===========================================================================
+
+# Nets inside the tree: clock nets whose every load is a clock buffer or
+# inverter (trunk, taps, delay chains and the tree's upper levels). Nets
+# that reach register, clock gate or partition clock pins are left out.
+proc cxp_top_inner_clock_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set inner 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set inner 0
+        break
+      }
+    }
+    if {$inner && $loads > 0} { lappend names [$net getName] }
+  }
+  return $names
+}
+
+# Global-route estimate with the model on the tree's inner nets
+# The global-route estimate timed the east tap and the register groups
+# behind it about 16 ps later at FF than they came out routed (hub to east
+# tap 48 ps against 29 ps), so that the stage's hold repair buffered the AHB
+# inputs into the read-data registers, which the routed top then read 30 to
+# 50 ps above their hold margin and 47 ps short of setup at SS. The inner
+# clock nets therefore take the fitted model, as at the clock step, and
+# every other net the global routes. ESTIMATE names the plain estimate
+# command (the hook in cxp_top_groute_pre.tcl wraps estimate_parasitics).
+# The SPEFs go to DIR.
+proc cxp_top_clock_model_routes {estimate dir} {
+  file mkdir $dir
+  set stem $dir/5_1_grt_clock_model
+  cxp_top_clock_model_spef ${stem}.spef
+  $estimate -global_routing -spef_file ${stem}_routes.spef
+  set inner [cxp_top_inner_clock_nets]
+  set names [open ${stem}_inner_nets.txt w]
+  puts $names [join $inner "\n"]
+  close $names
+  foreach corner $::env(CORNERS) {
+    exec python3 $::env(CXP_PROJECT_DIR)/scripts/spef_merge.py ${stem}_routes_$corner.spef \
+      ${stem}_$corner.spef ${stem}_inner_nets.txt ${stem}_merged_$corner.spef
+  }
+  $estimate -global_routing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${stem}_merged_$corner.spef
+  }
+  utl::info FLW 96 "Clock wire model on [llength $inner] inner clock nets at global route."
+}
