@@ -37,8 +37,9 @@ ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 
 # eco_flat FOLDER_OF_SLICE FOLDER_OF_TRACKER SPEF_NAME: a top's closing stage
-# also times hold flat at the fast corner, with these partitions
-eco_flat = ECO_FLAT_LIBS="$(CHECKS_LIBS_fast)" \
+# also times hold flat at the fast corner, and setup and hold flat at the
+# slow corner, with these partitions
+eco_flat = ECO_FLAT_LIBS="$(CHECKS_LIBS_fast)" ECO_FLAT_LIBS_SLOW="$(CHECKS_LIBS_slow)" \
 	ECO_FLAT_PARTITIONS="cxp_slice=$(1)/6_final.odb=$(1)/$(3) cxp_tracker=$(2)/6_final.odb=$(2)/$(3)"
 
 # ===========================================================================

@@ -9,7 +9,10 @@
 # "time" extracts DIR/6_final.odb with sign-off's own extraction and times
 # it in one session a mode and corner (eco/common/stage_timing.tcl).
 # With ECO_FLAT_LIBS (the fast corner's Liberty) and ECO_FLAT_PARTITIONS,
-# a top is also timed flat for hold at the fast corner in both modes.
+# a top is also timed flat for hold at the fast corner in both modes, and
+# with ECO_FLAT_LIBS_SLOW at the slow corner too, where flat setup misses
+# go to the Vt swaps (flat timing counts the port budgets from the mean of
+# every register of the die).
 # "close" does the same, then mends setup by Vt swaps and hold by delay
 # cells, extracting and timing again after each pass, at most
 # ECO_CLOSE_PASSES times, and copies the first database that meets setup
@@ -40,6 +43,7 @@ hold_margin=${ECO_HOLD_MARGIN:-5}
 db_var=${ECO_DB_VAR:-round}
 common=$root/eco/common
 flat_libs=${ECO_FLAT_LIBS:-}
+flat_libs_slow=${ECO_FLAT_LIBS_SLOW:-}
 flat_partitions=${ECO_FLAT_PARTITIONS:-}
 place_dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R'
 
@@ -104,7 +108,7 @@ timing() {
     echo "eco_close: a timing session of $folder failed" >&2
     return 1
   fi
-  python3 "$root/scripts/eco_timing.py" "$folder/timing" ${flat_libs:+--flat} \
+  python3 "$root/scripts/eco_timing.py" "$folder/timing" ${flat_libs:+--flat} ${flat_libs_slow:+--flat-slow} \
     | tee "$folder/timing/summary.txt"
   test "${PIPESTATUS[0]}" -eq 0
 }
@@ -124,15 +128,34 @@ flat_timing() {
     netlists+=("$flat/$level.v")
     spefs+=("$level" "$spef")
   done
-  for mode in func shift; do
-    sdc=$func_sdc
-    [ "$mode" = shift ] && sdc=$shift_sdc
-    ECO_CORNER=BC ECO_MODE=$mode ECO_SDC="$sdc" ECO_HOLD_MARGIN="$hold_margin" \
-      ECO_FLAT_LIBS="$flat_libs" ECO_FLAT_NETLISTS="${netlists[*]}" ECO_FLAT_SPEFS="${spefs[*]}" \
-      ECO_TIMING_OUT="$folder/timing/${mode}_flat_BC.txt" \
-      timeout 1800 sta -no_init -no_splash -threads 1 -exit "$common/flat_timing.tcl" \
-      > "$folder/timing/${mode}_flat_BC.log" 2>&1 &
-    pids+=($!)
+  # At the slow corner the top reads its SS extraction, and a partition its
+  # SS.spef where one stands beside the given FF.spef.
+  local spefs_slow=()
+  for ((i = 0; i < ${#spefs[@]}; i += 2)); do
+    spef=${spefs[i + 1]}
+    if [[ $spef == */FF.spef ]] && [ -s "${spef%FF.spef}SS.spef" ]; then
+      spef=${spef%FF.spef}SS.spef
+    fi
+    spefs_slow+=("${spefs[i]}" "$spef")
+  done
+  local corners=(BC)
+  [ -n "$flat_libs_slow" ] && corners+=(WC)
+  for corner in "${corners[@]}"; do
+    for mode in func shift; do
+      sdc=$func_sdc
+      [ "$mode" = shift ] && sdc=$shift_sdc
+      local libs=$flat_libs session_spefs="${spefs[*]}"
+      if [ "$corner" = WC ]; then
+        libs=$flat_libs_slow
+        session_spefs="${spefs_slow[*]}"
+      fi
+      ECO_CORNER=$corner ECO_MODE=$mode ECO_SDC="$sdc" ECO_HOLD_MARGIN="$hold_margin" ECO_FLAT_ENTRY=1 \
+        ECO_FLAT_LIBS="$libs" ECO_FLAT_NETLISTS="${netlists[*]}" ECO_FLAT_SPEFS="$session_spefs" \
+        ECO_TIMING_OUT="$folder/timing/${mode}_flat_$corner.txt" \
+        timeout 1800 sta -no_init -no_splash -threads 1 -exit "$common/flat_timing.tcl" \
+        > "$folder/timing/${mode}_flat_$corner.log" 2>&1 &
+      pids+=($!)
+    done
   done
   for pid in "${pids[@]}"; do
     wait "$pid" || status=1
@@ -177,7 +200,7 @@ for pass in $(seq 1 "$passes"); do
   if ! setup_met "$current"; then
     echo "eco_close: pass $pass, Vt swaps for setup, into $next"
     flow "$next" run RUN_SCRIPT="$common/setup_pass.tcl" RUN_LOG_NAME_STEM=setup_pass \
-      ECO_COMMON_DIR="$common" ECO_IN_ODB="$current/6_final.odb" \
+      ECO_COMMON_DIR="$common" ECO_IN_ODB="$current/6_final.odb" ECO_TIMING_DIR="$current/timing" \
       ECO_PARASITICS="$current/extraction/parasitics" ECO_SDC="$func_sdc" \
       ECO_SETUP_MARGIN="${ECO_SETUP_MARGIN:-8}" ECO_OUT_DIR="$next" > "$next/setup_pass.log" 2>&1
     if [ ! -s "$next/swaps.txt" ]; then

@@ -9,6 +9,7 @@ from pathlib import Path
 
 SESSIONS = ["func_WC", "func_BC", "shift_WC", "shift_BC"]
 FLAT_SESSIONS = ["func_flat_BC", "shift_flat_BC"]
+FLAT_SLOW_SESSIONS = ["func_flat_WC", "shift_flat_WC"]
 
 
 def read_session(path):
@@ -22,7 +23,7 @@ def read_session(path):
         kind = fields[0]
         if kind in ("worst_setup", "worst_hold"):
             worst[kind[6:]] = float(fields[1])
-        elif kind in ("setup", "hold", "partition_hold"):
+        elif kind in ("setup", "hold", "partition_hold", "partition_setup"):
             slack = float(fields[2])
             if slack < 0:
                 misses.append((kind, slack, fields[1]))
@@ -38,14 +39,15 @@ def read_session(path):
 def main():
     arguments = sys.argv[1:]
     flat = "--flat" in arguments
-    arguments = [argument for argument in arguments if argument != "--flat"]
-    if len(arguments) != 1:
-        print("usage: eco_timing.py FOLDER [--flat]", file=sys.stderr)
+    flat_slow = "--flat-slow" in arguments
+    arguments = [argument for argument in arguments if argument not in ("--flat", "--flat-slow")]
+    if len(arguments) != 1 or (flat_slow and not flat):
+        print("usage: eco_timing.py FOLDER [--flat [--flat-slow]]", file=sys.stderr)
         return 2
     folder = Path(arguments[0])
     met = True
     all_misses = []
-    for session in SESSIONS + (FLAT_SESSIONS if flat else []):
+    for session in SESSIONS + (FLAT_SESSIONS if flat else []) + (FLAT_SLOW_SESSIONS if flat_slow else []):
         path = folder / f"{session}.txt"
         if not path.is_file():
             print(f"{path}: missing", file=sys.stderr)

@@ -84,6 +84,32 @@ def main():
     if status != 0 or "verdict met" not in output:
         failures.append(f"flat met case: exit {status}, {output!r}")
 
+    status, output = run(files, ["--flat", "--flat-slow"])
+    if status != 2:
+        failures.append(f"missing slow flat session: exit {status}")
+
+    files["func_flat_WC"] = session("func", "WC", setup=-9.8, extra=[
+        "setup {u_request.g_snoop_slot[0].u_gate.u_icg/ENA} -9.80"])
+    files["shift_flat_WC"] = session("shift", "WC")
+    status, output = run(files, ["--flat", "--flat-slow"])
+    if status != 0 or "verdict missed" not in output or "miss setup -9.8" not in output:
+        failures.append(f"flat setup miss: exit {status}, {output!r}")
+
+    files["func_flat_WC"] = session("func", "WC", extra=[
+        "partition_setup {u_tracker/u_rx_queue.input_type[1]$_DFFE_PP_/D} -1.50"])
+    status, output = run(files, ["--flat", "--flat-slow"])
+    if status != 0 or "verdict missed" not in output or "miss partition_setup -1.5" not in output:
+        failures.append(f"partition setup miss: exit {status}, {output!r}")
+
+    files["func_flat_WC"] = session("func", "WC")
+    status, output = run(files, ["--flat", "--flat-slow"])
+    if status != 0 or "verdict met" not in output:
+        failures.append(f"slow flat met case: exit {status}, {output!r}")
+
+    status, output = run(files, ["--flat-slow"])
+    if status != 2:
+        failures.append(f"slow flat without flat: exit {status}")
+
     for failure in failures:
         print("FAIL", failure)
     print("test_eco_timing:", "FAIL" if failures else "PASS")

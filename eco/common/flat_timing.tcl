@@ -6,8 +6,14 @@
 # output at every corner, because write_timing_model keeps one arc per pin.
 # Hold from a partition into the top is therefore judged here, flat, and the
 # results take the format of stage_timing.tcl so that hold_fix.tcl can mend
-# the top's own endpoints. Misses inside a partition cannot be mended at the
-# top and are written as partition_hold.
+# the top's own endpoints. An endpoint inside a partition is written as
+# partition_hold, and with ECO_FLAT_ENTRY=1, when its path comes from the
+# top, also as hold at the partition's input pin where it enters, which the
+# top can delay (the closing stage's sessions).
+# At the slow corner setup misses are written the same way, for the Vt swaps
+# of setup_swaps.tcl: a flat session takes its port budgets from the mean of
+# every register of the die, partitions included, which the top's own
+# sessions do not see.
 set corner $::env(ECO_CORNER)
 set mode   $::env(ECO_MODE)
 
@@ -57,12 +63,52 @@ puts $out [list mode $mode corner $corner]
 puts $out [list worst_setup [format %.2f [sta::worst_slack -max]]]
 puts $out [list worst_hold [format %.2f [sta::worst_slack -min]]]
 
-# Setup at this corner is listed only where it fails, since the view-based
-# sessions judge it at the slow corner.
+# The partition's input pin where a path from the top enters the partition
+# of its endpoint, or "" for a path that does not come from the top. The
+# path's pins run from the endpoint back to the startpoint and then on
+# through the launch clock, which is not walked.
+proc entry_pin {path} {
+  if {!([info exists ::env(ECO_FLAT_ENTRY)] && $::env(ECO_FLAT_ENTRY))} {
+    return ""
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  set inner ""
+  foreach pin [[$path path] pins] {
+    set name [get_full_name $pin]
+    if {[inside_partition $name]} {
+      if {$name eq $start} {
+        return ""
+      }
+      set inner $name
+      continue
+    }
+    if {$inner eq ""} {
+      return ""
+    }
+    regexp {^([^/]+)/} $inner -> partition
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[$other is_hierarchical] && [string match "$partition/*" [get_full_name $other]]} {
+        return [get_full_name $other]
+      }
+    }
+    return ""
+  }
+  return ""
+}
+
+# Setup is listed only where it fails: the view-based sessions judge it at
+# the slow corner, and this session adds the misses that only flat timing
+# shows.
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  puts $out [list setup [get_full_name $pin] [format %.2f [get_property $path slack]]]
+  set name  [get_full_name [get_property $path endpoint]]
+  set slack [format %.2f [get_property $path slack]]
+  if {[inside_partition $name]} {
+    puts $out [list partition_setup $name $slack]
+    set name [entry_pin $path]
+    if {$name eq ""} continue
+  }
+  puts $out [list setup $name $slack]
 }
 
 # With ECO_FLAT_FROM=partitions only the paths that start inside a
@@ -88,6 +134,10 @@ foreach path [find_timing_paths -path_delay min {*}$from -group_path_count 10000
   if {[inside_partition $name]} {
     puts $out [list partition_hold $name $slack]
     incr inside
+    set entry [entry_pin $path]
+    if {$entry ne ""} {
+      puts $out [list hold $entry $slack 0]
+    }
   } else {
     puts $out [list hold $name $slack [get_property $pin is_port]]
   }

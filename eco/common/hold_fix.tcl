@@ -91,6 +91,16 @@ foreach pin [lsort [dict keys $hold]] {
 
   set term [get_pins $pin]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $term]]
+  # A partition's input pin (from the flat sessions) takes its delay cells
+  # beside the top's driver of the pin's net
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [[[$inst findITerm [lindex [split $pin /] end]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        break
+      }
+    }
+  }
   lassign [$inst getLocation] x y
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   for {set step 0} {$step < $count} {incr step} {

@@ -47,6 +47,9 @@ proc eco_setup_swaps {margin out} {
   }
   eco_report registers
 
+  eco_flat_setup_swaps $margin
+  eco_report flat
+
   set changes [eco_changes $before]
   if {[llength [eco_pins_changed $before]] > 0 || [llength [dict get $changes added]] > 0
       || [llength [dict get $changes removed]] > 0} {
@@ -62,4 +65,78 @@ proc eco_setup_swaps {margin out} {
 
   report_checks -path_delay max -group_path_count 30 -format end > $out/setup_end.rpt
   report_checks -path_delay min -group_path_count 30 -format end > $out/hold_end.rpt
+}
+
+# Flat setup misses
+# The stage's flat sessions at the slow corner (flat_timing.tcl) count the
+# port budgets from the mean clock arrival of every register of the die,
+# the partitions' included, and list the setup misses that the top's own
+# timing here does not see; for an endpoint inside a partition they name
+# the partition's input pin where the path enters. Each such endpoint gets
+# Vt swaps on its worst path here, from the endpoint back, until its slack
+# here has risen by what flat timing misses plus the margin. The stage's
+# next timing judges the result flat again.
+proc eco_flat_setup_swaps {margin} {
+  if {![info exists ::env(ECO_TIMING_DIR)]} return
+  set misses [dict create]
+  foreach file [lsort [glob -nocomplain $::env(ECO_TIMING_DIR)/*_flat_WC.txt]] {
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+      if {[lindex $line 0] ne "setup"} continue
+      lassign $line kind pin slack
+      if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+        dict set misses $pin $slack
+      }
+    }
+    close $stream
+  }
+  set swapped 0
+  dict for {pin flat} $misses {
+    set term [get_pins -quiet $pin]
+    if {$term eq ""} {
+      set term [get_ports -quiet $pin]
+    }
+    if {$term eq ""} {
+      utl::error ECO 21 "Flat setup miss at $pin, which this session does not know"
+    }
+    set path [eco_worst_setup_path $term]
+    set start [get_property $path slack]
+    set target [expr {$start + $margin - $flat}]
+    set cells {}
+    foreach path_pin [[$path path] pins] {
+      set inst [$path_pin instance]
+      if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+      lappend cells $inst
+    }
+    foreach inst $cells {
+      if {[get_property [eco_worst_setup_path $term] slack] >= $target} break
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || $db_inst eq ""} continue
+      if {[[$db_inst getMaster] isSequential] || [[$db_inst getMaster] isBlock]} continue
+      set master [get_property $inst ref_name]
+      if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
+      set lib_cell [lindex [get_lib_cells -quiet */$faster] 0]
+      if {$lib_cell eq ""} continue
+      replace_cell $inst $lib_cell
+      incr swapped
+    }
+    set end [get_property [eco_worst_setup_path $term] slack]
+    utl::report [format "ECO flat setup %s: flat %.1f ps, here %.1f to %.1f ps (target %.1f)" \
+                   $pin $flat $start $end $target]
+  }
+  utl::report "ECO flat setup: [dict size $misses] endpoints, $swapped Vt swaps"
+}
+
+# Worst setup path to a pin or port, over every path group
+proc eco_worst_setup_path {term} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -to $term -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    utl::error ECO 22 "No setup path to [get_full_name $term]"
+  }
+  return $worst
 }
