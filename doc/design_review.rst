@@ -20,7 +20,9 @@ another environment, whose top failed sign-off on hold, and CL-5 from flat
 timing of the whole runs that followed. CL-6 and CL-7 come from the reset
 runs of the testbench started from random power-up states, and CL-8 from
 the check of the ECO rounds. CL-9 comes from the whole run of the release
-1.1 candidate. TC-1 to TC-6 come from working concrete cases
+1.1 candidate, CL-10 from tracing the closing stage's setup pass back to
+the global-route step, and CL-11 from the flat check of the whole run of
+bab8c61. TC-1 to TC-6 come from working concrete cases
 through the top's new clock structure (plan section 13.1) on a placed and
 clock-treed trial database.
 
@@ -460,3 +462,41 @@ runs/.
        placement.
      - the clock step's balance line and sign-off's clock check of the top
        of commit 8b1086b (runs/recovery-1.1.rst sections 4 and 5)
+   * - CL-10
+     - The global-route step timed the top's clock from its global routes,
+       14 to 49 ps later at FF than the routed top, and with most of it on
+       the east register groups its pass for the data inputs put three or
+       four buffers on each AHB address path. The AHB read-data registers
+       then came 47.0 ps short of setup at SS after routing. With the fitted
+       model on the tree's inner nets the estimate is within -16 to +4 ps,
+       but its worst differences near the hold margin (15.3 ps on register
+       paths, 28.6 ps on scan hops) ask for 18 ps at global route by the
+       margin rule, where the flow keeps 15 ps.
+     - medium
+     - Global route takes the fitted model on the inner clock nets
+       (``cxp_top_groute_pre.tcl``, ``cxp_top_clock_model.tcl``). The
+       register margin stays at 15 ps; raising it would buffer about 1,500
+       endpoints between 15 and 23 ps, and the closing stage mends what it
+       leaves. Open: the closing stage still makes a hold pass.
+     - the global-route trials and the correlation of both estimates
+       (runs/recovery-1.1.rst section 6), and the closing stage of the whole
+       run of release 1.1
+   * - CL-11
+     - A flat session counts the port budgets from the mean clock arrival
+       of every register of the die, which the port taps left about 20 ps
+       after the top's own mean. The enables of the snoop and fill slots'
+       clock gates, on the port taps, had 24 to 28 ps of setup at SS in the
+       top's own timing and -10.4 to -2.0 ps flat, and the whole run of
+       bab8c61 failed its flat check in both revisions (-9.8 and -4.9 ps).
+       The closing stage timed flat only at FF. In the same run the
+       tracker's ``lnk_link_up`` path read +0.3 ps of hold flat at FF,
+       inside the tracker, where the closing stage did not mend.
+     - medium
+     - The closing stages time flat at SS too and give flat setup misses
+       Vt swaps until the top's own slack covers them, and delay a flat
+       hold miss inside a partition at the partition's input pin when its
+       path comes from the top (commit 5c64c3f).
+     - the closing stage of 5c64c3f on the routed top of bab8c61's
+       validation (runs/recovery-1.1.rst section 9.3: flat setup +3.0 ps,
+       flat hold +3.8 ps functional and +1.8 ps shift); the whole run of
+       5c64c3f is not finished

@@ -1059,6 +1059,22 @@ global route, setup at SS            23.6 ps     27 ps       ``CXP_GRT_SETUP_MAR
 Each step repairs the register paths first with the data inputs' hold left
 out, then the data inputs alone with their own margin.
 
+Global route times the clock as the clock step does. Its own estimate, from
+the global routes of the clock nets, put the registers' clock 14 to 49 ps
+later at FF than the routed top, most of it on the east tap, and its hold
+repair then buffered the AHB address inputs into the read-data registers,
+which lost their setup after routing (design review CL-10). The stage
+therefore times the tree's inner nets (trunk, taps, delay chains and the
+tree's upper levels) on the fitted model and every other net, the leaf nets
+included, on its global route (``cxp_top_groute_pre.tcl``). The registers'
+clock then lies -16 to +4 ps from the routed top at FF. Compared with
+sign-off on release 1.1's structure, the worst differences near the hold
+margin at global route are 15.3 ps on register paths and 7.7 ps on the data
+inputs, so the rule above asks for 18 ps on register paths where the table
+keeps 15 ps. The margin is not raised, since about 1,500 endpoints, most of
+them scan hops, lie between 15 and 23 ps at global route; the closing stage
+mends the endpoints that the margin leaves, on sign-off's extraction.
+
 Repair places repeaters along a net's route, over the partitions too.
 Before every legalization of the top's placement, clock and global-route
 steps, each cell over a partition and its halo is set just outside it, on

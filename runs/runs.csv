@@ -73,3 +73,7 @@ cts-trials-recovery,cxp_top,54e58f2,4_cts,,,,,,,,,"clock step and shift session 
 validate-54e58f2,cxp_top,54e58f2,6_final,4.8,,-4.5,0,,9590,,,"top from placement to closed on release 1.0.2's partitions: 844 hold and delay cells closed, one closing pass of 9 cells, own power 5.150 mW; partial sign-off failed the clock check on 96 ps of clock slew at TT (three east registers on leaves up to 154 um) (runs/recovery-1.1.rst section 3)"
 signoff-2972a17,all,2972a17,6_final,7.8,0.0,2.4,0,,103387,1380.6,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: partitions' final DEFs and netlists of both revisions equal to release 1.0.2; top closed with 1,062 hold and delay cells after one Vt-swap pass, own power 5.079 mW; clock_report failed (tracker port registers +83.1 ps from the top's mean, window 52.1 ps) and flat setup at SS failed (-19.5 ps) from partition taps overshot by up to 53 ps (runs/recovery-1.1.rst section 4)"
 validate-8b1086b,cxp_top,8b1086b,6_final,8.4,0.0,7.8,0,,9476,,,"top from placement to sign-off on release 1.0.2's partitions with the partition taps balanced within 4.4 ps: 618 hold and delay cells after the clock step, 760 after global route, 764 closed after two closing passes; own power 5.033 mW (runs/recovery-1.1.rst section 5)"
+grt-trials-recovery,cxp_top,8b1086b,5_1_grt,,,,,,,,,"global-route step of the top on the clock step of 8b1086b: control 24+75 hold cells and AHB read data -33.6 ps at global route; setup margin in the data inputs' pass 24+103 cells, -27.7 ps; fitted clock model on the inner clock nets 16+50 cells, +11.3 ps; routed with the model, the closing stage met setup without a pass (+7.9 ps) and hold in one pass of 60 cells (runs/recovery-1.1.rst section 6)"
+signoff-bab8c61,all,bab8c61,6_final,6.0,0.0,0.6,0,0,103035,1349.2,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: SIGNOFF PASS at all six configurations; partitions' final DEFs and netlists equal to release 1.0.2; top closed with 744 hold and delay cells (one hold pass of 60), 9,459 own instances, own power 5.017 mW (960) and 5.230 mW (1 GHz); 1 GHz rounds touched 0.84%; own flat check failed in both revisions (flat setup at SS -9.8 and -4.9 ps); not released (runs/recovery-1.1.rst section 7)"
+layout-bab8c61-second-setting,all,bab8c61,6_final,,,,,,,,,"make layout THREADS=7 from a second clone at another path with an empty HOME, another time zone and locale and extra environment variables: every final DEF and netlist of both revisions equal to the whole run of bab8c61 (runs/recovery-1.1.rst section 8)"
+validate-5c64c3f,cxp_top,5c64c3f,6_final,20.3,0.0,1.2,0,,9462,,,"closing stage with flat sessions at SS on the routed top of the global-route trial with the clock model (equal to bab8c61's): 11 Vt swaps for flat setup, then 63 delay cells (3 at tracker input pins); flat setup at SS +3.0 ps, flat hold at FF +3.8 ps functional and +1.8 ps shift; 747 hold and delay cells (runs/recovery-1.1.rst section 9.3)"

@@ -14,7 +14,9 @@ from the final databases of every level: the four slices and the tracker
 with their SRAM macros (grey) and cells (blue), the top's own cells
 (orange), the spine between the slice rows, the channels and the hatched
 keep-out in the northeast corner. Power straps are left out. It was drawn
-from the final 960 MHz databases of the whole run of commit 47ad5f1.
+from the final 960 MHz databases of the whole run of commit bab8c61, the
+release 1.1 candidate; the picture of release 1.0.2 differs only in the
+top's own cells.
 
 ## Status
 
@@ -25,30 +27,30 @@ chip integration holds.
 
 `main` carries the work toward release 1.1, an area and power recovery at
 the top that changes only the top's clock step, repair settings,
-global-route hooks and legalization (`runs/recovery-1.1.rst`). It is not
-signed off and not released. Its state:
+global-route hooks, legalization and the closing stages' flat timing
+(`runs/recovery-1.1.rst`). Release 1.1 is not made. Its state:
 
-- The top's own hold and delay cells are counted by `make check-targets`
-  (1,334 in release 1.0.2). The clock step of commit 8b1086b leaves 618 and
-  global route 760, on a build with the partitions of release 1.0.2, against
-  a target of 300 that stays pending in `signoff/pending` with its cause
-  (plan section 13.1): the fabric inputs keep two or three delay cells each
-  within the 5% port-register window, and most scan hops sit inside the
-  flow's 15 ps hold margin.
-- The whole run of commit 2972a17 (`make signoff RECORD=1 THREADS=7` from
-  a clean clone) rebuilt the partitions equal to release 1.0.2 and closed
-  the top with 1,062 hold and delay cells. Its own clock report puts the
-  tracker's port registers 83.1 ps after the top's mean at SS (window
-  52.1 ps), and sign-off of the same top on a validation build fails its
-  clock check with 13 registers on port paths up to 56.2 ps from the mean. The cause was the balance of the partition
-  taps, which overshot by up to 53 ps. Commit 8b1086b balances them within
-  4.4 ps (section "Release 1.1 in progress" below).
-- On the partitions of release 1.0.2, the top of commit 8b1086b closes
-  with 764 hold and delay cells, 9,476 own instances (6.3% fewer) and
-  5.033 mW of its own at TT (2.3% less, 5.153 mW in release 1.0.2). The
-  hold cells gave 0.173 mW, and the clock network took 0.026 mW more.
-- CI passes on commit 2972a17 with an empty HOME (22 of 22 steps, 19 min 53 s
-  beside two layout runs).
+- The whole run of commit bab8c61 (`make signoff RECORD=1 THREADS=7` from
+  a clean clone) gave SIGNOFF PASS at all six configurations, rebuilt the
+  partitions equal to release 1.0.2, and closed the top with 744 hold and
+  delay cells (1,334 in release 1.0.2), 9,459 own instances (10,114) and
+  5.017 mW of its own at TT (5.153 mW; 5.230 against 5.372 mW at 1.0 GHz).
+  Its own flat timing check failed in both revisions, on setup at SS
+  (-9.8 ps at 960 MHz, -4.9 ps at 1.0 GHz): flat timing counts the inputs
+  from the mean of every register of the die, and the port taps moved the
+  top's own registers about 20 ps ahead of it. A second layout run of
+  bab8c61 in another setting gave the same final DEFs and netlists.
+- Commit 5c64c3f times flat at SS in the closing stages and mends those
+  misses by Vt swaps, and a flat hold miss inside a partition at the
+  partition's input pin. On the routed 960 MHz top of bab8c61 it met flat
+  setup at +3.0 ps with 11 swaps and one hold pass. Its whole run had not
+  finished when this was written.
+- Targets not met: at most 300 hold and delay cells (744, pending in
+  `signoff/pending` with its cause, plan section 13.1), a closing stage
+  without a pass (one hold pass), and flat hold at FF of at least +3.0 ps
+  in both modes (+0.3 ps in the whole run of bab8c61, +1.8 ps in the shift
+  mode on the validation of 5c64c3f). Sign-off's port skew of the top is
+  51.7 ps against its window of 52.1 ps.
 
 Open, beside the items above:
 
@@ -58,9 +60,10 @@ Open, beside the items above:
   views are written one corner a session, and the fast view holds fast
   delays (design review CL-5). The closing stages judge hold flat, and the
   chip team must do the same (`doc/integration.rst` section 11).
-- The global-route step times the clock from its global routes, not from
-  the fitted clock model of the clock step, and adds 140 to 170 hold cells
-  whose need was not traced.
+- The global-route step's margin on register paths (15 ps) is under the
+  rule of plan section 13.1 once the step times the clock on the fitted
+  model (18 ps by its correlation), and the closing stage mends what it
+  leaves (design review CL-10).
 - The testbench does not check the outputs at edges 1 to 4 of a reset that
   starts inside an earlier reset's initialization walk, where they are
   defined (0). The gate-level sweep holds no RTL assertion, so the units'
@@ -72,29 +75,36 @@ Open, beside the items above:
 Release 1.1 recovers area and power at the top by a new clock structure of
 the top (`doc/plan.rst` section 13.1). Registers that capture the fabric,
 link and AHB inputs, and the registers behind them, hang on port taps
-about 55 ps ahead of the other taps, so that the inputs' minimum delay of 0
-at the mean clock needs fewer delay cells. The clock step balances on a
-clock wire model fitted to the routed top, repairs hold by path class with
-margins from a correlation of the flow's timer with sign-off's, repairs the
-shift mode in a session of its own, and times paths out of the partitions
-flat before routing. The table below gives the top's figures, from
-`runs/recovery-1.1.rst`.
+20 to 30 ps ahead of the top's mean at SS, so that the inputs' minimum delay
+of 0 at the mean clock needs fewer delay cells. The clock step and global
+route time the clock on a wire model fitted to the routed top, the clock
+step repairs hold by path class with margins from a correlation of the
+flow's timer with sign-off's, repairs the shift mode in a session of its
+own and times paths out of the partitions flat before routing, and the
+closing stages time flat at both corners. The table below gives the top's
+figures, from `runs/recovery-1.1.rst` section 10.
 
-| Figure | Release 1.0.2 | Whole run of 2972a17 | 8b1086b, top only |
-|---|---|---|---|
-| Hold and delay cells | 1,334 | 1,062 | 764 |
-| Own instances | 10,114 | 9,811 | 9,476 |
-| Top's own power at TT | 5.153 mW | 5.079 mW | 5.033 mW |
-| Closing stage | 2 passes, 98 cells | 1 pass, Vt swaps | 2 passes, 4 cells |
-| Clock window of the port registers | pass | fail (+83.1 ps) | pass |
+| Figure | Release 1.0.2 | Whole run of bab8c61 |
+|---|---|---|
+| Hold and delay cells, 960 MHz | 1,334 | 744 |
+| Own instances | 10,114 | 9,459 |
+| Cell area | 1,395.4 um2 | 1,349.2 um2 |
+| Top's own power at TT, 960 MHz | 5.153 mW | 5.017 mW |
+| Top's own power at TT, 1.0 GHz | 5.372 mW | 5.230 mW |
+| Setup at SS, 960 MHz / 1.0 GHz | +8.5 / +8.2 ps | +6.0 / +10.3 ps |
+| Instances touched at 1.0 GHz, SLVT | 1.24%, 3.02% | 0.84%, 2.92% |
+| Closing stage, 960 MHz | 2 passes, 98 cells | 1 hold pass, 60 cells |
+| Flat setup at SS, 960 MHz / 1.0 GHz | +22.3 / +9.1 ps | -9.8 / -4.9 ps |
+| Flat hold at FF, 960 MHz | +3.8 ps | +0.3 ps |
+| Sign-off, all six configurations | SIGNOFF PASS | SIGNOFF PASS |
 
-The whole run of 2972a17 failed the clock report and flat setup at SS
-because its partition taps overshot by up to 53 ps. Commit 8b1086b balances
-them within 4.4 ps. On the partitions of release 1.0.2 its 960 MHz top
-passed every sign-off check but the record, which holds release 1.0.2's
-figures until a whole run writes new ones (setup +8.4 ps, hold +7.8 ps,
-1,350.7 um2 of cell area against 1,395.4). Its whole run, the 1.0 GHz
-revision and the release runs are the next step.
+The recovery is 590 hold and delay cells (44%), 655 own instances (6.5%)
+and 0.136 mW of the top's own power (2.6%) at 960 MHz. The partitions are
+release 1.0.2's byte for byte, and the top's hand-off LEF equals release
+1.0.2's in both revisions (`doc/integration.rst` section 12). The next
+steps are the whole run of commit 5c64c3f, `signoff run --release` at all
+six configurations on it, a second whole run in another setting and the
+tag `v1.1`.
 
 ## Release 1.0.2
 
