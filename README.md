@@ -51,6 +51,8 @@ global-route hooks, legalization and the closing stages' flat timing
   in both modes (+0.3 ps in the whole run of bab8c61, +1.8 ps in the shift
   mode on the validation of 5c64c3f). Sign-off's port skew of the top is
   51.7 ps against its window of 52.1 ps.
+- CI passes on commit cff1bd9 from a clean clone with an empty HOME (22 of
+  22 steps in 18 min 1 s, beside a whole run).
 
 Open, beside the items above:
 
