@@ -498,5 +498,7 @@ runs/.
        path comes from the top (commit 5c64c3f).
      - the closing stage of 5c64c3f on the routed top of bab8c61's
        validation (runs/recovery-1.1.rst section 9.3: flat setup +3.0 ps,
-       flat hold +3.8 ps functional and +1.8 ps shift); the whole run of
-       5c64c3f is not finished
+       flat hold +3.8 ps functional and +1.8 ps shift), and the whole run
+       of 5c64c3f, whose 960 MHz flat check passed and whose 1.0 GHz
+       closing stage stopped 0.9 ps short of flat setup (open:
+       runs/recovery-1.1.rst section 12)

@@ -624,15 +624,42 @@ route trial (section 9.3): flat setup at SS +3.0 ps, flat hold at FF
 +3.8 ps in the functional mode and +1.8 ps in the shift mode (the scan
 enables of the AHB unit's counters, which its hold pass's own cells moved
 after the pass had planned them), 747 hold and delay cells. Its 1.0 GHz
-closing stage, its own checks and its sign-off were not run there. A whole
-run of commit 5c64c3f (``make signoff RECORD=1 THREADS=7``, clean clone)
-was started and had finished only the tracker's layout when this record
-was written.
+closing stage, its own checks and its sign-off were not run there.
+
+A whole run of commit 5c64c3f (``make signoff RECORD=1 THREADS=7``, clean
+clone) rebuilt the partitions equal again and closed the 960 MHz top as the
+validation did (747 hold and delay cells, the same timing lines). Its own
+checks of the 960 MHz revision passed, the flat check among them:
+
+.. code-block:: text
+
+   func   SS     extracted  propagated        3.0        0.0      0      20.3      0.0     0
+   func   FF     extracted  propagated      201.1        0.0      0       3.8      0.0     0
+   shift  FF     extracted  propagated     3963.7        0.0      0       1.8      0.0     0
+   PASS  flat_sta  (368 s)
+   PASS  clock_report  (150 s)
+
+Its 1.0 GHz closing stage failed, and with it the 1.0 GHz top, the
+hand-off and every later step of that revision:
+
+.. code-block:: text
+
+   session func_flat WC setup -4.7 hold 20.3 misses 10
+   ECO flat setup: 10 endpoints, 17 Vt swaps
+   session func_flat WC setup -0.9 hold 20.3 misses 2
+   ECO flat setup u_request.g_fill_slot[3].u_gate.u_icg/ENA: flat -0.9 ps, here 15.0 to 15.0 ps (target 23.9)
+   eco_close: no Vt swap is left for the setup misses of .../final_pass1
+
+The swaps follow the worst path to the endpoint in the top's own timing.
+For the two fill slots' clock gates that path starts at another register
+than the flat miss, which starts at ``fab_fill_valid``, and has no cell
+left to swap, so the pass found nothing to do. The flat sessions must name
+each miss's startpoint and the swaps follow that path; this is not done.
 
 Targets of the job that are not met: at most 300 hold and delay cells
 (744; pending in ``signoff/pending`` with its cause), a closing stage
 without a pass (one hold pass of 60 cells in the whole run of bab8c61),
 and flat hold at FF of at least +3.0 ps in both modes (+0.3 ps in the
-whole run of bab8c61; +1.8 ps in the shift mode on the validation of
+whole run of bab8c61; +1.8 ps in the shift mode in the whole run of
 5c64c3f). The global-route margin on register paths stays under the rule
 of plan section 13.1 (CL-10).

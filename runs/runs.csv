@@ -77,3 +77,4 @@ grt-trials-recovery,cxp_top,8b1086b,5_1_grt,,,,,,,,,"global-route step of the to
 signoff-bab8c61,all,bab8c61,6_final,6.0,0.0,0.6,0,0,103035,1349.2,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: SIGNOFF PASS at all six configurations; partitions' final DEFs and netlists equal to release 1.0.2; top closed with 744 hold and delay cells (one hold pass of 60), 9,459 own instances, own power 5.017 mW (960) and 5.230 mW (1 GHz); 1 GHz rounds touched 0.84%; own flat check failed in both revisions (flat setup at SS -9.8 and -4.9 ps); not released (runs/recovery-1.1.rst section 7)"
 layout-bab8c61-second-setting,all,bab8c61,6_final,,,,,,,,,"make layout THREADS=7 from a second clone at another path with an empty HOME, another time zone and locale and extra environment variables: every final DEF and netlist of both revisions equal to the whole run of bab8c61 (runs/recovery-1.1.rst section 8)"
 validate-5c64c3f,cxp_top,5c64c3f,6_final,20.3,0.0,1.2,0,,9462,,,"closing stage with flat sessions at SS on the routed top of the global-route trial with the clock model (equal to bab8c61's): 11 Vt swaps for flat setup, then 63 delay cells (3 at tracker input pins); flat setup at SS +3.0 ps, flat hold at FF +3.8 ps functional and +1.8 ps shift; 747 hold and delay cells (runs/recovery-1.1.rst section 9.3)"
+signoff-5c64c3f,all,5c64c3f,6_final,,,,0,,,,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone, stopped after its 960 MHz own checks: partitions equal to release 1.0.2; 960 MHz top closed with 11 Vt swaps and 63 delay cells (747 hold and delay cells), flat check passed (setup at SS +3.0 ps, hold at FF +3.8 ps, +1.8 ps shift); 1.0 GHz closing stage failed 0.9 ps short of flat setup at two fill-slot clock gates, the swaps following another path than the flat miss's (runs/recovery-1.1.rst section 12)"

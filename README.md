@@ -42,14 +42,17 @@ global-route hooks, legalization and the closing stages' flat timing
   bab8c61 in another setting gave the same final DEFs and netlists.
 - Commit 5c64c3f times flat at SS in the closing stages and mends those
   misses by Vt swaps, and a flat hold miss inside a partition at the
-  partition's input pin. On the routed 960 MHz top of bab8c61 it met flat
-  setup at +3.0 ps with 11 swaps and one hold pass. Its whole run had not
-  finished when this was written.
+  partition's input pin. In its whole run the 960 MHz revision passed the
+  flat check (setup at SS +3.0 ps, hold at FF +3.8 ps, +1.8 ps in the shift
+  mode) and its other own checks, while the 1.0 GHz closing stage stopped
+  0.9 ps short of flat setup at two fill slots' clock gates: its swaps
+  follow the top's own worst path to an endpoint, not the flat miss's path
+  from `fab_fill_valid` (`runs/recovery-1.1.rst` section 12).
 - Targets not met: at most 300 hold and delay cells (744, pending in
   `signoff/pending` with its cause, plan section 13.1), a closing stage
   without a pass (one hold pass), and flat hold at FF of at least +3.0 ps
   in both modes (+0.3 ps in the whole run of bab8c61, +1.8 ps in the shift
-  mode on the validation of 5c64c3f). Sign-off's port skew of the top is
+  mode in the whole run of 5c64c3f). Sign-off's port skew of the top is
   51.7 ps against its window of 52.1 ps.
 - CI passes on commit cff1bd9 from a clean clone with an empty HOME (22 of
   22 steps in 18 min 1 s, beside a whole run).
@@ -104,7 +107,8 @@ The recovery is 590 hold and delay cells (44%), 655 own instances (6.5%)
 and 0.136 mW of the top's own power (2.6%) at 960 MHz. The partitions are
 release 1.0.2's byte for byte, and the top's hand-off LEF equals release
 1.0.2's in both revisions (`doc/integration.rst` section 12). The next
-steps are the whole run of commit 5c64c3f, `signoff run --release` at all
+steps are flat setup swaps along each flat miss's own path, a whole run
+that passes every check in both revisions, `signoff run --release` at all
 six configurations on it, a second whole run in another setting and the
 tag `v1.1`.
 
