@@ -38,8 +38,12 @@ ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 
 # eco_flat FOLDER_OF_SLICE FOLDER_OF_TRACKER SPEF_NAME: a top's closing stage
 # also times hold flat at the fast corner, and setup and hold flat at the
-# slow corner, with these partitions
-eco_flat = ECO_FLAT_LIBS="$(CHECKS_LIBS_fast)" ECO_FLAT_LIBS_SLOW="$(CHECKS_LIBS_slow)" \
+# slow corner, with these partitions; flat hold at the fast corner ends at
+# ECO_FLAT_HOLD_TARGET ps or more wherever the top can add a cell (the
+# specification's target for the closed tops, doc/plan.rst 13.1)
+ECO_FLAT_HOLD_TARGET ?= 3.0
+eco_flat = ECO_FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_TARGET) \
+	ECO_FLAT_LIBS="$(CHECKS_LIBS_fast)" ECO_FLAT_LIBS_SLOW="$(CHECKS_LIBS_slow)" \
 	ECO_FLAT_PARTITIONS="cxp_slice=$(1)/6_final.odb=$(1)/$(3) cxp_tracker=$(2)/6_final.odb=$(2)/$(3)"
 
 # ===========================================================================

@@ -12,7 +12,8 @@
 # a top is also timed flat for hold at the fast corner in both modes, and
 # with ECO_FLAT_LIBS_SLOW at the slow corner too, where flat setup misses
 # go to the Vt swaps (flat timing counts the port budgets from the mean of
-# every register of the die).
+# every register of the die). With ECO_FLAT_HOLD_TARGET, a flat hold under
+# that figure at a pin that the top can delay is a miss too.
 # "close" does the same, then mends setup by Vt swaps and hold by delay
 # cells, extracting and timing again after each pass, at most
 # ECO_CLOSE_PASSES times, and copies the first database that meets setup
@@ -45,6 +46,9 @@ common=$root/eco/common
 flat_libs=${ECO_FLAT_LIBS:-}
 flat_libs_slow=${ECO_FLAT_LIBS_SLOW:-}
 flat_partitions=${ECO_FLAT_PARTITIONS:-}
+# Flat hold at the fast corner that the stage ends with wherever the top
+# can add a cell (its own endpoints and the partitions' input pins)
+flat_hold_target=${ECO_FLAT_HOLD_TARGET:-}
 place_dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R'
 
 # ===========================================================================
@@ -109,7 +113,7 @@ timing() {
     return 1
   fi
   python3 "$root/scripts/eco_timing.py" "$folder/timing" ${flat_libs:+--flat} ${flat_libs_slow:+--flat-slow} \
-    | tee "$folder/timing/summary.txt"
+    ${flat_hold_target:+--flat-hold-target "$flat_hold_target"} | tee "$folder/timing/summary.txt"
   test "${PIPESTATUS[0]}" -eq 0
 }
 

@@ -12,7 +12,7 @@ FLAT_SESSIONS = ["func_flat_BC", "shift_flat_BC"]
 FLAT_SLOW_SESSIONS = ["func_flat_WC", "shift_flat_WC"]
 
 
-def read_session(path):
+def read_session(path, hold_target=None):
     worst = {}
     misses = []
     complete = False
@@ -27,6 +27,14 @@ def read_session(path):
             slack = float(fields[2])
             if slack < 0:
                 misses.append((kind, slack, fields[1]))
+            elif hold_target is not None and kind == "hold" and slack < hold_target:
+                # A flat session's hold line names a pin that the top can
+                # delay (its own endpoint or a partition's input pin); a
+                # port (fourth field 1) is left to the port budget.
+                if len(fields) != 4 or fields[3] not in ("0", "1"):
+                    raise ValueError(f"{path}: hold line without its port flag: {line}")
+                if fields[3] == "0":
+                    misses.append(("hold_target", slack, fields[1]))
         elif kind == "end":
             complete = True
         elif kind != "mode":
@@ -41,8 +49,20 @@ def main():
     flat = "--flat" in arguments
     flat_slow = "--flat-slow" in arguments
     arguments = [argument for argument in arguments if argument not in ("--flat", "--flat-slow")]
-    if len(arguments) != 1 or (flat_slow and not flat):
-        print("usage: eco_timing.py FOLDER [--flat [--flat-slow]]", file=sys.stderr)
+    # --flat-hold-target PS: a hold line of a flat session at the fast corner
+    # under PS ps is a miss too, so that the stage mends it, and the stage's
+    # flat hold ends at PS or more wherever the top can add a cell.
+    hold_target = None
+    if "--flat-hold-target" in arguments:
+        index = arguments.index("--flat-hold-target")
+        try:
+            hold_target = float(arguments[index + 1])
+        except (IndexError, ValueError):
+            print("eco_timing.py: --flat-hold-target needs a figure in ps", file=sys.stderr)
+            return 2
+        del arguments[index:index + 2]
+    if len(arguments) != 1 or (flat_slow and not flat) or (hold_target is not None and not flat):
+        print("usage: eco_timing.py FOLDER [--flat [--flat-slow] [--flat-hold-target PS]]", file=sys.stderr)
         return 2
     folder = Path(arguments[0])
     met = True
@@ -53,7 +73,7 @@ def main():
             print(f"{path}: missing", file=sys.stderr)
             return 2
         try:
-            worst, misses = read_session(path)
+            worst, misses = read_session(path, hold_target if session in FLAT_SESSIONS else None)
         except ValueError as error:
             print(error, file=sys.stderr)
             return 2

@@ -110,6 +110,51 @@ def main():
     if status != 2:
         failures.append(f"slow flat without flat: exit {status}")
 
+    # Flat hold target: a flat hold line of the top under the target is a
+    # miss that the stage mends; a port is left to its budget
+    files = good()
+    files["func_flat_BC"] = session("func", "BC")
+    files["shift_flat_BC"] = session("shift", "BC", hold=1.8, extra=[
+        "hold {u_ahb.local_increment[0]$_SDFF_PN0_/SE} 1.80 0"])
+    status, output = run(files, ["--flat"])
+    if status != 0 or "verdict met" not in output:
+        failures.append(f"flat hold under target, no target: exit {status}, {output!r}")
+    status, output = run(files, ["--flat", "--flat-hold-target", "3"])
+    if status != 0 or "verdict missed" not in output or "miss hold_target 1.8" not in output:
+        failures.append(f"flat hold under target: exit {status}, {output!r}")
+    status, output = run(files, ["--flat", "--flat-hold-target", "1.5"])
+    if status != 0 or "verdict met" not in output:
+        failures.append(f"flat hold over target: exit {status}, {output!r}")
+
+    files["shift_flat_BC"] = session("shift", "BC", hold=1.8, extra=["hold fab_snp_req_valid 1.80 1"])
+    status, output = run(files, ["--flat", "--flat-hold-target", "3"])
+    if status != 0 or "verdict met" not in output:
+        failures.append(f"port under flat hold target: exit {status}, {output!r}")
+
+    files["shift_flat_BC"] = session("shift", "BC", hold=1.8, extra=["hold fab_snp_req_valid 1.80"])
+    status, output = run(files, ["--flat", "--flat-hold-target", "3"])
+    if status != 2:
+        failures.append(f"flat hold line without port flag: exit {status}")
+
+    status, output = run(good(), ["--flat-hold-target", "3"])
+    if status != 2:
+        failures.append(f"flat hold target without flat: exit {status}")
+
+    status, output = run(files, ["--flat", "--flat-hold-target"])
+    if status != 2:
+        failures.append(f"flat hold target without figure: exit {status}")
+
+    # A flat setup line with its start (from or through) parses
+    files = good()
+    files["func_flat_BC"] = session("func", "BC")
+    files["shift_flat_BC"] = session("shift", "BC")
+    files["func_flat_WC"] = session("func", "WC", setup=-0.9, extra=[
+        "setup {u_request.g_fill_slot[3].u_gate.u_icg/ENA} -0.90 from fab_fill_valid"])
+    files["shift_flat_WC"] = session("shift", "WC")
+    status, output = run(files, ["--flat", "--flat-slow"])
+    if status != 0 or "verdict missed" not in output or "miss setup -0.9" not in output:
+        failures.append(f"flat setup miss with start: exit {status}, {output!r}")
+
     for failure in failures:
         print("FAIL", failure)
     print("test_eco_timing:", "FAIL" if failures else "PASS")

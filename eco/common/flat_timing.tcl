@@ -96,9 +96,39 @@ proc entry_pin {path} {
   return ""
 }
 
+# Where the path starts, in the top's own terms: "from" and the startpoint
+# (a port or a register's clock pin of the top), or "through" and the
+# partition's output pin where a path that starts inside a partition leaves
+# it. The pins run from the endpoint back to the startpoint; the first pin
+# inside a partition after the top's own pins is where the path left it.
+proc top_start {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  if {![inside_partition $start]} {
+    return [list from $start]
+  }
+  set outer ""
+  foreach pin [[$path path] pins] {
+    set name [get_full_name $pin]
+    if {![inside_partition $name]} {
+      set outer $pin
+      continue
+    }
+    if {$outer eq ""} continue
+    regexp {^([^/]+)/} $name -> partition
+    foreach other [get_pins -of_objects [get_nets -of_objects $outer]] {
+      if {[$other is_hierarchical] && [string match "$partition/*" [get_full_name $other]]} {
+        return [list through [get_full_name $other]]
+      }
+    }
+    error "no output pin of $partition on the path from $start"
+  }
+  error "no pin of the top on the path from $start"
+}
+
 # Setup is listed only where it fails: the view-based sessions judge it at
 # the slow corner, and this session adds the misses that only flat timing
-# shows.
+# shows, each with where its path starts (top_start), so that the swaps
+# follow this path and not the worst one to the endpoint.
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                 -slack_max 0] {
   set name  [get_full_name [get_property $path endpoint]]
@@ -108,7 +138,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
     set name [entry_pin $path]
     if {$name eq ""} continue
   }
-  puts $out [list setup $name $slack]
+  puts $out [list setup $name $slack {*}[top_start $path]]
 }
 
 # With ECO_FLAT_FROM=partitions only the paths that start inside a

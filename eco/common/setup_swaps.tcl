@@ -72,10 +72,15 @@ proc eco_setup_swaps {margin out} {
 # port budgets from the mean clock arrival of every register of the die,
 # the partitions' included, and list the setup misses that the top's own
 # timing here does not see; for an endpoint inside a partition they name
-# the partition's input pin where the path enters. Each such endpoint gets
-# Vt swaps on its worst path here, from the endpoint back, until its slack
-# here has risen by what flat timing misses plus the margin. The stage's
-# next timing judges the result flat again.
+# the partition's input pin where the path enters, and for each miss where
+# its path starts ("from" a port or register of the top, or "through" the
+# output pin of the partition it leaves). Each miss gets Vt swaps on that
+# path here, from the endpoint back, until the path's slack here has risen
+# by what flat timing misses plus the margin. The worst path to the
+# endpoint here can start elsewhere, and swaps on it do nothing for the
+# flat miss. Where the path's own cells are not enough and the endpoint is
+# a clock gate's enable, the clock gate goes to SLVT last. The stage's next
+# timing judges the result flat again.
 proc eco_flat_setup_swaps {margin} {
   if {![info exists ::env(ECO_TIMING_DIR)]} return
   set misses [dict create]
@@ -83,33 +88,33 @@ proc eco_flat_setup_swaps {margin} {
     set stream [open $file]
     while {[gets $stream line] >= 0} {
       if {[lindex $line 0] ne "setup"} continue
-      lassign $line kind pin slack
-      if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
-        dict set misses $pin $slack
+      if {[llength $line] != 5} {
+        utl::error ECO 23 "Flat setup line without its start in $file: $line"
+      }
+      lassign $line kind pin slack how start
+      if {![dict exists $misses $pin] || $slack < [lindex [dict get $misses $pin] 0]} {
+        dict set misses $pin [list $slack $how $start]
       }
     }
     close $stream
   }
   set swapped 0
-  dict for {pin flat} $misses {
-    set term [get_pins -quiet $pin]
-    if {$term eq ""} {
-      set term [get_ports -quiet $pin]
-    }
-    if {$term eq ""} {
-      utl::error ECO 21 "Flat setup miss at $pin, which this session does not know"
-    }
-    set path [eco_worst_setup_path $term]
-    set start [get_property $path slack]
-    set target [expr {$start + $margin - $flat}]
+  dict for {pin miss} $misses {
+    lassign $miss flat how start
+    set term [eco_term $pin]
+    set from [eco_term $start]
+    set path [eco_setup_path $how $from $term]
+    set before [get_property $path slack]
+    set target [expr {$before + $margin - $flat}]
     set cells {}
     foreach path_pin [[$path path] pins] {
       set inst [$path_pin instance]
       if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
       lappend cells $inst
     }
+    set count 0
     foreach inst $cells {
-      if {[get_property [eco_worst_setup_path $term] slack] >= $target} break
+      if {[get_property [eco_setup_path $how $from $term] slack] >= $target} break
       set db_inst [sta::sta_to_db_inst $inst]
       if {$db_inst eq "NULL" || $db_inst eq ""} continue
       if {[[$db_inst getMaster] isSequential] || [[$db_inst getMaster] isBlock]} continue
@@ -118,25 +123,60 @@ proc eco_flat_setup_swaps {margin} {
       set lib_cell [lindex [get_lib_cells -quiet */$faster] 0]
       if {$lib_cell eq ""} continue
       replace_cell $inst $lib_cell
-      incr swapped
+      incr count
     }
-    set end [get_property [eco_worst_setup_path $term] slack]
-    utl::report [format "ECO flat setup %s: flat %.1f ps, here %.1f to %.1f ps (target %.1f)" \
-                   $pin $flat $start $end $target]
+    # With the path's cells swapped and the endpoint a clock gate's enable,
+    # the clock gate itself goes to SLVT: its setup at SS is about 20 ps
+    # shorter (ICGx1 ENA, 69 against 47 ps at the slews here), and its
+    # gated clock arrives a few ps earlier, which the stage's next timing
+    # judges at both corners and in both modes like any other swap.
+    if {[get_property [eco_setup_path $how $from $term] slack] < $target
+        && [get_property $term is_port] == 0} {
+      set gate [get_cells -of_objects $term]
+      set master [get_property $gate ref_name]
+      if {[string match ICG* $master]
+          && [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]
+          && [get_lib_cells -quiet */$faster] ne ""} {
+        replace_cell $gate [lindex [get_lib_cells */$faster] 0]
+        incr count
+        utl::report "ECO flat setup: clock gate [get_full_name $gate] $master to $faster"
+      }
+    }
+    incr swapped $count
+    set after [get_property [eco_setup_path $how $from $term] slack]
+    utl::report [format "ECO flat setup %s %s to %s: flat %.1f ps, here %.1f to %.1f ps (target %.1f), %d swaps" \
+                   $how $start $pin $flat $before $after $target $count]
   }
   utl::report "ECO flat setup: [dict size $misses] endpoints, $swapped Vt swaps"
 }
 
-# Worst setup path to a pin or port, over every path group
-proc eco_worst_setup_path {term} {
+# A pin or port of this session by its name
+proc eco_term {name} {
+  set term [get_pins -quiet $name]
+  if {$term eq ""} {
+    set term [get_ports -quiet $name]
+  }
+  if {$term eq ""} {
+    utl::error ECO 21 "Flat setup miss names $name, which this session does not know"
+  }
+  return $term
+}
+
+# Worst setup path from a startpoint (how = from) or through a partition's
+# output pin (how = through) to a pin, over every path group
+proc eco_setup_path {how from term} {
+  if {$how ni {from through}} {
+    utl::error ECO 24 "Flat setup start '$how' is neither from nor through"
+  }
   set worst ""
-  foreach path [find_timing_paths -path_delay max -to $term -group_path_count 1 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -$how $from -to $term \
+                  -group_path_count 1 -endpoint_path_count 1] {
     if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
       set worst $path
     }
   }
   if {$worst eq ""} {
-    utl::error ECO 22 "No setup path to [get_full_name $term]"
+    utl::error ECO 22 "No setup path $how [get_full_name $from] to [get_full_name $term]"
   }
   return $worst
 }
