@@ -1036,6 +1036,21 @@ partitions, so it reads the top's port paths from another reference than
 the top's own sessions and sign-off do. The flat pass of the clock step
 therefore mends only the paths that start in a partition.
 
+The closing stage of each top (960 MHz, and the last step of the 1.0 GHz
+rounds) times the routed top on sign-off's extraction in its own sessions
+and flat, with the partitions' routed netlists, at FF and at SS. A flat
+setup miss at SS names where its path starts in the top's terms (a port, a
+register of the top, or the partition output that the path leaves), and
+the stage swaps the cells of that path to SLVT, from the endpoint back,
+until the path's slack in the top's own timing has risen by the flat
+deficit plus the 8 ps swap margin; where the path's cells are all SLVT and
+the endpoint is a clock gate's enable, the clock gate goes to SLVT last
+(ICGx1 setup at SS about 47 against 69 ps). Flat hold at FF ends at
++3.0 ps or more at every pin that the top can delay, its own endpoints and
+the partitions' input pins (``ECO_FLAT_HOLD_TARGET``); a port's hold is
+left to its budget, and an endpoint inside a partition whose path does not
+come from the top is the partition's own.
+
 The flow's hold margins at FF come from comparing its timer with sign-off's
 on the routed top of release 1.0.2, endpoint by endpoint, with the clock
 model for the clock step. Each margin is the worst optimistic difference

@@ -663,3 +663,70 @@ and flat hold at FF of at least +3.0 ps in both modes (+0.3 ps in the
 whole run of bab8c61; +1.8 ps in the shift mode in the whole run of
 5c64c3f). The global-route margin on register paths stays under the rule
 of plan section 13.1 (CL-10).
+
+13 Flat setup swaps along the miss's own path
+---------------------------------------------
+
+13.1 The change
+~~~~~~~~~~~~~~~
+
+Commit bb558ae makes three changes to the closing stages of both tops.
+Flat timing at SS writes, with each setup miss, where its path starts in
+the top's terms: ``from`` a port or a register clock pin of the top, or
+``through`` the partition output pin where a path that starts inside a
+partition leaves it (``top_start`` in ``eco/common/flat_timing.tcl``). The
+setup pass swaps the cells of that path, found in the top's own session by
+``find_timing_paths -from`` (or ``-through``) and ``-to``, and judges the
+same path after each swap (``eco_flat_setup_swaps`` in
+``eco/common/setup_swaps.tcl``). Where the path's cells are all SLVT and
+the endpoint is a clock gate's enable, the clock gate goes to SLVT last:
+ICGx1's enable setup at SS is about 47 ps in SLVT against 69 ps in RVT at
+the slews of these paths (the kit's SS Liberty). Third, a flat hold line at
+FF under ``ECO_FLAT_HOLD_TARGET`` (3.0 ps, set in ``mk/eco.mk`` for both
+tops) at a pin that the top can delay is a miss (``hold_target`` in the
+stage's summary), so that the stage makes a hold pass rather than stopping
+at zero. ``tests/test_eco_timing.py`` has seven new cases; the three that
+need the target fail with the summary script of 5c64c3f.
+
+13.2 Validation on the 1.0 GHz top of the whole run of 5c64c3f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closing stage of commit bb558ae ran on the first pass of that run's
+1.0 GHz closing stage (``final_pass1``, where it had stopped), in the
+run's own checkout and build, with the command that ``make`` gives for the
+stage (4 threads). The path to the first fill slot's clock gate was all
+SLVT with two of the flow's hold buffers on it (``hold2627``,
+``hold2472``), so the clock gates took the swap:
+
+.. code-block:: text
+
+   session func_flat WC setup -0.9 hold 20.3 misses 2
+   session shift_flat BC setup 3967.8 hold 1.8 misses 8
+   eco_close: pass 1, Vt swaps for setup
+   ECO flat setup from fab_fill_valid to u_request.g_fill_slot[3].u_gate.u_icg/ENA: flat -0.9 ps, here 15.0 to 45.5 ps (target 23.9), 1 swaps
+   ECO flat setup: 2 endpoints, 2 Vt swaps
+   session func_flat WC setup -2.1 hold 20.3 misses 5
+   eco_close: pass 2, Vt swaps for setup
+   ECO flat setup from ahb_haddr[2] to u_ahb.ahb_hrdata[3]$_SDFFE_PN0P_/D: flat -2.1 ps, here 17.4 to 39.3 ps (target 27.6), 3 swaps
+   ECO flat setup: 5 endpoints, 11 Vt swaps
+   session func_flat WC setup 1.2 hold 20.3 misses 0
+   session shift_flat BC setup 3972.4 hold 2.7 misses 6
+   eco_close: pass 3, delay cells for hold
+   ECO hold: 9 endpoints under 5.0 ps, 9 delay cells
+   session func WC setup 10.2 hold 10.2 misses 0
+   session shift WC setup 3802.1 hold 5.9 misses 0
+   session func_flat BC setup 191.1 hold 3.8 misses 0
+   session shift_flat BC setup 3972.4 hold 3.8 misses 0
+   session func_flat WC setup 1.2 hold 20.3 misses 0
+   verdict met
+
+The first pass moved other flat slacks by 1 to 2 ps (four AHB read-data
+paths and the first fill slot fell under zero), which the second pass
+mended along their own paths. A swap gains 10 to 30 ps in the top's own
+timing but much less flat: the flat sessions and the top's own take their
+input budgets from different reference registers, and a swap on the clock
+gates moves the gated registers' arrivals and with them the references.
+The nine delay cells went on the scan enables of the AHB unit's counters
+(shift mode), which the target made a miss at +1.7 to +2.2 ps. The stage's
+sign-off and own checks were not run on this database; the whole run of
+the commit (section 14) judges them.
