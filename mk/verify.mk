@@ -42,7 +42,10 @@ ASAP7_LIBS    := $(foreach vt,LVT RVT SLVT, \
                      $(firstword $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz))) \
                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 CELL_MODELS   := $(VERIFY_DIR)/cells/asap7_cells.v
-SIM_MODELS    := sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v
+# One model for each Vt of the clock gate: the closing stages may take a
+# clock gate to SLVT (eco/common/setup_swaps.tcl)
+ICG_MODELS    := sim/ICGx1_ASAP7_75t_R.v sim/ICGx1_ASAP7_75t_SL.v sim/ICGx1_ASAP7_75t_L.v
+SIM_MODELS    := $(ICG_MODELS) sim/fakeram_256x128.v sim/fakeregfile_128x64.v
 
 $(CELL_MODELS):
 	@mkdir -p $(@D)
@@ -177,7 +180,7 @@ XCHECK_RTL    := $(shell cat rtl/cxp_slice.f rtl/cxp_tracker.f rtl/cxp_top.f | a
 XCHECK_TB     := tb/xcheck/cxp_xcheck_tb.sv
 XCHECK_RUNS    = rtl elab gates-$(VERIFY_TAG)
 XCHECK_CASE_RUNS := rtl elab
-XCHECK_MODELS := sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
+XCHECK_MODELS := sim/fakeram_256x128.v sim/fakeregfile_128x64.v $(ICG_MODELS)
 XCHECK_IVERILOG = iverilog -g2012 -s cxp_xcheck_tb
 
 # Sources of a case: the RTL itself, or a copy with one reset removed

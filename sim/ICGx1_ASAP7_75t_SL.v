@@ -1,0 +1,24 @@
+// ---------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_SL.v  Behavioural clock gate for project simulations (SL Vt; the
+// function of every Vt of ICGx1 is the same)
+// ---------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latch;
+
+  // Latch is transparent while CLK is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
