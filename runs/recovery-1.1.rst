@@ -730,3 +730,47 @@ The nine delay cells went on the scan enables of the AHB unit's counters
 (shift mode), which the target made a miss at +1.7 to +2.2 ps. The stage's
 sign-off and own checks were not run on this database; the whole run of
 the commit (section 14) judges them.
+
+14 Whole run of bb558ae
+-----------------------
+
+``make signoff RECORD=1 THREADS=7`` ran from a clean clone of commit
+bb558ae. The partitions' final DEFs and netlists of both revisions came
+out with the md5 sums of release 1.0.2 (section 7). The 960 MHz closing
+stage met in three passes, with one fill slot's clock gate taken to SLVT:
+
+.. code-block:: text
+
+   session func_flat WC setup -10.4 hold 1.6 misses 6
+   eco_close: pass 1, Vt swaps for setup            (13 swaps, one of them a clock gate)
+   session func_flat WC setup 1.9 hold 0.7 misses 0
+   eco_close: pass 2, delay cells for hold          ECO hold: 62 endpoints under 5.0 ps, 65 delay cells
+   session shift_flat BC setup 3963.4 hold 1.4 misses 8
+   eco_close: pass 3, delay cells for hold          ECO hold: 10 endpoints under 5.0 ps, 10 delay cells
+   session func_flat BC setup 200.8 hold 3.8 misses 0
+   session shift_flat BC setup 3963.4 hold 3.8 misses 0
+   session func_flat WC setup 2.2 hold 20.3 misses 0
+   verdict met
+
+The closed top holds 759 hold and delay cells (684 from the flow's repair,
+75 from the closing stage), counted by the target check's script on the
+closed database. The 1.0 GHz closing stage met in one pass of 37 Vt swaps,
+four of them clock gates (flat setup at SS +0.9 ps, flat hold at FF
++3.8 ps in both modes). The hand-off and the digest passed. Then the scan
+chain trace failed on the 960 MHz top:
+
+.. code-block:: text
+
+   ValueError: cxp_top: u_request.g_fill_slot[2].u_gate.u_icg is a ICGx1_ASAP7_75t_SL, which has no model
+   FAIL  scan_sim  (246 s)
+   FAIL  xcheck  (53 s)
+
+The project's simulation models held the clock gate in RVT only
+(``sim/ICGx1_ASAP7_75t_R.v``), so the scan shift simulation, the
+X-propagation check and the gate-level reset runs could not build. Commit
+ffb7128 adds the SLVT and LVT models, with the same function. On this
+run's databases, in a checkout of ffb7128, ``make scan-sim STAGE=6_final``
+then passed every chain of every level (``SCAN-SIM PASS``), and
+``make xcheck STAGE=6_final`` passed (``XCHECK PASS``). The run was
+stopped there, with its sign-off runs not started, since a release needs
+one run that passes at one commit; the whole run of ffb7128 follows.
