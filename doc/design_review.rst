@@ -21,8 +21,9 @@ timing of the whole runs that followed. CL-6 and CL-7 come from the reset
 runs of the testbench started from random power-up states, and CL-8 from
 the check of the ECO rounds. CL-9 comes from the whole run of the release
 1.1 candidate, CL-10 from tracing the closing stage's setup pass back to
-the global-route step, and CL-11 from the flat check of the whole run of
-bab8c61. TC-1 to TC-6 come from working concrete cases
+the global-route step, CL-11 from the flat check of the whole run of
+bab8c61, and CL-12 from the closing stages of the whole runs of 5c64c3f
+and bb558ae. TC-1 to TC-6 come from working concrete cases
 through the top's new clock structure (plan section 13.1) on a placed and
 clock-treed trial database.
 
@@ -502,3 +503,23 @@ runs/.
        of 5c64c3f, whose 960 MHz flat check passed and whose 1.0 GHz
        closing stage stopped 0.9 ps short of flat setup (open:
        runs/recovery-1.1.rst section 12)
+   * - CL-12
+     - The closing stage's flat setup swaps followed the worst path to each
+       endpoint in the top's own timing, which for the fill slots' clock
+       gates started at another register than the flat miss (from
+       ``fab_fill_valid``), so the 1.0 GHz stage of the whole run of
+       5c64c3f found no swap and stopped 0.9 ps short. The stage also
+       stopped at zero: flat hold at FF stayed at +1.8 ps on the shift
+       mode's scan enables, under the +3.0 ps that the specification asks.
+       Once a clock gate was swapped, the project's simulation models had
+       none for ICGx1 in SLVT, and the scan trace of the whole run of
+       bb558ae could not build.
+     - medium
+     - Flat timing names each setup miss's start, the swaps follow that
+       path and take an enable's clock gate to SLVT last, and a flat hold
+       under +3.0 ps at a pin that the top can delay is a miss of the
+       stage (commit bb558ae); the clock gate has a model in every Vt
+       (commit ffb7128).
+     - the closing stage of bb558ae on the 1.0 GHz top where 5c64c3f
+       stopped (runs/recovery-1.1.rst section 13.2), tests/test_eco_timing.py,
+       the whole run of bb558ae (section 14) and the whole run of ffb7128

@@ -50,23 +50,23 @@ session, which left a shift input delay on rst_n in the functional SDC, so
 their setup figures are not comparable, while their hold cell counts are.
 The table below gives the hold and delay cells by kind.
 
-=========  =======  =========  ============  =====  =====  ====  =====  =====
-Trial      Port     Followers  Margins       Model  Total  Fab.  SI     Other
+=========  =======  =========  ============  ======  =====  ====  =====  =====
+Trial      Port     Followers  Margins       Model   Total  Fab.  SI     Other
            advance             reg/in/flat
-=========  =======  =========  ============  =====  =====  ====  =====  =====
-1.0.2      none     none       15           M5     1,223  --    --     --
-a25        25 ps    none       15/15/15      M5     1,853  890   108    710
-p60fn      60 ps    none       8/8/8         M5     1,054  256   19     738
-p60f2      60 ps    2 cells    8/8/8         M5     529    310   20     151
-p70f2      70 ps    2 cells    8/8/8         M5     343    254   19     38
-p70f3      70 ps    3 cells    8/8/8         M5     710    540   21     87
-c2         70 ps    2 cells    17/8/13       M5     971    249   527    108
-c4         60 ps    2 cells    17/8/13       fit    1,355  551   512    148
-c3         60 ps    2 cells    15/8/13       fit    948    551   111    142
-c6         50 ps    2 cells    15/8/13       fit    857    468   126    130
-54e58f2    50 ps    2 cells    15/7/10       fit    798    456   126    128
-2972a17    50 ps    2 cells    15/7/10       M5/fit 892    365   144    244
-=========  =======  =========  ============  =====  =====  ====  =====  =====
+=========  =======  =========  ============  ======  =====  ====  =====  =====
+1.0.2      none     none       15            M5      1,223  --    --     --
+a25        25 ps    none       15/15/15      M5      1,853  890   108    710
+p60fn      60 ps    none       8/8/8         M5      1,054  256   19     738
+p60f2      60 ps    2 cells    8/8/8         M5      529    310   20     151
+p70f2      70 ps    2 cells    8/8/8         M5      343    254   19     38
+p70f3      70 ps    3 cells    8/8/8         M5      710    540   21     87
+c2         70 ps    2 cells    17/8/13       M5      971    249   527    108
+c4         60 ps    2 cells    17/8/13       fit     1,355  551   512    148
+c3         60 ps    2 cells    15/8/13       fit     948    551   111    142
+c6         50 ps    2 cells    15/8/13       fit     857    468   126    130
+54e58f2    50 ps    2 cells    15/7/10       fit     798    456   126    128
+2972a17    50 ps    2 cells    15/7/10       M5/fit  892    365   144    244
+=========  =======  =========  ============  ======  =====  ====  =====  =====
 
 Three attempts decided the structure. Port taps alone (a25, p60fn) moved the
 hold cells from the inputs to the paths behind the port registers. Port taps
@@ -100,16 +100,16 @@ the whole run. Commits bab8c61 and 5c64c3f change only global route and the
 closing stage, so they were built from the clock step database of 8b1086b
 (sections 6 and 9). The table below gives what each reached.
 
-=========  ==========  ==========  =========  ==================================  ==========
-Commit     Clock step  Routed      Closed     Closing stage                       Hold cells
+=========  ==========  ==========  =========  ===================================  ==========
+Commit     Clock step  Routed      Closed     Closing stage                        Hold cells
            cells       (sign-off)             (first timing, SS setup, FF hold)
-=========  ==========  ==========  =========  ==================================  ==========
-54e58f2    798         835         844        +4.8 ps, -4.5 ps; one hold pass     844
-2972a17    892         1,062       1,062      -58.9 ps, +2.4 ps; one Vt swap pass 1,062
+=========  ==========  ==========  =========  ===================================  ==========
+54e58f2    798         835         844        +4.8 ps, -4.5 ps; one hold pass      844
+2972a17    892         1,062       1,062      -58.9 ps, +2.4 ps; one Vt swap pass  1,062
 bab8c61    618         684         744        +7.9 ps, -12.3 ps; one hold pass     744
 5c64c3f    618         684         747        +7.9 ps, -12.3 ps; flat setup -10.4  747
                                               ps; a Vt swap and a hold pass
-=========  ==========  ==========  =========  ==================================  ==========
+=========  ==========  ==========  =========  ===================================  ==========
 
 On 54e58f2 the closing stage's first timing read two scan hops short of
 hold at FF and four slice response paths under its 5 ps margin in flat
