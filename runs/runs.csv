@@ -78,3 +78,5 @@ signoff-bab8c61,all,bab8c61,6_final,6.0,0.0,0.6,0,0,103035,1349.2,,"whole run ma
 layout-bab8c61-second-setting,all,bab8c61,6_final,,,,,,,,,"make layout THREADS=7 from a second clone at another path with an empty HOME, another time zone and locale and extra environment variables: every final DEF and netlist of both revisions equal to the whole run of bab8c61 (runs/recovery-1.1.rst section 8)"
 validate-5c64c3f,cxp_top,5c64c3f,6_final,20.3,0.0,1.2,0,,9462,,,"closing stage with flat sessions at SS on the routed top of the global-route trial with the clock model (equal to bab8c61's): 11 Vt swaps for flat setup, then 63 delay cells (3 at tracker input pins); flat setup at SS +3.0 ps, flat hold at FF +3.8 ps functional and +1.8 ps shift; 747 hold and delay cells (runs/recovery-1.1.rst section 9.3)"
 signoff-5c64c3f,all,5c64c3f,6_final,,,,0,,,,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone, stopped after its 960 MHz own checks: partitions equal to release 1.0.2; 960 MHz top closed with 11 Vt swaps and 63 delay cells (747 hold and delay cells), flat check passed (setup at SS +3.0 ps, hold at FF +3.8 ps, +1.8 ps shift); 1.0 GHz closing stage failed 0.9 ps short of flat setup at two fill-slot clock gates, the swaps following another path than the flat miss's (runs/recovery-1.1.rst section 12)"
+validate-bb558ae-1ghz,cxp_top,bb558ae,6_final,10.2,0.0,5.9,0,,,,,"closing stage of bb558ae on the first pass of the 1.0 GHz closing stage of the whole run of 5c64c3f, where it had stopped: two fill-slot clock gates and then 11 path cells to SLVT, then 9 delay cells on shift-mode scan enables for the flat hold target; met in three passes with flat setup at SS +1.2 ps and flat hold at FF +3.8 ps in both modes (runs/recovery-1.1.rst section 13.2)"
+signoff-bb558ae,all,bb558ae,6_final,,,,0,,,,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone, stopped after its simulation checks: partitions equal to release 1.0.2; 960 MHz top closed in three passes (13 Vt swaps, 75 delay cells; 759 hold and delay cells) with flat setup at SS +2.2 ps and flat hold at FF +3.8 ps, 1.0 GHz in one pass of 37 swaps; scan-sim and xcheck failed for want of an SLVT clock gate model, added in ffb7128 (runs/recovery-1.1.rst section 14)"
