@@ -408,22 +408,25 @@ LVS traced the metal to the cells' pins without extracting devices, and it has
 no antenna rules, so no antenna check was made. No timing of the block inside
 a chip has been run with these views.
 
-12 Changes in the release 1.1 candidate
----------------------------------------
+12 Changes in release 1.1
+-------------------------
 
-Release 1.1 recovers area and power in the top's own cells. It is not made:
-the figures below come from the whole run of commit bab8c61, a candidate
-whose own flat check failed (``runs/recovery-1.1.rst`` section 7), and
-they compare its hand-off (``make handoff``) with that of release 1.0.2
-(whole run of 968f624). Nothing else in this note changes with it.
+Release 1.1 recovers area and power in the top's own cells. The figures
+below come from the whole run of commit ffb7128 (``runs/recovery-1.1.rst``
+section 15) and compare its hand-off (``make handoff``) with that of
+release 1.0.2 (whole run of 968f624). Nothing else in this note changes
+with it.
 
 - The top's LEF is equal to release 1.0.2's byte for byte in both
   revisions, and so are every partition's LEF, netlist, Liberty views and
   SDCs, and every SDC of the top. The partitions' GDS files are equal by
   ``strmcmp``, and their SPEF files but for the date line.
-- The top's netlist, GDS and SPEF change: the top has 9,459 own instances
-  in both revisions, 655 fewer than release 1.0.2's 10,114, most of them
-  hold and delay cells (744 against 1,334 at 960 MHz).
+- The top's netlist, GDS and SPEF change: the top has 9,474 own instances
+  in both revisions, 640 fewer than release 1.0.2's 10,114, most of them
+  hold and delay cells (759 against 1,334 at 960 MHz). Up to five of the
+  top's slot clock gates are SLVT cells (``ICGx1_ASAP7_75t_SL``: one at
+  960 MHz, four more at 1.0 GHz), placed by the closing stages for flat
+  setup; their function is that of the RVT cell.
 - The top's Liberty views change in their timing. The table below gives
   the change of each arc's largest table value, new minus old, over the
   pins of each interface at SS (960 MHz; the 1.0 GHz views change alike).
@@ -435,17 +438,18 @@ they compare its hand-off (``make handoff``) with that of release 1.0.2
 Arc at SS (ps)         Fabric               Link                 AHB
 =====================  ===================  ===================  ===================
 clock to output        -127.1 to +41.8      -24.7 to -24.1       -6.2 to +32.0
-setup constraint       -38.1 to +80.5       -17.0 to +5.7        -43.6 to +28.8
-hold constraint        -39.1 to +36.5       -4.6 to +15.7        +4.8 to +44.1
+setup constraint       -36.7 to +58.4       -17.0 to +5.7        -43.6 to +28.8
+hold constraint        -30.1 to +36.7       -6.0 to +15.6        +4.8 to +44.1
 =====================  ===================  ===================  ===================
 
   The AHB inputs' hold constraints in ``cxp_top_slow.lib`` lie between
-  383 and 440 ps after the clock pin (377 to 409 ps in release 1.0.2),
-  while the mean clock arrival from which the 0 ps budget counts is
-  546 ps at SS (582 ps in release 1.0.2). The view's latest clock tree
-  path is 4.5 ps shorter at SS and 11.9 ps shorter at FF. The table was
-  read from the Liberty files of both hand-offs with a script kept outside
-  the repository, taking each timing group's largest table value.
-- The top's own power at TT from the workload is 5.017 mW at 960 MHz and
-  5.230 mW at 1.0 GHz, against 5.153 and 5.372 mW in release 1.0.2; the
+  383 and 440 ps after the clock pin (377 to 409 ps in release 1.0.2). In
+  the candidate hand-off of bab8c61, whose clock tree is that of release
+  1.1, the mean clock arrival from which the 0 ps budget counts was 546 ps
+  at SS (582 ps in release 1.0.2), and the view's latest clock tree path
+  4.5 ps shorter at SS and 11.9 ps shorter at FF. The table was read from
+  the Liberty files of both hand-offs with a script kept outside the
+  repository, taking each timing group's largest table value.
+- The top's own power at TT from the workload is 5.019 mW at 960 MHz and
+  5.235 mW at 1.0 GHz, against 5.153 and 5.372 mW in release 1.0.2; the
   block's total adds the partitions' unchanged 128.010 and 131.107 mW.

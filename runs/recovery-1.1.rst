@@ -774,3 +774,80 @@ then passed every chain of every level (``SCAN-SIM PASS``), and
 ``make xcheck STAGE=6_final`` passed (``XCHECK PASS``). The run was
 stopped there, with its sign-off runs not started, since a release needs
 one run that passes at one commit; the whole run of ffb7128 follows.
+
+15 Whole run of ffb7128 (release 1.1)
+-------------------------------------
+
+15.1 The run
+~~~~~~~~~~~~
+
+``make signoff RECORD=1 THREADS=7`` ran from a clean clone of commit
+ffb7128, which differs from bb558ae only in the clock gate's simulation
+models (section 14). Every final DEF and netlist of its digest equals the
+whole run of bb558ae, and the partitions' final DEFs and netlists of both
+revisions equal release 1.0.2's:
+
+.. code-block:: text
+
+   6f96786437270fea21c9c2322e64cf2c  build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.def
+   a01d5336c9e01df0fc196f978229953a  build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.v
+   f550b5efb7d97a5506e7d00c5bb54d9c  build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.def
+   37a2a88ddc0a9ad71d6ed9ce0cb6995b  build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.v
+   d709feaeec785e4b113c5130ca307ac1  build/flow/cxp_top/results/asap7/cxp_top/base/6_final.def
+   99afb59887240496410b2aa2595f9bbb  build/flow/cxp_top/results/asap7/cxp_top/base/6_final.v
+   e93f562d73c8c35e120a23d3fb162a32  build/eco/cxp_slice/final/6_final.def
+   7837d79446c0074bd0599ed384818f43  build/eco/cxp_slice/final/6_final.v
+   24c741d0770fbb49bdc671a747551c82  build/eco/cxp_tracker/final/6_final.def
+   539165b1e15fa06e8163fb1b05b70e5f  build/eco/cxp_tracker/final/6_final.v
+   58254391da9dc044950a7b13a264af16  build/eco/cxp_top_1ghz/final/6_final.def
+   415e91dd28d9f9aa40eb930e49c4e400  build/eco/cxp_top_1ghz/final/6_final.v
+
+The closing stages made the passes of section 14: at 960 MHz 13 Vt swaps
+(one of them the clock gate of fill slot 2), 65 and then 10 delay cells;
+at 1.0 GHz one pass of 37 Vt swaps, four of them the clock gates of snoop
+slots 1 to 3 and fill slot 3. The own checks, from the run's summary:
+
+.. code-block:: text
+
+   PASS  scan_sim  (345 s)
+   PASS  xcheck  (54 s)
+   PASS  flat_sta  (521 s)
+   PASS  clock_report  (263 s)
+   PASS  check_targets  (35 s)
+   PASS  check_floorplan  (49 s)
+   PASS  reset_sweep  (1119 s)
+   PASS  flat_sta_1ghz  (852 s)
+   PASS  clock_report_1ghz  (202 s)
+   PASS  xcheck_1ghz  (63 s)
+   PASS  check_targets_1ghz  (56 s)
+   PASS  reset_sweep_1ghz  (637 s)
+   PASS  reset_sweep_rtl  (167 s)
+
+``check_targets`` passes with the hold-cell item open on its pending row
+(759 hold and delay cells against 300). Flat timing:
+
+.. code-block:: text
+
+   960 MHz  func   SS  setup     2.2   hold  20.3
+            func   FF  setup   200.8   hold   3.8
+            shift  SS  setup  3764.8   hold  19.0
+            shift  FF  setup  3963.4   hold   3.8
+   1.0 GHz  func   SS  setup     0.9   hold  20.3
+            func   FF  setup   191.4   hold   3.8
+            shift  SS  setup  3782.2   hold  18.9
+            shift  FF  setup  3972.7   hold   3.8
+
+The clock report puts the tracker's port registers 46.7 ps from the top's
+mean at SS at 960 MHz (window 52.1 ps) and 49.3 ps at 1.0 GHz (window
+50.0 ps). The 1.0 GHz rounds of the top touched 103 instances (1.09%) and
+left 313 SLVT cells (3.30%).
+
+15.2 Second layout run in another setting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make layout THREADS=7`` of ffb7128 ran from a second clone at another
+path, with an empty HOME, the time zone Pacific/Auckland, LC_ALL=C and
+extra environment variables, beside the whole run and at a lower
+scheduling priority. All 31 md5 sums of its digest (every level's final
+DEF and netlist of both revisions and every intermediate database) equal
+the whole run's.
