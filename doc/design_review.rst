@@ -22,8 +22,9 @@ runs of the testbench started from random power-up states, and CL-8 from
 the check of the ECO rounds. CL-9 comes from the whole run of the release
 1.1 candidate, CL-10 from tracing the closing stage's setup pass back to
 the global-route step, CL-11 from the flat check of the whole run of
-bab8c61, and CL-12 from the closing stages of the whole runs of 5c64c3f
-and bb558ae. TC-1 to TC-6 come from working concrete cases
+bab8c61, CL-12 from the closing stages of the whole runs of 5c64c3f
+and bb558ae, and CL-13 from the release runs of sign-off on the whole run
+of ffb7128. TC-1 to TC-6 come from working concrete cases
 through the top's new clock structure (plan section 13.1) on a placed and
 clock-treed trial database.
 
@@ -523,3 +524,20 @@ runs/.
      - the closing stage of bb558ae on the 1.0 GHz top where 5c64c3f
        stopped (runs/recovery-1.1.rst section 13.2), tests/test_eco_timing.py,
        the whole run of bb558ae (section 14) and the whole run of ffb7128
+   * - CL-13
+     - The 1.0 GHz closing stage of the whole run of ffb7128 took the clock
+       gates of snoop slots 1 to 3 and fill slot 3 to SLVT for flat setup
+       at SS. The 1.0 GHz revision keeps the 960 MHz top's clock tree, and
+       sign-off's ``frozen`` check of ``cxp_top_1ghz`` failed on the four
+       clock gates (``clock_tree: 4 changes``). The project's own checks
+       passed, since none of them compares the revision's clock tree with
+       the 960 MHz top's.
+     - high
+     - Open. The 1.0 GHz stage may not swap a clock gate; its flat setup
+       misses from ``fab_snp_req_valid`` and ``fab_fill_valid`` to the
+       slots' clock gates need changes on their data paths, whose cells
+       are already SLVT (the flow's two hold buffers on each, or the gates'
+       sizes), within the frozen rules of the rounds.
+     - ``signoff run --release`` of ``cxp_top_1ghz`` on the build of the
+       whole run of ffb7128 (runs/recovery-1.1.rst section 15.3); no run
+       covers a fix yet

@@ -408,14 +408,15 @@ LVS traced the metal to the cells' pins without extracting devices, and it has
 no antenna rules, so no antenna check was made. No timing of the block inside
 a chip has been run with these views.
 
-12 Changes in release 1.1
--------------------------
+12 Changes in the release 1.1 candidate
+---------------------------------------
 
-Release 1.1 recovers area and power in the top's own cells. The figures
-below come from the whole run of commit ffb7128 (``runs/recovery-1.1.rst``
-section 15) and compare its hand-off (``make handoff``) with that of
-release 1.0.2 (whole run of 968f624). Nothing else in this note changes
-with it.
+Release 1.1 recovers area and power in the top's own cells. It is not
+made: the figures below come from the whole run of commit ffb7128
+(``runs/recovery-1.1.rst`` section 15), whose 1.0 GHz top failed
+sign-off's frozen clock tree check, and compare its hand-off
+(``make handoff``) with that of release 1.0.2 (whole run of 968f624).
+Nothing else in this note changes with it.
 
 - The top's LEF is equal to release 1.0.2's byte for byte in both
   revisions, and so are every partition's LEF, netlist, Liberty views and
@@ -426,7 +427,9 @@ with it.
   hold and delay cells (759 against 1,334 at 960 MHz). Up to five of the
   top's slot clock gates are SLVT cells (``ICGx1_ASAP7_75t_SL``: one at
   960 MHz, four more at 1.0 GHz), placed by the closing stages for flat
-  setup; their function is that of the RVT cell.
+  setup; their function is that of the RVT cell. The four at 1.0 GHz
+  break that revision's frozen clock tree and are to be replaced by
+  changes on the data paths (design review CL-13).
 - The top's Liberty views change in their timing. The table below gives
   the change of each arc's largest table value, new minus old, over the
   pins of each interface at SS (960 MHz; the 1.0 GHz views change alike).

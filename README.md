@@ -14,7 +14,7 @@ from the final databases of every level: the four slices and the tracker
 with their SRAM macros (grey) and cells (blue), the top's own cells
 (orange), the spine between the slice rows, the channels and the hatched
 keep-out in the northeast corner. Power straps are left out. It was drawn
-from the final 960 MHz databases of the whole run of commit bab8c61, the
+from the final 960 MHz databases of the whole run of commit ffb7128, the
 release 1.1 candidate; the picture of release 1.0.2 differs only in the
 top's own cells.
 
@@ -27,48 +27,65 @@ chip integration holds.
 
 `main` carries the work toward release 1.1, an area and power recovery at
 the top that changes only the top's clock step, repair settings,
-global-route hooks, legalization and the closing stages' flat timing
-(`runs/recovery-1.1.rst`). Release 1.1 is not made. Its state:
+global-route hooks, legalization, the closing stages and the clock gate's
+simulation models (`runs/recovery-1.1.rst`). Release 1.1 is not made. The
+state at commit ffb7128:
 
-- The whole run of commit bab8c61 (`make signoff RECORD=1 THREADS=7` from
-  a clean clone) gave SIGNOFF PASS at all six configurations, rebuilt the
-  partitions equal to release 1.0.2, and closed the top with 744 hold and
-  delay cells (1,334 in release 1.0.2), 9,459 own instances (10,114) and
-  5.017 mW of its own at TT (5.153 mW; 5.230 against 5.372 mW at 1.0 GHz).
-  Its own flat timing check failed in both revisions, on setup at SS
-  (-9.8 ps at 960 MHz, -4.9 ps at 1.0 GHz): flat timing counts the inputs
-  from the mean of every register of the die, and the port taps moved the
-  top's own registers about 20 ps ahead of it. A second layout run of
-  bab8c61 in another setting gave the same final DEFs and netlists.
-- Commit 5c64c3f times flat at SS in the closing stages and mends those
-  misses by Vt swaps, and a flat hold miss inside a partition at the
-  partition's input pin. In its whole run the 960 MHz revision passed the
-  flat check (setup at SS +3.0 ps, hold at FF +3.8 ps, +1.8 ps in the shift
-  mode) and its other own checks, while the 1.0 GHz closing stage stopped
-  0.9 ps short of flat setup at two fill slots' clock gates: its swaps
-  follow the top's own worst path to an endpoint, not the flat miss's path
-  from `fab_fill_valid` (`runs/recovery-1.1.rst` section 12).
-- Targets not met: at most 300 hold and delay cells (744, pending in
-  `signoff/pending` with its cause, plan section 13.1), a closing stage
-  without a pass (one hold pass), and flat hold at FF of at least +3.0 ps
-  in both modes (+0.3 ps in the whole run of bab8c61, +1.8 ps in the shift
-  mode in the whole run of 5c64c3f). Sign-off's port skew of the top is
-  51.7 ps against its window of 52.1 ps.
-- CI passes on commit cff1bd9 from a clean clone with an empty HOME (22 of
-  22 steps in 18 min 1 s, beside a whole run).
+- Its whole run (`make signoff RECORD=1 THREADS=7` from a clean clone)
+  rebuilt every level of both revisions, with the partitions' databases
+  equal to release 1.0.2's and the top's hand-off LEF equal in both
+  revisions, and every own check passed in both revisions: scan shift
+  simulation, four-state reset simulation, the reset runs from 1000 random
+  starts on RTL and on both revisions' final netlists, flat timing, the
+  clock report, the floorplan and target checks (the hold-cell target
+  pending, below). Flat setup at SS is +2.2 ps (960 MHz) and +0.9 ps
+  (1.0 GHz), flat hold at FF +3.8 ps in both modes of both revisions.
+- A second `make layout THREADS=7` of ffb7128 from a clone at another path,
+  with an empty HOME, another time zone and locale and extra environment,
+  gave the same md5 sum for all 31 databases and netlists of its digest.
+- `signoff run --release` on that build passed the four partition
+  configurations and failed both tops. Both failed `record`, since they ran
+  before the whole run had renewed `runs/signoff.csv` (new cell area, wire
+  length, power and the new figure `top_own_power_mw`). The 1.0 GHz top
+  also failed `frozen`: its closing stage took four slot clock gates to
+  SLVT for flat setup, and the 1.0 GHz revision keeps the 960 MHz clock
+  tree (design review CL-13). A clock gate is not a cell that the 1.0 GHz
+  rounds may swap; those flat misses must be mended on their data paths.
+  The tops' own sign-off runs of the whole run were not finished when this
+  was written (record section 15).
+- CI passes on commit 45a5486 from a clean clone with an empty HOME (22 of
+  22 steps, 25 min beside two whole runs); later commits change the clock
+  gate's simulation models and records.
 
-Open, beside the items above:
+Open:
 
+- The top holds 759 hold and delay cells at 960 MHz against the target of
+  at most 300 (1,334 in release 1.0.2). The item is pending in
+  `signoff/pending` with its cause: the fabric inputs' hold counts from a
+  reference register whose clock path takes the early derate, so their
+  registers would need to sit about 40 ps ahead of the mean at FF, which
+  the 5% port-register window does not allow, and most scan hops lie inside
+  the 15 ps margin that the timer correlation sets (`doc/plan.rst` 13.1).
+- The 960 MHz closing stage of a clean run makes three passes (13 Vt swaps
+  for flat setup, then 65 and 10 delay cells), where the target was none.
+  Flat timing counts the inputs from the mean of every register of the
+  die, about 20 ps after the top's own, so the port taps' clock gates need
+  swaps that the top's own timing does not ask for (design review CL-11,
+  CL-12).
+- The global-route step's margin on register paths (15 ps) is under the
+  rule of plan section 13.1 once the step times the clock on the fitted
+  model (18 ps by its correlation), and the closing stage mends what it
+  leaves (design review CL-10).
 - The partitions' and the hand-off's Liberty views carry the latest
   clock-to-output at every corner (`write_timing_model`), so hold into a
   neighbour of a block is optimistic in any timing with these views. The
   views are written one corner a session, and the fast view holds fast
   delays (design review CL-5). The closing stages judge hold flat, and the
   chip team must do the same (`doc/integration.rst` section 11).
-- The global-route step's margin on register paths (15 ps) is under the
-  rule of plan section 13.1 once the step times the clock on the fitted
-  model (18 ps by its correlation), and the closing stage mends what it
-  leaves (design review CL-10).
+- The port registers' distance from the top's mean clock is within its
+  5% window but close to it: the tracker's port registers lie 46.7 ps from
+  the mean at SS against 52.1 ps at 960 MHz, and 49.3 ps against 50.0 ps
+  at 1.0 GHz (`make clock-report`, whole run of ffb7128).
 - The testbench does not check the outputs at edges 1 to 4 of a reset that
   starts inside an earlier reset's initialization walk, where they are
   defined (0). The gate-level sweep holds no RTL assertion, so the units'
@@ -86,31 +103,41 @@ route time the clock on a wire model fitted to the routed top, the clock
 step repairs hold by path class with margins from a correlation of the
 flow's timer with sign-off's, repairs the shift mode in a session of its
 own and times paths out of the partitions flat before routing, and the
-closing stages time flat at both corners. The table below gives the top's
-figures, from `runs/recovery-1.1.rst` section 10.
+closing stages time flat at both corners. What changed from 1.0.2:
 
-| Figure | Release 1.0.2 | Whole run of bab8c61 |
+| Change | Why | Record |
 |---|---|---|
-| Hold and delay cells, 960 MHz | 1,334 | 744 |
-| Own instances | 10,114 | 9,459 |
-| Cell area | 1,395.4 um2 | 1,349.2 um2 |
-| Top's own power at TT, 960 MHz | 5.153 mW | 5.017 mW |
-| Top's own power at TT, 1.0 GHz | 5.372 mW | 5.230 mW |
-| Setup at SS, 960 MHz / 1.0 GHz | +8.5 / +8.2 ps | +6.0 / +10.3 ps |
-| Instances touched at 1.0 GHz, SLVT | 1.24%, 3.02% | 0.84%, 2.92% |
-| Closing stage, 960 MHz | 2 passes, 98 cells | 1 hold pass, 60 cells |
-| Flat setup at SS, 960 MHz / 1.0 GHz | +22.3 / +9.1 ps | -9.8 / -4.9 ps |
-| Flat hold at FF, 960 MHz | +3.8 ps | +0.3 ps |
-| Sign-off, all six configurations | SIGNOFF PASS | SIGNOFF PASS |
+| Port taps for the registers that capture the fabric, link and AHB inputs and for the registers behind them, balanced one buffer a pass | a 0 ps minimum input delay at the mean needs the capture ahead of the mean; the fabric input registers were clocked up to 29 ps after it | `runs/recovery-1.1.rst` sections 1 to 5 |
+| The clock step and global route time the tree's inner nets on a wire model fitted to the routed top | the clock step read the east tap 58 ps late, and the global routes put the registers' clock 14 to 49 ps late at FF | `runs/top-clock-model.rst`, record section 6 |
+| Hold margins by path class from a correlation of the flow's timer with sign-off's, data inputs repaired apart | one margin of 15 ps rested on the views' difference, which the flat pass removes | `runs/top-timer-correlation.rst` |
+| Shift-mode hold repaired from the shift SDC in a session of its own | pads were placed by chain number and by name | record section 1 |
+| Paths out of the partitions timed flat at FF before routing | the closing stage mended 73 slice response paths after routing | record section 1 |
+| Cells over a partition set just outside it before every legalization | repeaters over the partitions were legalized up to 95 um away | record section 1 |
+| The closing stages time flat at SS too, swap along each flat miss's own path (a slot's clock gate to SLVT last), and end with flat hold at FF of at least +3.0 ps | flat setup failed at the port taps' clock gates, and flat hold stopped at +0.3 ps | record sections 9, 13 and 14 |
+| Simulation models of the clock gate in SLVT and LVT | the scan trace could not build on a top with an SLVT clock gate | record section 14 |
 
-The recovery is 590 hold and delay cells (44%), 655 own instances (6.5%)
-and 0.136 mW of the top's own power (2.6%) at 960 MHz. The partitions are
-release 1.0.2's byte for byte, and the top's hand-off LEF equals release
-1.0.2's in both revisions (`doc/integration.rst` section 12). The next
-steps are flat setup swaps along each flat miss's own path, a whole run
-that passes every check in both revisions, `signoff run --release` at all
-six configurations on it, a second whole run in another setting and the
-tag `v1.1`.
+The table below gives the top's figures before and after, from the whole
+runs of 968f624 (release 1.0.2) and ffb7128. Power is sign-off's at TT
+from the workload, the top's own part (`top_own_power_mw`, the top's run
+less the partitions' own runs, which are unchanged). Setup and hold at the
+top are sign-off's, from the `--release` runs on the build of ffb7128
+(section 15 of the record); the closing-stage and flat figures are the
+whole run's.
+
+| Figure | Release 1.0.2 | Whole run of ffb7128 | Change |
+|---|---|---|---|
+| Hold and delay cells, 960 MHz | 1,334 | 759 | -575 (-43%) |
+| Own instances | 10,114 | 9,474 | -640 (-6.3%) |
+| Cell area | 1,395.4 um2 | 1,350.3 um2 | -45.1 um2 (-3.2%) |
+| Top's own power at TT, 960 MHz | 5.153 mW | 5.019 mW | -0.134 mW (-2.6%) |
+| Top's own power at TT, 1.0 GHz | 5.372 mW | 5.235 mW | -0.137 mW (-2.6%) |
+| Setup at SS, 960 MHz / 1.0 GHz | +8.5 / +8.2 ps | +20.3 / +10.3 ps | |
+| Hold, worst of modes and corners, 960 MHz / 1.0 GHz | +12.5 / +12.5 ps | +5.1 / +4.8 ps | |
+| Instances touched at 1.0 GHz, SLVT | 1.24%, 3.02% | 1.09%, 3.30% | |
+| Closing stage, 960 MHz | 2 passes, 98 cells | 3 passes, 13 swaps and 75 cells | |
+| Sign-off, `--release` | SIGNOFF PASS, all six | partitions PASS; tops FAIL (`record`; 1.0 GHz also `frozen`, `levels`) | |
+| Flat setup at SS, 960 MHz / 1.0 GHz | +22.3 / +9.1 ps | +2.2 / +0.9 ps | |
+| Flat hold at FF, 960 MHz / 1.0 GHz | +3.8 / +2.8 ps | +3.8 / +3.8 ps | |
 
 ## Release 1.0.2
 
