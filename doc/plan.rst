@@ -1044,8 +1044,11 @@ register of the top, or the partition output that the path leaves), and
 the stage swaps the cells of that path to SLVT, from the endpoint back,
 until the path's slack in the top's own timing has risen by the flat
 deficit plus the 8 ps swap margin; where the path's cells are all SLVT and
-the endpoint is a clock gate's enable, the clock gate goes to SLVT last
-(ICGx1 setup at SS about 47 against 69 ps). Flat hold at FF ends at
+the endpoint is a clock gate's enable, the 960 MHz stage takes the clock
+gate to SLVT last (ICGx1 setup at SS about 47 against 69 ps). The 1.0 GHz
+stage may not: that revision keeps the 960 MHz clock tree, which
+sign-off's frozen check holds it to (design review CL-13), so its flat
+misses at clock gates need changes on their data paths. Flat hold at FF ends at
 +3.0 ps or more at every pin that the top can delay, its own endpoints and
 the partitions' input pins (``ECO_FLAT_HOLD_TARGET``); a port's hold is
 left to its budget, and an endpoint inside a partition whose path does not

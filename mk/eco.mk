@@ -229,7 +229,8 @@ top-close:
 	  cp $(TOP_CLOSE_RESULTS)/6_final.$$f $(TOP_CLOSE_RESULTS)/6_final_routed.$$f; done
 	rm -rf $(TOP_CLOSE) && mkdir -p $(TOP_CLOSE)/start
 	for f in odb gds def v; do cp $(TOP_CLOSE_RESULTS)/6_final_routed.$$f $(TOP_CLOSE)/start/6_final.$$f; done
-	ECO_DB_VAR=top_odb $(call eco_flat,$(call view_results,cxp_slice),$(call view_results,cxp_tracker),6_final.spef) \
+	ECO_DB_VAR=top_odb ECO_CLOCK_GATE_SWAP=1 \
+	  $(call eco_flat,$(call view_results,cxp_slice),$(call view_results,cxp_tracker),6_final.spef) \
 	  $(call eco_close,cxp_top,signoff/cxp_top.toml,$(TOP_CLOSE)/start,$(TOP_CLOSE)/closed,$(TOP_CLOSE_SDC))
 	python3 scripts/eco_targets.py --frozen-only $(TOP_CLOSE)/start/6_final.def $(TOP_CLOSE)/closed/6_final.def \
 	  --rounds $(call eco_pass_defs,$(TOP_CLOSE)/closed)

@@ -126,11 +126,15 @@ proc eco_flat_setup_swaps {margin} {
       incr count
     }
     # With the path's cells swapped and the endpoint a clock gate's enable,
-    # the clock gate itself goes to SLVT: its setup at SS is about 20 ps
+    # and where the stage may change the clock tree (ECO_CLOCK_GATE_SWAP=1:
+    # the 960 MHz closing stage; the 1.0 GHz revision keeps the 960 MHz
+    # tree, which sign-off's frozen check holds it to), the clock gate
+    # itself goes to SLVT: its setup at SS is about 20 ps
     # shorter (ICGx1 ENA, 69 against 47 ps at the slews here), and its
     # gated clock arrives a few ps earlier, which the stage's next timing
     # judges at both corners and in both modes like any other swap.
-    if {[get_property [eco_setup_path $how $from $term] slack] < $target
+    if {[info exists ::env(ECO_CLOCK_GATE_SWAP)] && $::env(ECO_CLOCK_GATE_SWAP)
+        && [get_property [eco_setup_path $how $from $term] slack] < $target
         && [get_property $term is_port] == 0} {
       set gate [get_cells -of_objects $term]
       set master [get_property $gate ref_name]
