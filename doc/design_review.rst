@@ -533,7 +533,9 @@ runs/.
        passed, since none of them compares the revision's clock tree with
        the 960 MHz top's.
      - high
-     - Open. The 1.0 GHz stage may not swap a clock gate; its flat setup
+     - Open. Commit 2b4264a keeps the clock gate swap to the 960 MHz
+       stage (``ECO_CLOCK_GATE_SWAP``), so the 1.0 GHz stage now stops on
+       such a miss rather than break the frozen tree; its flat setup
        misses from ``fab_snp_req_valid`` and ``fab_fill_valid`` to the
        slots' clock gates need changes on their data paths, whose cells
        are already SLVT (the flow's two hold buffers on each, or the gates'

@@ -49,8 +49,9 @@ state at commit ffb7128:
   length, power and the new figure `top_own_power_mw`). The 1.0 GHz top
   also failed `frozen`: its closing stage took four slot clock gates to
   SLVT for flat setup, and the 1.0 GHz revision keeps the 960 MHz clock
-  tree (design review CL-13). A clock gate is not a cell that the 1.0 GHz
-  rounds may swap; those flat misses must be mended on their data paths.
+  tree (design review CL-13). Commit 2b4264a keeps the clock gate swap to
+  the 960 MHz stage, so the 1.0 GHz stage now stops on such a miss; those
+  flat misses must be mended on their data paths, which is not done.
   The tops' own sign-off runs of the whole run were not finished when this
   was written (record section 15).
 - CI passes on commit 45a5486 from a clean clone with an empty HOME (22 of
