@@ -80,6 +80,6 @@ validate-5c64c3f,cxp_top,5c64c3f,6_final,20.3,0.0,1.2,0,,9462,,,"closing stage w
 signoff-5c64c3f,all,5c64c3f,6_final,,,,0,,,,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone, stopped after its 960 MHz own checks: partitions equal to release 1.0.2; 960 MHz top closed with 11 Vt swaps and 63 delay cells (747 hold and delay cells), flat check passed (setup at SS +3.0 ps, hold at FF +3.8 ps, +1.8 ps shift); 1.0 GHz closing stage failed 0.9 ps short of flat setup at two fill-slot clock gates, the swaps following another path than the flat miss's (runs/recovery-1.1.rst section 12)"
 validate-bb558ae-1ghz,cxp_top,bb558ae,6_final,10.2,0.0,5.9,0,,,,,"closing stage of bb558ae on the first pass of the 1.0 GHz closing stage of the whole run of 5c64c3f, where it had stopped: two fill-slot clock gates and then 11 path cells to SLVT, then 9 delay cells on shift-mode scan enables for the flat hold target; met in three passes with flat setup at SS +1.2 ps and flat hold at FF +3.8 ps in both modes (runs/recovery-1.1.rst section 13.2)"
 signoff-bb558ae,all,bb558ae,6_final,,,,0,,,,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone, stopped after its simulation checks: partitions equal to release 1.0.2; 960 MHz top closed in three passes (13 Vt swaps, 75 delay cells; 759 hold and delay cells) with flat setup at SS +2.2 ps and flat hold at FF +3.8 ps, 1.0 GHz in one pass of 37 swaps; scan-sim and xcheck failed for want of an SLVT clock gate model, added in ffb7128 (runs/recovery-1.1.rst section 14)"
-signoff-ffb7128,all,ffb7128,6_final,20.3,0.0,4.8,0,0,103050,1350.3,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: every final database equal to bb558ae's, partitions equal to release 1.0.2; closing stages met (960 MHz: 13 swaps, 75 delay cells, 759 hold and delay cells; 1.0 GHz: 37 swaps incl. four slot clock gates); every own check passed (hold-cell target pending); flat setup at SS +2.2 / +0.9 ps, flat hold at FF +3.8 ps both modes (runs/recovery-1.1.rst section 15)"
+signoff-ffb7128,all,ffb7128,6_final,20.3,0.0,4.8,0,0,103050,1350.3,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: every final database equal to bb558ae's, partitions equal to release 1.0.2; closing stages met (960 MHz: 13 swaps, 75 delay cells, 759 hold and delay cells; 1.0 GHz: 37 swaps incl. four slot clock gates); every own check passed (hold-cell target pending); flat setup at SS +2.2 / +0.9 ps, flat hold at FF +3.8 ps both modes; its own sign-off runs: SIGNOFF PASS at five configurations, cxp_top_1ghz FAIL on frozen (runs/recovery-1.1.rst sections 15 and 15.4)"
 layout-ffb7128-second-setting,all,ffb7128,6_final,,,,,,,,,"make layout THREADS=7 from a second clone at another path with an empty HOME, another time zone and locale and extra environment variables, at lower priority beside the whole run: all 31 digest sums equal to the whole run of ffb7128 (runs/recovery-1.1.rst section 15.2)"
 release-ffb7128,all,ffb7128,6_final,20.3,0.0,4.8,0,0,,1350.3,,"signoff run --release at all six configurations on the build of the whole run of ffb7128: SIGNOFF PASS for the four partition configurations; both tops FAIL on record (run before runs/signoff.csv was renewed), the 1.0 GHz top also on frozen (four slot clock gates swapped to SLVT by its closing stage) and levels (the slice's own 1.0 GHz run not finished); release 1.1 not made (runs/recovery-1.1.rst section 15.3)"

@@ -52,8 +52,9 @@ state at commit ffb7128:
   tree (design review CL-13). Commit 2b4264a keeps the clock gate swap to
   the 960 MHz stage, so the 1.0 GHz stage now stops on such a miss; those
   flat misses must be mended on their data paths, which is not done.
-  The tops' own sign-off runs of the whole run were not finished when this
-  was written (record section 15).
+  The whole run's own sign-off runs then gave SIGNOFF PASS at five
+  configurations and failed `cxp_top_1ghz` on `frozen` alone (record
+  section 15.4).
 - CI passes on commit 45a5486 from a clean clone with an empty HOME (22 of
   22 steps, 25 min beside two whole runs); later commits change the clock
   gate's simulation models and records.
