@@ -55,9 +55,9 @@ state at commit ffb7128:
   The whole run's own sign-off runs then gave SIGNOFF PASS at five
   configurations and failed `cxp_top_1ghz` on `frozen` alone (record
   section 15.4).
-- CI passes on commit 45a5486 from a clean clone with an empty HOME (22 of
-  22 steps, 25 min beside two whole runs); later commits change the clock
-  gate's simulation models and records.
+- CI passes on commit 2b4e6c8 from a clean clone with an empty HOME (22 of
+  22 steps in 23 min 8 s, beside the whole run's sign-off runs); later
+  commits change records only.
 
 Open:
 
