@@ -52,8 +52,14 @@ $(ECO_TOP)/start/6_final.odb: $(ECO_TOP_START)/6_final.odb
 	cp $(foreach ext,gds def v,$(ECO_TOP_START)/6_final.$(ext)) $(ECO_TOP_START)/1_synth.v $(@D)/
 	cp $< $@
 
+# Every database of the revision is timed flat too, with the partitions'
+# final 1.0 GHz databases and sign-off's extraction of them: round 2 sizes
+# on the paths of round 1's flat setup misses, and the closing stage swaps
+# on those of its own input.
+ECO_TOP_FLAT = $(call eco_flat,$(ECO_BUILD)/cxp_slice/final,$(ECO_BUILD)/cxp_tracker/final,extraction/parasitics/FF.spef)
+
 $(ECO_TOP)/%/extraction/parasitics/SS.spef: $(ECO_TOP)/%/6_final.odb $(ECO_TOP_VIEW_FILES)
-	$(call eco_time,cxp_top,$(ECO_TOP_CONFIG),$(ECO_TOP)/$*,$(ECO_TOP_SDC),$(ECO_TOP_FLOW_VARS))
+	$(ECO_TOP_FLAT) $(call eco_time,cxp_top,$(ECO_TOP_CONFIG),$(ECO_TOP)/$*,$(ECO_TOP_SDC),$(ECO_TOP_FLOW_VARS))
 
 # ===========================================================================
 # Rounds
@@ -85,9 +91,11 @@ endef
 $(eval $(call eco_top_swap_round,start,round1))
 
 # eco_top_round INPUT ROUND: a round that edits cells and routes their nets
-# again (eco/cxp_top/ROUND.tcl), with the top's own folder and flow settings
+# again (eco/cxp_top/ROUND.tcl), with the top's own folder and flow
+# settings; ECO_TIMING_DIR is the input's timing, flat sessions included
 define eco_top_round
-$(ECO_TOP)/$(2)/6_final.odb: $(PROJECT_ROOT)/eco/cxp_top/$(2).tcl $(ECO_TOP)/$(1)/6_final.odb \
+$(ECO_TOP)/$(2)/6_final.odb: $(PROJECT_ROOT)/eco/cxp_top/$(2).tcl $(ECO_COMMON_DIR)/setup_swaps.tcl \
+		$(ECO_TOP)/$(1)/6_final.odb \
 		$(ECO_TOP)/$(1)/extraction/parasitics/SS.spef $(ECO_TOP_VIEW_FILES) $(ECO_TOP_PARTITION_GDS)
 	rm -rf $(ECO_TOP)/$(2)
 	$$(call eco_flow,cxp_top,$(ECO_TOP)/$(2),run $(ECO_TOP_FLOW_VARS) \
@@ -95,6 +103,7 @@ $(ECO_TOP)/$(2)/6_final.odb: $(PROJECT_ROOT)/eco/cxp_top/$(2).tcl $(ECO_TOP)/$(1
 	  ECO_COMMON_DIR=$(ECO_COMMON_DIR) \
 	  ECO_IN_ODB=$(ECO_TOP)/$(1)/6_final.odb \
 	  ECO_PARASITICS=$(ECO_TOP)/$(1)/extraction/parasitics \
+	  ECO_TIMING_DIR=$(ECO_TOP)/$(1)/timing \
 	  ECO_SDC=$(ECO_TOP_SDC) \
 	  ECO_OUT_DIR=$(ECO_TOP)/$(2))
 	$$(call eco_flow,cxp_top,$(ECO_TOP)/$(2),do-gds $(ECO_TOP_FLOW_VARS))
@@ -106,7 +115,7 @@ $(eval $(call eco_top_round,round1,round2))
 # the arrivals at their pins, so hold is judged again and mended here.
 $(ECO_TOP)/final/6_final.odb: $(ECO_TOP)/$(ECO_TOP_LAST)/6_final.odb \
 		$(ECO_TOP)/$(ECO_TOP_LAST)/extraction/parasitics/SS.spef $(ECO_CLOSE_FILES)
-	$(call eco_flat,$(ECO_BUILD)/cxp_slice/final,$(ECO_BUILD)/cxp_tracker/final,extraction/parasitics/FF.spef) \
+	$(ECO_TOP_FLAT) \
 	  $(call eco_close,cxp_top,$(ECO_TOP_CONFIG),$(<D),$(@D),$(ECO_TOP_SDC),$(ECO_TOP_FLOW_VARS))
 
 eco-targets-cxp_top:

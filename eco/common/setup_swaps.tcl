@@ -83,21 +83,7 @@ proc eco_setup_swaps {margin out} {
 # timing judges the result flat again.
 proc eco_flat_setup_swaps {margin} {
   if {![info exists ::env(ECO_TIMING_DIR)]} return
-  set misses [dict create]
-  foreach file [lsort [glob -nocomplain $::env(ECO_TIMING_DIR)/*_flat_WC.txt]] {
-    set stream [open $file]
-    while {[gets $stream line] >= 0} {
-      if {[lindex $line 0] ne "setup"} continue
-      if {[llength $line] != 5} {
-        utl::error ECO 23 "Flat setup line without its start in $file: $line"
-      }
-      lassign $line kind pin slack how start
-      if {![dict exists $misses $pin] || $slack < [lindex [dict get $misses $pin] 0]} {
-        dict set misses $pin [list $slack $how $start]
-      }
-    }
-    close $stream
-  }
+  set misses [eco_flat_setup_misses $::env(ECO_TIMING_DIR)]
   set swapped 0
   dict for {pin miss} $misses {
     lassign $miss flat how start
@@ -152,6 +138,126 @@ proc eco_flat_setup_swaps {margin} {
                    $how $start $pin $flat $before $after $target $count]
   }
   utl::report "ECO flat setup: [dict size $misses] endpoints, $swapped Vt swaps"
+}
+
+# Flat setup misses of a timing folder (the flat sessions at the slow
+# corner, flat_timing.tcl): a dict of endpoint pin to {slack how start},
+# the worst over the modes. A partition's timing has no flat sessions;
+# with REQUIRED set, a folder without them is an error.
+proc eco_flat_setup_misses {folder {required 0}} {
+  set files [lsort [glob -nocomplain $folder/*_flat_WC.txt]]
+  if {$files eq "" && $required} {
+    utl::error ECO 25 "No flat timing at the slow corner in $folder"
+  }
+  set misses [dict create]
+  foreach file $files {
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+      if {[lindex $line 0] ne "setup"} continue
+      if {[llength $line] != 5} {
+        utl::error ECO 23 "Flat setup line without its start in $file: $line"
+      }
+      lassign $line kind pin slack how start
+      if {![dict exists $misses $pin] || $slack < [lindex [dict get $misses $pin] 0]} {
+        dict set misses $pin [list $slack $how $start]
+      }
+    }
+    close $stream
+  }
+  return $misses
+}
+
+# Sizing on the flat misses' own paths, for a round that legalizes and
+# routes what it changes (eco/cxp_top/round2.tcl). The flat sessions of
+# the round's input (FOLDER, the timing folder that eco_close.sh writes)
+# list each miss with its start. Each combinational cell of that path, from
+# the endpoint back, takes the smallest drive strength of its own Vt that
+# brings the path to its target in this session (its slack here before any
+# sizing, plus what flat timing misses, plus the margin), or else the one
+# that gains most, until the path reaches the target. Registers and clock
+# gates keep their masters (the 1.0 GHz revision keeps the 960 MHz clock
+# tree; the tree's buffers are on no data path), and the sizes that the
+# flow does not place (x1p*, xp*) are never taken. The closing stage times
+# the result flat again.
+proc eco_flat_setup_sizing {margin folder} {
+  set misses [eco_flat_setup_misses $folder 1]
+  # Each path's target is set before any cell is sized, since the paths
+  # share cells: one sized for an earlier path raises the next one's slack
+  # here, and its flat miss with it.
+  set targets [dict create]
+  dict for {pin miss} $misses {
+    lassign $miss flat how start
+    set path [eco_setup_path $how [eco_term $start] [eco_term $pin]]
+    set before [get_property $path slack]
+    dict set targets $pin [list $before [expr {$before + $margin - $flat}]]
+  }
+  set resized 0
+  dict for {pin miss} $misses {
+    lassign $miss flat how start
+    lassign [dict get $targets $pin] before target
+    set term [eco_term $pin]
+    set from [eco_term $start]
+    set path [eco_setup_path $how $from $term]
+    set cells {}
+    foreach path_pin [[$path path] pins] {
+      set inst [$path_pin instance]
+      if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+      set cells [linsert $cells 0 $inst]
+    }
+    set count 0
+    foreach inst $cells {
+      set slack [get_property [eco_setup_path $how $from $term] slack]
+      if {$slack >= $target} break
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || $db_inst eq ""} continue
+      set db_master [$db_inst getMaster]
+      if {[$db_master isSequential] || [$db_master isBlock]} continue
+      set master [get_property $inst ref_name]
+      if {[string match ICG* $master]} continue
+      set best $master
+      set best_slack $slack
+      foreach candidate [eco_larger_sizes $master] {
+        replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+        set trial [get_property [eco_setup_path $how $from $term] slack]
+        if {$trial > $best_slack + 0.5} {
+          set best $candidate
+          set best_slack $trial
+        }
+        if {$trial >= $target} break
+      }
+      replace_cell $inst [lindex [get_lib_cells */$best] 0]
+      if {$best ne $master} {
+        incr count
+      }
+    }
+    incr resized $count
+    set after [get_property [eco_setup_path $how $from $term] slack]
+    utl::report [format "ECO flat sizing %s %s to %s: flat %.1f ps, here %.1f to %.1f ps (target %.1f), %d resized" \
+                   $how $start $pin $flat $before $after $target $count]
+  }
+  utl::report "ECO flat sizing: [dict size $misses] endpoints, $resized cells resized"
+}
+
+# Larger drive strengths of a master in its own Vt, up to four times its
+# own, smallest first: for AND3x1_ASAP7_75t_SL, AND3x2 and AND3x4 in SLVT.
+# Sizes with a p (x1p5, xp33) are left out, as in the flow's placement.
+proc eco_larger_sizes {master} {
+  if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> stem drive flag vt]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$vt] {
+    set name [get_property $cell name]
+    if {![regexp "^${stem}x(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $name -> other other_flag]} continue
+    if {$other > 4 * $drive} continue
+    if {$other < $drive || ($other == $drive && ($flag eq "f" || $other_flag eq ""))} continue
+    lappend sizes [list $other $other_flag $name]
+  }
+  set names {}
+  foreach entry [lsort -index 0 -integer [lsort -index 1 $sizes]] {
+    lappend names [lindex $entry 2]
+  }
+  return $names
 }
 
 # A pin or port of this session by its name
