@@ -533,13 +533,16 @@ runs/.
        passed, since none of them compares the revision's clock tree with
        the 960 MHz top's.
      - high
-     - Open. Commit 2b4264a keeps the clock gate swap to the 960 MHz
-       stage (``ECO_CLOCK_GATE_SWAP``), so the 1.0 GHz stage now stops on
-       such a miss rather than break the frozen tree; its flat setup
-       misses from ``fab_snp_req_valid`` and ``fab_fill_valid`` to the
-       slots' clock gates need changes on their data paths, whose cells
-       are already SLVT (the flow's two hold buffers on each, or the gates'
-       sizes), within the frozen rules of the rounds.
+     - Fixed. Commit 2b4264a keeps the clock gate swap to the 960 MHz
+       stage (``ECO_CLOCK_GATE_SWAP``), so the 1.0 GHz stage stops on such
+       a miss rather than break the frozen tree. Commit 5977f72 times
+       every database of the revision flat, and its round 2 sizes the
+       cells on round 1's flat setup miss paths (``eco_flat_setup_sizing``),
+       within the frozen rules (sizes only; registers and clock gates keep
+       their masters). On round 1 of the whole run of ffb7128, round 2
+       resized 15 cells and the closing stage met without a pass.
      - ``signoff run --release`` of ``cxp_top_1ghz`` on the build of the
-       whole run of ffb7128 (runs/recovery-1.1.rst section 15.3); no run
-       covers a fix yet
+       whole run of ffb7128 (runs/recovery-1.1.rst section 15.3) for the
+       fault; the validation of 5977f72 with sign-off's ``frozen`` check
+       (section 16.2) and the whole run of 5977f72 (section 17) for the
+       fix

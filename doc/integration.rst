@@ -408,15 +408,14 @@ LVS traced the metal to the cells' pins without extracting devices, and it has
 no antenna rules, so no antenna check was made. No timing of the block inside
 a chip has been run with these views.
 
-12 Changes in the release 1.1 candidate
----------------------------------------
+12 Changes in release 1.1
+-------------------------
 
-Release 1.1 recovers area and power in the top's own cells. It is not
-made: the figures below come from the whole run of commit ffb7128
-(``runs/recovery-1.1.rst`` section 15), whose 1.0 GHz top failed
-sign-off's frozen clock tree check, and compare its hand-off
-(``make handoff``) with that of release 1.0.2 (whole run of 968f624).
-Nothing else in this note changes with it.
+Release 1.1 recovers area and power in the top's own cells. The figures
+below come from the whole run of commit 5977f72 (``runs/recovery-1.1.rst``
+section 17), and compare its hand-off (``make handoff``) with that of
+release 1.0.2 (whole run of 968f624). Nothing else in this note changes
+with it.
 
 - The top's LEF is equal to release 1.0.2's byte for byte in both
   revisions, and so are every partition's LEF, netlist, Liberty views and
@@ -424,35 +423,40 @@ Nothing else in this note changes with it.
   ``strmcmp``, and their SPEF files but for the date line.
 - The top's netlist, GDS and SPEF change: the top has 9,474 own instances
   in both revisions, 640 fewer than release 1.0.2's 10,114, most of them
-  hold and delay cells (759 against 1,334 at 960 MHz). Up to five of the
-  top's slot clock gates are SLVT cells (``ICGx1_ASAP7_75t_SL``: one at
-  960 MHz, four more at 1.0 GHz), placed by the closing stages for flat
-  setup; their function is that of the RVT cell. The four at 1.0 GHz
-  break that revision's frozen clock tree and are to be replaced by
-  changes on the data paths (design review CL-13).
+  hold and delay cells (759 against 1,334 at 960 MHz). One of the top's
+  slot clock gates is an SLVT cell (``ICGx1_ASAP7_75t_SL``, fill slot 2),
+  placed by the 960 MHz closing stage for flat setup, in both revisions;
+  its function is that of the RVT cell. The 1.0 GHz revision keeps the
+  960 MHz clock tree, and its rounds resize and swap cells off the tree
+  only.
 - The top's Liberty views change in their timing. The table below gives
   the change of each arc's largest table value, new minus old, over the
-  pins of each interface at SS (960 MHz; the 1.0 GHz views change alike).
+  pins of each interface at SS (``cxp_top_slow.lib`` of both revisions).
   Hold constraints that grow ask the neighbour to hold the input longer
   after the block's clock pin; the budgets themselves, 0 ps of minimum
   delay at the block's mean clock, are unchanged.
 
-=====================  ===================  ===================  ===================
-Arc at SS (ps)         Fabric               Link                 AHB
-=====================  ===================  ===================  ===================
-clock to output        -127.1 to +41.8      -24.7 to -24.1       -6.2 to +32.0
-setup constraint       -36.7 to +58.4       -17.0 to +5.7        -43.6 to +28.8
-hold constraint        -30.1 to +36.7       -6.0 to +15.6        +4.8 to +44.1
-=====================  ===================  ===================  ===================
+=========  ==================  =================  ================  ================
+Revision   Arc at SS (ps)      Fabric             Link              AHB
+=========  ==================  =================  ================  ================
+960 MHz    clock to output     -127.1 to +41.8    -24.6 to -24.1    -6.2 to +32.0
+           setup constraint    -36.7 to +58.4     -16.9 to +5.7     -43.6 to +28.8
+           hold constraint     -30.1 to +36.7     -6.0 to +15.6     +4.8 to +44.1
+1.0 GHz    clock to output     -127.1 to +41.8    -24.6 to -24.1    -6.4 to +31.5
+           setup constraint    -36.8 to +37.6     -16.9 to +5.7     -44.8 to +25.5
+           hold constraint     -21.2 to +36.7     -6.0 to +15.6     -15.2 to +44.2
+=========  ==================  =================  ================  ================
 
-  The AHB inputs' hold constraints in ``cxp_top_slow.lib`` lie between
-  383 and 440 ps after the clock pin (377 to 409 ps in release 1.0.2). In
-  the candidate hand-off of bab8c61, whose clock tree is that of release
-  1.1, the mean clock arrival from which the 0 ps budget counts was 546 ps
-  at SS (582 ps in release 1.0.2), and the view's latest clock tree path
-  4.5 ps shorter at SS and 11.9 ps shorter at FF. The table was read from
-  the Liberty files of both hand-offs with a script kept outside the
-  repository, taking each timing group's largest table value.
+The table is the output of ``scripts/liberty_arcs.py`` on the
+``cxp_top_slow.lib`` of the hand-offs of the whole runs of 968f624 and
+5977f72 (``build/top/handoff`` and ``build/top/handoff_1ghz``). The AHB
+inputs' hold constraints in the 960 MHz ``cxp_top_slow.lib`` lie between
+383 and 440 ps after the clock pin (377 to 409 ps in release 1.0.2). In
+the candidate hand-off of bab8c61, whose clock tree is that of release
+1.1, the mean clock arrival from which the 0 ps budget counts was 546 ps
+at SS (582 ps in release 1.0.2), and the view's latest clock tree path
+4.5 ps shorter at SS and 11.9 ps shorter at FF.
+
 - The top's own power at TT from the workload is 5.019 mW at 960 MHz and
-  5.235 mW at 1.0 GHz, against 5.153 and 5.372 mW in release 1.0.2; the
+  5.234 mW at 1.0 GHz, against 5.153 and 5.372 mW in release 1.0.2; the
   block's total adds the partitions' unchanged 128.010 and 131.107 mW.

@@ -1047,8 +1047,13 @@ deficit plus the 8 ps swap margin; where the path's cells are all SLVT and
 the endpoint is a clock gate's enable, the 960 MHz stage takes the clock
 gate to SLVT last (ICGx1 setup at SS about 47 against 69 ps). The 1.0 GHz
 stage may not: that revision keeps the 960 MHz clock tree, which
-sign-off's frozen check holds it to (design review CL-13), so its flat
-misses at clock gates need changes on their data paths. Flat hold at FF ends at
+sign-off's frozen check holds it to (design review CL-13). Its flat misses
+are mended on their data paths before the stage: every database of the
+revision is timed flat as well, and its second round sizes each
+combinational cell of a flat miss's path of the first round, from the
+endpoint back, to the smallest size of its own Vt that brings the path in
+the top's own timing to its slack before sizing plus the flat deficit plus
+8 ps, then legalizes and routes the sized cells. Flat hold at FF ends at
 +3.0 ps or more at every pin that the top can delay, its own endpoints and
 the partitions' input pins (``ECO_FLAT_HOLD_TARGET``); a port's hold is
 left to its budget, and an endpoint inside a partition whose path does not

@@ -83,3 +83,7 @@ signoff-bb558ae,all,bb558ae,6_final,,,,0,,,,,"whole run make signoff RECORD=1 TH
 signoff-ffb7128,all,ffb7128,6_final,20.3,0.0,4.8,0,0,103050,1350.3,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: every final database equal to bb558ae's, partitions equal to release 1.0.2; closing stages met (960 MHz: 13 swaps, 75 delay cells, 759 hold and delay cells; 1.0 GHz: 37 swaps incl. four slot clock gates); every own check passed (hold-cell target pending); flat setup at SS +2.2 / +0.9 ps, flat hold at FF +3.8 ps both modes; its own sign-off runs: SIGNOFF PASS at five configurations, cxp_top_1ghz FAIL on frozen (runs/recovery-1.1.rst sections 15 and 15.4)"
 layout-ffb7128-second-setting,all,ffb7128,6_final,,,,,,,,,"make layout THREADS=7 from a second clone at another path with an empty HOME, another time zone and locale and extra environment variables, at lower priority beside the whole run: all 31 digest sums equal to the whole run of ffb7128 (runs/recovery-1.1.rst section 15.2)"
 release-ffb7128,all,ffb7128,6_final,20.3,0.0,4.8,0,0,,1350.3,,"signoff run --release at all six configurations on the build of the whole run of ffb7128: SIGNOFF PASS for the four partition configurations; both tops FAIL on record (run before runs/signoff.csv was renewed), the 1.0 GHz top also on frozen (four slot clock gates swapped to SLVT by its closing stage) and levels (the slice's own 1.0 GHz run not finished); release 1.1 not made (runs/recovery-1.1.rst section 15.3)"
+validate-5977f72-1ghz,cxp_top,5977f72,6_final,10.3,0.0,5.7,0,,,,,"round 2 and closing stage of 5977f72 on round 1 of the 1.0 GHz top of the whole run of ffb7128, timed flat: 15 cells sized on the 15 flat setup miss paths (four to slot clock gates), closing stage met without a pass; flat setup at SS +2.5 ps, flat hold at FF +3.8 ps both modes; touched 0.95%, SLVT 2.91%; sign-off frozen PASS (runs/recovery-1.1.rst section 16.2)"
+signoff-5977f72,all,5977f72,6_final,20.3,0.0,5.1,0,0,,1350.3,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: 960 MHz databases and the partitions' equal to the whole run of ffb7128 (partitions equal to release 1.0.2); 1.0 GHz round 2 sized 15 cells and its closing stage met without a pass (touched 0.95%, SLVT 2.91%); every own check passed (hold-cell target pending at 759); flat setup at SS +2.2 / +2.5 ps, flat hold at FF +3.8 ps both modes; own sign-off runs SIGNOFF PASS at all six configurations; runs/signoff.csv renewed (runs/recovery-1.1.rst section 17)"
+layout-5977f72-second-setting,all,5977f72,6_final,,,,,,,,,"make layout THREADS=7 from a second clone at another path with an empty HOME, another time zone and locale and extra environment variables, at lower priority beside the whole run: 30 of 31 digest sums equal, every final DEF and netlist of both revisions among them; the top's 5_1_grt.odb differs by 64 bytes that reach no instance, net, guide or routed database (runs/recovery-1.1.rst section 17.2)"
+release-5977f72,all,5977f72,6_final,20.3,0.0,5.1,0,0,,1350.3,,"signoff run --release at all six configurations on the build of the whole run of 5977f72, the tops after the whole run renewed runs/signoff.csv: SIGNOFF PASS at all six (record, levels and, at 1.0 GHz, frozen passing); release 1.1 (runs/recovery-1.1.rst section 17.4)"

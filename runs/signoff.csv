@@ -36,37 +36,39 @@ cxp_top,bench_cycles,5344
 cxp_top,bench_miss_latency_cycles,8
 cxp_top,bench_snoop_rate_pct,99
 cxp_top,bench_update_rate_pct,99
-cxp_top,cell_area_um2,1395.38
+cxp_top,cell_area_um2,1350.33
 cxp_top,core_area_um2,90092.5
 cxp_top,die_area_um2,90363.9
 cxp_top,excepted_endpoints,4
 cxp_top,exceptions,4
-cxp_top,hold_slack_ns,0.012463
+cxp_top,hold_slack_ns,0.005069
 cxp_top,max_delays_ns,1.0416
 cxp_top,period_ns,1.0416
-cxp_top,power_mw,133.163
-cxp_top,setup_slack_ns,0.008484
+cxp_top,power_mw,133.029
+cxp_top,setup_slack_ns,0.02027
 cxp_top,synth_cells,6542
 cxp_top,timed_endpoints,8817
-cxp_top,wire_length_um,135032
+cxp_top,top_own_power_mw,5.01904
+cxp_top,wire_length_um,128886
 cxp_top_1ghz,bench_cycles,5344
 cxp_top_1ghz,bench_miss_latency_cycles,8
 cxp_top_1ghz,bench_snoop_rate_pct,99
 cxp_top_1ghz,bench_update_rate_pct,99
-cxp_top_1ghz,cell_area_um2,1395.5
+cxp_top_1ghz,cell_area_um2,1350.81
 cxp_top_1ghz,core_area_um2,90092.5
 cxp_top_1ghz,die_area_um2,90363.9
-cxp_top_1ghz,eco_touched_pct,1.23591
+cxp_top_1ghz,eco_touched_pct,0.949968
 cxp_top_1ghz,excepted_endpoints,4
 cxp_top_1ghz,exceptions,4
-cxp_top_1ghz,hold_slack_ns,0.012463
+cxp_top_1ghz,hold_slack_ns,0.005068
 cxp_top_1ghz,max_delays_ns,1
 cxp_top_1ghz,period_ns,1
-cxp_top_1ghz,power_mw,136.479
-cxp_top_1ghz,setup_slack_ns,0.008183
+cxp_top_1ghz,power_mw,136.34
+cxp_top_1ghz,setup_slack_ns,0.010256
 cxp_top_1ghz,synth_cells,6542
 cxp_top_1ghz,timed_endpoints,8817
-cxp_top_1ghz,wire_length_um,135032
+cxp_top_1ghz,top_own_power_mw,5.23364
+cxp_top_1ghz,wire_length_um,128888
 cxp_tracker,bench_cycles,5344
 cxp_tracker,bench_miss_latency_cycles,8
 cxp_tracker,bench_snoop_rate_pct,99

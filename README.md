@@ -14,50 +14,46 @@ from the final databases of every level: the four slices and the tracker
 with their SRAM macros (grey) and cells (blue), the top's own cells
 (orange), the spine between the slice rows, the channels and the hatched
 keep-out in the northeast corner. Power straps are left out. It was drawn
-from the final 960 MHz databases of the whole run of commit ffb7128, the
-release 1.1 candidate; the picture of release 1.0.2 differs only in the
-top's own cells.
+from the final 960 MHz databases of the whole run of commit ffb7128,
+which equal those of release 1.1 (whole run of 5977f72, same md5 sums);
+the picture of release 1.0.2 differs only in the top's own cells.
 
 ## Status
 
-Release 1.0.2 (tag `v1.0.2`, whole run of commit 968f624, record
-`runs/reset-sweep.rst`) is the current release and is signed off at all six
-configurations. Its figures, in the sections below, stand for the block that
-chip integration holds.
+Release 1.1 (tag `v1.1`, whole run of commit 5977f72, record
+`runs/recovery-1.1.rst` section 17) is the current release and is signed
+off at all six configurations: the own sign-off runs of the whole run and
+`signoff run --release` at all six on its build gave SIGNOFF PASS. It is an
+area and power recovery at the top, with the RTL, the partitions, the top's
+outline, pins and power grid and the top's hand-off LEF as in release
+1.0.2. The figures in the sections below are those of that run unless a
+section names another.
 
-`main` carries the work toward release 1.1, an area and power recovery at
-the top that changes only the top's clock step, repair settings,
-global-route hooks, legalization, the closing stages and the clock gate's
-simulation models (`runs/recovery-1.1.rst`). Release 1.1 is not made. The
-state at commit ffb7128:
-
-- Its whole run (`make signoff RECORD=1 THREADS=7` from a clean clone)
+- The whole run (`make signoff RECORD=1 THREADS=7` from a clean clone)
   rebuilt every level of both revisions, with the partitions' databases
   equal to release 1.0.2's and the top's hand-off LEF equal in both
   revisions, and every own check passed in both revisions: scan shift
   simulation, four-state reset simulation, the reset runs from 1000 random
   starts on RTL and on both revisions' final netlists, flat timing, the
   clock report, the floorplan and target checks (the hold-cell target
-  pending, below). Flat setup at SS is +2.2 ps (960 MHz) and +0.9 ps
+  pending, below). Flat setup at SS is +2.2 ps (960 MHz) and +2.5 ps
   (1.0 GHz), flat hold at FF +3.8 ps in both modes of both revisions.
-- A second `make layout THREADS=7` of ffb7128 from a clone at another path,
-  with an empty HOME, another time zone and locale and extra environment,
-  gave the same md5 sum for all 31 databases and netlists of its digest.
-- `signoff run --release` on that build passed the four partition
-  configurations and failed both tops. Both failed `record`, since they ran
-  before the whole run had renewed `runs/signoff.csv` (new cell area, wire
-  length, power and the new figure `top_own_power_mw`). The 1.0 GHz top
-  also failed `frozen`: its closing stage took four slot clock gates to
-  SLVT for flat setup, and the 1.0 GHz revision keeps the 960 MHz clock
-  tree (design review CL-13). Commit 2b4264a keeps the clock gate swap to
-  the 960 MHz stage, so the 1.0 GHz stage now stops on such a miss; those
-  flat misses must be mended on their data paths, which is not done.
-  The whole run's own sign-off runs then gave SIGNOFF PASS at five
-  configurations and failed `cxp_top_1ghz` on `frozen` alone (record
-  section 15.4).
-- CI passes on commit 2b4e6c8 from a clean clone with an empty HOME (22 of
-  22 steps in 23 min 8 s, beside the whole run's sign-off runs); later
-  commits change records only.
+- The 1.0 GHz revision keeps the 960 MHz top's clock tree: its second
+  round sizes the cells on the first round's flat setup miss paths, and
+  its closing stage met without a pass. Its rounds touched 90 instances
+  (0.95%, against 1.24% in release 1.0.2), with 2.91% SLVT.
+- A second `make layout THREADS=7` of 5977f72 from a clone at another
+  path, with an empty HOME, another time zone and locale and extra
+  environment, gave the same md5 sum for every level's final DEF and
+  netlist of both revisions and for 30 of the 31 files of its digest; the
+  top's global-route database differs by 64 bytes that reach none of its
+  instances, nets or guides nor the routed database (record section 17.2).
+- CI passes on commit 5977f72 from a clean clone with an empty HOME (22 of
+  22 steps in 26 min 26 s, beside the whole run and the second layout
+  run), and on that commit with the release records' changes (22 of 22 in
+  24 min 42 s, beside the tops' release runs); later commits change
+  records and `scripts/liberty_arcs.py`, which writes a table of
+  `doc/integration.rst` and which CI does not run.
 
 Open:
 
@@ -69,11 +65,11 @@ Open:
   the 5% port-register window does not allow, and most scan hops lie inside
   the 15 ps margin that the timer correlation sets (`doc/plan.rst` 13.1).
 - The 960 MHz closing stage of a clean run makes three passes (13 Vt swaps
-  for flat setup, then 65 and 10 delay cells), where the target was none.
-  Flat timing counts the inputs from the mean of every register of the
-  die, about 20 ps after the top's own, so the port taps' clock gates need
-  swaps that the top's own timing does not ask for (design review CL-11,
-  CL-12).
+  for flat setup, one of them a clock gate, then 65 and 10 delay cells),
+  where the target was none. Flat timing counts the inputs from the mean
+  of every register of the die, about 20 ps after the top's own, so the
+  port taps' clock gates need swaps that the top's own timing does not ask
+  for (design review CL-11, CL-12).
 - The global-route step's margin on register paths (15 ps) is under the
   rule of plan section 13.1 once the step times the clock on the fitted
   model (18 ps by its correlation), and the closing stage mends what it
@@ -86,15 +82,15 @@ Open:
   chip team must do the same (`doc/integration.rst` section 11).
 - The port registers' distance from the top's mean clock is within its
   5% window but close to it: the tracker's port registers lie 46.7 ps from
-  the mean at SS against 52.1 ps at 960 MHz, and 49.3 ps against 50.0 ps
-  at 1.0 GHz (`make clock-report`, whole run of ffb7128).
+  the mean at SS, against 52.1 ps at 960 MHz and 50.0 ps at 1.0 GHz
+  (`make clock-report`).
 - The testbench does not check the outputs at edges 1 to 4 of a reset that
   starts inside an earlier reset's initialization walk, where they are
   defined (0). The gate-level sweep holds no RTL assertion, so the units'
   checks run from random starts on RTL only, and the sweep varies the
   start state and not the testbench's traffic seed.
 
-## Release 1.1 in progress
+## Release 1.1
 
 Release 1.1 recovers area and power at the top by a new clock structure of
 the top (`doc/plan.rst` section 13.1). Registers that capture the fabric,
@@ -117,28 +113,31 @@ closing stages time flat at both corners. What changed from 1.0.2:
 | Cells over a partition set just outside it before every legalization | repeaters over the partitions were legalized up to 95 um away | record section 1 |
 | The closing stages time flat at SS too, swap along each flat miss's own path (a slot's clock gate to SLVT last), and end with flat hold at FF of at least +3.0 ps | flat setup failed at the port taps' clock gates, and flat hold stopped at +0.3 ps | record sections 9, 13 and 14 |
 | Simulation models of the clock gate in SLVT and LVT | the scan trace could not build on a top with an SLVT clock gate | record section 14 |
+| Only the 960 MHz closing stage may swap a clock gate; the 1.0 GHz revision's databases are timed flat, and its second round sizes the cells on the first round's flat setup miss paths | the 1.0 GHz stage took four slot clock gates to SLVT and failed sign-off's frozen clock tree check | record sections 15.3, 16 and 17, design review CL-13 |
 
 The table below gives the top's figures before and after, from the whole
-runs of 968f624 (release 1.0.2) and ffb7128. Power is sign-off's at TT
-from the workload, the top's own part (`top_own_power_mw`, the top's run
-less the partitions' own runs, which are unchanged). Setup and hold at the
-top are sign-off's, from the `--release` runs on the build of ffb7128
-(section 15 of the record); the closing-stage and flat figures are the
-whole run's.
+runs of 968f624 (release 1.0.2) and 5977f72 (release 1.1). Power is
+sign-off's at TT from the workload, the top's own part
+(`top_own_power_mw`, the top's run less the partitions' own runs, which
+are unchanged); two sign-off runs of one database gave the same power
+(record section 2). Setup, hold, area and power at the top are sign-off's,
+from the `--release` runs on the build of 5977f72 (record section 17); the
+closing-stage and flat figures are the whole run's.
 
-| Figure | Release 1.0.2 | Whole run of ffb7128 | Change |
+| Figure | Release 1.0.2 | Release 1.1 | Change |
 |---|---|---|---|
 | Hold and delay cells, 960 MHz | 1,334 | 759 | -575 (-43%) |
-| Own instances | 10,114 | 9,474 | -640 (-6.3%) |
-| Cell area | 1,395.4 um2 | 1,350.3 um2 | -45.1 um2 (-3.2%) |
+| Own instances, 960 MHz | 10,114 | 9,474 | -640 (-6.3%) |
+| Cell area, 960 MHz | 1,395.4 um2 | 1,350.3 um2 | -45.1 um2 (-3.2%) |
+| Cell area, 1.0 GHz | 1,395.5 um2 | 1,350.8 um2 | -44.7 um2 (-3.2%) |
 | Top's own power at TT, 960 MHz | 5.153 mW | 5.019 mW | -0.134 mW (-2.6%) |
-| Top's own power at TT, 1.0 GHz | 5.372 mW | 5.235 mW | -0.137 mW (-2.6%) |
+| Top's own power at TT, 1.0 GHz | 5.372 mW | 5.234 mW | -0.138 mW (-2.6%) |
 | Setup at SS, 960 MHz / 1.0 GHz | +8.5 / +8.2 ps | +20.3 / +10.3 ps | |
-| Hold, worst of modes and corners, 960 MHz / 1.0 GHz | +12.5 / +12.5 ps | +5.1 / +4.8 ps | |
-| Instances touched at 1.0 GHz, SLVT | 1.24%, 3.02% | 1.09%, 3.30% | |
+| Hold, worst of modes and corners, 960 MHz / 1.0 GHz | +12.5 / +12.5 ps | +5.1 / +5.1 ps | |
+| Instances touched at 1.0 GHz, SLVT | 1.24%, 3.02% | 0.95%, 2.91% | |
 | Closing stage, 960 MHz | 2 passes, 98 cells | 3 passes, 13 swaps and 75 cells | |
-| Sign-off, `--release` | SIGNOFF PASS, all six | partitions PASS; tops FAIL (`record`; 1.0 GHz also `frozen`, `levels`) | |
-| Flat setup at SS, 960 MHz / 1.0 GHz | +22.3 / +9.1 ps | +2.2 / +0.9 ps | |
+| Sign-off, `--release` | SIGNOFF PASS, all six | SIGNOFF PASS, all six | |
+| Flat setup at SS, 960 MHz / 1.0 GHz | +22.3 / +9.1 ps | +2.2 / +2.5 ps | |
 | Flat hold at FF, 960 MHz / 1.0 GHz | +3.8 / +2.8 ps | +3.8 / +3.8 ps | |
 
 ## Release 1.0.2
