@@ -120,7 +120,7 @@ runs of 968f624 (release 1.0.2) and 5977f72 (release 1.1). Power is
 sign-off's at TT from the workload, the top's own part
 (`top_own_power_mw`, the top's run less the partitions' own runs, which
 are unchanged); two sign-off runs of one database gave the same power
-(record section 2). Setup, hold, area and power at the top are sign-off's,
+(`runs/top-baseline-1.0.2.rst` section 5). Setup, hold, area and power at the top are sign-off's,
 from the `--release` runs on the build of 5977f72 (record section 17); the
 closing-stage and flat figures are the whole run's.
 
