@@ -65,7 +65,7 @@
       "+test=double_free",
       "+test=victims",
       "+test=same_bank",
-      "+test=reset",
+      "+test=reset+link_reset",
       "+test=stray",
       "+test=forward_all",
       "+test=ahb",

@@ -4,7 +4,7 @@
 
 BENCH_DIR    := build/tb/verilator
 BENCH_RUNS   := workload latency evict_full backpressure double_free victims \
-                same_bank reset stray forward_all ahb \
+                same_bank reset+link_reset stray forward_all ahb \
                 fill_pass+turns_victims+turns_snoops+queues_full+queues_reset
 BENCH_PERIOD := 1.0416
 BENCH_RTL     = $(shell cat rtl/cxp_slice.f rtl/cxp_tracker.f rtl/cxp_top.f | awk '!seen[$$0]++')

@@ -12,7 +12,7 @@ import sys
 
 # The bench allows twelve runs, so the queue runs share one simulation
 RUNS = ["workload", "latency", "evict_full", "backpressure", "double_free", "victims",
-        "same_bank", "reset", "stray", "forward_all", "ahb",
+        "same_bank", "reset+link_reset", "stray", "forward_all", "ahb",
         "fill_pass+turns_victims+turns_snoops+queues_full+queues_reset"]
 BENCH = ["tb/cxp_tb_pkg.sv", "tb/cxp_tb.sv"]
 MACROS = {"cxp_slice": ["fakeram_256x128", "fakeregfile_128x64"],

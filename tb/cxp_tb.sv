@@ -1873,6 +1873,102 @@ module cxp_tb;
     check_registers();
   endtask
 
+  // lnk_link_up low at the edges first_low to last_low, counted from R, the
+  // first edge that samples rst_n high, and high at every other edge, around
+  // a reset of four edges (R-4 to R-1) taken with the link active and idle.
+  // Interface section 4.3: lnk_proxy_up rises once the walk has ended when
+  // lnk_link_up is sampled low at R-1 or later, and stays low otherwise until
+  // lnk_link_up is next sampled low.
+  task automatic link_reset_case(int first_low, int last_low);
+    bit    expect_up = last_low >= -1;
+    string name = $sformatf("link_reset: lnk_link_up low at edges R%s%0d to R%s%0d",
+                            first_low < 0 ? "-" : "+", first_low < 0 ? -first_low : first_low,
+                            last_low < 0 ? "-" : "+", last_low < 0 ? -last_low : last_low);
+    int    waited;
+
+    wait_quiet(500, name);
+    if (!active)
+      fail({"bench: link not active before the reset of ", name});
+
+    // Values for edge number e are driven at the falling edge ahead of it
+    for (int e = -4; e <= (last_low + 1 > 0 ? last_low + 1 : 0); e++) begin
+      @(negedge clk);
+      rst_n = e >= 0;
+      lnk_link_up = !(e >= first_low && e <= last_low);
+    end
+
+    if (expect_up) begin
+      while (!lnk_proxy_up || reset_edge < RESET_EDGE) begin
+        @(negedge clk);
+        if (cycle - release_edge > INIT_CYCLES + 40) begin
+          fail($sformatf("%s: lnk_proxy_up not raised %0d cycles after reset", name, cycle - release_edge));
+          finish_run();
+        end
+      end
+    end else begin
+      // Watched for as long as the case above allows, and more
+      while (cycle - release_edge <= 2 * INIT_CYCLES + 100) begin
+        @(negedge clk);
+        if (lnk_proxy_up && reset_edge > RESET_EDGE) begin
+          fail($sformatf("%s: lnk_proxy_up raised %0d cycles after reset", name, cycle - release_edge));
+          finish_run();
+        end
+      end
+      // One low sample then brings the proxy up within a few cycles
+      lnk_link_up = 0;
+      @(negedge clk);
+      lnk_link_up = 1;
+      for (waited = 0; !lnk_proxy_up; waited++) begin
+        if (waited > 8) begin
+          fail($sformatf("%s: lnk_proxy_up not raised %0d cycles after one low sample of lnk_link_up", name, waited));
+          finish_run();
+        end
+        @(negedge clk);
+      end
+    end
+
+    // lnk_link_up is already high: the link comes up with its 16 receive credits
+    for (waited = 0; !(active && rx_pulses >= RX_CREDITS && fab_snp_req_ready && fab_fill_ready); waited++) begin
+      if (waited > RX_CREDITS + 12) begin
+        fail($sformatf("%s: link not up with 16 receive credits and ready %0d cycles after lnk_proxy_up (%0d credits)",
+                       name, waited, rx_pulses));
+        finish_run();
+      end
+      @(negedge clk);
+    end
+    check_registers();
+  endtask
+
+  task automatic run_link_reset();
+    tx_grant = 4;
+    if (!active)
+      power_up(4, 7);
+    // A low sample from the last edge of the reset on, in the cases of
+    // interface section 4.3: low at R-1 alone, through the reset up to R-1,
+    // R, R+1 or R+2, and at R+2 or R+3 alone
+    link_reset_case(-1, -1);
+    link_reset_case(-4, 2);
+    link_reset_case(-4, -1);
+    link_reset_case(-4, 0);
+    link_reset_case(-4, 1);
+    link_reset_case(2, 2);
+    link_reset_case(3, 3);
+    // Low only before the last edge of the reset: the proxy stays down
+    link_reset_case(-3, -2);
+    // A few traffic cycles to show that the link carries messages
+    gen_snoop_pct = 50;
+    gen_fill_pct = 50;
+    gen_hit_pct = 30;
+    gen_pool_target = 32;
+    gen_snoops = 1;
+    gen_fills = 1;
+    wait_cycles(300);
+    gen_snoops = 0;
+    gen_fills = 0;
+    wait_quiet(2000, "link_reset");
+    check_registers();
+  endtask
+
   // Link answers that the tracker must drop
   task automatic stray(logic [127:0] data);
     Answer answer = new;
@@ -2526,6 +2622,7 @@ module cxp_tb;
                            end
           "same_bank":     run_same_bank();
           "reset":         run_reset();
+          "link_reset":    run_link_reset();
           "stray":         run_stray();
           "forward_all":   run_forward_all();
           "ahb":           run_ahb();

@@ -56,9 +56,11 @@ export BC_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(CXP_VIEWS)/cxp_slice_fast.lib \
 # Floorplan
 # ===========================================================================
 
-# 16 um west strip, two 89.208 um slice columns with a 6 um channel and the
-# 10.8 um tracker channel, then the 40 um keep-out column, which holds the
-# 23.328 um tracker and the link port buffers. The height holds two 172.8 um
+# 16 um west strip, two slice columns as wide as the slice (93.906 um, which
+# cxp_top_floorplan.tcl takes from the master) with a 6 um channel between
+# them, the 10.8 um tracker channel, the 23.328 um tracker and a 7.322 um strip
+# east of it for the link port buffers. The 40 um keep-out square stands in
+# the north-east corner, above the tracker. The height holds two 172.8 um
 # slice rows, the 11.88 um spine and 1.08 um margins.
 export DIE_AREA         = 0 0 251.262 359.64
 # The core keeps two rows clear of the south and north edges, where the
