@@ -218,11 +218,12 @@ Edge   Event
 
 After ``rst_n`` rises, each slice writes invalid ways into every row of its
 macros in 256 cycles. ``lnk_proxy_up`` rises when the slices and the tracker
-have finished and ``lnk_link_up`` has been sampled low since the last reset
-cycle. The AHB-Lite port accepts transfers from the second rising edge after
-``rst_n`` is sampled high. In test mode ``rst_n`` drives the reset pipeline
-directly, so the tester must meet its setup and hold to ``clk``. Section 6 of
-the interface specification gives the full sequence.
+have finished and ``lnk_link_up`` has been sampled low at least once from the
+last rising edge of ``clk`` at which ``rst_n`` is sampled low on (interface
+specification, section 4.3). The AHB-Lite port accepts transfers from the
+second rising edge after ``rst_n`` is sampled high. In test mode ``rst_n``
+drives the reset pipeline directly, so the tester must meet its setup and hold
+to ``clk``. Section 6 of the interface specification gives the full sequence.
 
 6 Scan
 ------

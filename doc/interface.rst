@@ -85,6 +85,8 @@ Every ready and credit output is driven from a register, and no output
 depends combinationally on an input. The valid/ready ports transfer on a
 rising edge of ``clk`` at which valid and ready are both high. Valid must not
 depend on ready, and data must be stable while valid is high and ready low.
+``fab_snp_rsp_valid``, once high, stays high until its response is
+transferred.
 
 Scan chains are assigned as follows: ``scan_in[8s+7:8s]`` and
 ``scan_out[8s+7:8s]`` belong to slice ``s``, bits 35 to 32 to the tracker and
@@ -173,10 +175,11 @@ Bits        Field    Meaning
 
 The link is active while ``lnk_proxy_up`` and ``lnk_link_up`` are both high.
 ``lnk_proxy_up`` rises once the proxy has finished its initialization (section
-6) and ``lnk_link_up`` has been sampled low at least once from the last cycle
-of the reset on. It stays high until the next reset. While the link is not active, both
-sides hold zero credits, the proxy drives no ``lnk_tx_valid``, returns no
-receive credit and discards every received message.
+6) and ``lnk_link_up`` has been sampled low at least once from the last rising
+edge of ``clk`` at which ``rst_n`` is sampled low on. It stays high until the
+next reset. While the link is not active, both sides hold zero credits, the
+proxy drives no ``lnk_tx_valid``, returns no receive credit and discards every
+received message.
 
 When the link becomes active, the proxy returns 16 receive credits, one per
 cycle by a one-cycle pulse on ``lnk_rx_credit``, and then one credit for each
@@ -185,14 +188,19 @@ layer returns transmit credits on ``lnk_tx_credit``, one per pulse. The proxy
 sends a message only while it holds a transmit credit and uses one per
 message. It can hold up to 255 transmit credits.
 
-A fall of ``lnk_link_up`` while ``lnk_proxy_up`` is high is a fatal link
-error. It sets the sticky status bit LINK_FATAL. The proxy then stops
+A fall of ``lnk_link_up`` is a fatal link error when ``lnk_proxy_up`` is high
+at the edge that first samples ``lnk_link_up`` low. ``lnk_tx_valid`` and
+``lnk_rx_credit`` can still be high at the edge after that one, and
+``fab_snp_req_ready`` and ``fab_fill_ready`` at the two edges after it. A
+fatal link error sets the sticky status bit LINK_FATAL. The proxy then stops
 accepting fabric requests, and forwarded snoops still outstanding are never
 answered. Recovery is by reset of the proxy and the chiplet together. A fall
-of ``lnk_link_up`` while ``lnk_proxy_up`` is low is not an error. The chiplet
-must raise ``lnk_link_up`` only once it holds no cached line, so after a
-reset of the proxy it drops every line while ``lnk_proxy_up`` is low and keeps
-``lnk_link_up`` low until that is done.
+with ``lnk_proxy_up`` low at that edge is not an error. The chiplet must raise
+``lnk_link_up`` only once it holds no cached line, so after a reset of the
+proxy it drops every line while ``lnk_proxy_up`` is low and keeps
+``lnk_link_up`` low until that is done. In a reset the chiplet keeps
+``lnk_link_up`` low at least through the last edge at which ``rst_n`` is
+sampled low.
 
 5 Behaviour
 -----------
@@ -244,7 +252,8 @@ evict             tag hit: way cleared (tag, state and nru to 0); miss: none
 downgrade         tag hit: state shared; miss: none
 ================  ============================================================
 
-A fill that hits or allocates way ``w`` sets its nru bit. If all eight nru
+A fill shared or fill exclusive that hits or allocates way ``w`` sets its nru
+bit, and a downgrade leaves the nru bits as they are. If all eight nru
 bits of the set are then set, the other seven are cleared. Allocation takes
 the lowest-numbered invalid way. When no way is invalid the set is full, and
 the victim is the lowest-numbered way whose nru bit is clear. The victim's
@@ -280,9 +289,9 @@ Requests that meet                     Outcome
 =====================================  ========================================
 snoop and fill on one line             the later sees the earlier's effect
 two fills on one set                   applied in acceptance order
-snoop after a victim on one line       forwarded (eviction-buffer hit) until
-                                       the back-invalidate's acknowledgement
-                                       has been received
+snoop after a victim, or after an      forwarded (eviction-buffer hit) until
+invalidating snoop that hit, on one    the answer that frees the entry has
+line                                   been received, as below
 snoop and back-invalidate              both forwarded; each answer frees only
 acknowledgement on one line            its own entry
 forwarded snoop and back-invalidate    either may reach the link first
@@ -290,6 +299,14 @@ on one line
 answers of two tracker entries         processed in link order
 responses of two snoops                order free
 =====================================  ========================================
+
+The answer that frees an entry is the back-invalidate's acknowledgement, or
+the answer to the invalidating snoop that made the entry. A snoop of the
+entry's line accepted at or before the edge at which that answer is received
+is forwarded. One accepted later is answered locally once 16 cycles with
+``fab_snp_rsp_ready`` high have passed after that edge and after the transfer
+of every snoop response owed to answers received up to that edge. In between,
+either outcome is allowed.
 
 Each slice holds its forwarded snoops and its back-invalidates in two queues
 of its own, which share the slice's port to the tracker. When both queues
@@ -346,12 +363,14 @@ specification, and none is transferred from edge 6 until the link is active
 again. After power-up the outputs are undefined until the edges in the
 table, counted in the first reset of at least the minimum length.
 
-The AHB-Lite block clears its registers at edge 3, so a write whose data
-phase ends there has no effect, and a transfer whose address phase is sampled
-at edge 1 or 2 receives OKAY. The AHB-Lite port is out of reset from the
-second rising edge of ``clk`` after the first edge at which ``rst_n`` is
-sampled high. A transfer whose address phase is sampled from edge 3 up to
-that edge receives an ERROR response and has no effect.
+The AHB-Lite block clears its registers at edge 3, so a write whose data phase
+ends there has no effect, and a transfer whose address phase is sampled at
+edge 1 or 2 receives OKAY if it is legal, and otherwise the two-cycle ERROR
+response of section 7, whose second cycle may fall after edge 3. The AHB-Lite
+port is out of reset from the second rising edge of ``clk`` after the first
+edge at which ``rst_n`` is sampled high. A transfer whose address phase is
+sampled from edge 3 up to that edge receives an ERROR response and has no
+effect.
 
 7 Registers
 -----------
@@ -359,6 +378,7 @@ that edge receives an ERROR response and has no effect.
 The registers are 32 bits wide and word-addressed. A transfer with
 ``ahb_hsize`` other than 2, or to an address not listed, receives the two-cycle
 ERROR response and has no effect. Writes to read-only registers are ignored.
+Bits not listed read as 0, and writes to them are ignored.
 
 The slave inserts no wait state. Every register is a flip-flop of the
 AHB-Lite block, a read is loaded into the ``ahb_hrdata`` register at the edge
@@ -389,6 +409,16 @@ Offset    Name             Type  Contents
 Counters are 32 bits, wrap, and are cleared by reset. Writing STATUS with
 bit 3 set clears RX_ERROR and RX_ERROR_ENTRY.
 
+A CTRL write applies to every snoop accepted from the edge that ends its data
+phase on; a snoop accepted earlier and not yet answered may see either value.
+LOCAL_COUNT, FORWARD_COUNT and BACK_INV_COUNT count a snoop or a victim when
+the slice looks it up, whether or not its response or link message has left.
+A read includes every accepted request and every such lookup that happened at
+least 4 cycles before the edge that samples its address phase, and
+LINK_ACTIVE and LINK_FATAL follow the link within 4 cycles. A dropped link
+message sets RX_ERROR, RX_ERROR_ENTRY and RX_ERROR_COUNT when the tracker
+checks it, in link order (section 8).
+
 8 Obligations of the neighbours
 -------------------------------
 
@@ -404,6 +434,8 @@ Rule   Neighbour    Rule
 N1     chiplet      ``lnk_link_up`` is raised only while the chiplet holds no
                     cached line (section 4.3). After ``lnk_proxy_up`` falls,
                     ``lnk_link_up`` may fall, and its fall is then no error.
+                    In a reset, ``lnk_link_up`` is kept low at least through
+                    the last edge at which ``rst_n`` is sampled low.
 N2     chiplet      A back-invalidate acknowledgement, or the answer to a
                     forwarded snoop, for a line that the chiplet held dirty
                     is sent only after the home agent has accepted the

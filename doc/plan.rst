@@ -546,22 +546,27 @@ part of the reset length.
 A reset discards every queued request, every snoop accepted and not yet
 answered, the shadow tags, the eviction buffers, the tracker's entries and
 every credit count. The fabric ready outputs fall one cycle before the reset
-reaches the top's queues, so no request is taken at the edge that clears
-them, and stay low until the walk has ended and the link is active.
-``lnk_proxy_up`` falls while the reset is applied, which tells the link layer
-and the chiplet to drop their credits, their queued messages and the
-chiplet's cached lines. It rises again only after ``lnk_link_up`` has been
-sampled low since the last reset cycle, because a chiplet that did not see
-the reset would otherwise keep lines that the cleared tags no longer record. What the fabric, the link layer and the
-chiplet see and must do is given in sections 4.3, 6 and 8 of the interface
-specification.
+reaches the top's queues, so no request is taken at the edge that clears them,
+and stay low until the walk has ended and the link is active. ``lnk_proxy_up``
+falls while the reset is applied, which tells the link layer and the chiplet
+to drop their credits, their queued messages and the chiplet's cached lines.
+It rises again only after ``lnk_link_up`` has been sampled low at least once
+from the last rising edge of ``clk`` at which ``rst_n`` is sampled low on
+(interface specification, section 4.3), because a chiplet that did not see the
+reset would otherwise keep lines that the cleared tags no longer record. What
+the fabric, the link layer and the chiplet see and must do is given in
+sections 4.3, 6 and 8 of the interface specification.
 
 9 Modes and test
 ----------------
 
 The design has two modes. In ``func`` the clock runs at 960 MHz and
-``scan_en`` and ``test_mode`` are 0. In ``shift`` the clock runs at 100 MHz,
-and case analysis holds ``scan_en`` and ``test_mode`` at 1.
+``scan_en`` and ``test_mode`` are 0, and sign-off's functional SDCs hold them
+at 0 by case analysis (the flow leaves them free, so that it repairs the shift
+paths too). In ``shift`` the clock runs at 100 MHz and no case analysis is
+set: the top's shift SDC times ``scan_en``, ``test_mode`` and ``rst_n`` as
+tester inputs with the test budget of 20% of the period, and the partitions'
+shift SDCs time their ``scan_en`` with their input budget.
 
 Full scan is used. Every flop is a scan flop, and each level has its own
 chains of at most about 1,000 flops, brought to its own ``scan_in`` and
