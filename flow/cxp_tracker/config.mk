@@ -14,3 +14,8 @@ export DIE_AREA    = 0 0 23.328 170.1
 export CORE_AREA   = 1.08 1.08 22.248 169.02
 
 include $(PROJECT_ROOT)/flow/common/cxp_partition.mk
+
+# Setup repair leaves 10 ps. In the whole run of 7bbc6ad the global-route
+# repair left rst to the transmit queue's clock gate enable at +3.4 ps, and
+# sign-off's extraction of the routed block read that path at -0.6 ps at SS.
+export SETUP_SLACK_MARGIN = 10
