@@ -32,8 +32,11 @@ while {[gets $stream line] >= 0} {
   incr count
 }
 close $stream
+# The round script writes the list, one line a swap. An empty list is its
+# finding that no swap helps (the round's log says how many it listed), and
+# the round then keeps its input database; a missing list stops above.
 if {$count == 0} {
-  utl::error ECO 24 "Swap list $out/swaps.txt is empty"
+  utl::report "ECO swap list $out/swaps.txt is empty: the round keeps its input database"
 }
 utl::report "ECO $count Vt swaps made, wires kept"
 utl::report "ECO nets without wires [llength [eco_unrouted_nets]]"
