@@ -23,8 +23,9 @@ the check of the ECO rounds. CL-9 comes from the whole run of the release
 1.1 candidate, CL-10 from tracing the closing stage's setup pass back to
 the global-route step, CL-11 from the flat check of the whole run of
 bab8c61, CL-12 from the closing stages of the whole runs of 5c64c3f
-and bb558ae, and CL-13 from the release runs of sign-off on the whole run
-of ffb7128. TC-1 to TC-6 come from working concrete cases
+and bb558ae, CL-13 from the release runs of sign-off on the whole run
+of ffb7128, and CL-14 from a case worked through the reset pipeline against
+interface section 4.3. TC-1 to TC-6 come from working concrete cases
 through the top's new clock structure (plan section 13.1) on a placed and
 clock-treed trial database.
 
@@ -144,7 +145,8 @@ runs/.
        ``lnk_link_up`` may fall after ``lnk_proxy_up`` falls without an
        error. The protocol model also showed that ``lnk_proxy_up`` must rise
        only after ``lnk_link_up`` has been sampled low since the reset, and
-       the tracker now waits for that.
+       the tracker now waits for that, counting from the last edge that
+       samples ``rst_n`` low (CL-14).
      - reset run, latency run (link held up through a reset), protocol model
        variants no_chiplet_drop, no_active_accept and no_link_down_wait
    * - DR-11
@@ -546,3 +548,25 @@ runs/.
        fault; the validation of 5977f72 with sign-off's ``frozen`` check
        (section 16.2) and the whole run of 5977f72 (section 17) for the
        fix
+   * - CL-14
+     - The link is active and idle, ``rst_n`` is low for 4 edges (R-4 to
+       R-1, R the first edge that samples it high), and ``lnk_link_up`` is
+       low at R-1 alone, or through the reset up to R-1, R, R+1 or R+2, or
+       at R+2 alone, and high otherwise. ``lnk_proxy_up`` never rises, so
+       the fabric readys stay low, until ``lnk_link_up`` falls again. The
+       tracker loaded its low-sample register with ``~lnk_link_up`` while
+       its own reset was high, and that reset comes through the
+       synchronizer and the pipeline, so the sample at R+3 overwrote every
+       earlier one. A chiplet reset with the proxy, or one that lowers
+       ``lnk_link_up`` for a cycle on seeing ``lnk_proxy_up`` low, meets it.
+     - high
+     - Fixed. Commit 7bbc6ad keeps the last four samples of
+       ``lnk_link_up`` in a register without reset and loads the
+       low-sample register with every sample from R-1 to R+3 (from R-3 in
+       test mode, whose pipeline is two edges shorter). Interface section
+       4.3 counts the rule from the last edge at which ``rst_n`` is sampled
+       low and asks the chiplet to keep ``lnk_link_up`` low through it.
+     - link_reset run (joined to the reset run), which fails on the RTL
+       before the fix in each case above and passes after it, and the whole
+       runs of 7bbc6ad and of 6c423c1 finished at 9121ea7
+       (runs/link-bringup-1.2.rst)

@@ -1,0 +1,171 @@
+Link bring-up after a reset (release 1.2)
+=========================================
+
+This record covers the tracker change of commit 7bbc6ad, the testbench run
+that shows it, and the whole run of that commit from which release 1.2 is
+made. Figures name the run that made them.
+
+1 The case
+----------
+
+Interface specification, section 4.3: ``lnk_proxy_up`` rises once the proxy
+has finished its initialization and ``lnk_link_up`` has been sampled low at
+least once from the last rising edge of ``clk`` at which ``rst_n`` is
+sampled low on. With R the first edge that samples ``rst_n`` high after a
+reset of four edges, that edge is R-1.
+
+The tracker's ``cxp_tracker_link_state`` loaded its low-sample register
+``link_seen_down`` with ``~lnk_link_up`` while its ``rst`` was high. That
+``rst`` comes through the reset synchronizer and the two pipeline registers
+of ``cxp_top_reset``, so it is high up to edge R+3, and the high sample
+taken there overwrote every low sample from R-1 to R+2. With the link
+active and idle, a reset of four edges and ``lnk_link_up`` low at R-1
+alone, or low through the reset up to R-1, R, R+1 or R+2, or low at R+2
+alone, ``lnk_proxy_up`` stayed low for good, and with it both fabric
+readys. A chiplet reset together with the proxy, which holds
+``lnk_link_up`` low in its own reset and raises it with ``rst_n``, meets
+this, and so does one that lowers ``lnk_link_up`` for one cycle on first
+seeing ``lnk_proxy_up`` low.
+
+The other rules that interface sections 4.3 and 6 count from ``rst_n`` were
+read against the reset block: the fabric readys (edge 4, from the first
+pipeline register), the reset values of the other outputs (edge 5) and the
+AHB-Lite block (edge 3, out of reset at R+1, from the synchronizer) follow
+the edges that section 6 gives. None other is counted from a partition's
+delayed reset.
+
+2 The change
+------------
+
+Commit 7bbc6ad keeps the samples of ``lnk_link_up`` at the last four edges
+in ``link_up_history``, a register without reset, and while ``rst`` is high
+loads ``link_seen_down`` with the OR of their complements and the present
+sample's. At R+3, the last edge with ``rst`` high, that is every sample from
+R-1 to R+3. Out of reset, ``link_seen_down`` gathers low samples as before.
+In test mode the reset pipeline is bypassed at the synchronizer, ``rst``
+falls two edges earlier and the window starts at R-3; functional operation
+has ``test_mode`` at 0 (interface section 2). The tracker has four more
+flops, which join its scan chains.
+
+3 Testbench run ``link_reset``
+------------------------------
+
+The new run ``link_reset`` is joined to the reset run (``+test=reset+link_reset``;
+the bench allows twelve plusargs). From an active, idle link it applies a
+reset of four edges for each pattern below, with ``lnk_link_up`` low at the
+edges given and high at every other edge, and requires ``lnk_proxy_up``
+within 296 cycles of R (the walk's 256 and the bench's usual allowance),
+then the link active with its 16 receive credits and both fabric readys
+within 28 cycles, then the registers read back as the bench's model holds
+them. For the last pattern, low only before R-1, it requires
+``lnk_proxy_up`` to stay low up to R+612 and to rise within 8 cycles of one
+low sample. A few hundred cycles of traffic end the run.
+
+The run on the RTL before the change (the testbench of 7bbc6ad with
+``rtl/cxp_tracker_link_state.sv`` of 0e595b8), one pattern a simulation:
+
+.. code-block:: text
+
+   R-1 alone     ERROR cycle 596: link_reset: lnk_link_up low at edges R-1 to R-1: lnk_proxy_up not raised 297 cycles after reset
+   R-4 to R+2    ERROR cycle 596: link_reset: lnk_link_up low at edges R-4 to R+2: lnk_proxy_up not raised 297 cycles after reset
+   R-4 to R-1    ERROR cycle 596: link_reset: lnk_link_up low at edges R-4 to R-1: lnk_proxy_up not raised 297 cycles after reset
+   R-4 to R      ERROR cycle 596: link_reset: lnk_link_up low at edges R-4 to R+0: lnk_proxy_up not raised 297 cycles after reset
+   R-4 to R+1    ERROR cycle 596: link_reset: lnk_link_up low at edges R-4 to R+1: lnk_proxy_up not raised 297 cycles after reset
+   R+2 alone     ERROR cycle 596: link_reset: lnk_link_up low at edges R+2 to R+2: lnk_proxy_up not raised 297 cycles after reset
+   R+3 alone     BENCH PASS
+   R-3 to R-2    BENCH PASS
+
+The failing output is ``lnk_proxy_up``. The whole run, all patterns in
+one simulation, stops at the first (``BENCH FAIL``). After the change,
+``make bench`` passes every run:
+
+.. code-block:: text
+
+   reset+link_reset BENCH PASS    0.38 s
+
+and ``signoff run --only lock,design,bench,mutants,coverage`` passed at
+all three levels on the changed RTL, as did the RTL reset sweep from 300
+random starts and the four-state runs on RTL and on its elaboration.
+
+4 Whole run of 7bbc6ad
+----------------------
+
+``make signoff RECORD=1 THREADS=7`` ran from a clean clone of commit
+7bbc6ad. Every step up to the hand-off passed. The slice's final DEF and
+netlist equal release 1.1's in both revisions (md5 ``6f967864...`` and
+``a01d5336...`` at 960 MHz, ``e93f562d...`` and ``7837d794...`` at
+1.0 GHz); the tracker and the top are new. The 960 MHz closing stage met
+in two passes (11 Vt swaps for flat setup, then 16 delay cells for hold),
+and the 1.0 GHz rounds touched 134 top instances (1.42%, SLVT 3.19%; the
+tracker 0.06%, the slice 0.25%). Every own check that ran passed in both
+revisions: scan shift, four-state reset, the reset sweep on both final
+netlists, flat timing (setup at SS +0.1 ps at 960 MHz, hold at FF
++3.3 ps), the clock report, the floorplan and the targets (hold-cell item
+pending, 759).
+
+The 960 MHz tracker failed sign-off on slack alone:
+
+.. code-block:: text
+
+   FAIL  signoff_cxp_tracker  (739 s)  SIGNOFF FAIL cxp_tracker (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  slack        35 of 36 items passed, 144 s
+           fail setup/func/SS: -0.000627 ns (at least 0), rst to u_tx_queue.u_out_gate.u_icg/ENA; 1 of 3213 endpoints miss, by 0.000627 ns in all
+
+The path runs from the ``rst`` input (its budget counted from the mean
+register clock at 350 ps) through a hold buffer, an inverter with 23
+loads, a buffer with 81 loads and a NAND2 to the enable of the transmit
+queue's output clock gate, whose clock arrives 112 ps ahead of the mean.
+The flow's global-route repair (``repair_timing -setup_margin 0``) had left
+it at +3.4 ps on its own estimate, and sign-off's extraction of the routed
+block read -0.6 ps. The 1.0 GHz tracker's rounds had sized it, and
+``cxp_tracker_1ghz`` passed. The slice's runs passed in both revisions:
+
+.. code-block:: text
+
+   PASS  signoff_cxp_slice  (1164 s)  SIGNOFF PASS cxp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  signoff_cxp_slice_1ghz  (1191 s)  SIGNOFF PASS cxp_slice_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  signoff_cxp_tracker_1ghz  (755 s)  SIGNOFF PASS cxp_tracker_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A release run of the 960 MHz slice on this build, once its database was
+final, passed too (``SIGNOFF PASS cxp_slice: 29 passed``). The run was
+stopped before the RTL reset sweep had ended and before the tops' sign-off
+runs, since the tracker had to be laid out again. Commit 6c423c1 gives the
+tracker's setup repair a margin of 10 ps (``SETUP_SLACK_MARGIN`` in
+``flow/cxp_tracker/config.mk``); the slice keeps the partitions' margin of
+0 and with it release 1.1's databases.
+
+5 Whole run of 6c423c1, resumed at 9121ea7
+------------------------------------------
+
+5.1 The run
+~~~~~~~~~~~
+
+``make signoff RECORD=1 THREADS=7`` ran from a clean clone of commit
+6c423c1. The slice's final DEF and netlist again equal release 1.1's. The
+960 MHz tracker, with the setup margin, signed off its slack at +21.2 ps of
+setup and +3.7 ps of hold (``signoff run --only parasitics,slack`` on its
+final database, beside the run). The 960 MHz closing stage met in two
+passes (13 Vt swaps for flat setup, then delay cells for hold; flat setup
+at SS +0.1 ps, flat hold at FF +3.7 ps). The tracker's 1.0 GHz round 1
+then stopped:
+
+.. code-block:: text
+
+   ECO start    setup WNS     0.4 ps  TNS      0.0 ps  hold WNS   23.0 ps  SLVT  0.30%
+   ECO 0 Vt swaps listed in .../eco/cxp_tracker/round1/swaps.txt
+   [ERROR UKN-0024] Swap list .../eco/cxp_tracker/round1/swaps.txt is empty
+   FAIL  eco_tracker  (58 s), see build/signoff/all/eco_tracker.log
+
+At 1000 ps the tracker met setup at its start (+0.4 ps, on the ``rst``
+path to the transmit queue's clock gate, whose cells ``repair_timing``
+could not swap), so round 1 listed no swap, and ``apply_swaps.tcl``
+treated the empty list as an error. Commit 9121ea7 lets the round keep its
+input database on an empty list; a missing list still stops it. The run
+was stopped, its clone checked out at 9121ea7, and ``make signoff RECORD=1
+THREADS=7`` run again in the same build. The flows of the three levels
+found their results up to date (no synthesis, placement or routing step
+ran again), the closing stage of the top, which ``make top-close`` always
+runs from the routed database, ran again, and every later step ran for
+the first time. So the release's databases come from one clean clone,
+laid out at 6c423c1 and finished at 9121ea7, whose only difference is
+``eco/common/apply_swaps.tcl``.

@@ -20,8 +20,21 @@ the picture of release 1.0.2 differs only in the top's own cells.
 
 ## Status
 
+Release 1.2 is in the making and not yet signed off. Commit 7bbc6ad mends
+the link bring-up after a reset (design review CL-14): `lnk_proxy_up` now
+rises once `lnk_link_up` has been sampled low at least once from the last
+rising edge of `clk` at which `rst_n` is sampled low, as interface section
+4.3 states, where the tracker counted from its own reset, four edges later.
+The testbench's new run `link_reset` fails on the RTL before the change and
+passes after it. The whole run of 7bbc6ad failed sign-off of the 960 MHz
+tracker by 0.6 ps of setup; the run of 6c423c1 (tracker setup margin),
+finished at 9121ea7 (an ECO round with nothing to swap), is under way
+(record `runs/link-bringup-1.2.rst`). Until it signs off, the RTL at the
+head differs from the last signed-off release in the tracker, and the
+figures below are those of release 1.1.
+
 Release 1.1 (tag `v1.1`, whole run of commit 5977f72, record
-`runs/recovery-1.1.rst` section 17) is the current release and is signed
+`runs/recovery-1.1.rst` section 17) is the last signed-off release and is signed
 off at all six configurations: the own sign-off runs of the whole run and
 `signoff run --release` at all six on its build gave SIGNOFF PASS. It is an
 area and power recovery at the top, with the RTL, the partitions, the top's
