@@ -87,3 +87,5 @@ validate-5977f72-1ghz,cxp_top,5977f72,6_final,10.3,0.0,5.7,0,,,,,"round 2 and cl
 signoff-5977f72,all,5977f72,6_final,20.3,0.0,5.1,0,0,,1350.3,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: 960 MHz databases and the partitions' equal to the whole run of ffb7128 (partitions equal to release 1.0.2); 1.0 GHz round 2 sized 15 cells and its closing stage met without a pass (touched 0.95%, SLVT 2.91%); every own check passed (hold-cell target pending at 759); flat setup at SS +2.2 / +2.5 ps, flat hold at FF +3.8 ps both modes; own sign-off runs SIGNOFF PASS at all six configurations; runs/signoff.csv renewed (runs/recovery-1.1.rst section 17)"
 layout-5977f72-second-setting,all,5977f72,6_final,,,,,,,,,"make layout THREADS=7 from a second clone at another path with an empty HOME, another time zone and locale and extra environment variables, at lower priority beside the whole run: 30 of 31 digest sums equal, every final DEF and netlist of both revisions among them; the top's 5_1_grt.odb differs by 64 bytes that reach no instance, net, guide or routed database (runs/recovery-1.1.rst section 17.2)"
 release-5977f72,all,5977f72,6_final,20.3,0.0,5.1,0,0,,1350.3,,"signoff run --release at all six configurations on the build of the whole run of 5977f72, the tops after the whole run renewed runs/signoff.csv: SIGNOFF PASS at all six (record, levels and, at 1.0 GHz, frozen passing); release 1.1 (runs/recovery-1.1.rst section 17.4)"
+bench-link_reset-7bbc6ad,cxp_top,7bbc6ad,rtl,,,,,,,,,"new testbench run link_reset (joined to the reset run): on the RTL before the change (link state of 0e595b8) each pattern with lnk_link_up low from R-1 to R+2 fails with lnk_proxy_up not raised 297 cycles after reset, the R+3 and R-3..R-2 patterns pass; after the change make bench passes 12 of 12 (runs/link-bringup-1.2.rst section 3)"
+signoff-7bbc6ad,all,7bbc6ad,6_final,-0.6,-0.6,3.4,0,0,,,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: slice equal to release 1.1 in both revisions; 960 MHz closing stage met in two passes (11 Vt swaps, 16 delay cells), flat setup at SS +0.1 ps, flat hold at FF +3.3 ps; 1.0 GHz top touched 1.42%; own checks passed as far as run; cxp_tracker FAIL on slack alone (rst to u_tx_queue.u_out_gate.u_icg/ENA -0.6 ps at SS, +3.4 ps at the flow's global route), the slices and cxp_tracker_1ghz PASS; stopped before the tops' runs (runs/link-bringup-1.2.rst section 4)"
