@@ -108,6 +108,11 @@ whole run of 47ad5f1   ``make signoff RECORD=1`` from a clean clone of commit
                        in the tops' closing stages, the hand-off of both, and
                        ``signoff run --release`` at all six configurations
                        (release 1.0.1)
+whole run of 6c423c1   ``make signoff RECORD=1`` from a clean clone of commit
+                       6c423c1, finished at 9121ea7 in the same build: both
+                       revisions of every level, the hand-off of both, and
+                       ``signoff run --release`` at all six configurations
+                       (release 1.2, ``runs/link-bringup-1.2.rst``)
 =====================  =======================================================
 
 The tables of sections 3 and 6 to 8 were measured on the release 1.0 run
@@ -139,17 +144,18 @@ Level            Edge   Layer  Position
 
 The table below gives the clock arrival in ps from the ``clk`` pin of
 ``cxp_top``, with 5% OCV, from ``make clock-report STAGE=6_final`` on the
-closed top. The slice row covers all four slices and includes their SRAM clock
-pins, which are tapped about 60 ps ahead of the flops.
+closed top of the whole run of 6c423c1 (release 1.2). The slice row covers
+all four slices' registers; their SRAM clock pins are tapped about 60 ps
+ahead of the flops.
 
 ======================  =====  =====  ===========  =====  =====  ===========  =====
 Clock pins              Count  SS     SS mean      SS     FF     FF mean      FF
                                min                 max    min                 max
 ======================  =====  =====  ===========  =====  =====  ===========  =====
-top's registers         1417   554.2  586.4        615.7  330.3  354.0        369.5
-slice registers         15732  513.4  594.6-599.3  617.1  309.9  350.5-357.2  367.4
-tracker registers       1529   540.5  599.9        624.3  316.6  353.2        371.4
-partition clock pins    5      256.3  260.7        264.5  153.7  161.4        166.2
+top's registers         1417   543.0  579.4        622.0  329.0  349.5        374.4
+slice registers         15732  525.5  599.3-600.2  623.1  314.9  348.9-358.2  370.6
+tracker registers       1533   545.2  604.1        631.4  321.0  355.4        367.0
+partition clock pins    5      257.3  261.0        262.3  154.4  159.6        165.5
 ======================  =====  =====  ===========  =====  =====  ===========  =====
 
 The clock-tree-path arcs on ``clk`` in the top's timing models (224 to 248 ps
@@ -164,12 +170,11 @@ and 55.6 ps (tracker) in the whole run, against 60 ps.
 The partition port budgets count from the mean arrival at the top's
 registers, so every partition's port registers must lie within 5% of the
 period (at least 30 ps) of that mean. The window is 52.1 ps at 960 MHz and
-50.0 ps at 1.0 GHz. In the clock report of the run of 47ad5f1 the slices'
-port registers lie 37.9 to 43.5 ps (SS) and 26.0 to 31.4 ps (FF) before the
-top's mean, and the tracker's 33.7 ps (SS) and 14.1 ps (FF) after it, in
-both revisions. In the release 1.0 run the tracker's port
-registers are worst, at +37.9 ps (SS) and +17.4 ps (FF), and the slices lie
-between -10.1 and +19.0 ps.
+50.0 ps at 1.0 GHz. In the clock reports of the whole run of 6c423c1 the
+port registers lie at most 34.3 to 35.3 ps (SS) and 11.9 to 16.6 ps (FF)
+from the top's mean for the slices, and 45.6 ps (SS) and 15.1 ps (FF) for
+the tracker at 960 MHz (45.8 ps at SS at 1.0 GHz), the closest of all to
+its window.
 
 4 Port timing budgets
 ---------------------
@@ -239,7 +244,7 @@ top. The longest chain loads in 492 cycles (4.92 us).
 Top ports                Level            Chains  Flops per chain
 =======================  ===============  ======  ====================
 ``scan_*[8s+7:8s]``      ``u_slice<s>``   8 each  491, the last 492
-``scan_*[35:32]``        ``u_tracker``    4       381, 382, 382, 382
+``scan_*[35:32]``        ``u_tracker``    4       382, 383, 383, 383
 ``scan_*[39:36]``        top's own        4       354, 354, 354, 355
 =======================  ===============  ======  ====================
 
@@ -381,7 +386,8 @@ items below.
 
 - The Liberty models of every level hold only the latest clock-to-output
   at each corner (section 2.1). The block's own crossings are closed on flat
-  timing (hold +3.8 ps at FF at 960 MHz, +2.8 ps at 1.0 GHz), but a chip
+  timing (hold +3.7 ps at FF at 960 MHz, +3.8 ps at 1.0 GHz, whole run of
+  6c423c1), but a chip
   timed with these models reads hold from the block's outputs too
   optimistically. Chip hold on the block's outputs must be checked with the
   hand-off netlist and SPEF.

@@ -169,3 +169,85 @@ runs from the routed database, ran again, and every later step ran for
 the first time. So the release's databases come from one clean clone,
 laid out at 6c423c1 and finished at 9121ea7, whose only difference is
 ``eco/common/apply_swaps.tcl``.
+
+Every level's final DEF and netlist of both revisions:
+
+.. code-block:: text
+
+   6f96786437270fea21c9c2322e64cf2c  build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.def
+   a01d5336c9e01df0fc196f978229953a  build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.v
+   eed1de2d31407b8f4e93a64f711cf08e  build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.def
+   83408f33d30a56afb730d794367fdc1e  build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.v
+   4d55fb9d894b4154f78e3617628d8b5d  build/flow/cxp_top/results/asap7/cxp_top/base/6_final.def
+   66d2d183d1785ec8855663c852bf226e  build/flow/cxp_top/results/asap7/cxp_top/base/6_final.v
+   e93f562d73c8c35e120a23d3fb162a32  build/eco/cxp_slice/final/6_final.def
+   7837d79446c0074bd0599ed384818f43  build/eco/cxp_slice/final/6_final.v
+   917b4832ea2a93376b7709ee0eab02b0  build/eco/cxp_tracker/final/6_final.def
+   d025e004fa5b4ef084f084f8e0e17536  build/eco/cxp_tracker/final/6_final.v
+   3d9be1974e626b573cc9acd777b8269e  build/eco/cxp_top_1ghz/final/6_final.def
+   b824a8a5a0ca13b5f22cb563569f168d  build/eco/cxp_top_1ghz/final/6_final.v
+
+The closing stage's second run in the resumed run gave the same closed top
+DEF as its first (``4d55fb9d...``). It made two passes: 13 Vt swaps for
+flat setup at SS (which stood at -4.1 ps), then 11 delay cells for hold
+(``u_request.credit`` scan hops and link inputs). At 1.0 GHz the tracker's
+round 1 listed no swap and its round 2 sized one cell (2 instances touched,
+0.02%); the slice's round 1 made its 52 swaps of release 1.1 to the same
+database; the top's round 1 made 86 Vt swaps, its round 2 sized 11 cells
+for 21 flat setup misses, and its closing stage made one pass of 6 Vt
+swaps (flat setup at SS from -2.4 to +0.3 ps), none of them a clock gate:
+
+.. code-block:: text
+
+   ECO flat sizing: 21 endpoints, 11 cells resized
+   session func_flat WC setup -2.4 hold 20.3 misses 2
+   eco_close: pass 1, Vt swaps for setup, into .../eco/cxp_top_1ghz/final_pass1
+   session func_flat WC setup 0.3 hold 20.3 misses 0
+   verdict met
+   touched            108 (1.15%, at most 4.0%)
+   SLVT               280 (2.97%, at most 35.0%)
+   ECO TARGETS PASS
+
+5.2 Own checks
+~~~~~~~~~~~~~~
+
+From the run's summary:
+
+.. code-block:: text
+
+   PASS  scan_sim  (159 s)
+   PASS  xcheck  (43 s)
+   PASS  flat_sta  (281 s)
+   PASS  clock_report  (124 s)
+   PASS  check_targets  (25 s)
+   PASS  check_floorplan  (18 s)
+   PASS  reset_sweep  (467 s)
+   PASS  flat_sta_1ghz  (320 s)
+   PASS  scan_sim_1ghz  (141 s)
+   PASS  clock_report_1ghz  (79 s)
+   PASS  xcheck_1ghz  (37 s)
+   PASS  check_targets_1ghz  (36 s)
+   PASS  reset_sweep_1ghz  (432 s)
+   PASS  reset_sweep_rtl  (142 s)
+
+``check_targets`` passes with the hold-cell item open on its pending row:
+751 hold and delay cells (740 from the flow's repair, 11 from the closing
+stage; by endpoint 502 fabric inputs, 6 link inputs, 28 AHB inputs, 141
+scan SI pins, 74 other). The top has 9,414 own instances, the tracker
+9,241, and the die 102,875. Flat timing (``make flat-sta``):
+
+.. code-block:: text
+
+   960 MHz  func   SS  setup     0.1   hold  20.3
+            func   FF  setup   197.1   hold   3.7
+            shift  SS  setup  3762.7   hold  20.3
+            shift  FF  setup  3959.7   hold   3.7
+   1.0 GHz  func   SS  setup     0.3   hold  20.3
+            func   FF  setup   182.3   hold   3.8
+            shift  SS  setup  3781.6   hold  20.3
+            shift  FF  setup  3963.6   hold   3.8
+
+The clock report puts the tracker's port registers 45.6 ps (960 MHz) and
+45.8 ps (1.0 GHz) from the top's mean at SS, against windows of 52.1 and
+50.0 ps, and the slices' at most 35.3 ps. Scan shift passed through all 40
+chains; the tracker's four chains hold 382, 383, 383 and 383 flops.
