@@ -164,8 +164,8 @@ the clock report, with its 5% derate), not at the registers. The partitions
 are hard blocks inside the top, and their own insertion lies inside their
 arcs. The match was not traced further, so the chip clock should be balanced
 to the register arrivals in the table, not to these arcs. Sign-off measured
-at most 34.9 ps of clock pin slew at TT on the closed top, and 25.6 ps (slice)
-and 55.6 ps (tracker) in the whole run, against 60 ps.
+at most 31.8 ps of clock pin slew at TT on the closed top, 23.9 ps in the
+slice and 35.3 ps in the tracker in the whole run of 6c423c1, against 60 ps.
 
 The partition port budgets count from the mean arrival at the top's
 registers, so every partition's port registers must lie within 5% of the
@@ -292,24 +292,24 @@ The specification's static IR-drop limit of 3% of the supply is shared
 between the levels, because the drops of the top and of a partition add. Each
 level takes 1.5%, measured from its own supply pins. The drop of the chip grid
 down to the M7 pins is outside this budget. The table below gives sign-off's
-figures in percent of 0.7 V at TT.
+figures in percent of 0.7 V at TT, from the whole run of 6c423c1.
 
 ===============  ======  =====================  ===========================
 Level            Limit   960 MHz                1.0 GHz
 ===============  ======  =====================  ===========================
-``cxp_slice``    1.5%    0.370% (whole run)     0.385% (slice ECO round 1)
-``cxp_tracker``  1.5%    0.590% (whole run)     0.608% (tracker ECO round 2)
-``cxp_top``      1.5%    0.464% (closed top)    not judged
+``cxp_slice``    1.5%    0.374%                 0.389%
+``cxp_tracker``  1.5%    0.590%                 0.608%
+``cxp_top``      1.5%    0.542%                 0.564%
 ===============  ======  =====================  ===========================
 
 Sign-off counts each SRAM macro at the power of its typical view on the
 sustained workload plus ``[power.macro_mw]`` of the partition's limits, which
-is 3 mW for a 256x128 macro and 2 mW for a 128x64 macro. In the whole run this
-gives 5.7 mW per 256x128 macro and 7.3 mW per 128x64 macro, so the slice takes
-22.9 mW of macros in its 27.8 mW and the tracker 14.6 mW in its 16.9 mW. The
-top counts each partition at its own total and takes 133.0 mW at TT (closed
-top). At 1.0 GHz the slice takes 28.4 mW (slice ECO round 1) and the tracker
-17.4 mW (tracker ECO round 2). The activity comes from a simulation without
+is 3 mW for a 256x128 macro and 2 mW for a 128x64 macro. In the release 1.0
+run this gave 5.7 mW per 256x128 macro and 7.3 mW per 128x64 macro. In the
+whole run of 6c423c1 the slice takes 27.8 mW and the tracker 16.9 mW at TT,
+and the top counts each partition at its own total and takes 133.1 mW
+(5.054 mW of its own cells). At 1.0 GHz the slice takes 28.4 mW, the
+tracker 17.4 mW and the top 136.4 mW (5.272 mW of its own). The activity comes from a simulation without
 cell delays, so glitch power is not counted.
 
 9 Obligations of the neighbours
@@ -353,30 +353,33 @@ The 1.0 GHz revision is made by timing ECO rounds on the routed 960 MHz
 databases. Function, floorplan, macros, pins, outline and the clock tree are
 the same, and the four slices keep one master. The rounds use Vt swaps and
 sizing, and a Vt swap keeps the ASAP7 cell's layout and every wire. The table
-below gives each level's rounds in the run of 47ad5f1, against the limits of
+below gives each level's rounds in the whole run of 6c423c1, against the limits of
 4% of the instances touched and 35% SLVT. Hold is sign-off's, the worst over
 both modes and corners, read through the partitions' models at the top.
 
 ==================  =========================  =======  ===========  ========  ========  =============
 Level and run       Changes                    Touched  SLVT         Setup SS  Hold      Verdict
 ==================  =========================  =======  ===========  ========  ========  =============
-``cxp_slice``,      52 Vt swaps, 3 of them     0.25%    2.78% to     +7.0 ps   +3.8 ps   SIGNOFF PASS
-round 1             on launching registers              3.03%
-``cxp_tracker``,    4 Vt swaps in round 1,     0.04%    0.32% to     +8.5 ps   +7.4 ps   SIGNOFF PASS
-rounds 1 and 2      no edit in round 2                  0.36%
-``cxp_top``,        117 Vt swaps in round 1,   1.24%    1.86% to     +8.2 ps   +12.5 ps  SIGNOFF PASS
-rounds 1 and 2      5 cells sized in round 2            3.02%
+``cxp_slice``,      52 Vt swaps                0.25%    2.78% to     +7.0 ps   +3.8 ps   SIGNOFF PASS
+round 1                                                 3.03%
+``cxp_tracker``,    no swap in round 1, one    0.02%    0.30% to     +6.6 ps   +3.9 ps   SIGNOFF PASS
+rounds 1 and 2      cell sized in round 2               0.30%
+``cxp_top``,        86 Vt swaps in round 1,    1.15%    2.00% to     +8.4 ps   +4.2 ps   SIGNOFF PASS
+rounds 1 and 2      11 cells sized in round             2.97%
+                    2, 6 Vt swaps in the
+                    closing stage
 ==================  =========================  =======  ===========  ========  ========  =============
 
-The top started at -22.8 ps of setup at 1000 ps, on the AHB read-data
-registers of the east clock tap and the request logic. Round 1's swaps left
-the AHB paths 10.6 ps short, and round 2 sized five cells there. The closing
-stage then met setup and hold without a pass, with flat hold +2.8 ps at FF.
-At 960 MHz the levels signed off at +8.9 ps (slice) and +15.7 ps (tracker)
-of setup, and the closed top at +8.5 ps, after the closing stage's 30 Vt
-swaps and 98 delay cells. The own checks of both revisions passed: flat
-timing, the clock report with every port register within its window, scan
-shift through all 40 chains, the four-state reset run and the targets.
+At 1000 ps the tracker met setup at the start of round 1 (+0.4 ps), so
+round 1 made no swap, and round 2 sized one cell. The top's round 2 sized
+the cells of 21 flat setup misses of round 1, and its closing stage took
+six more cells to SLVT for flat setup at SS (+0.3 ps after it), with flat
+hold +3.8 ps at FF; no clock gate was swapped. At 960 MHz the levels signed
+off at +8.9 ps (slice) and +21.2 ps (tracker) of setup, and the closed top
+at +16.6 ps, after the closing stage's 13 Vt swaps and 11 delay cells. The
+own checks of both revisions passed: flat timing, the clock report with
+every port register within its window, scan shift through all 40 chains,
+the four-state reset run, the reset sweeps and the targets.
 
 11 Open items
 -------------
@@ -467,3 +470,29 @@ at SS (582 ps in release 1.0.2), and the view's latest clock tree path
 - The top's own power at TT from the workload is 5.019 mW at 960 MHz and
   5.234 mW at 1.0 GHz, against 5.153 and 5.372 mW in release 1.0.2; the
   block's total adds the partitions' unchanged 128.010 and 131.107 mW.
+
+13 Changes in release 1.2
+-------------------------
+
+Release 1.2 mends the link bring-up after a reset: ``lnk_proxy_up`` rises
+once ``lnk_link_up`` has been sampled low at least once from the last
+rising edge of ``clk`` at which ``rst_n`` is sampled low (section 5 and
+interface specification section 4.3). A chiplet must keep ``lnk_link_up``
+low at least through that edge. The figures come from the whole run of
+6c423c1 (``runs/link-bringup-1.2.rst`` section 5).
+
+- The slice's databases, and so its hand-off files, are written from
+  databases equal to release 1.1's (md5 of every final DEF and netlist of
+  both revisions).
+- The tracker has four more flops (1,531), which join its scan chains
+  (section 6), and was laid out again in the same outline, pins and power
+  grid (``make check-floorplan``): 9,241 placed instances, 1,244.5 um2 of
+  cells, 16.9 mW at TT.
+- The top was laid out again in the same outline, pins and power grid:
+  9,414 own instances, 751 of them hold and delay cells, 1,341.5 um2 of
+  cells at 960 MHz and 1,342.0 um2 at 1.0 GHz, 5.054 and 5.272 mW of
+  its own power at TT. Its clock arrivals are in section 3.
+- The Liberty views of every level were written again from the new
+  databases. Release 1.1's hand-off files are not kept in the build, so
+  this note gives no arc-by-arc change against them; the views' pins and
+  the top's LEF pins follow the unchanged floorplan scripts.

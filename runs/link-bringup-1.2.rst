@@ -251,3 +251,73 @@ The clock report puts the tracker's port registers 45.6 ps (960 MHz) and
 45.8 ps (1.0 GHz) from the top's mean at SS, against windows of 52.1 and
 50.0 ps, and the slices' at most 35.3 ps. Scan shift passed through all 40
 chains; the tracker's four chains hold 382, 383, 383 and 383 flops.
+
+5.3 The whole run's own sign-off runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  signoff_cxp_tracker_1ghz  (854 s)  SIGNOFF PASS cxp_tracker_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  signoff_cxp_tracker  (870 s)  SIGNOFF PASS cxp_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  signoff_cxp_slice  (1425 s)  SIGNOFF PASS cxp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  signoff_cxp_slice_1ghz  (1443 s)  SIGNOFF PASS cxp_slice_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  signoff_cxp_top_1ghz  (1896 s)  SIGNOFF PASS cxp_top_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  signoff_cxp_top  (1907 s)  SIGNOFF PASS cxp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The runs renewed ``runs/signoff.csv`` (``--record``). The slice's rows are
+unchanged. The others change as follows:
+
+==============================  =======================  =======================
+Figure                          960 MHz                  1.0 GHz
+==============================  =======================  =======================
+tracker setup at SS (ps)        +15.7 to +21.2           +8.5 to +6.6
+tracker hold (ps)               +7.4 to +3.7             +7.4 to +3.9
+tracker cell area (um2)         1,251.69 to 1,244.51     1,251.69 to 1,244.56
+tracker power at TT (mW)        16.873 to 16.881         17.402 to 17.411
+tracker synthesized cells       7,394 to 7,359           7,394 to 7,359
+tracker ECO touched (%)                                  0.043 to 0.022
+top setup at SS (ps)            +20.3 to +16.6           +10.3 to +8.4
+top hold (ps)                   +5.1 to +4.2             +5.1 to +4.2
+top cell area (um2)             1,350.33 to 1,341.51     1,350.81 to 1,342.05
+top power at TT (mW)            133.029 to 133.073       136.340 to 136.388
+top's own power at TT (mW)      5.019 to 5.054           5.234 to 5.272
+top wire length (um)            128,886 to 129,345       128,888 to 129,351
+top ECO touched (%)                                      0.950 to 1.147
+==============================  =======================  =======================
+
+The top's IR drop is 0.542% (960 MHz) and 0.564% (1.0 GHz) and its clock
+pin slew at TT 31.8 ps; the tracker's 0.590% and 0.608%, and 35.3 ps.
+
+5.4 Release runs of sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran at all six configurations on the run's
+build, in its clone at 9121ea7, each with its own ``--out``: the slice's
+two once their databases were final (their rows of ``runs/signoff.csv``
+are release 1.1's), the tracker's two after the whole run's own tracker
+runs had renewed their rows, and the tops' after the tops' own runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS cxp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cxp_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cxp_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cxp_tracker_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A release run of the 960 MHz slice made at 6c423c1, before the resumption,
+passed as well and was set aside for the one at 9121ea7.
+
+5.5 Layout from a clean clone of 9121ea7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make layout THREADS=7`` ran from a second clean clone of 9121ea7 at
+another path, at the lowest scheduling priority beside the resumed run.
+Of the 31 md5 sums of its digest, 30 equal the resumed run's, among them
+every level's final DEF and netlist of both revisions. The one that
+differs is the top's global-route database
+(``build/flow/cxp_top/results/asap7/cxp_top/base/5_1_grt.odb``), which was
+not bit-repeatable in release 1.1 either (``runs/recovery-1.1.rst``
+section 17.2); the routed databases that follow it are equal. So the
+release's databases are those of one clean clone at one commit, though
+the own checks and sign-off ran on the resumed run's build. No sign-off
+run was made on this second build.

@@ -14,75 +14,71 @@ from the final databases of every level: the four slices and the tracker
 with their SRAM macros (grey) and cells (blue), the top's own cells
 (orange), the spine between the slice rows, the channels and the hatched
 keep-out in the northeast corner. Power straps are left out. It was drawn
-from the final 960 MHz databases of the whole run of commit ffb7128,
-which equal those of release 1.1 (whole run of 5977f72, same md5 sums);
-the picture of release 1.0.2 differs only in the top's own cells.
+from the final 960 MHz databases of the whole run of commit 6c423c1
+(release 1.2).
 
 ## Status
 
-Release 1.2 is in the making and not yet signed off. Commit 7bbc6ad mends
-the link bring-up after a reset (design review CL-14): `lnk_proxy_up` now
-rises once `lnk_link_up` has been sampled low at least once from the last
-rising edge of `clk` at which `rst_n` is sampled low, as interface section
-4.3 states, where the tracker counted from its own reset, four edges later.
-The testbench's new run `link_reset` fails on the RTL before the change and
-passes after it. The whole run of 7bbc6ad failed sign-off of the 960 MHz
-tracker by 0.6 ps of setup; the run of 6c423c1 (tracker setup margin),
-finished at 9121ea7 (an ECO round with nothing to swap), is under way
-(record `runs/link-bringup-1.2.rst`). Until it signs off, the RTL at the
-head differs from the last signed-off release in the tracker, and the
-figures below are those of release 1.1.
+Release 1.2 (whole run of commit 6c423c1 finished at 9121ea7, record
+`runs/link-bringup-1.2.rst` section 5) is the release candidate: the own
+sign-off runs of the whole run gave SIGNOFF PASS at all six
+configurations, and `signoff run --release` on its build passed at the
+four partition configurations; the tops' release runs are under way, and
+the tag `v1.2` follows them. Until then release 1.1 (tag `v1.1`) is the
+last release signed off with release runs. It mends the link bring-up after a reset (design review CL-14):
+`lnk_proxy_up` now rises once `lnk_link_up` has been sampled low at least
+once from the last rising edge of `clk` at which `rst_n` is sampled low,
+as interface section 4.3 states, where the tracker counted from its own
+reset, four edges later. The tracker and the top were laid out again; the
+slice's databases are those of release 1.1. The figures in the sections
+below are those of that run unless a section names another.
 
-Release 1.1 (tag `v1.1`, whole run of commit 5977f72, record
-`runs/recovery-1.1.rst` section 17) is the last signed-off release and is signed
-off at all six configurations: the own sign-off runs of the whole run and
-`signoff run --release` at all six on its build gave SIGNOFF PASS. It is an
-area and power recovery at the top, with the RTL, the partitions, the top's
-outline, pins and power grid and the top's hand-off LEF as in release
-1.0.2. The figures in the sections below are those of that run unless a
-section names another.
-
-- The whole run (`make signoff RECORD=1 THREADS=7` from a clean clone)
-  rebuilt every level of both revisions, with the partitions' databases
-  equal to release 1.0.2's and the top's hand-off LEF equal in both
-  revisions, and every own check passed in both revisions: scan shift
-  simulation, four-state reset simulation, the reset runs from 1000 random
-  starts on RTL and on both revisions' final netlists, flat timing, the
-  clock report, the floorplan and target checks (the hold-cell target
-  pending, below). Flat setup at SS is +2.2 ps (960 MHz) and +2.5 ps
-  (1.0 GHz), flat hold at FF +3.8 ps in both modes of both revisions.
-- The 1.0 GHz revision keeps the 960 MHz top's clock tree: its second
-  round sizes the cells on the first round's flat setup miss paths, and
-  its closing stage met without a pass. Its rounds touched 90 instances
-  (0.95%, against 1.24% in release 1.0.2), with 2.91% SLVT.
-- A second `make layout THREADS=7` of 5977f72 from a clone at another
-  path, with an empty HOME, another time zone and locale and extra
-  environment, gave the same md5 sum for every level's final DEF and
-  netlist of both revisions and for 30 of the 31 files of its digest; the
-  top's global-route database differs by 64 bytes that reach none of its
-  instances, nets or guides nor the routed database (record section 17.2).
-- CI passes on commit 5977f72 from a clean clone with an empty HOME (22 of
-  22 steps in 26 min 26 s, beside the whole run and the second layout
-  run), and on that commit with the release records' changes (22 of 22 in
-  24 min 42 s, beside the tops' release runs); later commits change
-  records and `scripts/liberty_arcs.py`, which writes a table of
-  `doc/integration.rst` and which CI does not run.
+- The whole run (`make signoff RECORD=1 THREADS=7`) ran from a clean
+  clone of 6c423c1 and, after the tracker's 1.0 GHz round 1 stopped on an
+  empty swap list, was run again in the same build at 9121ea7, which
+  changes only `eco/common/apply_swaps.tcl`: the three flows found their
+  results up to date, the top's closing stage ran again to the same
+  database, and every later step ran once (record section 5.1). A
+  `make layout THREADS=7` from a clean clone of 9121ea7 at another path
+  gave the same md5 sum for every level's final DEF and netlist of both
+  revisions and for 30 of the 31 files of its digest; the top's
+  global-route database differs, as in release 1.1 (record section 5.5).
+- Every own check passed in both revisions: scan shift simulation,
+  four-state reset simulation, the reset runs from 1000 random starts on
+  RTL and on both revisions' final netlists, flat timing, the clock
+  report, the floorplan and target checks (the hold-cell target pending,
+  below). Flat setup at SS is +0.1 ps (960 MHz) and +0.3 ps (1.0 GHz),
+  flat hold at FF +3.7 and +3.8 ps.
+- The testbench's new run `link_reset` fails on the RTL before the change,
+  with `lnk_proxy_up` never rising, and passes after it, with every other
+  run passing (record section 3).
+- The 1.0 GHz rounds touched 108 of the top's instances (1.15%), with
+  2.97% SLVT, and keep the 960 MHz top's clock tree.
+- A first whole run, of commit 7bbc6ad, failed sign-off of the 960 MHz
+  tracker on one path (-0.6 ps of setup at SS, record section 4); commit
+  6c423c1 gives the tracker's setup repair a 10 ps margin.
+- CI passes on commit 6c423c1 from a clean clone with an empty HOME (22 of
+  22 steps in 14 min 34 s, beside the whole run) and on 9121ea7 (22 of
+  22 in 15 min 51 s, beside the tops' sign-off runs); later commits change
+  records and documents only.
 
 Open:
 
-- The top holds 759 hold and delay cells at 960 MHz against the target of
-  at most 300 (1,334 in release 1.0.2). The item is pending in
-  `signoff/pending` with its cause: the fabric inputs' hold counts from a
+- The top holds 751 hold and delay cells at 960 MHz against the target of
+  at most 300 (759 in release 1.1, 1,334 in release 1.0.2). The item is
+  pending in `signoff/pending` with its cause: the fabric inputs' hold counts from a
   reference register whose clock path takes the early derate, so their
   registers would need to sit about 40 ps ahead of the mean at FF, which
   the 5% port-register window does not allow, and most scan hops lie inside
   the 15 ps margin that the timer correlation sets (`doc/plan.rst` 13.1).
-- The 960 MHz closing stage of a clean run makes three passes (13 Vt swaps
-  for flat setup, one of them a clock gate, then 65 and 10 delay cells),
-  where the target was none. Flat timing counts the inputs from the mean
-  of every register of the die, about 20 ps after the top's own, so the
-  port taps' clock gates need swaps that the top's own timing does not ask
-  for (design review CL-11, CL-12).
+- The 960 MHz closing stage of a clean run makes two passes (13 Vt swaps
+  for flat setup on six AHB read-data paths, then 11 delay cells), where
+  the target was none, and leaves flat setup at SS at +0.1 ps, since its
+  swaps stop at zero. At 1.0 GHz the closing stage made one pass (6 Vt
+  swaps, flat setup from -2.4 to +0.3 ps), where release 1.1's made none.
+  Flat timing counts the inputs from the mean of every register of the
+  die, about 20 ps after the top's own, so input paths need swaps that the
+  top's own timing does not ask for (design review CL-11, CL-12).
 - The global-route step's margin on register paths (15 ps) is under the
   rule of plan section 13.1 once the step times the clock on the fitted
   model (18 ps by its correlation), and the closing stage mends what it
@@ -94,14 +90,97 @@ Open:
   delays (design review CL-5). The closing stages judge hold flat, and the
   chip team must do the same (`doc/integration.rst` section 11).
 - The port registers' distance from the top's mean clock is within its
-  5% window but close to it: the tracker's port registers lie 46.7 ps from
-  the mean at SS, against 52.1 ps at 960 MHz and 50.0 ps at 1.0 GHz
-  (`make clock-report`).
+  5% window but close to it: the tracker's port registers lie 45.6 ps
+  (960 MHz) and 45.8 ps (1.0 GHz) from the mean at SS, against 52.1 and
+  50.0 ps (`make clock-report`).
+- The tracker's bring-up window follows the reset pipeline, which is two
+  edges shorter in test mode: with `test_mode` high a low sample of
+  `lnk_link_up` from edge R-3 on counts. Functional operation holds
+  `test_mode` at 0.
+- The release's whole run did not run from one commit end to end: it was
+  laid out at 6c423c1 and finished at 9121ea7 in the same build (above).
 - The testbench does not check the outputs at edges 1 to 4 of a reset that
   starts inside an earlier reset's initialization walk, where they are
   defined (0). The gate-level sweep holds no RTL assertion, so the units'
   checks run from random starts on RTL only, and the sweep varies the
   start state and not the testbench's traffic seed.
+
+## Targets
+
+The table gives each target against its measured figure in each revision
+of release 1.2, from the whole run of 6c423c1 (own sign-off runs, release
+runs and own checks). Figures of paths through the SRAMs rest on their
+typical-only views with a 10% derate (estimates).
+
+| Level | Outline (um) | Core (um) | Synthesized cells | Placed instances, routed |
+|---|---|---|---|---|
+| `cxp_slice` | 93.906 x 172.8 | 91.746 x 170.64 | 17,122 | 21,055 |
+| `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,359 | 9,241 |
+| `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 9,414 own (closed) |
+
+| Target | Required | 960 MHz | 1.0 GHz |
+|---|---|---|---|
+| Snoop rate, sustained workload | >= 98 per 100 cycles | 99 | 99 |
+| Fill-notice rate, sustained workload | >= 98 per 100 cycles | 99 | 99 |
+| Miss latency, uncontended | <= 10 cycles | 8 | 8 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | pass at every level | pass at every level |
+| Coverage, lines and branches | >= 90% | pass at every level | pass at every level |
+| Setup at SS, both modes, extracted | >= 0 | slice +8.9 ps, tracker +21.2 ps, top +16.6 ps | slice +7.0 ps, tracker +6.6 ps, top +8.4 ps |
+| Hold at SS and FF, both modes | >= 0 | slice +3.8 ps, tracker +3.7 ps, top +4.2 ps (views) | slice +3.8 ps, tracker +3.9 ps, top +4.2 ps (views) |
+| Flat timing across the levels | no violation | setup +0.1 ps; hold +20.3 ps SS, +3.7 ps FF | setup +0.3 ps; hold +20.3 ps SS, +3.8 ps FF |
+| Port registers against the top's mean clock | within 5% of the period | 45.6 ps of 52.1 (SS), 16.6 ps (FF) | 45.8 ps of 50.0 (SS), 16.6 ps (FF) |
+| Clock pin slew at TT | <= 60 ps | slice 23.9 ps, tracker 35.3 ps, top 31.8 ps | slice 23.9 ps, tracker 35.3 ps, top 31.8 ps |
+| Instances touched by the ECO | <= 4% per level | none | slice 0.25%, tracker 0.02%, top 1.15% |
+| SLVT cells per level | <= 35% | slice 2.8%, tracker 0.3%, top 2.0% | slice 3.0%, tracker 0.3%, top 3.0% |
+| Utilization, routed | slice 54%, tracker 52% (+-2) | 55.9%, 51.8% | 55.9%, 51.8% |
+| Channels between partitions | <= 12 um | 6 channels, 11.88 um at most | frozen (0 changes) |
+| Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 102,875 (-0.1%) | 102,875 |
+| Hold and delay cells at the top | <= 300 | 751 (pending) | |
+| Static IR drop per level | <= 1.5% | slice 0.37%, tracker 0.59%, top 0.54% | slice 0.39%, tracker 0.61%, top 0.56% |
+| DRC, LVS | clean | pass at every level | pass at every level |
+| Equivalence | proved | with the synthesized netlist, every level | with the 960 MHz synthesized netlist, every level |
+| Scan chains, shift simulation | every chain shifts | pass, 40 chains, longest 492 flops | pass |
+| Control outputs known after reset | every one, 4-state | pass | pass |
+| Keep-out, pins, layers, chains | as planned | pass (`make check-floorplan`) | frozen in sign-off (0 changes) |
+
+The requirements' estimate of 126,000 instances is corrected in the
+specification (`doc/plan.rst` section 1) to the measured 103,000; no logic
+is added to reach a size.
+
+## Release 1.2
+
+Release 1.2 mends the tracker's link bring-up after a reset and closes
+cases that the specification left open. What changed from 1.1:
+
+| Change | Why | Record |
+|---|---|---|
+| The tracker keeps the last four samples of `lnk_link_up` in a register without reset and counts a low sample from the last edge that samples `rst_n` low (commit 7bbc6ad) | a low `lnk_link_up` at R-1 to R+2 was overwritten at the tracker's own last reset edge, R+3, and `lnk_proxy_up` never rose (design review CL-14) | `runs/link-bringup-1.2.rst` sections 1 to 3 |
+| Testbench run `link_reset`, joined to the reset run | it fails on the RTL before the change, for every pattern with a low sample from R-1 to R+2 | section 3 |
+| The tracker's setup repair leaves 10 ps (`SETUP_SLACK_MARGIN`) | the first whole run's tracker missed sign-off's setup by 0.6 ps on a path that the flow left at +3.4 ps | section 4 |
+| An ECO round with an empty swap list keeps its input database | the new tracker met 1000 ps without a swap, and round 1 stopped | section 5.1 |
+| Interface specification 2, 4.3, 5.3, 5.5, 6, 7 and 8 and plan sections 8.3 and 9 close the cases they left open or two-way | they could be read two ways | commit 3269745 |
+
+The table below gives the figures that move, from the whole runs of
+5977f72 (release 1.1) and 6c423c1 (release 1.2). Setup, hold, area and
+power are sign-off's; power is at TT from the workload, the top's own part
+(`top_own_power_mw`).
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Tracker setup at SS, 960 MHz / 1.0 GHz | +15.7 / +8.5 ps | +21.2 / +6.6 ps |
+| Tracker hold, 960 MHz / 1.0 GHz | +7.4 / +7.4 ps | +3.7 / +3.9 ps |
+| Tracker cell area, 960 MHz | 1,251.7 um2 | 1,244.5 um2 |
+| Tracker power at TT, 960 MHz / 1.0 GHz | 16.873 / 17.402 mW | 16.881 / 17.411 mW |
+| Top setup at SS, 960 MHz / 1.0 GHz | +20.3 / +10.3 ps | +16.6 ps / +8.4 ps |
+| Top hold, 960 MHz / 1.0 GHz | +5.1 / +5.1 ps | +4.2 ps / +4.2 ps |
+| Top cell area, 960 MHz / 1.0 GHz | 1,350.3 / 1,350.8 um2 | 1,341.5 / 1,342.0 um2 |
+| Top's own power at TT, 960 MHz / 1.0 GHz | 5.019 / 5.234 mW | 5.054 / 5.272 mW |
+| Top's own instances, hold and delay cells | 9,474, 759 | 9,414, 751 |
+| Closing stage, 960 MHz / 1.0 GHz | 3 passes / none | 2 passes / 1 pass |
+| Instances touched at 1.0 GHz, SLVT | 0.95%, 2.91% | 1.15%, 2.97% |
+| Flat setup at SS, 960 MHz / 1.0 GHz | +2.2 / +2.5 ps | +0.1 / +0.3 ps |
+| Flat hold at FF, 960 MHz / 1.0 GHz | +3.8 / +3.8 ps | +3.7 / +3.8 ps |
+| Sign-off, `--release` | SIGNOFF PASS, all six | partitions SIGNOFF PASS, tops under way |
 
 ## Release 1.1
 
@@ -203,46 +282,12 @@ commit 6896045, for a design finding: the slice had no back-invalidate
 queue, so a fill whose set was full waited behind forwarded snoops in the
 forward FIFO (design review DR-16, BQ-1 to BQ-3). The freeze is declared
 again at commit 6896045; later RTL changes need a reason from a report, a
-review or a failing test. The frozen design has `EB_ENTRIES` = 48 and the
-outlines below.
+review or a failing test. The RTL changed once more, at commit 7bbc6ad,
+for a failing test (release 1.2). The design has `EB_ENTRIES` = 48 and the
+outlines of the section Targets.
 
-| Level | Outline (um) | Core (um) | Synthesized cells | Placed instances, routed |
-|---|---|---|---|---|
-| `cxp_slice` | 93.906 x 172.8 | 91.746 x 170.64 | 17,122 | 21,055 |
-| `cxp_tracker` | 23.328 x 170.1 | 21.168 x 167.94 | 7,394 | 9,356 |
-| `cxp_top` | 251.262 x 359.64, 40 x 40 keep-out | 251.262 x 358.56 | 6,542 including the 5 partitions | 10,114 own (closed) |
-
-The table gives each target against its measured figure in each revision
-of release 1.0.1, from the whole run of 47ad5f1. Figures of paths through
-the SRAMs rest on their typical-only views with a 10% derate (estimates).
-
-| Target | Required | 960 MHz | 1.0 GHz |
-|---|---|---|---|
-| Snoop rate, sustained workload | >= 98 per 100 cycles | 99 | 99 |
-| Fill-notice rate, sustained workload | >= 98 per 100 cycles | 99 | 99 |
-| Miss latency, uncontended | <= 10 cycles | 8 | 8 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | pass at every level | pass at every level |
-| Coverage, lines and branches | >= 90% | pass at every level | pass at every level |
-| Setup at SS, both modes, extracted | >= 0 | slice +8.9 ps, tracker +15.7 ps, top +8.5 ps | slice +7.0 ps, tracker +8.5 ps, top +8.2 ps |
-| Hold at SS and FF, both modes | >= 0 | slice +3.8 ps, tracker +7.4 ps, top +12.5 ps (views) | slice +3.8 ps, tracker +7.4 ps, top +12.5 ps (views) |
-| Flat timing across the levels | no violation | setup +22.3 ps; hold +20.3 ps SS, +3.8 ps FF | setup +9.1 ps; hold +17.9 ps SS, +2.8 ps FF |
-| Port registers against the top's mean clock | within 5% of the period | 43.5 ps of 52.1 (SS), 31.4 ps (FF) | 43.5 ps of 50.0 (SS), 31.4 ps (FF) |
-| Clock pin slew at TT | <= 60 ps | pass at every level (top 34.7 ps) | pass at every level (top 34.7 ps) |
-| Instances touched by the ECO | <= 4% per level | none | slice 0.25%, tracker 0.04%, top 1.24% |
-| SLVT cells per level | <= 35% | slice 2.8%, tracker 0.3%, top 1.9% | slice 3.0%, tracker 0.4%, top 3.0% |
-| Utilization, routed | slice 54%, tracker 52% (+-2) | 55.9%, 52.0% | unchanged (no cell added or moved) |
-| Channels between partitions | <= 12 um | 6 channels, 11.88 um at most | frozen (0 changes) |
-| Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 103,690 (+0.7%) | 103,690 |
-| Static IR drop per level | <= 1.5% | pass at every level (top 0.45%) | pass at every level (top 0.47%) |
-| DRC, LVS | clean | pass at every level | pass at every level |
-| Equivalence | proved | with the synthesized netlist, every level | with the 960 MHz synthesized netlist, every level |
-| Scan chains, shift simulation | every chain shifts | pass | pass |
-| Control outputs known after reset | every one, 4-state | pass | pass |
-| Keep-out, pins, layers, chains | as planned | pass (`make check-floorplan`) | frozen in sign-off (0 changes) |
-
-The requirements' estimate of 126,000 instances is corrected in the
-specification (`doc/plan.rst` section 1) to the measured 103,000; no logic
-is added to reach a size.
+The figures of release 1.0.1, target by target, are those of the whole run
+of 47ad5f1 (`runs/signoff-47ad5f1.rst`).
 
 Release 1.0 (commit a4aae44, tag `v1.0`) signed off all six
 configurations in its own whole run, but did not rebuild the same from a
