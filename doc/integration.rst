@@ -384,8 +384,10 @@ the four-state reset run, the reset sweeps and the targets.
 11 Open items
 -------------
 
-Nothing is open in ``signoff/pending``. The chip team should note the
-items below.
+``signoff/pending`` holds one item: the closed 960 MHz top has 751 hold
+and delay cells against the target of at most 300 (whole run of 6c423c1),
+a figure of the block's own and no constraint on the chip. The chip team
+should note the items below.
 
 - The Liberty models of every level hold only the latest clock-to-output
   at each corner (section 2.1). The block's own crossings are closed on flat
