@@ -303,6 +303,17 @@ runs had renewed their rows, and the tops' after the tops' own runs.
    SIGNOFF PASS cxp_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS cxp_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cxp_tracker_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cxp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       6 of 6 items passed, 36 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cxp_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.2 is made from this run: SIGNOFF PASS at all six
+configurations in the whole run's own runs and in the release runs, and
+every own check passing in both revisions.
 
 A release run of the 960 MHz slice made at 6c423c1, before the resumption,
 passed as well and was set aside for the one at 9121ea7.
@@ -321,3 +332,41 @@ section 17.2); the routed databases that follow it are equal. So the
 release's databases are those of one clean clone at one commit, though
 the own checks and sign-off ran on the resumed run's build. No sign-off
 run was made on this second build.
+
+6 Targets of the job
+--------------------
+
+================================================  ========================  ==========================
+Target                                            Release 1.2               State
+================================================  ========================  ==========================
+new test fails before the change, passes after    link_reset                met (section 3)
+every other testbench run passing                 12 of 12 plusargs         met
+SIGNOFF PASS at all six, own and release runs     all six                   met
+every own check passing, both revisions           all pass                  met
+one make signoff RECORD=1 from one commit         laid out at 6c423c1,      not met: resumed at 9121ea7
+                                                  finished at 9121ea7       (section 5.1); layout
+                                                                            repeated from one clean
+                                                                            clone (section 5.5)
+1.0 GHz rounds within 4% touched, SLVT cap        1.15%, 2.97%              met
+one slice master, clock tree frozen               frozen PASS               met
+hold and delay cells at 960 MHz at most 300       751 (759)                 not met, pending
+================================================  ========================  ==========================
+
+7 What failed or went unchecked
+-------------------------------
+
+- The whole run of 7bbc6ad failed the 960 MHz tracker's sign-off on one
+  path (section 4), and the first part of the run of 6c423c1 stopped at the
+  tracker's 1.0 GHz round 1 on an empty swap list (section 5.1); both are
+  mended by commits in this record.
+- The release's run is not one ``make signoff`` from one commit: its
+  layout steps ran at 6c423c1 and were found up to date at 9121ea7. The
+  layout was repeated from a clean clone of 9121ea7 (section 5.5), but no
+  sign-off ran on that build.
+- The Liberty views of the new hand-off were not compared arc by arc with
+  release 1.1's, whose build is not kept.
+- The tracker's bring-up window in test mode starts at R-3, two edges
+  early, because the reset pipeline is shorter there; no test checks the
+  bring-up with ``test_mode`` high.
+- The 960 MHz top's flat setup at SS is +0.1 ps and the 1.0 GHz top's
+  +0.3 ps: the closing stages stop their swaps at zero.

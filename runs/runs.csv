@@ -91,3 +91,4 @@ bench-link_reset-7bbc6ad,cxp_top,7bbc6ad,rtl,,,,,,,,,"new testbench run link_res
 signoff-7bbc6ad,all,7bbc6ad,6_final,-0.6,-0.6,3.4,0,0,,,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone: slice equal to release 1.1 in both revisions; 960 MHz closing stage met in two passes (11 Vt swaps, 16 delay cells), flat setup at SS +0.1 ps, flat hold at FF +3.3 ps; 1.0 GHz top touched 1.42%; own checks passed as far as run; cxp_tracker FAIL on slack alone (rst to u_tx_queue.u_out_gate.u_icg/ENA -0.6 ps at SS, +3.4 ps at the flow's global route), the slices and cxp_tracker_1ghz PASS; stopped before the tops' runs (runs/link-bringup-1.2.rst section 4)"
 signoff-6c423c1,all,6c423c1,6_final,16.6,0.0,4.2,0,0,,1341.5,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone of 6c423c1; the tracker's 1.0 GHz round 1 stopped on an empty swap list, and the run was made again in the same build at 9121ea7 (flows up to date, closing stage repeated to the same database); slice equal to release 1.1; tracker setup +21.2 / +6.6 ps; 960 MHz closing stage 13 Vt swaps and 11 delay cells, 1.0 GHz closing stage 6 Vt swaps; flat setup at SS +0.1 / +0.3 ps, flat hold at FF +3.7 / +3.8 ps; 751 hold and delay cells (pending); every own check passed; own sign-off runs SIGNOFF PASS at all six; runs/signoff.csv renewed (runs/link-bringup-1.2.rst section 5)"
 layout-9121ea7-clean-clone,all,9121ea7,6_final,,,,,,,,,"make layout THREADS=7 from a second clean clone of 9121ea7 at another path, niced beside the resumed run: 30 of 31 digest sums equal to the resumed run's, every final DEF and netlist of both revisions among them; the top's 5_1_grt.odb differs as in release 1.1 (runs/link-bringup-1.2.rst section 5.5)"
+release-9121ea7,all,9121ea7,6_final,16.6,0.0,4.2,0,0,,1341.5,,"signoff run --release at all six configurations on the build of the whole run of 6c423c1 finished at 9121ea7, in its clone at 9121ea7: SIGNOFF PASS at all six (record, levels and, at 1.0 GHz, frozen passing); release 1.2 (runs/link-bringup-1.2.rst section 5.4)"

@@ -19,13 +19,11 @@ from the final 960 MHz databases of the whole run of commit 6c423c1
 
 ## Status
 
-Release 1.2 (whole run of commit 6c423c1 finished at 9121ea7, record
-`runs/link-bringup-1.2.rst` section 5) is the release candidate: the own
-sign-off runs of the whole run gave SIGNOFF PASS at all six
-configurations, and `signoff run --release` on its build passed at the
-four partition configurations; the tops' release runs are under way, and
-the tag `v1.2` follows them. Until then release 1.1 (tag `v1.1`) is the
-last release signed off with release runs. It mends the link bring-up after a reset (design review CL-14):
+Release 1.2 (tag `v1.2`, whole run of commit 6c423c1 finished at
+9121ea7, record `runs/link-bringup-1.2.rst` section 5) is the current
+release and is signed off at all six configurations: the own sign-off
+runs of the whole run and `signoff run --release` at all six on its build
+gave SIGNOFF PASS. It mends the link bring-up after a reset (design review CL-14):
 `lnk_proxy_up` now rises once `lnk_link_up` has been sampled low at least
 once from the last rising edge of `clk` at which `rst_n` is sampled low,
 as interface section 4.3 states, where the tracker counted from its own
@@ -180,7 +178,7 @@ power are sign-off's; power is at TT from the workload, the top's own part
 | Instances touched at 1.0 GHz, SLVT | 0.95%, 2.91% | 1.15%, 2.97% |
 | Flat setup at SS, 960 MHz / 1.0 GHz | +2.2 / +2.5 ps | +0.1 / +0.3 ps |
 | Flat hold at FF, 960 MHz / 1.0 GHz | +3.8 / +3.8 ps | +3.7 / +3.8 ps |
-| Sign-off, `--release` | SIGNOFF PASS, all six | partitions SIGNOFF PASS, tops under way |
+| Sign-off, `--release` | SIGNOFF PASS, all six | SIGNOFF PASS, all six |
 
 ## Release 1.1
 
