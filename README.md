@@ -57,8 +57,9 @@ below are those of that run unless a section names another.
   6c423c1 gives the tracker's setup repair a 10 ps margin.
 - CI passes on commit 6c423c1 from a clean clone with an empty HOME (22 of
   22 steps in 14 min 34 s, beside the whole run) and on 9121ea7 (22 of
-  22 in 15 min 51 s, beside the tops' sign-off runs); later commits change
-  records and documents only.
+  22 in 15 min 51 s, beside the tops' sign-off runs), and on c3b8edb
+  (tag `v1.2`), whose changes since 9121ea7 are records and documents (22
+  of 22 in 10 min 56 s, nothing else running).
 
 Open:
 
