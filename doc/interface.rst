@@ -289,9 +289,10 @@ Requests that meet                     Outcome
 =====================================  ========================================
 snoop and fill on one line             the later sees the earlier's effect
 two fills on one set                   applied in acceptance order
-snoop after a victim, or after an      forwarded (eviction-buffer hit) until
-invalidating snoop that hit, on one    the answer that frees the entry has
-line                                   been received, as below
+snoop after a victim, or after an      forwarded (eviction-buffer hit), or
+invalidating snoop that hit, on one    answered locally once the answer that
+line                                   frees the entry has been received, as
+                                       below
 snoop and back-invalidate              both forwarded; each answer frees only
 acknowledgement on one line            its own entry
 forwarded snoop and back-invalidate    either may reach the link first
@@ -302,10 +303,11 @@ responses of two snoops                order free
 
 The answer that frees an entry is the back-invalidate's acknowledgement, or
 the answer to the invalidating snoop that made the entry. A snoop of the
-entry's line accepted at or before the edge at which that answer is received
-is forwarded. One accepted later is answered locally once 16 cycles with
+entry's line is answered locally only if that answer was received at an edge
+before the one at which its response is transferred. One accepted after the
+edge at which that answer is received is answered locally once 16 cycles with
 ``fab_snp_rsp_ready`` high have passed after that edge and after the transfer
-of every snoop response owed to answers received up to that edge. In between,
+of every snoop response owed to answers received up to that edge. Otherwise,
 either outcome is allowed.
 
 Each slice holds its forwarded snoops and its back-invalidates in two queues

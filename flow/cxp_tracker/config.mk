@@ -15,7 +15,7 @@ export CORE_AREA   = 1.08 1.08 22.248 169.02
 
 include $(PROJECT_ROOT)/flow/common/cxp_partition.mk
 
-# Setup repair leaves 10 ps. In the whole run of 7bbc6ad the global-route
-# repair left rst to the transmit queue's clock gate enable at +3.4 ps, and
-# sign-off's extraction of the routed block read that path at -0.6 ps at SS.
+# Setup repair keeps 10 ps of margin, since sign-off's extraction of the
+# routed tracker can read a path a few ps below the slack that the
+# global-route repair leaves on it.
 export SETUP_SLACK_MARGIN = 10

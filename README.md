@@ -23,20 +23,20 @@ Release 1.2 (tag `v1.2`, whole run of commit 6c423c1 finished at
 9121ea7, record `runs/link-bringup-1.2.rst` section 5) is the current
 release and is signed off at all six configurations: the own sign-off
 runs of the whole run and `signoff run --release` at all six on its build
-gave SIGNOFF PASS. It mends the link bring-up after a reset (design review CL-14):
-`lnk_proxy_up` now rises once `lnk_link_up` has been sampled low at least
-once from the last rising edge of `clk` at which `rst_n` is sampled low,
-as interface section 4.3 states, where the tracker counted from its own
-reset, four edges later. The tracker and the top were laid out again; the
-slice's databases are those of release 1.1. The figures in the sections
-below are those of that run unless a section names another.
+gave SIGNOFF PASS. In it, `lnk_proxy_up` rises once `lnk_link_up` has
+been sampled low at least once from the last rising edge of `clk` at which
+`rst_n` is sampled low, as interface section 4.3 states (design review
+CL-14; release 1.1 counted from the tracker's own reset, four edges later).
+Its tracker and top are new layouts; its slice databases are those of
+release 1.1. The figures in the sections below are those of that run unless
+a section names another.
 
-- The whole run (`make signoff RECORD=1 THREADS=7`) ran from a clean
-  clone of 6c423c1 and, after the tracker's 1.0 GHz round 1 stopped on an
-  empty swap list, was run again in the same build at 9121ea7, which
-  changes only `eco/common/apply_swaps.tcl`: the three flows found their
-  results up to date, the top's closing stage ran again to the same
-  database, and every later step ran once (record section 5.1). A
+- The release's build is that of `make signoff RECORD=1 THREADS=7` in a
+  clean clone, laid out at 6c423c1 and finished in the same build at
+  9121ea7, which changes only `eco/common/apply_swaps.tcl` (an ECO round
+  with no swap to make keeps its input database); at 9121ea7 the three
+  flows' results were up to date and the top's closing stage gave the same
+  database (record section 5.1). A
   `make layout THREADS=7` from a clean clone of 9121ea7 at another path
   gave the same md5 sum for every level's final DEF and netlist of both
   revisions and for 30 of the 31 files of its digest; the top's
@@ -47,14 +47,11 @@ below are those of that run unless a section names another.
   report, the floorplan and target checks (the hold-cell target pending,
   below). Flat setup at SS is +0.1 ps (960 MHz) and +0.3 ps (1.0 GHz),
   flat hold at FF +3.7 and +3.8 ps.
-- The testbench's new run `link_reset` fails on the RTL before the change,
-  with `lnk_proxy_up` never rising, and passes after it, with every other
-  run passing (record section 3).
+- The testbench's run `link_reset` checks the bring-up window: it fails
+  on release 1.1's RTL, with `lnk_proxy_up` never rising, and passes on
+  release 1.2's, as every other run does (record section 3).
 - The 1.0 GHz rounds touched 108 of the top's instances (1.15%), with
   2.97% SLVT, and keep the 960 MHz top's clock tree.
-- A first whole run, of commit 7bbc6ad, failed sign-off of the 960 MHz
-  tracker on one path (-0.6 ps of setup at SS, record section 4); commit
-  6c423c1 gives the tracker's setup repair a 10 ps margin.
 - CI passes on commit 6c423c1 from a clean clone with an empty HOME (22 of
   22 steps in 14 min 34 s, beside the whole run) and on 9121ea7 (22 of
   22 in 15 min 51 s, beside the tops' sign-off runs), and on c3b8edb
