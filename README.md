@@ -56,7 +56,9 @@ a section names another.
   22 steps in 14 min 34 s, beside the whole run) and on 9121ea7 (22 of
   22 in 15 min 51 s, beside the tops' sign-off runs), and on c3b8edb
   (tag `v1.2`), whose changes since 9121ea7 are records and documents (22
-  of 22 in 10 min 56 s, nothing else running).
+  of 22 in 10 min 56 s, nothing else running), and on 37ecb01, whose
+  changes since are documents, comments and the pending row's text (22 of
+  22 in 11 min 1 s).
 
 Open:
 
