@@ -51,7 +51,7 @@ checks_netlist = $(CHECKS_RUN)/export/$(1).v
 checks_view_dir = $(CHECKS_ROOT)/build/$(if $(checks_1ghz),eco/views_1ghz,flow/views)
 checks_views   = $(checks_view_dir)/cxp_slice_$(1).lib $(checks_view_dir)/cxp_tracker_$(1).lib
 
-.PHONY: flat-sta clock-report check-targets checks-self-test
+.PHONY: flat-sta clock-report check-targets checks-self-test via-enclosure
 
 # ===========================================================================
 # Libraries
@@ -206,9 +206,37 @@ check-targets:
 	exit $$status
 
 # ===========================================================================
+# Via enclosure on every cut of each level's final GDS
+# ===========================================================================
+
+# The sign-off deck reads some windows of a large die and misses cuts at
+# short metal edges, so every cut of each level's final GDS is measured
+# against the kit's two-opposite-sides enclosure rules
+# (scripts/via_enclosure.py).
+checks_gds = $(call checks_results,$(1))/6_final.gds
+
+via-enclosure:
+	@mkdir -p $(CHECKS_RUN)/via_enclosure
+	@status=0; \
+	for level in $(CHECKS_LEVELS); do \
+	  case $$level in \
+	    cxp_top) gds='$(call checks_gds,cxp_top)' ;; \
+	    cxp_slice) gds='$(call checks_gds,cxp_slice)' ;; \
+	    cxp_tracker) gds='$(call checks_gds,cxp_tracker)' ;; \
+	  esac; \
+	  python3 $(CHECKS_ROOT)/scripts/via_enclosure.py $$gds --top $$level \
+	    > $(CHECKS_RUN)/via_enclosure/$$level.txt 2>&1; \
+	  code=$$?; \
+	  echo "$$level: $$(tail -n 1 $(CHECKS_RUN)/via_enclosure/$$level.txt)"; \
+	  [ $$code -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# ===========================================================================
 # Self test: every check fails on its bad input
 # ===========================================================================
 
 checks-self-test:
 	python3 $(CHECKS_ROOT)/tests/test_check_floorplan.py
 	python3 $(CHECKS_ROOT)/tests/test_timing_checks.py
+	python3 $(CHECKS_ROOT)/tests/test_via_enclosure.py

@@ -58,6 +58,7 @@ step eco_timing_test python3 tests/test_eco_timing.py
 step eco_targets_test python3 tests/test_eco_targets.py
 step timer_correlation_test python3 tests/test_timer_correlation.py
 step spef_merge_test python3 tests/test_spef_merge.py
+step via_enclosure_test python3 tests/test_via_enclosure.py
 
 # ===========================================================================
 # Function at every level: lock, design, bench, mutants and coverage

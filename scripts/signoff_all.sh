@@ -99,9 +99,11 @@ timing_checks() {
     FLOORPLAN_TOP_DB=build/flow/cxp_top/results/asap7/cxp_top/base/6_final.odb \
     FLOORPLAN_SLICE_DB=build/flow/cxp_slice/results/asap7/cxp_slice/base/6_final.odb \
     FLOORPLAN_TRACKER_DB=build/flow/cxp_tracker/results/asap7/cxp_tracker/base/6_final.odb
+  step via_enclosure make via-enclosure
   step flat_sta_1ghz make -j 2 flat-sta REVISION=1ghz
   step clock_report_1ghz make -j 2 clock-report REVISION=1ghz
   step check_targets_1ghz make check-targets REVISION=1ghz
+  step via_enclosure_1ghz make via-enclosure REVISION=1ghz
 }
 
 signoff_step cxp_slice &

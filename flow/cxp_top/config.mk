@@ -71,6 +71,12 @@ export POST_FLOORPLAN_TCL   = $(CXP_COMMON_DIR)/cxp_scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/cxp_top_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/cxp_top_pins.tcl
 export PDN_TCL              = $(LEVEL_DIR)/cxp_top_pdn.tcl
+# pdngen ends its 24 nm M5 channel straps north of slice column 2 at the
+# far edge of the M6 strap that they meet, so that the V5 cut there has no
+# M5 beyond it (V5.M5.EN.1). This step carries each supply strap on past a
+# cut that is short of its enclosure, and stops the flow on a cut that no
+# strap holds.
+export POST_PDN_TCL         = $(CXP_COMMON_DIR)/cxp_pdn_via_ends.tcl
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.08
 # The same halos for the placement steps, which do not see the floorplan's
