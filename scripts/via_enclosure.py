@@ -158,11 +158,15 @@ def main():
         total_cuts += result[0]
         violations += result[1]
         details += result[2]
+    limits = {rule: int(round(enc_nm * 1e-3 / dbu)) for rule, _, _, enc_nm in rules}
     for rule, box, sides in details:
-        enc = "  ".join(f"{s} {sides[s] * dbu * 1e3:5.2f}" if sides[s] >= 0 else f"{s}  none"
+        # a side is measured up to the rule's enclosure only
+        enc = "  ".join(f"{s} none" if sides[s] < 0 else
+                        f"{s} >={sides[s] * dbu * 1e3:.2f}" if sides[s] >= limits[rule] else
+                        f"{s} {sides[s] * dbu * 1e3:.2f}"
                         for s in "WESN")
         lines.append(f"  {rule:12s} cut ({box.left * dbu:.3f}, {box.bottom * dbu:.3f}) to "
-                     f"({box.right * dbu:.3f}, {box.top * dbu:.3f}) um, enclosure nm: {enc}")
+                     f"({box.right * dbu:.3f}, {box.top * dbu:.3f}) um, enclosure in nm {enc}")
     if len(violations) > len(details):
         lines.append(f"  ... {len(violations) - len(details)} more not listed")
 

@@ -89,7 +89,7 @@ def main():
         path = os.path.join(folder, "end.gds")
         draw(path, cases["line end at 8 nm"][1])
         code, text = run(path)
-        if "N  8.00" not in text or "S 11.00" not in text:
+        if "N 8.00" not in text or "S >=11.00" not in text or "W 0.00" not in text:
             failures.append(f"line end figures wrong\n{text}")
 
         # files that cannot be measured
