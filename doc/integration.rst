@@ -415,7 +415,15 @@ should note the items below.
 
 Sign-off ran the DRC deck on a sample of windows (36 of 180 in the slice,
 36 of 54 in the tracker, 188 of 936 in the top) and did not judge the markers
-of the rules that stock ASAP7 blocks also break. ASAP7 has no LVS deck, so
+of the rules that stock ASAP7 blocks also break. Release 1.2's top has two V5
+cuts at the ends of 24 nm M5 supply straps north of slice column 2, enclosed
+by M5 on no two opposite sides (V5.M5.EN.1 at (211.02, 358.82) and
+(211.07, 358.44) um, in both revisions), which that sample left out; the
+current grid step carries those straps on by 11 nm (commit 90a6156, no
+release yet). The project's check ``make via-enclosure`` measures every via
+cut of each level's GDS against the kit's enclosure rules on two opposite
+sides (V2.M2.EN.1 to V7.M7.EN.1 and the 2 nm part of V1.M1.EN.1); the deck's
+other rules are judged in the sampled windows only. ASAP7 has no LVS deck, so
 LVS traced the metal to the cells' pins without extracting devices, and it has
 no antenna rules, so no antenna check was made. No timing of the block inside
 a chip has been run with these views.

@@ -861,6 +861,18 @@ Each pitch holds one VDD and one VSS strap. The M6 to M7 vias are given a cut
 pitch of 0.34 um, because the default array puts its cuts closer than the DRC
 deck allows.
 
+Where the top's grid is cut by the partitions and the keep-out, pdngen adds
+24 nm M5 straps in the narrow channel north of slice column 2 and ends each
+at the far edge of the M6 strap that it meets. The V5 cut there is as wide
+as the strap and as tall as the M6 strap, so the kit's rule V5.M5.EN.1
+(11 nm on two opposite sides) needs M5 beyond the cut along the strap. A
+step after pdngen (``flow/common/cxp_pdn_via_ends.tcl``) measures every cut
+of the supply nets against the metal of its net and carries the holding
+strap on until it covers the cut by the enclosure of the kit's rule (5 nm
+on M2 and M3, 11 nm on M4 to M7); it stops the flow on a cut that no strap
+holds. It runs at the top, whose floorplan has two such cuts; the
+partitions' grids have none.
+
 The static IR-drop limit is 3% of the supply on each rail. The drops of the
 top and of a partition add, so the limit is split evenly as in the table
 below.

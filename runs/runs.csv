@@ -92,3 +92,5 @@ signoff-7bbc6ad,all,7bbc6ad,6_final,-0.6,-0.6,3.4,0,0,,,,"whole run make signoff
 signoff-6c423c1,all,6c423c1,6_final,16.6,0.0,4.2,0,0,,1341.5,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone of 6c423c1; the tracker's 1.0 GHz round 1 stopped on an empty swap list, and the run was made again in the same build at 9121ea7 (flows up to date, closing stage repeated to the same database); slice equal to release 1.1; tracker setup +21.2 / +6.6 ps; 960 MHz closing stage 13 Vt swaps and 11 delay cells, 1.0 GHz closing stage 6 Vt swaps; flat setup at SS +0.1 / +0.3 ps, flat hold at FF +3.7 / +3.8 ps; 751 hold and delay cells (pending); every own check passed; own sign-off runs SIGNOFF PASS at all six; runs/signoff.csv renewed (runs/link-bringup-1.2.rst section 5)"
 layout-9121ea7-clean-clone,all,9121ea7,6_final,,,,,,,,,"make layout THREADS=7 from a second clean clone of 9121ea7 at another path, niced beside the resumed run: 30 of 31 digest sums equal to the resumed run's, every final DEF and netlist of both revisions among them; the top's 5_1_grt.odb differs as in release 1.1 (runs/link-bringup-1.2.rst section 5.5)"
 release-9121ea7,all,9121ea7,6_final,16.6,0.0,4.2,0,0,,1341.5,,"signoff run --release at all six configurations on the build of the whole run of 6c423c1 finished at 9121ea7, in its clone at 9121ea7: SIGNOFF PASS at all six (record, levels and, at 1.0 GHz, frozen passing); release 1.2 (runs/link-bringup-1.2.rst section 5.4)"
+layout-015c17f-via-ends,all,015c17f,6_final,,,,,,,,,"make layout THREADS=7 from a clean clone of 015c17f, stopped after the top's closing stage: slice, tracker and closed top DEF and netlist equal to release 1.2's; scripts/via_enclosure.py on the closed top GDS: 2 V5 cuts short of V5.M5.EN.1 at the north ends of the 24 nm M5 straps (211.020 and 211.068 um), nothing else; signoff --only drc --seed 7 flagged the same two (runs/top-via-ends.rst section 3.1)"
+layout-90a6156,all,90a6156,6_final,16.6,0.0,4.2,0,0,,1341.5,,"make layout THREADS=7 in the build of 015c17f checked out at 90a6156 (partitions up to date): the top's grid step carried the two M5 straps on by 11 nm; every final DEF and netlist of both revisions equal to release 1.2's but the two top DEFs, the closed top's differing in the two strap lines alone; make via-enclosure passed on every level of both revisions; partitions' own sign-off runs SIGNOFF PASS at all four; the 960 MHz top's run (before the partitions') failed levels alone, levels passed on its own later, power and IR estimates; the 1.0 GHz top's run stopped in drc (runs/top-via-ends.rst sections 3.2 and 3.3)"

@@ -23,14 +23,37 @@ Release 1.2 (tag `v1.2`, whole run of commit 6c423c1 finished at
 9121ea7, record `runs/link-bringup-1.2.rst` section 5) is the current
 release and is signed off at all six configurations: the own sign-off
 runs of the whole run and `signoff run --release` at all six on its build
-gave SIGNOFF PASS. In it, `lnk_proxy_up` rises once `lnk_link_up` has
-been sampled low at least once from the last rising edge of `clk` at which
+gave SIGNOFF PASS. Its top breaks the kit's rule V5.M5.EN.1 at two cuts
+that sign-off's sampled drc did not show (below). In it, `lnk_proxy_up`
+rises once `lnk_link_up` has been sampled low at least once from the last
+rising edge of `clk` at which
 `rst_n` is sampled low, as interface section 4.3 states (design review
 CL-14; release 1.1 counted from the tracker's own reset, four edges later).
 Its tracker and top are new layouts; its slice databases are those of
 release 1.1. The figures in the sections below are those of that run unless
 a section names another.
 
+- Release 1.2's top, in both revisions, has two V5 cuts at the north end
+  of the 24 nm M5 supply straps that pdngen draws between slice column 2
+  and the keep-out, enclosed by M5 on no two opposite sides (V5.M5.EN.1 at
+  (211.02, 358.82) and (211.07, 358.44) um). Sign-off's drc, which reads a
+  sample of the die's windows, passed it; its draw with `--seed 7` and
+  the own check `make via-enclosure` show both cuts. Commit 90a6156
+  carries those straps on by 11 nm (`doc/plan.rst` section 12); no
+  release has been made from it. Its layout (`make layout THREADS=7`,
+  record `runs/top-via-ends.rst` section 3.2) differs from release 1.2's
+  in those two strap ends alone: every other final DEF and every netlist
+  of both revisions has release 1.2's md5 sum, and the closed top's DEF
+  differs only in the two strap lines. `make via-enclosure` passes on
+  every level of both revisions of it (11,285,508 cuts at the top).
+  Of the sign-off runs on that build, the four partitions' own runs gave
+  SIGNOFF PASS. The 960 MHz top's run, made before them, passed every
+  check but `levels`, which found no own run of the partitions' GDS yet,
+  and `levels` passed in a run of its own once they had (`--only
+  levels`); as its notes say, its power and IR drop left out the
+  partitions' own power, so those figures are estimates (record section
+  3.3). The 1.0 GHz top's run, started before them too, was stopped in
+  its drc without a verdict.
 - The release's build is that of `make signoff RECORD=1 THREADS=7` in a
   clean clone, laid out at 6c423c1 and finished in the same build at
   9121ea7, which changes only `eco/common/apply_swaps.tcl` (an ECO round
@@ -95,6 +118,16 @@ Open:
   edges shorter in test mode: with `test_mode` high a low sample of
   `lnk_link_up` from edge R-3 on counts. Functional operation holds
   `test_mode` at 0.
+- The tops of commit 90a6156, whose grid mends release 1.2's two V5 cuts,
+  have no sign-off run made after the partitions' own runs, so no SIGNOFF
+  PASS of either top with the partitions' power in its power and IR drop
+  stands for them, and no release has been made from them.
+- Sign-off's drc judges the deck's rules in a sample of each die's
+  windows only (188 of the top's 936, 36 of the slice's 180), so a rule
+  broken elsewhere is not shown (pending row `drc.windows.all`, reason
+  'tool:'). The own check `make via-enclosure` stands in for the kit's
+  enclosure rules on two opposite sides on every cut of every level; the
+  deck's other rules are not judged outside the drawn windows.
 - The release's whole run did not run from one commit end to end: it was
   laid out at 6c423c1 and finished at 9121ea7 in the same build (above).
 - The testbench does not check the outputs at edges 1 to 4 of a reset that
@@ -135,7 +168,8 @@ typical-only views with a 10% derate (estimates).
 | Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 102,875 (-0.1%) | 102,875 |
 | Hold and delay cells at the top | <= 300 | 751 (pending) | |
 | Static IR drop per level | <= 1.5% | slice 0.37%, tracker 0.59%, top 0.54% | slice 0.39%, tracker 0.61%, top 0.56% |
-| DRC, LVS | clean | pass at every level | pass at every level |
+| DRC, LVS | clean | pass at every level (DRC on a sample of windows); release 1.2's top breaks V5.M5.EN.1 at two cuts, mended at 90a6156 | pass at every level, likewise |
+| Via enclosure on two opposite sides, every cut (`make via-enclosure`) | none short | pass at every level, run of 90a6156: top 11,285,508 cuts, slice 1,316,359, tracker 428,556 | pass at every level, run of 90a6156: top 11,285,817, slice 1,316,359, tracker 428,658 |
 | Equivalence | proved | with the synthesized netlist, every level | with the 960 MHz synthesized netlist, every level |
 | Scan chains, shift simulation | every chain shifts | pass, 40 chains, longest 492 flops | pass |
 | Control outputs known after reset | every one, 4-state | pass | pass |
@@ -307,6 +341,7 @@ clean checkout in another environment (`runs/rebuild-environment.rst`).
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain, four-state reset simulation |
 | `make reset-sweep SWEEP=rtl` (also `960`, `1ghz`) | the testbench's reset runs from 1000 random starts and all ones, on RTL or on the final netlists of every level of a revision (`SWEEP_STARTS`, `SWEEP_JOBS`) |
 | `make flat-sta`, `make clock-report`, `make check-targets` | flat timing across the levels, clock insertion and skew across levels, SLVT share, instance count and the top's hold and delay cells |
+| `make via-enclosure` (`REVISION=1ghz` for the 1.0 GHz rounds) | every via cut of each level's final GDS, whole die, against the kit's enclosure rules on two opposite sides, V2.M2.EN.1 to V7.M7.EN.1 and the 2 nm part of V1.M1.EN.1 (`scripts/via_enclosure.py`; about 12 minutes and 7.4 GB for the top) |
 | `make top-close` | closing stage of the routed top: sign-off's extraction timed in one session a mode and corner, and hold at FF timed flat with the partitions' netlists, then Vt-swap and hold passes (delay cells, reroute, extraction, timing) until setup and hold are met, failing with the endpoints otherwise (`scripts/eco_close.sh`); keeps the flow's database as `6_final_routed.*` |
 | `make eco-cxp_slice`, `eco-cxp_tracker`, `eco-cxp_top` | the 1.0 GHz revision's ECO rounds on each level's routed 960 MHz database (`eco/LEVEL/`), each input timed as in `make top-close`, the last round closed by the same hold passes, then the touched and SLVT shares and every macro and partition held in place |
 | `make scan-sim REVISION=1ghz` (also `xcheck`, `flat-sta`, `clock-report`, `check-targets`) | the own checks on the 1.0 GHz rounds' final databases |
