@@ -57,7 +57,10 @@ every cut of the supply nets' special wires against the metal of the same
 net and layer (the straps and the vias' own metal), and carries the strap
 that holds a short cut on along its length until it covers the cut by the
 enclosure; a cut that no strap holds stops the flow, and a second pass
-must find no short cut. On the top's floorplan of the runs below it gave:
+must find no short cut. Neither stop has been seen to act, since no run
+had such a cut. On the top's floorplan of run 3.2 it gave the lines
+below; its listing mode gave the same two cuts on a floorplan of the top
+made from the partitions' placed views.
 
 .. code-block:: text
 
@@ -76,8 +79,8 @@ the partitions' flows do not run it.
 3.1 Layout of commit 015c17f
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make layout THREADS=7`` ran from a clean clone of 015c17f (the layout of
-release 1.2) and was stopped after the top's closing stage. The slice's
+``make layout THREADS=7`` ran from a clean clone of 015c17f (release 1.2's
+flow inputs) and was stopped after the top's closing stage. The slice's
 and the tracker's final DEF and netlist and the closed top's DEF and
 netlist have the md5 sums of release 1.2 (``runs/link-bringup-1.2.rst``
 section 5.1: ``6f967864...``, ``eed1de2d...``, ``4d55fb9d...``).
@@ -212,5 +215,9 @@ so its ``power_mw`` (5.054 mW, the top's own cells) is not the die's
 (133.073 mW in release 1.2). Its rows of ``runs/signoff.csv`` were not
 taken into the repository, which keeps release 1.2's. The 1.0 GHz top's
 run was started before the partitions' runs had ended and was stopped in
-its drc, without a verdict. Neither top of this build has a sign-off run
-made after the partitions' runs; ``make signoff`` runs them in that order.
+its drc, without a verdict. A second 960 MHz top run, started after the
+partitions' runs had passed (its power counted each slice with the
+27.78 mW of its own run), was stopped in its drc without a verdict, with
+every check before it passed but ``levels`` and ``goals`` not yet judged.
+Neither top of this build has a finished sign-off run made after the
+partitions' runs; ``make signoff`` runs them in that order.

@@ -81,7 +81,9 @@ a section names another.
   (tag `v1.2`), whose changes since 9121ea7 are records and documents (22
   of 22 in 10 min 56 s, nothing else running), and on 37ecb01, whose
   changes since are documents, comments and the pending row's text (22 of
-  22 in 11 min 1 s).
+  22 in 11 min 1 s), and on 20c3673, which adds the via enclosure fix and
+  check (23 of 23 in 30 min 0 s, beside a 7-job sign-off run of the top,
+  over the 20-minute budget of CI).
 
 Open:
 
