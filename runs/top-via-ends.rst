@@ -221,3 +221,112 @@ partitions' runs had passed (its power counted each slice with the
 every check before it passed but ``levels`` and ``goals`` not yet judged.
 Neither top of this build has a finished sign-off run made after the
 partitions' runs; ``make signoff`` runs them in that order.
+
+4 Whole run of commit e345b73
+-----------------------------
+
+4.1 The run
+~~~~~~~~~~~
+
+``make signoff RECORD=1 THREADS=7`` ran from a clean clone of commit
+e345b73 (the grid step and the own check of 90a6156, and the text of the
+pending row ``drc.windows.all``), with its build in an empty folder under
+``/var/cache`` and an empty HOME, from 09:43 UTC. The clone has no lock
+beside it, so ``lock`` is not applicable in its own runs; the release
+runs of section 4.3 ran in a second clean clone of e345b73, beside the
+lock, on the same build.
+
+Every level's final DEF and netlist of both revisions has the md5 sum of
+the layout of 90a6156 (section 3.2): the slice, the tracker and both
+revisions' netlists those of release 1.2, and the two top DEFs
+``558c2228...`` (960 MHz, closed) and ``30bd2494...`` (1.0 GHz). The top's
+grid step gave the listing of section 2. The 960 MHz closing stage made
+release 1.2's two passes (Vt swaps for flat setup at SS from -4.1 to
++0.1 ps, then delay cells for hold; flat hold at FF +3.7 ps), and the
+1.0 GHz rounds release 1.2's moves (108 of the top's instances touched,
+1.15%, SLVT from 2.00% to 2.97%; the slice 0.25%, the tracker 0.02%).
+``make via-enclosure`` passed on every level of both revisions:
+
+.. code-block:: text
+
+   960 MHz  cxp_top: via_enclosure: PASS: 11285508 cuts measured, none below its enclosure
+            cxp_slice: via_enclosure: PASS: 1316359 cuts measured, none below its enclosure
+            cxp_tracker: via_enclosure: PASS: 428556 cuts measured, none below its enclosure
+   1.0 GHz  cxp_top: via_enclosure: PASS: 11285817 cuts measured, none below its enclosure
+            cxp_slice: via_enclosure: PASS: 1316359 cuts measured, none below its enclosure
+            cxp_tracker: via_enclosure: PASS: 428658 cuts measured, none below its enclosure
+
+The run's steps (``build/signoff/all/summary.txt``); the partitions' own
+sign-off runs left their rows of ``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   PASS  tracker_final  (2838 s)
+   PASS  slice_final  (5304 s)
+   PASS  top_place  (565 s)
+   PASS  top_gds  (2173 s)
+   PASS  top_close  (2521 s)
+   PASS  eco_slice  (333 s)
+   PASS  eco_tracker  (1263 s)
+   PASS  eco_top  (2433 s)
+   PASS  eco_extract  (13 s)
+   PASS  handoff  (313 s)
+   PASS  digest  (1 s)
+   PASS  scan_sim  (347 s)
+   PASS  xcheck  (104 s)
+   PASS  flat_sta  (740 s)
+   PASS  clock_report  (278 s)
+   PASS  check_targets  (55 s)
+   PASS  check_floorplan  (51 s)
+   PASS  reset_sweep  (962 s)
+   PASS  scan_sim_1ghz  (384 s)
+   PASS  xcheck_1ghz  (100 s)
+   PASS  signoff_cxp_tracker  (2114 s)  SIGNOFF PASS cxp_tracker: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  signoff_cxp_tracker_1ghz  (2167 s)  SIGNOFF PASS cxp_tracker_1ghz: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS  via_enclosure  (1220 s)
+   PASS  reset_sweep_1ghz  (795 s)
+   PASS  reset_sweep_rtl  (238 s)
+   PASS  flat_sta_1ghz  (657 s)
+   PASS  clock_report_1ghz  (170 s)
+   PASS  signoff_cxp_slice_1ghz  (3219 s)  SIGNOFF PASS cxp_slice_1ghz: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS  signoff_cxp_slice  (3231 s)  SIGNOFF PASS cxp_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  check_targets_1ghz  (81 s)
+   PASS  via_enclosure_1ghz  (776 s)
+   (the tops' own runs had not ended when this was written)
+
+4.2 The draw of seed 7 at both tops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cxp_top.toml --only drc --seed 7`` and the same for
+``signoff/cxp_top_1ghz.toml`` ran on the run's final top GDS, each with its
+own ``--out``, once the top's closing stage (960 MHz) and its rounds
+(1.0 GHz) had ended, beside the rest of the run:
+
+.. code-block:: text
+
+   cxp_top       PASS  drc          3 of 3 items passed, 3816 s
+                         note: the deck ran on 188 of the die's 936 windows; --seed draws others
+                         note: 51975 markers lie in 15 rules that stock blocks break too, and are not judged
+   cxp_top_1ghz  (not ended when this was written)
+
+The same draw on release 1.2's top flagged both cuts (section 3.1); the
+die's outline and the number of windows are unchanged.
+
+4.3 Release runs
+~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran at all six configurations on the run's
+build, each with its own ``--out``, in the second clone. The partitions'
+four ran once their final databases had been written, beside the rest of
+the run; their rows of ``runs/signoff.csv`` are release 1.2's, and the
+run's own partition runs renewed them unchanged. The tops' ran after the
+tops' own runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS cxp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cxp_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cxp_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cxp_tracker_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The tops' release runs had not ended when this was written.

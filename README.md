@@ -33,27 +33,14 @@ Its tracker and top are new layouts; its slice databases are those of
 release 1.1. The figures in the sections below are those of that run unless
 a section names another.
 
-- Release 1.2's top, in both revisions, has two V5 cuts at the north end
-  of the 24 nm M5 supply straps that pdngen draws between slice column 2
-  and the keep-out, enclosed by M5 on no two opposite sides (V5.M5.EN.1 at
-  (211.02, 358.82) and (211.07, 358.44) um). Sign-off's drc, which reads a
-  sample of the die's windows, passed it; its draw with `--seed 7` and
-  the own check `make via-enclosure` show both cuts. Commit 90a6156
-  carries those straps on by 11 nm (`doc/plan.rst` section 12); no
-  release has been made from it. Its layout (`make layout THREADS=7`,
-  record `runs/top-via-ends.rst` section 3.2) differs from release 1.2's
-  in those two strap ends alone: every other final DEF and every netlist
-  of both revisions has release 1.2's md5 sum, and the closed top's DEF
-  differs only in the two strap lines. `make via-enclosure` passes on
-  every level of both revisions of it (11,285,508 cuts at the top).
-  Of the sign-off runs on that build, the four partitions' own runs gave
-  SIGNOFF PASS. The 960 MHz top's run, made before them, passed every
-  check but `levels`, which found no own run of the partitions' GDS yet,
-  and `levels` passed in a run of its own once they had (`--only
-  levels`); as its notes say, its power and IR drop left out the
-  partitions' own power, so those figures are estimates (record section
-  3.3). The 1.0 GHz top's run, started before them too, was stopped in
-  its drc without a verdict.
+- Release 1.2's top, in both revisions, breaks the kit's rule V5.M5.EN.1
+  at two cuts that sign-off's sampled drc did not show, at the north ends
+  of two 24 nm M5 supply straps between slice column 2 and the keep-out.
+  The top's grid step (commit 90a6156, `doc/plan.rst` section 12) carries
+  those straps on by 11 nm. A whole run of e345b73, which holds it, was
+  under way at this commit: its layout, own checks and partitions' runs
+  passed, and its tops' runs had not ended (`runs/top-via-ends.rst`
+  section 4). No release has been made from it yet.
 - The release's build is that of `make signoff RECORD=1 THREADS=7` in a
   clean clone, laid out at 6c423c1 and finished in the same build at
   9121ea7, which changes only `eco/common/apply_swaps.tcl` (an ECO round
@@ -120,10 +107,8 @@ Open:
   edges shorter in test mode: with `test_mode` high a low sample of
   `lnk_link_up` from edge R-3 on counts. Functional operation holds
   `test_mode` at 0.
-- The tops of commit 90a6156, whose grid mends release 1.2's two V5 cuts,
-  have no sign-off run made after the partitions' own runs, so no SIGNOFF
-  PASS of either top with the partitions' power in its power and IR drop
-  stands for them, and no release has been made from them.
+- The tops of the mended grid have no finished sign-off run yet (whole
+  run of e345b73 under way, above), and no release holds the mended grid.
 - Sign-off's drc judges the deck's rules in a sample of each die's
   windows only (188 of the top's 936, 36 of the slice's 180), so a rule
   broken elsewhere is not shown (pending row `drc.windows.all`, reason
