@@ -231,7 +231,16 @@ partitions' runs; ``make signoff`` runs them in that order.
 ``make signoff RECORD=1 THREADS=7`` ran from a clean clone of commit
 e345b73 (the grid step and the own check of 90a6156, and the text of the
 pending row ``drc.windows.all``), with its build in an empty folder under
-``/var/cache`` and an empty HOME, from 09:43 UTC. The clone has no lock
+``/var/cache`` and an empty HOME, from 09:43 to 16:35 UTC, and ended with
+exit status 0. Every step passed, and the own sign-off runs gave SIGNOFF
+PASS at all six configurations, the partitions' before the tops'. The
+tops' runs counted each partition's power from its own run (``note: each
+cxp_slice counts with the 27.78 mW of its own run``), and ``levels``
+passed at both (2 of 2). With ``--record`` they left
+``runs/signoff.csv`` unchanged at every configuration: every figure
+equals release 1.2's (960 MHz top: setup +16.552 ps, hold +4.211 ps,
+1,341.5 um2, 133.07 mW; 1.0 GHz top: +8.368 ps, +4.213 ps, 1,342.0 um2,
+136.39 mW). The clone has no lock
 beside it, so ``lock`` is not applicable in its own runs; the release
 runs of section 4.3 ran in a second clean clone of e345b73, beside the
 lock, on the same build.
@@ -292,7 +301,8 @@ sign-off runs left their rows of ``runs/signoff.csv`` unchanged:
    PASS  signoff_cxp_slice  (3231 s)  SIGNOFF PASS cxp_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    PASS  check_targets_1ghz  (81 s)
    PASS  via_enclosure_1ghz  (776 s)
-   (the tops' own runs had not ended when this was written)
+   PASS  signoff_cxp_top  (5782 s)  SIGNOFF PASS cxp_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS  signoff_cxp_top_1ghz  (5789 s)  SIGNOFF PASS cxp_top_1ghz: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
 4.2 The draw of seed 7 at both tops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,10 +317,16 @@ own ``--out``, once the top's closing stage (960 MHz) and its rounds
    cxp_top       PASS  drc          3 of 3 items passed, 3816 s
                          note: the deck ran on 188 of the die's 936 windows; --seed draws others
                          note: 51975 markers lie in 15 rules that stock blocks break too, and are not judged
-   cxp_top_1ghz  (not ended when this was written)
+   cxp_top_1ghz  PASS  drc          3 of 3 items passed, 4794 s
+                         note: the deck ran on 188 of the die's 936 windows; --seed draws others
+                         note: 51973 markers lie in 15 rules that stock blocks break too, and are not judged
 
 The same draw on release 1.2's top flagged both cuts (section 3.1); the
-die's outline and the number of windows are unchanged.
+die's outline and the number of windows are unchanged. The tops' own runs
+(default draw) passed drc as well (``51486 markers lie in 14 rules that
+stock blocks break too`` at 960 MHz). The window files of a run hold the
+whole die's cell, so this record does not show from them which windows
+were judged.
 
 4.3 Release runs
 ~~~~~~~~~~~~~~~~
@@ -330,3 +346,27 @@ tops' own runs.
    SIGNOFF PASS cxp_tracker_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The tops' release runs had not ended when this was written.
+
+4.4 Hand-off
+~~~~~~~~~~~~
+
+``make handoff`` in the run wrote the hand-off of both revisions
+(``build/handoff/960`` and ``build/handoff/1ghz``). Against the hand-off
+of the layout of 90a6156 (section 3.2), every LEF, Liberty, netlist and
+SDC file has the same md5 sum, every SPEF file differs in its date line
+alone, and every GDS file is equal by ``strmcmp`` (exit 0 at all six;
+``strmcmp`` gave exit 1 with the two strap ends listed on the flow's top
+GDS of runs 3.1 and 3.2). Release 1.2's hand-off is not kept in a build,
+so it was not compared file by file.
+
+4.5 Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``lock`` in the run's own sign-off runs (no lock beside that clone); it
+  passed in every release run.
+- The deck's rules outside the drawn windows, but for the via enclosure
+  rules that ``make via-enclosure`` measures (pending row
+  ``drc.windows.all``).
+- The 5 nm part of V1.M1.EN.1 and the one-side enclosure rules, on any
+  cut outside the drawn windows.
+
