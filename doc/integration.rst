@@ -384,9 +384,11 @@ the four-state reset run, the reset sweeps and the targets.
 11 Open items
 -------------
 
-``signoff/pending`` holds one item: the closed 960 MHz top has 751 hold
-and delay cells against the target of at most 300 (whole run of 6c423c1),
-a figure of the block's own and no constraint on the chip. The chip team
+``signoff/pending`` holds two items. The closed 960 MHz top has 751 hold
+and delay cells against the target of at most 300 (whole runs of 6c423c1
+and e345b73), a figure of the block's own and no constraint on the chip.
+Sign-off's drc judges a sample of each die's windows (row
+``drc.windows.all``, below). The chip team
 should note the items below.
 
 - The Liberty models of every level hold only the latest clock-to-output
@@ -415,18 +417,16 @@ should note the items below.
 
 Sign-off ran the DRC deck on a sample of windows (36 of 180 in the slice,
 36 of 54 in the tracker, 188 of 936 in the top) and did not judge the markers
-of the rules that stock ASAP7 blocks also break. Release 1.2's top has two V5
-cuts at the ends of 24 nm M5 supply straps north of slice column 2, enclosed
-by M5 on no two opposite sides (V5.M5.EN.1 at (211.02, 358.82) and
-(211.07, 358.44) um, in both revisions), which that sample left out; the
-current grid step carries those straps on by 11 nm (commit 90a6156, no
-release yet). The project's check ``make via-enclosure`` measures every via
-cut of each level's GDS against the kit's enclosure rules on two opposite
-sides (V2.M2.EN.1 to V7.M7.EN.1 and the 2 nm part of V1.M1.EN.1); the deck's
-other rules are judged in the sampled windows only. ASAP7 has no LVS deck, so
-LVS traced the metal to the cells' pins without extracting devices, and it has
-no antenna rules, so no antenna check was made. No timing of the block inside
-a chip has been run with these views.
+of the rules that stock ASAP7 blocks also break; at both tops of release
+1.2.1 a second draw (``--seed 7``) passed as well. The project's check
+``make via-enclosure`` measured every via cut of each level's GDS of both
+revisions against the kit's enclosure rules on two opposite sides
+(V2.M2.EN.1 to V7.M7.EN.1 and the 2 nm part of V1.M1.EN.1) and found none
+short. The 5 nm part of V1.M1.EN.1, the one-side enclosure rules and the
+deck's other rules were judged in the sampled windows only. ASAP7 has no LVS
+deck, so LVS traced the metal to the cells' pins without extracting devices,
+and it has no antenna rules, so no antenna check was made. No timing of the
+block inside a chip has been run with these views.
 
 12 Changes in release 1.1
 -------------------------
@@ -506,3 +506,26 @@ low at least through that edge. The figures come from the whole run of
   databases. Release 1.1's hand-off files are not kept in the build, so
   this note gives no arc-by-arc change against them; the views' pins and
   the top's LEF pins follow the unchanged floorplan scripts.
+
+14 Changes in release 1.2.1
+---------------------------
+
+Release 1.2.1 mends the top's supply grid. Release 1.2's top, in both
+revisions, has two V5 cuts at the north ends of two 24 nm M5 supply straps
+between slice column 2 and the keep-out (VDD at x 211.020 um, VSS at x
+211.068 um) that M5 encloses on no two opposite sides (V5.M5.EN.1 at
+(211.02, 358.82) and (211.07, 358.44) um). In release 1.2.1 both straps
+run on by 11 nm. The figures come from the whole run of e345b73
+(``runs/top-via-ends.rst`` section 4).
+
+- Every level's final netlist of both revisions, and the slice's and the
+  tracker's final DEF, equal release 1.2's (md5). The top's DEF and GDS
+  differ in the two strap ends alone; cells, signal wires, pins and the
+  outline are release 1.2's.
+- Setup, hold, area and power in ``runs/signoff.csv`` are release 1.2's at
+  every level of both revisions (the whole run's own sign-off runs, with ``--record``, left the file unchanged).
+- A chip that took release 1.2's top GDS should take release 1.2.1's. The
+  hand-off's LEF, Liberty, netlist and SPEF files were written again from
+  databases whose cells and signal wires are release 1.2's; they were not
+  compared file by file with release 1.2's hand-off, which the build does
+  not keep.

@@ -96,3 +96,4 @@ layout-015c17f-via-ends,all,015c17f,6_final,,,,,,,,,"make layout THREADS=7 from 
 layout-90a6156,all,90a6156,6_final,16.6,0.0,4.2,0,0,,1341.5,,"make layout THREADS=7 in the build of 015c17f checked out at 90a6156 (partitions up to date): the top's grid step carried the two M5 straps on by 11 nm; every final DEF and netlist of both revisions equal to release 1.2's but the two top DEFs, the closed top's differing in the two strap lines alone; make via-enclosure passed on every level of both revisions; partitions' own sign-off runs SIGNOFF PASS at all four; the 960 MHz top's run (before the partitions') failed levels alone, levels passed on its own later, power and IR estimates; the 1.0 GHz top's run stopped in drc (runs/top-via-ends.rst sections 3.2 and 3.3)"
 signoff-e345b73,all,e345b73,6_final,16.6,0.0,4.2,0,0,,1341.5,,"whole run make signoff RECORD=1 THREADS=7 from a clean clone of e345b73, one commit end to end (09:43 to 16:35 UTC, exit 0): every final DEF and netlist of both revisions equal to the layout of 90a6156 (release 1.2's but the two top DEFs, mended at the two strap ends); closing stage and 1.0 GHz rounds as release 1.2's; make via-enclosure passed at every level of both revisions (top 11,285,508 / 11,285,817 cuts); every own check passed; own sign-off runs SIGNOFF PASS at all six, partitions before tops (lock not applicable in that clone); runs/signoff.csv unchanged (runs/top-via-ends.rst section 4.1)"
 drc-seed7-e345b73,cxp_top,e345b73,6_final,,,,,0,,,,"signoff run --only drc --seed 7 on the final GDS of both tops of the whole run of e345b73: drc PASS (3 of 3) at cxp_top and cxp_top_1ghz, where the same draw failed rule/V5.M5.EN.1 at two cuts on release 1.2's top (runs/top-via-ends.rst section 4.2)"
+release-e345b73,all,e345b73,6_final,16.6,0.0,4.2,0,0,,1341.5,,"signoff run --release at all six configurations on the build of the whole run of e345b73, from a second clean clone of e345b73 beside the lock: SIGNOFF PASS at all six (lock, record, levels and, at 1.0 GHz, frozen passing); the partitions' four ran beside the run once their databases were final, the tops' beside the tops' own runs; release 1.2.1 (runs/top-via-ends.rst section 4.3)"

@@ -345,7 +345,25 @@ tops' own runs.
    SIGNOFF PASS cxp_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cxp_tracker_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The tops' release runs had not ended when this was written.
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 7535 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cxp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 118 s
+   PASS  drc          3 of 3 items passed, 7613 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cxp_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.2.1 is made from this run: SIGNOFF PASS at all six
+configurations in the run's own runs and in the release runs, every own
+check passing in both revisions, and the draw of seed 7 passing drc at
+both tops. Its tag stands on a later commit whose changes since e345b73
+are records and documents only.
 
 4.4 Hand-off
 ~~~~~~~~~~~~

@@ -15,62 +15,47 @@ with their SRAM macros (grey) and cells (blue), the top's own cells
 (orange), the spine between the slice rows, the channels and the hatched
 keep-out in the northeast corner. Power straps are left out. It was drawn
 from the final 960 MHz databases of the whole run of commit 6c423c1
-(release 1.2).
+(release 1.2); release 1.2.1's layout differs from those only in two
+supply strap ends, which the picture does not draw.
 
 ## Status
 
-Release 1.2 (tag `v1.2`, whole run of commit 6c423c1 finished at
-9121ea7, record `runs/link-bringup-1.2.rst` section 5) is the current
-release and is signed off at all six configurations: the own sign-off
-runs of the whole run and `signoff run --release` at all six on its build
-gave SIGNOFF PASS. Its top breaks the kit's rule V5.M5.EN.1 at two cuts
-that sign-off's sampled drc did not show (below). In it, `lnk_proxy_up`
-rises once `lnk_link_up` has been sampled low at least once from the last
-rising edge of `clk` at which
-`rst_n` is sampled low, as interface section 4.3 states (design review
-CL-14; release 1.1 counted from the tracker's own reset, four edges later).
-Its tracker and top are new layouts; its slice databases are those of
-release 1.1. The figures in the sections below are those of that run unless
-a section names another.
+Release 1.2.1 (tag `v1.2.1`, whole run of commit e345b73, record
+`runs/top-via-ends.rst` section 4) is the current release. It is release
+1.2 with the top's supply grid mended: release 1.2's top breaks the kit's
+rule V5.M5.EN.1 at two V5 cuts at the north ends of two 24 nm M5 supply
+straps between slice column 2 and the keep-out, which sign-off's sampled
+drc did not show, and the top's grid step now carries such a strap on
+past its last cut by the enclosure (`doc/plan.rst` section 12). Function,
+netlists, timing and every other shape of the layout are release 1.2's.
+The figures in the sections below are those of the whole run of e345b73
+unless a section names another.
 
-- Release 1.2's top, in both revisions, breaks the kit's rule V5.M5.EN.1
-  at two cuts that sign-off's sampled drc did not show, at the north ends
-  of two 24 nm M5 supply straps between slice column 2 and the keep-out.
-  The top's grid step (commit 90a6156, `doc/plan.rst` section 12) carries
-  those straps on by 11 nm. A whole run of e345b73, which holds it, was
-  under way at this commit: its layout, own checks and partitions' runs
-  passed, and its tops' runs had not ended (`runs/top-via-ends.rst`
-  section 4). No release has been made from it yet.
-- The release's build is that of `make signoff RECORD=1 THREADS=7` in a
-  clean clone, laid out at 6c423c1 and finished in the same build at
-  9121ea7, which changes only `eco/common/apply_swaps.tcl` (an ECO round
-  with no swap to make keeps its input database); at 9121ea7 the three
-  flows' results were up to date and the top's closing stage gave the same
-  database (record section 5.1). A
-  `make layout THREADS=7` from a clean clone of 9121ea7 at another path
-  gave the same md5 sum for every level's final DEF and netlist of both
-  revisions and for 30 of the 31 files of its digest; the top's
-  global-route database differs, as in release 1.1 (record section 5.5).
-- Every own check passed in both revisions: scan shift simulation,
-  four-state reset simulation, the reset runs from 1000 random starts on
-  RTL and on both revisions' final netlists, flat timing, the clock
-  report, the floorplan and target checks (the hold-cell target pending,
-  below). Flat setup at SS is +0.1 ps (960 MHz) and +0.3 ps (1.0 GHz),
-  flat hold at FF +3.7 and +3.8 ps.
-- The testbench's run `link_reset` checks the bring-up window: it fails
-  on release 1.1's RTL, with `lnk_proxy_up` never rising, and passes on
-  release 1.2's, as every other run does (record section 3).
+- `make signoff RECORD=1 THREADS=7` ran from a clean clone of e345b73,
+  the partitions' sign-off runs before the tops', and gave SIGNOFF PASS at
+  all six configurations; `lock` is not applicable in that clone, which
+  has no lock beside it. `signoff run --release` at all six on its build,
+  from a second clean clone of e345b73 beside the lock, gave SIGNOFF PASS
+  with `lock` passed. The customer's draw, `signoff run --only drc --seed
+  7`, passed drc at both tops of that build.
+- Every level's final DEF and netlist of both revisions has release
+  1.2's md5 sum, but for the two top DEFs, whose special nets differ in
+  the two strap ends alone (record sections 3.2 and 4.1).
+- Every own check passed in both revisions: `make via-enclosure` (every
+  via cut of each level's final GDS, none short: 11,285,508 at the 960 MHz
+  top, 11,285,817 at the 1.0 GHz top), scan shift simulation, four-state
+  reset simulation, the reset runs from 1000 random starts on RTL and on
+  both revisions' final netlists, flat timing, the clock report, the
+  floorplan and target checks (the hold-cell target pending, below). Flat
+  setup at SS is +0.1 ps (960 MHz) and +0.3 ps (1.0 GHz), flat hold at FF
+  +3.7 and +3.8 ps.
 - The 1.0 GHz rounds touched 108 of the top's instances (1.15%), with
   2.97% SLVT, and keep the 960 MHz top's clock tree.
-- CI passes on commit 6c423c1 from a clean clone with an empty HOME (22 of
-  22 steps in 14 min 34 s, beside the whole run) and on 9121ea7 (22 of
-  22 in 15 min 51 s, beside the tops' sign-off runs), and on c3b8edb
-  (tag `v1.2`), whose changes since 9121ea7 are records and documents (22
-  of 22 in 10 min 56 s, nothing else running), and on 37ecb01, whose
-  changes since are documents, comments and the pending row's text (22 of
-  22 in 11 min 1 s), and on 20c3673, which adds the via enclosure fix and
-  check (23 of 23 in 30 min 0 s, beside a 7-job sign-off run of the top,
-  over the 20-minute budget of CI).
+- CI passes on e0a7e34, whose changes since are records and documents,
+  from a clean clone with an empty HOME: 23 of 23 steps in 27 min 9 s,
+  beside the two tops' release runs (6 jobs). CI on 90a6156 and 20c3673
+  took 25 min 5 s and 30 min 0 s beside layout and sign-off runs, and
+  on c56a893 28 min 54 s.
 
 Open:
 
@@ -107,16 +92,17 @@ Open:
   edges shorter in test mode: with `test_mode` high a low sample of
   `lnk_link_up` from edge R-3 on counts. Functional operation holds
   `test_mode` at 0.
-- The tops of the mended grid have no finished sign-off run yet (whole
-  run of e345b73 under way, above), and no release holds the mended grid.
 - Sign-off's drc judges the deck's rules in a sample of each die's
   windows only (188 of the top's 936, 36 of the slice's 180), so a rule
   broken elsewhere is not shown (pending row `drc.windows.all`, reason
-  'tool:'). The own check `make via-enclosure` stands in for the kit's
+  'tool:'). The own check `make via-enclosure` stands in for the via
   enclosure rules on two opposite sides on every cut of every level; the
-  deck's other rules are not judged outside the drawn windows.
-- The release's whole run did not run from one commit end to end: it was
-  laid out at 6c423c1 and finished at 9121ea7 in the same build (above).
+  5 nm part of V1.M1.EN.1, the one-side enclosure rules and the deck's
+  other rules are judged in the drawn windows only.
+- CI has no timing with no other load since the via enclosure check
+  joined it: every timing of 90a6156 to e0a7e34 lies between 25 and 30
+  minutes, over the 20-minute budget (release 1.2's suite took 11 min
+  without load).
 - The testbench does not check the outputs at edges 1 to 4 of a reset that
   starts inside an earlier reset's initialization walk, where they are
   defined (0). The gate-level sweep holds no RTL assertion, so the units'
@@ -126,7 +112,7 @@ Open:
 ## Targets
 
 The table gives each target against its measured figure in each revision
-of release 1.2, from the whole run of 6c423c1 (own sign-off runs, release
+of release 1.2.1, from the whole run of e345b73 (own sign-off runs, release
 runs and own checks). Figures of paths through the SRAMs rest on their
 typical-only views with a 10% derate (estimates).
 
@@ -155,8 +141,8 @@ typical-only views with a 10% derate (estimates).
 | Placed instances | requirements' estimate 126,000; corrected plan 103,000 (+-5%) | 102,875 (-0.1%) | 102,875 |
 | Hold and delay cells at the top | <= 300 | 751 (pending) | |
 | Static IR drop per level | <= 1.5% | slice 0.37%, tracker 0.59%, top 0.54% | slice 0.39%, tracker 0.61%, top 0.56% |
-| DRC, LVS | clean | pass at every level (DRC on a sample of windows); release 1.2's top breaks V5.M5.EN.1 at two cuts, mended at 90a6156 | pass at every level, likewise |
-| Via enclosure on two opposite sides, every cut (`make via-enclosure`) | none short | pass at every level, run of 90a6156: top 11,285,508 cuts, slice 1,316,359, tracker 428,556 | pass at every level, run of 90a6156: top 11,285,817, slice 1,316,359, tracker 428,658 |
+| DRC, LVS | clean | pass at every level (DRC on a sample of windows; `--seed 7`'s draw at the top passes too) | pass at every level, likewise |
+| Via enclosure on two opposite sides, every cut (`make via-enclosure`) | none short | pass at every level: top 11,285,508 cuts, slice 1,316,359, tracker 428,556 | pass at every level: top 11,285,817, slice 1,316,359, tracker 428,658 |
 | Equivalence | proved | with the synthesized netlist, every level | with the 960 MHz synthesized netlist, every level |
 | Scan chains, shift simulation | every chain shifts | pass, 40 chains, longest 492 flops | pass |
 | Control outputs known after reset | every one, 4-state | pass | pass |
@@ -166,10 +152,34 @@ The requirements' estimate of 126,000 instances is corrected in the
 specification (`doc/plan.rst` section 1) to the measured 103,000; no logic
 is added to reach a size.
 
+## Release 1.2.1
+
+Release 1.2.1 mends the top's supply grid, and changes no function,
+netlist, timing, outline or pin. What changed from 1.2:
+
+| Change | Why | Record |
+|---|---|---|
+| The top's grid step carries a supply strap on past a via cut short of its M5 to M7 enclosure, and stops the flow if a short cut is left (`flow/common/cxp_pdn_via_ends.tcl`, commit 90a6156) | pdngen ended two 24 nm M5 straps north of slice column 2 at the far edge of the M6 strap that they meet, so each V5 cut there had 0 nm of M5 on the west, east and north sides (V5.M5.EN.1 at (211.02, 358.82) and (211.07, 358.44) um, both revisions) | `runs/top-via-ends.rst` sections 2 and 3 |
+| `make via-enclosure` measures every via cut of each level's final GDS against the kit's enclosure rules on two opposite sides, in `make signoff` for both revisions and, on drawn layouts, in CI | sign-off's drc judges a sample of each die's windows, and its default draw passed release 1.2's top | section 1 |
+| The whole run ran from one commit, e345b73, end to end | release 1.2's was laid out at 6c423c1 and finished at 9121ea7 | section 4 |
+
+Its figures in `runs/signoff.csv` are release 1.2's at every
+configuration (the whole run's own sign-off runs, with `--record`, left the file unchanged). The two top DEFs differ from release 1.2's in the
+two strap ends, and so do the top's GDS files of the hand-off; its LEF,
+Liberty, netlist and SPEF files are written from databases with release
+1.2's cells and signal wires, and were not compared file by file with
+release 1.2's hand-off, which the build does not keep.
+
 ## Release 1.2
 
-Release 1.2 mends the tracker's link bring-up after a reset and closes
-cases that the specification left open. What changed from 1.1:
+Release 1.2 (tag `v1.2`) mends the tracker's link bring-up after a
+reset and closes cases that the specification left open: `lnk_proxy_up`
+rises once `lnk_link_up` has been sampled low at least once from the last
+rising edge of `clk` at which `rst_n` is sampled low, as interface section
+4.3 states. Its whole run was laid out at 6c423c1 and finished in the same
+build at 9121ea7, which changes only `eco/common/apply_swaps.tcl`
+(`runs/link-bringup-1.2.rst` section 5). Its top breaks V5.M5.EN.1 at two
+cuts (release 1.2.1). What changed from 1.1:
 
 | Change | Why | Record |
 |---|---|---|
