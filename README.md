@@ -36,8 +36,8 @@ unless a section names another.
   all six configurations; `lock` is not applicable in that clone, which
   has no lock beside it. `signoff run --release` at all six on its build,
   from a second clean clone of e345b73 beside the lock, gave SIGNOFF PASS
-  with `lock` passed. The customer's draw, `signoff run --only drc --seed
-  7`, passed drc at both tops of that build.
+  with `lock` passed. Sign-off's drc with another draw of windows,
+  `signoff run --only drc --seed 7`, passed at both tops of that build.
 - Every level's final DEF and netlist of both revisions has release
   1.2's md5 sum, but for the two top DEFs, whose special nets differ in
   the two strap ends alone (record sections 3.2 and 4.1).
